@@ -1,0 +1,373 @@
+FAS interfaces
+==============
+
+This document gives everything that can be seen at the ports of the FAS top
+level and at the ports of its two partitions, and the registers of the
+management slave. It is written so that the block can be verified from it
+alone. Cycle numbers refer to rising edges of ``clk``; "cycle *t*" is the
+clock period that begins with edge *t*, and a register loaded at edge *t*
+shows its new value during cycle *t*.
+
+Parameters
+----------
+
+==================  =========  ==============================================
+Name                Value      Meaning
+==================  =========  ==============================================
+``SLICES``          4          host ports and slice partitions
+``PLANES``          8          fabric planes
+``SLOTS``           32         frame slots of 16 beats in each slice
+``CONTEXTS``        16 to 24   open-frame contexts in each slice (see below)
+``SLOT_RESERVE``    8          slots kept for frames that are closed but not sent
+``MIN_START``       6          smallest ``dec_start``
+``HORIZON``         64         booking horizon of the scheduler, in cycles
+``RESET_LATENCY``   6          cycles from ``rst_n`` sampled high to ports ready
+``RESTART_CYCLES``  16         cycles that ``planeN_restart`` stays high after reset
+==================  =========  ==============================================
+
+The number of open frames in a slice is limited to
+``OPEN_LIMIT = min(CONTEXTS, SLOTS - SLOT_RESERVE)``, so that frames that are
+closed and waiting for their decision always have slots to move through. A
+context above ``SLOTS - SLOT_RESERVE`` could never hold a frame, so
+``CONTEXTS`` is set between 16 and 24; the value chosen is in the
+specification.
+
+Top-level ports
+---------------
+
+``N`` is the host port (0 to 3) and ``P`` the plane (0 to 7).
+
+==========================  =====  ======  ==================================================
+Port                        Dir    Width   Function
+==========================  =====  ======  ==================================================
+``clk``                     in     1       fabric clock, 850 MHz
+``rst_n``                   in     1       reset, active low, asynchronous to nothing (see Reset)
+``hostN_valid``             in     1       beat present
+``hostN_data``              in     256     beat payload
+``hostN_sop``               in     1       first beat of a packet
+``hostN_eop``               in     1       last beat of a packet
+``hostN_dest``              in     8       destination, valid with ``sop``
+``hostN_len``               in     4       packet length in beats minus one, valid with ``sop``
+``hostN_ready``             out    1       port can take a beat (registered)
+``planeP_valid``            out    1       beat on the plane
+``planeP_sof``              out    1       first beat of a frame
+``planeP_eof``              out    1       last beat of a frame
+``planeP_data``             out    256     beat payload
+``planeP_header``           out    64      frame header, valid with ``sof``
+``planeP_restart``          out    1       restart request to the plane adapter
+``creditP_valid``           in     1       credit return present
+``creditP_dest``            in     8       destination of the return
+``creditP_limit``           in     8       absolute credit limit, in beats, modulo 256
+``creditP_ready``           out    1       port can take a return (registered)
+``ahb_hsel``                in     1       AHB-Lite slave select
+``ahb_haddr``               in     32      address (bits 11:0 decoded)
+``ahb_htrans``              in     2       transfer type
+``ahb_hwrite``              in     1       write
+``ahb_hsize``               in     3       transfer size
+``ahb_hwdata``              in     32      write data
+``ahb_hready``              in     1       bus ready
+``ahb_hreadyout``           out    1       slave ready
+``ahb_hresp``               out    1       slave response (1 is ERROR)
+``ahb_hrdata``              out    32      read data
+``scan_en``                 in     1       scan shift enable, 0 in functional mode
+``scan_in``                 in     4       scan chain inputs
+``scan_out``                out    4       scan chain outputs
+==========================  =====  ======  ==================================================
+
+Every output is driven from a flip-flop, except ``scan_out`` in shift mode.
+
+Host ports
+~~~~~~~~~~
+
+A beat is transferred in every cycle in which ``hostN_valid`` and
+``hostN_ready`` are both high. A packet is the run of beats from a beat with
+``sop`` to the next beat with ``eop``. ``dest`` and ``len`` are read on the
+``sop`` beat only. A legal packet has 4 to 16 beats and ``len`` equal to its
+length minus one. A full-rate 200G port carries 0.919 beat a cycle.
+
+The slice treats bad input as follows.
+
+* A beat with ``sop`` low that arrives outside a packet is discarded.
+* ``sop`` inside a packet is ignored; the beat is a data beat.
+* A packet whose ``len`` is below 3, or whose ``eop`` does not arrive on beat
+  ``len + 1``, is dropped whole, and ``HOST_ERRORS`` counts it once at its
+  ``eop``. Beats after beat ``len + 1`` are discarded up to the ``eop``. A
+  frame to which such a packet was being appended keeps its earlier packets.
+* Every legal packet is delivered exactly once, in one frame, with its beats
+  in order.
+
+``hostN_ready`` is registered. It is low in reset (see Reset) and otherwise
+falls only when
+
+* a packet would have to open a frame and fewer than two slots are free, and no
+  packet is in progress on the port, or
+* a write queue of the frame buffer is nearly full (this can happen inside a
+  packet).
+
+A packet that has its frame is never held for lack of slots.
+
+Frames
+~~~~~~
+
+Each slice packs legal packets for one destination into a frame of up to 16
+beats. At ``sop`` the destination is matched against the open frames:
+
+* a hit whose frame plus ``len + 1`` beats fits in 16 beats appends the packet;
+* a hit that does not fit closes the open frame and opens a new one;
+* a miss opens a new frame. If ``OPEN_LIMIT`` frames are open, the oldest open
+  frame (the one opened earliest) that is not receiving a packet closes first.
+
+A frame also closes when it reaches 16 beats, and when the time since its last
+packet ended is greater than ``TIMEOUT`` cycles. The timeout acts only between
+packets: a frame that is receiving a packet never closes before its ``eop``.
+A timed-out frame closes at most ``CONTEXTS + 4`` cycles after its time passed.
+A ``TIMEOUT`` written while frames are open applies to every open frame from
+the fourth cycle after the write's data phase.
+
+Frames for one destination that come from one host port are sent in the
+order in which they closed, and so carry increasing sequence numbers. Frames
+for one destination from different ports are ordered only by their sequence
+numbers, which the scheduler gives in decision order.
+
+Plane ports
+~~~~~~~~~~~
+
+A frame appears on one plane as ``beats`` beats in cycles ``T``, ``T+2``, ...
+``T + 2(beats-1)``, with ``sof`` on the first and ``eof`` on the last.
+``planeP_valid`` is never high in two consecutive cycles, and a plane carries
+one frame at a time. ``header`` is valid on the ``sof`` beat and zero on
+others. ``data``, ``sof``, ``eof`` and ``header`` are zero when ``valid`` is
+low.
+
+==========  ======================================================
+Header bits Field
+==========  ======================================================
+15:0        sequence number of the frame for its destination
+23:16       destination
+28:24       beats in the frame, 4 to 16
+30:29       host port (slice) the frame came from
+32:31       packets in the frame minus one
+48:33       packet ``i`` length minus one in bits ``36+4i:33+4i``, zero for unused packets
+63:49       zero
+==========  ======================================================
+
+The payload beats are the packets' beats in arrival order.
+
+Sequence numbers start at 0 for every destination after reset and increase
+by one for each frame to that destination, whatever its port and plane,
+modulo 65536. The egress restores order per destination from them.
+
+Credit ports
+~~~~~~~~~~~~
+
+A return is transferred in every cycle in which ``creditP_valid`` and
+``creditP_ready`` are both high. It sets the credit limit of destination
+``dest`` on plane ``P`` to ``limit``: the number of beats for that destination
+that the adapter will have accepted on that plane since the last restart,
+modulo 256. The scheduler debits a frame's beats from ``limit - consumed``
+(modulo 256) and sends a frame only where that covers all its beats. The
+adapter never moves a limit backwards and keeps ``limit - received`` within 0
+to 255. Returns for one destination and plane take effect in the order in
+which they were transferred. A plane sends at most one return every 8 cycles
+in normal operation; the port takes one in every cycle while its queue has
+room.
+
+``creditP_ready`` is registered. It is low in reset, while ``planeP_restart``
+is high, and when the port's queue of 4 returns is full. A transferred return
+is never lost.
+
+Restart
+~~~~~~~
+
+``planeP_restart`` is high in reset and for ``RESTART_CYCLES`` cycles after
+the ports become ready. While it is high the plane adapter must drop any frame
+that it has partly received, zero its count of beats received for every
+destination, withdraw any credit return it holds, and tell the egress to
+expect sequence number 0 next for every destination. After it falls, the
+adapter sends its limits afresh, counted from zero. The scheduler starts with
+every limit and consumed count at zero, so credits of the two ends agree
+without resetting the adapters.
+
+Management slave (AHB-Lite)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer is taken in its address phase when ``hsel``, ``htrans[1]`` and
+``hready`` are high. Only 32-bit transfers (``hsize`` = 2) to word-aligned
+addresses of the map are legal. Others get a two-cycle ERROR response and
+change nothing. Writes have no wait state. Reads have one wait state, and
+``hrdata`` is valid in the last cycle of the data phase. A write changes the
+register at the end of its data phase, and a read in the next transfer sees the
+new value. Writes to read-only registers are ignored with an OKAY response.
+``hreadyout`` is low in reset, so a transfer that meets the reset waits and is
+not taken until the ports are ready.
+
+=======  ================  ====  ======================  =======================================================
+Offset   Name              Type  Reset                   Contents
+=======  ================  ====  ======================  =======================================================
+0x000    ``ID``            RO    0x46415301              block identifier and version
+0x004    ``CONFIG``        RO    see contents            7:0 ``CONTEXTS``, 11:8 slices (4), 15:12 planes (8)
+0x010    ``TIMEOUT``       RW    64                      9:0 frame timeout in cycles, 0 to 1023
+0x020+4P ``WEIGHT[P]``     RW    0                       7:0 weight subtracted from plane ``P``'s score
+0x080+4N ``PACKETS[N]``    RO    0                       legal packets accepted on host port ``N``
+0x090+4N ``ERRORS[N]``     RO    0                       packets dropped on host port ``N``
+0x0A0+4N ``FRAMES[N]``     RO    0                       frames closed in slice ``N``
+0x0B0    ``DECISIONS``     RO    0                       decisions made by the scheduler
+0x0B4    ``REFUSALS``      RO    0                       descriptor heads refused for credit
+0x0B8    ``BACKLOG``       RO    0                       byte ``N``: descriptors waiting in slice ``N``
+=======  ================  ====  ======================  =======================================================
+
+Counters are 32 bits, wrap, and read the value they held at the end of the
+address phase. Unlisted offsets below 0x100 read as zero with OKAY;
+addresses from 0x100 up are errors. A weight written while a decision reads
+it gives that decision either the old or the new weight; it applies to every
+decision made from the fourth cycle after the write's data phase.
+
+Reset
+-----
+
+``rst_n`` enters a two-flop synchronizer and then a pipeline to every
+partition and to the top's own logic, so all of them leave reset in the same
+cycle. Let edge *E* be the first at which the synchronizer's first stage
+samples ``rst_n`` high. The logic is out of reset from cycle *E* + 5, and
+``hostN_ready``, ``creditP_ready`` and ``ahb_hreadyout`` can be high from cycle
+*E* + ``RESET_LATENCY``. When ``rst_n`` falls, every ready output is low from
+the cycle before the logic enters reset, so no port takes a transfer in the
+cycle at which its logic is reset. Every register of the block, counters and
+configuration included, returns to its reset value. A reset of this block
+alone, while the hosts, adapters and management fabric keep running, drops
+every packet and frame in progress; the host must start its next packet with
+``sop``, and the adapters restart as described above.
+
+Clock and scan
+--------------
+
+``clk`` is the only clock. In functional mode ``scan_en`` is 0. With
+``scan_en`` at 1 the four chains shift from ``scan_in[i]`` to ``scan_out[i]``
+at up to 100 MHz; chain ``i`` runs through chain ``i`` of each slice, then of
+the scheduler, then through the top's own registers.
+
+Partition ports
+---------------
+
+Every partition output is driven from a flip-flop, and every input reaches a
+flip-flop through at most two gates. Each partition has ``clk``, ``rst_n``
+(already synchronized, one flop inside the partition), ``scan_en``,
+``scan_in[3:0]`` and ``scan_out[3:0]``. Each partition counts cycles from the
+first cycle out of reset; as all partitions leave reset together, their
+counts agree, and "even" and "odd" cycles below refer to that count.
+
+Handshakes between partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For ``desc`` and the scheduler's ``credit`` ports, ``ready`` is driven from a
+flop of the receiver. The sender registers ``ready`` once and may launch a
+transfer (``valid`` high, from a flop) in cycle *t* only if ``ready`` was high
+at its pins in cycle *t* − 2. Every cycle with ``valid`` high at the receiver's
+pins is a transfer, which the receiver must take. The receiver's skid buffer
+covers the transfers already launched when its ``ready`` falls: with the top's
+pipeline flops in both directions on ``desc``, that is three transfers.
+``dec`` has no ready; a slice takes every decision.
+
+Slice (``fas_slice``)
+~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  =====  ============================================================
+Port                Dir    Width  Function
+==================  =====  =====  ============================================================
+``host_*``          in/out        the host stream, as at the top
+``desc_valid``      out    1      descriptor of a closed frame
+``desc_dest``       out    8      destination
+``desc_slot``       out    5      slot holding the frame
+``desc_beats``      out    5      beats, 4 to 16
+``desc_half``       out    1      buffer half of the frame's first beat
+``desc_ready``      in     1      scheduler can take descriptors
+``dec_valid``       in     1      decision for a frame of this slice
+``dec_slot``        in     5      slot of the frame
+``dec_plane``       in     3      plane chosen
+``dec_seq``         in     16     sequence number
+``dec_start``       in     7      cycles from this decision at the pins to the first beat at ``beat_*``
+``beat_valid``      out    1      beat to the crossbar
+``beat_plane``      out    3      its plane
+``beat_sof``        out    1      first beat of a frame
+``beat_eof``        out    1      last beat of a frame
+``beat_data``       out    256    payload
+``beat_header``     out    64     header on the first beat; bits 30:29 are zero (the top fills them)
+``cfg_timeout``     in     10     ``TIMEOUT`` register
+``stat_packet``     out    1      pulse: a legal packet was accepted
+``stat_error``      out    1      pulse: a packet was dropped
+``stat_frame``      out    1      pulse: a frame closed
+``stat_backlog``    out    6      descriptors waiting in the slice
+==================  =====  =====  ============================================================
+
+A decision seen at the slice's ``dec_*`` pins in cycle *d* sends the frame's
+first beat at the ``beat_*`` pins in cycle *T* = *d* + ``dec_start``, and beat
+*j* in cycle *T* + 2\ *j*. The frame's phase is *T* mod 2. The slot is free
+for a new frame from the cycle after its last beat has been read from the
+buffer.
+
+The frame buffer is two halves of one beat a word (macros 0 and 1 the even
+half, 2 and 3 the odd half). Beat *j* of a frame whose first beat is in half
+*h* lies in half (*j* + *h*) mod 2, at word ``slot * 8 + j / 2``. Each half
+writes in even cycles and reads in odd cycles. The slice reads beat *j* in the
+odd cycle *T* + 2\ *j* − 3 for an even *T*, and *T* + 2\ *j* − 4 for an odd
+*T*. Then the two frames being sent read opposite halves in every read cycle
+whenever each frame obeys
+
+    *h* = *T*\ [1] XOR *T*\ [0]
+
+which the scheduler guarantees. The scheduler also guarantees
+``dec_start`` ≥ ``MIN_START``, and that frames of one slice on one phase do not
+overlap (a frame on a phase starts no earlier than two cycles after the
+previous frame's last beat on that phase).
+
+Scheduler (``fas_sched``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================  =====  =====  ============================================
+Port                          Dir    Width  Function
+============================  =====  =====  ============================================
+``descN_*``                   in            descriptor from slice ``N`` (through the top's flop)
+``descN_ready``               out    1      registered ready to slice ``N``
+``decN_*``                    out           decision to slice ``N`` (through the top's flop)
+``creditP_valid``             in     1      credit return from the top's intake
+``creditP_dest``              in     8
+``creditP_limit``             in     8
+``creditP_ready``             out    1      registered ready to the intake
+``cfg_weight``                in     64     weight of plane ``P`` in bits ``8P+7:8P``
+``stat_decision``             out    1      pulse: a decision was made
+``stat_refusal``              out    4      pulse on bit ``N``: slice ``N``'s head was refused for credit
+============================  =====  =====  ============================================
+
+The scheduler takes descriptors from the four slices' queues in round robin
+and keeps each slice's order. In its cycle *u* it decides for one descriptor;
+the decision is at the scheduler's pins in cycle *u* + 1 and at the slice's
+pins in cycle *d* = *u* + 2. For each plane *p* and each phase *f* of the
+descriptor's slice, it takes the earliest *T* ≥ max(*u* + 8, plane *p* free,
+phase *f* free) with *T*\ [0] = *f* and *T*\ [1] = *f* XOR ``half``. The delay of
+plane *p* is the least such *T* over both phases minus (*u* + 8). A plane is
+eligible when ``limit - consumed`` (modulo 256) is at least ``beats`` and the
+delay is below ``HORIZON``. The score is credit minus delay minus ``WEIGHT[p]``;
+the highest score wins, and ties go to the lower plane and then the lower phase.
+The decision books plane *p* and the phase until *T* + 2 ``beats``, debits
+``beats`` from the plane's credit, takes the destination's sequence number and
+adds one to it, and sends ``dec_start`` = *T* − *d*. A head with no eligible
+plane is refused, stays at the head, and is tried again.
+
+Credit returns, debits and sequence numbers live in SRAM words that hold
+several destinations. The scheduler never reads and writes one SRAM word at
+the same edge; it merges a credit return and a debit that meet on one word,
+delays a return that meets a read or another word's debit, and writes every
+return within 16 cycles of its reaching the head of its plane's queue. A head is refused at most a bounded
+number of times while other slices take the credit it waits for: after 8
+refusals, the scheduler holds other slices' frames to that destination until
+the head issues, for one such head at a time.
+
+A descriptor that reaches the head of its slice's queue is decided (or
+refused) within 4 cycles, and in the next cycle when no other slice competes
+and no earlier decision for the same SRAM words is in flight. From
+``desc_valid`` at the slice's pins (cycle c0) to the decision in the slice's
+input flop (cycle c7) that is 7 cycles without contention and at most 11 with
+it. The stages are: c1 the top's pipeline flop, c2 the scheduler's queue, c3
+read addresses at the SRAM pins, c4 SRAM data, scores and choice (cycle *u*),
+c5 decision at the scheduler's pins and write-back at the SRAM pins, c6 the
+top's pipeline flop and the SRAM write, c7 the slice's input flop.

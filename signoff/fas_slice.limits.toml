@@ -1,0 +1,26 @@
+# FAS slice partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "fclk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "sclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[power]
+macro_mw = { fakeram_256x128 = 4.0 }
