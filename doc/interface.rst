@@ -41,7 +41,7 @@ Top-level ports
 Port                        Dir    Width   Function
 ==========================  =====  ======  ==================================================
 ``clk``                     in     1       fabric clock, 850 MHz
-``rst_n``                   in     1       reset, active low, asynchronous to nothing (see Reset)
+``rst_n``                   in     1       reset, active low, asynchronous, synchronized inside (see Reset)
 ``hostN_valid``             in     1       beat present
 ``hostN_data``              in     256     beat payload
 ``hostN_sop``               in     1       first beat of a packet
@@ -180,7 +180,7 @@ Restart
 ~~~~~~~
 
 ``planeP_restart`` is high in reset and for ``RESTART_CYCLES`` cycles after
-the ports become ready. While it is high the plane adapter must drop any frame
+the host ports become ready (see Reset for the cycle numbers). While it is high the plane adapter must drop any frame
 that it has partly received, zero its count of beats received for every
 destination, withdraw any credit return it holds, and tell the egress to
 expect sequence number 0 next for every destination. After it falls, the
@@ -199,7 +199,11 @@ change nothing. Writes have no wait state. Reads have one wait state, and
 register at the end of its data phase, and a read in the next transfer sees the
 new value. Writes to read-only registers are ignored with an OKAY response.
 ``hreadyout`` is low in reset, so a transfer that meets the reset waits and is
-not taken until the ports are ready.
+not taken until the ports are ready. A transfer whose data phase meets the
+reset completes after it with OKAY; a write then has no effect and a read
+returns zero. Note that the AHB-Lite protocol expects a slave to hold
+``hreadyout`` high while the bus itself is in reset; this slave holds it low
+while the FAS alone is in reset, because it must not take a transfer then.
 
 =======  ================  ====  ======================  =======================================================
 Offset   Name              Type  Reset                   Contents
@@ -216,9 +220,9 @@ Offset   Name              Type  Reset                   Contents
 0x0B8    ``BACKLOG``       RO    0                       byte ``N``: descriptors waiting in slice ``N``
 =======  ================  ====  ======================  =======================================================
 
-Counters are 32 bits, wrap, and read the value they held at the end of the
-address phase. Unlisted offsets below 0x100 read as zero with OKAY;
-addresses from 0x100 up are errors. A weight written while a decision reads
+Counters are 32 bits, wrap, and read the value they hold in the wait state
+of the read. Unlisted offsets below 0x100 read as zero and ignore writes, with
+OKAY. Addresses from 0x100 up are errors. A weight written while a decision reads
 it gives that decision either the old or the new weight; it applies to every
 decision made from the fourth cycle after the write's data phase.
 
@@ -227,12 +231,19 @@ Reset
 
 ``rst_n`` enters a two-flop synchronizer and then a pipeline to every
 partition and to the top's own logic, so all of them leave reset in the same
-cycle. Let edge *E* be the first at which the synchronizer's first stage
+cycle. ``rst_n`` must stay low across at least two rising
+edges of ``clk``. Let edge *E* be the first at which the synchronizer's first stage
 samples ``rst_n`` high. The logic is out of reset from cycle *E* + 5, and
-``hostN_ready``, ``creditP_ready`` and ``ahb_hreadyout`` can be high from cycle
-*E* + ``RESET_LATENCY``. When ``rst_n`` falls, every ready output is low from
-the cycle before the logic enters reset, so no port takes a transfer in the
-cycle at which its logic is reset. Every register of the block, counters and
+``hostN_ready`` and ``ahb_hreadyout`` can be high from cycle
+*E* + ``RESET_LATENCY``. ``planeP_restart`` is low and ``creditP_ready`` can be
+high from cycle *E* + 22.
+
+Let edge *F* be the first at which the synchronizer's first stage samples
+``rst_n`` low. Every ready output is low from cycle *F* + 5, ``planeP_restart``
+is high from cycle *F* + 5, and the logic is reset at edge *F* + 6 and at every
+edge after it while the reset lasts. A transfer seen in cycle *F* + 4 is taken
+by logic that is not yet in reset, and none seen in cycle *F* + 5 or later is
+taken, so no port takes a transfer while the logic behind it is in reset. Every register of the block, counters and
 configuration included, returns to its reset value. A reset of this block
 alone, while the hosts, adapters and management fabric keep running, drops
 every packet and frame in progress; the host must start its next packet with
@@ -264,8 +275,11 @@ flop of the receiver. The sender registers ``ready`` once and may launch a
 transfer (``valid`` high, from a flop) in cycle *t* only if ``ready`` was high
 at its pins in cycle *t* − 2. Every cycle with ``valid`` high at the receiver's
 pins is a transfer, which the receiver must take. The receiver's skid buffer
-covers the transfers already launched when its ``ready`` falls: with the top's
-pipeline flops in both directions on ``desc``, that is three transfers.
+covers the transfers already launched when its ``ready`` falls. With the top's
+pipeline flops in both directions on ``desc``, a receiver whose ``ready`` is low
+from cycle *r* can still see transfers in cycles *r* to *r* + 3 (four). On the
+scheduler's ``credit`` ports, which have no pipeline flop, it is two (*r* and
+*r* + 1).
 ``dec`` has no ready; a slice takes every decision.
 
 Slice (``fas_slice``)
@@ -355,19 +369,27 @@ plane is refused, stays at the head, and is tried again.
 
 Credit returns, debits and sequence numbers live in SRAM words that hold
 several destinations. The scheduler never reads and writes one SRAM word at
-the same edge; it merges a credit return and a debit that meet on one word,
+the same edge. It merges a credit return and a debit that meet on one word,
 delays a return that meets a read or another word's debit, and writes every
-return within 16 cycles of its reaching the head of its plane's queue. A head is refused at most a bounded
-number of times while other slices take the credit it waits for: after 8
-refusals, the scheduler holds other slices' frames to that destination until
-the head issues, for one such head at a time.
+return within 16 cycles of its reaching the head of its plane's queue. While a
+plane's queue holds returns, one of them is written at least every 8 cycles,
+as fast as a plane may send them. A head
+that keeps being refused for credit while other slices take the credit it
+waits for is protected: after 8 refusals, the scheduler holds other slices'
+frames to that destination until the head issues, for one such head at a time.
 
-A descriptor that reaches the head of its slice's queue is decided (or
-refused) within 4 cycles, and in the next cycle when no other slice competes
-and no earlier decision for the same SRAM words is in flight. From
-``desc_valid`` at the slice's pins (cycle c0) to the decision in the slice's
-input flop (cycle c7) that is 7 cycles without contention and at most 11 with
-it. The stages are: c1 the top's pipeline flop, c2 the scheduler's queue, c3
-read addresses at the SRAM pins, c4 SRAM data, scores and choice (cycle *u*),
-c5 decision at the scheduler's pins and write-back at the SRAM pins, c6 the
-top's pipeline flop and the SRAM write, c7 the slice's input flop.
+A descriptor that reaches the head of its slice's queue, and shares no
+sequence word with another descriptor in flight or at a head, is decided (or
+refused) within 4 cycles, and in the next cycle when no other slice competes.
+From ``desc_valid`` at the slice's pins (cycle c0) to the decision in the
+slice's input flop (cycle c7) that is 7 cycles without contention and at most
+11 with contention from the other slices. Descriptors that share a sequence
+word are spaced by the hazard rule and can wait longer: four descriptors to
+destinations 8 to 11 from the four slices in one cycle put the last decision
+in its slice's input flop at c0 + 12. The requirements bound only the
+uncontended case.
+
+The stages are: c1 the top's pipeline flop, c2 the scheduler's queue, c3 read
+addresses at the SRAM pins, c4 SRAM data, scores and choice (cycle *u*), c5
+decision at the scheduler's pins and write-back at the SRAM pins, c6 the top's
+pipeline flop and the SRAM write, c7 the slice's input flop.

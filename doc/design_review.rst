@@ -1,0 +1,211 @@
+FAS design review
+=================
+
+The plan was reviewed before design work by working concrete cases through
+it. Every fault below was shown with such a case, and the plan was then fixed
+as stated. R17 and R18 came later, from the cycle model and occupancy chains
+used for sizing in the specification, and are still open.
+
+Bench runs are named by their plusargs on the top-level testbench. The last
+column names the test or run that covers each fault. It does not say that the
+run passes. Coverage that does not exist yet is marked "not built yet".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The host port carried no packet length. A frame for one destination
+       holds 12 beats when a packet for it starts. A 4-beat packet fits and a
+       5-beat one does not, but the slice would learn the length only at the
+       fifth beat, after writing beats 12 to 15.
+     - high
+     - ``len[3:0]`` (beats minus one) comes with ``sop`` on every host port.
+       Packets whose ``eop`` disagrees with ``len``, or whose length is
+       outside 4 to 16, are dropped and counted.
+     - ``test=lengths`` (packets that just fit and just miss a frame),
+       ``test=length_field`` (wrong ``len``)
+   * - R2
+     - Port 0 sends 5-beat packets to new destinations back to back. With one
+       address for all four macros each packet needs three writes at one
+       every two cycles, 6 cycles for 5 beats, which is 0.83 beat a cycle
+       against 0.919. Reads lose the same half words.
+     - high
+     - Each macro pair is a half of one beat a word, with its own address and
+       enables. A frame's starting half is chosen when it opens, and a write
+       queue per half and read-ahead per phase absorb collisions.
+     - ``test=workload`` and ``test=lengths``, which print the accepted rate
+       of every port
+   * - R3
+     - 4-beat packets to destinations 0 to 31 fill 32 contexts, and the packet
+       for destination 32 waits for the timeout of destination 0. At a
+       timeout of 1,000 cycles the port carries about 13%. A timeout of 0
+       closes a frame one cycle after it opens and splits its packet.
+     - high
+     - A packet for a new destination that finds every context in use closes
+       the oldest open frame at once. The timer acts only between packets,
+       and the timeout's range and reset value are specified.
+     - ``test=contexts`` (more destinations than contexts at full rate),
+       ``test=timeout`` (timeout 0 and maximum)
+   * - R4
+     - A clearing sweep of 128 cycles after reset drops 15 of 16 returns from
+       a plane that sends its first limits every 8 cycles, and those pairs
+       keep a limit of 0. With credit on planes 0 and 1 only, 22 debits in a
+       row hold credit SRAM 0's write port, and a one-entry intake
+       overflows.
+     - high
+     - A valid bit per SRAM word replaces the sweep. Each credit port gets a
+       registered ready, low in reset and when its FIFO of 4 is full. A
+       return that has waited 4 cycles takes its two planes out of the next
+       choice.
+     - ``test=credit_early`` (returns from the first cycle after reset),
+       ``test=two_planes`` (credit on two planes, no return lost)
+   * - R5
+     - Slice 0 alone has 16-beat frames waiting. The eleventh decision takes
+       plane 2 with a plane delay of 55, but both of the slice's phases are
+       booked, so the start is 150, which does not fit in ``dec_start``. A
+       plane free by its own delay can also be booked in a cycle in which the
+       slice cannot send.
+     - high
+     - The delay of a plane counts until the plane and one of the slice's
+       phases are free at the same parity, and the horizon of 64 cycles
+       applies to that delay.
+     - ``test=backlog16``, and the bench's assertions that no plane gets
+       beats in consecutive cycles and no slice sends two beats in a cycle
+   * - R6
+     - A pipeline flop added at layout on slice 3's decision path alone moves
+       its beats onto its other phase, which is already booked, and next to
+       another slice's beat on the same plane. A flop on the descriptor path
+       and its ready overruns a skid buffer of two.
+     - medium
+     - The top has exactly one pipeline flop in each direction on every
+       slice's descriptor and decision paths, fixed in the RTL. Latency is 7
+       cycles, and skid buffers are sized from the real round trip.
+     - the top RTL's latency assertions (descriptor to decision) on all four
+       slices
+   * - R7
+     - Slices of "90 x 170" in a column of four gave 692 um, or 372 um read
+       the other way, against a die 350 um tall. The 200 um between the
+       slices and the scheduler held only wires, a plain channel far wider
+       than 10 um.
+     - high
+     - Slices are 170 um wide and 90 um tall, the southern two mirrored (MX).
+       The die is about 340 x 380 um, and the scheduler abuts the slice
+       column within 10 um at mid-height.
+     - the floorplan check in CI (outline, partition spacing, pin sides,
+       macro orientation) and the layout picture
+   * - R8
+     - With one feed point per 50 um bump, the scheduler's 10 mW of SRAM plus
+       its logic over 85 x 85 um (about 1.9 W/mm²) gives about 3.3% of drop at
+       the top alone, against a top share of 2%.
+     - high
+     - The top is fed through via patches the size of a 16 um pad on a 50 um
+       pitch, and the 3% is split as 2.5% at the top and 0.5% in each
+       partition.
+     - signoff's ir check at each level, and the flat drop script that adds
+       the levels (not built yet)
+   * - R9
+     - A scripted trunk leaves gated branches unbalanced by up to 84 ps. A
+       slice beat flop clocked 30 ps early, launching into a gated plane flop
+       clocked 84 ps late, sees 114 ps of skew against 100 ps.
+     - medium
+     - The crossbar output flops are not gated. Clock gates are used only
+       inside the partitions, and the trunk splits late so that most of the
+       insertion is shared.
+     - the flat timing and clock reports across both levels, at every corner
+       (not built yet)
+   * - R10
+     - At one beat a cycle per port every plane and slice phase must be busy
+       in every cycle, so a slot lost once never comes back and the
+       sustained test has no slack.
+     - medium
+     - The workload offers 200G (0.919 beat a cycle) on each port. It prints
+       the accepted host beats a cycle of all four ports (at least 3.67) and,
+       in a window in which every slice has descriptors waiting, the
+       decisions a cycle (1.0).
+     - ``test=workload``, FIGURE lines ``host_beats_per_cycle`` and
+       ``decisions_per_cycle``, both goals of the top
+   * - R11
+     - With ``CONTEXTS`` = 32 and a long timeout, open frames can take all 32
+       slots. Every new packet then waits for a sent frame to free its slot,
+       so the slice hangs, or runs at about a quarter of its rate.
+     - high
+     - Open frames are limited to ``min(CONTEXTS, SLOTS - SLOT_RESERVE)``
+       with a reserve of 8. ``host_ready`` never falls for lack of a slot
+       inside a packet.
+     - ``test=contexts``, ``test=timeout`` (maximum timeout)
+   * - R12
+     - Odd-length packets appended to frames that start in the same half put
+       most writes into that half, and its write queue overflows (beats
+       lost). The two frames being sent can also want that half in the same
+       read cycle, so a booked beat is missing.
+     - high
+     - The write queues lower ``host_ready`` when nearly full. The scheduler
+       books starts through the rule *h* = *T*\ [1] XOR *T*\ [0], so the two
+       phases of a slice always read opposite halves.
+     - ``test=lengths``, and the scheduler's own assertions
+   * - R13
+     - A long frame waits for credit while short frames from other slices to
+       the same destination keep taking it, so it can wait forever.
+     - medium
+     - After 8 refusals of one head, other slices' frames to its destination
+       are held until it issues, for one such head at a time.
+     - ``test=starve``
+   * - R14
+     - The hazard check compared destinations, but the two-port SRAMs collide
+       on whole words (sequence words hold 4 destinations, credit words 2).
+       A credit return could also write a word in the cycle it was read.
+     - high
+     - The hazard is checked on words at the write edge. Returns are held off
+       words being read and merge with debits to the same word. The SRAM
+       models return X on a collision.
+     - ``test=collisions``, and the Murphi models (``make model``)
+   * - R15
+     - A reset of the block alone cleared the consumed counts and sequence
+       numbers, while the plane adapters kept their absolute limits and the
+       egress kept its series. Credits and order then disagree at the two
+       ends.
+     - high
+     - ``planeP_restart`` handshake. The adapters zero their counts and drop
+       partial frames, and the egress restarts at sequence 0. Credit ready
+       stays low until the restart ends.
+     - ``test=reset``, with adapters that keep running through the reset
+   * - R16
+     - Port budgets had no clock reference, and the clock pin cannot serve,
+       because the insertion behind it is not known to the neighbours.
+     - medium
+     - Budgets count from the mean clock arrival at the port registers. The
+       integration notes publish that latency for each corner, with its
+       tolerance, as a requirement on neighbouring clocks.
+     - the flat timing and clock reports (not built yet). The latency figures
+       come from the clock tree (not built yet).
+   * - R17
+     - Back-to-back 5-beat packets to new destinations at 0.919 beat a cycle.
+       To balance writes the slice gives consecutive frames alternate
+       halves, and the two phases take alternate frames, so each phase sees
+       one half only. The rule of R12 then puts every start on that phase
+       2 cycles after the previous frame's end. A slice carries 10 beats in
+       12 cycles, 0.833 beat a cycle, and 7-, 9- and 11-beat frames give
+       0.875, 0.900 and 0.917. The sizing cycle model gives the same rates.
+     - high
+     - Open. Booking on the phase's parity alone restores the full rate in the
+       cycle model, but then the read side needs another way to keep the two
+       frames on opposite halves. The fix needs its own review.
+     - ``test=lengths`` with 5-beat packets at 200G would show it
+   * - R18
+     - Packets of 4 to 16 beats, each to a new destination, with
+       ``CONTEXTS`` = 24 and a timeout long enough that 24 frames stay open.
+       Booking delays reach the horizon and closed frames hold their slots
+       for up to 108 cycles, so the reserve of 8 runs out. ``host_ready`` is
+       low in 2% of cycles and each port carries 0.901 beat a cycle.
+     - medium
+     - Open. A reserve of 14 keeps the full rate in the cycle model.
+       ``CONTEXTS`` = 16 gives a reserve of 16 with no other change, and is
+       proposed for the choice made after the first synthesis.
+     - none yet. A workload run with mixed lengths at the maximum timeout
+       would cover it.

@@ -1,0 +1,192 @@
+FAS integration notes
+=====================
+
+The FAS is delivered as one hard block of about 340 x 380 um, placed four
+times in the fabric chip. Each copy takes four 200G host ports on its west
+edge and drives eight 100G planes on its east edge, with one clock, one reset
+and a management slave on its south edge. The behaviour at every port is
+given in the interface specification. These notes cover what the chip around
+the block must provide and what it gets.
+
+Ports and edges
+---------------
+
+================================  =====  =========  ===============================================
+Ports                             Edge   Direction  Neighbour
+================================  =====  =========  ===============================================
+``host0_*`` to ``host3_*``        west   in, out    MAC, one block away, port 0 at the south
+``plane0_*`` to ``plane7_*``      east   out        plane adapters at the die edge, plane 0 at the
+                                                    south
+``credit0_*`` to ``credit7_*``    east   in, out    the same adapters, each port beside its plane
+``ahb_*``                         south  in, out    management fabric, across the die
+``clk``, ``rst_n``                south  in         chip clock and reset, clock near the middle
+``scan_en``, ``scan_*``           south  in, out    chip scan controller
+================================  =====  =========  ===============================================
+
+Every output is driven from a flip-flop, except ``scan_out`` in shift mode.
+``planeP_restart`` belongs to its plane's group and ``creditP_ready`` goes to
+the same adapter as the plane's data.
+
+Clock
+-----
+
+``clk`` is the only clock. It runs at 850 MHz (1176 ps) in functional mode
+and at up to 100 MHz in scan shift. There is no asynchronous domain and no
+clock output.
+
+The port budgets below count from the mean arrival of ``clk`` at the block's
+port registers, not from the ``clk`` pin. The chip must therefore deliver the
+clock of every neighbouring register so that it arrives at the same time as
+the block's own port registers, within the tolerance below. Any difference
+comes straight out of the budget on that side.
+
+=================  ==================================  ===========
+Corner             Mean latency, ``clk`` pin to port   Tolerance
+                   registers
+=================  ==================================  ===========
+SS, 0.63 V, 100 C  not measured yet                    ±30 ps
+TT, 0.7 V, 25 C    not measured yet                    ±30 ps
+FF, 0.77 V, 0 C    not measured yet                    ±30 ps
+=================  ==================================  ===========
+
+The latencies will be taken from the routed clock tree, which is not built
+yet. The tolerance is the spread allowed between port registers and their
+mean inside the block. The insertion budget at the slow corner is at most
+595 ps from the pin to any register or SRAM clock pin.
+
+Port budgets
+------------
+
+Each budget is the part of the 1176 ps cycle that the outside may use. An
+input budget is the latest arrival at the pin after the mean clock arrival,
+and an output budget is the time the neighbour needs after the pin. The
+minimum is 0 ps for every port, so a neighbour must not change an input
+before the mean clock arrival, and the block holds its outputs until then.
+
+==========================================  =======  =======  ==============================
+Ports                                       Input    Output   Reason
+==========================================  =======  =======  ==============================
+``hostN_*`` in, ``hostN_ready``             530 ps   530 ps   the MAC is one block away
+``planeP_*`` (``restart`` included)                  590 ps   adapters at the die edge
+``creditP_*`` in                            470 ps
+``creditP_ready``                                    590 ps   goes to the plane's adapter
+``ahb_*``                                   640 ps   640 ps   the fabric is across the die
+``scan_*`` in shift mode                    5000 ps  5000 ps  half the shift period
+==========================================  =======  =======  ==============================
+
+The block's constraints take every input as driven by a
+``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. A neighbour that
+drives more weakly or loads more heavily takes the difference from its own
+share. ``rst_n`` is asynchronous and has no budget. ``scan_en`` is held at 0
+in functional mode.
+
+Reset
+-----
+
+``rst_n`` is active low and may rise and fall at any time. It enters a
+two-flop synchronizer inside the block, and the block's reset follows a fixed
+number of cycles later, so ``clk`` must run through reset. The reset is seen
+when the synchronizer samples ``rst_n`` low at a rising edge of ``clk``, so
+the chip should keep it low for at least two cycles. The exact cycle numbers
+are in the interface specification.
+
+The block can be reset alone while the MACs, adapters and management fabric
+keep running. It then behaves as follows.
+
+* Every ready output falls before the logic enters reset, so no port takes a
+  transfer while the logic behind it is in reset.
+* Every packet and frame in progress is dropped, and each host starts its
+  next packet with ``sop``.
+* Every register returns to its reset value, counters and configuration
+  included, and software must write the timeout and plane weights again.
+* Sequence numbers, credit limits and consumed counts restart from zero.
+
+Restart of the planes
+~~~~~~~~~~~~~~~~~~~~~
+
+Because the scheduler forgets its credits and sequence numbers, each plane
+adapter and the egress behind it must start again with it. ``planeP_restart``
+is high through reset and for a fixed number of cycles after the host ports
+become ready. While it is high, the adapter must:
+
+* drop any frame that it has partly received,
+* zero its count of beats received for every destination,
+* withdraw any credit return that it holds,
+* tell the egress to expect sequence number 0 next for every destination.
+
+``creditP_ready`` stays low until ``planeP_restart`` falls. The adapter then
+sends its limits afresh, counted from zero, and both ends agree without the
+adapter being reset.
+
+Management slave in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ahb_hreadyout`` is low while the block is in reset. A transfer that meets the
+reset waits in its data phase and is not taken until the ports are ready, so
+the management fabric's bus is held for that time. A transfer in the first
+cycle after reset ends sees the registers at their reset values. Other
+slaves on a shared bus are not affected as long as the bus only looks at the
+selected slave's ``hreadyout``.
+
+Credit rules for adapters
+-------------------------
+
+* A return carries an absolute limit for one destination on the adapter's
+  plane, in beats, modulo 256. It is the number of beats for that destination
+  that the adapter will have accepted since the last restart.
+* A limit never moves backwards, and the limit minus the beats received stays
+  within 0 to 255.
+* A return is transferred in a cycle in which ``creditP_valid`` and
+  ``creditP_ready`` are both high. Returns for one destination take effect in
+  the order they were sent, and none is lost.
+* In normal operation an adapter sends at most one return every 8 cycles. The
+  port takes one in every cycle while its queue of 4 has room, so a burst
+  after a restart is accepted at the rate the queue drains.
+* The block sends a frame on a plane only where the destination's credit
+  covers all its beats. A plane receives at most one beat in any two cycles,
+  and one frame at a time.
+
+Scan
+----
+
+The block has four scan chains. Chain *i* runs from ``scan_in[i]`` through
+the four slices, the scheduler and the top's own registers to
+``scan_out[i]``. With ``scan_en`` at 1 the chains shift at up to 100 MHz on
+``clk``. Clock gates inside the block are enabled while ``scan_en`` is high.
+The chain lengths will be known after stitching, which has not been run yet.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its grid is on M8 and M9, and
+it expects to be fed on M9 through via patches the size of a 16 um pad on a
+50 um pitch, about 7 by 8 for each net, with the ``VSS`` patches half a pitch
+from the ``VDD`` ones. The static IR-drop limit of
+3% per rail is measured from those patches and split as 2.5% in the top
+level and 0.5% in each partition, which is 21 mV at the typical 0.7 V. Drop
+in the chip's grid above the patches is not part of that share.
+
+The SRAM power is 4 mW per ``fakeram_256x128`` and 2 mW per two-port macro,
+74 mW in all. These are the specification's estimates. The block's total
+power at the workload's activity and its measured drop have not been computed
+yet.
+
+Hand-off views
+--------------
+
+``make`` builds the views below from the routed databases. None of them has
+been built yet.
+
+=============  ===================================================
+View           Contents
+=============  ===================================================
+GDS            the block's layout, partitions merged
+LEF            abstract with pins, obstructions and supply pins
+Liberty        one timing view per corner (SS, TT and FF)
+netlist        the routed gate-level netlist of every level
+SPEF           extracted parasitics per corner, for flat timing
+SDC            constraints of the functional and shift modes
+=============  ===================================================
+
+The Liberty views time the SRAMs through the kit's typical-only models with a
+10% derate, so their SRAM arcs are estimates.

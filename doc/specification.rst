@@ -1,0 +1,591 @@
+Mevagissey-FAS specification
+============================
+
+The frame aggregator and plane sprayer (FAS) sits in the ingress of a fabric
+chip, which carries four of them. Each FAS takes four 200G host ports, packs
+their packets into frames per destination and sprays the frames over eight
+100G fabric planes. Every frame carries a sequence number for its destination,
+so the egress at the far end can put the frames of one destination back in
+order. The block is built in ASAP7 at 850 MHz as a two-level hierarchy: four
+copies of one slice partition, one scheduler partition and a top that holds
+the crossbar, the credit intake and the register slave.
+
+What is seen at the ports and registers, cycle by cycle, is in the interface
+specification. This document explains how the block does it, and derives its
+sizes, budgets and margins.
+
+Levels and names
+----------------
+
+=========  =============  ============================  ================  ======================================
+Level      Module         Placed                        Cells (estimate)  Macros
+=========  =============  ============================  ================  ======================================
+slice      ``fas_slice``  ``u_slice0`` to ``u_slice3``  20,000            4 x ``fakeram_256x128`` (single port)
+scheduler  ``fas_sched``  ``u_sched``                   19,000            1 x ``fakeregfile_64x64`` and
+                                                                          4 x ``fakeregfile_128x64`` (two port)
+top        ``fas_top``    the die                       14,000 (own)      none
+=========  =============  ============================  ================  ======================================
+
+The 21 SRAMs have 26 clock pins, because every two-port macro has a read and a
+write clock. SRAMs, clock gates and synchronizers are instantiated through the
+wrappers ``fas_sram_*``, ``fas_clock_gate`` and ``fas_sync``. The kit has no
+usable simulation model for the two-port macros, so we write our own with the
+LEF's pin names. Timing through the SRAMs rests on the kit's typical-only
+views, so every SRAM timing figure is an estimate.
+
+Clock ``clk``, reset ``rst_n`` (active low) and four scan chains exist at every
+level. The SDC clock is ``fclk`` (1176 ps) in mode ``func`` and ``sclk``
+(10 ns) in mode ``shift``.
+
+The size parameter ``CONTEXTS`` (open-frame contexts per slice) is set after
+the first synthesis, between 16 and 24. RTL freeze has not been declared, and
+the outline is fixed only then.
+
+Data flow
+---------
+
+Slice
+~~~~~
+
+A slice takes one host port as a 256-bit valid/ready beat stream. A packet is
+4 to 16 beats, and its destination and length come with its first beat. At
+that beat the destination is looked up in the context table, which holds the
+open frames. A packet that fits in its destination's open frame is appended.
+Otherwise the open frame closes and the packet opens a new frame. A frame also
+closes at 16 beats, and when it has been idle longer than the timeout
+register. The timer acts only between packets, so a frame never closes in the
+middle of a packet.
+
+Frames are kept in a buffer of four ``fakeram_256x128``. Macros 0 and 1 form
+the even half and macros 2 and 3 the odd half, so each half stores one beat a
+word, and each half has its own address and enables. A slot is 8 words in each
+half, that is 16 beats, and the 256 words give 32 slots. A frame owns one slot
+from the moment it opens until its last beat has been read. Beat *j* of a frame
+lies in half (*j* + *h*) mod 2, where the starting half *h* is chosen when the
+frame opens to keep the write load of the two halves balanced. Both halves
+write in even cycles and read in odd cycles. A short write queue per half
+absorbs the cycles in which two beats want the same half, and lowers
+``host_ready`` when it is nearly full.
+
+The number of open frames is limited to
+``OPEN_LIMIT = min(CONTEXTS, SLOTS - SLOT_RESERVE)``, which is at most 24, so
+that closed frames waiting for their decision always have slots to move
+through. When a packet for a new destination finds ``OPEN_LIMIT`` frames open,
+the oldest one closes at once. ``host_ready`` falls between packets when fewer
+than two slots are free, and never inside a packet for lack of a slot.
+
+A closed frame's slot number enters a ring of 32 entries, one per slot, and
+its descriptor (destination, slot, beats, starting half) is offered to the
+scheduler in the order the frames closed. The
+decision that comes back names the plane, the sequence number and a start
+delay. The slice then reads the frame and sends one beat every second cycle
+to the crossbar, with the 64-bit header on the first beat. Since the output
+runs at one beat a cycle, the slice carries two frames at once, one in even
+and one in odd cycles. We call these the slice's two phases.
+
+Scheduler
+~~~~~~~~~
+
+The scheduler takes one descriptor a cycle from the four slices in round
+robin, keeping each slice's order. Each slice has a queue of 8 descriptors in
+the scheduler (sized below). For every frame it reads the destination's
+sequence number and the credit of all eight planes, picks a plane, debits it
+and returns the decision.
+
+The sequence SRAM (``fakeregfile_64x64``) holds four 16-bit sequence numbers a
+word, addressed by ``dest[7:2]``. Credit SRAM *k* (``fakeregfile_128x64``)
+holds planes 2\ *k* and 2\ *k* + 1, addressed by ``dest[7:1]``, so one word
+carries an 8-bit limit and an 8-bit consumed count for two destinations on two
+planes. One read of the four credit SRAMs gives all eight planes of one
+destination. A valid bit per word, kept in flops, marks the words written since
+reset. An unwritten word reads as zero and is first written with the full
+mask, so no clearing sweep is needed and every port is ready in the first
+cycle after reset.
+
+=====  =============================================================
+Edge   Stage
+=====  =============================================================
+c0     descriptor leaves the slice's output flop
+c1     descriptor in the top's pipeline flop
+c2     descriptor in the scheduler's queue
+c3     arbitration and hazard check, read addresses at the SRAM pins
+c4     SRAM data, scores, plane choice and debit (cycle *u*)
+c5     decision at the scheduler's pins, write-back at the SRAM pins
+c6     decision in the top's pipeline flop, SRAM written
+c7     decision in the slice's input flop
+=====  =============================================================
+
+That is 7 cycles from descriptor to decision, against the 11 allowed. A frame
+sees the debit of the previous frame to its destination three cycles after
+that frame issued, and decisions for other destinations issue once a cycle.
+The hazard check works on whole SRAM words rather than destinations, since
+the sequence words hold four destinations and the credit words two. A credit
+return is written only into the limit byte and a debit only into the consumed
+byte. When they meet on one word they merge, and a return is held off a word
+that is being read.
+
+For each frame the scheduler looks at every plane and both phases of the
+slice, and finds the earliest start at which the plane and a phase are both
+free. The start must also fit the frame's starting half, through the rule
+*h* = *T*\ [1] XOR *T*\ [0], which makes the two frames of a slice always read
+opposite halves of the buffer. The exact rule is in the interface
+specification. A plane is eligible when its credit
+(limit minus consumed, modulo 256) covers the frame and its delay is under the
+horizon of 64 cycles. The score is credit minus delay minus the plane's
+weight, and the best score wins. The decision books the plane and the phase
+until *T* + 2 x beats, so no plane ever gets beats in two consecutive cycles.
+
+A head that no plane can take is refused and retried. After 8 refusals of one
+head, other slices' frames to that destination are held until it issues, for
+one such head at a time.
+
+The sequence and credit pipeline is a protocol that the egress depends on for
+order, so it is model-checked in Murphi (``make model``). The protocol models
+document gives what the models cover and what they leave out.
+
+Top
+~~~
+
+The crossbar is an AND-OR multiplexer of 323 bits (valid, sof, eof, data and
+header) for each plane, selected by each slice's ``beat_valid`` and
+``beat_plane``, into output flops beside the plane pins on the east edge. Each
+slice's beat bus is 326 bits, and every bit reaches all eight planes. The top
+also holds one pipeline flop in each direction on every slice's descriptor and
+decision paths, the credit intake and the AHB-Lite register slave. The intake
+registers each credit port into a FIFO of 4 returns and drives its ready from
+a flop.
+
+Throughput
+----------
+
+A 200G port carries 200 / (256 x 0.85) = 0.919 beat a cycle at 256 bits and
+850 MHz. Four ports offer 3.68 beats a cycle.
+
+================================  ==========  =========  ======
+Resource                          Capacity    Offered    Margin
+================================  ==========  =========  ======
+decisions, 4-beat frames          1.0         0.92       8%
+planes (8 at one beat in two)     4.0 beats   3.68       8%
+slice output (two phases)         1.0 beat    0.919      8%
+frame buffer writes (two halves)  1.0 beat    0.919      8%
+================================  ==========  =========  ======
+
+Frames of more than 4 beats need fewer decisions. A plane at one beat every
+second cycle carries 0.5 x 217.6 = 108.8 Gb/s, and the header travels beside
+the payload, so a 100G plane is not the limit.
+
+The 8% must also absorb the gaps that booking leaves. The half rule above ties
+every start to one residue of *T* modulo 4. A frame can therefore follow the
+previous frame on its phase without a gap only if its half matches. When
+frames of odd length alternate halves, as the write side needs, each frame on
+a phase costs 2 more cycles, and a slice carries 2\ *B* / (2\ *B* + 2) beats
+a cycle for *B*-beat frames. That is 0.833 for 5 beats, 0.875 for 7, 0.900 for 9 and
+0.917 for 11, all below 0.919. A cycle model of the booking rule (described
+under Sizing) gives exactly these rates. Even lengths lose nothing, and
+lengths mixed uniformly from 4 to 16 beats keep the full rate when the slots
+allow it. This is open in the design review (R17).
+
+Sizing
+------
+
+Method
+~~~~~~
+
+We size the buffers with the occupancy chain of *Pixel readout Markov
+occupancy model* (section III, Modeling of the architecture). The
+occupancy of a buffer is a chain of states 0 to *N*. In a cycle it goes up with
+the arrival probability *b* and down with the release probability *d*, and
+overflow is the transition out of the full state *N*, with probability
+*b* x *v*\ :sub:`N` a cycle, where *v* is the stationary distribution. Where
+two processes interact, the paper joins them in one chain. The *Pixel readout
+architectures* slides (Barrel optimal depth, and Efficiencies) add that the
+mean input rate must stay below the output rate, and the depth only has to
+absorb its fluctuations. In our case an overflow loses nothing, because every
+buffer has a ready signal, but it costs throughput.
+
+The rates come from the workload that stresses the slots most: every port at
+0.919 beat a cycle, 4-beat packets, every packet a new destination, and a
+timeout longer than ``OPEN_LIMIT`` packet times, so that ``OPEN_LIMIT`` frames
+stay open and every new packet pushes out the oldest open frame. A frame then
+closes at every packet start, *b* = 0.919 / 4 = 0.230 a cycle.
+
+A closed frame holds its slot from its close until its last beat is read. For
+4-beat frames the hold is made up as follows (mean, in cycles).
+
+=============================================  =====
+Step                                           Cycles
+=============================================  =====
+close to descriptor at the output flop (c0)    1
+c0 to the decision cycle *u* (c4)              4
+round-robin wait                               0.5
+*u* to the earliest start (2 + ``MIN_START``)   8
+booking delay                                  1.8
+first beat to slot free (4 beats)              3.5
+total                                          18.8
+=============================================  =====
+
+The round-robin wait and the booking delay come from a cycle model of the four
+slices and the scheduler, written for this sizing. All figures in this section
+are model results, not measurements of the RTL. It follows the booking rule
+of the interface specification, with ample credit, and leaves out the SRAM
+word hazards. Over three seeds of 400,000 cycles each it measured a mean hold
+of 18.8 cycles and a longest of 25.
+
+Slots and slot reserve
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 32 slots are what the four macros hold. Their 256 words of two beats make
+512 beats, or 32 slots of 16. With ``OPEN_LIMIT`` = 24 the closed frames have
+the remaining 8 slots (``SLOT_RESERVE``). ``host_ready`` falls when fewer than
+two slots are free, so the full state is 7 closed frames.
+
+The chain in the paper's form, with *b* = 0.230 and each of *n* closed frames
+released with probability 1/18.8 a cycle, gives the following.
+
+=======  ==========  ======  ======================  ==================  =======================
+Reserve  Full state  States  P(full), packets held   Overflow a cycle    Mean cycles to overflow
+=======  ==========  ======  ======================  ==================  =======================
+8        7           8       0.115                   2.7e-2              128
+12       11          12      4.9e-3                  1.1e-3              1,975
+16       15          16      3.4e-5                  7.8e-6              2.2e5
+18       17          18      1.6e-6                  3.6e-7              4.5e6
+20       19          20      5.1e-8                  1.2e-8              1.3e8
+=======  ==========  ======  ======================  ==================  =======================
+
+Read as it stands, this chain asks for a reserve of 18 to 20. It is too
+pessimistic for our case, though. Its arrivals are memoryless, so it lets
+frames close in consecutive cycles, while a port can start at most one 4-beat
+packet every 4 cycles, and the holds are nearly constant. Following the
+paper's joined chain, we therefore put the packet's beat count and the age of
+every closed frame into the state, with a fixed hold of *H* cycles.
+
+==========  ======  ==================  ====================
+Hold *H*    States  Most closed frames  Held packets a cycle
+==========  ======  ==================  ====================
+19          1,252   5                   0
+25          8,657   6                   0
+28          22,765  7                   0
+29          31,422  7                   6.8e-3
+32          82,574  7                   6.2e-2
+==========  ======  ==================  ====================
+
+The full state is never reached while every closed frame releases its slot
+within 28 cycles. The longest hold seen in the cycle model is 25, so a reserve
+of 8 carries 4-beat frames with 3 cycles to spare. The cycle model agrees. It
+never saw more than 6 closed frames, and the port was never held.
+
+Longer frames change this. With lengths drawn uniformly from 4 to 16 beats,
+the planes still run at 92% but the frames vary in length, so the booking
+delay grows (a mean of 23 cycles and up to the horizon) and the hold reaches
+108 cycles. The cycle model then measures the following.
+
+=======  ========================  ==================
+Reserve  Accepted beats a cycle    Cycles ready low
+=======  ========================  ==================
+8        0.901                     2.0%
+12       0.916                     0.34%
+14       0.919                     0.05%
+16       0.919                     0.003%
+=======  ========================  ==================
+
+So a reserve of 8 is too small for long mixed frames under a long timeout, and
+14 is the least that keeps the full rate. Part of the booking delay here is the
+gap described under Throughput. Without it, the model keeps the full rate
+with a reserve of 12. ``CONTEXTS`` = 16 gives ``OPEN_LIMIT`` = 16 and a
+reserve of 16 without any other change. This is open in the design review
+(R18). At the reset timeout of 64 cycles the open frames
+number about 0.23 x 68 = 16 for 4-beat packets and far fewer for longer ones,
+so the reserve matters only when software raises the timeout.
+
+Descriptor ring
+~~~~~~~~~~~~~~~
+
+The ring has one entry per slot. A descriptor exists only for a closed frame,
+and a closed frame holds its slot until it has been sent, so the ring cannot
+overflow and needs no chain.
+
+Scheduler descriptor queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has 8 entries in the scheduler. Four of them take the transfers
+that can still arrive after the queue's ready falls, because the ready and
+descriptor paths each pass one top pipeline flop. The rest cover the ready
+loop of about 8 cycles from an entry leaving to its replacement being
+decidable. At the slice's steady rate of one descriptor in 4 cycles that is 2
+entries, and the last 2 absorb the bursts that timeouts cause. When all four
+slices contend, round robin serves each head once in 4 cycles, *d* = 0.25.
+The chain with *b* = 0.230, *d* = 0.25 and 9 states is full 7.1% of the time
+and first fills after 321 cycles on average. A full queue only keeps
+descriptors in the slice's ring while the scheduler decides for other slices,
+so nothing is lost and the decision rate stays at one a cycle. The cycle
+model never held more than 2 entries for one slice.
+
+Credit FIFO
+~~~~~~~~~~~
+
+Each credit port has a FIFO of 4 returns in the intake. A plane sends at most
+one return in 8 cycles, so *b* = 0.125 (memoryless, which is pessimistic). A
+return is written when its credit SRAM's write port is free of a debit or when
+it merges with one. A credit SRAM takes a debit in 0.92 x 2/8 = 23% of cycles,
+so *d* = 0.77, and *d* = 0.38 when both planes of the SRAM have returns
+waiting.
+
+=======  =========  ============================  =========================
+*d*      P(full)    Held returns a cycle          Mean cycles to overflow
+=======  =========  ============================  =========================
+0.77     1.2e-5     1.5e-6                        7.9e5
+0.38     3.2e-3     4.0e-4                        3.7e3
+=======  =========  ============================  =========================
+
+A held return waits at the adapter, since the port's ready is low, and is
+never lost. The interface specification lets a return wait up to 16 cycles
+at the head of its queue. If that bound became the sustained rate
+(*d* = 1/16), the FIFO would be full 55% of the time.
+
+Floorplan
+---------
+
+Sizes are width x height in um, for the first cut.
+
+=========================  ===============  =================================================
+Object                     Size             Place
+=========================  ===============  =================================================
+slice                      170 x 90         four in a column at the west edge, 3 um apart,
+                                            ``u_slice0`` at the south
+slice SRAMs                4 x 16.72 x 84   one row across the slice's height, in two pairs
+                                            whose pins face one logic channel of 12 um each
+scheduler                  about 85 x 85    east of the slice column at mid-height, within
+                                            10 um of it
+crossbar and intake        column of about  along the east edge, plane flops beside their
+                           70 x 380         pins
+die                        about 340 x 380  near square
+=========================  ===============  =================================================
+
+``u_slice0`` and ``u_slice1`` are mirrored about the x axis (MX), and
+``u_slice2`` and ``u_slice3`` are placed in R0. One slice netlist and one
+constraint set serve all four placements.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The height follows from the SRAMs, 84 um plus 3 um at each end, which gives
+90 um. Across the width, the macro row takes 4 x 16.72 + 2 x 12 = 90.9 um.
+This leaves 79 um for the host logic to the west of the row and the egress
+logic to the east. The slice has 15,300 um², of which the macros take
+5,618 um² and 9,682 um² can hold cells. At the starting utilization of 56%
+that is 5,422 um² of cells, or 0.27 um² for each of the 20,000 estimated
+cells. A D flip-flop is 0.29 um² in the kit and a two-input NAND 0.06 um², so
+the allowance suits a design with much of its area in flops, as the slice
+with its 256-bit queues is. The width is reset after the first synthesis so
+that the slice starts at 56%.
+
+The macro pins lie on one long edge of each macro on M4, and the macros block
+M1 to M4, so the slice crosses the row on M5 and M6. Host pins (272) are on the
+slice's west edge. Beat pins (326) are in the north half of its east edge,
+which gives about five M4 and M6 tracks per pin. Descriptor, decision,
+configuration and counter pins are in the middle of the east edge, beside the
+clock pin. Mirroring the southern pair puts the beat pins of ``u_slice0`` and
+``u_slice1`` at their south ends, so no beat bus has to pass the scheduler, and
+the descriptor and decision pins of ``u_slice1`` and ``u_slice2`` end within
+about 4 um of the scheduler's corners.
+
+Scheduler outline
+~~~~~~~~~~~~~~~~~
+
+The five macros take 28 x 8.36 + 4 x 33.6 x 8.36 = 1,358 um² of the
+7,225 um², which leaves 5,867 um². At 56% that holds 3,286 um² of cells, or
+0.17 um² for each of the 19,000 estimated cells. The scheduler has fewer wide
+registers than the slice, so the smaller allowance is reasonable, but both
+figures are estimates until the first synthesis.
+
+Die
+~~~
+
+The height is the slice column, 4 x 90 + 3 x 3 = 369 um, plus about 5 um at
+the north and south edges, which gives 380 um. Across the die we have a
+margin of about 5 um at the west edge, the slice (170 um), a gap of about
+6 um, the scheduler (85 um) and the crossbar column. The column is set by
+wiring. Four beat buses of 326 bits run north and south along it to reach all
+eight planes, and half the tracks of M5 and M7 (pitches 0.048 and 0.064 um)
+give 18.2 wires per um, so the 1,304 wires need 72 um. That makes
+5 + 170 + 6 + 85 + 72 = 338 um, about 340 um, and the ratio of 0.89 keeps the
+outline near square. The top's pipeline flops and register slave sit between
+the scheduler and the column.
+
+The partitions take 68,425 of the die's 129,200 um². The top's own cells need
+only a few thousand um², so its region is set by wiring, and the space it
+leaves is filled with decap. No gap between two partitions is wider than
+10 um, so the plain channels stay within the specification's limit.
+
+The east edge carries 2,736 pins (eight planes of 324 and eight credit ports
+of 18) over 380 um, about 0.14 um a pin, or five M4 and M6 tracks. The west
+edge carries the 1,088 host pins, 0 to 3 from south to north. Clock, reset,
+AHB-Lite and scan pins are on the south edge, with the clock pin near its
+middle.
+
+Layers and power
+----------------
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. Each partition
+has M1 and M2 rails and M5 and M6 straps, and its supply pins are on M6. The
+top's grid is on M8 and M9 and reaches the partition pins through M7. The top
+is fed on M9 through via patches of 16 um on a 50 um pitch, which stand for
+the chip's bump grid. Each supply net gets about 7 by 8 patches over the die,
+with the ``VSS`` patches half a pitch from the ``VDD`` ones.
+
+The specification's static IR-drop limit of 3% per rail is shared between the
+levels, because their drops add. The top has 2.5% and each partition 0.5%,
+which at the typical supply of 0.7 V is 17.5 mV and 3.5 mV. A 2% share at
+the top was shown to fail with point feeds (R8), which is why the patches are
+pad-sized.
+
+=============  ================  ==================  =========================
+Partition      SRAM power        Area (mm²)          SRAM power density
+=============  ================  ==================  =========================
+slice          4 x 4 = 16 mW     0.0153              1.05 W/mm²
+scheduler      5 x 2 = 10 mW     0.0072              1.38 W/mm²
+=============  ================  ==================  =========================
+
+The macro powers are the specification's (4 mW per ``fakeram_256x128`` and
+2 mW per two-port macro), 74 mW in all. Logic power comes from the workload's
+activity and has not been computed yet. All of these are estimates.
+
+Clocking
+--------
+
+``fclk`` (1176 ps) is the only functional clock, and there is no asynchronous
+domain. In mode ``shift`` the same pin carries ``sclk`` at 10 ns.
+
+The clock pin is near the middle of the south edge. A scripted trunk on the
+top's M7 takes it north to a split point near the scheduler, about 190 um
+away. From there matched branches run to the five partition clock pins and to
+the top's flop groups (crossbar column, pipeline flops, intake, register
+slave and reset pipeline). The split is placed late, so that most of the
+insertion is shared and on-chip variation acts only on the branches. Each
+partition builds its own tree, and the top balances each branch against the
+partition's insertion, read from the partition's timing view. The 26 SRAM
+clock pins hang on the register trees of their partitions, balanced with the
+flops, rather than on a tree of their own.
+
+The specification's limits are 595 ps of insertion from the clock pin to any
+flop or SRAM clock pin, and 100 ps of skew across the whole domain, measured
+flat. The first budget at the slow corner is as follows.
+
+========================  ===========  ========
+Part                      Insertion    Skew
+========================  ===========  ========
+top trunk and branches    250 ps       30 ps
+partition tree            200 ps       30 ps
+margin                    145 ps       40 ps
+limit                     595 ps       100 ps
+========================  ===========  ========
+
+With about 200 ps of the trunk shared (an estimate), a pair of flops in two
+partitions differs by some 250 ps of clock path on each side. The 5% early and
+late derates then cost about 2 x 0.05 x 250 = 25 ps on top of the skew, and
+the descriptor, decision and beat paths between partitions are short. Hold on
+these paths is the main clocking risk. The top has room for hold buffers and
+the partitions at 56% have little, so the budgets below leave that work to
+the top.
+
+Clock gates (``fas_clock_gate``) are used only inside the partitions, on
+register groups that load in fewer than half the cycles, and are enabled by
+``scan_en`` in mode ``shift``. The crossbar output flops are never gated,
+because an ungated leaf under the scripted trunk keeps the slice-to-crossbar
+skew inside its budget (R9).
+
+Port budgets count from the mean clock arrival at the registers behind the
+ports, not from the clock pin (R16). The integration notes publish that
+latency for each corner, with its tolerance, as a requirement on neighbouring
+clocks. The figures will come from the routed clock tree, which is not built
+yet.
+
+Partition port budgets
+----------------------
+
+Every partition output is driven from a flop, and every partition input
+reaches a flop through at most two gates. The budgets below hold in mode
+``func`` against the mean clock arrival at the partition's registers.
+
+==========  ==================================  =========  ==========
+Partition   Ports                               Input max  Output max
+==========  ==================================  =========  ==========
+slice       ``host_*`` inputs                   600 ps
+slice       ``host_ready``                                 600 ps
+slice       ``beat_*``                                     700 ps
+slice       every other port                    588 ps     588 ps
+scheduler   every port                          588 ps     588 ps
+==========  ==================================  =========  ==========
+
+Every input has a minimum of 30 ps and every output a minimum of 0 ps. In mode
+``shift`` every port has half the shift period, 5000 ps, with the scan ports
+included.
+
+The host budgets follow from the top's. The host's 530 ps at the die edge plus
+70 ps of top wiring and input buffering makes 600 ps at the slice. The slice
+keeps 1176 - 600 = 576 ps, less the 35 ps of setup uncertainty, for its two
+gates and wire. ``host_ready`` works the same way in the other direction.
+
+The beat outputs get the larger outside share because the crossbar has no
+pipeline flop. A beat bit leaves ``u_slice0`` near the south edge and may have
+to reach plane 7 at the north end of the east edge, about 150 um east and
+300 um north, then pass the AND-OR into the plane flop. The slice's beat
+outputs come straight from flops near its east edge and need far less than
+the 1176 - 700 = 476 ps that remain to them. The plane flops then have the
+top's 590 ps budget to the pins, which they meet from a flop beside the pin.
+
+On the descriptor, decision, credit, configuration and counter paths a flop
+sits at both ends of every stretch of top wiring, so each side gets half the
+period, 588 ps. The longest of these stretches, from ``u_slice0`` or
+``u_slice3`` to the top's pipeline flop and on to the scheduler, is about
+100 um.
+
+The input minimum of 30 ps covers the partition's own skew between its port
+registers and their mean, so the partition needs no hold buffers on its
+inputs. The top meets it with its own hold buffers, where the area is. The
+output minimum of 0 ps only asks that an output not change before the mean
+clock arrival.
+
+Reset
+-----
+
+``rst_n`` enters a two-flop synchronizer (``fas_sync``) at the top and is then
+carried through the same number of pipeline flops to every partition and to
+the top's own logic, so all of them leave reset in the same cycle. Flops have
+no asynchronous reset, because no scan flop in the kit has one. The cycle
+numbers are in the interface specification.
+
+While the logic behind a port is in reset, the port takes no transfer.
+``hostN_ready``, ``creditP_ready`` and ``ahb_hreadyout`` are low from the
+cycle before the logic enters reset until it has left it. Every register of
+the block returns to its reset value, counters and configuration included.
+
+A reset of the block alone, while the hosts, adapters and management fabric
+keep running, drops every packet and frame in progress. The host starts again
+with a first beat. The scheduler starts with every limit, consumed count and
+sequence number at zero, while the plane adapters still hold their counts and
+the egress still expects the next number of its series. To bring them back in
+line, ``planeP_restart`` stays high through reset and for a fixed number of
+cycles after the host ports are ready. While it is high the adapter drops any
+partly received frame, zeroes its counts, withdraws any return it holds and
+tells the egress to expect sequence number 0 next. ``creditP_ready`` stays low
+until the restart ends, so the first return after it is counted from zero at
+both ends (R15).
+
+Modes and scan
+--------------
+
+Mode ``func`` times ``fclk`` with ``scan_en`` at 0. Mode ``shift`` times
+``sclk`` with ``scan_en`` at 1. Scan flops are swapped in after the floorplan
+and stitched by location after a first placement, into four chains in each
+partition and four at the top. At the top, chain *i* runs from ``scan_in[i]``
+through chain *i* of ``u_slice0`` to ``u_slice3``, then of ``u_sched``, then
+through the top's own registers to ``scan_out[i]``. No chain ends on the first
+stage of a synchronizer.
+
+References
+----------
+
+* Pixel readout Markov occupancy model, section III (Modeling of the
+  architecture).
+* Pixel readout architectures (slides), Barrel optimal depth and Efficiencies.
