@@ -17,10 +17,11 @@ Name                Value      Meaning
 ``SLICES``          4          host ports and slice partitions
 ``PLANES``          8          fabric planes
 ``SLOTS``           32         frame slots of 16 beats in each slice
-``CONTEXTS``        16 to 24   open-frame contexts in each slice (see below)
-``SLOT_RESERVE``    8          slots kept for frames that are closed but not sent
-``MIN_START``       6          smallest ``dec_start``
+``CONTEXTS``        16         open-frame contexts in each slice (see below)
+``SLOT_RESERVE``    16         slots kept for frames that are closed but not sent
+``MIN_START``       10         smallest ``dec_start``
 ``HORIZON``         64         booking horizon of the scheduler, in cycles
+``RUN_PENALTY``     8          cycles added to a phase's start when booking it would break a run
 ``RESET_LATENCY``   6          cycles from ``rst_n`` sampled high to ports ready
 ``RESTART_CYCLES``  16         cycles that ``planeN_restart`` stays high after reset
 ==================  =========  ==============================================
@@ -29,8 +30,9 @@ The number of open frames in a slice is limited to
 ``OPEN_LIMIT = min(CONTEXTS, SLOTS - SLOT_RESERVE)``, so that frames that are
 closed and waiting for their decision always have slots to move through. A
 context above ``SLOTS - SLOT_RESERVE`` could never hold a frame, so
-``CONTEXTS`` is set between 16 and 24; the value chosen is in the
-specification.
+``CONTEXTS`` is 16, the lowest value of its range. The reserve of 16 comes from
+the occupancy model in the specification, for mixed frame lengths and a long
+timeout.
 
 Top-level ports
 ---------------
@@ -90,17 +92,26 @@ The slice treats bad input as follows.
 * A beat with ``sop`` low that arrives outside a packet is discarded.
 * ``sop`` inside a packet is ignored; the beat is a data beat.
 * A packet whose ``len`` is below 3, or whose ``eop`` does not arrive on beat
-  ``len + 1``, is dropped whole, and ``HOST_ERRORS`` counts it once at its
+  ``len + 1``, is dropped whole, and ``ERRORS[N]`` counts it once at its
   ``eop``. Beats after beat ``len + 1`` are discarded up to the ``eop``. A
   frame to which such a packet was being appended keeps its earlier packets.
 * Every legal packet is delivered exactly once, in one frame, with its beats
   in order.
 
+A packet whose ``len`` is 3 or more and whose ``sop`` beat is not its ``eop`` is
+placed at its ``sop`` like a legal one: it can close the frame that it does not
+fit, and it can make the oldest frame close. If it is then dropped, a frame
+that it opened is discarded without a descriptor, and a frame that it was
+being appended to keeps its earlier packets and restarts its timeout at the
+dropped packet's ``eop``. A packet with ``len`` below 3, or of one beat, leaves
+the frames unchanged.
+
 ``hostN_ready`` is registered. It is low in reset (see Reset) and otherwise
 falls only when
 
-* a packet would have to open a frame and fewer than two slots are free, and no
-  packet is in progress on the port, or
+* a packet would have to open a frame and no slot is free for it (a ``sop``
+  that has been taken but not yet placed holds one), and no packet is in
+  progress on the port, or
 * a write queue of the frame buffer is nearly full (this can happen inside a
   packet).
 
@@ -117,8 +128,10 @@ beats. At ``sop`` the destination is matched against the open frames:
 * a miss opens a new frame. If ``OPEN_LIMIT`` frames are open, the oldest open
   frame (the one opened earliest) that is not receiving a packet closes first.
 
-A frame also closes when it reaches 16 beats, and when the time since its last
-packet ended is greater than ``TIMEOUT`` cycles. The timeout acts only between
+A frame also closes when it reaches 16 beats, and when more than ``TIMEOUT``
+cycles have passed since the last packet appended to it (legal or dropped)
+ended. Until it closes, a frame whose time has passed can still take a
+packet. The timeout acts only between
 packets: a frame that is receiving a packet never closes before its ``eop``.
 A timed-out frame closes at most ``CONTEXTS + 4`` cycles after its time passed.
 A ``TIMEOUT`` written while frames are open applies to every open frame from
@@ -140,7 +153,7 @@ others. ``data``, ``sof``, ``eof`` and ``header`` are zero when ``valid`` is
 low.
 
 ==========  ======================================================
-Header bits Field
+Bits        Field
 ==========  ======================================================
 15:0        sequence number of the frame for its destination
 23:16       destination
@@ -205,20 +218,20 @@ returns zero. Note that the AHB-Lite protocol expects a slave to hold
 ``hreadyout`` high while the bus itself is in reset; this slave holds it low
 while the FAS alone is in reset, because it must not take a transfer then.
 
-=======  ================  ====  ======================  =======================================================
-Offset   Name              Type  Reset                   Contents
-=======  ================  ====  ======================  =======================================================
-0x000    ``ID``            RO    0x46415301              block identifier and version
-0x004    ``CONFIG``        RO    see contents            7:0 ``CONTEXTS``, 11:8 slices (4), 15:12 planes (8)
-0x010    ``TIMEOUT``       RW    64                      9:0 frame timeout in cycles, 0 to 1023
-0x020+4P ``WEIGHT[P]``     RW    0                       7:0 weight subtracted from plane ``P``'s score
-0x080+4N ``PACKETS[N]``    RO    0                       legal packets accepted on host port ``N``
-0x090+4N ``ERRORS[N]``     RO    0                       packets dropped on host port ``N``
-0x0A0+4N ``FRAMES[N]``     RO    0                       frames closed in slice ``N``
-0x0B0    ``DECISIONS``     RO    0                       decisions made by the scheduler
-0x0B4    ``REFUSALS``      RO    0                       descriptor heads refused for credit
-0x0B8    ``BACKLOG``       RO    0                       byte ``N``: descriptors waiting in slice ``N``
-=======  ================  ====  ======================  =======================================================
+========  ================  ====  ======================  =======================================================
+Offset    Name              Type  Reset                   Contents
+========  ================  ====  ======================  =======================================================
+0x000     ``ID``            RO    0x46415301              block identifier and version
+0x004     ``CONFIG``        RO    see contents            7:0 ``CONTEXTS``, 11:8 slices (4), 15:12 planes (8)
+0x010     ``TIMEOUT``       RW    64                      9:0 frame timeout in cycles, 0 to 1023
+0x020+4P  ``WEIGHT[P]``     RW    0                       7:0 weight subtracted from plane ``P``'s score
+0x080+4N  ``PACKETS[N]``    RO    0                       legal packets accepted on host port ``N``
+0x090+4N  ``ERRORS[N]``     RO    0                       packets dropped on host port ``N``
+0x0A0+4N  ``FRAMES[N]``     RO    0                       frames closed in slice ``N``
+0x0B0     ``DECISIONS``     RO    0                       decisions made by the scheduler
+0x0B4     ``REFUSALS``      RO    0                       descriptor heads refused for credit
+0x0B8     ``BACKLOG``       RO    0                       byte ``N``: descriptors waiting in slice ``N``
+========  ================  ====  ======================  =======================================================
 
 Counters are 32 bits, wrap, and read the value they hold in the wait state
 of the read. Unlisted offsets below 0x100 read as zero and ignore writes, with
@@ -263,9 +276,11 @@ Partition ports
 Every partition output is driven from a flip-flop, and every input reaches a
 flip-flop through at most two gates. Each partition has ``clk``, ``rst_n``
 (already synchronized, one flop inside the partition), ``scan_en``,
-``scan_in[3:0]`` and ``scan_out[3:0]``. Each partition counts cycles from the
-first cycle out of reset; as all partitions leave reset together, their
-counts agree, and "even" and "odd" cycles below refer to that count.
+``scan_in[3:0]`` and ``scan_out[3:0]``. Each partition counts cycles: cycle 0
+is the first cycle in which its registered copy of ``rst_n`` is high, and its
+ready outputs can be high from cycle 1. As all partitions leave reset
+together, their counts agree, and "even" and "odd" cycles below refer to that
+count.
 
 Handshakes between partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -285,33 +300,33 @@ scheduler's ``credit`` ports, which have no pipeline flop, it is two (*r* and
 Slice (``fas_slice``)
 ~~~~~~~~~~~~~~~~~~~~~
 
-==================  =====  =====  ============================================================
-Port                Dir    Width  Function
-==================  =====  =====  ============================================================
-``host_*``          in/out        the host stream, as at the top
-``desc_valid``      out    1      descriptor of a closed frame
-``desc_dest``       out    8      destination
-``desc_slot``       out    5      slot holding the frame
-``desc_beats``      out    5      beats, 4 to 16
-``desc_half``       out    1      buffer half of the frame's first beat
-``desc_ready``      in     1      scheduler can take descriptors
-``dec_valid``       in     1      decision for a frame of this slice
-``dec_slot``        in     5      slot of the frame
-``dec_plane``       in     3      plane chosen
-``dec_seq``         in     16     sequence number
-``dec_start``       in     7      cycles from this decision at the pins to the first beat at ``beat_*``
-``beat_valid``      out    1      beat to the crossbar
-``beat_plane``      out    3      its plane
-``beat_sof``        out    1      first beat of a frame
-``beat_eof``        out    1      last beat of a frame
-``beat_data``       out    256    payload
-``beat_header``     out    64     header on the first beat; bits 30:29 are zero (the top fills them)
-``cfg_timeout``     in     10     ``TIMEOUT`` register
-``stat_packet``     out    1      pulse: a legal packet was accepted
-``stat_error``      out    1      pulse: a packet was dropped
-``stat_frame``      out    1      pulse: a frame closed
-``stat_backlog``    out    6      descriptors waiting in the slice
-==================  =====  =====  ============================================================
+==================  ======  =====  ============================================================
+Port                Dir     Width  Function
+==================  ======  =====  ============================================================
+``host_*``          in/out         the host stream, as at the top
+``desc_valid``      out     1      descriptor of a closed frame
+``desc_dest``       out     8      destination
+``desc_slot``       out     5      slot holding the frame
+``desc_beats``      out     5      beats, 4 to 16
+``desc_half``       out     1      buffer half of the frame's first beat
+``desc_ready``      in      1      scheduler can take descriptors
+``dec_valid``       in      1      decision for a frame of this slice
+``dec_slot``        in      5      slot of the frame
+``dec_plane``       in      3      plane chosen
+``dec_seq``         in      16     sequence number
+``dec_start``       in      7      cycles from this decision at the pins to the first beat at ``beat_*``
+``beat_valid``      out     1      beat to the crossbar
+``beat_plane``      out     3      its plane
+``beat_sof``        out     1      first beat of a frame
+``beat_eof``        out     1      last beat of a frame
+``beat_data``       out     256    payload
+``beat_header``     out     64     header on the first beat; bits 30:29 are zero (the top fills them)
+``cfg_timeout``     in      10     ``TIMEOUT`` register
+``stat_packet``     out     1      pulse: a legal packet was accepted
+``stat_error``      out     1      pulse: a packet was dropped
+``stat_frame``      out     1      pulse: a frame closed (two closes in one cycle pulse in consecutive cycles)
+``stat_backlog``    out     6      descriptors waiting in the slice, registered (one cycle behind)
+==================  ======  =====  ============================================================
 
 A decision seen at the slice's ``dec_*`` pins in cycle *d* sends the frame's
 first beat at the ``beat_*`` pins in cycle *T* = *d* + ``dec_start``, and beat
@@ -322,17 +337,30 @@ buffer.
 The frame buffer is two halves of one beat a word (macros 0 and 1 the even
 half, 2 and 3 the odd half). Beat *j* of a frame whose first beat is in half
 *h* lies in half (*j* + *h*) mod 2, at word ``slot * 8 + j / 2``. Each half
-writes in even cycles and reads in odd cycles. The slice reads beat *j* in the
-odd cycle *T* + 2\ *j* − 3 for an even *T*, and *T* + 2\ *j* − 4 for an odd
-*T*. Then the two frames being sent read opposite halves in every read cycle
-whenever each frame obeys
+writes in even cycles and reads in odd cycles. The read cycles alternate
+between the phases: phase 0 reads in cycles 1 mod 4 and phase 1 in cycles
+3 mod 4, and in its read cycle a phase reads one beat from each half.
 
-    *h* = *T*\ [1] XOR *T*\ [0]
+The beats that one phase sends form runs. A frame continues the run of the
+previous frame on its phase when its first beat follows that frame's last
+beat by exactly two cycles; otherwise it starts a new run. Beats 2\ *m* and
+2\ *m* + 1 of a run (counted from the run's first beat, across frames) form a
+pair, and the last beat of a run with an odd count is a pair on its own. A
+pair whose first beat is sent in cycle *D* is read in the latest read cycle of
+its phase that is no later than *D* − 3. The scheduler guarantees that the
+two beats of every pair lie in opposite halves: a frame that continues a run
+of odd length starts in the half opposite to that run's last beat. It also
+guarantees ``MIN_START`` ≤ ``dec_start`` < ``MIN_START`` + ``HORIZON``, so that a
+frame's decision is known before the pair that joins it to the previous frame
+is read, and that frames of one slice on one phase do not overlap and arrive
+in start order (each frame starts no earlier than two cycles after the last
+beat of the frame decided before it on that phase).
 
-which the scheduler guarantees. The scheduler also guarantees
-``dec_start`` ≥ ``MIN_START``, and that frames of one slice on one phase do not
-overlap (a frame on a phase starts no earlier than two cycles after the
-previous frame's last beat on that phase).
+For example, a 5-beat frame in half 0 on phase 0 ends with its beat 4 in half
+0, so its run has odd length and ends in half 0. A 5-beat frame in half 1 can
+follow it back to back (pair: beat 4 of the first, beat 0 of the second). A
+frame in half 0 must either start at least two cycles later, which begins a
+new run, or go to the other phase.
 
 Scheduler (``fas_sched``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -355,17 +383,30 @@ Port                          Dir    Width  Function
 The scheduler takes descriptors from the four slices' queues in round robin
 and keeps each slice's order. In its cycle *u* it decides for one descriptor;
 the decision is at the scheduler's pins in cycle *u* + 1 and at the slice's
-pins in cycle *d* = *u* + 2. For each plane *p* and each phase *f* of the
-descriptor's slice, it takes the earliest *T* ≥ max(*u* + 8, plane *p* free,
-phase *f* free) with *T*\ [0] = *f* and *T*\ [1] = *f* XOR ``half``. The delay of
-plane *p* is the least such *T* over both phases minus (*u* + 8). A plane is
-eligible when ``limit - consumed`` (modulo 256) is at least ``beats`` and the
-delay is below ``HORIZON``. The score is credit minus delay minus ``WEIGHT[p]``;
-the highest score wins, and ties go to the lower plane and then the lower phase.
-The decision books plane *p* and the phase until *T* + 2 ``beats``, debits
-``beats`` from the plane's credit, takes the destination's sequence number and
-adds one to it, and sends ``dec_start`` = *T* − *d*. A head with no eligible
-plane is refused, stays at the head, and is tried again.
+pins in cycle *d* = *u* + 2. It keeps, for every plane, the cycle at which the
+plane is next free, and for every phase of every slice the cycle at which the
+phase is next free (two cycles after its last booked beat), whether the
+phase's current run has odd length, and the half of its last booked beat.
+
+For each plane *p* and each phase *f* of the descriptor's slice, the phase
+floor is the phase's free cycle, plus 2 when the frame could continue the
+phase's run (the phase is free no earlier than *u* + 12) and that run has odd
+length and ended in the descriptor's ``half``. The candidate start *T* is the
+earliest cycle with *T* ≥ max(*u* + 12, plane *p* free, phase floor) and
+*T* mod 2 = *f*. For each plane the phase with the smaller *T*, counting
+``RUN_PENALTY`` more for a phase whose floor had 2 added, is chosen (ties to
+phase 0), and the plane's delay is that phase's *T* minus (*u* + 12). A plane is eligible when
+``limit - consumed`` (modulo 256) is at least ``beats`` and the delay is below
+``HORIZON``. The score is credit minus delay minus ``WEIGHT[p]``; the highest
+score wins, and ties go to the lower plane.
+
+The decision books plane *p* and phase *f* until *T* + 2 ``beats``. If *T*
+equals the phase's free cycle, the frame continues the phase's run, whose
+length parity changes by ``beats``; otherwise the run restarts with ``beats``.
+The half of the last booked beat becomes ``half`` XOR ((``beats`` − 1) mod 2).
+The decision debits ``beats`` from the plane's credit, takes the destination's
+sequence number and adds one to it, and sends ``dec_start`` = *T* − *d*. A
+head with no eligible plane is refused, stays at the head, and is tried again.
 
 Credit returns, debits and sequence numbers live in SRAM words that hold
 several destinations. The scheduler never reads and writes one SRAM word at
@@ -393,3 +434,4 @@ The stages are: c1 the top's pipeline flop, c2 the scheduler's queue, c3 read
 addresses at the SRAM pins, c4 SRAM data, scores and choice (cycle *u*), c5
 decision at the scheduler's pins and write-back at the SRAM pins, c6 the top's
 pipeline flop and the SRAM write, c7 the slice's input flop.
+
