@@ -1,0 +1,18 @@
+// Behavioral model of the ASAP7 integrated clock gate, for simulation only
+
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latched;
+
+  // Transparent while CLK is low
+  always_latch
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
