@@ -391,7 +391,7 @@ module fas_tb;
              ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready);
   end
 
-  // Tasks shared by the runs
+  // Common tasks of the runs
   function automatic int_list_t span(int first, int count, int step = 1);
     int_list_t list;
     for (int index = 0; index < count; index++)

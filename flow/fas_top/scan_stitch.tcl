@@ -1,0 +1,121 @@
+# Top scan chains, stitched by location after a first placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set chains 4
+set first_stage {u_reset.u_sync.first_stage*}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+
+# Units of one flop, or of the synchronizer's first stage and the flop it feeds
+# The first stage stays just ahead of its second, so that it feeds only that flop and never
+# ends a chain. The flops have QN alone, so an inverter may stand between the two stages.
+proc flops_fed_by {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    } elseif {[regexp {^(INV|BUF)} $master]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[flops_fed_by $output]
+      }
+    }
+  }
+  return $found
+}
+
+set followers {}
+foreach flop $flops {
+  if {![string match $first_stage [$flop getName]]} {
+    continue
+  }
+  set next [flops_fed_by [[$flop findITerm QN] getNet]]
+  if {[llength $next] != 1} {
+    error "scan: synchronizer stage [$flop getName] feeds [llength $next] flops"
+  }
+  dict set followers [$flop getName] [lindex $next 0]
+}
+set units {}
+set taken {}
+foreach flop $flops {
+  if {[dict exists $taken [$flop getName]]} {
+    continue
+  }
+  if {[dict exists $followers [$flop getName]]} {
+    set second [dict get $followers [$flop getName]]
+    lappend units [list $flop $second]
+    dict set taken [$second getName] 1
+  } else {
+    lappend units [list $flop]
+  }
+  dict set taken [$flop getName] 1
+}
+
+# Serpentine order through bands about 5 um tall (lsort is stable)
+set bands [expr {max(1, int([$core dy] / (5.0 * $dbu)))}]
+set band_height [expr {double([$core dy]) / $bands}]
+set ordered {}
+foreach unit $units {
+  lassign [[lindex $unit 0] getLocation] x y
+  set band [expr {min($bands - 1, int(($y - [$core yMin]) / $band_height))}]
+  lappend ordered [list $band [expr {$band % 2 ? -$x : $x}] $unit]
+}
+set ordered [lsort -integer -index 1 $ordered]
+set ordered [lsort -integer -index 0 $ordered]
+
+set total [llength $flops]
+set chain 0
+set length 0
+set chain_flops [lrepeat $chains {}]
+foreach entry $ordered {
+  set unit [lindex $entry 2]
+  if {$length >= ($chain + 1) * double($total) / $chains && $chain < $chains - 1} {
+    incr chain
+  }
+  lset chain_flops $chain [concat [lindex $chain_flops $chain] $unit]
+  incr length [llength $unit]
+}
+
+# Wiring
+# Chain i enters the top's flops where the RTL leaves it, at the scheduler's scan_out[i], and
+# runs from SI to QN along the chain to the port scan_out[i].
+set sched ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fas_sched"} {
+    set sched $inst
+  }
+}
+for {set i 0} {$i < $chains} {incr i} {
+  set net [[$sched findITerm "scan_out\[$i\]"] getNet]
+  set port [$block findBTerm "scan_out\[$i\]"]
+  if {[$port getNet] eq $net} {
+    $port disconnect
+  }
+  foreach flop [lindex $chain_flops $i] {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_QN"]
+      [$flop findITerm QN] connect $net
+    }
+  }
+  set old [$port getNet]
+  if {$old ne "NULL"} {
+    $port disconnect
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $port connect $net
+  puts "scan: top chain $i holds [llength [lindex $chain_flops $i]] flops"
+}
