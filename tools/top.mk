@@ -1,0 +1,112 @@
+# Rules that call gatesyn and laypnr for the top level. Include it from the
+# top Makefile, or run it alone: make -f tools/top.mk place-fas_top
+
+FAS_TOP_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+FAS_ROOT := $(patsubst %/tools/top.mk,%,$(FAS_TOP_MK))
+FLOW_DIR := $(FAS_ROOT)/flow
+BUILD_DIR ?= $(FAS_ROOT)/build
+THREADS ?= 4
+
+include $(FLOW_DIR)/fas_top/config.mk
+
+TOP_RESULTS := $(BUILD_DIR)/fas_top
+TOP_LOGS := $(TOP_RESULTS)/logs
+TOP_SYNTH := $(TOP_RESULTS)/synth
+TOP_NETLIST := $(TOP_SYNTH)/fas_top.v
+
+.PHONY: synth-fas_top floorplan-fas_top place-fas_top early-def-fas_top top-partition-views FORCE_TOP
+FORCE_TOP:
+
+# A stage runs again when the content of its inputs changes, not their dates:
+# each stage depends on a sum that is rewritten only when it differs.
+# $(1): files whose content counts; $(2): words that count (settings, versions).
+define top_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+# Partition views come from the partitions' flow. With TOP_SLICE_VIEWS and
+# TOP_SCHED_VIEWS pointed elsewhere, that flow is not called.
+TOP_VIEW_FILES = $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SCHED_LIB_SS) $(TOP_SLICE_LIB_FF) $(TOP_SCHED_LIB_FF)
+# Both partitions run side by side, at most two jobs at a time.
+TOP_VIEW_STEPS = $(if $(filter $(BUILD_DIR)/fas_slice/views,$(TOP_SLICE_VIEWS)),views-fas_slice) \
+	$(if $(filter $(BUILD_DIR)/fas_sched/views,$(TOP_SCHED_VIEWS)),views-fas_sched)
+top-partition-views:
+	$(if $(strip $(TOP_VIEW_STEPS)),@$(MAKE) --no-print-directory -j2 -f $(FAS_ROOT)/tools/tools.mk $(TOP_VIEW_STEPS))
+
+# Synthesis of the top's own logic
+
+synth-fas_top: $(TOP_NETLIST)
+
+TOP_SYNTH_INPUTS = $(FAS_ROOT)/tools/synth.tcl $(TOP_SDC) $(TOP_VERILOG_FILES) $(TOP_SLICE_LIB_SS) $(TOP_SCHED_LIB_SS)
+TOP_SYNTH_WORDS = $(shell gatesyn --version) $(TOP_LIBS_SS) $(TOP_DONT_USE) $(TOP_BLACKBOXES) $(THREADS)
+
+$(TOP_RESULTS)/synth.sum: top-partition-views FORCE_TOP
+	$(call top_stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_WORDS))
+
+$(TOP_NETLIST): $(TOP_RESULTS)/synth.sum
+	rm -rf $(TOP_SYNTH)
+	mkdir -p $(TOP_SYNTH) $(TOP_LOGS)
+	@echo "gatesyn fas_top"
+	@SYNTH_TOP=fas_top SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(TOP_LIBS_SS) $(TOP_SLICE_LIB_SS) $(TOP_SCHED_LIB_SS)" SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS)" \
+	SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SOURCES="$(TOP_VERILOG_FILES)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_PARAMS= SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
+	gatesyn $(FAS_ROOT)/tools/synth.tcl > $(TOP_LOGS)/synth.log 2>&1 || { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(TOP_LOGS)/synth.log
+
+# Layout stages, each from the database of the one before
+
+TOP_LAYPNR_WORDS = $(shell laypnr --version) $(THREADS)
+TOP_LAYOUT_ENV = TOP_RESULTS=$(TOP_RESULTS) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) THREADS=$(THREADS) \
+	PLATFORM_DIR=$(TOP_PLATFORM_DIR) TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_CELL_LEFS="$(TOP_CELL_LEFS)" \
+	TOP_LIBS_SS="$(TOP_LIBS_SS)" TOP_LIBS_FF="$(TOP_LIBS_FF)" TOP_DONT_USE="$(TOP_DONT_USE)" \
+	TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SCHED_LEF=$(TOP_SCHED_LEF) \
+	TOP_SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) TOP_SCHED_LIB_SS=$(TOP_SCHED_LIB_SS) \
+	TOP_SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) TOP_SCHED_LIB_FF=$(TOP_SCHED_LIB_FF)
+top_stage = echo "laypnr $(1)" && cd $(TOP_RESULTS) && $(TOP_LAYOUT_ENV) laypnr -threads $(THREADS) -exit $(FLOW_DIR)/fas_top/$(1).tcl \
+	> $(TOP_LOGS)/$(1).log 2>&1 || { rm -f $@; tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
+TOP_COMMON_SCRIPTS = $(addprefix $(FLOW_DIR)/fas_top/,settings.tcl libraries.tcl config.mk)
+
+TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_COMMON_SCRIPTS) \
+	$(addprefix $(FLOW_DIR)/fas_top/,floorplan.tcl pins.tcl pdn.tcl) $(FLOW_DIR)/common/scan_swap.tcl
+
+$(TOP_RESULTS)/floorplan.sum: $(TOP_NETLIST) FORCE_TOP
+	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS),$(TOP_LAYPNR_WORDS))
+
+floorplan-fas_top: $(TOP_RESULTS)/1_floorplan.def
+$(TOP_RESULTS)/1_floorplan.def: $(TOP_RESULTS)/floorplan.sum
+	mkdir -p $(TOP_LOGS) $(TOP_RESULTS)/reports
+	@$(call top_stage,floorplan)
+	@cat $(TOP_RESULTS)/reports/outline.txt
+
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/1_floorplan.def $(TOP_SDC) $(TOP_COMMON_SCRIPTS) $(addprefix $(FLOW_DIR)/fas_top/,place.tcl scan_stitch.tcl)
+
+$(TOP_RESULTS)/place.sum: $(TOP_RESULTS)/1_floorplan.def FORCE_TOP
+	$(call top_stamp,$(TOP_PLACE_INPUTS),$(TOP_LAYPNR_WORDS))
+
+place-fas_top: $(TOP_RESULTS)/2_place.def
+$(TOP_RESULTS)/2_place.def: $(TOP_RESULTS)/place.sum
+	@$(call top_stage,place)
+	@cat $(TOP_RESULTS)/reports/2_place_summary.txt
+
+# The placed DEF is what signoff run --early reads for the top.
+early-def-fas_top: $(TOP_RESULTS)/2_place.def
+
+# Floorplan and scan targets of the placed top
+.PHONY: check-floorplan-fas_top
+check-floorplan-fas_top: $(TOP_RESULTS)/2_place.def
+	@python3 $(FAS_ROOT)/scripts/check_floorplan.py --def $(TOP_RESULTS)/2_place.def \
+	  --floorplan-def $(TOP_RESULTS)/1_floorplan.def --rules $(FLOW_DIR)/fas_top/floorplan.rules \
+	  --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) \
+	  > $(TOP_RESULTS)/reports/check_floorplan.txt || { cat $(TOP_RESULTS)/reports/check_floorplan.txt; exit 1; }
+	@tail -1 $(TOP_RESULTS)/reports/check_floorplan.txt | sed 's/^/fas_top: /'
+
+# CI: both partitions through placement with their checks and eqcheck, side
+# by side, then their views and the top through placement with its own
+# floorplan check. The placed DEFs are what the early sign-off runs read.
+.PHONY: ci-flow
+ci-flow:
+	@$(MAKE) --no-print-directory -j2 -f $(FAS_ROOT)/tools/tools.mk ci-partitions
+	@$(MAKE) --no-print-directory -f $(FAS_TOP_MK) check-floorplan-fas_top
