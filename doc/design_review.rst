@@ -4,11 +4,12 @@ FAS design review
 The plan was reviewed before design work by working concrete cases through
 it. Every fault below was shown with such a case, and the plan was then fixed
 as stated. R17 and R18 came later, from the cycle model and occupancy chains
-used for sizing in the specification, and are still open.
+used for sizing in the specification, and were fixed in the RTL.
 
 Bench runs are named by their plusargs on the top-level testbench. The last
-column names the test or run that covers each fault. It does not say that the
-run passes. Coverage that does not exist yet is marked "not built yet".
+column names the test or run that covers each fault. Every bench run named
+there was run at seed 1 and passes, with the RTL's assertions on. Coverage
+that does not exist yet is marked "not built yet".
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +76,9 @@ run passes. Coverage that does not exist yet is marked "not built yet".
      - The delay of a plane counts until the plane and one of the slice's
        phases are free at the same parity, and the horizon of 64 cycles
        applies to that delay.
-     - ``test=backlog16``, and the bench's assertions that no plane gets
-       beats in consecutive cycles and no slice sends two beats in a cycle
+     - ``test=backlog16``, the bench's check that no plane has ``valid`` in
+       two consecutive cycles, and the top RTL's assertion that no two slices
+       send to one plane in a cycle
    * - R6
      - A pipeline flop added at layout on slice 3's decision path alone moves
        its beats onto its other phase, which is already booked, and next to
@@ -86,19 +88,26 @@ run passes. Coverage that does not exist yet is marked "not built yet".
      - The top has exactly one pipeline flop in each direction on every
        slice's descriptor and decision paths, fixed in the RTL. Latency is 7
        cycles, and skid buffers are sized from the real round trip.
-     - the top RTL's latency assertions (descriptor to decision) on all four
-       slices
+     - the top RTL's latency assertions on all four slices (exactly 7 cycles
+       from descriptor to decision uncontended, and at most 11 where no other
+       descriptor shares its sequence word and no credit return is written to
+       its credit word), and the scheduler's assertion that a head is decided
+       within four cycles in which it requests. Every bench run exercises
+       them.
    * - R7
      - Slices of "90 x 170" in a column of four gave 692 um, or 372 um read
        the other way, against a die 350 um tall. The 200 um between the
        slices and the scheduler held only wires, a plain channel far wider
        than 10 um.
      - high
-     - Slices are 170 um wide and 90 um tall, the southern two mirrored (MX).
-       The die is about 340 x 380 um, and the scheduler abuts the slice
-       column within 10 um at mid-height.
-     - the floorplan check in CI (outline, partition spacing, pin sides,
-       macro orientation) and the layout picture
+     - Slices are 185.6 um wide and 90.2 um tall (run partitions-04), the
+       southern two mirrored (MX). The die is 353.1 x 382.9 um (fas_top-06),
+       and the scheduler sits 6 um east of the slice column at mid-height.
+     - the floorplan check at placement in CI (outline, partition spacing,
+       pin sides and tracks, macro orientation, scan chains), which passes on
+       both placed partitions (partitions-04) and the placed top
+       (fas_top-06), and the layout picture of the placed top. The
+       floorplan check at routing is not built yet.
    * - R8
      - With one feed point per 50 um bump, the scheduler's 10 mW of SRAM plus
        its logic over 85 x 85 um (about 1.9 W/mm²) gives about 3.3% of drop at
@@ -107,8 +116,8 @@ run passes. Coverage that does not exist yet is marked "not built yet".
      - The top is fed through via patches the size of a 16 um pad on a 50 um
        pitch, and the 3% is split as 2.5% at the top and 0.5% in each
        partition.
-     - signoff's ir check at each level, and the flat drop script that adds
-       the levels (not built yet)
+     - sign-off's IR check at each level (not run yet), and the flat drop
+       script that adds the levels (not built yet)
    * - R9
      - A scripted trunk leaves gated branches unbalanced by up to 84 ps. A
        slice beat flop clocked 30 ps early, launching into a gated plane flop
@@ -128,16 +137,16 @@ run passes. Coverage that does not exist yet is marked "not built yet".
        the accepted host beats a cycle of all four ports (at least 3.67) and,
        in a window in which every slice has descriptors waiting, the
        decisions a cycle (1.0).
-     - ``test=workload``, FIGURE lines ``host_beats_per_cycle`` and
-       ``decisions_per_cycle``, both goals of the top
+     - ``test=workload``, FIGURE lines ``host_beats_per_cycle`` (3.676) and
+       ``decisions_per_cycle`` (1.000), both goals of the top
    * - R11
      - With ``CONTEXTS`` = 32 and a long timeout, open frames can take all 32
        slots. Every new packet then waits for a sent frame to free its slot,
        so the slice hangs, or runs at about a quarter of its rate.
      - high
-     - Open frames are limited to ``min(CONTEXTS, SLOTS - SLOT_RESERVE)``
-       with a reserve of 8. ``host_ready`` never falls for lack of a slot
-       inside a packet.
+     - Open frames are limited to ``min(CONTEXTS, SLOTS - SLOT_RESERVE)``,
+       with a reserve first of 8 and now of 16 (R18). ``host_ready`` never
+       falls for lack of a slot inside a packet.
      - ``test=contexts``, ``test=timeout`` (maximum timeout)
    * - R12
      - Odd-length packets appended to frames that start in the same half put
@@ -145,10 +154,14 @@ run passes. Coverage that does not exist yet is marked "not built yet".
        lost). The two frames being sent can also want that half in the same
        read cycle, so a booked beat is missing.
      - high
-     - The write queues lower ``host_ready`` when nearly full. The scheduler
-       books starts through the rule *h* = *T*\ [1] XOR *T*\ [0], so the two
-       phases of a slice always read opposite halves.
-     - ``test=lengths``, and the scheduler's own assertions
+     - The write queues lower ``host_ready`` when nearly full. The two
+       phases read in alternate read cycles, each one beat from each half,
+       and the scheduler keeps the two beats of every read pair in opposite
+       halves (the run and pair rule of R17).
+     - ``test=lengths`` (odd packets appended to open frames, and mixed
+       lengths at 200G), and the RTL's assertions that the beats of a read
+       pair lie in opposite halves and that no half is read twice in a
+       cycle
    * - R13
      - A long frame waits for credit while short frames from other slices to
        the same destination keep taking it, so it can wait forever.
@@ -188,15 +201,22 @@ run passes. Coverage that does not exist yet is marked "not built yet".
      - Back-to-back 5-beat packets to new destinations at 0.919 beat a cycle.
        To balance writes the slice gives consecutive frames alternate
        halves, and the two phases take alternate frames, so each phase sees
-       one half only. The rule of R12 then puts every start on that phase
-       2 cycles after the previous frame's end. A slice carries 10 beats in
+       one half only. The first booking rule of R12, which tied every start
+       to its frame's half, then puts every start on that phase 2 cycles
+       after the previous frame's end. A slice carries 10 beats in
        12 cycles, 0.833 beat a cycle, and 7-, 9- and 11-beat frames give
        0.875, 0.900 and 0.917. The sizing cycle model gives the same rates.
      - high
-     - Open. Booking on the phase's parity alone restores the full rate in the
-       cycle model, but then the read side needs another way to keep the two
-       frames on opposite halves. The fix needs its own review.
-     - ``test=lengths`` with 5-beat packets at 200G would show it
+     - Starts are booked on the phase's parity, and each phase reads its
+       beats in pairs that run across frames. The scheduler tracks each
+       phase's run parity and last half. A frame that would join an odd run
+       in the wrong half gets a floor 2 cycles later and ``RUN_PENALTY`` (8)
+       on that phase, so it usually goes to the other phase. In the cycle
+       model every port carries 0.919 beat a cycle with 5-beat, 7-beat and
+       mixed lengths.
+     - ``test=lengths``: port 0 alone takes back-to-back 5-beat packets at
+       1.000 beat a cycle (the run fails below 0.919), and four ports at
+       200G take 3.676 beats a cycle with 5-beat and with mixed lengths
    * - R18
      - Packets of 4 to 16 beats, each to a new destination, with
        ``CONTEXTS`` = 24 and a timeout long enough that 24 frames stay open.
@@ -204,8 +224,11 @@ run passes. Coverage that does not exist yet is marked "not built yet".
        for up to 108 cycles, so the reserve of 8 runs out. ``host_ready`` is
        low in 2% of cycles and each port carries 0.901 beat a cycle.
      - medium
-     - Open. A reserve of 14 keeps the full rate in the cycle model.
-       ``CONTEXTS`` = 16 gives a reserve of 16 with no other change, and is
-       proposed for the choice made after the first synthesis.
-     - none yet. A workload run with mixed lengths at the maximum timeout
-       would cover it.
+     - ``SLOT_RESERVE`` is 16 and ``CONTEXTS`` 16, so ``OPEN_LIMIT`` is 16.
+       With the run and pair rule the cycle model then keeps 0.919 beat a
+       cycle for this case, against 0.904 with a reserve of 8.
+     - ``test=contexts`` (4-beat packets, one destination more than the open
+       frames, maximum timeout) and ``test=lengths`` (mixed lengths at the
+       reset timeout), both at 3.676 beats a cycle. No bench run combines
+       mixed lengths with the maximum timeout, so that case rests on the
+       cycle model.

@@ -1,10 +1,10 @@
 FAS integration notes
 =====================
 
-The FAS is delivered as one hard block of about 340 x 380 um, placed four
-times in the fabric chip. Each copy takes four 200G host ports on its west
-edge and drives eight 100G planes on its east edge, with one clock, one reset
-and a management slave on its south edge. The behaviour at every port is
+The FAS is delivered as one hard block of 353 x 383 um (run fas_top-06),
+placed four times in the fabric chip. Each copy takes four 200G host ports on
+its west edge and drives eight 100G planes on its east edge, with one clock,
+one reset and a management slave on its south edge. The behaviour at every port is
 given in the interface specification. These notes cover what the chip around
 the block must provide and what it gets.
 
@@ -72,6 +72,7 @@ Ports                                       Input    Output   Reason
 ``creditP_ready``                                    590 ps   goes to the plane's adapter
 ``ahb_*``                                   640 ps   640 ps   the fabric is across the die
 ``scan_*`` in shift mode                    5000 ps  5000 ps  half the shift period
+``scan_*`` in functional mode               100 ps   100 ps   held by the scan controller
 ==========================================  =======  =======  ==============================
 
 The block's constraints take every input as driven by a
@@ -85,10 +86,19 @@ Reset
 
 ``rst_n`` is active low and may rise and fall at any time. It enters a
 two-flop synchronizer inside the block, and the block's reset follows a fixed
-number of cycles later, so ``clk`` must run through reset. The reset is seen
-when the synchronizer samples ``rst_n`` low at a rising edge of ``clk``, so
-the chip should keep it low for at least two cycles. The exact cycle numbers
-are in the interface specification.
+number of cycles later, so ``clk`` must run through reset. ``rst_n`` must stay
+low across at least two rising edges of ``clk``. Counting from edge *E*, the
+first at which the synchronizer samples ``rst_n`` high, and edge *F*, the
+first at which it samples it low, the ports change as follows. The interface
+specification gives the full rules.
+
+=================================================  ==========
+Event                                              Cycle
+=================================================  ==========
+``hostN_ready`` and ``ahb_hreadyout`` high         *E* + 6
+``planeP_restart`` low, ``creditP_ready`` high     *E* + 22
+every ready output low, ``planeP_restart`` high    *F* + 5
+=================================================  ==========
 
 The block can be reset alone while the MACs, adapters and management fabric
 keep running. It then behaves as follows.
@@ -121,12 +131,16 @@ adapter being reset.
 Management slave in reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``ahb_hreadyout`` is low while the block is in reset. A transfer that meets the
-reset waits in its data phase and is not taken until the ports are ready, so
-the management fabric's bus is held for that time. A transfer in the first
-cycle after reset ends sees the registers at their reset values. Other
-slaves on a shared bus are not affected as long as the bus only looks at the
-selected slave's ``hreadyout``.
+``ahb_hreadyout`` is low while the FAS alone is in reset, because the slave
+must not take a transfer then. Note that the AHB-Lite protocol expects a slave
+to hold ``hreadyout`` high while the bus itself is in reset. A transfer that
+meets the reset waits and is not taken until the ports are ready, so the
+management fabric's bus is held for that time. A transfer whose data phase
+meets the reset completes after it with OKAY and has no effect, and a read
+then returns zero. A transfer in the first cycle after reset ends sees the
+registers at their reset values. Other slaves on a shared bus are not
+affected as long as the bus only looks at the selected slave's
+``hreadyout``.
 
 Credit rules for adapters
 -------------------------
@@ -139,9 +153,11 @@ Credit rules for adapters
 * A return is transferred in a cycle in which ``creditP_valid`` and
   ``creditP_ready`` are both high. Returns for one destination take effect in
   the order they were sent, and none is lost.
-* In normal operation an adapter sends at most one return every 8 cycles. The
-  port takes one in every cycle while its queue of 4 has room, so a burst
-  after a restart is accepted at the rate the queue drains.
+* In normal operation an adapter sends at most one return every 8 cycles.
+  Returns sent faster than that, for example after a restart, are held back
+  by ``creditP_ready``. The port takes one in every cycle while its queue of
+  4 has room, and the block drains each queue by at least one return every
+  8 cycles.
 * The block sends a frame on a plane only where the destination's credit
   covers all its beats. A plane receives at most one beat in any two cycles,
   and one frame at a time.
@@ -153,7 +169,10 @@ The block has four scan chains. Chain *i* runs from ``scan_in[i]`` through
 the four slices, the scheduler and the top's own registers to
 ``scan_out[i]``. With ``scan_en`` at 1 the chains shift at up to 100 MHz on
 ``clk``. Clock gates inside the block are enabled while ``scan_en`` is high.
-The chain lengths will be known after stitching, which has not been run yet.
+Each chain holds about 9,360 flops at placement (runs partitions-02,
+partitions-04 and fas_top-06), a figure that can move with the clock tree and
+repair. The kit's scan flop has only an inverted output, so a bit is inverted
+at every flop of a chain.
 
 Power
 -----
@@ -174,7 +193,7 @@ yet.
 Hand-off views
 --------------
 
-``make`` builds the views below from the routed databases. None of them has
+The views below will be written from the routed databases. None of them has
 been built yet.
 
 =============  ===================================================

@@ -89,7 +89,8 @@ length minus one. A full-rate 200G port carries 0.919 beat a cycle.
 
 The slice treats bad input as follows.
 
-* A beat with ``sop`` low that arrives outside a packet is discarded.
+* A beat with ``sop`` low that arrives outside a packet is discarded and not
+  counted.
 * ``sop`` inside a packet is ignored; the beat is a data beat.
 * A packet whose ``len`` is below 3, or whose ``eop`` does not arrive on beat
   ``len + 1``, is dropped whole, and ``ERRORS[N]`` counts it once at its
@@ -130,12 +131,12 @@ beats. At ``sop`` the destination is matched against the open frames:
 
 A frame also closes when it reaches 16 beats, and when more than ``TIMEOUT``
 cycles have passed since the last packet appended to it (legal or dropped)
-ended. Until it closes, a frame whose time has passed can still take a
+ended, counted from the cycle of its ``eop`` transfer. Until it closes, a frame whose time has passed can still take a
 packet. The timeout acts only between
 packets: a frame that is receiving a packet never closes before its ``eop``.
 A timed-out frame closes at most ``CONTEXTS + 4`` cycles after its time passed.
 A ``TIMEOUT`` written while frames are open applies to every open frame from
-the fourth cycle after the write's data phase.
+the fourth cycle after the write's data phase at the latest.
 
 Frames for one destination that come from one host port are sent in the
 order in which they closed, and so carry increasing sequence numbers. Frames
@@ -182,8 +183,9 @@ modulo 256. The scheduler debits a frame's beats from ``limit - consumed``
 adapter never moves a limit backwards and keeps ``limit - received`` within 0
 to 255. Returns for one destination and plane take effect in the order in
 which they were transferred. A plane sends at most one return every 8 cycles
-in normal operation; the port takes one in every cycle while its queue has
-room.
+in normal operation. Outside it, for example after a restart, an adapter may
+send returns in consecutive cycles; the port takes one in every cycle while
+its queue has room, and ``creditP_ready`` holds back the rest.
 
 ``creditP_ready`` is registered. It is low in reset, while ``planeP_restart``
 is high, and when the port's queue of 4 returns is full. A transferred return
@@ -229,12 +231,13 @@ Offset    Name              Type  Reset                   Contents
 0x090+4N  ``ERRORS[N]``     RO    0                       packets dropped on host port ``N``
 0x0A0+4N  ``FRAMES[N]``     RO    0                       frames closed in slice ``N``
 0x0B0     ``DECISIONS``     RO    0                       decisions made by the scheduler
-0x0B4     ``REFUSALS``      RO    0                       descriptor heads refused for credit
+0x0B4     ``REFUSALS``      RO    0                       descriptor heads refused (no eligible plane)
 0x0B8     ``BACKLOG``       RO    0                       byte ``N``: descriptors waiting in slice ``N``
 ========  ================  ====  ======================  =======================================================
 
-Counters are 32 bits, wrap, and read the value they hold in the wait state
-of the read. Unlisted offsets below 0x100 read as zero and ignore writes, with
+Bits not listed read as zero and ignore writes. Counters are 32 bits, wrap,
+and read the value they hold in the wait state of the read. ``REFUSALS``
+counts every try at which a head is refused. Unlisted offsets below 0x100 read as zero and ignore writes, with
 OKAY. Addresses from 0x100 up are errors. A weight written while a decision reads
 it gives that decision either the old or the new weight; it applies to every
 decision made from the fourth cycle after the write's data phase.
@@ -247,9 +250,9 @@ partition and to the top's own logic, so all of them leave reset in the same
 cycle. ``rst_n`` must stay low across at least two rising
 edges of ``clk``. Let edge *E* be the first at which the synchronizer's first stage
 samples ``rst_n`` high. The logic is out of reset from cycle *E* + 5, and
-``hostN_ready`` and ``ahb_hreadyout`` can be high from cycle
-*E* + ``RESET_LATENCY``. ``planeP_restart`` is low and ``creditP_ready`` can be
-high from cycle *E* + 22.
+``hostN_ready`` and ``ahb_hreadyout`` are high in cycle *E* + ``RESET_LATENCY``.
+``planeP_restart`` is low and ``creditP_ready`` is high in cycle *E* + 22
+(unless the port's queue is full).
 
 Let edge *F* be the first at which the synchronizer's first stage samples
 ``rst_n`` low. Every ready output is low from cycle *F* + 5, ``planeP_restart``
@@ -268,7 +271,9 @@ Clock and scan
 ``clk`` is the only clock. In functional mode ``scan_en`` is 0. With
 ``scan_en`` at 1 the four chains shift from ``scan_in[i]`` to ``scan_out[i]``
 at up to 100 MHz; chain ``i`` runs through chain ``i`` of each slice, then of
-the scheduler, then through the top's own registers.
+the scheduler, then through the top's own registers. The kit's scan flop has only an
+inverted output, so each flop stores the complement of its scan input, and a
+bit that passes *n* flops reaches ``scan_out[i]`` inverted when *n* is odd.
 
 Partition ports
 ---------------
@@ -377,7 +382,7 @@ Port                          Dir    Width  Function
 ``creditP_ready``             out    1      registered ready to the intake
 ``cfg_weight``                in     64     weight of plane ``P`` in bits ``8P+7:8P``
 ``stat_decision``             out    1      pulse: a decision was made
-``stat_refusal``              out    4      pulse on bit ``N``: slice ``N``'s head was refused for credit
+``stat_refusal``              out    4      pulse on bit ``N``: slice ``N``'s head was refused (no eligible plane)
 ============================  =====  =====  ============================================
 
 The scheduler takes descriptors from the four slices' queues in round robin
@@ -419,9 +424,13 @@ that keeps being refused for credit while other slices take the credit it
 waits for is protected: after 8 refusals, the scheduler holds other slices'
 frames to that destination until the head issues, for one such head at a time.
 
-A descriptor that reaches the head of its slice's queue, and shares no
-sequence word with another descriptor in flight or at a head, is decided (or
-refused) within 4 cycles, and in the next cycle when no other slice competes.
+A descriptor that reaches the head of its slice's queue is decided (or
+refused) within 4 cycles, and in the next cycle when no other slice competes,
+unless it shares a sequence word with another descriptor in flight or at a
+head, or a credit return that has waited 4 cycles is being written to its
+credit word (``dest[7:1]``); each such return holds it one cycle more. Heads
+that wait together are taken in the order in which they reached the head, and
+a refused head reaches it again when its refusal is known.
 From ``desc_valid`` at the slice's pins (cycle c0) to the decision in the
 slice's input flop (cycle c7) that is 7 cycles without contention and at most
 11 with contention from the other slices. Descriptors that share a sequence

@@ -17,14 +17,23 @@ sizes, budgets and margins.
 Levels and names
 ----------------
 
-=========  =============  ============================  ================  ======================================
-Level      Module         Placed                        Cells (estimate)  Macros
-=========  =============  ============================  ================  ======================================
-slice      ``fas_slice``  ``u_slice0`` to ``u_slice3``  20,000            4 x ``fakeram_256x128`` (single port)
-scheduler  ``fas_sched``  ``u_sched``                   19,000            1 x ``fakeregfile_64x64`` and
-                                                                          4 x ``fakeregfile_128x64`` (two port)
-top        ``fas_top``    the die                       14,000 (own)      none
-=========  =============  ============================  ================  ======================================
+=========  =============  ============================  ==========  ======  ======================================
+Level      Module         Instances                     Cells,      Cells,  Macros
+                                                        synthesis   placed
+=========  =============  ============================  ==========  ======  ======================================
+slice      ``fas_slice``  ``u_slice0`` to ``u_slice3``  20,124      21,108  4 x ``fakeram_256x128`` (single port)
+scheduler  ``fas_sched``  ``u_sched``                   15,307      15,976  1 x ``fakeregfile_64x64`` and
+                                                                            4 x ``fakeregfile_128x64`` (two port)
+top        ``fas_top``    the die                       16,769      33,452  none
+=========  =============  ============================  ==========  ======  ======================================
+
+The cell counts are from runs partitions-04 (slice and scheduler) and
+fas_top-06 (top). The top's figures are its own cells, without the
+partitions. Of its 33,452 placed cells about 16,600 come from synthesis,
+12,485 are repeaters that placement put on the beat buses, 3,878 are port
+buffers and 455 come from design repair. The placed count is above the
+specification's limit of 28,000 cells for the top, which is judged on the
+synthesized netlist.
 
 The 21 SRAMs have 26 clock pins, because every two-port macro has a read and a
 write clock. SRAMs, clock gates and synchronizers are instantiated through the
@@ -35,11 +44,7 @@ views, so every SRAM timing figure is an estimate.
 
 Clock ``clk``, reset ``rst_n`` (active low) and four scan chains exist at every
 level. The SDC clock is ``fclk`` (1176 ps) in mode ``func`` and ``sclk``
-(10 ns) in mode ``shift``.
-
-The size parameter ``CONTEXTS`` (open-frame contexts per slice) is set after
-the first synthesis, between 16 and 24. RTL freeze has not been declared, and
-the outline is fixed only then.
+(10 ns) in mode ``shift``. ``CONTEXTS`` is 16 (see Sizing).
 
 Data flow
 ---------
@@ -61,27 +66,63 @@ the even half and macros 2 and 3 the odd half, so each half stores one beat a
 word, and each half has its own address and enables. A slot is 8 words in each
 half, that is 16 beats, and the 256 words give 32 slots. A frame owns one slot
 from the moment it opens until its last beat has been read. Beat *j* of a frame
-lies in half (*j* + *h*) mod 2, where the starting half *h* is chosen when the
-frame opens to keep the write load of the two halves balanced. Both halves
-write in even cycles and read in odd cycles. A short write queue per half
-absorbs the cycles in which two beats want the same half, and lowers
+lies in half (*j* + *h*) mod 2. The starting half *h* is chosen when the frame
+opens: the half with the shorter write queue, and on a tie the half after the
+last beat written, which keeps the write load of the two halves even. Both
+halves write in even cycles and read in odd cycles. A write queue of 4 beats
+per half absorbs the cycles in which two beats want the same half, and lowers
 ``host_ready`` when it is nearly full.
 
 The number of open frames is limited to
-``OPEN_LIMIT = min(CONTEXTS, SLOTS - SLOT_RESERVE)``, which is at most 24, so
-that closed frames waiting for their decision always have slots to move
-through. When a packet for a new destination finds ``OPEN_LIMIT`` frames open,
-the oldest one closes at once. ``host_ready`` falls between packets when fewer
-than two slots are free, and never inside a packet for lack of a slot.
+``OPEN_LIMIT = min(CONTEXTS, SLOTS - SLOT_RESERVE)`` = 16, so that closed
+frames waiting for their decision always have slots to move through. When a
+packet for a new destination finds ``OPEN_LIMIT`` frames open, the oldest one
+closes at once. ``host_ready`` falls between packets when no slot is free for
+a new frame, and never inside a packet for lack of a slot.
 
 A closed frame's slot number enters a ring of 32 entries, one per slot, and
 its descriptor (destination, slot, beats, starting half) is offered to the
-scheduler in the order the frames closed. The
-decision that comes back names the plane, the sequence number and a start
-delay. The slice then reads the frame and sends one beat every second cycle
-to the crossbar, with the 64-bit header on the first beat. Since the output
-runs at one beat a cycle, the slice carries two frames at once, one in even
-and one in odd cycles. We call these the slice's two phases.
+scheduler in the order the frames closed. The decision that comes back names
+the plane, the sequence number and a start delay. The slice then reads the
+frame and sends one beat every second cycle to the crossbar, with the 64-bit
+header on the first beat. Since the output runs at one beat a cycle, the slice
+carries two frames at once, one in even and one in odd cycles. We call these
+the slice's two phases.
+
+Buffer reads
+~~~~~~~~~~~~
+
+Each half can read one beat in each odd cycle, and the two phases take turns:
+phase 0 reads in cycles 1 mod 4 and phase 1 in cycles 3 mod 4. In its read
+cycle a phase reads one beat from each half. A phase therefore gets two beats
+every four cycles, which is exactly what it sends, but only if the two beats it
+needs next lie in opposite halves.
+
+Inside a frame that is always so, because consecutive beats alternate halves.
+The trouble is at the joins. The beats that a phase sends back to back form a
+run, which can span several frames: a frame continues the run when its first
+beat follows the previous frame's last beat on that phase by two cycles.
+Otherwise it starts a new run. A run is read in pairs, beats 0 and 1, 2 and 3
+and so on, counted from the start of the run, and a run of odd length ends
+with a pair of one beat. Each pair is read in the latest read cycle of its
+phase that is at least 3 cycles before its first beat leaves. When a run has
+odd length at the end of a frame, the last beat of that frame and the first
+beat of the next one form a pair, and they must lie in opposite halves. The
+scheduler takes care of that when it books the next frame.
+
+An example with 5-beat frames on phase 0 helps. Frame A starts in half 0, so
+its beats lie in halves 0, 1, 0, 1, 0. Beats 0 and 1 form a pair, beats 2
+and 3 another, and beat 4 is left over in half 0. Frame B may follow back to
+back only if it starts in half 1: its beat 0 then pairs with A's beat 4. The
+run is now 10 beats long, an even length, so a third frame can join it in
+either half. If B starts in half 0 instead, back to back would put both beats
+of the joining pair in half 0. The scheduler then starts B at least two
+cycles later, which begins a new run and reads A's beat 4 alone, or puts B on
+phase 1.
+
+The pair that joins a frame to the previous one is read up to 8 cycles before
+the frame's first beat. ``MIN_START`` is 10, so the slice has the decision two
+cycles before that read and can look up the frame's slot and half in time.
 
 Scheduler
 ~~~~~~~~~
@@ -126,14 +167,21 @@ that is being read.
 
 For each frame the scheduler looks at every plane and both phases of the
 slice, and finds the earliest start at which the plane and a phase are both
-free. The start must also fit the frame's starting half, through the rule
-*h* = *T*\ [1] XOR *T*\ [0], which makes the two frames of a slice always read
-opposite halves of the buffer. The exact rule is in the interface
-specification. A plane is eligible when its credit
-(limit minus consumed, modulo 256) covers the frame and its delay is under the
-horizon of 64 cycles. The score is credit minus delay minus the plane's
-weight, and the best score wins. The decision books the plane and the phase
-until *T* + 2 x beats, so no plane ever gets beats in two consecutive cycles.
+free. A decision reaches the slice in cycle *u* + 2, so the earliest start is
+*u* + 12. For every phase of every slice the scheduler keeps the cycle at which
+the phase is next free, whether its current run has odd length, and the half
+of its last booked beat. A frame that would continue an odd run that ended in
+its own starting half cannot do so, so that phase's floor moves 2 cycles
+later, and ``RUN_PENALTY`` (8 cycles) is added to that phase's start when the
+two phases are compared. The scheduler thus takes the other phase unless that
+one starts more than 8 cycles later. The exact rule is in the interface
+specification.
+
+A plane is eligible when its credit (limit minus consumed, modulo 256) covers
+the frame and its delay is under the horizon of 64 cycles. The score is credit
+minus delay minus the plane's weight, and the best score wins. The decision
+books the plane and the phase until *T* + 2 x beats, so no plane ever gets
+beats in two consecutive cycles.
 
 A head that no plane can take is refused and retried. After 8 refusals of one
 head, other slices' frames to that destination are held until it issues, for
@@ -174,16 +222,23 @@ Frames of more than 4 beats need fewer decisions. A plane at one beat every
 second cycle carries 0.5 x 217.6 = 108.8 Gb/s, and the header travels beside
 the payload, so a 100G plane is not the limit.
 
-The 8% must also absorb the gaps that booking leaves. The half rule above ties
-every start to one residue of *T* modulo 4. A frame can therefore follow the
-previous frame on its phase without a gap only if its half matches. When
-frames of odd length alternate halves, as the write side needs, each frame on
-a phase costs 2 more cycles, and a slice carries 2\ *B* / (2\ *B* + 2) beats
-a cycle for *B*-beat frames. That is 0.833 for 5 beats, 0.875 for 7, 0.900 for 9 and
-0.917 for 11, all below 0.919. A cycle model of the booking rule (described
-under Sizing) gives exactly these rates. Even lengths lose nothing, and
-lengths mixed uniformly from 4 to 16 beats keep the full rate when the slots
-allow it. This is open in the design review (R17).
+The 8% must also absorb the gaps that booking leaves. The run and pair rule
+costs a gap only when a frame would join an odd run in the wrong half and
+the other phase is not free soon enough. The booking cycle model (see Sizing), with
+every port at 0.919 beat a cycle, every packet to a new destination and
+``OPEN_LIMIT`` = 16, carries the full 0.919 beat a cycle on every port for
+back-to-back packets of 5 beats, of 7 beats, and of lengths mixed from 4 to
+16 beats. The first booking rule tied every start to a residue modulo 4 set
+by the frame's starting half, and in the same model it gave 0.833, 0.875 and
+0.900 beat a cycle for 5, 7 and 9 beats (design review R17). These are model
+figures.
+
+The RTL gives the same result on the bench. Run ``test=lengths`` (seed 1)
+accepts 1.000 beat a cycle on port 0 alone with back-to-back 5-beat packets,
+and 3.676 beats a cycle on four ports at 200G, both with 5-beat packets and
+with lengths from 4 to 16 beats. Run ``test=workload`` accepts 3.676 beats a
+cycle with 4-beat packets and makes 1.000 decision a cycle while every slice
+has descriptors waiting.
 
 Sizing
 ------
@@ -203,6 +258,15 @@ mean input rate must stay below the output rate, and the depth only has to
 absorb its fluctuations. In our case an overflow loses nothing, because every
 buffer has a ready signal, but it costs throughput.
 
+The chains are checked against a cycle model of the four slices and the
+scheduler, written for this sizing. It follows the booking rule of the
+interface specification, runs and pairs included, with ample credit, and
+leaves out the SRAM word hazards. It lowers a port's ready at fewer than two
+free slots, one slot earlier than the RTL, so it is slightly pessimistic. Each
+model figure below comes from 400,000 cycles after 5,000 of warm-up, with
+seed 1 unless more seeds are named. All figures in this section are model
+results, not measurements of the RTL.
+
 The rates come from the workload that stresses the slots most: every port at
 0.919 beat a cycle, 4-beat packets, every packet a new destination, and a
 timeout longer than ``OPEN_LIMIT`` packet times, so that ``OPEN_LIMIT`` frames
@@ -210,92 +274,90 @@ stay open and every new packet pushes out the oldest open frame. A frame then
 closes at every packet start, *b* = 0.919 / 4 = 0.230 a cycle.
 
 A closed frame holds its slot from its close until its last beat is read. For
-4-beat frames the hold is made up as follows (mean, in cycles).
+4-beat frames the hold is made up as follows (mean, in cycles, from the cycle
+model with seeds 1 to 3).
 
-=============================================  =====
+=============================================  ======
 Step                                           Cycles
-=============================================  =====
+=============================================  ======
 close to descriptor at the output flop (c0)    1
 c0 to the decision cycle *u* (c4)              4
 round-robin wait                               0.5
-*u* to the earliest start (2 + ``MIN_START``)   8
-booking delay                                  1.8
+*u* to the earliest start (2 + ``MIN_START``)  12
+booking delay                                  0.8
 first beat to slot free (4 beats)              3.5
-total                                          18.8
-=============================================  =====
+total                                          21.8
+=============================================  ======
 
-The round-robin wait and the booking delay come from a cycle model of the four
-slices and the scheduler, written for this sizing. All figures in this section
-are model results, not measurements of the RTL. It follows the booking rule
-of the interface specification, with ample credit, and leaves out the SRAM
-word hazards. Over three seeds of 400,000 cycles each it measured a mean hold
-of 18.8 cycles and a longest of 25.
+The longest hold seen over the three seeds is 27 cycles.
 
 Slots and slot reserve
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The 32 slots are what the four macros hold. Their 256 words of two beats make
-512 beats, or 32 slots of 16. With ``OPEN_LIMIT`` = 24 the closed frames have
-the remaining 8 slots (``SLOT_RESERVE``). ``host_ready`` falls when fewer than
-two slots are free, so the full state is 7 closed frames.
+512 beats, or 32 slots of 16. With ``OPEN_LIMIT`` = 16 the closed frames have
+the remaining 16 slots (``SLOT_RESERVE``). ``host_ready`` falls when no slot is
+free, so the full state is 16 closed frames.
 
 The chain in the paper's form, with *b* = 0.230 and each of *n* closed frames
-released with probability 1/18.8 a cycle, gives the following.
+released with probability 1/21.8 a cycle, gives the following.
 
-=======  ==========  ======  ======================  ==================  =======================
-Reserve  Full state  States  P(full), packets held   Overflow a cycle    Mean cycles to overflow
-=======  ==========  ======  ======================  ==================  =======================
-8        7           8       0.115                   2.7e-2              128
-12       11          12      4.9e-3                  1.1e-3              1,975
-16       15          16      3.4e-5                  7.8e-6              2.2e5
-18       17          18      1.6e-6                  3.6e-7              4.5e6
-20       19          20      5.1e-8                  1.2e-8              1.3e8
-=======  ==========  ======  ======================  ==================  =======================
+=======  ======  =======  ================  =======================
+Reserve  States  P(full)  Overflow a cycle  Mean cycles to overflow
+=======  ======  =======  ================  =======================
+8        9       0.105    2.4e-2            150
+12       13      5.6e-3   1.3e-3            1,830
+16       17      5.9e-5   1.4e-5            1.3e5
+20       21      1.6e-7   3.6e-8            4.5e7
+=======  ======  =======  ================  =======================
 
 Read as it stands, this chain asks for a reserve of 18 to 20. It is too
-pessimistic for our case, though. Its arrivals are memoryless, so it lets
+pessimistic for 4-beat frames, though. Its arrivals are memoryless, so it lets
 frames close in consecutive cycles, while a port can start at most one 4-beat
-packet every 4 cycles, and the holds are nearly constant. Following the
-paper's joined chain, we therefore put the packet's beat count and the age of
-every closed frame into the state, with a fixed hold of *H* cycles.
-
-==========  ======  ==================  ====================
-Hold *H*    States  Most closed frames  Held packets a cycle
-==========  ======  ==================  ====================
-19          1,252   5                   0
-25          8,657   6                   0
-28          22,765  7                   0
-29          31,422  7                   6.8e-3
-32          82,574  7                   6.2e-2
-==========  ======  ==================  ====================
-
-The full state is never reached while every closed frame releases its slot
-within 28 cycles. The longest hold seen in the cycle model is 25, so a reserve
-of 8 carries 4-beat frames with 3 cycles to spare. The cycle model agrees. It
-never saw more than 6 closed frames, and the port was never held.
+packet every 4 cycles, and the holds are nearly constant. If every hold is at
+most *H* cycles, at most *H* / 4 frames (rounded up) are closed at once, so a
+reserve of 16 holds the port only when holds pass 60 cycles, against the 27
+seen. The paper's joined chain, which puts the packet's beat count and the
+age of every closed frame into the state, was solved for the first reserve of
+8, with the port held at fewer than two free slots. It held the port only
+from holds of 29 cycles, where the count gives 25, so the count is on the
+safe side. The cycle model never saw more than 7 closed frames in a slice
+with 4-beat packets, and the port was never held.
 
 Longer frames change this. With lengths drawn uniformly from 4 to 16 beats,
-the planes still run at 92% but the frames vary in length, so the booking
-delay grows (a mean of 23 cycles and up to the horizon) and the hold reaches
-108 cycles. The cycle model then measures the following.
+the planes still run at 92%, but the frames vary in length, so the booking
+delay grows (a mean of 33 cycles and up to the horizon) and the hold reaches
+146 cycles. The cycle model then measures the following.
 
-=======  ========================  ==================
-Reserve  Accepted beats a cycle    Cycles ready low
-=======  ========================  ==================
-8        0.901                     2.0%
-12       0.916                     0.34%
-14       0.919                     0.05%
-16       0.919                     0.003%
-=======  ========================  ==================
+=======  ===============  ========================  ==================
+Reserve  ``OPEN_LIMIT``   Accepted beats a cycle    Cycles ready low
+=======  ===============  ========================  ==================
+8        24               0.904                     1.6%
+12       20               0.918                     0.12%
+14       18               0.919                     0.015%
+16       16               0.919                     0.000%
+=======  ===============  ========================  ==================
 
-So a reserve of 8 is too small for long mixed frames under a long timeout, and
-14 is the least that keeps the full rate. Part of the booking delay here is the
-gap described under Throughput. Without it, the model keeps the full rate
-with a reserve of 12. ``CONTEXTS`` = 16 gives ``OPEN_LIMIT`` = 16 and a
-reserve of 16 without any other change. This is open in the design review
-(R18). At the reset timeout of 64 cycles the open frames
-number about 0.23 x 68 = 16 for 4-beat packets and far fewer for longer ones,
-so the reserve matters only when software raises the timeout.
+Under the first booking rule the same case gave 0.901 beat a cycle with a
+reserve of 8 (design review R18). A reserve of 14 keeps the full rate, and 16
+keeps it without the port ever being held, so ``SLOT_RESERVE`` is 16 and
+``OPEN_LIMIT`` is 16. At
+the reset timeout of 64 cycles the open frames number about 0.23 x 68 = 16 for
+4-beat packets and far fewer for longer ones, so the reserve matters mostly
+when software raises the timeout.
+
+Contexts
+~~~~~~~~
+
+The context table builds ``OPEN_LIMIT`` entries, so a context above
+``SLOTS - SLOT_RESERVE`` = 16 could never hold a frame. The first synthesis
+(run partitions-01, with the first egress and a reserve of 8) counted 17,645
+slice cells at ``CONTEXTS`` = 16, 18,485 at 20 and 19,382 at 24, about 217
+cells a context. With the run and pair egress and the reserve of 16 the slice
+synthesizes to 20,124 cells (partitions-04), and every value from 16 to 24
+builds the same 16 contexts. ``CONTEXTS`` is therefore 16. It is the largest
+value whose every context can hold a frame, and it gives the slice 20,124
+cells, as near the planned 20,000 as any value of the range.
 
 Descriptor ring
 ~~~~~~~~~~~~~~~
@@ -345,83 +407,99 @@ at the head of its queue. If that bound became the sustained rate
 Floorplan
 ---------
 
-Sizes are width x height in um, for the first cut.
+Sizes are width x height in um, from the placed runs named.
 
-=========================  ===============  =================================================
-Object                     Size             Place
-=========================  ===============  =================================================
-slice                      170 x 90         four in a column at the west edge, 3 um apart,
-                                            ``u_slice0`` at the south
-slice SRAMs                4 x 16.72 x 84   one row across the slice's height, in two pairs
-                                            whose pins face one logic channel of 12 um each
-scheduler                  about 85 x 85    east of the slice column at mid-height, within
-                                            10 um of it
-crossbar and intake        column of about  along the east edge, plane flops beside their
-                           70 x 380         pins
-die                        about 340 x 380  near square
-=========================  ===============  =================================================
+=========================  ================  ==============================================
+Object                     Size              Place
+=========================  ================  ==============================================
+slice                      185.6 x 90.2      four in a column at the west edge, 3 um apart,
+                           (partitions-04)   ``u_slice0`` at the south
+slice SRAMs                4 x 16.72 x 84    one row across the slice's height at its
+                                             centre, in two pairs whose pins face one
+                                             logic channel of 12 um each
+scheduler                  81.9 x 82.1       east of the slice column at mid-height, 6 um
+                           (partitions-04)   from it
+crossbar and intake        column 72 wide    along the east edge, plane flops beside their
+                                             pins
+die                        353.1 x 382.9     aspect 0.92
+                           (fas_top-06)
+=========================  ================  ==============================================
 
 ``u_slice0`` and ``u_slice1`` are mirrored about the x axis (MX), and
 ``u_slice2`` and ``u_slice3`` are placed in R0. One slice netlist and one
 constraint set serve all four placements.
 
+Utilization counts the macros, as sign-off measures it: the synthesized cells
+and the macros over the core. Every partition starts at 56% at the floorplan.
+The core sits 1.08 um inside the die at every level.
+
 Slice outline
 ~~~~~~~~~~~~~
 
-The height follows from the SRAMs, 84 um plus 3 um at each end, which gives
-90 um. Across the width, the macro row takes 4 x 16.72 + 2 x 12 = 90.9 um.
-This leaves 79 um for the host logic to the west of the row and the egress
-logic to the east. The slice has 15,300 um², of which the macros take
-5,618 um² and 9,682 um² can hold cells. At the starting utilization of 56%
-that is 5,422 um² of cells, or 0.27 um² for each of the 20,000 estimated
-cells. A D flip-flop is 0.29 um² in the kit and a two-input NAND 0.06 um², so
-the allowance suits a design with much of its area in flops, as the slice
-with its 256-bit queues is. The width is reset after the first synthesis so
-that the slice starts at 56%.
+The height follows from the SRAMs. Their 84 um with 2 um of rows above and
+below, rounded up to 326 rows, gives a core of 88.02 um and a die of 90.18 um.
+The width follows from the area. The cells of partitions-04 (3,423 um²) and
+the macros (5,618 um²) at 56% need a core of 16,144 um², which is 183.4 um
+wide, so the die is 185.6 um wide. Across the width, the macro row takes
+4 x 16.72 + 2 x 12 = 90.9 um at the centre. This leaves about 46 um on each
+side, for the host logic to the west of the row and the egress logic to the
+east. The cells take a third of the room beside the macros at the start, and
+taps add half a point of utilization.
 
 The macro pins lie on one long edge of each macro on M4, and the macros block
-M1 to M4, so the slice crosses the row on M5 and M6. Host pins (272) are on the
-slice's west edge. Beat pins (326) are in the north half of its east edge,
-which gives about five M4 and M6 tracks per pin. Descriptor, decision,
+M1 to M4, so the slice crosses the row on M5 and M6. Every signal pin of the
+slice is on M4, on its east and west edges. ``u_slice0`` and ``u_slice1`` are
+mirrored about the x axis, and only one horizontal layer's tracks can map onto
+the top's under that mirror, because the M4 and M6 grids need different
+offsets (run fas_top-05). Host pins (272) are on the west edge. Beat pins
+(326) are in the north part of the east edge. Descriptor, decision,
 configuration and counter pins are in the middle of the east edge, beside the
-clock pin. Mirroring the southern pair puts the beat pins of ``u_slice0`` and
-``u_slice1`` at their south ends, so no beat bus has to pass the scheduler, and
-the descriptor and decision pins of ``u_slice1`` and ``u_slice2`` end within
-about 4 um of the scheduler's corners.
+clock pin at its centre, and reset and scan pins are south of them. The east
+edge holds 409 pins against some 930 M4 places two tracks apart. Mirroring
+the southern pair puts the beat pins of ``u_slice0`` and ``u_slice1`` at their
+south ends, so no beat bus has to pass the scheduler, and the descriptor and
+decision pins of ``u_slice1`` and ``u_slice2`` face the scheduler.
 
 Scheduler outline
 ~~~~~~~~~~~~~~~~~
 
-The five macros take 28 x 8.36 + 4 x 33.6 x 8.36 = 1,358 um² of the
-7,225 um², which leaves 5,867 um². At 56% that holds 3,286 um² of cells, or
-0.17 um² for each of the 19,000 estimated cells. The scheduler has fewer wide
-registers than the slice, so the smaller allowance is reasonable, but both
-figures are estimates until the first synthesis.
+The five macros take 28 x 8.36 + 4 x 33.6 x 8.36 = 1,358 um². With the
+2,210 um² of cells of partitions-04, 56% needs a core of 6,371 um², which as
+a square gives 79.8 x 79.9 um of core and 81.9 x 82.1 um of die. Descriptor
+and decision pins are on the west edge, slice 0 to the south, credit pins on
+the east edge, and configuration, counter, reset, scan and clock pins on the
+south edge.
 
 Die
 ~~~
 
-The height is the slice column, 4 x 90 + 3 x 3 = 369 um, plus about 5 um at
-the north and south edges, which gives 380 um. Across the die we have a
-margin of about 5 um at the west edge, the slice (170 um), a gap of about
-6 um, the scheduler (85 um) and the crossbar column. The column is set by
-wiring. Four beat buses of 326 bits run north and south along it to reach all
-eight planes, and half the tracks of M5 and M7 (pitches 0.048 and 0.064 um)
-give 18.2 wires per um, so the 1,304 wires need 72 um. That makes
-5 + 170 + 6 + 85 + 72 = 338 um, about 340 um, and the ratio of 0.89 keeps the
-outline near square. The top's pipeline flops and register slave sit between
-the scheduler and the column.
+The height is the slice column, 4 x 90.18 + 3 x 3 = 369.7 um, plus 5.4 um at
+the north and south edges, rounded up to rows, which gives a core of
+380.7 um and a die of 382.9 um. Across the die we have a margin of 5.4 um at
+the west edge, the slice (185.6 um), a gap of 6 um, the scheduler (81.9 um)
+and the crossbar column. The column is set by wiring. Four beat buses of 326
+bits run north and south along it to reach all eight planes, and half the
+tracks of M5 and M7 (pitches 0.048 and 0.064 um) give 18.2 wires per um, so
+the 1,304 wires need 72 um. That makes 5.4 + 185.6 + 6 + 81.9 + 72 = 351 um of
+core and 353.1 um of die. The aspect of 0.92 keeps the outline near square.
+The top's pipeline flops and register slave are meant to sit between the
+column.
 
-The partitions take 68,425 of the die's 129,200 um². The top's own cells need
-only a few thousand um², so its region is set by wiring, and the space it
-leaves is filled with decap. No gap between two partitions is wider than
-10 um, so the plain channels stay within the specification's limit.
+The partitions take 73,673 um² of the die's 135,190 um². The top's own cells
+are 2,413 um² after synthesis, 4,309 um² at 56%, so its region is set by
+wiring. At the start the partitions and the top's cells fill 57% of the core
+(fas_top-06). The region east of the slices that neither the scheduler nor the
+crossbar uses is meant for decap, which the flow does not place yet. Each
+partition is moved by less than 0.2 um so that its pins lie on the top's
+tracks, and all 3,160 partition pins are on track in fas_top-06. The widest
+plain channel is 6.0 um, between ``u_slice1`` and the scheduler, within the
+specification's limit of 10 um.
 
 The east edge carries 2,736 pins (eight planes of 324 and eight credit ports
-of 18) over 380 um, about 0.14 um a pin, or five M4 and M6 tracks. The west
+of 18) over 383 um, about 0.14 um a pin, or five M4 and M6 tracks. The west
 edge carries the 1,088 host pins, 0 to 3 from south to north. Clock, reset,
-AHB-Lite and scan pins are on the south edge, with the clock pin near its
-middle.
+AHB-Lite and scan pins are on the south edge, with the clock pin on an M7
+track near its middle.
 
 Layers and power
 ----------------
@@ -442,8 +520,8 @@ pad-sized.
 =============  ================  ==================  =========================
 Partition      SRAM power        Area (mm²)          SRAM power density
 =============  ================  ==================  =========================
-slice          4 x 4 = 16 mW     0.0153              1.05 W/mm²
-scheduler      5 x 2 = 10 mW     0.0072              1.38 W/mm²
+slice          4 x 4 = 16 mW     0.0167              0.96 W/mm²
+scheduler      5 x 2 = 10 mW     0.0067              1.49 W/mm²
 =============  ================  ==================  =========================
 
 The macro powers are the specification's (4 mW per ``fakeram_256x128`` and
@@ -513,8 +591,9 @@ Partition   Ports                               Input max  Output max
 slice       ``host_*`` inputs                   600 ps
 slice       ``host_ready``                                 600 ps
 slice       ``beat_*``                                     700 ps
+both        ``scan_in``, ``scan_out``           900 ps     900 ps
 slice       every other port                    588 ps     588 ps
-scheduler   every port                          588 ps     588 ps
+scheduler   every other port                    588 ps     588 ps
 ==========  ==================================  =========  ==========
 
 Every input has a minimum of 30 ps and every output a minimum of 0 ps. In mode
@@ -530,7 +609,7 @@ The beat outputs get the larger outside share because the crossbar has no
 pipeline flop. A beat bit leaves ``u_slice0`` near the south edge and may have
 to reach plane 7 at the north end of the east edge, about 150 um east and
 300 um north, then pass the AND-OR into the plane flop. The slice's beat
-outputs come straight from flops near its east edge and need far less than
+outputs come straight from flops east of its SRAM row and need far less than
 the 1176 - 700 = 476 ps that remain to them. The plane flops then have the
 top's 590 ps budget to the pins, which they meet from a flop beside the pin.
 
@@ -539,6 +618,15 @@ sits at both ends of every stretch of top wiring, so each side gets half the
 period, 588 ps. The longest of these stretches, from ``u_slice0`` or
 ``u_slice3`` to the top's pipeline flop and on to the scheduler, is about
 100 um.
+
+The scan ports run straight from one partition's chain to the next in mode
+``func`` too. ``scan_in`` reaches only a scan flop's SI, and ``scan_out`` comes
+straight from the last flop of its chain, so each side needs only a wire.
+With 900 ps outside, each partition keeps 1176 - 35 - 900 = 241 ps for that
+wire, and the top has 900 + 900 - 1141 = 659 ps for the wire from one
+partition's chain to the next. With 588 ps on each side the top had 35 ps for
+hops of up to 160 um (run fas_top-02). With 900 ps the longest hop, from
+``u_slice3`` to the scheduler, has 532 ps to spare (fas_top-06).
 
 The input minimum of 30 ps covers the partition's own skew between its port
 registers and their mean, so the partition needs no hold buffers on its
@@ -582,6 +670,45 @@ partition and four at the top. At the top, chain *i* runs from ``scan_in[i]``
 through chain *i* of ``u_slice0`` to ``u_slice3``, then of ``u_sched``, then
 through the top's own registers to ``scan_out[i]``. No chain ends on the first
 stage of a synchronizer.
+
+The kit's scan flop (``SDFHx*``) has only an inverted output, so a bit is
+inverted at every flop of a chain. Test patterns must allow for that.
+
+=========  ==================================  =====================
+Level      Flops in each of the four chains    Run
+=========  ==================================  =====================
+slice      1,873, 1,873, 1,873 and 1,872       partitions-04
+scheduler  831, 830, 831 and 830               partitions-02
+top own    1,036, 1,035, 1,035 and 1,035       fas_top-06
+=========  ==================================  =====================
+
+A whole chain through the block holds about 9,360 flops.
+
+Status
+------
+
+Timing at placement, at SS with ideal clocks, scan flops, the partitions'
+clock gates, 5% OCV and 35 ps of setup uncertainty, is as follows.
+
+==========  =============  =======  ====================================================
+Level       Run            WNS, ns  Worst path
+==========  =============  =======  ====================================================
+slice       partitions-04  +0.085   last flop of chain 3 to ``scan_out[3]``
+scheduler   partitions-04  +0.053   booking logic, ``u_book.delay[35]`` to
+                                    ``u_book.continues``
+top         fas_top-06     +0.109   a counter of the register slave
+==========  =============  =======  ====================================================
+
+The scheduler's credit loop (credit SRAM read, credit compare, plane choice
+and debit write data) had +90 ps in run partitions-02. The SRAM arcs rest on
+typical-only views with a 10% derate, so every figure through an SRAM is an
+estimate, and the top was placed on views of placed partitions without clock
+trees. The early sign-off of every placed level ended SIGNOFF PARTIAL, the
+best verdict of an early run (flow-01). Every run of the top-level bench
+passes at seed 1.
+
+Clock trees, routing, hold, IR drop and sign-off are not built yet. RTL freeze
+has not been declared, and the outline is fixed only then.
 
 References
 ----------
