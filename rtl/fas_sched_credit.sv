@@ -131,22 +131,28 @@ module fas_sched_credit (
   logic [63:0] debit_data;
   logic [63:0] debit_mask;
 
+  // Every lane is written at a constant offset and chosen by a compare.
+  // Yosys writes a variable offset back as a part-select with a negative
+  // base, and Verilator places the bits of such a select wrongly.
   always_comb begin
     return_data = '0;
     return_mask = '0;
     for (int j = 0; j < 2; j++) begin
-      if (take[j]) begin
-        return_data[16 * {head[j][0], j[0]} +: 8] = head[j][15:8];
-        return_mask[16 * {head[j][0], j[0]} +: 8] = 8'hff;
+      for (int d = 0; d < 2; d++) begin
+        if (take[j] && head[j][0] == 1'(d)) begin
+          return_data[16 * (2 * d + j) +: 8] = head[j][15:8];
+          return_mask[16 * (2 * d + j) +: 8] = 8'hff;
+        end
       end
     end
     debit_data = '0;
     debit_mask = '0;
     for (int d = 0; d < 2; d++) begin
-      for (int j = 0; j < 2; j++)
+      for (int j = 0; j < 2; j++) begin
         debit_data[16 * (2 * d + j) + 8 +: 8] = consumed[j] + {3'd0, beats};
+        debit_mask[16 * (2 * d + j) + 8 +: 8] = {8{debit_lane == 2'(2 * d + j)}};
+      end
     end
-    debit_mask[16 * debit_lane + 8 +: 8] = 8'hff;
   end
 
   always_ff @(posedge clk) begin
