@@ -203,6 +203,13 @@ adapter sends its limits afresh, counted from zero. The scheduler starts with
 every limit and consumed count at zero, so credits of the two ends agree
 without resetting the adapters.
 
+The egress takes a plane's restart in order with that plane's frames. Once it
+has seen one plane's restart, it takes no further frame from any plane whose
+restart it has seen until every plane's restart has arrived. It then drops
+the frames it holds and expects sequence number 0 for every destination.
+Without this, a frame sent before the reset and still on its way through
+another plane's adapter would be taken as a new frame.
+
 Management slave (AHB-Lite)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -402,8 +409,13 @@ earliest cycle with *T* ≥ max(*u* + 12, plane *p* free, phase floor) and
 ``RUN_PENALTY`` more for a phase whose floor had 2 added, is chosen (ties to
 phase 0), and the plane's delay is that phase's *T* minus (*u* + 12). A plane is eligible when
 ``limit - consumed`` (modulo 256) is at least ``beats`` and the delay is below
-``HORIZON``. The score is credit minus delay minus ``WEIGHT[p]``; the highest
-score wins, and ties go to the lower plane.
+``HORIZON``. The score is the credit, counted up to 16 beats, minus the delay
+minus ``WEIGHT[p]``; the highest score wins, and ties go to the lower plane.
+Credit beyond the longest frame is not counted, because a plane rich in
+credit would otherwise win over an earlier plane by booking far ahead, and
+frames would pile up at the horizon (with a limit of 255 on every plane,
+back-to-back 5-beat packets on four ports were then accepted at only 3.634
+beats a cycle).
 
 The decision books plane *p* and phase *f* until *T* + 2 ``beats``. If *T*
 equals the phase's free cycle, the frame continues the phase's run, whose
@@ -417,15 +429,22 @@ Credit returns, debits and sequence numbers live in SRAM words that hold
 several destinations. The scheduler never reads and writes one SRAM word at
 the same edge. It merges a credit return and a debit that meet on one word,
 delays a return that meets a read or another word's debit, and writes every
-return within 16 cycles of its reaching the head of its plane's queue. While a
+return within 16 cycles of its reaching the head of its plane's queue. While
+the return at the head of plane ``P``'s queue has waited 4 cycles or more,
+planes 2⌊``P``/2⌋ and 2⌊``P``/2⌋ + 1 are not eligible, so no debit takes the
+write port from it. While a
 plane's queue holds returns, one of them is written at least every 8 cycles,
 as fast as a plane may send them. A head
 that keeps being refused for credit while other slices take the credit it
 waits for is protected: after 8 refusals, the scheduler holds other slices'
 frames to that destination until the head issues, for one such head at a time.
 
-A descriptor that reaches the head of its slice's queue is decided (or
-refused) within 4 cycles, and in the next cycle when no other slice competes,
+A head waits while a decision for its own destination is in c3, or while a
+decision in c4 shares its sequence word, or while a return that has waited 4
+cycles waits for its credit word. A slice whose head is in c3 or c4 is not
+arbitrated, and a head held by a hazard or by the refusal hold does not hold
+back another slice's head. A descriptor that reaches the head of its slice's
+queue is decided (or refused) within 4 cycles, and in the next cycle when no other slice competes,
 unless it shares a sequence word with another descriptor in flight or at a
 head, or a credit return that has waited 4 cycles is being written to its
 credit word (``dest[7:1]``); each such return holds it one cycle more. Heads

@@ -1,5 +1,6 @@
-// Plane choice for the descriptor in c4. Every plane's score is credit less
-// delay less weight, and all 28 pairs of scores are compared at once, so the
+// Plane choice for the descriptor in c4. Every plane's score is its credit,
+// counted up to 16 beats, less delay less weight, and all 28 pairs of scores
+// are compared at once, so the
 // one-hot winner is two gate levels behind the comparators. Delays and
 // weights come from flops and are summed while the SRAMs are read. Ties go to
 // the lower plane.
@@ -17,6 +18,7 @@ module fas_sched_choice (
 );
 
   logic [7:0][7:0] credit;
+  logic [7:0][4:0] capped_credit;
   logic [7:0]      eligible;
   logic [7:0][8:0] weighted_delay;
   logic [7:0][9:0] score;
@@ -24,13 +26,16 @@ module fas_sched_choice (
 
   // Scores
   // Scores carry an offset of 512, which keeps them positive and the
-  // comparators unsigned.
+  // comparators unsigned. Credit beyond the longest frame is not counted, so
+  // a plane rich in credit cannot win over an earlier one by booking far
+  // ahead.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       weighted_delay[p] = {2'b00, delay[p]} + {1'b0, weight[p]};
       credit[p] = limit[p] - consumed[p];
       eligible[p] = stage4_valid && !excluded[p] && credit[p] >= {3'd0, beats} && delay[p] < 7'd64;
-      score[p] = {2'b10, credit[p]} - {1'b0, weighted_delay[p]};
+      capped_credit[p] = (credit[p] > 8'd16) ? 5'd16 : credit[p][4:0];
+      score[p] = {2'b10, 3'd0, capped_credit[p]} - {1'b0, weighted_delay[p]};
     end
   end
 
