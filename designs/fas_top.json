@@ -1,0 +1,97 @@
+{
+  "top": "fas_top",
+  "files": [
+    "rtl/fas_pkg.sv",
+    "rtl/fas_clock_gate.sv",
+    "rtl/fas_sram_frame.sv",
+    "rtl/fas_slice_fifo.sv",
+    "rtl/fas_slice_bank.sv",
+    "rtl/fas_slice_context.sv",
+    "rtl/fas_slice_descriptor.sv",
+    "rtl/fas_slice_egress.sv",
+    "rtl/fas_slice_ingress.sv",
+    "rtl/fas_slice_slot_table.sv",
+    "rtl/fas_slice.sv",
+    "rtl/fas_sram_seq.sv",
+    "rtl/fas_sram_credit.sv",
+    "rtl/fas_sched_queue.sv",
+    "rtl/fas_sched_seq.sv",
+    "rtl/fas_sched_credit.sv",
+    "rtl/fas_sched_issue.sv",
+    "rtl/fas_sched_book.sv",
+    "rtl/fas_sched_choice.sv",
+    "rtl/fas_sched.sv",
+    "rtl/fas_sync.sv",
+    "rtl/fas_top_reset.sv",
+    "rtl/fas_top_pipe.sv",
+    "rtl/fas_top_credit.sv",
+    "rtl/fas_top_crossbar.sv",
+    "rtl/fas_top_ahb.sv",
+    "rtl/fas_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "fas_tb",
+    "files": [
+      "tb/fas_tb_pkg.sv",
+      "tb/fas_tb_host.sv",
+      "tb/fas_tb_adapter.sv",
+      "tb/fas_tb_egress.sv",
+      "tb/fas_tb_ahb.sv",
+      "tb/fas_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=lengths",
+      "+test=contexts",
+      "+test=timeout",
+      "+test=length_field",
+      "+test=credit_early",
+      "+test=two_planes",
+      "+test=backlog16",
+      "+test=reset",
+      "+test=registers",
+      "+test=collisions",
+      "+test=starve"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fas_model.py",
+  "macros": [
+    "fas_slice",
+    "fas_sched",
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fas_top/config.mk",
+    "sdc": [
+      "flow/constraints/fas_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decisions_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,88 @@
+# FAS top level
+include = "signoff/fas_top.limits.toml"
+design = "designs/fas_top.json"
+
+[files]
+synth = "build/fas_top/synth/fas_top.v"
+def = "build/fas_top/6_final.def"
+gds = "build/fas_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/fas_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/fas_top_shift.sdc"]
+
+# scan ports in func and functional ports in shift carry no data; their
+# budgets follow the other mode's
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "host*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "plane*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "credit*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ahb*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# hardened partitions
+[[macro]]
+name = "fas_slice"
+lef = "build/fas_slice/views/fas_slice.lef"
+gds = "build/fas_slice/6_final.gds"
+lib = { slow = "build/fas_slice/views/fas_slice_ss.lib", typical = "build/fas_slice/views/fas_slice_tt.lib", fast = "build/fas_slice/views/fas_slice_ff.lib" }
+
+[[macro]]
+name = "fas_sched"
+lef = "build/fas_sched/views/fas_sched.lef"
+gds = "build/fas_sched/6_final.gds"
+lib = { slow = "build/fas_sched/views/fas_sched_ss.lib", typical = "build/fas_sched/views/fas_sched_tt.lib", fast = "build/fas_sched/views/fas_sched_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin, synchronized by two flops before it reaches any logic"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the top's own scan chains are stitched after the first placement"
+
+[[mutants.keep]]
+module = "fas_clock_gate"
+reason = "the clock gate's latch must open and close around the clock edge as the cell does"
