@@ -2,6 +2,7 @@
   "top": "fas_sched",
   "files": [
     "rtl/fas_pkg.sv",
+    "rtl/fas_check_enable.sv",
     "rtl/fas_sram_seq.sv",
     "rtl/fas_sram_credit.sv",
     "rtl/fas_sched_queue.sv",

@@ -2,6 +2,7 @@
   "top": "fas_top",
   "files": [
     "rtl/fas_pkg.sv",
+    "rtl/fas_check_enable.sv",
     "rtl/fas_clock_gate.sv",
     "rtl/fas_sram_frame.sv",
     "rtl/fas_slice_fifo.sv",

@@ -340,12 +340,21 @@ module fas_sched (
     end
   end
 
-  one_winner: assert property (@(posedge clk) disable iff (reset) (win & (win - 1'b1)) == '0);
-  win_decides: assert property (@(posedge clk) disable iff (reset) decide == (win != '0));
-  credit_covers: assert property (@(posedge clk) disable iff (reset) decide |-> win_credit >= {3'd0, stage4_beats});
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (reset),
+    .checks_on (checks_on)
+  );
+
+  one_winner: assert property (@(posedge clk) disable iff (reset || !checks_on) (win & (win - 1'b1)) == '0);
+  win_decides: assert property (@(posedge clk) disable iff (reset || !checks_on) decide == (win != '0));
+  credit_covers: assert property (@(posedge clk) disable iff (reset || !checks_on) decide |-> win_credit >= {3'd0, stage4_beats});
 
   for (genvar s = 0; s < 4; s++) begin : g_input_check
-    frame_length: assert property (@(posedge clk) disable iff (reset)
+    frame_length: assert property (@(posedge clk) disable iff (reset || !checks_on)
       desc_valid[s] |-> desc_data[s][17:13] >= 5'd4 && desc_data[s][17:13] <= 5'd16);
   end
 

@@ -215,13 +215,22 @@ module fas_sched_book (
     win_penalty = win_run_odd && win_last_half == stage4_half;
   end
 
-  plane_free: assert property (@(posedge clk) disable iff (reset) decide |-> win_delay >= win_plane_excess);
-  phase_floor: assert property (@(posedge clk) disable iff (reset)
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (reset),
+    .checks_on (checks_on)
+  );
+
+  plane_free: assert property (@(posedge clk) disable iff (reset || !checks_on) decide |-> win_delay >= win_plane_excess);
+  phase_floor: assert property (@(posedge clk) disable iff (reset || !checks_on)
     decide |-> {1'b0, win_delay} + 8'd3 >= {1'b0, win_phase_excess} + {6'd0, win_penalty, 1'b0});
-  phase_parity: assert property (@(posedge clk) disable iff (reset)
+  phase_parity: assert property (@(posedge clk) disable iff (reset || !checks_on)
     decide |-> (odd_cycle ^ win_delay[0]) == win_phase);
-  run_pairs: assert property (@(posedge clk) disable iff (reset)
+  run_pairs: assert property (@(posedge clk) disable iff (reset || !checks_on)
     decide && win_continues && win_run_odd |-> stage4_half != win_last_half);
-  start_fits: assert property (@(posedge clk) disable iff (reset) decide |-> win_delay < 7'd64);
+  start_fits: assert property (@(posedge clk) disable iff (reset || !checks_on) decide |-> win_delay < 7'd64);
 
 endmodule

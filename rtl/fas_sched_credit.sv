@@ -183,13 +183,22 @@ module fas_sched_credit (
     end
   end
 
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (reset),
+    .checks_on (checks_on)
+  );
+
   // Checks
   // A return is written within 16 cycles of reaching its queue's head.
-  no_collision: assert property (@(posedge clk) disable iff (reset)
+  no_collision: assert property (@(posedge clk) disable iff (reset || !checks_on)
     !(stage3_valid && write_enable && stage3_word == write_address));
-  forced_lands: assert property (@(posedge clk) disable iff (reset) return_force |-> return_go);
-  return_in_time: assert property (@(posedge clk) disable iff (reset) waited[0] < 4'd15 && waited[1] < 4'd15);
-  debit_written: assert property (@(posedge clk) disable iff (reset)
+  forced_lands: assert property (@(posedge clk) disable iff (reset || !checks_on) return_force |-> return_go);
+  return_in_time: assert property (@(posedge clk) disable iff (reset || !checks_on) waited[0] < 4'd15 && waited[1] < 4'd15);
+  debit_written: assert property (@(posedge clk) disable iff (reset || !checks_on)
     debit |-> word_written[stage4_dest[7:1]]);
 
 endmodule

@@ -184,6 +184,15 @@ module fas_sched_issue (
     end
   end
 
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (reset),
+    .checks_on (checks_on)
+  );
+
   // Checks
   logic [3:0][2:0] passed_over;
 
@@ -200,11 +209,11 @@ module fas_sched_issue (
   // each once, so a head is issued in at most the fourth cycle in which it
   // requests.
   for (genvar s = 0; s < 4; s++) begin : g_check
-    head_within_four: assert property (@(posedge clk) disable iff (reset) passed_over[s] < 3'd4);
+    head_within_four: assert property (@(posedge clk) disable iff (reset || !checks_on) passed_over[s] < 3'd4);
   end
 
-  one_grant: assert property (@(posedge clk) disable iff (reset) (grant & (grant - 1'b1)) == '0);
-  stages_apart: assert property (@(posedge clk) disable iff (reset)
+  one_grant: assert property (@(posedge clk) disable iff (reset || !checks_on) (grant & (grant - 1'b1)) == '0);
+  stages_apart: assert property (@(posedge clk) disable iff (reset || !checks_on)
     stage3_valid && stage4_valid |-> stage3_slice != stage4_slice);
 
 endmodule

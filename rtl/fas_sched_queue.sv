@@ -77,7 +77,16 @@ module fas_sched_queue #(
       ready <= !reset && held <= (INDEX + 1)'(READY_LIMIT);
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset) store_push |-> count - store_pop < (INDEX + 1)'(DEPTH));
-  no_underflow: assert property (@(posedge clk) disable iff (reset) pop |-> head_valid);
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (reset),
+    .checks_on (checks_on)
+  );
+
+  no_overflow: assert property (@(posedge clk) disable iff (reset || !checks_on) store_push |-> count - store_pop < (INDEX + 1)'(DEPTH));
+  no_underflow: assert property (@(posedge clk) disable iff (reset || !checks_on) pop |-> head_valid);
 
 endmodule

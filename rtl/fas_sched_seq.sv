@@ -75,8 +75,17 @@ module fas_sched_seq (
       word_written[write_address] <= 1'b1;
   end
 
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (reset),
+    .checks_on (checks_on)
+  );
+
   // The issue stage keeps reads off a word at the edge where it is written
-  no_collision: assert property (@(posedge clk) disable iff (reset)
+  no_collision: assert property (@(posedge clk) disable iff (reset || !checks_on)
     !(stage3_valid && write_enable && stage3_word == write_address));
 
 endmodule

@@ -90,7 +90,16 @@ module fas_slice_bank #(
     end
   endfunction
 
-  queue_overflow: assert property (@(posedge clk) disable iff (reset)
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (reset),
+    .checks_on (checks_on)
+  );
+
+  queue_overflow: assert property (@(posedge clk) disable iff (reset || !checks_on)
     push |-> count < COUNT_BITS'(DEPTH) || writing);
 
   // A frame's last beat is queued three cycles after its eop and written
@@ -99,10 +108,10 @@ module fas_slice_bank #(
   // the longest read lead of eight puts the first read two cycles after that.
   // So the first read is at least twelve cycles after the eop, one cycle
   // after the last write.
-  read_before_write: assert property (@(posedge clk) disable iff (reset)
+  read_before_write: assert property (@(posedge clk) disable iff (reset || !checks_on)
     odd && read |-> !queued(read_address));
 
-  read_in_odd_cycle: assert property (@(posedge clk) disable iff (reset)
+  read_in_odd_cycle: assert property (@(posedge clk) disable iff (reset || !checks_on)
     read |-> odd);
 
 endmodule

@@ -370,35 +370,44 @@ module fas_slice_context #(
     freed_any <= expire_valid;
   end
 
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (reset),
+    .checks_on (checks_on)
+  );
+
   // Checks
   contexts_in_range: assert property (@(posedge clk)
     CONTEXTS >= 16 && CONTEXTS <= 48);
 
-  one_context_per_destination: assert property (@(posedge clk) disable iff (reset)
+  one_context_per_destination: assert property (@(posedge clk) disable iff (reset || !checks_on)
     $onehot0(hit));
 
-  one_oldest_when_evicting: assert property (@(posedge clk) disable iff (reset)
+  one_oldest_when_evicting: assert property (@(posedge clk) disable iff (reset || !checks_on)
     evicting |-> $onehot(oldest));
 
-  free_context_when_opening: assert property (@(posedge clk) disable iff (reset)
+  free_context_when_opening: assert property (@(posedge clk) disable iff (reset || !checks_on)
     result_open && !reopening && !evicting |-> $onehot(target_vector & ~open));
 
-  evict_only_when_full: assert property (@(posedge clk) disable iff (reset)
+  evict_only_when_full: assert property (@(posedge clk) disable iff (reset || !checks_on)
     evicting |-> &open);
 
-  one_close_per_port: assert property (@(posedge clk) disable iff (reset)
+  one_close_per_port: assert property (@(posedge clk) disable iff (reset || !checks_on)
     !((match_pending && close_vector != '0) && (completing && filled)));
 
-  placement_matches_table: assert property (@(posedge clk) disable iff (reset)
+  placement_matches_table: assert property (@(posedge clk) disable iff (reset || !checks_on)
     match_pending |-> (appending || reopening) == (((hit_room | hit_full) & open) != '0));
 
-  no_packet_during_placement: assert property (@(posedge clk) disable iff (reset)
+  no_packet_during_placement: assert property (@(posedge clk) disable iff (reset || !checks_on)
     match_pending |-> !receiving);
 
-  close_not_receiving: assert property (@(posedge clk) disable iff (reset)
+  close_not_receiving: assert property (@(posedge clk) disable iff (reset || !checks_on)
     match_pending && close_vector != '0 |-> !(receiving && (receive_vector & close_vector) != '0));
 
-  one_context_scanned: assert property (@(posedge clk) disable iff (reset)
+  one_context_scanned: assert property (@(posedge clk) disable iff (reset || !checks_on)
     $onehot(scan));
 
 endmodule

@@ -126,11 +126,20 @@ module fas_slice_descriptor (
     end
   end
 
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (reset),
+    .checks_on (checks_on)
+  );
+
   // Checks
-  ring_overflow: assert property (@(posedge clk) disable iff (reset)
+  ring_overflow: assert property (@(posedge clk) disable iff (reset || !checks_on)
     7'(waiting) + 7'(closes) <= 7'd32);
 
-  closed_frame_size: assert property (@(posedge clk) disable iff (reset)
+  closed_frame_size: assert property (@(posedge clk) disable iff (reset || !checks_on)
     launch |-> lookup_beats >= 5'd4 && lookup_beats <= 5'd16);
 
 endmodule

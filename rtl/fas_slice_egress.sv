@@ -139,6 +139,15 @@ module fas_slice_egress (
   always_ff @(posedge clk)
     cycle_soon <= cycle + 7'd3;
 
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (reset),
+    .checks_on (checks_on)
+  );
+
   // Read plan, requests and records of both phases
   logic [1:0][1:0]      first_request;
   logic [1:0][1:0]      second_request;
@@ -391,22 +400,22 @@ module fas_slice_egress (
     assign send_seq[p] = entry.header_seq;
 
     // Checks
-    pair_in_opposite_halves: assert property (@(posedge clk) disable iff (reset)
+    pair_in_opposite_halves: assert property (@(posedge clk) disable iff (reset || !checks_on)
       reading && pair_valid && second_valid |-> first_half != second_half);
 
     // A pair is read three to six cycles before its first beat leaves, and
     // a frame still waiting for its first read has not missed it.
-    pair_read_in_time: assert property (@(posedge clk) disable iff (reset)
+    pair_read_in_time: assert property (@(posedge clk) disable iff (reset || !checks_on)
       reading |-> (!pair_valid || 7'(first_time - cycle) == 7'(3 + p) || 7'(first_time - cycle) == 7'(5 + p))
         && (current_valid || !next_valid || 7'(next.start - cycle) >= 7'(3 + p) && 7'(next.start - cycle) <= 7'd80));
 
-    no_overlap_on_phase: assert property (@(posedge clk) disable iff (reset)
+    no_overlap_on_phase: assert property (@(posedge clk) disable iff (reset || !checks_on)
       arriving && live[p] |-> 7'(decision_start - run_start[p]) <= 7'd73);
 
-    record_overflow: assert property (@(posedge clk) disable iff (reset)
+    record_overflow: assert property (@(posedge clk) disable iff (reset || !checks_on)
       recording |-> !pending[record_write] || send_done && send_entry == record_write);
 
-    beat_sent_in_time: assert property (@(posedge clk) disable iff (reset)
+    beat_sent_in_time: assert property (@(posedge clk) disable iff (reset || !checks_on)
       choosing && pending[send_entry] |-> 7'(send_time - cycle) >= 7'd2 && 7'(send_time - cycle) <= 7'd8);
   end
 
@@ -542,21 +551,21 @@ module fas_slice_egress (
   end
 
   // Checks
-  start_not_below_minimum: assert property (@(posedge clk) disable iff (reset)
+  start_not_below_minimum: assert property (@(posedge clk) disable iff (reset || !checks_on)
     decision_valid |-> decision_start >= 7'(fas_pkg::MIN_START));
 
-  start_within_horizon: assert property (@(posedge clk) disable iff (reset)
+  start_within_horizon: assert property (@(posedge clk) disable iff (reset || !checks_on)
     decision_valid |-> decision_start < 7'(fas_pkg::MIN_START + fas_pkg::HORIZON));
 
-  decided_frame_size: assert property (@(posedge clk) disable iff (reset)
+  decided_frame_size: assert property (@(posedge clk) disable iff (reset || !checks_on)
     decision_valid |-> lookup_beats >= 5'd4 && lookup_beats <= 5'd16);
 
   for (genvar h = 0; h < 2; h++) begin : g_check
-    no_half_read_twice: assert property (@(posedge clk) disable iff (reset)
+    no_half_read_twice: assert property (@(posedge clk) disable iff (reset || !checks_on)
       $countones({first_request[0][h], second_request[0][h], first_request[1][h], second_request[1][h]}) <= 1);
   end
 
-  one_source_per_beat: assert property (@(posedge clk) disable iff (reset)
+  one_source_per_beat: assert property (@(posedge clk) disable iff (reset || !checks_on)
     $onehot0(chosen_source) && chosen_valid == (chosen_source != 5'd0));
 
 endmodule

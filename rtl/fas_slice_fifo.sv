@@ -58,11 +58,20 @@ module fas_slice_fifo #(
   assign head_data = stored[head];
   assign not_empty = count != '0;
 
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (reset),
+    .checks_on (checks_on)
+  );
+
   // Checks
-  fifo_overflow: assert property (@(posedge clk) disable iff (reset)
+  fifo_overflow: assert property (@(posedge clk) disable iff (reset || !checks_on)
     push |-> count < (POINTER_BITS + 1)'(DEPTH) || pop);
 
-  fifo_underflow: assert property (@(posedge clk) disable iff (reset)
+  fifo_underflow: assert property (@(posedge clk) disable iff (reset || !checks_on)
     pop |-> not_empty);
 
 endmodule

@@ -249,20 +249,29 @@ module fas_slice_ingress #(
   always_ff @(posedge clk)
     host_ready <= rst_n && ready_within && !(host_valid && host_eop && short_after_end);
 
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (reset),
+    .checks_on (checks_on)
+  );
+
   // Checks
-  sop_beat_meets_placement: assert property (@(posedge clk) disable iff (reset)
+  sop_beat_meets_placement: assert property (@(posedge clk) disable iff (reset || !checks_on)
     stage_valid && stage_first |-> match_pending);
 
-  slot_taken_once: assert property (@(posedge clk) disable iff (reset)
+  slot_taken_once: assert property (@(posedge clk) disable iff (reset || !checks_on)
     result_open |-> slot_free[free_slot]);
 
-  slot_returned_once: assert property (@(posedge clk) disable iff (reset)
+  slot_returned_once: assert property (@(posedge clk) disable iff (reset || !checks_on)
     (returned & slot_free) == '0);
 
-  free_count_matches: assert property (@(posedge clk) disable iff (reset)
+  free_count_matches: assert property (@(posedge clk) disable iff (reset || !checks_on)
     free_count == 6'($countones(slot_free)));
 
-  slot_for_every_frame: assert property (@(posedge clk) disable iff (reset)
+  slot_for_every_frame: assert property (@(posedge clk) disable iff (reset || !checks_on)
     match_pending |-> free_count != 6'd0);
 
 endmodule

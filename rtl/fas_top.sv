@@ -629,6 +629,15 @@ module fas_top #(
     .cfg_weight    (cfg_weight)
   );
 
+  // Assertions wait for a reset
+  logic checks_on;
+
+  fas_check_enable u_check_enable (
+    .clk       (clk),
+    .reset     (!logic_rst_n),
+    .checks_on (checks_on)
+  );
+
   // Decision latency checks
   //
   // A descriptor is undecided from its cycle at the scheduler's pins until
@@ -685,10 +694,10 @@ module fas_top #(
     end
   end
 
-  a_decision_not_early: assert property (@(posedge clk) disable iff (logic_rst_n !== 1'b1)
+  a_decision_not_early: assert property (@(posedge clk) disable iff (logic_rst_n !== 1'b1 || !checks_on)
     quiet_active && quiet_age < 3'd5 |-> !slice_dec_valid[quiet_slice]);
 
-  a_decision_exact: assert property (@(posedge clk) disable iff (logic_rst_n !== 1'b1)
+  a_decision_exact: assert property (@(posedge clk) disable iff (logic_rst_n !== 1'b1 || !checks_on)
     quiet_active && quiet_age == 3'd5 && !quiet_refused && !stat_refusal[quiet_slice]
       |-> slice_dec_valid[quiet_slice] && slice_dec_slot[quiet_slice] == quiet_slot);
 
@@ -764,23 +773,23 @@ module fas_top #(
       end
     end
 
-    a_decision_bound: assert property (@(posedge clk) disable iff (logic_rst_n !== 1'b1)
+    a_decision_bound: assert property (@(posedge clk) disable iff (logic_rst_n !== 1'b1 || !checks_on)
       bound_active[slice] && bound_age[slice] == 4'd9 && !bound_exempt[slice] && !word_shared[slice] && !credit_word_hit[slice]
         |-> slice_dec_valid[slice] || stat_refusal[slice]);
 
-    a_decision_owed: assert property (@(posedge clk) disable iff (logic_rst_n !== 1'b1)
+    a_decision_owed: assert property (@(posedge clk) disable iff (logic_rst_n !== 1'b1 || !checks_on)
       slice_dec_valid[slice] |-> undecided[slice] != '0);
   end
 
   // Plane checks
   for (genvar plane = 0; plane < PLANES; plane++) begin : gen_plane_check
-    a_plane_gap: assert property (@(posedge clk) disable iff (logic_rst_n !== 1'b1)
+    a_plane_gap: assert property (@(posedge clk) disable iff (logic_rst_n !== 1'b1 || !checks_on)
       plane_valid[plane] |=> !plane_valid[plane]);
   end
 
   for (genvar first = 0; first < SLICES; first++) begin : gen_beat_check
     for (genvar second = first + 1; second < SLICES; second++) begin : gen_pair
-      a_plane_shared: assert property (@(posedge clk) disable iff (logic_rst_n !== 1'b1)
+      a_plane_shared: assert property (@(posedge clk) disable iff (logic_rst_n !== 1'b1 || !checks_on)
         !(beat_valid[first] && beat_valid[second] && beat_plane[first] == beat_plane[second]));
     end
   end

@@ -1,7 +1,7 @@
 # fas_sched layout settings
 
 export DESIGN_NAME = fas_sched
-export VERILOG_FILES = $(addprefix $(FAS_ROOT)/rtl/,fas_pkg.sv fas_clock_gate.sv fas_sram_seq.sv fas_sram_credit.sv) \
+export VERILOG_FILES = $(addprefix $(FAS_ROOT)/rtl/,fas_pkg.sv fas_check_enable.sv fas_clock_gate.sv fas_sram_seq.sv fas_sram_credit.sv) \
   $(sort $(wildcard $(FAS_ROOT)/rtl/fas_sched*.sv))
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib

@@ -1,7 +1,7 @@
 # fas_slice layout settings
 
 export DESIGN_NAME = fas_slice
-export VERILOG_FILES = $(addprefix $(FAS_ROOT)/rtl/,fas_pkg.sv fas_clock_gate.sv fas_sram_frame.sv) \
+export VERILOG_FILES = $(addprefix $(FAS_ROOT)/rtl/,fas_pkg.sv fas_check_enable.sv fas_clock_gate.sv fas_sram_frame.sv) \
   $(sort $(wildcard $(FAS_ROOT)/rtl/fas_slice*.sv))
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -23,3 +23,13 @@ export MACRO_ROWS_HALO_Y = 0.54
 
 # Placement
 export PLACE_DENSITY = 0.70
+
+# Clock tree
+# The slice is twice as wide as the scheduler, with 7,491 sinks, and its
+# tree misses the 200 ps of insertion with LVT buffers (257 to 273 ps).
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
+# Routing spreads the slice's tree by some 25 ps more than the tree builder
+# foresees, so it balances to 10 ps.
+export CTS_MAX_SKEW = 10
