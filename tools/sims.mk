@@ -1,0 +1,96 @@
+# Poppy runs of the scan shift and reset checks. Include it from the top
+# Makefile, or run it alone: make -f tools/sims.mk scan-shift
+
+SIMS_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+SIMS_ROOT := $(patsubst %/tools/sims.mk,%,$(SIMS_MK))
+SIMS_BUILD ?= $(SIMS_ROOT)/build
+SIMS_DIR := $(SIMS_BUILD)/sims
+SIMS_THREADS ?= 4
+SIMS_TIMEOUT ?= 900
+SIMS_LEVELS := fas_slice fas_sched fas_top
+SIMS_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIMS_MACROS := $(wildcard $(SIMS_ROOT)/rtl/macros/*.v)
+POPPY_SIM = timeout $(SIMS_TIMEOUT) poppy sim --threads $(SIMS_THREADS) --build-threads $(SIMS_THREADS) -nospecify
+
+.PHONY: scan-shift reset-sim $(addprefix scan-shift-,$(SIMS_LEVELS)) $(addprefix reset-sim-,$(SIMS_LEVELS))
+
+# Cell models
+# The kit has Verilog of its RVT cells only. The LVT and SLVT cells have the
+# same functions, so run-time copies with the suffix changed stand in for them.
+SIMS_CELL_FILES := $(notdir $(wildcard $(SIMS_CELLS)/asap7sc7p5t_*.v)) empty.v
+SIMS_CELL_COPIES := $(foreach vt,L SL,$(addprefix $(SIMS_DIR)/cells/$(vt)/,$(SIMS_CELL_FILES)))
+
+$(SIMS_DIR)/cells/L/%.v: $(SIMS_CELLS)/%.v
+	@mkdir -p $(@D)
+	@sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(SIMS_DIR)/cells/SL/%.v: $(SIMS_CELLS)/%.v
+	@mkdir -p $(@D)
+	@sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+SIMS_CELL_LIST = $(addprefix -v ,$(addprefix $(SIMS_CELLS)/,$(SIMS_CELL_FILES)) $(SIMS_CELL_COPIES))
+
+# Placed netlists and the logs in which the stitcher reported each chain
+SCAN_NETLIST_fas_slice ?= $(SIMS_BUILD)/fas_slice/2_place.v
+SCAN_NETLIST_fas_sched ?= $(SIMS_BUILD)/fas_sched/2_place.v
+SCAN_NETLIST_fas_top ?= $(SIMS_DIR)/fas_top/2_place.v
+SCAN_STITCH_fas_slice := $(SIMS_BUILD)/fas_slice/logs/global.log
+SCAN_STITCH_fas_sched := $(SIMS_BUILD)/fas_sched/logs/global.log
+SCAN_STITCH_fas_top := $(SIMS_BUILD)/fas_top/logs/place.log
+
+# The top's placement writes no netlist, so it is written here from the
+# placed database.
+$(SIMS_DIR)/fas_top/2_place.v: $(SIMS_BUILD)/fas_top/2_place.odb
+	@mkdir -p $(@D)
+	@echo "fas_top: laypnr netlist of the placed top"
+	@printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/write_netlist.tcl
+	@laypnr -no_init -exit $(@D)/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+# Each part is listed once for every instance on the chain. The top's chain
+# i runs through chain i of the four slices, the scheduler's, then its own.
+SCAN_PARTS_fas_slice = $(SCAN_NETLIST_fas_slice):$(SCAN_STITCH_fas_slice)
+SCAN_PARTS_fas_sched = $(SCAN_NETLIST_fas_sched):$(SCAN_STITCH_fas_sched)
+SCAN_PARTS_fas_top = $(SCAN_NETLIST_fas_top):$(SCAN_STITCH_fas_top) \
+	$(foreach slice,0 1 2 3,$(SCAN_PARTS_fas_slice)) $(SCAN_PARTS_fas_sched)
+SCAN_SOURCES_fas_slice = $(SCAN_NETLIST_fas_slice)
+SCAN_SOURCES_fas_sched = $(SCAN_NETLIST_fas_sched)
+SCAN_SOURCES_fas_top = $(SCAN_NETLIST_fas_slice) $(SCAN_NETLIST_fas_sched) $(SCAN_NETLIST_fas_top)
+
+# Scan shift of every chain of a placed level
+scan-shift: $(addprefix scan-shift-,$(SIMS_LEVELS))
+
+scan-shift-fas_top: $(SCAN_NETLIST_fas_top)
+$(addprefix scan-shift-,$(SIMS_LEVELS)): scan-shift-%: $(SIMS_CELL_COPIES)
+	@for file in $(SCAN_SOURCES_$*) $(SCAN_STITCH_$*); do \
+	  test -f $$file || { echo "$*: $$file is missing (make -f tools/top.mk ci-flow)"; exit 1; }; done
+	@rm -rf $(SIMS_DIR)/scan-$* && mkdir -p $(SIMS_DIR)/scan-$*
+	@printf '%s\n' $(SIMS_CELL_LIST) $(addprefix -v ,$(SIMS_MACROS)) $(SCAN_SOURCES_$*) \
+	  $(SIMS_ROOT)/scripts/scan_shift_tb.sv > $(SIMS_DIR)/scan-$*/files.f
+	@echo "$*: poppy scan shift"
+	@cd $(SIMS_DIR)/scan-$* && status=0 && checked=0 \
+	  && { $(POPPY_SIM) -f files.f +define+DUT=$* --top scan_shift_tb > sim.log 2>&1 || status=$$?; } \
+	  && { python3 $(SIMS_ROOT)/scripts/scan_shift.py --level $* --log sim.log \
+	  $(addprefix --part ,$(SCAN_PARTS_$*)) > result.txt || checked=$$?; } && cat result.txt; \
+	  if [ $$status -ne 0 ]; then echo "$*: poppy exited with $$status"; tail -5 sim.log; exit 1; fi; \
+	  exit $$checked
+
+# Four-state reset of the RTL at each level. RESET_SIM_RTL may point at a
+# copy of rtl/, to see the check fail.
+RESET_SIM_RTL ?= $(SIMS_ROOT)/rtl
+reset_sim_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SIMS_ROOT)/designs/$(1).json'))['files']))")
+
+reset-sim: $(addprefix reset-sim-,$(SIMS_LEVELS))
+
+$(addprefix reset-sim-,$(SIMS_LEVELS)): reset-sim-%:
+	@rm -rf $(SIMS_DIR)/reset-$* && mkdir -p $(SIMS_DIR)/reset-$*
+	@python3 $(SIMS_ROOT)/scripts/reset_sim.py bench --top $* --rtl $(RESET_SIM_RTL)/$*.sv --out $(SIMS_DIR)/reset-$*/bench.sv
+	@printf '%s\n' -v $(SIMS_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(addprefix -v ,$(SIMS_MACROS)) \
+	  $(patsubst rtl/%,$(RESET_SIM_RTL)/%,$(call reset_sim_files,$*)) bench.sv > $(SIMS_DIR)/reset-$*/files.f
+	@echo "$*: poppy reset, from an all-X start"
+	@cd $(SIMS_DIR)/reset-$* && status=0 && checked=0 \
+	  && { $(POPPY_SIM) -f files.f --top reset_sim_tb > sim.log 2>&1 || status=$$?; } \
+	  && { python3 $(SIMS_ROOT)/scripts/reset_sim.py check --top $* --rtl $(RESET_SIM_RTL)/$*.sv \
+	  --log sim.log > result.txt || checked=$$?; } && cat result.txt; \
+	  if [ $$status -ne 0 ]; then echo "$*: poppy exited with $$status"; { grep -m 10 -A 1 "ERROR" sim.log || true; }; exit 1; fi; \
+	  exit $$checked
