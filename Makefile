@@ -41,11 +41,13 @@ early-signoff-fas_top: ci-flow
 	signoff run signoff/fas_top.toml --early $(BUILD)/fas_top/2_place.def --out $(BUILD)/ci/fas_top-early -j $(THREADS)
 
 # three jobs side by side, each sign-off run on its own four threads
+TEST_PARTS = bench-signoff mutants-signoff model-test ci-flow early-signoff
 test:
 	$(MAKE) --no-print-directory -j 3 test-parts
+	@echo "test: $(words $(LEVELS) $(LEVELS) model ci-flow $(LEVELS)) passed, 0 failed"
 
 .PHONY: test-parts
-test-parts: bench-signoff mutants-signoff model-test ci-flow early-signoff
+test-parts: $(TEST_PARTS)
 
 # bench alone, for work on the RTL
 BENCH_FILES = $(shell python3 -c "import json; d=json.load(open('designs/fas_top.json')); print(' '.join(d['files']+d['bench']['files']))")
@@ -57,9 +59,10 @@ bench:
 	  > $(BUILD)/bench/build.log 2>&1 || { tail -30 $(BUILD)/bench/build.log; exit 1; }
 	for run in $(BENCH_RUNS); do \
 	  $(BUILD)/bench/obj/fas_tb +test=$$run +period_ns=1.176 > $(BUILD)/bench/$$run.log 2>&1 || true; \
-	  printf "%-14s %s\n" $$run "$$(tail -1 $(BUILD)/bench/$$run.log)"; \
+	  if grep -q "^BENCH PASS" $(BUILD)/bench/$$run.log && ! grep -qE "BENCH FAIL|%Error|Assertion failed" $(BUILD)/bench/$$run.log; \
+	  then echo "$$run pass"; else echo "$$run FAIL"; fi; \
 	done | tee $(BUILD)/bench/summary.txt
-	! grep -v "BENCH PASS" $(BUILD)/bench/summary.txt
+	! grep -q FAIL $(BUILD)/bench/summary.txt
 
 # layout picture of the placed top
 PICTURE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
