@@ -24,6 +24,36 @@ partitions-04   fas_sched   placement                +0.053   0       not timed 
 fas_top-06      fas_top     placement                +0.109   0       not timed   not run   not run   die 353.1 x 382.9 um
 flow-01         all         CI to placement,         +0.053   0       not timed   not run   not run   as partitions-04, fas_top-06
                             early sign-off
+sims-01         all         scan shift, placed       n/a      n/a     not timed   n/a       n/a       as flow-01
+                            netlists
+sims-02         all         four-state reset, RTL    n/a      n/a     n/a         n/a       n/a       n/a
+route-01        fas_sched   clock tree, scratch      +0.027   0       +0.010 FF   0         0         hold buffers 5.2%
+                            detailed route
+route-02        fas_sched   detailed route, stopped  +0.012   0       +0.010 FF   0         585, 649  dies 81.8 and 82.2 um wide
+route-03        fas_sched   GDS, extracted           +0.017   0       +0.011 FF   0 (6)†    0         die 81.8 x 82.1 um,
+                                                                                                      hold buffers 5.6%
+route-04        fas_slice   GDS, extracted           +0.083   0       +0.010 FF   0 (190)†  0         die 185.6 x 90.2 um,
+                                                                                                      hold buffers 6.1%
+route-05        fas_slice   GDS, extracted           +0.101   0       +0.009 FF   0 (163)†  0         die 185.6 x 90.2 um,
+                                                                                                      hold buffers 5.3%
+route-06        fas_sched   sign-off slack and       +0.034   0       +0.010      n/a       n/a       as route-07
+                            electrical, passed
+route-07        fas_sched   GDS, extracted           +0.017   0       +0.010 FF   0 (5)†    0         die 82.2 x 82.4 um,
+                                                                                                      hold buffers 5.3%
+route-07        fas_slice   GDS, extracted           +0.039   0       +0.010 FF   0 (189)†  0         die 185.6 x 90.2 um,
+                                                                                                      hold buffers 5.0%
+route-08        fas_sched   GDS, extracted,          +0.038   0       +0.012 FF   0 (5)†    0         die 82.2 x 82.4 um,
+                            sign-off slack and                                                        hold buffers 5.4%
+                            electrical passed
+route-08        fas_slice   GDS, extracted,          +0.075   0       +0.009 FF   0 (116)†  0         die 185.6 x 90.2 um,
+                            sign-off slack and                                                        hold buffers 4.5%
+                            electrical passed
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.
+
+† gcell edges above the 25% derated global-route capacity, each with free
+tracks. No edge is short of real tracks.
+
+From route-01 on, timing is with a built tree at SS and FF: WNS is setup at
+SS, and Hold is the worst hold slack of the two corners.

@@ -36,3 +36,24 @@ export IO_PLACER_V = M5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export SCAN_CHAINS = 4
+
+# Clock tree
+export CLOCK_PORT = clk
+export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Routing spreads a tree by some 25 ps more than the tree builder foresees,
+# so it balances to 10 ps of the partition's 30.
+export CTS_MAX_SKEW = 10
+export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 10
+
+# Routing
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_ADJUSTMENT = 0.25
+
+# Fill and extraction
+# A gap takes fill of its neighbours' threshold, so every threshold has its own.
+export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

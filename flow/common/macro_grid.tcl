@@ -36,3 +36,31 @@ proc site_aligned {x} {
     set core_left [[$block getCoreArea] xMin]
     expr {double($core_left + round(($x * $dbu - $core_left) / $site_width) * $site_width) / $dbu}
 }
+
+# West-facing M4 pins between M5 tracks
+# The macros block M1 to M4 only, so the router may drop a via from an M5
+# track straight onto an M4 pin. On a pin at a macro's west edge that via's
+# M4 end then comes within spacing of the macro's own supply bars, which
+# start 24 nm east of the pins. The macro moves east by less than one M5
+# pitch, until its pins lie midway between two M5 tracks.
+proc clear_of_tracks {name x} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set grid [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+    set offset [lindex $grid 0]
+    set pitch [expr {[lindex $grid 1] - $offset}]
+    set pin_width ""
+    foreach mterm [[[$block findInst $name] getMaster] getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {$pin_width eq "" && [$mterm getSigType] eq "SIGNAL" && [[$box getTechLayer] getName] eq "M4"} {
+                    set pin_width [$box dx]
+                }
+            }
+        }
+    }
+    set x_dbu [expr {round($x * $dbu)}]
+    set target [expr {($pitch - $pin_width) / 2}]
+    set shift [expr {($target - ($x_dbu - $offset)) % $pitch}]
+    expr {double($x_dbu + $shift) / $dbu}
+}

@@ -1,7 +1,9 @@
 # Design loading for every layout stage
 
 # A stage starts from the netlist or from the database of the stage before it.
-proc open_design {input} {
+# From the clock tree on, stages time the slow and fast corners together
+# (corners ss ff), each with the register files' one typical view.
+proc open_design {input {corners {}}} {
     if {[file extension $input] eq ".odb"} {
         read_db $input
     } else {
@@ -10,8 +12,18 @@ proc open_design {input} {
             read_lef $lef
         }
     }
-    foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-        read_liberty $lib
+    if {[llength $corners]} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            set libs [dict get {ss WC_LIB_FILES ff BC_LIB_FILES tt TC_LIB_FILES} $corner]
+            foreach lib [concat $::env($libs) $::env(ADDITIONAL_LIBS)] {
+                read_liberty -corner $corner $lib
+            }
+        }
+    } else {
+        foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+            read_liberty $lib
+        }
     }
     if {[file extension $input] ne ".odb"} {
         read_verilog $input

@@ -3,6 +3,10 @@
 source $::env(FLOW_DIR)/common/open.tcl
 open_design $::env(RESULTS_DIR)/2_1_global.odb
 
+# Port buffers
+# Sign-off wants a buffer between a switching port and its logic, also
+# where an output's net feeds logic inside, as at the scan outputs.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -27,15 +27,26 @@ proc report_stage {stage} {
     set core [$block getCoreArea]
     set cells 0
     set area 0.0
+    set cell_area 0.0
+    set hold_cells 0
+    set hold_area 0.0
     set threshold {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        set area [expr {$area + $size}]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        if {[$master getType] ne "CORE_SPACER"} {
+            set area [expr {$area + $size}]
+        }
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]] || [$master getType] eq "CORE_SPACER"} {
             continue
         }
         incr cells
+        set cell_area [expr {$cell_area + $size}]
+        # Hold repair names its buffers holdN.
+        if {[regexp {^hold\d+$} [$inst getName]]} {
+            incr hold_cells
+            set hold_area [expr {$hold_area + $size}]
+        }
         regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
         dict incr threshold $vt
     }
@@ -44,9 +55,36 @@ proc report_stage {stage} {
     puts $out [format "wns_ns %.3f" [expr {min(0, [sta::worst_slack -max]) / 1000.0}]]
     puts $out [format "tns_ns %.3f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
     puts $out "cells $cells"
+    puts $out [format "cell_area_um2 %.1f" $cell_area]
+    puts $out "hold_cells $hold_cells"
+    puts $out [format "hold_area_pct %.2f" [expr {100.0 * $hold_area / $cell_area}]]
     dict for {vt count} $threshold {
         puts $out [format "cells_%s_pct %.1f" $vt [expr {100.0 * $count / $cells}]]
     }
     puts $out [format "utilization_pct %.1f" [expr {100.0 * $area * $dbu * $dbu / [$core area]}]]
     close $out
+}
+
+# Setup and hold at each corner, with the clock's insertion and skew
+proc report_corners {stage} {
+    set reports $::env(REPORTS_DIR)
+    set out [open $reports/${stage}_corners.txt w]
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        foreach {kind side} {setup max hold min} {
+            puts $out [format "%s_%s_wns_ns %.3f" $kind $name [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
+            puts $out [format "%s_%s_tns_ns %.3f" $kind $name [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]]
+        }
+    }
+    close $out
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        report_clock_latency -scenes $name -digits 1 > $reports/${stage}_latency_$name.txt
+        report_clock_skew -scenes $name -digits 1 > $reports/${stage}_skew_$name.txt
+        report_clock_skew -hold -scenes $name -digits 1 >> $reports/${stage}_skew_$name.txt
+        report_checks -path_delay min -scenes $name -group_path_count 20 -format full_clock_expanded \
+            -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_hold_$name.txt
+        report_checks -path_delay max -scenes $name -group_path_count 20 -format full_clock_expanded \
+            -fields {slew cap input_pins fanout} -digits 1 > $reports/${stage}_setup_$name.txt
+    }
 }

@@ -35,9 +35,23 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set row_width [expr {3 * $width + $channel}]
 set left [site_aligned [expr {$core_left + (double([$core dx]) / $dbu - $row_width) / 2}]]
 
+set east [clear_of_tracks [lindex $credit_names 1] [expr {$left + $width + $channel}]]
 set north [expr {$core_top - $credit_height}]
 place_on_grid [lindex $credit_names 0] $left $north MY down
-place_on_grid [lindex $credit_names 1] [expr {$left + $width + $channel}] $north R0 down
-place_on_grid $sequence_name [expr {$left + 2 * $width + $channel}] [expr {$core_top - $sequence_height}] MY down
+place_on_grid [lindex $credit_names 1] $east $north R0 down
+place_on_grid $sequence_name [expr {$east + $width}] [expr {$core_top - $sequence_height}] MY down
 place_on_grid [lindex $credit_names 2] $left $core_bottom MY up
-place_on_grid [lindex $credit_names 3] [expr {$left + $width + $channel}] $core_bottom R0 up
+place_on_grid [lindex $credit_names 3] $east $core_bottom R0 up
+
+# Soft placement blockages over the two channels
+# Every M4 track along both sides of a channel ends in a pin. With the
+# placer's usual density there the global router overflowed at the pin
+# edges, and detailed routing left shorts to the macros' supply bars. Global
+# placement now leaves the channels empty, and only legalization and repair
+# put cells there.
+foreach {west east} $credit_names {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+    $blockage setSoft
+}

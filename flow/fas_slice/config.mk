@@ -30,6 +30,3 @@ export PLACE_DENSITY = 0.70
 export CTS_ROOT_BUFFER = BUFx12f_ASAP7_75t_SL
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_SL
-# Routing spreads the slice's tree by some 25 ps more than the tree builder
-# foresees, so it balances to 10 ps.
-export CTS_MAX_SKEW = 10

@@ -30,12 +30,11 @@ set core_height [expr {double([$core dy]) / $dbu}]
 
 set left [site_aligned [expr {$core_left + ($core_width - $row_width) / 2}]]
 set bottom [expr {$core_bottom + ($core_height - $ram_height) / 2}]
-set places [list \
-    [list 0 MY] \
-    [list [expr {$ram_width + $channel}] R0] \
-    [list [expr {2 * $ram_width + $channel}] MY] \
-    [list [expr {3 * $ram_width + 2 * $channel}] R0]]
-foreach name $names place $places {
-    lassign $place offset orientation
-    place_on_grid $name [expr {$left + $offset}] $bottom $orientation
-}
+lassign $names first second third fourth
+set second_x [clear_of_tracks $second [expr {$left + $ram_width + $channel}]]
+set third_x [expr {$second_x + $ram_width}]
+set fourth_x [clear_of_tracks $fourth [expr {$third_x + $ram_width + $channel}]]
+place_on_grid $first $left $bottom MY
+place_on_grid $second $second_x $bottom R0
+place_on_grid $third $third_x $bottom MY
+place_on_grid $fourth $fourth_x $bottom R0
