@@ -7,7 +7,7 @@ FLOW_DIR := $(FAS_ROOT)/flow
 BUILD_DIR ?= $(FAS_ROOT)/build
 THREADS ?= 4
 PARTITIONS := fas_slice fas_sched
-PARTITION_STEPS := synth floorplan global place views eqcheck ci
+PARTITION_STEPS := synth floorplan global place cts groute route final gds views eqcheck ci
 
 ifeq ($(LEVEL),)
 
@@ -34,7 +34,7 @@ LOG_DIR := $(RESULTS_DIR)/logs
 SYNTH_DIR := $(RESULTS_DIR)/synth
 export NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-.PHONY: synth floorplan global place views eqcheck ci FORCE
+.PHONY: synth floorplan global place cts groute route final gds views eqcheck ci FORCE
 FORCE:
 
 # A stage runs again when the content of its inputs changes, not their dates:
@@ -113,11 +113,53 @@ $(RESULTS_DIR)/2_place.def: $(RESULTS_DIR)/place.sum
 $(RESULTS_DIR)/PLACED.def: $(RESULTS_DIR)/2_place.def
 	@cp $< $@
 
+# Clock tree, global and detailed routing, and the final layout with fill,
+# each from the database of the one before. A stage runs both corners.
+# $(1): step and script, $(2): its result, $(3): the result it starts from
+
+define layout_stage
+$$(RESULTS_DIR)/$(1).sum: $$(RESULTS_DIR)/$(3).def FORCE
+	$$(call content_stamp,$$(RESULTS_DIR)/$(3).def $$(SDC_FILE) $$(LEVEL_SETTINGS) \
+	  $$(addprefix $$(FLOW_DIR)/common/,open.tcl report.tcl $(1).tcl),$$(LAYPNR_WORDS))
+
+$(1): $$(RESULTS_DIR)/$(2).def
+$$(RESULTS_DIR)/$(2).def: $$(RESULTS_DIR)/$(1).sum
+	@$$(call run_stage,$(1))
+	@cat $$(REPORTS_DIR)/$(2)_summary.txt
+endef
+$(eval $(call layout_stage,cts,3_cts,2_place))
+$(eval $(call layout_stage,groute,4_groute,3_cts))
+$(eval $(call layout_stage,route,5_route,4_groute))
+$(eval $(call layout_stage,final,6_final,5_route))
+
+# GDS of the final DEF merged with the kit's cell layouts (KLayout). The
+# register files have no layout, so they stay empty cells. The technology
+# file names its LEFs relative to the DEF's folder.
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(RESULTS_DIR)/gds.sum: $(RESULTS_DIR)/6_final.def FORCE
+	$(call content_stamp,$(RESULTS_DIR)/6_final.def $(GDS_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v))
+
+gds: $(RESULTS_DIR)/6_final.gds
+$(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/gds.sum
+	@echo "$(LEVEL): klayout gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(RESULTS_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(RESULTS_DIR)
+	@cd $(RESULTS_DIR) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(RESULTS_DIR)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$(RESULTS_DIR)/6_final.new.gds -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@mv $(RESULTS_DIR)/6_final.new.gds $@
+	@grep -c "WARNING\|ERROR" $(LOG_DIR)/gds.log | sed 's/^/$(LEVEL): gds warnings and errors: /'
+
 # Abstract and timing views for the top, one corner a session, from
 # constraints without the driving cells, which would count into every arc
 
 VIEW_STAGE ?= 2_place
 VIEW_DIR := $(RESULTS_DIR)/views
+VIEW_SPEF = $(if $(filter 6_final,$(VIEW_STAGE)),$(RESULTS_DIR)/6_final.spef)
 VIEW_CORNERS := ss ff tt
 VIEW_LIBS_ss = $(WC_LIB_FILES)
 VIEW_LIBS_ff = $(BC_LIB_FILES)
@@ -132,7 +174,8 @@ $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/views.sum
 	@echo "$(LEVEL): laypnr views $*"
 	@mkdir -p $(VIEW_DIR)
 	@grep -v set_driving_cell $(SDC_FILE) > $(VIEW_DIR)/$(DESIGN_NAME)_$*.sdc
-	@cd $(RESULTS_DIR) && VIEW_CORNER=$* VIEW_DB=$(RESULTS_DIR)/$(VIEW_STAGE).odb LIB_FILES="$(VIEW_LIBS_$*)" \
+	@cd $(RESULTS_DIR) && VIEW_CORNER=$* VIEW_DB=$(RESULTS_DIR)/$(VIEW_STAGE).odb VIEW_SPEF=$(VIEW_SPEF) \
+	LIB_FILES="$(VIEW_LIBS_$*)" \
 	SDC_FILE=$(VIEW_DIR)/$(DESIGN_NAME)_$*.sdc laypnr -threads $(THREADS) -exit $(FLOW_DIR)/common/views.tcl \
 	> $(LOG_DIR)/views_$*.log 2>&1 || { tail -30 $(LOG_DIR)/views_$*.log; exit 1; }
 
