@@ -628,9 +628,11 @@ partition's chain to the next. With 588 ps on each side the top had 35 ps for
 hops of up to 160 um (run fas_top-02). With 900 ps the longest hop, from
 ``u_slice3`` to the scheduler, has 532 ps to spare (fas_top-06).
 
-The input minimum of 30 ps covers the partition's own skew between its port
-registers and their mean, so the partition needs no hold buffers on its
-inputs. The top meets it with its own hold buffers, where the area is. The
+The input minimum of 30 ps was meant to cover the partition's own skew
+between its port registers and their mean, so that a partition would need no
+hold buffers on its inputs. The routed scheduler shows otherwise: about 140
+of its input registers missed hold by up to 19 ps before repair, and the
+buffers that repair put in are kept (run route-01). The
 output minimum of 0 ps only asks that an output not change before the mean
 clock arrival.
 
@@ -707,8 +709,23 @@ trees. The early sign-off of every placed level ended SIGNOFF PARTIAL, the
 best verdict of an early run (flow-01). Every run of the top-level bench
 passes at seed 1.
 
-Clock trees, routing, hold, IR drop and sign-off are not built yet. RTL freeze
-has not been declared, and the outline is fixed only then.
+Both partitions have since been built to GDS with their own clock trees and
+routed with no violation (run route-08, with the scheduler's outline at
+82.2 x 82.4 um after the credit cap in its score). Extracted, they meet
+timing at both corners:
+
+==========  ===========  ===========  ==========  =============  ===========
+Level       Setup, SS    Hold, worst  Hold area   Insertion, SS  Skew, SS
+==========  ===========  ===========  ==========  =============  ===========
+slice       +0.075 ns    +0.009 ns    4.5%        183 to 225 ps  42 ps
+scheduler   +0.038 ns    +0.012 ns    5.4%        135 to 160 ps  25 ps
+==========  ===========  ===========  ==========  =============  ===========
+
+The slice's tree is over its share of the clock budget (200 ps and 30 ps),
+which leaves less for the top's trunk and branches than the first budget
+allowed. The top's clock trunk, its routing, flat timing, IR drop and the
+whole sign-off are not built yet. RTL freeze has not been declared, and the
+outline is fixed only then.
 
 References
 ----------
