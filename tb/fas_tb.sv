@@ -732,6 +732,356 @@ module fas_tb;
     $display("FIGURE decisions_per_cycle %0.3f", decisions_rate);
   endtask
 
+  // Booking rule of the scheduler
+  // Cycles are those of the plane pins, where a decision in cycle u can start
+  // a frame in u + 12 at the earliest, and a phase is a parity of the start
+  // cycle. Buffer halves are not seen at the ports. Where they are not known,
+  // a phase whose odd run the frame could continue may or may not cost
+  // RUN_PENALTY.
+  longint phase_free [PORTS][2];
+  bit phase_used [PORTS][2];
+  bit phase_odd [PORTS][2];
+  int phase_half [PORTS][2];
+  longint decision_latency [PORTS];
+
+  // The design also charges RUN_PENALTY on a phase that the frame cannot
+  // continue, which the rule does not (tb/pending, booking_idle_phase). Only
+  // run booking_idle_phase holds the design to the rule there.
+  bit penalty_on_idle_phase = 1;
+
+  function automatic void clear_bookings();
+    foreach (phase_free[port, parity]) begin
+      phase_free[port][parity] = 0;
+      phase_used[port][parity] = 0;
+      phase_odd[port][parity] = 0;
+      phase_half[port][parity] = -1;
+    end
+  endfunction
+
+  function automatic longint earliest_start(longint decided);
+    return decided + 2 + MIN_START;
+  endfunction
+
+  // Whether phase parity costs RUN_PENALTY to a frame starting in half half
+  // (-1 when not known): 0 no, 1 yes, 2 either
+  function automatic int penalty_option(int port, int parity, longint decided, int half);
+    bit idle;
+    if (!phase_used[port][parity] || !phase_odd[port][parity])
+      return 0;
+    idle = phase_free[port][parity] < earliest_start(decided);
+    if (idle && !penalty_on_idle_phase)
+      return 0;
+    if (half < 0 || phase_half[port][parity] < 0)
+      return 2;
+    if (phase_half[port][parity] != half)
+      return 0;
+    return idle ? 2 : 1;
+  endfunction
+
+  // A plane takes frames in the order they were decided, so it was free for
+  // a frame from the end of the frame before it on that plane
+  function automatic longint plane_free_before(int plane, longint start);
+    longint free;
+    free = 0;
+    foreach (scoreboard.log[index])
+      if (scoreboard.log[index].plane == plane && scoreboard.log[index].sof_cycle < start &&
+          scoreboard.log[index].sof_cycle + 2 * scoreboard.log[index].beats > free)
+        free = scoreboard.log[index].sof_cycle + 2 * scoreboard.log[index].beats;
+    return free;
+  endfunction
+
+  // Start for a decision in cycle decided, with the plane free from
+  // plane_free and the penalty taken on the phases set in penalty
+  function automatic longint rule_start(int port, longint plane_free, longint decided, bit [1:0] penalty);
+    longint best_cost;
+    longint best_start;
+    best_cost = -1;
+    best_start = -1;
+    for (int parity = 0; parity < 2; parity++) begin
+      longint start;
+      longint cost;
+      start = earliest_start(decided);
+      if (plane_free > start)
+        start = plane_free;
+      if (phase_free[port][parity] + 2 * penalty[parity] > start)
+        start = phase_free[port][parity] + 2 * penalty[parity];
+      if (start % 2 != parity)
+        start++;
+      cost = start + RUN_PENALTY * penalty[parity];
+      if (best_cost < 0 || cost < best_cost) begin
+        best_cost = cost;
+        best_start = start;
+      end
+    end
+    return best_start;
+  endfunction
+
+  // The frame must start where the rule puts it for a decision in one of the
+  // cycles first to last. A head that is refused in all of them, at the
+  // horizon, is retried, and is decided within 6 cycles of the first cycle
+  // in which it fits. Returns 1 when the start agrees, 0 when it does not.
+  function automatic bit check_booking(fas_tb_packet packet, int half, longint first, longint last,
+                                       bit quiet, string label);
+    string expected;
+    longint plane_free;
+    longint fits;
+    expected = "";
+    fits = -1;
+    plane_free = plane_free_before(packet.plane, packet.sof_cycle);
+    for (longint decided = first; decided <= last || fits < 0 || fits > last && decided <= fits + 6;
+         decided++) begin
+      if (decided > last + HORIZON + MIN_START)
+        break;
+      for (int penalty = 0; penalty < 4; penalty++) begin
+        longint candidate;
+        bit allowed;
+        allowed = 1;
+        for (int parity = 0; parity < 2; parity++) begin
+          int option;
+          option = penalty_option(packet.port, parity, decided, half);
+          if (option != 2 && penalty[parity] != option[0])
+            allowed = 0;
+        end
+        if (!allowed)
+          continue;
+        candidate = rule_start(packet.port, plane_free, decided, 2'(penalty));
+        if (candidate - earliest_start(decided) >= HORIZON)
+          continue;
+        if (fits < 0)
+          fits = decided;
+        if (candidate == packet.sof_cycle)
+          return 1;
+        expected = {expected, $sformatf(" %0d", candidate)};
+      end
+    end
+    if (!quiet)
+      fail($sformatf("%s: frame of %0d beats from port %0d started on plane %0d in cycle %0d; decided in cycles %0d to %0d it starts in one of%s",
+                     label, packet.beats, packet.port, packet.plane, packet.sof_cycle, first, last, expected));
+    return 0;
+  endfunction
+
+  function automatic void book(fas_tb_packet packet, int half);
+    int parity;
+    bit continues;
+    parity = int'(packet.sof_cycle % 2);
+    continues = phase_used[packet.port][parity] && packet.sof_cycle == phase_free[packet.port][parity];
+    phase_odd[packet.port][parity] = (continues && phase_odd[packet.port][parity]) ^ packet.beats[0];
+    phase_free[packet.port][parity] = packet.sof_cycle + 2 * packet.beats;
+    phase_used[packet.port][parity] = 1;
+    phase_half[packet.port][parity] = half < 0 ? -1 : half ^ int'(!packet.beats[0]);
+  endfunction
+
+  // Packets of 9 to 15 beats for one destination, so that each packet makes
+  // a frame that the next one's sop closes, with gap idle cycles after each
+  function automatic int_list_t push_stream(int port, int dest, int count, int gap, fas_tb_random random);
+    int_list_t serials;
+    for (int index = 0; index <= count; index++) begin
+      serials.push_back(host[port].push_packet(dest, index == 0 || index == count ? 9 : random.range(9, 15)));
+      host[port].push_idle(gap);
+    end
+    return serials;
+  endfunction
+
+  // Checks a stream's frames in the order they were decided. A first frame
+  // that finds its planes and phases idle starts in u + 12, which gives the
+  // cycles from a closing sop to the decision. Every later decision follows
+  // its closing sop by as many, or by up to slack more: one for a credit
+  // return that holds the head, three more when other slices compete.
+  // With halves set, every frame opened on a tie of the write queues, so each
+  // starts in the half after the previous frame's last beat. The first half
+  // is tried both ways.
+  task automatic check_stream(int port, int_list_t serials, bit calibrate, int slack, bit halves = 0);
+    fas_tb_packet packets [$];
+    longint start;
+    longint saved_free [2];
+    bit saved_used [2];
+    bit saved_odd [2];
+    int saved_half [2];
+    int count;
+    int agreed;
+    int tries;
+    string note;
+    count = serials.size() - 1;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      packets.delete();
+      foreach (serials[index])
+        packets.push_back(scoreboard.find(port, serials[index]));
+    end while (!is_delivered(packets[count]) && cycle - start < 3000);
+    foreach (packets[index])
+      if (!is_delivered(packets[index])) begin
+        fail($sformatf("booking: packet %0d of port %0d was not delivered", index, port));
+        return;
+      end
+    if (calibrate)
+      decision_latency[port] = packets[0].sof_cycle - earliest_start(packets[1].sop_cycle);
+    for (int parity = 0; parity < 2; parity++) begin
+      saved_free[parity] = phase_free[port][parity];
+      saved_used[parity] = phase_used[port][parity];
+      saved_odd[parity] = phase_odd[port][parity];
+      saved_half[parity] = phase_half[port][parity];
+    end
+    tries = halves ? 3 : 1;
+    for (int attempt = 0; attempt < tries; attempt++) begin
+      int half;
+      half = halves ? attempt % 2 : -1;
+      for (int parity = 0; parity < 2; parity++) begin
+        phase_free[port][parity] = saved_free[parity];
+        phase_used[port][parity] = saved_used[parity];
+        phase_odd[port][parity] = saved_odd[parity];
+        phase_half[port][parity] = saved_half[parity];
+      end
+      book(packets[0], half);
+      agreed = 0;
+      for (int index = 1; index < count; index++) begin
+        longint decided;
+        if (half >= 0)
+          half = half ^ int'(packets[index - 1].beats[0]);
+        decided = packets[index + 1].sop_cycle + decision_latency[port];
+        if (check_booking(packets[index], half, decided, decided + slack, attempt < tries - 1, "booking"))
+          agreed++;
+        else if (attempt < tries - 1)
+          break;
+        book(packets[index], half);
+      end
+      if (agreed == count - 1)
+        break;
+    end
+    book(packets[count], -1);
+    note = halves ? ", halves known" : "";
+    $display("booking: port %0d, %0d frames, decisions %0d cycles after their closing sop%s", port,
+             count, decision_latency[port], note);
+  endtask
+
+  task automatic wait_delivered(int port, int_list_t serials, ref fas_tb_packet packets [$]);
+    longint start;
+    bit done;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      packets.delete();
+      done = 1;
+      foreach (serials[index]) begin
+        packets.push_back(scoreboard.find(port, serials[index]));
+        if (!is_delivered(packets[index]))
+          done = 0;
+      end
+    end while (!done && cycle - start < 3000);
+    if (!done)
+      fail($sformatf("booking: packets of port %0d were not delivered", port));
+  endtask
+
+  // Slice 1 sends frames Q, P, Z, R and W for destinations with credit on
+  // planes 6, 5, 4, 6 and 5 alone, and each packet closes the frame before
+  // it for its destination. Slice 0's frame Y, for plane 4 alone, is decided
+  // one cycle before Z and frees plane 4 when P ends, so Z takes plane 4
+  // right after Y and continues P's odd run. R has odd length, which puts
+  // W's first beat in the half of Z's last one, so W must not follow Z back
+  // to back. Each row gives Q, P, Z, R and W's lengths and the idle cycles
+  // after every packet.
+  localparam int CONTINUATIONS [4][6] = '{'{15, 9, 10, 9, 9, 2}, '{15, 9, 8, 11, 9, 1},
+                                          '{14, 9, 10, 11, 11, 1}, '{14, 9, 12, 11, 9, 2}};
+
+  task automatic continuation(int row);
+    int dests [8];
+    int lengths [8];
+    int closing [5];
+    int_list_t serials;
+    int_list_t leader;
+    fas_tb_packet packets [$];
+    fas_tb_packet leaders [$];
+    int offset;
+    int lead;
+    dests = '{212, 216, 220, 212, 216, 220, 212, 216};
+    lengths = '{CONTINUATIONS[row][0], CONTINUATIONS[row][1], CONTINUATIONS[row][2], CONTINUATIONS[row][3],
+                CONTINUATIONS[row][4], 9, 9, 9};
+    closing = '{3, 4, 5, 6, 7};
+
+    // Y's closing sop one cycle before Z's
+    offset = 0;
+    foreach (lengths[index]) begin
+      if (index == 5)
+        lead = offset - 5;
+      serials.push_back(host[1].push_packet(dests[index], lengths[index]));
+      host[1].push_idle(CONTINUATIONS[row][5]);
+      offset += lengths[index] + CONTINUATIONS[row][5];
+    end
+    host[0].push_idle(lead);
+    leader.push_back(host[0].push_packet(248, 4));
+    leader.push_back(host[0].push_packet(248, 13));
+
+    wait_delivered(1, serials, packets);
+    wait_delivered(0, leader, leaders);
+    if (packets.size() != $size(lengths) || leaders.size() != 2)
+      return;
+    foreach (closing[index]) begin
+      longint decided;
+      decided = packets[closing[index]].sop_cycle + decision_latency[1];
+      void'(check_booking(packets[index], -1, decided, decided + 1, 0, "continuation"));
+      book(packets[index], -1);
+    end
+    for (int index = $size(closing); index < packets.size(); index++)
+      book(packets[index], -1);
+    foreach (leaders[index])
+      book(leaders[index], -1);
+  endtask
+
+  // Each slice's first frames after reset on planes 1 and 6, then two slices
+  // at once on planes 4 to 7, three cycles apart. Then each slice alone on
+  // plane 2 with 8 idle cycles after each packet, which lets the write
+  // queues drain before the next frame opens, and last the continuations.
+  function automatic void credit_streams();
+    foreach (host[port]) begin
+      credit('{160 + 8 * port}, 96, -1, 1, 1);
+      credit('{160 + 8 * port}, 96, -1, 6, 6);
+      credit('{232 + 4 * port}, 96, -1, 2, 2);
+    end
+    credit('{200, 208}, 96, -1, 4, 7);
+    credit('{212}, 96, -1, 6, 6);
+    credit('{216}, 96, -1, 5, 5);
+    credit('{220, 248}, 96, -1, 4, 4);
+  endfunction
+
+  task automatic booking_streams();
+    fas_tb_random random;
+    int_list_t serials [PORTS];
+    random = new(seed * 7919 + 1);
+    foreach (host[port]) begin
+      wait_credit('{160 + 8 * port}, 1, 1);
+      wait_credit('{160 + 8 * port}, 6, 6);
+      serials[port] = push_stream(port, 160 + 8 * port, 40, 0, random);
+      check_stream(port, serials[port], 1, 1);
+    end
+    wait_credit('{200, 208}, 4, 7);
+    serials[0] = push_stream(0, 200, 60, 2, random);
+    host[1].push_idle(3);
+    serials[1] = push_stream(1, 208, 60, 2, random);
+    fork
+      check_stream(0, serials[0], 0, 4);
+      check_stream(1, serials[1], 0, 4);
+    join
+    foreach (host[port]) begin
+      wait_credit('{232 + 4 * port}, 2, 2);
+      serials[port] = push_stream(port, 232 + 4 * port, 24, 8, random);
+      check_stream(port, serials[port], 0, 1, 1);
+    end
+    wait_credit('{212}, 6, 6);
+    wait_credit('{216}, 5, 5);
+    wait_credit('{220, 248}, 4, 4);
+    foreach (CONTINUATIONS[row])
+      continuation(row);
+  endtask
+
+  // The booking streams, with no RUN_PENALTY allowed on a phase that the
+  // frame cannot continue
+  task automatic run_booking_idle_phase();
+    penalty_on_idle_phase = 0;
+    credit_streams();
+    start_run();
+    booking_streams();
+  endtask
+
   // Odd and mixed packet lengths against the two buffer halves
   task automatic run_lengths();
     int_list_t dests;
@@ -741,8 +1091,10 @@ module fas_tb;
     dests = span(0, 128);
     stagger_credit();
     credit(dests, 64);
+    credit_streams();
     start_run();
     wait_credit(dests);
+    booking_streams();
 
     host[0].traffic(1000, 5, 5, dests, 1, -1);
     wait_cycles(200);
@@ -825,6 +1177,40 @@ module fas_tb;
       fail("contexts: a frame held more than one packet although its destination had to close first");
     if (frames_not_holding(second_dests, 4, 0, 1) != 0)
       fail("contexts: a frame closed before 16 beats although its destination stayed open");
+    fill_slots(3, 255);
+  endtask
+
+  // Frames for a destination without credit take every slot of one slice.
+  // With one slot left and no packet in progress the port must be ready, and
+  // with none left it must hold the next sop until a frame has gone.
+  task automatic fill_slots(int port, int dest);
+    int serial;
+    longint pushed;
+    longint taken;
+    fas_tb_packet packet;
+    repeat (SLOTS - 1)
+      void'(host[port].push_packet(dest, 9));
+    wait_hosts_quiet(1000);
+    wait_cycles(20);
+    serial = host[port].push_packet(dest, 9);
+    pushed = cycle;
+    do begin
+      @(posedge clk);
+      packet = scoreboard.find(port, serial);
+    end while (packet == null && cycle - pushed < 100);
+    if (packet == null)
+      fail($sformatf("slots: port %0d did not take a packet with one slot free", port));
+    else if (packet.sop_cycle > pushed + 2)
+      fail($sformatf("slots: port %0d took the sop offered in cycle %0d with one slot free only in cycle %0d",
+                     port, pushed + 1, packet.sop_cycle));
+    wait_cycles(20);
+    void'(host[port].push_packet(dest, 9));
+    taken = host[port].accepted_beats;
+    wait_cycles(100);
+    if (host[port].accepted_beats != taken)
+      fail($sformatf("slots: port %0d took a beat of a new packet with every slot holding a frame", port));
+    credit('{dest}, 64);
+    drain(2000);
   endtask
 
   // One packet a port, checked against the timeout it should close on. The
@@ -1066,9 +1452,10 @@ module fas_tb;
   // destination gets exactly the credit its traffic needs, so a lost
   // return leaves frames behind. Planes 0 to 3 send their returns back to
   // back rather than one every 8 cycles, which fills the intake queues.
+  // Even and odd destinations use both lanes of the credit words.
   task automatic run_credit_early();
     int_list_t dests;
-    dests = span(8, 16, 16);
+    dests = {span(8, 8, 32), span(25, 8, 32)};
     for (int plane = 0; plane < PLANES; plane++)
       adapter[plane].interval = plane < 4 ? 1 : 8;
     credit(dests, 16, 16);
@@ -1200,6 +1587,67 @@ module fas_tb;
     wait_cycles(700);
     reset_pulse(2);
     wait_cycles(500);
+
+    // The first frames after a reset, one slice at a time on two planes of
+    // its own
+    foreach (host[port]) begin
+      host[port].stop();
+      credit('{224 + 8 * port}, 96, -1, 2 * port, 2 * port);
+      credit('{228 + 8 * port}, 96, -1, 2 * port + 1, 2 * port + 1);
+    end
+    drain(2000);
+    for (int slice = 0; slice < PORTS; slice++)
+      for (int late = 0; late < 2; late++)
+        first_frames(slice, late);
+  endtask
+
+  // After a reset, frame A for a destination with credit on plane 2N alone,
+  // then frame B for one on plane 2N + 1, with 8 idle cycles after each
+  // packet. B is decided while A holds its phase, and the other phase has
+  // carried nothing since the reset, so B must start there without
+  // RUN_PENALTY. Dropped one-beat packets fill the first 6 or 7 cycles after
+  // the reset, which lets the credit arrive, and over the two calls A starts
+  // once on each phase. A and B are closed by the next two packets.
+  localparam int FIRST_FRAMES [4] = '{11, 10, 9, 9};
+
+  task automatic first_frames(int slice, bit late);
+    int dests [2];
+    int serials [4];
+    fas_tb_packet packets [4];
+    longint start;
+    longint latency;
+    dests = '{224 + 8 * slice, 228 + 8 * slice};
+    fork
+      reset_pulse(4);
+      begin
+        wait_cycles(8);
+        foreach (host[port])
+          void'(host[port].push_packet(0, 1, 0));
+        repeat (5 + late)
+          void'(host[slice].push_packet(0, 1, 0));
+        foreach (serials[index]) begin
+          serials[index] = host[slice].push_packet(dests[index % 2], FIRST_FRAMES[index]);
+          host[slice].push_idle(8);
+        end
+      end
+    join
+    start = cycle;
+    do begin
+      @(posedge clk);
+      foreach (packets[index])
+        packets[index] = scoreboard.find(slice, serials[index]);
+    end while (!(is_delivered(packets[0]) && is_delivered(packets[1]) && packets[3] != null) &&
+               cycle - start < 1000);
+    if (!is_delivered(packets[0]) || !is_delivered(packets[1]) || packets[3] == null) begin
+      fail($sformatf("first frames: the frames of port %0d were not delivered", slice));
+      return;
+    end
+    clear_bookings();
+    latency = packets[0].sof_cycle - earliest_start(packets[2].sop_cycle);
+    book(packets[0], -1);
+    void'(check_booking(packets[1], -1, packets[3].sop_cycle + latency, packets[3].sop_cycle + latency + 1,
+                        0, "first frames"));
+    drain(1000);
   endtask
 
   // Register map, bus responses, and a weight written under traffic
@@ -1453,6 +1901,46 @@ module fas_tb;
     if (refusals == 0)
       fail("starve: REFUSALS stayed 0 while the 16-beat head waited for credit");
     wait_hosts_quiet(1000);
+    protect_head(48);
+  endtask
+
+  // The destination has credit on plane 0 alone, as much as a 16-beat frame
+  // needs, and slices 2 and 3 keep 9-beat frames for it waiting, which take
+  // the credit before it reaches 16. After 8 refusals slice 0's 16-beat head
+  // holds their frames back, so it must not wait for their traffic to end,
+  // which takes about 1,000 cycles. Slice 1 stays idle.
+  task automatic protect_head(int dest);
+    int serial;
+    int after;
+    longint start;
+    fas_tb_packet packet;
+    credit('{dest}, 16, -1, 0, 0);
+    wait_credit('{dest}, 0, 0);
+    host[2].traffic(500, 9, 9, '{dest}, 1, 30);
+    host[3].traffic(500, 9, 9, '{dest}, 1, 30);
+    wait_cycles(100);
+    serial = host[0].push_packet(dest, 16);
+    start = cycle;
+    do begin
+      @(posedge clk);
+      packet = scoreboard.find(0, serial);
+    end while (!is_delivered(packet) && cycle - start < 2500);
+    if (!is_delivered(packet)) begin
+      fail("starve: the protected 16-beat frame was never sent");
+      return;
+    end
+    wait_hosts_quiet(3000);
+    drain(3000);
+    after = 0;
+    foreach (scoreboard.log[index])
+      if (scoreboard.log[index].dest == dest && scoreboard.log[index].port != 0 &&
+          scoreboard.log[index].sof_cycle > packet.sof_cycle)
+        after++;
+    $display("starve: protected 16-beat packet eop in cycle %0d, first beat in cycle %0d, %0d frames of slices 2 and 3 after it",
+             packet.eop_cycle, packet.sof_cycle, after);
+    if (packet.sof_cycle > packet.eop_cycle + 300 || after == 0)
+      fail($sformatf("starve: the protected 16-beat frame started in cycle %0d, %0d cycles after its eop, with %0d frames of slices 2 and 3 after it",
+                     packet.sof_cycle, packet.sof_cycle - packet.eop_cycle, after));
   endtask
 
   initial begin : run_program
@@ -1470,6 +1958,7 @@ module fas_tb;
       "registers": run_registers();
       "collisions": run_collisions();
       "starve": run_starve();
+      "booking_idle_phase": run_booking_idle_phase();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -216,6 +216,7 @@ package fas_tb_host_pkg;
     int len;
     int dest;
     int serial;
+    longint sop_cycle;
     beat_t data[$];
     int legal;
     int dropped;
@@ -252,6 +253,7 @@ package fas_tb_host_pkg;
         len = int'(entry.len);
         dest = int'(entry.dest);
         serial = int'(entry.serial);
+        sop_cycle = cycle;
         data.delete();
       end
       count++;
@@ -267,6 +269,7 @@ package fas_tb_host_pkg;
           packet.dest = dest;
           packet.beats = count;
           packet.data = data;
+          packet.sop_cycle = sop_cycle;
           packet.eop_cycle = cycle;
           packet.delivered = 0;
         end else begin
