@@ -1924,9 +1924,14 @@ module fas_tb;
     do begin
       @(posedge clk);
       packet = scoreboard.find(0, serial);
-    end while (!is_delivered(packet) && cycle - start < 2500);
+    end while (!is_delivered(packet) && cycle - start < 400);
     if (!is_delivered(packet)) begin
-      fail("starve: the protected 16-beat frame was never sent");
+      fail("starve: the protected 16-beat frame was not sent within 400 cycles");
+      return;
+    end
+    if (packet.sof_cycle > packet.eop_cycle + 300) begin
+      fail($sformatf("starve: the protected 16-beat frame started in cycle %0d, more than 300 cycles after its eop in cycle %0d",
+                     packet.sof_cycle, packet.eop_cycle));
       return;
     end
     wait_hosts_quiet(3000);
@@ -1938,9 +1943,8 @@ module fas_tb;
         after++;
     $display("starve: protected 16-beat packet eop in cycle %0d, first beat in cycle %0d, %0d frames of slices 2 and 3 after it",
              packet.eop_cycle, packet.sof_cycle, after);
-    if (packet.sof_cycle > packet.eop_cycle + 300 || after == 0)
-      fail($sformatf("starve: the protected 16-beat frame started in cycle %0d, %0d cycles after its eop, with %0d frames of slices 2 and 3 after it",
-                     packet.sof_cycle, packet.sof_cycle - packet.eop_cycle, after));
+    if (after == 0)
+      fail("starve: the protected 16-beat frame went after every frame of slices 2 and 3");
   endtask
 
   initial begin : run_program
