@@ -232,3 +232,18 @@ that does not exist yet is marked "not built yet".
        reset timeout), both at 3.676 beats a cycle. No bench run combines
        mixed lengths with the maximum timeout, so that case rests on the
        cycle model.
+
+Checks added for the mutant survivors
+-------------------------------------
+
+The bench also checks, from the interface specification's booking rule,
+the start cycle of every frame in ``test=lengths`` (four directed cases
+continue a run on a plane that another slice has just used), that no phase
+costs ``RUN_PENALTY`` before it has carried a frame after a reset
+(``test=reset``), that the protected 16-beat head of ``test=starve`` starts
+within 300 cycles of its ``eop``, and that a port with one free slot takes
+the next packet at once (``test=contexts``). These add coverage to R6, R12,
+R13, R15 and R17. The booking check found one fault, listed in the pending
+items as ``booking_idle_phase``: the scheduler charges ``RUN_PENALTY`` on a
+phase that the frame could not continue, so such a frame starts a few
+cycles later than the rule gives. It is never unsafe.
