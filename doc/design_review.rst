@@ -243,7 +243,10 @@ costs ``RUN_PENALTY`` before it has carried a frame after a reset
 (``test=reset``), that the protected 16-beat head of ``test=starve`` starts
 within 300 cycles of its ``eop``, and that a port with one free slot takes
 the next packet at once (``test=contexts``). These add coverage to R6, R12,
-R13, R15 and R17. The booking check found one fault, listed in the pending
-items as ``booking_idle_phase``: the scheduler charges ``RUN_PENALTY`` on a
-phase that the frame could not continue, so such a frame starts a few
-cycles later than the rule gives. It is never unsafe.
+R13, R15 and R17. The booking check found one fault: the scheduler charged
+``RUN_PENALTY`` on a phase that the frame could not continue (free before
+*u* + 12), so such a frame started a few cycles later than the rule gives
+(in ``test=lengths`` the 15-beat frame of port 2 for destination 176
+started in cycle 1300 where the rule gives 1297). It was never unsafe. The
+penalty is now charged only on a phase free at *u* + 12 or later, and the
+check passes.

@@ -78,7 +78,9 @@ module fas_sched_book (
   // counting down until its own decision in cycle u, two cycles on. A phase
   // whose run has odd length and ended in the frame's half cannot be
   // continued, so its floor lies 2 cycles later and it costs RUN_PENALTY (8)
-  // in the choice between the phases. Phase f starts in cycles of parity f.
+  // in the choice between the phases. A phase free before u + 12 (an excess
+  // of 4 or less) has no run that the frame could continue, so it costs
+  // nothing. Phase f starts in cycles of parity f.
   logic [3:0][1:0]      slice_penalty;
   logic [3:0][1:0][6:0] slice_wait;
   logic [3:0][1:0][6:0] slice_part;
@@ -93,7 +95,7 @@ module fas_sched_book (
       issue_parity[f] = f[0] ^ odd_cycle;
     for (int s = 0; s < 4; s++) begin
       for (int f = 0; f < 2; f++) begin
-        slice_penalty[s][f] = run_odd[s][f] && last_half[s][f] == head_half[s];
+        slice_penalty[s][f] = run_odd[s][f] && last_half[s][f] == head_half[s] && phase_excess[s][f] > 7'd4;
         slice_wait[s][f] = phase_excess[s][f] > 7'd2 ? phase_excess[s][f] - 7'd2 : '0;
         if (slice_penalty[s][f])
           floor_excess[s][f] = phase_excess[s][f] > 7'd3 ? phase_excess[s][f] - 7'd3 : '0;

@@ -744,11 +744,6 @@ module fas_tb;
   int phase_half [PORTS][2];
   longint decision_latency [PORTS];
 
-  // The design also charges RUN_PENALTY on a phase that the frame cannot
-  // continue, which the rule does not (tb/pending, booking_idle_phase). Only
-  // run booking_idle_phase holds the design to the rule there.
-  bit penalty_on_idle_phase = 1;
-
   function automatic void clear_bookings();
     foreach (phase_free[port, parity]) begin
       phase_free[port][parity] = 0;
@@ -769,13 +764,13 @@ module fas_tb;
     if (!phase_used[port][parity] || !phase_odd[port][parity])
       return 0;
     idle = phase_free[port][parity] < earliest_start(decided);
-    if (idle && !penalty_on_idle_phase)
+    if (idle)
       return 0;
     if (half < 0 || phase_half[port][parity] < 0)
       return 2;
     if (phase_half[port][parity] != half)
       return 0;
-    return idle ? 2 : 1;
+    return 1;
   endfunction
 
   // A plane takes frames in the order they were decided, so it was free for
@@ -1071,15 +1066,6 @@ module fas_tb;
     wait_credit('{220, 248}, 4, 4);
     foreach (CONTINUATIONS[row])
       continuation(row);
-  endtask
-
-  // The booking streams, with no RUN_PENALTY allowed on a phase that the
-  // frame cannot continue
-  task automatic run_booking_idle_phase();
-    penalty_on_idle_phase = 0;
-    credit_streams();
-    start_run();
-    booking_streams();
   endtask
 
   // Odd and mixed packet lengths against the two buffer halves
@@ -1962,7 +1948,6 @@ module fas_tb;
       "registers": run_registers();
       "collisions": run_collisions();
       "starve": run_starve();
-      "booking_idle_phase": run_booking_idle_phase();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
