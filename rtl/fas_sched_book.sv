@@ -98,7 +98,7 @@ module fas_sched_book (
         slice_penalty[s][f] = run_odd[s][f] && last_half[s][f] == head_half[s] && phase_excess[s][f] > 7'd4;
         slice_wait[s][f] = phase_excess[s][f] > 7'd2 ? phase_excess[s][f] - 7'd2 : '0;
         if (slice_penalty[s][f])
-          floor_excess[s][f] = phase_excess[s][f] > 7'd3 ? phase_excess[s][f] - 7'd3 : '0;
+          floor_excess[s][f] = phase_excess[s][f] - 7'd3;
         else
           floor_excess[s][f] = phase_excess[s][f] > 7'd5 ? phase_excess[s][f] - 7'd5 : '0;
         slice_part[s][f] = round_up(floor_excess[s][f], issue_parity[f]);

@@ -56,3 +56,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
+
+# code that no legal input reaches
+[[coverage.exclude]]
+module = "fas_sched_credit"
+text = ["else if (waited[j] != 4'd15)"]
+reason = "A return at a queue head is forced after 4 cycles and written within 16 of reaching the head whatever the inputs. The count therefore never reaches 15 (the return_in_time assertion checks it), and the counter never saturates."

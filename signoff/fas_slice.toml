@@ -67,3 +67,9 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
+
+# code that no legal input reaches
+[[coverage.exclude]]
+module = "fas_slice_bank"
+text = ["stored_address[i] == address"]
+reason = "queued() serves only the read_before_write assertion, and its match arm means that the assertion fails. The scheduler keeps dec_start at MIN_START or more, which puts every read of a frame at least one cycle after its last write has left the queue."

@@ -86,3 +86,14 @@ reason = "the top's own scan chains are stitched after the first placement"
 [[mutants.keep]]
 module = "fas_clock_gate"
 reason = "the clock gate's latch must open and close around the clock edge as the cell does"
+
+# code that no legal input reaches
+[[coverage.exclude]]
+module = "fas_slice_bank"
+text = ["stored_address[i] == address"]
+reason = "queued() serves only the read_before_write assertion, and its match arm means that the assertion fails. The scheduler keeps dec_start at MIN_START or more, which puts every read of a frame at least one cycle after its last write has left the queue."
+
+[[coverage.exclude]]
+module = "fas_sched_credit"
+text = ["else if (waited[j] != 4'd15)"]
+reason = "A return at a queue head is forced after 4 cycles and written within 16 of reaching the head whatever the inputs. The count therefore never reaches 15 (the return_in_time assertion checks it), and the counter never saturates."
