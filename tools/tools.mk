@@ -157,7 +157,7 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/gds.sum
 # Abstract and timing views for the top, one corner a session, from
 # constraints without the driving cells, which would count into every arc
 
-VIEW_STAGE ?= 2_place
+VIEW_STAGE ?= 6_final
 VIEW_DIR := $(RESULTS_DIR)/views
 VIEW_SPEF = $(if $(filter 6_final,$(VIEW_STAGE)),$(RESULTS_DIR)/6_final.spef)
 VIEW_CORNERS := ss ff tt

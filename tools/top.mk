@@ -91,6 +91,70 @@ $(TOP_RESULTS)/2_place.def: $(TOP_RESULTS)/place.sum
 	@$(call top_stage,place)
 	@cat $(TOP_RESULTS)/reports/2_place_summary.txt
 
+# Clock tree, global and detailed routing, and the final layout with fill, each
+# from the database of the one before. These stages time SS and FF together.
+TOP_CORNER_SCRIPTS = $(TOP_COMMON_SCRIPTS) $(TOP_VIEW_FILES) $(FLOW_DIR)/fas_top/corners.tcl \
+	$(addprefix $(FLOW_DIR)/common/,open.tcl report.tcl)
+
+define top_layout_stage
+$$(TOP_RESULTS)/$(1).sum: $$(TOP_RESULTS)/$(3).def FORCE_TOP
+	$$(call top_stamp,$$(TOP_RESULTS)/$(3).def $$(TOP_SDC) $$(TOP_CORNER_SCRIPTS) \
+	  $$(addprefix $$(FLOW_DIR)/fas_top/,$(1).tcl $(4)),$$(TOP_LAYPNR_WORDS))
+
+.PHONY: $(1)-fas_top
+$(1)-fas_top: $$(TOP_RESULTS)/$(2).def
+$$(TOP_RESULTS)/$(2).def: $$(TOP_RESULTS)/$(1).sum
+	@$$(call top_stage,$(1))
+	@cat $$(TOP_RESULTS)/reports/$(2)_summary.txt
+endef
+$(eval $(call top_layout_stage,cts,3_cts,2_place,clock_trunk.tcl))
+$(eval $(call top_layout_stage,groute,4_groute,3_cts))
+$(eval $(call top_layout_stage,route,5_route,4_groute))
+$(eval $(call top_layout_stage,final,6_final,5_route))
+
+# GDS of the top, merged with the cells' and the partitions' layouts (KLayout)
+TOP_GDS_FILES = $(foreach vt,L R SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(BUILD_DIR)/fas_slice/6_final.gds $(BUILD_DIR)/fas_sched/6_final.gds
+
+$(TOP_RESULTS)/gds.sum: $(TOP_RESULTS)/6_final.def FORCE_TOP
+	$(call top_stamp,$(TOP_RESULTS)/6_final.def $(TOP_GDS_FILES) $(TOP_TECH_LEF) $(TOP_CELL_LEFS) \
+	  $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v))
+
+.PHONY: gds-fas_top
+gds-fas_top: $(TOP_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/gds.sum
+	@echo "fas_top: klayout gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_RESULTS)/klayout.lyt --lef-files $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) \
+	  --reference-dir $(TOP_RESULTS)
+	@cd $(TOP_RESULTS) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fas_top \
+	  -rd in_def=$(TOP_RESULTS)/6_final.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$(TOP_RESULTS)/6_final.new.gds -rd tech_file=$(TOP_RESULTS)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+	@mv $(TOP_RESULTS)/6_final.new.gds $@
+	@grep -c "WARNING\|ERROR" $(TOP_LOGS)/gds.log | sed 's/^/fas_top: gds warnings and errors: /'
+
+# Abstract and timing views of the routed top for the chip, one corner a
+# session, from constraints without the driving cells
+TOP_VIEW_CORNERS := ss ff tt
+TOP_VIEW_LIBS_ss = $(TOP_LIBS_SS) $(TOP_SLICE_LIB_SS) $(TOP_SCHED_LIB_SS)
+TOP_VIEW_LIBS_ff = $(TOP_LIBS_FF) $(TOP_SLICE_LIB_FF) $(TOP_SCHED_LIB_FF)
+TOP_VIEW_LIBS_tt = $(call top_corner_libs,TT) $(TOP_SLICE_VIEWS)/fas_slice_tt.lib $(TOP_SCHED_VIEWS)/fas_sched_tt.lib
+
+$(TOP_RESULTS)/views.sum: $(TOP_RESULTS)/6_final.def FORCE_TOP
+	$(call top_stamp,$(TOP_RESULTS)/6_final.def $(TOP_SDC) $(TOP_COMMON_SCRIPTS) $(FLOW_DIR)/fas_top/views.tcl \
+	  $(TOP_VIEW_LIBS_tt) $(TOP_VIEW_FILES),$(TOP_LAYPNR_WORDS))
+
+.PHONY: views-fas_top
+views-fas_top: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_RESULTS)/views/fas_top_$(corner).lib)
+$(TOP_RESULTS)/views/fas_top_%.lib: $(TOP_RESULTS)/views.sum
+	@echo "fas_top: laypnr views $*"
+	@mkdir -p $(TOP_RESULTS)/views
+	@grep -v set_driving_cell $(TOP_SDC) > $(TOP_RESULTS)/views/fas_top_$*.sdc
+	@cd $(TOP_RESULTS) && $(TOP_LAYOUT_ENV) VIEW_CORNER=$* VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" \
+	  VIEW_SDC=$(TOP_RESULTS)/views/fas_top_$*.sdc laypnr -threads $(THREADS) -exit $(FLOW_DIR)/fas_top/views.tcl \
+	  > $(TOP_LOGS)/views_$*.log 2>&1 || { tail -30 $(TOP_LOGS)/views_$*.log; exit 1; }
+
 # The placed DEF is what signoff run --early reads for the top.
 early-def-fas_top: $(TOP_RESULTS)/2_place.def
 
@@ -107,6 +171,7 @@ check-floorplan-fas_top: $(TOP_RESULTS)/2_place.def
 # by side, then their views and the top through placement with its own
 # floorplan check. The placed DEFs are what the early sign-off runs read.
 .PHONY: ci-flow
+# CI's partitions stop at placement, so the top reads their placed views.
 ci-flow:
 	@$(MAKE) --no-print-directory -j2 -f $(FAS_ROOT)/tools/tools.mk ci-partitions
-	@$(MAKE) --no-print-directory -f $(FAS_TOP_MK) check-floorplan-fas_top
+	@$(MAKE) --no-print-directory -f $(FAS_TOP_MK) check-floorplan-fas_top VIEW_STAGE=2_place

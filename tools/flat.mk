@@ -1,0 +1,67 @@
+# Flat timing of the top with both partitions' netlists and parasitics, a
+# laypnr session for each corner and mode, and TT in mode func for the clock
+# latency that the integration notes publish. Include it from the top
+# Makefile, or run it alone. For another top, such as the placed one:
+# make -f tools/flat.mk flat-timing FLAT_TOP_NETLIST=build/sims/fas_top/2_place.v FLAT_TOP_SPEF=
+
+FAS_FLAT_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+FAS_ROOT := $(patsubst %/tools/flat.mk,%,$(FAS_FLAT_MK))
+FLOW_DIR := $(FAS_ROOT)/flow
+BUILD_DIR ?= $(FAS_ROOT)/build
+FLAT_DIR := $(BUILD_DIR)/flat
+FLAT_SESSIONS := ss_func ff_func ss_shift ff_shift tt_func
+FLAT_THREADS := 4
+
+FLAT_TOP_NETLIST ?= $(BUILD_DIR)/fas_top/6_final.v
+FLAT_TOP_SPEF ?= $(BUILD_DIR)/fas_top/6_final.spef
+
+ifeq ($(FLAT_SESSION),)
+
+# Two sessions side by side, four threads each
+.PHONY: flat-timing flat-clock $(addprefix flat-,$(FLAT_SESSIONS))
+flat-timing:
+	@$(MAKE) --no-print-directory -j2 -f $(FAS_FLAT_MK) $(addprefix flat-,$(FLAT_SESSIONS))
+
+$(addprefix flat-,$(FLAT_SESSIONS)): flat-%:
+	@$(MAKE) --no-print-directory -f $(FAS_FLAT_MK) FLAT_SESSION=$* flat-session
+
+# Insertion and flat skew against the clock targets, at SS and FF in mode func
+flat-clock:
+	@python3 $(FAS_ROOT)/scripts/check_clock.py --flat-dir $(FLAT_DIR)
+
+else
+
+# Cell libraries of the session's corner, and the SRAMs' own from each partition
+include $(FLOW_DIR)/common/config.mk
+include $(FLOW_DIR)/fas_slice/config.mk
+FLAT_SLICE_LEFS := $(ADDITIONAL_LEFS)
+FLAT_SLICE_LIBS := $(ADDITIONAL_LIBS)
+include $(FLOW_DIR)/fas_sched/config.mk
+FLAT_SCHED_LEFS := $(ADDITIONAL_LEFS)
+FLAT_SCHED_LIBS := $(ADDITIONAL_LIBS)
+
+FLAT_CORNER := $(word 1,$(subst _, ,$(FLAT_SESSION)))
+FLAT_MODE := $(word 2,$(subst _, ,$(FLAT_SESSION)))
+FLAT_CORNER_LIBS := $(if $(filter ff,$(FLAT_CORNER)),$(BC_LIB_FILES),$(if $(filter tt,$(FLAT_CORNER)),$(TC_LIB_FILES),$(WC_LIB_FILES)))
+FLAT_OUT := $(FLAT_DIR)/$(FLAT_SESSION)
+
+.PHONY: flat-session
+flat-session:
+	@test -f "$(FLAT_TOP_NETLIST)" || { echo "flat timing: no top netlist $(FLAT_TOP_NETLIST)"; \
+	  echo "for the placed top: FLAT_TOP_NETLIST=build/sims/fas_top/2_place.v FLAT_TOP_SPEF="; exit 1; }
+	@test -z "$(FLAT_TOP_SPEF)" || test -f "$(FLAT_TOP_SPEF)" || { echo "flat timing: no top SPEF $(FLAT_TOP_SPEF)"; exit 1; }
+	@mkdir -p $(FLAT_OUT)
+	@echo "flat timing: laypnr $(FLAT_SESSION)"
+	@FLAT_CORNER=$(FLAT_CORNER) FLAT_MODE=$(FLAT_MODE) FLAT_OUT=$(FLAT_OUT) \
+	FLAT_LEFS="$(TECH_LEF) $(SC_LEF) $(FLAT_SLICE_LEFS) $(FLAT_SCHED_LEFS)" \
+	FLAT_LIBS="$(FLAT_CORNER_LIBS) $(FLAT_SLICE_LIBS) $(FLAT_SCHED_LIBS)" \
+	FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
+	FLAT_SLICE_NETLIST=$(BUILD_DIR)/fas_slice/6_final.v FLAT_SLICE_SPEF=$(BUILD_DIR)/fas_slice/6_final.spef \
+	FLAT_SCHED_NETLIST=$(BUILD_DIR)/fas_sched/6_final.v FLAT_SCHED_SPEF=$(BUILD_DIR)/fas_sched/6_final.spef \
+	FLAT_SDC=$(FLOW_DIR)/constraints/fas_top_$(FLAT_MODE).sdc \
+	laypnr -threads $(FLAT_THREADS) -exit $(FLOW_DIR)/common/flat_timing.tcl > $(FLAT_OUT)/flat.log 2>&1 \
+	  || { tail -30 $(FLAT_OUT)/flat.log; exit 1; }
+	@grep -E "^(setup_wns_ns|setup_tns_ns|hold_worst_slack_ns|insertion_max_ns|flat_skew_ns) " $(FLAT_OUT)/summary.txt \
+	  | sed 's/^/$(FLAT_SESSION): /'
+
+endif
