@@ -14,17 +14,22 @@ help:
 	@echo "                 and the early sign-off of every placed level"
 	@echo "make bench       every run of the top-level bench, under Verilator"
 	@echo "make model       the Murphi models of the scheduler protocol (outside CI)"
-	@echo "make picture     layout picture of the placed top, runs/fas_top.png"
+	@echo "make picture     layout pictures of the routed levels, runs/LEVEL.png"
 	@echo "make scan-shift  a pattern through every scan chain of each placed netlist (outside CI)"
 	@echo "make reset-sim   four-state reset simulation of each level's RTL (outside CI)"
+	@echo "make layout      every level from synthesis to GDS, with the partitions' views for the top"
+	@echo "make signoff     layout, then the sign-off command at each level and the project's own checks"
+	@echo "make handoff     the views for chip integration, in build/handoff"
 
 include model/model.mk
 include tools/tools.mk
 include tools/top.mk
 include tools/sims.mk
+include tools/flat.mk
+include scripts/targets.mk
 
 # sign-off checks that need only the sources
-.PHONY: test bench-signoff mutants-signoff early-signoff bench picture
+.PHONY: test bench-signoff mutants-signoff early-signoff bench picture $(addprefix picture-,$(LEVELS))
 bench-signoff: $(addprefix bench-signoff-,$(LEVELS))
 bench-signoff-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/ci/$*-bench -j $(THREADS)
@@ -64,9 +69,68 @@ bench:
 	done | tee $(BUILD)/bench/summary.txt
 	! grep -q FAIL $(BUILD)/bench/summary.txt
 
-# layout picture of the placed top
+# Layout pictures of the routed levels
 PICTURE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
-picture: $(BUILD)/fas_top/2_place.def
-	PICTURE_LEFS="$(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef $(addprefix $(PICTURE_LEF_DIR)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_64x64.lef fakeregfile_128x64.lef) $(CURDIR)/$(BUILD)/fas_slice/views/fas_slice.lef $(CURDIR)/$(BUILD)/fas_sched/views/fas_sched.lef" \
-	PICTURE_DEF=$(CURDIR)/$(BUILD)/fas_top/2_place.def PICTURE_PNG=$(CURDIR)/runs/fas_top.png PICTURE_WIDTH=480 \
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
+PICTURE_CELL_LEFS = $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(addprefix $(PICTURE_LEF_DIR)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+PICTURE_LEFS_fas_slice = $(PICTURE_CELL_LEFS) $(PICTURE_LEF_DIR)/fakeram_256x128.lef
+PICTURE_LEFS_fas_sched = $(PICTURE_CELL_LEFS) $(PICTURE_LEF_DIR)/fakeregfile_64x64.lef $(PICTURE_LEF_DIR)/fakeregfile_128x64.lef
+PICTURE_LEFS_fas_top = $(PICTURE_CELL_LEFS) $(CURDIR)/$(BUILD)/fas_slice/views/fas_slice.lef $(CURDIR)/$(BUILD)/fas_sched/views/fas_sched.lef
+PICTURE_WIDTH_fas_top = 480
+PICTURE_WIDTH_fas_slice = 480
+PICTURE_WIDTH_fas_sched = 240
+picture: $(addprefix picture-,$(LEVELS))
+$(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/6_final.def
+	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$(CURDIR)/$(BUILD)/$*/6_final.def PICTURE_PNG=$(CURDIR)/runs/$*.png \
+	PICTURE_WIDTH=$(PICTURE_WIDTH_$*) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl \
+	  > $(BUILD)/picture-$*.log 2>&1 || { tail -20 $(BUILD)/picture-$*.log; exit 1; }
+
+# Every level to GDS
+# The partitions run side by side. Their routed netlists are proved equal to
+# the RTL, and the top is built on their routed views.
+.PHONY: layout signoff handoff
+layout:
+	$(MAKE) --no-print-directory -j 2 gds-fas_slice gds-fas_sched
+	$(MAKE) --no-print-directory -j 2 eqcheck-fas_slice eqcheck-fas_sched EQ_STAGE=6_final
+	$(MAKE) --no-print-directory gds-fas_top views-fas_top
+
+# Sign-off of every level, one at a time, then the project's own checks on
+# the routed netlists. Every step runs, and the target fails at the end if
+# any step failed; build/signoff/summary.txt lists them.
+SIGNOFF_CHECKS = $(addprefix signoff-,$(LEVELS)) scan-shift-routed reset-sim flat-timing flat-clock targets
+signoff: layout
+	@mkdir -p $(BUILD)/signoff
+	@for step in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "$$step pass"; else echo "$$step FAIL"; fi \
+	    >> $(BUILD)/signoff/summary.new; \
+	done; mv $(BUILD)/signoff/summary.new $(BUILD)/signoff/summary.txt
+	@cat $(BUILD)/signoff/summary.txt
+	@! grep -q FAIL $(BUILD)/signoff/summary.txt
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(THREADS) > $(BUILD)/signoff/$*.log 2>&1 \
+	  || { tail -40 $(BUILD)/signoff/$*.log; exit 1; }
+	tail -1 $(BUILD)/signoff/$*.log
+
+# Scan chains of the routed netlists
+.PHONY: scan-shift-routed
+scan-shift-routed:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_fas_slice=$(BUILD)/fas_slice/6_final.v \
+	  SCAN_NETLIST_fas_sched=$(BUILD)/fas_sched/6_final.v SCAN_NETLIST_fas_top=$(BUILD)/fas_top/6_final.v
+
+# Views for chip integration: the merged GDS, the top's abstract and timing
+# views at each corner, the netlists and parasitics of every level, and the
+# constraints of both modes
+HANDOFF = $(BUILD)/handoff
+handoff: layout
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(BUILD)/fas_top/6_final.gds $(HANDOFF)/fas_top.gds
+	cp $(BUILD)/fas_top/views/fas_top.lef $(HANDOFF)/fas_top.lef
+	for corner in ss ff tt; do cp $(BUILD)/fas_top/views/fas_top_$$corner.lib $(HANDOFF)/; done
+	for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
+	done
+	cp flow/constraints/fas_top_func.sdc flow/constraints/fas_top_shift.sdc $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	ls -l $(HANDOFF)

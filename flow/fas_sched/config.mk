@@ -16,6 +16,7 @@ export SRAM_CHANNEL = 8
 export MACRO_PLACE_HALO = 1.0 0.54
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
+export CORE_STRAP_PITCH = 1.8
 
 # Placement
 export PLACE_DENSITY = 0.70

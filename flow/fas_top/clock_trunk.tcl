@@ -127,14 +127,126 @@ set_net_routing -layers M7 [get_nets $trunk_nets]
 
 # Tree of the top's own registers below the register root
 clock_tree_synthesis -clk_nets $register_net -max_skew 30 -apply_ndr none
+set_propagated_clock [all_clocks]
 
 # Branch balance
-# Each partition's clock pin must lead the top's registers by the partition's own insertion, which
-# its timing view gives. The report lists the arrival at every branch end, with the insertion
-# inside the partitions added, for the padding of the short branches.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_clock_latency -include_internal_latency -digits 1
-foreach name [lsort -dictionary [dict keys $partition_pins]] {
-  report_checks -path_delay max -to [get_pins $name/clk] -format full_clock -digits 1 -unconstrained
+# Each partition's flops sit behind its own tree, whose insertion the partition's timing view
+# gives as clock tree path arcs on its clock pin. The registers' branch and the short partition
+# branches are padded with buffers until the mean arrival at every group's flops, partition
+# insertion counted, is within half a pad of the latest group's, at the slow corner. A partition
+# counts the midpoint of its shortest and longest internal path, at a 20 ps slew on its pin.
+proc view_insertion {library slew} {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  set pin_start [string first {pin("clk")} $text]
+  set found {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $pin_start]
+    regexp -start $at {cell_rise\((\w+)\)[^v]*values\("([^"]+)"\)} $text -> template values
+    set table [string first "lu_table_template($template)" $text]
+    regexp -start $table {index_1\("([^"]+)"\)} $text -> index
+    set index [split $index ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set x0 [lindex $index [expr {$i - 1}]]
+        set x1 [lindex $index $i]
+        set y0 [lindex $values [expr {$i - 1}]]
+        set y1 [lindex $values $i]
+        set value [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+        break
+      }
+    }
+    lappend found $value
+  }
+  return $found
 }
+
+# Clock arrival at a pin, midway between early and late
+proc clock_arrival {pin scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+  if {![regexp {\(fclk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock trunk: no rising fclk arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc group_arrivals {scene} {
+  global partition_pins register_pins view_library
+  set arrivals {}
+  set total 0.0
+  foreach pin $register_pins {
+    set total [expr {$total + [clock_arrival $pin $scene]}]
+  }
+  dict set arrivals registers [expr {$total / [llength $register_pins]}]
+  foreach name [lsort -dictionary [dict keys $partition_pins]] {
+    set master [[[dict get $partition_pins $name] getInst] getMaster]
+    lassign [view_insertion [dict get $view_library $scene [$master getName]] 20.0] low high
+    dict set arrivals $name [expr {[clock_arrival $name/clk $scene] + ($low + $high) / 2}]
+  }
+  return $arrivals
+}
+
+set view_library [dict create \
+  ss [dict create fas_slice $::env(TOP_SLICE_LIB_SS) fas_sched $::env(TOP_SCHED_LIB_SS)] \
+  ff [dict create fas_slice $::env(TOP_SLICE_LIB_FF) fas_sched $::env(TOP_SCHED_LIB_FF)]]
+set branch_end [dict create registers $register_root]
+foreach name [dict keys $partition_pins] {
+  dict set branch_end $name $branch($name)
+}
+
+# The target is the latest group before padding, so that groups only move later.
+set pad_cell BUFx2_ASAP7_75t_L
+set pads {}
+estimate_parasitics -placement
+set arrivals [group_arrivals ss]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set pad_delay 18.0
+for {set round 0} {$round < 12} {incr round} {
+  puts "Clock trunk: round $round, [dict map {group arrival} $arrivals {format %.1f $arrival}]"
+  set padded 0
+  dict for {group arrival} $arrivals {
+    set count [expr {int(round(($target - $arrival) / $pad_delay))}]
+    set end [dict get $branch_end $group]
+    for {set i 0} {$i < $count} {incr i} {
+      unset_dont_touch [get_full_name $end]
+      set pad [add_buffer $pad_cell [list [get_full_name $end]/A] \
+        [pin_location [[$block findInst [get_full_name $end]] findITerm A]] clock_pad_${group}_[llength $pads]]
+      lappend pads $pad
+      set_dont_touch [list [get_full_name $pad] [get_full_name $end]]
+      incr padded
+    }
+  }
+  if {!$padded} break
+  detailed_placement
+  estimate_parasitics -placement
+  set before $arrivals
+  set arrivals [group_arrivals ss]
+
+  # The delay of one pad, from the groups padded in this round
+  set added 0.0
+  set count 0
+  dict for {group arrival} $arrivals {
+    set step [expr {$arrival - [dict get $before $group]}]
+    set pads_added [expr {int(round(([dict get $before $group] - $target) / -$pad_delay))}]
+    if {$pads_added > 0} {
+      set added [expr {$added + $step}]
+      incr count $pads_added
+    }
+  }
+  if {$count} {
+    set pad_delay [expr {$added / $count}]
+  }
+}
+if {$padded} {
+  error "clock trunk: branches not balanced after $round rounds"
+}
+
+foreach scene {ss ff} {
+  dict for {group arrival} [group_arrivals $scene] {
+    puts [format "Clock trunk: %s %s arrival %.1f ps" $scene $group $arrival]
+  }
+}
+puts "Clock trunk: [llength $pads] pad buffers"

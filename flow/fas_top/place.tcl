@@ -98,9 +98,14 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $place_density
 
 # Port buffers and electrical repair
+# Scan enable is held at 0 in mode func, and repair leaves the nets of a constant alone. They
+# switch in mode shift, so the case is lifted while the nets are repaired. Routes run longer than
+# the placement's estimate, so repair keeps a fifth of each slew limit in hand.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Setup repair at placement

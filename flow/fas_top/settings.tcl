@@ -27,14 +27,29 @@ set rail_width 0.018
 set strap_m5 {0.12 10.8}
 set strap_m6 {0.288 10.8}
 set strap_m7 {0.544 12.5}
+set strap_m8 {1.6 12.5}
 set bump_pitch 50.0
 set bump_patch 16.0
 
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set routing_adjustment 0.25
+
+# Fill, with decaps where they fit, of both thresholds that the top uses
+set fill_cells {}
+foreach vt {R L} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+  foreach size {1 2 4 6 10} {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+}
 
 # Placement
 set place_density 0.55
+
+# Repair
+set hold_margin 10
+set slew_margin 20
 # Each plane's output flops and credit intake stay in a band this wide at the east edge
 set crossbar_band_width 16.0

@@ -1,0 +1,59 @@
+# fas_top global routing, then setup and hold repair on the global routes
+
+source [file join [file dirname [info script]] corners.tcl]
+open_top $::env(TOP_RESULTS)/3_cts.odb
+set_propagated_clock [all_clocks]
+
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -verbose -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/4_congestion_first.rpt
+estimate_parasitics -global_routing
+report_corners 4_1_groute
+
+# Repair on the routes
+# Scan enable is held at 0 in mode func, so repair would leave its nets alone. They switch in
+# mode shift, so the case is lifted while the nets are repaired.
+global_route -start_incremental
+set_opt_config -keep_port_buffers 1
+unset_case_analysis [get_ports scan_en]
+# Electrical repair on the routes
+# Unasked, repair buffers every net into or over a partition for sharper edges: 24,531 buffers in
+# one run, where one net was over its limit. So the buffer that drives a pin over its limit is
+# sized up first, and the full repair runs only if a miss is left after that.
+proc limit_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+foreach pin [limit_violators] {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet $pin]] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[get_property $cell is_buffer] && [regexp {_ASAP7_75t_(\w+)$} $master -> vt]} {
+      puts "Limit miss at $pin: [get_full_name $cell] from $master to BUFx12f_ASAP7_75t_$vt"
+      replace_cell $cell BUFx12f_ASAP7_75t_$vt
+    }
+  }
+}
+estimate_parasitics -global_routing
+set violators [limit_violators]
+if {[llength $violators]} {
+  puts "Limit misses left after sizing: $violators"
+  repair_design
+}
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/4_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage 4_groute
+report_corners 4_groute
+write_stage 4_groute
+write_guides $::env(TOP_RESULTS)/4_groute.guide
