@@ -9,7 +9,7 @@ BUILD := build
 THREADS ?= 4
 
 help:
-	@echo "make test        what CI runs: sign-off's lock, design, bench and mutant checks at every level,"
+	@echo "make test        what CI runs: sign-off's lock, design, bench, coverage and mutant checks at every level,"
 	@echo "                 the model's tests, the flow to placement with its checks and equivalence,"
 	@echo "                 and the early sign-off of every placed level"
 	@echo "make bench       every run of the top-level bench, under Verilator"
@@ -28,11 +28,11 @@ include tools/sims.mk
 include tools/flat.mk
 include scripts/targets.mk
 
-# sign-off checks that need only the sources
+# sign-off checks that need only the sources: the bench with its coverage, and mutants
 .PHONY: test bench-signoff mutants-signoff early-signoff bench picture $(addprefix picture-,$(LEVELS))
 bench-signoff: $(addprefix bench-signoff-,$(LEVELS))
 bench-signoff-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(BUILD)/ci/$*-bench -j $(THREADS)
+	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/ci/$*-bench -j $(THREADS)
 
 mutants-signoff: $(addprefix mutants-signoff-,$(LEVELS))
 mutants-signoff-%:
@@ -115,8 +115,8 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # Scan chains of the routed netlists
 .PHONY: scan-shift-routed
 scan-shift-routed:
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_fas_slice=$(BUILD)/fas_slice/6_final.v \
-	  SCAN_NETLIST_fas_sched=$(BUILD)/fas_sched/6_final.v SCAN_NETLIST_fas_top=$(BUILD)/fas_top/6_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_fas_slice=$(CURDIR)/$(BUILD)/fas_slice/6_final.v \
+	  SCAN_NETLIST_fas_sched=$(CURDIR)/$(BUILD)/fas_sched/6_final.v SCAN_NETLIST_fas_top=$(CURDIR)/$(BUILD)/fas_top/6_final.v
 
 # Views for chip integration: the merged GDS, the top's abstract and timing
 # views at each corner, the netlists and parasitics of every level, and the
