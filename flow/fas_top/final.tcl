@@ -24,7 +24,7 @@ foreach net [$block getNets] {
 
 write_db $::env(TOP_RESULTS)/6_final.odb
 write_def $::env(TOP_RESULTS)/6_final.def
-write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fill_cells] $::env(TOP_RESULTS)/6_final.v
+write_verilog -remove_cells [concat $tap_cell $fill_cells] $::env(TOP_RESULTS)/6_final.v
 
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules

@@ -180,7 +180,7 @@ foreach first $partition_boxes {
 source [file join [file dirname [info script]] pins.tcl]
 
 # Taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 
 # Scan flops in place of the plain ones, as in the partitions

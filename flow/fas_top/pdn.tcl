@@ -14,6 +14,25 @@ add_pdn_stripe -grid top -layer M5 -width [lindex $strap_m5 0] -pitch [lindex $s
 add_pdn_stripe -grid top -layer M6 -width [lindex $strap_m6 0] -pitch [lindex $strap_m6 1] -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width [lindex $strap_m7 0] -pitch [lindex $strap_m7 1] -offset 3.0
 
+# Straps over the partitions' middles
+# The drop analysis takes the current of each partition supply pin at the pin's middle, which
+# is the partition's middle in x. The nearest M7 straps of a net lay up to 4.8 um from there
+# along the thin M6 pins, which made most of the first routed top's 2.9% and 3.0%. A pair of
+# straps, VSS west and VDD east, now runs over the middle of every partition.
+set core_left [microns [[$block getCoreArea] xMin]]
+set middles {}
+foreach name [concat $slices $sched] {
+  set box [[$block findInst $name] getBBox]
+  lappend middles [format %.3f [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]]
+}
+foreach middle [lsort -unique -real $middles] {
+  foreach net {VSS VDD} side {-1 1} {
+    set offset [expr {$middle + $side * ([lindex $strap_m7 0] / 2 + 0.1) - $core_left}]
+    add_pdn_stripe -grid top -layer M7 -nets $net -width [lindex $strap_m7 0] -offset $offset \
+      -pitch $die_width -number_of_straps 1
+  }
+}
+
 # M8 mesh
 # The partitions feed the M7 straps that cross them, and M7 is thin. With M8 only in the bump
 # bundles, 50 um apart for each net, a slice's current ran up to 25 um along M7 and the top's own

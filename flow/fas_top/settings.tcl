@@ -16,6 +16,8 @@ set crossbar_width 72.0
 set site_width 0.054
 set row_height 0.27
 set partition_halo 0.54
+# The partitions' tap cell, so that one tap master serves the whole merged layout
+set tap_cell TAPCELL_ASAP7_75t_L
 
 # Pins
 set pin_layers_horizontal {M4 M6}
