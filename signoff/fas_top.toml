@@ -83,6 +83,12 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched after the first placement"
 
+# AHB-Lite fields that the register map has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr", "ahb_htrans", "ahb_hwdata"]
+reason = "the slave decodes address bits 11 to 0 in the 4 KB window that the chip's decoder selects with ahb_hsel, takes NONSEQ and SEQ alike from htrans[1], and no register is wider than 10 bits, so haddr[31:12], htrans[0] and hwdata[31:10] are read by nothing"
+
 [[mutants.keep]]
 module = "fas_clock_gate"
 reason = "the clock gate's latch must open and close around the clock edge as the cell does"
