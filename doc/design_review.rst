@@ -8,8 +8,7 @@ used for sizing in the specification, and were fixed in the RTL.
 
 Bench runs are named by their plusargs on the top-level testbench. The last
 column names the test or run that covers each fault. Every bench run named
-there was run at seed 1 and passes, with the RTL's assertions on. Coverage
-that does not exist yet is marked "not built yet".
+there was run at seed 1 and passes, with the RTL's assertions on.
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +105,8 @@ that does not exist yet is marked "not built yet".
      - the floorplan check at placement in CI (outline, partition spacing,
        pin sides and tracks, macro orientation, scan chains), which passes on
        both placed partitions (partitions-04) and the placed top
-       (fas_top-06), and the layout picture of the placed top. The
-       floorplan check at routing is not built yet.
+       (fas_top-06), the channel check on the routed top (3.0 to 6.0 um,
+       run targets-02), and the layout pictures of every routed level.
    * - R8
      - With one feed point per 50 um bump, the scheduler's 10 mW of SRAM plus
        its logic over 85 x 85 um (about 1.9 W/mm²) gives about 3.3% of drop at
@@ -116,8 +115,8 @@ that does not exist yet is marked "not built yet".
      - The top is fed through via patches the size of a 16 um pad on a 50 um
        pitch, and the 3% is split as 2.5% at the top and 0.5% in each
        partition.
-     - sign-off's IR check at each level (not run yet), and the flat drop
-       script that adds the levels (not built yet)
+     - sign-off's IR check at each level and the script that adds the
+       levels' drops per rail (runs route-09, fas_top-08 and targets-02)
    * - R9
      - A scripted trunk leaves gated branches unbalanced by up to 84 ps. A
        slice beat flop clocked 30 ps early, launching into a gated plane flop
@@ -126,8 +125,8 @@ that does not exist yet is marked "not built yet".
      - The crossbar output flops are not gated. Clock gates are used only
        inside the partitions, and the trunk splits late so that most of the
        insertion is shared.
-     - the flat timing and clock reports across both levels, at every corner
-       (not built yet)
+     - the flat timing and clock reports across both levels at SS, TT and
+       FF (run flat-02: 65 ps of flat skew at SS, 44 ps at FF)
    * - R10
      - At one beat a cycle per port every plane and slice phase must be busy
        in every cycle, so a slot lost once never comes back and the
@@ -195,8 +194,8 @@ that does not exist yet is marked "not built yet".
      - Budgets count from the mean clock arrival at the port registers. The
        integration notes publish that latency for each corner, with its
        tolerance, as a requirement on neighbouring clocks.
-     - the flat timing and clock reports (not built yet). The latency figures
-       come from the clock tree (not built yet).
+     - the flat timing and clock reports (run flat-02), from which the
+       integration notes take the latency at each corner
    * - R17
      - Back-to-back 5-beat packets to new destinations at 0.919 beat a cycle.
        To balance writes the slice gives consecutive frames alternate
@@ -250,3 +249,30 @@ R13, R15 and R17. The booking check found one fault: the scheduler charged
 started in cycle 1300 where the rule gives 1297). It was never unsafe. The
 penalty is now charged only on a phase free at *u* + 12 or later, and the
 check passes.
+
+Mutants that survive
+--------------------
+
+The mutant check draws 30 mutants and 20 more in control logic at each
+level. The slice's bench catches all of them. Those that survive at the
+scheduler (26 of 30 and 19 of 20 caught) and the top (29 of 30 and 16 of 20)
+are listed below with the reason we see for each to change nothing at the
+ports under legal input. These reasons come from reading the RTL. The
+check's own proof gave no answer for them within its minute, so none of
+them is proved.
+
+* Scheduler 4: a bit of ``stage4_slice`` in ``dec_plane``'s logic, which
+  moves ``dec_plane`` only while ``dec_valid`` is low.
+* Scheduler 7: the credit SRAM's write clock inverted, which moves a write
+  by half a cycle on a word that is never read at its write edge.
+* Scheduler 10: the reset value of ``run_odd``. A phase costs
+  ``RUN_PENALTY`` only when it is free at *u* + 12 or later, which no phase
+  is before its first frame after a reset, and that frame sets ``run_odd``.
+  This survivor is new with the booking fix.
+* Scheduler 11 and 109, top 109: the descriptor queue's ready and arrival
+  in reset, and its limit compare, which the queue's depth does not reach
+  while the slices keep to the descriptor handshake.
+* Top 29, 99, 102 and 106: a slice egress spill flag's reset value, the
+  slice ingress's target valid with a context result forced, and the
+  descriptor ring's close count. The slice's own draw, at other places of
+  the same modules, is caught in full.

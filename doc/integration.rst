@@ -1,7 +1,7 @@
 FAS integration notes
 =====================
 
-The FAS is delivered as one hard block of 353 x 383 um (run fas_top-06),
+The FAS is delivered as one hard block of 353.3 x 382.9 um (run fas_top-08),
 placed four times in the fabric chip. Each copy takes four 200G host ports on
 its west edge and drives eight 100G planes on its east edge, with one clock,
 one reset and a management slave on its south edge. The behaviour at every port is
@@ -40,19 +40,22 @@ clock of every neighbouring register so that it arrives at the same time as
 the block's own port registers, within the tolerance below. Any difference
 comes straight out of the budget on that side.
 
-=================  ==================================  ===========
-Corner             Mean latency, ``clk`` pin to port   Tolerance
-                   registers
-=================  ==================================  ===========
-SS, 0.63 V, 100 C  not measured yet                    ±30 ps
-TT, 0.7 V, 25 C    not measured yet                    ±30 ps
-FF, 0.77 V, 0 C    not measured yet                    ±30 ps
-=================  ==================================  ===========
+=================  ==================================  ===========================
+Corner             Mean latency, ``clk`` pin to the    Every register and SRAM
+                   top's port registers                clock pin
+=================  ==================================  ===========================
+SS, 0.63 V, 100 C  408 ps                              358 to 424 ps
+TT, 0.7 V, 25 C    308 ps                              273 to 322 ps
+FF, 0.77 V, 0 C    251 ps                              226 to 270 ps
+=================  ==================================  ===========================
 
-The latencies will be taken from the routed clock tree, which is not built
-yet. The tolerance is the spread allowed between port registers and their
-mean inside the block. The insertion budget at the slow corner is at most
-595 ps from the pin to any register or SRAM clock pin.
+The latencies are read from the routed layout, flat through both levels
+with extracted parasitics and without derates (run flat-02). The top's own
+registers lie within 17 ps of the mean at SS. The host ports' registers sit
+inside the slices and arrive up to 50 ps before it, which the slices' timing
+views carry into the top's sign-off. The tolerance that the chip must keep
+between the mean latency above and its own registers next to the block is
+±30 ps at every corner. The insertion limit is 595 ps at the slow corner.
 
 Port budgets
 ------------
@@ -169,9 +172,8 @@ The block has four scan chains. Chain *i* runs from ``scan_in[i]`` through
 the four slices, the scheduler and the top's own registers to
 ``scan_out[i]``. With ``scan_en`` at 1 the chains shift at up to 100 MHz on
 ``clk``. Clock gates inside the block are enabled while ``scan_en`` is high.
-Each chain holds about 9,360 flops at placement (runs partitions-02,
-partitions-04 and fas_top-06), a figure that can move with the clock tree and
-repair. The kit's scan flop has only an inverted output, so a bit is inverted
+The routed chains hold 9,353 to 9,359 flops, and a pattern shifts through
+each of them in the routed netlists (run sims-03). The kit's scan flop has only an inverted output, so a bit is inverted
 at every flop of a chain.
 
 Power
@@ -193,19 +195,29 @@ yet.
 Hand-off views
 --------------
 
-The views below will be written from the routed databases. None of them has
-been built yet.
+``make handoff`` writes the views below to ``build/handoff/`` from the
+routed databases, with a ``SHA256SUMS`` file. It builds every level first
+where its inputs have changed.
 
-=============  ===================================================
-View           Contents
-=============  ===================================================
-GDS            the block's layout, partitions merged
-LEF            abstract with pins, obstructions and supply pins
-Liberty        one timing view per corner (SS, TT and FF)
-netlist        the routed gate-level netlist of every level
-SPEF           extracted parasitics per corner, for flat timing
-SDC            constraints of the functional and shift modes
-=============  ===================================================
+=============================  ===================================================
+File                           Contents
+=============================  ===================================================
+``fas_top.gds``                the block's layout, partitions and cells merged
+``fas_top.lef``                abstract with pins, obstructions and supply pins
+``fas_top_{ss,tt,ff}.lib``     one timing view per corner, each written in a
+                               session of its own
+``LEVEL.v``                    the routed gate-level netlist of each level
+                               (``fas_top``, ``fas_slice`` and ``fas_sched``)
+``LEVEL.spef``                 extracted parasitics of each level, for flat
+                               timing with ``read_spef -path`` on each partition
+                               instance. ASAP7 has one set of extraction rules,
+                               so one file serves every corner.
+``fas_top_{func,shift}.sdc``   constraints of the functional and shift modes
+=============================  ===================================================
 
-The Liberty views time the SRAMs through the kit's typical-only models with a
-10% derate, so their SRAM arcs are estimates.
+The constraints take their port reference from a helper that the sign-off
+installation provides (``at_mean_arrival``). Without it, the port delays
+count from the latencies in the clock section above. The Liberty views time
+the SRAMs through the kit's typical-only models with a 10% derate, so their
+SRAM arcs are estimates. The register files have no layout in the kit, so
+they stay empty cells in the GDS.
