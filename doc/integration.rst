@@ -188,9 +188,12 @@ level and 0.5% in each partition, which is 21 mV at the typical 0.7 V. Drop
 in the chip's grid above the patches is not part of that share.
 
 The SRAM power is 4 mW per ``fakeram_256x128`` and 2 mW per two-port macro,
-74 mW in all. These are the specification's estimates. The block's total
-power at the workload's activity and its measured drop have not been computed
-yet.
+74 mW in all, which are the specification's estimates. At the bench's
+workload and the typical corner, sign-off puts the block at 196.9 mW, of which each slice
+takes 35.3 mW and the scheduler 40.0 mW (run signoff-01). The static drop
+reads 1.94% on ``VDD`` and 1.59% on ``VSS`` in the top, and at most 0.47%
+inside a partition, 2.41% for the worst rail of both levels added
+(targets-02).
 
 Hand-off views
 --------------

@@ -19,21 +19,20 @@ Levels and names
 
 =========  =============  ============================  ==========  ======  ======================================
 Level      Module         Instances                     Cells,      Cells,  Macros
-                                                        synthesis   placed
+                                                        synthesis   routed
 =========  =============  ============================  ==========  ======  ======================================
-slice      ``fas_slice``  ``u_slice0`` to ``u_slice3``  20,124      21,108  4 x ``fakeram_256x128`` (single port)
-scheduler  ``fas_sched``  ``u_sched``                   15,307      15,976  1 x ``fakeregfile_64x64`` and
+slice      ``fas_slice``  ``u_slice0`` to ``u_slice3``  20,124      24,555  4 x ``fakeram_256x128`` (single port)
+scheduler  ``fas_sched``  ``u_sched``                   15,591      18,508  1 x ``fakeregfile_64x64`` and
                                                                             4 x ``fakeregfile_128x64`` (two port)
-top        ``fas_top``    the die                       16,769      33,452  none
+top        ``fas_top``    the die                       16,489      31,224  none
 =========  =============  ============================  ==========  ======  ======================================
 
-The cell counts are from runs partitions-04 (slice and scheduler) and
-fas_top-06 (top). The top's figures are its own cells, without the
-partitions. Of its 33,452 placed cells about 16,600 come from synthesis,
-12,485 are repeaters that placement put on the beat buses, 3,878 are port
-buffers and 455 come from design repair. The placed count is above the
-specification's limit of 28,000 cells for the top, which is judged on the
-synthesized netlist.
+The cell counts are from runs route-08 (slice), route-09 (scheduler) and
+fas_top-08 (top), without taps and fill. The top's figures are its own cells,
+without the partitions. The routed counts include the clock trees, hold
+buffers (4.5%, 4.9% and 5.5% of each level's cell area) and the port
+buffers. The whole block holds 4 x 24,555 + 18,508 + 31,224 = 147,952 routed
+cells, of which 112,576 come from synthesis.
 
 The 21 SRAMs have 26 clock pins, because every two-port macro has a read and a
 write clock. SRAMs, clock gates and synchronizers are instantiated through the
@@ -417,12 +416,12 @@ slice                      185.6 x 90.2      four in a column at the west edge, 
 slice SRAMs                4 x 16.72 x 84    one row across the slice's height at its
                                              centre, in two pairs whose pins face one
                                              logic channel of 12 um each
-scheduler                  81.9 x 82.1       east of the slice column at mid-height, 6 um
-                           (partitions-04)   from it
+scheduler                  82.1 x 82.4       east of the slice column at mid-height, 6 um
+                           (route-09)        from it
 crossbar and intake        column 72 wide    along the east edge, plane flops beside their
                                              pins
-die                        353.1 x 382.9     aspect 0.92
-                           (fas_top-06)
+die                        353.3 x 382.9     aspect 0.92
+                           (fas_top-08)
 =========================  ================  ==============================================
 
 ``u_slice0`` and ``u_slice1`` are mirrored about the x axis (MX), and
@@ -464,8 +463,8 @@ Scheduler outline
 ~~~~~~~~~~~~~~~~~
 
 The five macros take 28 x 8.36 + 4 x 33.6 x 8.36 = 1,358 um². With the
-2,210 um² of cells of partitions-04, 56% needs a core of 6,371 um², which as
-a square gives 79.8 x 79.9 um of core and 81.9 x 82.1 um of die. Descriptor
+2,232 um² of cells of route-09's synthesis, 56% needs a core of 6,411 um²,
+which gives 80.0 x 80.2 um of core and 82.1 x 82.4 um of die. Descriptor
 and decision pins are on the west edge, slice 0 to the south, credit pins on
 the east edge, and configuration, counter, reset, scan and clock pins on the
 south edge.
@@ -476,20 +475,20 @@ Die
 The height is the slice column, 4 x 90.18 + 3 x 3 = 369.7 um, plus 5.4 um at
 the north and south edges, rounded up to rows, which gives a core of
 380.7 um and a die of 382.9 um. Across the die we have a margin of 5.4 um at
-the west edge, the slice (185.6 um), a gap of 6 um, the scheduler (81.9 um)
+the west edge, the slice (185.6 um), a gap of 6 um, the scheduler (82.1 um)
 and the crossbar column. The column is set by wiring. Four beat buses of 326
 bits run north and south along it to reach all eight planes, and half the
 tracks of M5 and M7 (pitches 0.048 and 0.064 um) give 18.2 wires per um, so
-the 1,304 wires need 72 um. That makes 5.4 + 185.6 + 6 + 81.9 + 72 = 351 um of
-core and 353.1 um of die. The aspect of 0.92 keeps the outline near square.
+the 1,304 wires need 72 um. That makes 5.4 + 185.6 + 6 + 82.1 + 72 = 351.2 um
+of core and 353.3 um of die. The aspect of 0.92 keeps the outline near square.
 The top's pipeline flops and register slave are meant to sit between the
 column.
 
-The partitions take 73,673 um² of the die's 135,190 um². The top's own cells
-are 2,413 um² after synthesis, 4,309 um² at 56%, so its region is set by
-wiring. At the start the partitions and the top's cells fill 57% of the core
-(fas_top-06). The region east of the slices that neither the scheduler nor the
-crossbar uses is meant for decap, which the flow does not place yet. Each
+The partitions take 73,713 um² of the die's 135,272 um². The top's own cells
+are 2,402 um² after synthesis, 4,289 um² at 56%, so its region is set by
+wiring. At the start the partitions and the top's cells fill 56.9% of the
+core (fas_top-08). Every row that no cell uses, the region east of the slices
+among them, takes decap cells in the fill step. Each
 partition is moved by less than 0.2 um so that its pins lie on the top's
 tracks, and all 3,160 partition pins are on track in fas_top-06. The widest
 plain channel is 6.0 um, between ``u_slice1`` and the scheduler, within the
@@ -505,11 +504,14 @@ Layers and power
 ----------------
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. Each partition
-has M1 and M2 rails and M5 and M6 straps, and its supply pins are on M6. The
-top's grid is on M8 and M9 and reaches the partition pins through M7. The top
-is fed on M9 through via patches of 16 um on a 50 um pitch, which stand for
-the chip's bump grid. Each supply net gets about 7 by 8 patches over the die,
-with the ``VSS`` patches half a pitch from the ``VDD`` ones.
+has M1 and M2 rails and M5 and M6 straps every 5.4 um, and its supply pins
+are on M6. The scheduler's M5 straps are 1.8 um apart, because its register
+files are narrow and their M4 supply bars would otherwise cross only one or
+two straps (run route-09). The top reaches the partition pins through M7
+straps every 12.5 um, which an M8 mesh of the same pitch joins to M9. The top
+is fed on M9 through bundles of straps as wide as a 16 um patch on a 50 um
+pitch, which stand for the chip's bump grid, with the ``VSS`` bundles half a
+pitch from the ``VDD`` ones.
 
 The specification's static IR-drop limit of 3% per rail is shared between the
 levels, because their drops add. The top has 2.5% and each partition 0.5%,
@@ -575,8 +577,16 @@ skew inside its budget (R9).
 Port budgets count from the mean clock arrival at the registers behind the
 ports, not from the clock pin (R16). The integration notes publish that
 latency for each corner, with its tolerance, as a requirement on neighbouring
-clocks. The figures will come from the routed clock tree, which is not built
-yet.
+clocks.
+
+As built (run fas_top-08), the trunk has two BUFx12f stages to the split,
+and the branches were padded with eight BUFx2 cells in all, after which
+every group's mean arrival, the partition's own insertion counted from its
+timing view, lies within 13 ps of the others at SS and 9 ps at FF. Measured flat through both levels (run
+flat-02), the insertion at SS is 358 to 424 ps and the flat skew 65 ps (44 ps
+at FF). The slice's own tree takes 174 to 216 ps below its pin, over its
+first share of 200 ps, and the top's part stays well inside its share, so
+the whole meets the limits with 171 ps and 35 ps to spare.
 
 Partition port budgets
 ----------------------
@@ -689,43 +699,48 @@ A whole chain through the block holds about 9,360 flops.
 Status
 ------
 
-Timing at placement, at SS with ideal clocks, scan flops, the partitions'
-clock gates, 5% OCV and 35 ps of setup uncertainty, is as follows.
+RTL freeze
+~~~~~~~~~~
 
-==========  =============  =======  ====================================================
-Level       Run            WNS, ns  Worst path
-==========  =============  =======  ====================================================
-slice       partitions-04  +0.085   last flop of chain 3 to ``scan_out[3]``
-scheduler   partitions-04  +0.053   booking logic, ``u_book.delay[35]`` to
-                                    ``u_book.continues``
-top         fas_top-06     +0.109   a counter of the register slave
-==========  =============  =======  ====================================================
+The RTL is frozen from commit d8831ec on. Its last two changes came from the
+reports. The bench's booking check showed the scheduler charging
+``RUN_PENALTY`` on a phase free before *u* + 12, which no frame can continue,
+so such a frame started up to 3 cycles later than the interface rule. The
+penalty now needs the phase free at *u* + 12 or later. Coverage then showed
+that the booking floor's test for an excess above 3 could no longer fail
+under the penalty, so the floor is now the excess less 3. From here on, a
+change to the design is made as an ECO on the routed databases.
 
-The scheduler's credit loop (credit SRAM read, credit compare, plane choice
-and debit write data) had +90 ps in run partitions-02. The SRAM arcs rest on
-typical-only views with a 10% derate, so every figure through an SRAM is an
-estimate, and the top was placed on views of placed partitions without clock
-trees. The early sign-off of every placed level ended SIGNOFF PARTIAL, the
-best verdict of an early run (flow-01). Every run of the top-level bench
-passes at seed 1.
+The outline that 56% partition utilization and the floorplan give is fixed
+with the RTL:
 
-Both partitions have since been built to GDS with their own clock trees and
-routed with no violation (run route-08, with the scheduler's outline at
-82.2 x 82.4 um after the credit cap in its score). Extracted, they meet
-timing at both corners:
+==========  ==================  =============  ======================
+Level       Width x height, um  Area, um²      Run
+==========  ==================  =============  ======================
+slice       185.598 x 90.180    16,737         route-08
+scheduler   82.134 x 82.350     6,764          route-09
+die         353.322 x 382.860   135,272        fas_top-08
+==========  ==================  =============  ======================
 
-==========  ===========  ===========  ==========  =============  ===========
-Level       Setup, SS    Hold, worst  Hold area   Insertion, SS  Skew, SS
-==========  ===========  ===========  ==========  =============  ===========
-slice       +0.075 ns    +0.009 ns    4.5%        183 to 225 ps  42 ps
-scheduler   +0.038 ns    +0.012 ns    5.4%        135 to 160 ps  25 ps
-==========  ===========  ===========  ==========  =============  ===========
+Results
+~~~~~~~
 
-The slice's tree is over its share of the clock budget (200 ps and 30 ps),
-which leaves less for the top's trunk and branches than the first budget
-allowed. The top's clock trunk, its routing, flat timing, IR drop and the
-whole sign-off are not built yet. RTL freeze has not been declared, and the
-outline is fixed only then.
+Every level is routed to GDS with no router or deck violation, and timed
+extracted at SS and FF. The sign-off command ran whole on every level, in
+both modes, and gave SIGNOFF PASS at each (run signoff-01).
+
+==========  ===========  ===========  ==========  =====  ================  ========
+Level       Setup, SS    Hold, worst  Hold area   SLVT   IR drop, VDD/VSS  Verdict
+==========  ===========  ===========  ==========  =====  ================  ========
+slice       +0.082 ns    +0.007 ns    4.5%        1.6%   0.245/0.246%      PASS
+scheduler   +0.033 ns    +0.011 ns    4.9%        3.7%   0.468/0.410%      PASS
+top         +0.099 ns    +0.006 ns    5.5%        0%     1.943/1.586%      PASS
+==========  ===========  ===========  ==========  =====  ================  ========
+
+Flat through both levels with every partition's SPEF (run flat-02), setup
+has +0.024 ns at SS and hold +0.002 ns at FF, the insertion is 358 to
+424 ps at SS and the flat skew 65 ps. The SRAM arcs rest on typical-only
+views with a 10% derate, so every figure through an SRAM is an estimate.
 
 References
 ----------

@@ -48,6 +48,22 @@ route-08        fas_sched   GDS, extracted,          +0.038   0       +0.012 FF 
 route-08        fas_slice   GDS, extracted,          +0.075   0       +0.009 FF   0 (116)†  0         die 185.6 x 90.2 um,
                             sign-off slack and                                                        hold buffers 4.5%
                             electrical passed
+flat-01         all         flat timing, placed top  -1.649   -12519  -1.567      n/a       n/a       no trunk, top not routed
+route-09        fas_sched   GDS, extracted, IR       +0.024   0       +0.011 FF   0 (8)†    0         die 82.1 x 82.4 um,
+                            drop from 1.08% to 0.47%                                                  hold buffers 4.9%
+fas_top-07      fas_top     detailed route, stopped  +0.015   0       +0.011 FF   0 (21)†   8         51,860 cells after
+                                                                                                      global-route repair
+fas_top-08      fas_top     GDS, extracted           +0.112   0       +0.004 FF   0 (23)†   0         die 353.3 x 382.9 um,
+                                                                                                      hold buffers 5.5%
+flat-02         all         flat timing, routed      +0.024   0       +0.002 FF   n/a       n/a       skew 65 ps, insertion
+                                                                                                      424 ps at SS
+sims-03         all         scan shift and reset,    n/a      n/a     n/a         n/a       n/a       as flat-02
+                            routed netlists
+targets-01      all         design target checks,    n/a      n/a     n/a         n/a       n/a       mixed builds
+                            first run
+signoff-01      all         whole sign-off, PASS     +0.033   0       +0.006      n/a       0         three levels, 29 checks
+                            at every level                                                            at the top
+targets-02      all         design target checks     n/a      n/a     n/a         n/a       n/a       as signoff-01
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.
