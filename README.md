@@ -15,10 +15,13 @@ The routed top (run fas_top-08), 353.3 x 382.9 um, with its clock trunk and
 tree drawn. The slice and the scheduler are in `runs/fas_slice.png` and
 `runs/fas_sched.png`.
 
-**Status: signed off.** The RTL is frozen. Every level is routed to GDS,
-the sign-off command gave SIGNOFF PASS at every level (slice, scheduler
-and top, run signoff-01), and our own checks of flat timing, the clock
-and the design targets pass. Figures below come from the runs named beside them
+**Status: SIGNOFF PASS at every level, one step short of signed off.**
+The RTL is frozen. Every level is routed to GDS, the sign-off command gave
+SIGNOFF PASS at the slice, the scheduler and the top (run signoff-01), and
+our own checks of flat timing, the clock and the design targets pass. These
+steps ran one by one in one build folder. A single `make signoff` from a
+clean checkout, which the design needs to count as signed off, has not run
+yet. Figures below come from the runs named beside them
 (records in `runs/`, bench runs by their `+test=` name). Bench, coverage and
 mutant figures are from commit d8831ec, the last RTL change; every layout,
 flat timing and sign-off figure is from commit ecf7a6a.
@@ -61,6 +64,10 @@ area, SLVT share, channels and the IR drop of both levels added; the
 hand-off views (`make handoff`).
 
 Open and weak, each with its figure in `runs/`:
+
+- One `make signoff` from a clean checkout has not run. Its steps ran one
+  by one this time, and the top's sign-off alone took 62 minutes on 14
+  threads, 37 of them in its DRC.
 
 - Thin margins that pass: the scheduler's IR drop is 0.468% of its 0.5%
   share, and hold at FF has 2 ps at the top and in the flat reading, on a
