@@ -8,17 +8,18 @@ FAS_FLAT_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 FAS_ROOT := $(patsubst %/tools/flat.mk,%,$(FAS_FLAT_MK))
 FLOW_DIR := $(FAS_ROOT)/flow
 BUILD_DIR ?= $(FAS_ROOT)/build
-FLAT_DIR := $(BUILD_DIR)/flat
+FLAT_DIR ?= $(BUILD_DIR)/flat
 FLAT_SESSIONS := ss_func ff_func ss_shift ff_shift tt_func
+LATENCY_SESSIONS := ss_func ff_func ss_shift ff_shift
 FLAT_THREADS := 4
 
-FLAT_TOP_NETLIST ?= $(BUILD_DIR)/fas_top/6_final.v
-FLAT_TOP_SPEF ?= $(BUILD_DIR)/fas_top/6_final.spef
+FLAT_TOP_NETLIST ?= $(BUILD_DIR)/fas_top/7_eco.v
+FLAT_TOP_SPEF ?= $(BUILD_DIR)/fas_top/7_eco.spef
 
 ifeq ($(FLAT_SESSION),)
 
 # Two sessions side by side, four threads each
-.PHONY: flat-timing flat-clock $(addprefix flat-,$(FLAT_SESSIONS))
+.PHONY: flat-timing flat-clock latency-window $(addprefix flat-,$(FLAT_SESSIONS))
 flat-timing:
 	@$(MAKE) --no-print-directory -j2 -f $(FAS_FLAT_MK) $(addprefix flat-,$(FLAT_SESSIONS))
 
@@ -28,6 +29,13 @@ $(addprefix flat-,$(FLAT_SESSIONS)): flat-%:
 # Insertion and flat skew against the clock targets, at SS and FF in mode func
 flat-clock:
 	@python3 $(FAS_ROOT)/scripts/check_clock.py --flat-dir $(FLAT_DIR)
+
+# The sessions at SS and FF again, each moving every group's clock early and
+# late until a path fails (flow/common/latency_window.tcl), and the windows
+latency-window:
+	@$(MAKE) --no-print-directory -j2 -f $(FAS_FLAT_MK) FLAT_LATENCY_WINDOW=1 $(addprefix flat-,$(LATENCY_SESSIONS))
+	@python3 $(FAS_ROOT)/scripts/latency_window.py --flat-dir $(FLAT_DIR) > $(FLAT_DIR)/latency_windows.txt; \
+	  status=$$?; cat $(FLAT_DIR)/latency_windows.txt; exit $$status
 
 else
 
@@ -52,7 +60,7 @@ flat-session:
 	@test -z "$(FLAT_TOP_SPEF)" || test -f "$(FLAT_TOP_SPEF)" || { echo "flat timing: no top SPEF $(FLAT_TOP_SPEF)"; exit 1; }
 	@mkdir -p $(FLAT_OUT)
 	@echo "flat timing: laypnr $(FLAT_SESSION)"
-	@FLAT_CORNER=$(FLAT_CORNER) FLAT_MODE=$(FLAT_MODE) FLAT_OUT=$(FLAT_OUT) \
+	@FLAT_CORNER=$(FLAT_CORNER) FLAT_MODE=$(FLAT_MODE) FLAT_OUT=$(FLAT_OUT) FLAT_LATENCY_WINDOW=$(FLAT_LATENCY_WINDOW) \
 	FLAT_LEFS="$(TECH_LEF) $(SC_LEF) $(FLAT_SLICE_LEFS) $(FLAT_SCHED_LEFS)" \
 	FLAT_LIBS="$(FLAT_CORNER_LIBS) $(FLAT_SLICE_LIBS) $(FLAT_SCHED_LIBS)" \
 	FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
@@ -61,7 +69,7 @@ flat-session:
 	FLAT_SDC=$(FLOW_DIR)/constraints/fas_top_$(FLAT_MODE).sdc \
 	laypnr -threads $(FLAT_THREADS) -exit $(FLOW_DIR)/common/flat_timing.tcl > $(FLAT_OUT)/flat.log 2>&1 \
 	  || { tail -30 $(FLAT_OUT)/flat.log; exit 1; }
-	@grep -E "^(setup_wns_ns|setup_tns_ns|hold_worst_slack_ns|insertion_max_ns|flat_skew_ns) " $(FLAT_OUT)/summary.txt \
+	@grep -E "^(setup_wns_ns|setup_tns_ns|hold_worst_slack_ns|insertion_max_ns|flat_skew_ns|narrowest_ps|narrowest_group) " $(FLAT_OUT)/summary.txt \
 	  | sed 's/^/$(FLAT_SESSION): /'
 
 endif

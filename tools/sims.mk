@@ -75,6 +75,27 @@ $(addprefix scan-shift-,$(SIMS_LEVELS)): scan-shift-%: $(SIMS_CELL_COPIES)
 	  if [ $$status -ne 0 ]; then echo "$*: poppy exited with $$status"; tail -5 sim.log; exit 1; fi; \
 	  exit $$checked
 
+# Case for make cases (tests/cases/scan_shift): the scheduler's placed netlist
+# passes, and a copy with one flop skipped on its chain must fail on that
+# chain's length. Both run in the scratch folder.
+SCAN_CASE_DIR := $(SIMS_BUILD)/scratch-cases/scan_shift
+SCAN_CASE_FLOP := g_bank[1].u_bank.write_mask[40]$$_DFF_P_
+SCAN_CASE_SHIFT = $(MAKE) --no-print-directory -f $(SIMS_MK) scan-shift-fas_sched SIMS_DIR=$(SCAN_CASE_DIR)
+
+.PHONY: scan-shift-case
+scan-shift-case:
+	@rm -rf $(SCAN_CASE_DIR) && mkdir -p $(SCAN_CASE_DIR)
+	@python3 $(SIMS_ROOT)/tests/cases/scan_shift/skip_flop.py --netlist $(SCAN_NETLIST_fas_sched) \
+	  --flop '$(SCAN_CASE_FLOP)' --out $(SCAN_CASE_DIR)/fas_sched.v
+	@if $(SCAN_CASE_SHIFT) > $(SCAN_CASE_DIR)/good.log 2>&1; then \
+	  echo "scan_shift/good: $(SCAN_NETLIST_fas_sched) passed ($$(tail -1 $(SCAN_CASE_DIR)/good.log))"; \
+	  else echo "scan_shift/good: $(SCAN_NETLIST_fas_sched) failed"; tail -5 $(SCAN_CASE_DIR)/good.log; exit 1; fi
+	@if $(SCAN_CASE_SHIFT) SCAN_NETLIST_fas_sched=$(SCAN_CASE_DIR)/fas_sched.v > $(SCAN_CASE_DIR)/skipped-flop.log 2>&1; then \
+	  echo "scan_shift/skipped-flop: passed on its bad input"; exit 1; fi
+	@found=$$(grep -m 1 -E "^chain [0-9]+: [0-9]+ flops shifted, [0-9]+ stitched$$" $(SCAN_CASE_DIR)/skipped-flop.log) \
+	  && echo "scan_shift/skipped-flop: failed as expected: $$found" \
+	  || { echo "scan_shift/skipped-flop: failed without the expected chain length"; tail -5 $(SCAN_CASE_DIR)/skipped-flop.log; exit 1; }
+
 # Four-state reset of the RTL at each level. RESET_SIM_RTL may point at a
 # copy of rtl/, to see the check fail.
 RESET_SIM_RTL ?= $(SIMS_ROOT)/rtl

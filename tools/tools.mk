@@ -7,7 +7,7 @@ FLOW_DIR := $(FAS_ROOT)/flow
 BUILD_DIR ?= $(FAS_ROOT)/build
 THREADS ?= 4
 PARTITIONS := fas_slice fas_sched
-PARTITION_STEPS := synth floorplan global place cts groute route final gds views eqcheck ci
+PARTITION_STEPS := synth floorplan global place cts groute route final gds views equivalence ci
 
 ifeq ($(LEVEL),)
 
@@ -34,7 +34,7 @@ LOG_DIR := $(RESULTS_DIR)/logs
 SYNTH_DIR := $(RESULTS_DIR)/synth
 export NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 
-.PHONY: synth floorplan global place cts groute route final gds views eqcheck ci FORCE
+.PHONY: synth floorplan global place cts groute route final gds views equivalence ci FORCE
 FORCE:
 
 # A stage runs again when the content of its inputs changes, not their dates:
@@ -89,7 +89,7 @@ $(RESULTS_DIR)/1_floorplan.def: $(RESULTS_DIR)/floorplan.sum
 	@cat $(REPORTS_DIR)/outline.txt
 
 GLOBAL_INPUTS = $(RESULTS_DIR)/1_floorplan.def $(LEVEL_SETTINGS) \
-	$(addprefix $(FLOW_DIR)/common/,open.tcl global.tcl scan_stitch.tcl checks.tcl)
+	$(addprefix $(FLOW_DIR)/common/,open.tcl global.tcl scan_stitch.tcl procs.tcl checks.tcl)
 
 $(RESULTS_DIR)/global.sum: $(RESULTS_DIR)/1_floorplan.def FORCE
 	$(call content_stamp,$(GLOBAL_INPUTS),$(LAYPNR_WORDS))
@@ -120,7 +120,7 @@ $(RESULTS_DIR)/PLACED.def: $(RESULTS_DIR)/2_place.def
 define layout_stage
 $$(RESULTS_DIR)/$(1).sum: $$(RESULTS_DIR)/$(3).def FORCE
 	$$(call content_stamp,$$(RESULTS_DIR)/$(3).def $$(SDC_FILE) $$(LEVEL_SETTINGS) \
-	  $$(addprefix $$(FLOW_DIR)/common/,open.tcl report.tcl $(1).tcl),$$(LAYPNR_WORDS))
+	  $$(addprefix $$(FLOW_DIR)/common/,open.tcl report.tcl procs.tcl $(1).tcl),$$(LAYPNR_WORDS))
 
 $(1): $$(RESULTS_DIR)/$(2).def
 $$(RESULTS_DIR)/$(2).def: $$(RESULTS_DIR)/$(1).sum
@@ -191,7 +191,7 @@ $(RESULTS_DIR)/eqcheck_$(EQ_STAGE).sum: $(RESULTS_DIR)/$(EQ_STAGE).def FORCE
 	$(call content_stamp,$(RESULTS_DIR)/$(EQ_STAGE).v $(NETLIST) $(FAS_ROOT)/tools/eqcheck_job.py,\
 	  $(shell eqcheck --version) $(THREADS))
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 $(EQ_DIR)/passed: $(RESULTS_DIR)/eqcheck_$(EQ_STAGE).sum
 	@echo "$(LEVEL): eqcheck $(EQ_STAGE)"
 	@rm -rf $(EQ_DIR)

@@ -81,7 +81,8 @@ $(TOP_RESULTS)/1_floorplan.def: $(TOP_RESULTS)/floorplan.sum
 	@$(call top_stage,floorplan)
 	@cat $(TOP_RESULTS)/reports/outline.txt
 
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/1_floorplan.def $(TOP_SDC) $(TOP_COMMON_SCRIPTS) $(addprefix $(FLOW_DIR)/fas_top/,place.tcl scan_stitch.tcl)
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/1_floorplan.def $(TOP_SDC) $(TOP_COMMON_SCRIPTS) $(addprefix $(FLOW_DIR)/fas_top/,place.tcl scan_stitch.tcl) \
+	$(FLOW_DIR)/common/procs.tcl
 
 $(TOP_RESULTS)/place.sum: $(TOP_RESULTS)/1_floorplan.def FORCE_TOP
 	$(call top_stamp,$(TOP_PLACE_INPUTS),$(TOP_LAYPNR_WORDS))
@@ -94,7 +95,7 @@ $(TOP_RESULTS)/2_place.def: $(TOP_RESULTS)/place.sum
 # Clock tree, global and detailed routing, and the final layout with fill, each
 # from the database of the one before. These stages time SS and FF together.
 TOP_CORNER_SCRIPTS = $(TOP_COMMON_SCRIPTS) $(TOP_VIEW_FILES) $(FLOW_DIR)/fas_top/corners.tcl \
-	$(addprefix $(FLOW_DIR)/common/,open.tcl report.tcl)
+	$(addprefix $(FLOW_DIR)/common/,open.tcl report.tcl procs.tcl)
 
 define top_layout_stage
 $$(TOP_RESULTS)/$(1).sum: $$(TOP_RESULTS)/$(3).def FORCE_TOP
@@ -112,26 +113,47 @@ $(eval $(call top_layout_stage,groute,4_groute,3_cts))
 $(eval $(call top_layout_stage,route,5_route,4_groute))
 $(eval $(call top_layout_stage,final,6_final,5_route))
 
+# Hold ECO on the routed top. It reads sign-off's parasitics of 6_final, which
+# the project Makefile gets from a timing run of the sign-off command
+# (ECO_SPEF_SS, ECO_SPEF_FF), and writes 7_eco, from which the GDS, the views
+# and sign-off take the top.
+TOP_FINAL := 7_eco
+ECO_SIGNOFF_DIR = $(BUILD_DIR)/signoff/fas_top-route
+ECO_SPEF_SS = $(ECO_SIGNOFF_DIR)/parasitics/SS.spef
+ECO_SPEF_FF = $(ECO_SIGNOFF_DIR)/parasitics/FF.spef
+
+$(TOP_RESULTS)/eco.sum: $(ECO_SPEF_SS) $(ECO_SPEF_FF) FORCE_TOP
+	$(call top_stamp,$(TOP_RESULTS)/6_final.def $(ECO_SPEF_SS) $(ECO_SPEF_FF) $(TOP_SDC) $(TOP_CORNER_SCRIPTS) \
+	  $(FLOW_DIR)/fas_top/eco.tcl,$(TOP_LAYPNR_WORDS))
+
+.PHONY: eco-fas_top
+eco-fas_top: $(TOP_RESULTS)/7_eco.def
+$(TOP_RESULTS)/7_eco.def: $(TOP_RESULTS)/eco.sum
+	@echo "laypnr eco" && cd $(TOP_RESULTS) && $(TOP_LAYOUT_ENV) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) \
+	  laypnr -threads $(THREADS) -exit $(FLOW_DIR)/fas_top/eco.tcl > $(TOP_LOGS)/eco.log 2>&1 \
+	  || { rm -f $@; tail -30 $(TOP_LOGS)/eco.log; exit 1; }
+	@cat $(TOP_RESULTS)/reports/7_eco_route.txt $(TOP_RESULTS)/reports/7_eco_before_hold.txt $(TOP_RESULTS)/reports/7_eco_after_hold.txt
+
 # GDS of the top, merged with the cells' and the partitions' layouts (KLayout)
 TOP_GDS_FILES = $(foreach vt,L R SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
 	$(BUILD_DIR)/fas_slice/6_final.gds $(BUILD_DIR)/fas_sched/6_final.gds
 
-$(TOP_RESULTS)/gds.sum: $(TOP_RESULTS)/6_final.def FORCE_TOP
-	$(call top_stamp,$(TOP_RESULTS)/6_final.def $(TOP_GDS_FILES) $(TOP_TECH_LEF) $(TOP_CELL_LEFS) \
+$(TOP_RESULTS)/gds.sum: $(TOP_RESULTS)/$(TOP_FINAL).def FORCE_TOP
+	$(call top_stamp,$(TOP_RESULTS)/$(TOP_FINAL).def $(TOP_GDS_FILES) $(TOP_TECH_LEF) $(TOP_CELL_LEFS) \
 	  $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v))
 
 .PHONY: gds-fas_top
-gds-fas_top: $(TOP_RESULTS)/6_final.gds
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/gds.sum
+gds-fas_top: $(TOP_RESULTS)/$(TOP_FINAL).gds
+$(TOP_RESULTS)/$(TOP_FINAL).gds: $(TOP_RESULTS)/gds.sum
 	@echo "fas_top: klayout gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP_RESULTS)/klayout.lyt --lef-files $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) \
 	  --reference-dir $(TOP_RESULTS)
 	@cd $(TOP_RESULTS) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=fas_top \
-	  -rd in_def=$(TOP_RESULTS)/6_final.def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= \
-	  -rd out_file=$(TOP_RESULTS)/6_final.new.gds -rd tech_file=$(TOP_RESULTS)/klayout.lyt -rd layer_map= \
+	  -rd in_def=$(TOP_RESULTS)/$(TOP_FINAL).def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$(TOP_RESULTS)/$(TOP_FINAL).new.gds -rd tech_file=$(TOP_RESULTS)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
-	@mv $(TOP_RESULTS)/6_final.new.gds $@
+	@mv $(TOP_RESULTS)/$(TOP_FINAL).new.gds $@
 	@grep -c "WARNING\|ERROR" $(TOP_LOGS)/gds.log | sed 's/^/fas_top: gds warnings and errors: /'
 
 # Abstract and timing views of the routed top for the chip, one corner a
@@ -141,8 +163,8 @@ TOP_VIEW_LIBS_ss = $(TOP_LIBS_SS) $(TOP_SLICE_LIB_SS) $(TOP_SCHED_LIB_SS)
 TOP_VIEW_LIBS_ff = $(TOP_LIBS_FF) $(TOP_SLICE_LIB_FF) $(TOP_SCHED_LIB_FF)
 TOP_VIEW_LIBS_tt = $(call top_corner_libs,TT) $(TOP_SLICE_VIEWS)/fas_slice_tt.lib $(TOP_SCHED_VIEWS)/fas_sched_tt.lib
 
-$(TOP_RESULTS)/views.sum: $(TOP_RESULTS)/6_final.def FORCE_TOP
-	$(call top_stamp,$(TOP_RESULTS)/6_final.def $(TOP_SDC) $(TOP_COMMON_SCRIPTS) $(FLOW_DIR)/fas_top/views.tcl \
+$(TOP_RESULTS)/views.sum: $(TOP_RESULTS)/$(TOP_FINAL).def FORCE_TOP
+	$(call top_stamp,$(TOP_RESULTS)/$(TOP_FINAL).def $(TOP_SDC) $(TOP_COMMON_SCRIPTS) $(FLOW_DIR)/fas_top/views.tcl \
 	  $(TOP_VIEW_LIBS_tt) $(TOP_VIEW_FILES),$(TOP_LAYPNR_WORDS))
 
 .PHONY: views-fas_top
@@ -151,7 +173,7 @@ $(TOP_RESULTS)/views/fas_top_%.lib: $(TOP_RESULTS)/views.sum
 	@echo "fas_top: laypnr views $*"
 	@mkdir -p $(TOP_RESULTS)/views
 	@grep -v set_driving_cell $(TOP_SDC) > $(TOP_RESULTS)/views/fas_top_$*.sdc
-	@cd $(TOP_RESULTS) && $(TOP_LAYOUT_ENV) VIEW_CORNER=$* VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" \
+	@cd $(TOP_RESULTS) && $(TOP_LAYOUT_ENV) VIEW_STAGE=$(TOP_FINAL) VIEW_CORNER=$* VIEW_LIBS="$(TOP_VIEW_LIBS_$*)" \
 	  VIEW_SDC=$(TOP_RESULTS)/views/fas_top_$*.sdc laypnr -threads $(THREADS) -exit $(FLOW_DIR)/fas_top/views.tcl \
 	  > $(TOP_LOGS)/views_$*.log 2>&1 || { tail -30 $(TOP_LOGS)/views_$*.log; exit 1; }
 
