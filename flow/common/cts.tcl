@@ -117,16 +117,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# Ends that miss hold before repair
-report_checks -path_delay min -slack_max $::env(HOLD_MARGIN) -group_path_count 5000 -endpoint_path_count 1 \
-    -format end -digits 1 > $::env(REPORTS_DIR)/3_cts_hold_ends.txt
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement
-estimate_parasitics -placement
-
-report_stage 3_cts
-report_corners 3_cts
-write_stage 3_cts
+# Setup and hold repair, and the stage's results
+source $::env(FLOW_DIR)/common/procs.tcl
+finish_cts $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)

@@ -2,10 +2,8 @@
 
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
-open_design $::env(RESULTS_DIR)/3_cts.odb {ss ff}
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/common/procs.tcl
+open_clocked_design $::env(RESULTS_DIR)/3_cts.odb
 
 # Layers and capacity
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -23,15 +21,4 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-detailed_placement
-check_placement
-# Overflow left after the repair stops the stage here.
-global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/4_congestion.rpt
-
-estimate_parasitics -global_routing
-report_stage 4_groute
-report_corners 4_groute
-write_stage 4_groute
-write_guides $::env(RESULTS_DIR)/4_groute.guide
+finish_groute $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)

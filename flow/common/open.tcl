@@ -38,6 +38,15 @@ proc open_design {input {corners {}}} {
     }
 }
 
+# Stages after the clock tree read the constraints again against the built
+# tree and time with propagated clocks.
+proc open_clocked_design {input} {
+    open_design $input {ss ff}
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+}
+
 # The timer's messages on names that match nothing are kept for the checks.
 proc read_constraints {sdc} {
     with_output_to_variable messages { read_sdc $sdc }

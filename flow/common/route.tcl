@@ -1,10 +1,8 @@
 # Detailed routing and the antenna check
 
 source $::env(FLOW_DIR)/common/open.tcl
-open_design $::env(RESULTS_DIR)/4_groute.odb {ss ff}
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/common/procs.tcl
+open_clocked_design $::env(RESULTS_DIR)/4_groute.odb
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -57,30 +55,4 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block [$tech findLayer V4] $left [$box yMin] $right [$box yMax]
 }
 
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-detailed_route -output_drc $drc_report \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-
-set violations 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-}
-
-# The kit's LEF has no antenna rules, so this finds nothing by construction.
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_route_antenna.txt]
-
-set out [open $::env(REPORTS_DIR)/5_route_summary.txt w]
-puts $out "drc_violations $violations"
-puts $out "antenna_violations $antennas"
-close $out
-
-# A route with violations keeps its database for a look, but gets no DEF,
-# so the later stages never start from it.
-write_db $::env(RESULTS_DIR)/5_route.odb
-if {$violations || $antennas} {
-    puts "Route: $violations violations and $antennas antenna faults left (reports/5_route_drc.rpt)"
-    exit 1
-}
-write_def $::env(RESULTS_DIR)/5_route.def
+route_and_check $::env(MIN_ROUTING_LAYER) $::env(MAX_ROUTING_LAYER)

@@ -1,13 +1,13 @@
 # Scan chains stitched by location
 
+source $::env(FLOW_DIR)/common/procs.tcl
+
 # The flops are taken in a serpentine through horizontal bands, so that
 # neighbours in a chain are neighbours on the die, and cut into
 # SCAN_CHAINS chains of equal length. A synchronizer's first stage is kept
 # just ahead of its second stage, so that it feeds only that flop and never
 # ends a chain.
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set core [$block getCoreArea]
 set chains $::env(SCAN_CHAINS)
 set first_stage [expr {[info exists ::env(SCAN_SYNC_FIRST_STAGE)] ? $::env(SCAN_SYNC_FIRST_STAGE) : ""}]
 
@@ -52,31 +52,8 @@ foreach flop $flops {
     }
 }
 
-# Serpentine order through bands about 5 um tall (lsort is stable)
-set bands [expr {max(1, int([$core dy] / (5.0 * $dbu)))}]
-set band_height [expr {double([$core dy]) / $bands}]
-set ordered {}
-foreach unit $units {
-    lassign [[lindex $unit 0] getLocation] x y
-    set band [expr {min($bands - 1, int(($y - [$core yMin]) / $band_height))}]
-    set key [expr {$band % 2 ? -$x : $x}]
-    lappend ordered [list $band $key $unit]
-}
-set ordered [lsort -integer -index 1 $ordered]
-set ordered [lsort -integer -index 0 $ordered]
-
-set total [llength $flops]
-set chain 0
-set length 0
-set chain_flops [lrepeat $chains {}]
-foreach entry $ordered {
-    set unit [lindex $entry 2]
-    if {$length >= ($chain + 1) * double($total) / $chains && $chain < $chains - 1} {
-        incr chain
-    }
-    lset chain_flops $chain [concat [lindex $chain_flops $chain] $unit]
-    incr length [llength $unit]
-}
+# Serpentine order, cut into chains
+set chain_flops [scan_chain_order $units [llength $flops] $chains]
 
 # Wiring: scan_in[i], SI to QN along the chain, scan_out[i]
 proc port_net {block name} {

@@ -2,20 +2,7 @@
 
 set block [ord::get_db_block]
 
-proc microns {value} {
-  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
-
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  list [microns $x] [microns $y]
-}
-
+# microns and pin_location come from the shared procedures, which the stage sources first.
 # Sinks on the clock net
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]

@@ -1,6 +1,7 @@
 # fas_top clock tree: the trunk to the partitions and the top's own tree, then repair at SS and FF
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common procs.tcl]
 open_top $::env(TOP_RESULTS)/2_place.odb
 
 # Clock wires are mostly on M5 and above, at about a third of the platform's estimate.
@@ -21,16 +22,4 @@ set_opt_config -keep_port_buffers 1
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0
-
-# Ends that miss hold before repair
-report_checks -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1 \
-  -format end -digits 1 > $::env(REPORTS_DIR)/3_cts_hold_ends.txt
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-estimate_parasitics -placement
-
-report_stage 3_cts
-report_corners 3_cts
-write_stage 3_cts
+finish_cts 0 $hold_margin

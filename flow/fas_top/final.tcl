@@ -1,6 +1,7 @@
 # fas_top fill, final DEF and netlist, extraction and timing at SS and FF
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common procs.tcl]
 open_top $::env(TOP_RESULTS)/5_route.odb
 set_propagated_clock [all_clocks]
 
@@ -22,20 +23,4 @@ foreach net [$block getNets] {
   }
 }
 
-write_db $::env(TOP_RESULTS)/6_final.odb
-write_def $::env(TOP_RESULTS)/6_final.def
-write_verilog -remove_cells [concat $tap_cell $fill_cells] $::env(TOP_RESULTS)/6_final.v
-
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-write_spef $::env(TOP_RESULTS)/6_final.spef
-read_spef $::env(TOP_RESULTS)/6_final.spef
-
-report_stage 6_final
-report_corners 6_final
-
-# Insertion and skew without the on-chip variation derates, as the clock budget counts them
-unset_timing_derate
-foreach scene {ss ff} {
-  report_clock_latency -scenes $scene -digits 1 > $::env(REPORTS_DIR)/6_final_latency_nominal_$scene.txt
-}
+write_final [concat $tap_cell $fill_cells] $platform_dir/rcx_patterns.rules

@@ -1,6 +1,7 @@
 # fas_top global routing, then setup and hold repair on the global routes
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] .. common procs.tcl]
 open_top $::env(TOP_RESULTS)/3_cts.odb
 set_propagated_clock [all_clocks]
 
@@ -46,14 +47,4 @@ if {[llength $violators]} {
   repair_design
 }
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-global_route -end_incremental -verbose -congestion_report_file $::env(REPORTS_DIR)/4_congestion.rpt
-
-estimate_parasitics -global_routing
-report_stage 4_groute
-report_corners 4_groute
-write_stage 4_groute
-write_guides $::env(TOP_RESULTS)/4_groute.guide
+finish_groute 0 $hold_margin

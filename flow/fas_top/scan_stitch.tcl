@@ -1,8 +1,8 @@
 # Top scan chains, stitched by location after a first placement
 
+source [file join [file dirname [info script]] .. common procs.tcl]
+
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set chains 4
 set first_stage {u_reset.u_sync.first_stage*}
 
@@ -61,30 +61,8 @@ foreach flop $flops {
   dict set taken [$flop getName] 1
 }
 
-# Serpentine order through bands about 5 um tall (lsort is stable)
-set bands [expr {max(1, int([$core dy] / (5.0 * $dbu)))}]
-set band_height [expr {double([$core dy]) / $bands}]
-set ordered {}
-foreach unit $units {
-  lassign [[lindex $unit 0] getLocation] x y
-  set band [expr {min($bands - 1, int(($y - [$core yMin]) / $band_height))}]
-  lappend ordered [list $band [expr {$band % 2 ? -$x : $x}] $unit]
-}
-set ordered [lsort -integer -index 1 $ordered]
-set ordered [lsort -integer -index 0 $ordered]
-
-set total [llength $flops]
-set chain 0
-set length 0
-set chain_flops [lrepeat $chains {}]
-foreach entry $ordered {
-  set unit [lindex $entry 2]
-  if {$length >= ($chain + 1) * double($total) / $chains && $chain < $chains - 1} {
-    incr chain
-  }
-  lset chain_flops $chain [concat [lindex $chain_flops $chain] $unit]
-  incr length [llength $unit]
-}
+# Serpentine order, cut into chains
+set chain_flops [scan_chain_order $units [llength $flops] $chains]
 
 # Wiring
 # Chain i enters the top's flops where the RTL leaves it, at the scheduler's scan_out[i], and
