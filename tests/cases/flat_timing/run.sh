@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Flat timing sessions (tools/flat.mk, flow/common/flat_timing.tcl) and the
+# reading of their summaries by scripts/check_clock.py. Each bad result is
+# derived from the good sessions in build/flat:
+#   wrong-mode       the shift session's summary in the ss_func folder
+#   no-clock         the SS summary without its [clock] section
+#   no-summary       an ss_func folder without summary.txt, as a session that died leaves it
+#   no-sinks         u_sched without sinks, written as "none" the way the session writes it
+#   no-netlist       a session asked to read a top netlist that does not exist; the rule
+#                    must stop before the layout tool starts
+
+set -u
+good=${BUILD:-build}/flat
+scratch=${CASES_SCRATCH:-build/scratch-cases}/flat_timing
+rm -rf "$scratch" && mkdir -p "$scratch"
+failed=0
+case=flat_timing
+source tests/cases/common.sh
+
+# A flat folder of the good func sessions, with ss_func replaced by $1
+bad_flat() {
+    mkdir -p "$scratch/$1/ss_func" "$scratch/$1/ff_func"
+    cp "$good/ff_func/summary.txt" "$scratch/$1/ff_func/"
+}
+
+# Good run
+expect_pass good python3 scripts/check_clock.py --flat-dir "$good"
+
+# Bad summaries
+bad_flat wrong-mode
+cp "$good/ss_shift/summary.txt" "$scratch/wrong-mode/ss_func/"
+expect_fail wrong-mode "ss_func summary +holds ss shift in" \
+    python3 scripts/check_clock.py --flat-dir "$scratch/wrong-mode"
+
+bad_flat no-clock
+sed '/^\[clock\]/,$d' "$good/ss_func/summary.txt" > "$scratch/no-clock/ss_func/summary.txt"
+expect_fail no-clock "ss_func summary +no section clock in" \
+    python3 scripts/check_clock.py --flat-dir "$scratch/no-clock"
+
+bad_flat no-summary
+expect_fail no-summary "ss_func summary +missing .*ss_func/summary.txt" \
+    python3 scripts/check_clock.py --flat-dir "$scratch/no-summary"
+
+bad_flat no-sinks
+sed -E 's/^(u_sched_sinks) .*/\1 0/; s/^(u_sched_\w+_ns) .*/\1 none/' "$good/ss_func/summary.txt" \
+    > "$scratch/no-sinks/ss_func/summary.txt"
+expect_fail no-sinks "ss_func insertion u_sched \(0 sinks\) +no figure u_sched_max_ns" \
+    python3 scripts/check_clock.py --flat-dir "$scratch/no-sinks"
+
+# Session rule, run in the scratch folder so that nothing in build/flat is touched
+expect_fail no-netlist "flat timing: no top netlist" \
+    make --no-print-directory -f tools/flat.mk flat-ss_func BUILD_DIR="$PWD/$scratch/build" \
+    FLAT_DIR="$PWD/$scratch/build/flat" FLAT_TOP_NETLIST="$scratch/none.v"
+if [ -e "$scratch/build/flat/ss_func" ]; then
+    echo "flat_timing/no-netlist: the session started without its netlist"
+    failed=1
+fi
+
+exit $failed

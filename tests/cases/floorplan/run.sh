@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Floorplan check (scripts/check_floorplan.py, run by the ci and
+# check-floorplan-fas_top rules) on bad copies of the placed DEFs, derived
+# into the scratch folder:
+#   sram-turned       the slice's u_bank_even.u_frame.u_high turned from FN to N, its pins off the channel
+#   partition-turned  the top's u_slice1 turned from FS to N
+#   crowded           the scheduler's floorplan with 3,000 more BUFx2, over the start utilization
+#   settings          the scheduler's settings with CORE_UTILIZATION 60 instead of 56
+
+set -u
+build=${BUILD:-build}
+scratch=${CASES_SCRATCH:-build/scratch-cases}/floorplan
+rm -rf "$scratch" && mkdir -p "$scratch"
+failed=0
+case=floorplan
+source tests/cases/common.sh
+
+lef=$FLOW_HOME/platforms/asap7/lef
+tech=$lef/asap7_tech_1x_201209.lef
+cells=$(printf "$lef/asap7sc7p5t_28_%s_1x_220121a.lef " L R SL)
+slice=(--rules flow/fas_slice/floorplan.rules --lef $tech $cells $lef/fakeram_256x128.lef)
+sched=(--rules flow/fas_sched/floorplan.rules --lef $tech $cells $lef/fakeregfile_64x64.lef $lef/fakeregfile_128x64.lef)
+top=(--rules flow/fas_top/floorplan.rules --lef $tech $(printf "$lef/asap7sc7p5t_28_%s_1x_220121a.lef " R L)
+     "$build/fas_slice/views/fas_slice.lef" "$build/fas_sched/views/fas_sched.lef")
+
+# Good runs, as CI runs them
+expect_pass good-slice python3 scripts/check_floorplan.py --def "$build/fas_slice/PLACED.def" \
+    --floorplan-def "$build/fas_slice/1_floorplan.def" "${slice[@]}" --settings flow/common/config.mk flow/fas_slice/config.mk
+expect_pass good-sched python3 scripts/check_floorplan.py --def "$build/fas_sched/PLACED.def" \
+    --floorplan-def "$build/fas_sched/1_floorplan.def" "${sched[@]}" --settings flow/common/config.mk flow/fas_sched/config.mk
+expect_pass good-top python3 scripts/check_floorplan.py --def "$build/fas_top/2_place.def" \
+    --floorplan-def "$build/fas_top/1_floorplan.def" "${top[@]}"
+
+# Bad placements
+sed -E 's/^(    - u_bank_even\.u_frame\.u_high fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/\1 N ;/' \
+    "$build/fas_slice/PLACED.def" > "$scratch/fas_slice-sram-turned.def"
+expect_fail sram-turned "^FAIL u_bank_even\.u_frame\.u_high and u_bank_even\.u_frame\.u_low do not face one channel" \
+    python3 scripts/check_floorplan.py --def "$scratch/fas_slice-sram-turned.def" \
+    --floorplan-def "$build/fas_slice/1_floorplan.def" "${slice[@]}"
+
+sed -E 's/^(    - u_slice1 fas_slice \+ FIXED \( [0-9]+ [0-9]+ \)) FS ;/\1 N ;/' \
+    "$build/fas_top/2_place.def" > "$scratch/fas_top-partition-turned.def"
+expect_fail partition-turned "^FAIL partition u_slice1 is N, not MX \(FS\)" \
+    python3 scripts/check_floorplan.py --def "$scratch/fas_top-partition-turned.def" \
+    --floorplan-def "$build/fas_top/1_floorplan.def" "${top[@]}"
+
+# Bad floorplan and settings
+awk '/^COMPONENTS / { print "COMPONENTS", $2 + 3000, ";"
+                      for (i = 0; i < 3000; i++) printf "    - extra%d BUFx2_ASAP7_75t_R + PLACED ( 10000 10000 ) N ;\n", i
+                      next }
+     { print }' "$build/fas_sched/1_floorplan.def" > "$scratch/fas_sched-crowded.def"
+expect_fail crowded "^FAIL utilization at start is [0-9.]+%, not 56% within 0.5" \
+    python3 scripts/check_floorplan.py --def "$build/fas_sched/PLACED.def" \
+    --floorplan-def "$scratch/fas_sched-crowded.def" "${sched[@]}"
+
+sed 's/^export CORE_UTILIZATION = 56$/export CORE_UTILIZATION = 60/' flow/fas_sched/config.mk > "$scratch/fas_sched-config.mk"
+expect_fail settings "^FAIL CORE_UTILIZATION is 60, not 56" \
+    python3 scripts/check_floorplan.py --def "$build/fas_sched/PLACED.def" \
+    --floorplan-def "$build/fas_sched/1_floorplan.def" "${sched[@]}" --settings flow/common/config.mk "$scratch/fas_sched-config.mk"
+
+exit $failed
