@@ -1,0 +1,360 @@
+#!/usr/bin/env python3
+"""Checks of fas_top's abstract and timing views as the chip will use them."""
+
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+NUMBER = r"-?\d+(?:\.\d+)?"
+# The timing view puts the top's own input registers up to 16 ps early at SS (run handoff-01),
+# against 6 ps for the partitions' inputs and the outputs
+TOLERANCE_PS = 20.0
+
+# Edges and layers of the floorplan: host ports west, planes and credits east, the rest
+# south; west and east pins on the horizontal pin layers, south pins on the vertical ones
+EDGE_RULES = [
+    (r"host\d+_.*", "west", {"M4", "M6"}),
+    (r"(plane|credit)\d+_.*", "east", {"M4", "M6"}),
+    (r"clk", "south", {"M7"}),
+    (r"(rst_n|ahb_.*|scan_.*)", "south", {"M5", "M7"}),
+]
+EDGE_COUNTS = {"west": 1088, "east": 2736}
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_lef(path):
+    """(width, height, {pin: (direction, use, [(layer, x1, y1, x2, y2)])}) of the macro fas_top."""
+    text = path.read_text()
+    macro = re.search(r"^MACRO fas_top\s*$(.*?)^END fas_top\s*$", text, re.M | re.S)
+    if not macro:
+        raise CheckError(f"{path}: no MACRO fas_top")
+    size = re.search(rf"^\s*SIZE ({NUMBER}) BY ({NUMBER}) ;", macro.group(1), re.M)
+    if not size:
+        raise CheckError(f"{path}: no SIZE")
+    pins = {}
+    for match in re.finditer(r"^  PIN (\S+)\s*$(.*?)^  END \1\s*$", macro.group(1), re.M | re.S):
+        body = match.group(2)
+        direction = re.search(r"DIRECTION (\w+) ;", body)
+        use = re.search(r"USE (\w+) ;", body)
+        shapes, layer = [], None
+        for line in body.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                if layer is None or len(words) != 6:
+                    raise CheckError(f"{path}: unparsed shape of {match.group(1)}: {line.strip()!r}")
+                shapes.append((layer, *map(float, words[1:5])))
+        if not direction or not shapes:
+            raise CheckError(f"{path}: pin {match.group(1)} has no direction or no shape")
+        pins[match.group(1)] = (direction.group(1), use.group(1) if use else "SIGNAL", shapes)
+    if not pins:
+        raise CheckError(f"{path}: no pins")
+    return float(size.group(1)), float(size.group(2)), pins
+
+
+def signal_pins(pins):
+    return {name: pin for name, pin in pins.items() if pin[1] not in ("POWER", "GROUND")}
+
+
+def edge_of(shape, width, height):
+    _, x1, y1, x2, y2 = shape
+    edges = []
+    if abs(min(x1, x2)) < 1e-6:
+        edges.append("west")
+    if abs(max(x1, x2) - width) < 1e-6:
+        edges.append("east")
+    if abs(min(y1, y2)) < 1e-6:
+        edges.append("south")
+    if abs(max(y1, y2) - height) < 1e-6:
+        edges.append("north")
+    return edges
+
+
+def check_pins(args):
+    width, height, pins = read_lef(args.lef)
+    faults, counts, layers = [], defaultdict(int), defaultdict(set)
+    for name, (_, _, shapes) in sorted(signal_pins(pins).items()):
+        rule = next((rule for rule in EDGE_RULES if re.fullmatch(rule[0], name)), None)
+        if rule is None:
+            faults.append(f"{name}: no rule names this pin")
+            continue
+        _, edge, allowed = rule
+        for shape in shapes:
+            edges = edge_of(shape, width, height)
+            if edges != [edge] or shape[0] not in allowed:
+                faults.append(f"{name}: {shape[0]} shape at ({shape[1]}, {shape[2]}) lies on "
+                              f"{'/'.join(edges) or 'no edge'}, wanted {edge} on {'/'.join(sorted(allowed))}")
+        counts[edge] += 1
+        layers[edge].update(shape[0] for shape in shapes)
+    for edge, count in EDGE_COUNTS.items():
+        if counts[edge] != count:
+            faults.append(f"{edge} edge has {counts[edge]} pins, the floorplan {count}")
+    for edge in ("west", "east", "south"):
+        print(f"{edge:5} {counts[edge]:5} pins on {' '.join(sorted(layers[edge]))}")
+    for fault in faults[:20]:
+        print(fault)
+    print(f"handoff pins: {sum(counts.values())} signal pins of {args.lef.name}, {len(faults)} faults")
+    return 1 if faults else 0
+
+
+def buses(pins):
+    """{name: width or None} of the block's signal ports, with bit names folded into buses."""
+    found = {}
+    for name in pins:
+        match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        if match:
+            found[match.group(1)] = max(found.get(match.group(1)) or 0, int(match.group(2)) + 1)
+        else:
+            found[name] = None
+    return found
+
+
+def bits(name, width):
+    return [name] if width is None else [f"{name}[{index}]" for index in range(width)]
+
+
+def identifier(name):
+    return re.sub(r"\W", "_", name)
+
+
+def write_wrapper(args):
+    _, _, pins = read_lef(args.lef)
+    pins = signal_pins(pins)
+    ports = buses(pins)
+    direction = {name: pins[bits(name, width)[0]][0] for name, width in ports.items()}
+    lines = [f"// Generated by scripts/handoff_views.py from {args.lef.name}",
+             "module fas_top_wrapper (clk, neighbour_clk, rst_n, scan_en);",
+             "  input clk;", "  input neighbour_clk;", "  input rst_n;", "  input scan_en;"]
+    for name, width in sorted(ports.items()):
+        if name not in ("clk", "rst_n", "scan_en"):
+            lines.append(f"  wire {'' if width is None else f'[{width - 1}:0] '}{name};")
+    connections = [f".{name}({name})" for name in sorted(ports)]
+    lines.append("  fas_top u_block (" + ",\n    ".join(connections) + ");")
+    for name, width in sorted(ports.items()):
+        if name in ("clk", "rst_n", "scan_en"):
+            continue
+        for bit in bits(name, width):
+            label = identifier(bit)
+            if direction[name] == "INPUT":
+                lines.append(f"  wire launch_{label}_q;")
+                lines.append(f"  DFFHQNx1_ASAP7_75t_R launch_{label} (.CLK(neighbour_clk), .D(launch_{label}_q), .QN(launch_{label}_q));")
+                lines.append(f"  BUFx4_ASAP7_75t_R drive_{label} (.A(launch_{label}_q), .Y({bit}));")
+            else:
+                lines.append(f"  DFFHQNx1_ASAP7_75t_R capture_{label} (.CLK(neighbour_clk), .D({bit}), .QN());")
+    lines.append("endmodule")
+    args.out.write_text("\n".join(lines) + "\n")
+    print(f"{args.out}: {sum(1 for d in direction.values() if d == 'INPUT')} input and "
+          f"{sum(1 for d in direction.values() if d == 'OUTPUT')} output ports")
+    return 0
+
+
+def reference_latency(text, sdc):
+    latency = {}
+    for side in ("early", "late"):
+        match = re.search(rf"^set_clock_latency -source -{side} ({NUMBER}) \[get_clocks (\S+)\]$", text, re.M)
+        if not match:
+            raise CheckError(f"{sdc}: no source latency -{side} of the port reference")
+        latency[side] = float(match.group(1))
+    return latency
+
+
+def write_constraints(args):
+    text = args.sdc.read_text()
+    latency = reference_latency(text, args.sdc)
+    keep = re.compile(r"^(create_clock -name \S+ -period \S+ \[get_ports clk\]"
+                      r"|set_clock_uncertainty -(setup|hold) \S+ \[get_clocks (?!\S+_ports)\S+\]"
+                      r"|set_timing_derate -(early|late) -(cell|net)_delay \S+"
+                      r"|set_case_analysis \S+ \[get_ports scan_en\])$")
+    kept = [line for line in text.splitlines() if keep.match(line)]
+    driver = re.search(r"^set_driving_cell (-lib_cell \S+ -pin \S+) \[all_inputs\]$", text, re.M)
+    if not any(line.startswith("create_clock") for line in kept) or not driver:
+        raise CheckError(f"{args.sdc}: no clock on port clk, or no driving cell")
+    # The neighbours' registers hang on a port of their own, so that the block's clock pin
+    # sees the driver and load of the block's own constraints
+    kept = [line.replace("[get_ports clk]", "[get_ports {clk neighbour_clk}]") if line.startswith("create_clock")
+            else line for line in kept]
+    lines = [f"# Generated by scripts/handoff_views.py from {args.sdc.name}", *kept,
+             f"set_driving_cell {driver.group(1)} [get_ports clk]",
+             "set_propagated_clock [all_clocks]",
+             "",
+             "# Neighbours' registers at the published latency",
+             f"set_clock_latency -min {latency['early']:.3f} [get_pins {{launch_*/CLK capture_*/CLK}}]",
+             f"set_clock_latency -max {latency['late']:.3f} [get_pins {{launch_*/CLK capture_*/CLK}}]",
+             "",
+             "# The load of the block's own constraints on every output",
+             "foreach pin [get_pins u_block/*] {",
+             "  if {[get_property $pin direction] eq \"output\"} {",
+             "    set_load 10 [get_nets -of_objects $pin]",
+             "  }",
+             "}"]
+    args.out.write_text("\n".join(lines) + "\n")
+    return 0
+
+
+def sdc_budgets(path):
+    """{(port, 'input'|'output', 'max'|'min'): delay} of a stand-alone constraint file."""
+    text = re.sub(r"\\\n", " ", path.read_text())
+    statements, current = [], ""
+    for line in text.splitlines():
+        current = f"{current} {line.strip()}" if current else line.strip()
+        if current.count("[") == current.count("]") and current.count("{") == current.count("}"):
+            statements.append(current)
+            current = ""
+    if current:
+        raise CheckError(f"{path}: unclosed statement {current[:60]!r}")
+    variables, delays = {}, []
+    for statement in statements:
+        if not statement or statement.startswith("#"):
+            continue
+        match = re.fullmatch(r"set (\w+) \[get_ports (?:\{([^}]*)\}|([^\s\]]+))\]", statement)
+        if match:
+            variables[match.group(1)] = (match.group(2) or match.group(3)).split()
+            continue
+        if re.match(r"set_(input|output)_delay\b", statement):
+            match = re.fullmatch(rf"set_(input|output)_delay -clock \S+ -(max|min) ({NUMBER}) "
+                                 r"(?:\$(\w+)|\[get_ports (?:\{([^}]*)\}|([^\s\]]+))\])", statement)
+            if not match:
+                raise CheckError(f"{path}: unparsed port delay {statement[:80]!r}")
+            patterns = variables[match.group(4)] if match.group(4) else (match.group(5) or match.group(6)).split()
+            delays.append((match.group(1), match.group(2), float(match.group(3)), patterns))
+    return delays
+
+
+def resolve(delays, ports):
+    budgets = {}
+    for kind, side, value, patterns in delays:
+        expressions = [re.compile(re.escape(p).replace(r"\*", ".*").replace(r"\?", ".")) for p in patterns]
+        matched = [port for port in ports if any(e.fullmatch(port) for e in expressions)]
+        if not matched:
+            raise CheckError(f"{kind} delay {value} matches no port: {' '.join(patterns)[:60]}")
+        for port in matched:
+            budgets[(port, kind, side)] = value
+    return budgets
+
+
+def read_paths(report, kind):
+    """{port: (slack, outside time)} of the worst wrapper path at each block port."""
+    paths = {}
+    for block in report.read_text().split("Startpoint:")[1:]:
+        slack = re.search(rf"^\s*({NUMBER})\s+slack \((MET|VIOLATED)\)", block, re.M)
+        pins = [pin for pin in re.findall(r"^\s*\S+\s+\S+\s+[v^]\s+u_block/(\S+) \(fas_top\)", block, re.M)
+                if pin != "clk"]
+        if not slack or not pins:
+            raise CheckError(f"{report}: unparsed path {block.splitlines()[0].strip()!r}")
+        if kind == "input":
+            launch = re.search(rf"^\s*{NUMBER}\s+({NUMBER})\s+clock network delay \(ideal\)", block, re.M)
+            boundary = re.findall(rf"^\s*{NUMBER}\s+({NUMBER})\s+[v^]\s+u_block/\S+ \(fas_top\)", block, re.M)
+            if not launch or not re.search(r"launch_\S+/QN \(", block):
+                raise CheckError(f"{report}: no launch register on the path to {pins[-1]}")
+            outside = float(boundary[-1]) - float(launch.group(1))
+            port = pins[-1]
+        else:
+            check = re.search(rf"^\s*({NUMBER})\s+{NUMBER}\s+library (setup|hold) time", block, re.M)
+            if not check:
+                raise CheckError(f"{report}: no library check on the path from {pins[0]}")
+            outside = abs(float(check.group(1)))
+            port = pins[0]
+        paths[port] = (float(slack.group(1)), outside)
+    return paths
+
+
+def read_slacks(path):
+    slacks = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise CheckError(f"{path}: unparsed line {line!r}")
+        slacks[fields[0]] = tuple(math.inf if v == "INF" else float(v) for v in fields[2:])
+    return slacks
+
+
+def check_budgets(args):
+    faults, lines = [], []
+    lines.append(f"{'corner':6} {'check':12} {'ports':>6} {'budget':>16} {'outside':>8} "
+                 f"{'worst difference':>28}")
+    for corner in args.corners:
+        sdc = args.sdc_dir / f"fas_top_func_{corner}.sdc"
+        signoff = read_slacks(args.signoff / f"func_{corner}" / "ports.tsv")
+        budgets = resolve(sdc_budgets(sdc), sorted(signoff))
+        for kind in ("input", "output"):
+            for side, check in (("max", "setup"), ("min", "hold")):
+                wrapper = read_paths(args.wrapper / corner / f"{kind}s_{side}.rpt", kind)
+                worst, seen, outside_times, budget_values = (0.0, ""), 0, [], []
+                for port, slacks in sorted(signoff.items()):
+                    if (port, kind, side) not in budgets:
+                        continue
+                    signoff_slack = slacks[0 if side == "max" else 1]
+                    if math.isinf(signoff_slack):
+                        if port in wrapper:
+                            faults.append(f"{corner} {port} {check}: timed in the wrapper only")
+                        continue
+                    if port not in wrapper:
+                        faults.append(f"{corner} {port} {check}: no wrapper path")
+                        continue
+                    slack, outside = wrapper[port]
+                    budget = budgets[(port, kind, side)]
+                    if side == "max":
+                        expected = signoff_slack + budget - outside
+                    elif kind == "input":
+                        expected = signoff_slack + outside - budget
+                    else:
+                        expected = signoff_slack - budget - outside
+                    difference = slack - expected
+                    seen += 1
+                    outside_times.append(outside)
+                    budget_values.append(budget)
+                    if abs(difference) > abs(worst[0]):
+                        worst = (difference, port)
+                    if abs(difference) > TOLERANCE_PS:
+                        faults.append(f"{corner} {port} {check}: wrapper slack {slack:.3f}, budget arithmetic "
+                                      f"{expected:.3f} ({difference:+.3f} ps)")
+                if not seen:
+                    faults.append(f"{corner} {kind} {check}: no port compared")
+                    continue
+                lines.append(f"{corner:6} {kind + ' ' + check:12} {seen:6} "
+                             f"{min(budget_values):7.1f}-{max(budget_values):<7.1f} "
+                             f"{sum(outside_times) / len(outside_times):8.1f} {worst[0]:+9.3f} ps {worst[1]:>16}")
+    lines += faults
+    lines.append(f"handoff budgets: {len(args.corners)} corners, {len(faults)} faults over {TOLERANCE_PS} ps or unread")
+    args.report.write_text("\n".join(lines) + "\n")
+    print("\n".join([line for line in lines if line not in faults] [:-1] + faults[:20] + lines[-1:]))
+    return 1 if faults else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    pins = commands.add_parser("pins", help="edges and layers of the LEF's pins")
+    pins.add_argument("--lef", type=Path, required=True)
+    wrapper = commands.add_parser("wrapper", help="wrapper netlist with a register on every port")
+    wrapper.add_argument("--lef", type=Path, required=True)
+    wrapper.add_argument("--out", type=Path, required=True)
+    constraints = commands.add_parser("constraints", help="the wrapper's constraints from a stand-alone file")
+    constraints.add_argument("--sdc", type=Path, required=True)
+    constraints.add_argument("--lef", type=Path, required=True)
+    constraints.add_argument("--out", type=Path, required=True)
+    budgets = commands.add_parser("budgets", help="wrapper slacks against the budget arithmetic")
+    budgets.add_argument("--corners", nargs="+", required=True)
+    budgets.add_argument("--sdc-dir", type=Path, required=True)
+    budgets.add_argument("--signoff", type=Path, required=True, help="sessions of the routed top, sign-off constraints")
+    budgets.add_argument("--wrapper", type=Path, required=True, help="folder of the wrapper sessions, CORNER/")
+    budgets.add_argument("--report", type=Path, required=True)
+    args = parser.parse_args()
+    action = {"pins": check_pins, "wrapper": write_wrapper, "constraints": write_constraints,
+              "budgets": check_budgets}[args.command]
+    try:
+        return action(args)
+    except (CheckError, OSError, KeyError) as error:
+        print(f"handoff views: {error}", file=sys.stderr)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
