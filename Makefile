@@ -7,6 +7,10 @@ SHELL := /bin/bash
 LEVELS := fas_slice fas_sched fas_top
 BUILD := build
 THREADS ?= 4
+# Sign-off's results do not depend on its thread count, unlike the layout's.
+SIGNOFF_THREADS ?= $(THREADS)
+# --record for a run that renews runs/signoff.csv, --release for a release
+SIGNOFF_ARGS ?=
 
 help:
 	@echo "make test        what CI runs: sign-off's lock, design, bench, coverage and mutant checks at every level,"
@@ -26,7 +30,10 @@ include tools/tools.mk
 include tools/top.mk
 include tools/sims.mk
 include tools/flat.mk
+include tools/handoff.mk
 include scripts/targets.mk
+include scripts/cases.mk
+include scripts/clock_report.mk
 
 # sign-off checks that need only the sources: the bench with its coverage, and mutants
 .PHONY: test bench-signoff mutants-signoff early-signoff bench picture $(addprefix picture-,$(LEVELS))
@@ -79,11 +86,28 @@ PICTURE_LEFS_fas_top = $(PICTURE_CELL_LEFS) $(CURDIR)/$(BUILD)/fas_slice/views/f
 PICTURE_WIDTH_fas_top = 480
 PICTURE_WIDTH_fas_slice = 480
 PICTURE_WIDTH_fas_sched = 240
-picture: $(addprefix picture-,$(LEVELS))
-$(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/6_final.def
-	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$(CURDIR)/$(BUILD)/$*/6_final.def PICTURE_PNG=$(CURDIR)/runs/$*.png \
+picture: $(addprefix picture-,$(LEVELS)) $(addprefix picture-floorplan-,$(LEVELS))
+# The top's final layout is that of its hold ECO.
+FINAL_fas_slice = 6_final
+FINAL_fas_sched = 6_final
+FINAL_fas_top = 7_eco
+.SECONDEXPANSION:
+$(addprefix picture-,$(LEVELS)): picture-%: $(CURDIR)/$(BUILD)/%/$$(FINAL_$$*).def
+	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/runs/$*.png \
 	PICTURE_WIDTH=$(PICTURE_WIDTH_$*) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl \
 	  > $(BUILD)/picture-$*.log 2>&1 || { tail -20 $(BUILD)/picture-$*.log; exit 1; }
+
+# Floorplan review pictures, cells by unit and the clock tree. The width is
+# that of the die alone, so that a standard cell row is at least 1.8 px high.
+FLOORPLAN_WIDTH_fas_top = 2400
+FLOORPLAN_WIDTH_fas_slice = 2400
+FLOORPLAN_WIDTH_fas_sched = 1600
+.PHONY: $(addprefix picture-floorplan-,$(LEVELS))
+$(addprefix picture-floorplan-,$(LEVELS)): picture-floorplan-%: $(CURDIR)/$(BUILD)/%/$$(FINAL_$$*).def
+	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$< PICTURE_WIDTH=$(FLOORPLAN_WIDTH_$*) \
+	PICTURE_PLACEMENT_PNG=$(CURDIR)/runs/$*-placement.png PICTURE_CLOCK_PNG=$(CURDIR)/runs/$*-clock.png \
+	klayout -zz -r scripts/picture_floorplan.py > $(BUILD)/picture-floorplan-$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture-floorplan-$*.log; exit 1; }
 
 # Every level to GDS
 # The partitions run side by side. Their routed netlists are proved equal to
@@ -91,13 +115,31 @@ $(addprefix picture-,$(LEVELS)): picture-%: $(BUILD)/%/6_final.def
 .PHONY: layout signoff handoff
 layout:
 	$(MAKE) --no-print-directory -j 2 gds-fas_slice gds-fas_sched
-	$(MAKE) --no-print-directory -j 2 eqcheck-fas_slice eqcheck-fas_sched EQ_STAGE=6_final
+	$(MAKE) --no-print-directory -j 2 equivalence-fas_slice equivalence-fas_sched EQ_STAGE=6_final
 	$(MAKE) --no-print-directory gds-fas_top views-fas_top
+
+# Sign-off's parasitics of the routed top, for its hold ECO. Slack may fail
+# in this run; the ECO needs only the parasitics.
+ROUTE_SIGNOFF_INPUTS = $(TOP_RESULTS)/6_final.def signoff/fas_top.toml signoff/fas_top.limits.toml \
+	flow/constraints/fas_top_func.sdc flow/constraints/fas_top_shift.sdc \
+	$(foreach level,fas_slice fas_sched,$(BUILD)/$(level)/views/$(level).lef $(wildcard $(BUILD)/$(level)/views/$(level)_*.lib))
+.PHONY: FORCE
+FORCE:
+$(BUILD)/signoff/fas_top-route.sum: $(TOP_RESULTS)/6_final.def FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ROUTE_SIGNOFF_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(ECO_SPEF_SS) $(ECO_SPEF_FF) &: $(BUILD)/signoff/fas_top-route.sum
+	signoff run signoff/fas_top.toml --only slack -D stage=6_final --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_THREADS) \
+	  > $(BUILD)/signoff/fas_top-route.log 2>&1 || true
+	tail -1 $(BUILD)/signoff/fas_top-route.log
+	test -s $(ECO_SPEF_SS) && test -s $(ECO_SPEF_FF)
 
 # Sign-off of every level, one at a time, then the project's own checks on
 # the routed netlists. Every step runs, and the target fails at the end if
 # any step failed; build/signoff/summary.txt lists them.
-SIGNOFF_CHECKS = $(addprefix signoff-,$(LEVELS)) scan-shift-routed reset-sim flat-timing flat-clock targets
+SIGNOFF_CHECKS = $(addprefix signoff-,$(LEVELS)) scan-shift-routed reset-sim flat-timing flat-clock targets \
+	latency-window clock-report handoff-check
 signoff: layout
 	@mkdir -p $(BUILD)/signoff
 	@for step in $(SIGNOFF_CHECKS); do \
@@ -108,7 +150,7 @@ signoff: layout
 	@! grep -q FAIL $(BUILD)/signoff/summary.txt
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(THREADS) > $(BUILD)/signoff/$*.log 2>&1 \
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/signoff/$*.log; exit 1; }
 	tail -1 $(BUILD)/signoff/$*.log
 
@@ -116,15 +158,17 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 .PHONY: scan-shift-routed
 scan-shift-routed:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_fas_slice=$(CURDIR)/$(BUILD)/fas_slice/6_final.v \
-	  SCAN_NETLIST_fas_sched=$(CURDIR)/$(BUILD)/fas_sched/6_final.v SCAN_NETLIST_fas_top=$(CURDIR)/$(BUILD)/fas_top/6_final.v
+	  SCAN_NETLIST_fas_sched=$(CURDIR)/$(BUILD)/fas_sched/6_final.v SCAN_NETLIST_fas_top=$(CURDIR)/$(BUILD)/fas_top/7_eco.v
 
 # Views for chip integration: the merged GDS, the top's abstract and timing
 # views at each corner, the netlists and parasitics of every level, and the
-# constraints of both modes
+# constraints of both modes, with the helper and stand-alone at each corner.
+# The stand-alone constraints must give the sign-off's port slacks, and the
+# views the budgets, or the target fails.
 HANDOFF = $(BUILD)/handoff
 handoff: layout
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(BUILD)/fas_top/6_final.gds $(HANDOFF)/fas_top.gds
+	cp $(BUILD)/fas_top/7_eco.gds $(HANDOFF)/fas_top.gds
 	cp $(BUILD)/fas_top/views/fas_top.lef $(HANDOFF)/fas_top.lef
 	for corner in ss ff tt; do cp $(BUILD)/fas_top/views/fas_top_$$corner.lib $(HANDOFF)/; done
 	for level in $(LEVELS); do \
@@ -132,5 +176,7 @@ handoff: layout
 	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
 	done
 	cp flow/constraints/fas_top_func.sdc flow/constraints/fas_top_shift.sdc $(HANDOFF)/
+	cp flow/constraints/handoff/fas_top_*_*.sdc $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-check

@@ -4,7 +4,8 @@ FAS design review
 The plan was reviewed before design work by working concrete cases through
 it. Every fault below was shown with such a case, and the plan was then fixed
 as stated. R17 and R18 came later, from the cycle model and occupancy chains
-used for sizing in the specification, and were fixed in the RTL.
+used for sizing in the specification, and were fixed in the RTL. R19 to R22
+came from the routed and signed-off design.
 
 Bench runs are named by their plusargs on the top-level testbench. The last
 column names the test or run that covers each fault. Every bench run named
@@ -194,8 +195,11 @@ there was run at seed 1 and passes, with the RTL's assertions on.
      - Budgets count from the mean clock arrival at the port registers. The
        integration notes publish that latency for each corner, with its
        tolerance, as a requirement on neighbouring clocks.
-     - the flat timing and clock reports (run flat-02), from which the
-       integration notes take the latency at each corner
+     - the flat timing and clock reports (runs flat-02, flat-03), from which
+       the integration notes take the latency at each corner; each
+       partition's latency window (run latency-01); the stand-alone hand-off
+       constraints, whose port slacks equal sign-off's, and the check of the
+       views in a wrapper (run handoff-01)
    * - R17
      - Back-to-back 5-beat packets to new destinations at 0.919 beat a cycle.
        To balance writes the slice gives consecutive frames alternate
@@ -231,6 +235,44 @@ there was run at seed 1 and passes, with the RTL's assertions on.
        reset timeout), both at 3.676 beats a cycle. No bench run combines
        mixed lengths with the maximum timeout, so that case rests on the
        cycle model.
+   * - R19
+     - Routed and signed off, hold at FF had 2 ps on ``scan_in[3]`` into a
+       slice's first scan flop, read flat, and 6.5 ps at the top's own
+       pipeline flops, while nothing models crosstalk and the SRAM views are
+       typical only. The flat reading counted the port budgets from a slice
+       register 12 ps early, because the sign-off installation's reference
+       procedure takes every register into its mean, and the slices' scan inputs assumed 30 ps from
+       outside that a top port does not give.
+     - medium
+     - The specification's hold closure: 10 ps flat at SS and FF in both
+       modes. Flat timing takes its port reference from the top's registers
+       and fails otherwise; the partitions' scan inputs have a minimum of 0
+       and their hold repair keeps 16 ps; a hold ECO on the routed top closes
+       every end to 12 ps with sign-off's parasitics.
+     - flat timing in both modes at SS and FF, and the ECO's report (runs
+       flat-03, eco-01, signoff-02)
+   * - R20
+     - The routed slice's tree takes about 225 ps below its pin and spreads
+       its sinks over 30 to 45 ps, over its first share of 200 and 30 ps.
+     - low
+     - Five changes to the tree's script did not fix it without costing hold.
+       The partition share is now 240 and 45 ps and the margin 105 and
+       25 ps. The flat limits of 595 and 100 ps are unchanged.
+     - run route-10, and the flat clock check (runs flat-03, signoff-02)
+   * - R21
+     - Mutants that survive the bench at the scheduler and the top had only
+       a reason from reading the RTL.
+     - low
+     - Each has a directed test or assertion, a proof, or a listed reason
+       (below).
+     - run mutants-01 and the mutant check of signoff-02
+   * - R22
+     - The Makefile's equivalence targets and one run record named the
+       team's equivalence tool outside ``tools/``.
+     - low
+     - The targets are ``equivalence-LEVEL``, defined in ``tools/``, and the
+       record speaks of the equivalence check.
+     - the repository's own text
 
 Checks added for the mutant survivors
 -------------------------------------

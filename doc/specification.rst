@@ -500,6 +500,43 @@ edge carries the 1,088 host pins, 0 to 3 from south to north. Clock, reset,
 AHB-Lite and scan pins are on the south edge, with the clock pin on an M7
 track near its middle.
 
+Die cost
+~~~~~~~~
+
+The top's own cells use little of the die that the partitions leave them.
+In the routed top of fas_top-08, its 31,224 cells (taps, decap and fill left
+out) take 4,000 um², which is 6.6% of the 60,185 um² outside the partitions
+and their 0.54 um halos (run die-01). Decap fills 89% of that region. The
+cause is the outline, which the partitions and the beat buses set, not the
+top's logic. The slice column sets the height, and the slice, the scheduler
+and the crossbar column set the width. The crossbar column holds 2,990 um² of
+the cells, 10.7% of its area. The band of the scheduler is 88 um wide and
+the full height of the die, but the scheduler is only 82 um tall, so some
+27,000 um² above and below it hold 753 um² of cells.
+
+The height cannot shrink as long as every host port is on the west edge
+beside its own slice. The four slices then stand in one column, and each
+slice is as tall as its SRAM row, whose macros are 84 um tall with their pins
+on one long edge. A denser arrangement can only narrow the die. The figures
+below are estimates, and the outline fixed at the RTL freeze is not changed.
+
+=============================================  ====================  ===========  ======  ===========
+Arrangement                                    Die, um               Area, um²    Aspect  Top's cells
+=============================================  ====================  ===========  ======  ===========
+as built (fas_top-08)                          353.3 x 382.9         135,273      0.92    6.6%
+scheduler 45 x 152 um, beside the column       316.2 x 382.9         121,044      0.83    8.7%
+and crossbar column at two thirds of tracks    298.2 x 382.9         114,153      0.78    10.2%
+=============================================  ====================  ===========  ======  ===========
+
+A scheduler of the same 56% core (6,411 um²) but 45 um wide, with its five
+register files in one column (the widest is 33.6 um), saves 37 um of width
+and keeps the 6 um channel to the slices, within the limit of 10 um. The
+crossbar column is 72 um because its 1,304 beat wires use half the tracks of
+M5 and M7. At two thirds of them it would need 54 um, which the routing of
+the present column (21 edges over 75%) does not prove. That outline, with an
+aspect of 0.78, is about as narrow as a near-square outline allows. Either
+step needs a new scheduler floorplan and a new top, with their sign-off.
+
 Layers and power
 ----------------
 
@@ -549,16 +586,26 @@ flops, rather than on a tree of their own.
 
 The specification's limits are 595 ps of insertion from the clock pin to any
 flop or SRAM clock pin, and 100 ps of skew across the whole domain, measured
-flat. The first budget at the slow corner is as follows.
+flat. The budget at the slow corner is as follows.
 
 ========================  ===========  ========
 Part                      Insertion    Skew
 ========================  ===========  ========
 top trunk and branches    250 ps       30 ps
-partition tree            200 ps       30 ps
-margin                    145 ps       40 ps
+partition tree            240 ps       45 ps
+margin                    105 ps       25 ps
 limit                     595 ps       100 ps
 ========================  ===========  ========
+
+The partition tree's share was first 200 ps and 30 ps. The routed slice
+takes about 225 ps below its pin and spreads its sinks over 30 to 45 ps. The
+tree builder balances its tree to 9 ps with its own wire model, but routing
+makes the long westward branches faster and the heavily loaded leaves slower
+than it foresees, and the root's first net runs 100 um west from the pin on
+the east edge. Five changes to the tree's script were tried (run route-10),
+and none kept the slice inside the first share without costing hold, so the
+share was raised and the margin lowered. The limits themselves are measured
+flat and stay as they are.
 
 With about 200 ps of the trunk shared (an estimate), a pair of flops in two
 partitions differs by some 250 ps of clock path on each side. The 5% early and
@@ -574,6 +621,9 @@ register groups that load in fewer than half the cycles, and are enabled by
 because an ungated leaf under the scripted trunk keeps the slice-to-crossbar
 skew inside its budget (R9).
 
+The routed trunk, the partitions' trees, the insertion at every corner and
+the clock network's power are given in the clock distribution report.
+
 Port budgets count from the mean clock arrival at the registers behind the
 ports, not from the clock pin (R16). The integration notes publish that
 latency for each corner, with its tolerance, as a requirement on neighbouring
@@ -587,6 +637,38 @@ flat-02), the insertion at SS is 358 to 424 ps and the flat skew 65 ps (44 ps
 at FF). The slice's own tree takes 174 to 216 ps below its pin, over its
 first share of 200 ps, and the top's part stays well inside its share, so
 the whole meets the limits with 171 ps and 35 ps to spare.
+
+Hold closure
+------------
+
+The design closes hold to 10 ps of slack, read flat through both levels with
+every level's extracted SPEF, at SS and FF and in both modes. Sign-off only
+asks for a slack of 0 at each level, so the 10 ps are kept for what the
+analysis leaves out:
+
+* Crosstalk is not analysed. On the short paths that decide hold, a
+  neighbour switching the other way can bring the data edge a few picoseconds
+  early.
+* The SRAMs have typical views only. Their arcs carry a 10% derate, but the
+  hold into their pins at FF is an estimate.
+* A partition read alone, or through its timing view at the top, differs from
+  the flat reading. A scan input into a slice read 1.5 ps worse flat than
+  through the slice's view in the top's sign-off, and sign-off's extraction,
+  which gives vias their resistance, reads hold about 2 ps worse than the
+  flow's own, which flat timing uses.
+
+Each level gets there in its own flow. The partitions repair hold to 16 ps on
+their global routes, because routing takes some 5 ps of it back (run
+route-10). Their scan inputs have a minimum delay of 0, not 30 ps, because a
+chain that starts at a top port gets its bit with nothing in front, and the
+partition pads these inputs itself. The top repairs to 10 ps in its flow, and
+the last paths under 12 ps are closed by the hold ECO on the routed top
+(``flow/fas_top/eco.tcl``). The ECO reads sign-off's parasitics of the routed
+top, adds delay cells on the ends that miss 12 ps in mode ``func``, which also
+times the scan paths into SI, moves only the new cells and routes only the
+nets that they touch. The 2 ps over 10 cover the difference between the
+partitions' views and the flat netlist. The same stage is the procedure for
+later hold fixes.
 
 Partition port budgets
 ----------------------
@@ -606,7 +688,8 @@ slice       every other port                    588 ps     588 ps
 scheduler   every other port                    588 ps     588 ps
 ==========  ==================================  =========  ==========
 
-Every input has a minimum of 30 ps and every output a minimum of 0 ps. In mode
+Every input but ``scan_in`` has a minimum of 30 ps, ``scan_in`` one of 0 ps,
+and every output a minimum of 0 ps. In mode
 ``shift`` every port has half the shift period, 5000 ps, with the scan ports
 included.
 

@@ -75,7 +75,7 @@ Sign-off reads setup 7 to 12 ps better than the flow, and hold up to 2 ps
 worse (slice +7.2 ps against the flow's +8.9 ps at FF).
 
 The routed netlists (``6_final.v``) were proven equivalent to the RTL
-(``make -f tools/tools.mk eqcheck-LEVEL EQ_STAGE=6_final``), and the CI
+(``make -f tools/tools.mk equivalence-LEVEL EQ_STAGE=6_final``), and the CI
 pieces, the flow checks, the equivalence at global placement and the
 floorplan check, pass on both. The views for the top were written from
 ``6_final`` with the extracted SPEF, one corner a session

@@ -1,7 +1,7 @@
 # FAS scheduler partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 38000
+cells = 19000                  # planned size: the requirements' estimate
 
 [limits]
 ir_drop_pct = 0.5
@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.035]
 
 [power]
 macro_mw = { fakeregfile_64x64 = 2.0, fakeregfile_128x64 = 2.0 }
+
+[[goal]]                           # 6,764 um2 outline at 56% utilization, fixed at RTL freeze
+figure = "die_area_um2"
+max = 6770

@@ -1,6 +1,8 @@
 # FAS scheduler partition
 include = "signoff/fas_sched.limits.toml"
 design = "designs/fas_sched.json"
+# Time-outs follow the planned size, which the limits now give as half the earlier figure.
+patience = 2
 
 [files]
 synth = "build/fas_sched/synth/fas_sched.v"
@@ -19,7 +21,7 @@ sdc = ["flow/constraints/fas_sched_shift.sdc"]
 [[timing.port]]
 name = "scan*"
 modes = ["func"]
-input_ns = [0.030, 0.900]
+input_ns = [0.0, 0.900]
 output_ns = [0.0, 0.900]
 
 [[timing.port]]

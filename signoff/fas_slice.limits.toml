@@ -1,7 +1,7 @@
 # FAS slice partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 20000                  # planned size: the requirements' estimate
 
 [limits]
 ir_drop_pct = 0.5
@@ -24,3 +24,7 @@ uncertainty_ns = [0.008, 0.035]
 
 [power]
 macro_mw = { fakeram_256x128 = 4.0 }
+
+[[goal]]                           # 16,737 um2 outline at 56% utilization, fixed at RTL freeze
+figure = "die_area_um2"
+max = 16740

@@ -1,6 +1,8 @@
 # FAS slice partition, placed four times
 include = "signoff/fas_slice.limits.toml"
 design = "designs/fas_slice.json"
+# Time-outs follow the planned size, which the limits now give as half the earlier figure.
+patience = 2
 
 [files]
 synth = "build/fas_slice/synth/fas_slice.v"
@@ -30,7 +32,7 @@ output_ns = [0.0, 0.700]
 [[timing.port]]
 name = "scan*"
 modes = ["func"]
-input_ns = [0.030, 0.900]
+input_ns = [0.0, 0.900]
 output_ns = [0.0, 0.900]
 
 [[timing.port]]

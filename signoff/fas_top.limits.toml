@@ -1,7 +1,7 @@
 # FAS top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 14000                  # planned size of the top's own logic: the requirements' estimate
 
 [limits]
 ir_drop_pct = 2.5
@@ -66,3 +66,7 @@ min = 1.0
 [[goal]]
 figure = "bench_host_beats_per_cycle"
 min = 3.67
+
+[[goal]]                           # 353.3 x 382.9 um die, fixed at RTL freeze
+figure = "die_area_um2"
+max = 135300

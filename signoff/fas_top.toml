@@ -1,11 +1,17 @@
 # FAS top level
 include = "signoff/fas_top.limits.toml"
 design = "designs/fas_top.json"
+# Time-outs follow the planned size, which the limits now give as half the earlier figure.
+patience = 2
+
+# The hold ECO's result; stage=6_final gives the routed top before it
+[vars]
+stage = "7_eco"
 
 [files]
 synth = "build/fas_top/synth/fas_top.v"
-def = "build/fas_top/6_final.def"
-gds = "build/fas_top/6_final.gds"
+def = "build/fas_top/$stage.def"
+gds = "build/fas_top/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -45,6 +51,12 @@ name = "ahb*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# The hold ECO adds and sizes cells only, and keeps the partitions, the clock
+# tree and every other cell where routing left them.
+[frozen]
+start = "build/fas_top/6_final.def"
+keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 
 # hardened partitions
 [[macro]]

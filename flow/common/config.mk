@@ -46,7 +46,9 @@ export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx
 export CTS_MAX_SKEW = 10
 export CTS_MACRO_BUFFER = BUFx12f_ASAP7_75t_L
 export SETUP_MARGIN = 0
-export HOLD_MARGIN = 10
+# The design closes hold to 10 ps flat. Routing takes some 5 ps of what
+# repair keeps on the global routes, so the partitions repair to 16.
+export HOLD_MARGIN = 16
 
 # Routing
 export MIN_CLOCK_ROUTING_LAYER = M4

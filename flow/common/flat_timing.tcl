@@ -50,10 +50,41 @@ regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 # Constraints of the mode, read as after the clock tree
 # Port budgets count from the mean clock arrival at the top's own registers,
 # as in the top's sign-off, which sees the partitions as views. Read flat, the
-# constraints' helper would take the partitions' registers into the mean as
-# well, and its reference then lay 10 to 15 ps early. So the helper is sourced
-# here, its registers are limited to the top's own, and a copy of the
-# constraints without the line that sources it again is read.
+# constraints' helper takes the partitions' registers into the mean as well,
+# and its reference then lies 10 to 15 ps early at FF. The layout tool keeps
+# the helper's own procedures as they are, so a copy of the constraints is read
+# in which the helper is not sourced and its call is replaced by the procedure
+# below, which measures the top's registers alone.
+proc top_mean_arrival {clock} {
+    set_propagated_clock [get_clocks $clock]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[llength [split [get_full_name $pin] /]] != 2} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
+            error "flat timing: [get_full_name $pin] has no arrival of $clock"
+        }
+        lappend arrivals $pin [expr {($early + $late) / 2}]
+    }
+    if {![llength $arrivals]} {
+        error "flat timing: no register of the top is clocked by $clock"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set nearest {}
+    dict for {pin time} $arrivals {
+        set gap [expr {abs($time - $mean)}]
+        if {$nearest eq "" || $gap < $nearest_gap} {
+            set nearest $pin
+            set nearest_gap $gap
+        }
+    }
+    set ::port_reference [list [get_full_name $nearest] $mean]
+    return [list -clock $clock -reference_pin $nearest]
+}
+
 set ::clock_tree_built 1
 set file [open $::env(FLAT_SDC)]
 set constraints [read $file]
@@ -61,25 +92,26 @@ close $file
 if {![regexp -line {^\s*source\s+(\S+)\s*$} $constraints line helper]} {
     error "flat timing: no helper sourced in $::env(FLAT_SDC)"
 }
-source $helper
-rename ::clock_arrival::sinks ::clock_arrival::all_sinks
-proc ::clock_arrival::sinks {clock} {
-    set found {}
-    dict for {corner pins} [::clock_arrival::all_sinks $clock] {
-        dict for {pin time} $pins {
-            if {[llength [split [get_full_name $pin] /]] == 2} {
-                dict set found $corner $pin $time
-            }
-        }
-    }
-    return $found
+if {![regexp {at_mean_arrival} $constraints]} {
+    error "flat timing: $::env(FLAT_SDC) sets no port reference"
 }
+set constraints [string map [list $line "# $line"] $constraints]
+regsub -all {\mat_mean_arrival\M} $constraints top_mean_arrival constraints
 set file [open $out/constraints.sdc w]
-puts -nonewline $file [string map [list $line "# $line"] $constraints]
+puts -nonewline $file $constraints
 close $file
 read_sdc $out/constraints.sdc
 set_propagated_clock [all_clocks]
 set clock [get_name [lindex [all_clocks] 0]]
+
+# The register that the port budgets count from must be one of the top's own.
+if {![info exists ::port_reference]} {
+    error "flat timing: the constraints name no reference register"
+}
+lassign $::port_reference reference reference_mean
+if {[llength [split $reference /]] != 2} {
+    error "flat timing: port budgets count from $reference, which is not a register of the top"
+}
 
 # Paths, with the constraints' derates
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
@@ -210,6 +242,8 @@ puts $summary [format "setup_tns_ns %.3f" $setup_tns]
 puts $summary [format "hold_worst_slack_ns %.3f" $hold_slack]
 puts $summary [format "hold_tns_ns %.3f" $hold_tns]
 puts $summary "unconstrained_endpoints $unconstrained"
+puts $summary "port_reference $reference"
+puts $summary [format "port_reference_mean_ns %.3f" [expr {$reference_mean / 1000.0}]]
 puts $summary "\[clock\]"
 puts $summary "sinks [llength $all_late]"
 puts $summary "unclocked_sinks $unclocked"
@@ -226,3 +260,8 @@ foreach group $groups {
 puts $summary "insertion_max_ns [ns $all_late max]"
 puts $summary "flat_skew_ns $flat_skew"
 close $summary
+
+# Latency window of each group, when asked for
+if {[info exists ::env(FLAT_LATENCY_WINDOW)] && $::env(FLAT_LATENCY_WINDOW) eq "1"} {
+    source [file join [file dirname [info script]] latency_window.tcl]
+}

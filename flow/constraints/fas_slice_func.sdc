@@ -39,8 +39,11 @@ set_output_delay {*}$outside -min 0 $other_outputs
 # scan_in reaches only a scan flop's SI and scan_out comes straight from the
 # last flop of its chain, so they take a larger share of the period than the
 # data ports. The top joins the chains from partition to partition.
+# A chain that starts at a top scan_in port gets its bit with no delay of
+# flops or wire in front, so the minimum is 0 and the partition pads its own
+# scan inputs for hold.
 set_input_delay {*}$outside -max 900 [get_ports scan_in*]
-set_input_delay {*}$outside -min 30 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 900 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

@@ -17,7 +17,7 @@ set outside [at_mean_arrival sclk]
 
 # Scan chains
 set_input_delay {*}$outside -max 5000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 30 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

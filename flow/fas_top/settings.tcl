@@ -52,6 +52,10 @@ set place_density 0.55
 
 # Repair
 set hold_margin 10
+# The ECO's margin is the closure margin of the specification, 10 ps flat,
+# with 2 ps for the partitions' views, which read port paths up to 1.5 ps
+# better than the flat netlists do.
+set eco_hold_margin 12
 set slew_margin 20
 # Each plane's output flops and credit intake stay in a band this wide at the east edge
 set crossbar_band_width 16.0
