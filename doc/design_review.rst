@@ -296,25 +296,39 @@ Mutants that survive
 --------------------
 
 The mutant check draws 30 mutants and 20 more in control logic at each
-level. The slice's bench catches all of them. Those that survive at the
-scheduler (26 of 30 and 19 of 20 caught) and the top (29 of 30 and 16 of 20)
-are listed below with the reason we see for each to change nothing at the
-ports under legal input. These reasons come from reading the RTL. The
-check's own proof gave no answer for them within its minute, so none of
-them is proved.
+level. The slice's bench catches all of them. The scheduler's catches 27
+of 30 and 20 of 20, and the top's 29 of 30 and 17 of 20 (run mutants-01).
+Scheduler 7 (the credit SRAM's write clock inverted), scheduler 109 (the
+descriptor queue's ready limit) and top 102 (the first beat of a killed
+packet written) are now caught, by the register files' clock
+check, the queue burst of the ``timeout`` run and the dropped packets of
+the ``lengths`` run. The survivors below change no output of the top under
+legal input, for the reason given with each. These reasons come from
+reading the RTL and from comparing every top output of every run with and
+without the mutant. The equivalence checker gave no answer for the two
+reset values within 15 minutes, and the check's own proof none within its
+minute, so none of them is proved.
 
-* Scheduler 4: a bit of ``stage4_slice`` in ``dec_plane``'s logic, which
-  moves ``dec_plane`` only while ``dec_valid`` is low.
-* Scheduler 7: the credit SRAM's write clock inverted, which moves a write
-  by half a cycle on a word that is never read at its write edge.
-* Scheduler 10: the reset value of ``run_odd``. A phase costs
-  ``RUN_PENALTY`` only when it is free at *u* + 12 or later, which no phase
-  is before its first frame after a reset, and that frame sets ``run_odd``.
-  This survivor is new with the booking fix.
-* Scheduler 11 and 109, top 109: the descriptor queue's ready and arrival
-  in reset, and its limit compare, which the queue's depth does not reach
-  while the slices keep to the descriptor handshake.
-* Top 29, 99, 102 and 106: a slice egress spill flag's reset value, the
-  slice ingress's target valid with a context result forced, and the
-  descriptor ring's close count. The slice's own draw, at other places of
-  the same modules, is caught in full.
+* Scheduler 4: the ``dec0`` slot, plane, sequence number and start loaded
+  from slice 2's descriptor in c4, while ``dec0_valid`` stays low. The
+  slice reads these fields only with the valid.
+* Scheduler 10: the reset value of ``run_odd`` for slice 1, phase 1. A
+  phase costs ``RUN_PENALTY`` only when it is free at *u* + 12 or later,
+  which no phase is before its first booking after a reset, and that
+  booking sets ``run_odd`` from the frame alone.
+* Scheduler 11 and top 109: queue 2's ready and queue 1's arrival register
+  not cleared by reset. The top's pipeline flops keep the slice's ready low
+  through the reset, and the scheduler's descriptor valid too, apart from
+  one transfer in the first reset cycle, which the second clears. The
+  slice sees ready one cycle early, in cycle 1, when it has no closed
+  frame to send.
+* Top 29: the reset value of slice 2's ``spill_candidate`` for phase 1. It
+  is loaded again at the first phase 1 read after reset, in cycle 3, which
+  has no pair to record.
+* Top 99: both beats of a packet killed at its placement written. They
+  land on buffer words that a later frame writes again before any read,
+  and they leave the half after the last beat as it was.
+* Top 106: the descriptor ring's second entry written every cycle. It
+  holds a waiting frame only when 31 of the slice's 32 frames wait in the
+  ring, and the scheduler's ready to the slice is low only while it holds
+  three or more of them.

@@ -867,10 +867,15 @@ module fas_tb;
   endfunction
 
   // Packets of 9 to 15 beats for one destination, so that each packet makes
-  // a frame that the next one's sop closes, with gap idle cycles after each
-  function automatic int_list_t push_stream(int port, int dest, int count, int gap, fas_tb_random random);
+  // a frame that the next one's sop closes, with gap idle cycles after each.
+  // With dropped_dest set, every second packet follows a two-beat packet for
+  // that destination whose len claims eight beats, right before its sop.
+  function automatic int_list_t push_stream(int port, int dest, int count, int gap, fas_tb_random random,
+                                            int dropped_dest = -1);
     int_list_t serials;
     for (int index = 0; index <= count; index++) begin
+      if (dropped_dest >= 0 && index % 2 == 1)
+        void'(host[port].push_packet(dropped_dest, 2, 7));
       serials.push_back(host[port].push_packet(dest, index == 0 || index == count ? 9 : random.range(9, 15)));
       host[port].push_idle(gap);
     end
@@ -1066,6 +1071,15 @@ module fas_tb;
     wait_credit('{220, 248}, 4, 4);
     foreach (CONTINUATIONS[row])
       continuation(row);
+
+    // The plane 2 streams again, with dropped packets. A two-beat packet
+    // whose len claims more is killed at its placement and writes no beat,
+    // so it leaves the write queues and the half after the last beat as they
+    // were, and the halves stay known.
+    foreach (host[port]) begin
+      serials[port] = push_stream(port, 232 + 4 * port, 24, 8, random, 252 + port);
+      check_stream(port, serials[port], 0, 1, 1);
+    end
   endtask
 
   // Odd and mixed packet lengths against the two buffer halves
@@ -1340,6 +1354,38 @@ module fas_tb;
         fail($sformatf("timeout lowered to 50 in cycle %0d: port %0d frame started in cycle %0d, expected %0d to %0d",
                        written, port, packet.sof_cycle, written + 8 + MIN_START, written + contexts + 35));
     end
+    queue_burst(1, 200);
+  endtask
+
+  // Twelve frames of one slice for destinations without credit, closed
+  // together by a zero timeout. Their head is refused again and again and
+  // waits in the retry register, so nothing leaves the scheduler's queue
+  // for the slice. The queue must still fill all its 8 entries, because
+  // ready stays high until 4 are held and the transfers already on their
+  // way still arrive. With the refused head that makes 9 descriptors in the
+  // scheduler, and the other 3 wait in the slice.
+  localparam int BURST_FRAMES = 12;
+  localparam int SCHEDULER_HOLDS = 9;
+
+  task automatic queue_burst(int port, int dest_base);
+    int unsigned backlog;
+    int unsigned expected;
+    reg_write(ADDR_TIMEOUT, 1023);
+    for (int index = 0; index < BURST_FRAMES; index++)
+      void'(host[port].push_packet(dest_base + index, 4));
+    wait_hosts_quiet(200);
+    wait_cycles(10);
+    reg_write(ADDR_TIMEOUT, 0);
+    wait_cycles(contexts + 40);
+    reg_read(ADDR_BACKLOG, backlog);
+    expected = (BURST_FRAMES - SCHEDULER_HOLDS) << (8 * port);
+    $display("queue burst: BACKLOG %h with %0d frames of slice %0d refused at the head", backlog,
+             BURST_FRAMES, port);
+    if (backlog != expected)
+      fail($sformatf("queue burst: BACKLOG reads %h, expected %h: the scheduler took fewer than %0d of slice %0d's descriptors",
+                     backlog, expected, SCHEDULER_HOLDS, port));
+    credit(span(dest_base, BURST_FRAMES), 64);
+    drain(1000);
   endtask
 
   // Packets that just fit or miss a frame, and malformed packets

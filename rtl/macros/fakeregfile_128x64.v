@@ -37,4 +37,22 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Clock pins
+  // The read and write ports are timed as one: both pins must rise at the
+  // same edges. An edge of wclk between rclk edges would move writes half a
+  // cycle against reads, which the data alone seldom shows.
+  realtime read_edge = 0.0;
+  realtime write_edge = 0.0;
+
+  always @(posedge rclk)
+    read_edge = $realtime;
+
+  always @(posedge wclk)
+    write_edge = $realtime;
+
+  always @(negedge rclk)
+    if ($realtime > 0.0)
+      one_clock: assert (write_edge == read_edge)
+        else $error("fakeregfile_128x64: wclk last rose at %0t, rclk at %0t", write_edge, read_edge);
+
 endmodule
