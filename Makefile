@@ -135,17 +135,28 @@ $(ECO_SPEF_SS) $(ECO_SPEF_FF) &: $(BUILD)/signoff/fas_top-route.sum
 	tail -1 $(BUILD)/signoff/fas_top-route.log
 	test -s $(ECO_SPEF_SS) && test -s $(ECO_SPEF_FF)
 
-# Sign-off of every level, one at a time, then the project's own checks on
-# the routed netlists. Every step runs, and the target fails at the end if
-# any step failed; build/signoff/summary.txt lists them.
-SIGNOFF_CHECKS = $(addprefix signoff-,$(LEVELS)) scan-shift-routed reset-sim flat-timing flat-clock targets \
+# Sign-off of every level, the partitions side by side and then the top,
+# which needs their verdicts, then the project's own checks on the routed
+# netlists. Every step runs, and the target fails at the end if any step
+# failed; build/signoff/summary.txt lists them.
+SIGNOFF_PARTITIONS = signoff-fas_slice signoff-fas_sched
+SIGNOFF_CHECKS = signoff-fas_top scan-shift-routed reset-sim flat-timing flat-clock targets \
 	latency-window clock-report handoff-check
 signoff: layout
 	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/summary.new
+	@for step in $(SIGNOFF_PARTITIONS); do \
+	  { if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.out 2>&1; then result=pass; else result=FAIL; fi; \
+	    echo "$$step $$result" > $(BUILD)/signoff/$$step.result; } & \
+	done; wait
+	@for step in $(SIGNOFF_PARTITIONS); do \
+	  cat $(BUILD)/signoff/$$step.out; cat $(BUILD)/signoff/$$step.result >> $(BUILD)/signoff/summary.new; \
+	done
 	@for step in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step; then echo "$$step pass"; else echo "$$step FAIL"; fi \
-	    >> $(BUILD)/signoff/summary.new; \
-	done; mv $(BUILD)/signoff/summary.new $(BUILD)/signoff/summary.txt
+	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
+	  echo "$$step $$result" >> $(BUILD)/signoff/summary.new; \
+	done
+	@mv $(BUILD)/signoff/summary.new $(BUILD)/signoff/summary.txt
 	@cat $(BUILD)/signoff/summary.txt
 	@! grep -q FAIL $(BUILD)/signoff/summary.txt
 
