@@ -135,27 +135,26 @@ $(ECO_SPEF_SS) $(ECO_SPEF_FF) &: $(BUILD)/signoff/fas_top-route.sum
 	tail -1 $(BUILD)/signoff/fas_top-route.log
 	test -s $(ECO_SPEF_SS) && test -s $(ECO_SPEF_FF)
 
-# Sign-off of every level, the partitions side by side and then the top,
-# which needs their verdicts, then the project's own checks on the routed
-# netlists. Every step runs, and the target fails at the end if any step
-# failed; build/signoff/summary.txt lists them.
+# Sign-off of every level and the project's own checks on the routed
+# netlists. The partitions' sign-off runs go side by side and the top's
+# follows, since it needs their verdicts; the checks that read no sign-off
+# report run beside them, and the two that do run last. Every step runs, and
+# the target fails at the end if any failed; build/signoff/summary.txt lists
+# them, one line a step.
 SIGNOFF_PARTITIONS = signoff-fas_slice signoff-fas_sched
-SIGNOFF_CHECKS = signoff-fas_top scan-shift-routed reset-sim flat-timing flat-clock targets \
-	latency-window clock-report handoff-check
+SIGNOFF_BESIDE = scan-shift-routed reset-sim flat-timing flat-clock latency-window handoff-check
+SIGNOFF_LAST = targets clock-report
+signoff_step = if $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).out 2>&1; then result=pass; else result=FAIL; fi; \
+	echo "$(1) $$result" > $(BUILD)/signoff/$(1).result
 signoff: layout
 	@mkdir -p $(BUILD)/signoff
-	@rm -f $(BUILD)/signoff/summary.new
-	@for step in $(SIGNOFF_PARTITIONS); do \
-	  { if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff/$$step.out 2>&1; then result=pass; else result=FAIL; fi; \
-	    echo "$$step $$result" > $(BUILD)/signoff/$$step.result; } & \
-	done; wait
-	@for step in $(SIGNOFF_PARTITIONS); do \
-	  cat $(BUILD)/signoff/$$step.out; cat $(BUILD)/signoff/$$step.result >> $(BUILD)/signoff/summary.new; \
-	done
-	@for step in $(SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
-	  echo "$$step $$result" >> $(BUILD)/signoff/summary.new; \
-	done
+	@rm -f $(BUILD)/signoff/*.result
+	@{ $(foreach step,$(SIGNOFF_BESIDE),$(call signoff_step,$(step));) } & \
+	{ $(foreach step,$(SIGNOFF_PARTITIONS),{ $(call signoff_step,$(step)); } &) wait; \
+	  $(call signoff_step,signoff-fas_top); }; wait
+	@$(foreach step,$(SIGNOFF_LAST),$(call signoff_step,$(step));)
+	@$(foreach step,$(SIGNOFF_PARTITIONS) signoff-fas_top $(SIGNOFF_BESIDE) $(SIGNOFF_LAST),\
+	  cat $(BUILD)/signoff/$(step).out; cat $(BUILD)/signoff/$(step).result >> $(BUILD)/signoff/summary.new;)
 	@mv $(BUILD)/signoff/summary.new $(BUILD)/signoff/summary.txt
 	@cat $(BUILD)/signoff/summary.txt
 	@! grep -q FAIL $(BUILD)/signoff/summary.txt
@@ -182,12 +181,11 @@ handoff: layout
 	cp $(BUILD)/fas_top/7_eco.gds $(HANDOFF)/fas_top.gds
 	cp $(BUILD)/fas_top/views/fas_top.lef $(HANDOFF)/fas_top.lef
 	for corner in ss ff tt; do cp $(BUILD)/fas_top/views/fas_top_$$corner.lib $(HANDOFF)/; done
-	for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/6_final.spef $(HANDOFF)/$$level.spef; \
-	done
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$(FINAL_$(level)).v $(HANDOFF)/$(level).v;)
+	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$(FINAL_$(level)).spef $(HANDOFF)/$(level).spef;)
 	cp flow/constraints/fas_top_func.sdc flow/constraints/fas_top_shift.sdc $(HANDOFF)/
-	cp flow/constraints/handoff/fas_top_*_*.sdc $(HANDOFF)/
+	cp flow/constraints/handoff/fas_top_*_*.sdc VERSION $(HANDOFF)/
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-check
