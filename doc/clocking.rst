@@ -11,9 +11,8 @@ partition only through its timing view, it balances every branch against
 the insertion that the view gives for the partition's own tree, so that every
 group of registers has the same mean arrival.
 
-The figures are those of the layouts at commit ecf7a6a: the top of run
-fas_top-08, the slice of route-08 and the scheduler of route-09, timed flat in
-flat-02 and signed off in signoff-01. Every table here is printed by
+The figures are those of the layouts of run signoff-02, the clean build
+with the top's hold ECO, timed flat in flat-03. Every table here is printed by
 ``scripts/clock_report.py``, and the line above each table names the section
 and the runs. The last section tells how to print them again for a new build.
 
@@ -37,7 +36,7 @@ and the register root, which is why only 64% of it is on M7. The pads are
 ``BUFx2`` cells that the balance step adds in front of a branch buffer (see
 below), and they stand beside it.
 
-Printed by ``scripts/clock_report.py --section trunk`` from fas_top-08, route-08 and route-09.
+Printed by ``scripts/clock_report.py --section trunk`` from signoff-02.
 
 Clock pin ``clk`` on M7 at (195.1, 0.0) um, split at (195.1, 191.4) um, pads: 3 on registers, 5 on u_sched.
 
@@ -46,22 +45,22 @@ Depth  Buffer                 Cell       At (x, y), um  Rule         Routed     
 =====  =====================  =========  =============  ===========  =================  ====================================================================
 0      clk                    -          pin            -            71 um, 100% on M7  clock_trunk_1
 1      clock_trunk_1          BUFx12f_L  195.1, 71.3    clock_trunk  61 um, 98% on M7   clock_trunk_0
-2      clock_trunk_0          BUFx12f_L  194.8, 131.2   clock_trunk  63 um, 96% on M7   clock_split
-3      clock_split            BUFx12f_L  195.1, 191.4   clock_trunk  340 um, 64% on M7  clock_north, clock_pad_registers_0, clock_pad_u_sched_3, clock_south
+2      clock_trunk_0          BUFx12f_L  194.8, 131.2   clock_trunk  63 um, 95% on M7   clock_split
+3      clock_split            BUFx12f_L  195.1, 191.4   clock_trunk  342 um, 64% on M7  clock_north, clock_pad_registers_0, clock_pad_u_sched_3, clock_south
 4      clock_north            BUFx12f_L  195.1, 284.6   clock_trunk  98 um, 96% on M7   clock_branch_u_slice2, clock_branch_u_slice3
-4      clock_pad_registers_0  BUFx2_L    314.7, 182.2   clock_trunk  0.1 um             clock_pad_registers_1
+4      clock_pad_registers_0  BUFx2_L    315.0, 182.0   clock_trunk  0.1 um             clock_pad_registers_1
 4      clock_pad_u_sched_3    BUFx2_L    238.9, 149.0   clock_trunk  0.1 um             clock_pad_u_sched_4
-4      clock_south            BUFx12f_L  195.5, 98.5    clock_trunk  98 um, 95% on M7   clock_branch_u_slice0, clock_branch_u_slice1
+4      clock_south            BUFx12f_L  195.1, 98.3    clock_trunk  98 um, 96% on M7   clock_branch_u_slice0, clock_branch_u_slice1
 5      clock_branch_u_slice0  BUFx12f_L  192.7, 51.6    clock_trunk  1.6 um             u_slice0/clk
 5      clock_branch_u_slice1  BUFx12f_L  192.7, 145.0   clock_trunk  1.9 um             u_slice1/clk
 5      clock_branch_u_slice2  BUFx12f_L  192.7, 237.9   clock_trunk  1.6 um             u_slice2/clk
 5      clock_branch_u_slice3  BUFx12f_L  192.7, 331.3   clock_trunk  1.8 um             u_slice3/clk
-5      clock_pad_registers_1  BUFx2_L    314.9, 182.2   clock_trunk  0.1 um             clock_pad_registers_2
+5      clock_pad_registers_1  BUFx2_L    315.3, 182.0   clock_trunk  0.1 um             clock_pad_registers_2
 5      clock_pad_u_sched_4    BUFx2_L    239.2, 149.0   clock_trunk  0.1 um             clock_pad_u_sched_5
-6      clock_pad_registers_2  BUFx2_L    315.3, 182.2   clock_trunk  0.8 um             clock_registers
+6      clock_pad_registers_2  BUFx2_L    315.5, 182.0   clock_trunk  0.8 um             clock_registers
 6      clock_pad_u_sched_5    BUFx2_L    239.5, 149.0   clock_trunk  1.2 um             clock_pad_u_sched_6
 7      clock_pad_u_sched_6    BUFx2_L    238.6, 149.3   clock_trunk  0.1 um             clock_pad_u_sched_7
-7      clock_registers        BUFx12f_L  314.9, 182.0   -            135 um, 80% on M7  2 buffers of the top's tree
+7      clock_registers        BUFx12f_L  315.1, 181.7   -            114 um, 98% on M7  2 buffers of the top's tree
 8      clock_pad_u_sched_7    BUFx2_L    238.9, 149.3   clock_trunk  0.1 um             clock_branch_u_sched
 9      clock_branch_u_sched   BUFx12f_L  239.2, 149.3   clock_trunk  1.9 um             u_sched/clk
 =====  =====================  =========  =============  ===========  =================  ====================================================================
@@ -82,15 +81,15 @@ target of 30 ps. Levels count the buffers and gates from the partition's pin,
 or from the register root for the top, to a flop. Fanout counts the flops on
 each leaf driver.
 
-Printed by ``scripts/clock_report.py --section trees`` from fas_top-08, route-08 and route-09.
+Printed by ``scripts/clock_report.py --section trees`` from signoff-02.
 
-==========================  =====  ======  =======  =================================================================  =====  ============  =====================
-Tree                        Flops  Levels  Buffers  By cell                                                            Gates  Leaf drivers  Fanout min, mean, max
-==========================  =====  ======  =======  =================================================================  =====  ============  =====================
-slice                       7491   7 to 8  370      BUFx6f 231, BUFx12f 100, BUFx8 34, BUFx4 5                         29     290           1, 25.8, 45
-scheduler                   3322   4       105      BUFx12f 103, BUFx8 1, BUFx6f 1                                     0      80            20, 41.5, 48
-top, below clock_registers  4141   4       166      BUFx10 108, BUFx8 17, BUFx12f 13, BUFx16f 12, 16 in 6 other sizes  0      145           6, 28.6, 36
-==========================  =====  ======  =======  =================================================================  =====  ============  =====================
+==========================  =====  ======  =======  ===============================================================  =====  ============  =====================
+Tree                        Flops  Levels  Buffers  By cell                                                          Gates  Leaf drivers  Fanout min, mean, max
+==========================  =====  ======  =======  ===============================================================  =====  ============  =====================
+slice                       7491   7 to 8  370      BUFx6f 231, BUFx12f 100, BUFx8 34, BUFx4 5                       29     290           1, 25.8, 45
+scheduler                   3322   4       105      BUFx12f 103, BUFx8 1, BUFx6f 1                                   0      80            20, 41.5, 48
+top, below clock_registers  4141   4       135      BUFx12f 97, BUFx6f 12, BUFx16f 11, BUFx24 7, 8 in 4 other sizes  0      112           3, 37.0, 48
+==========================  =====  ======  =======  ===============================================================  =====  ============  =====================
 
 The tree builder would give the SRAMs a tree of their own, which arrives well
 apart from the flops, so the flow takes their clock pins off the tree first.
@@ -101,7 +100,7 @@ the tree. A macro clock pin loads as much as some 40 flops, hence the
 separate buffer. The slice's four pins lie at the north end of the SRAM row,
 and the two-port macros of the scheduler have a read and a write clock each.
 
-Printed by ``scripts/clock_report.py --section srams`` from fas_top-08, route-08 and route-09.
+Printed by ``scripts/clock_report.py --section srams`` from signoff-02.
 
 =========  ====================================  ===========  ==========  =============  ============  ==================
 Level      SRAM clock pin                        Pin at, um   Own buffer  Buffer at, um  Buffer level  Fed from
@@ -134,57 +133,59 @@ partition's own clock pin. The row ``all`` holds the flat skew over every
 sink, which the specification limits to 100 ps, and the largest insertion,
 which it limits to 595 ps.
 
-Printed by ``scripts/clock_report.py --section insertion`` from flat-02.
+Printed by ``scripts/clock_report.py --section insertion`` from flat-03.
 
 ===========  =====  =======  ========  =======  ========  =================
 SS, group    Sinks  Min, ps  Mean, ps  Max, ps  Skew, ps  Below its pin, ps
 ===========  =====  =======  ========  =======  ========  =================
-u_slice0     7491   370      390       416      46        174 to 215
-u_slice1     7491   370      391       417      47        175 to 216
-u_slice2     7491   358      379       405      47        174 to 215
-u_slice3     7491   358      379       405      47        175 to 216
-u_sched      3322   382      395       414      32        119 to 141
-slice_srams  16     367      389       411      44        182 to 210
-sched_srams  10     394      405       416      22        130 to 144
-top          4141   391      408       424      33        -
-all          37453  358                424      65
+u_slice0     7491   370      389       419      49        174 to 218
+u_slice1     7491   370      389       419      49        175 to 218
+u_slice2     7491   357      376       406      49        174 to 218
+u_slice3     7491   357      377       406      49        175 to 218
+u_sched      3322   381      394       412      31        117 to 140
+slice_srams  16     365      387       407      42        183 to 207
+sched_srams  10     393      404       415      22        130 to 143
+top          4141   395      413       429      34        -
+all          37453  357                429      72
 ===========  =====  =======  ========  =======  ========  =================
 
 ===========  =====  =======  ========  =======  ========  =================
 TT, group    Sinks  Min, ps  Mean, ps  Max, ps  Skew, ps  Below its pin, ps
 ===========  =====  =======  ========  =======  ========  =================
-u_slice0     7491   284      299       321      37        137 to 170
-u_slice1     7491   284      300       322      38        137 to 170
-u_slice2     7491   273      288       310      37        137 to 170
-u_slice3     7491   273      288       310      37        137 to 170
-u_sched      3322   286      295       309      23        89 to 107
-slice_srams  16     279      298       318      39        143 to 166
-sched_srams  10     295      303       311      16        99 to 109
-top          4141   293      308       321      28        -
-all          37453  273                322      49
+u_slice0     7491   284      298       325      41        137 to 173
+u_slice1     7491   285      299       325      40        137 to 174
+u_slice2     7491   272      286       312      40        137 to 173
+u_slice3     7491   272      286       313      41        137 to 174
+u_sched      3322   285      295       308      23        88 to 105
+slice_srams  16     278      297       315      37        143 to 163
+sched_srams  10     295      303       311      16        98 to 108
+top          4141   298      313       328      30        -
+all          37453  272                328      56
 ===========  =====  =======  ========  =======  ========  =================
 
 ===========  =====  =======  ========  =======  ========  =================
 FF, group    Sinks  Min, ps  Mean, ps  Max, ps  Skew, ps  Below its pin, ps
 ===========  =====  =======  ========  =======  ========  =================
-u_slice0     7491   236      250       270      34        116 to 146
-u_slice1     7491   236      250       270      34        116 to 147
-u_slice2     7491   226      240       259      33        116 to 146
-u_slice3     7491   226      240       259      33        116 to 146
-u_sched      3322   231      238       250      19        73 to 87
-slice_srams  16     232      249       267      35        122 to 143
-sched_srams  10     239      245       252      13        81 to 89
-top          4141   238      251       264      26        -
-all          37453  226                270      44
+u_slice0     7491   237      249       274      37        116 to 150
+u_slice1     7491   237      249       274      37        116 to 150
+u_slice2     7491   225      238       262      37        116 to 150
+u_slice3     7491   225      238       263      38        116 to 150
+u_sched      3322   231      239       250      19        72 to 86
+slice_srams  16     232      248       264      32        122 to 140
+sched_srams  10     240      245       252      12        81 to 88
+top          4141   243      256       270      27        -
+all          37453  225                274      49
 ===========  =====  =======  ========  =======  ========  =================
 
-At SS the largest insertion is 424 ps and the flat skew 65 ps, which leaves
-171 ps and 35 ps to the limits. Most of the skew is the slices' own trees
-(42 ps below their pins). The rest comes from the group means, which lie
-between 379 and 408 ps. The top's balance, made at placement, had put every
-group within 13 ps at SS. After routing, ``u_slice2`` and ``u_slice3`` (on
-``clock_north``) arrive 11 ps earlier than ``u_slice0`` and ``u_slice1`` (on
-``clock_south``), and the top's own registers latest. The partitions' own
+At SS the largest insertion is 429 ps and the flat skew 72 ps, which leaves
+166 ps and 28 ps to the limits. Most of the skew is the slices' own trees
+(44 ps below their pins, over the first share of 30 ps; the specification's
+clocking section gives the slice tree 45 ps since run route-10). The rest
+comes from the group means, which lie between 376 and 413 ps. The top's
+balance, made at placement, had put every group within 13 ps at SS. After
+routing, ``u_slice2`` and ``u_slice3`` (on ``clock_north``) arrive 13 ps
+earlier than ``u_slice0`` and ``u_slice1`` (on ``clock_south``), and the
+top's own registers latest. The partitions' own
 trees are the same in every copy, so the difference lies in the top's
 routing of the two halves of the trunk.
 
@@ -201,18 +202,18 @@ sequential and that of the SRAM clock pins with the macros. The top's run
 counts each partition with the power of its own run, so the block's row adds
 four slices, the scheduler and the top's own cells.
 
-Printed by ``scripts/clock_report.py --section power`` from signoff-01.
+Printed by ``scripts/clock_report.py --section power`` from signoff-02.
 
 =========  ======  =================  =========  =========  ===========
 Level      Copies  Clock network, mW  Level, mW  SRAMs, mW  Clock share
 =========  ======  =================  =========  =========  ===========
-slice      4       2.01               35.3       25.9       5.7%
+slice      4       2.01               35.4       25.9       5.7%
 scheduler  1       1.60               40.0       33.5       4.0%
-top's own  1       2.15               15.6       0.0        13.8%
-block              11.79              196.9      137.2      6.0%
+top's own  1       2.16               16.1       0.0        13.4%
+block              11.79              197.7      137.1      6.0%
 =========  ======  =================  =========  =========  ===========
 
-Without the SRAMs the block draws 59.8 mW, of which the clock network takes 19.7%.
+Without the SRAMs the block draws 60.6 mW, of which the clock network takes 19.5%.
 
 The SRAM column is sign-off's macro group, which adds the specification's
 estimate for each macro to what its typical-only Liberty view gives, so it is
@@ -233,9 +234,9 @@ an ECO on its tree, the pads must be computed again:
 
 1. Build the partition's views again from its routed layout
    (``make -f tools/tools.mk views-fas_slice`` or ``views-fas_sched``).
-2. Run the top from the clock tree stage (``make final-fas_top``, then
-   ``make gds-fas_top views-fas_top``). Make reruns each stage whose inputs
-   changed. The views count among the inputs of the top's floorplan and
+2. Run ``make layout``, which reruns each stage of the top whose inputs
+   changed, the sign-off timing of the routed top and its hold ECO
+   included. The views count among the inputs of the top's floorplan and
    clock tree stages, and placement runs again only when the floorplan's DEF
    differs, which a new LEF (outline or pins) causes. The clock tree stage
    then builds the trunk and its pads afresh.
@@ -257,7 +258,7 @@ Printing the tables
 
 ``scripts/clock_report.py`` prints every table above. It runs three OpenROAD
 sessions on four threads with ``flow/common/clock_report.tcl``, one for each
-level's ``6_final.def`` and the kit's LEF (with the partitions' LEF for the
+level's final DEF (the top's ``7_eco.def``) and the kit's LEF (with the partitions' LEF for the
 top), and walks the clock net from the ``clk`` port through buffers and gates.
 It reads the DEF because the installed OpenROAD does not read the routed
 databases' newer schema. Insertion comes from ``build/flat/CORNER_func/clock.txt``
@@ -266,7 +267,7 @@ error when an input is missing or a line cannot be read, and when the trees in
 the layouts reach a different number of flops or SRAM pins than flat timing
 counts. With ``scripts/clock_report.mk`` included in the Makefile::
 
-    make clock-report CLOCK_LAYOUT_RUN="fas_top-09, route-10 and route-11" \
+    make clock-report CLOCK_LAYOUT_RUN=signoff-02 \
       CLOCK_FLAT_RUN=flat-03 CLOCK_SIGNOFF_RUN=signoff-02
 
 writes every table to ``build/clock_report/tables.rst``, and
