@@ -1,61 +1,126 @@
 FAS integration notes
 =====================
 
-The FAS is delivered as one hard block of 353.3 x 382.9 um (run fas_top-08),
-placed four times in the fabric chip. Each copy takes four 200G host ports on
-its west edge and drives eight 100G planes on its east edge, with one clock,
-one reset and a management slave on its south edge. The behaviour at every port is
-given in the interface specification. These notes cover what the chip around
-the block must provide and what it gets.
+The FAS is delivered as one hard block of 353.322 x 382.860 um, placed four
+times in the fabric chip. Each copy takes four 200G
+host ports on its west edge and drives eight 100G planes on its east edge,
+with one clock, one reset, scan and a management slave on its south edge.
+The behaviour at every port is given in the interface specification. These
+notes cover what the chip around the block must provide and what it gets.
+Figures come from the signed-off layouts of run signoff-02 unless another
+run is named.
 
-Ports and edges
----------------
+Four copies on the chip
+-----------------------
 
-================================  =====  =========  ===============================================
-Ports                             Edge   Direction  Neighbour
-================================  =====  =========  ===============================================
-``host0_*`` to ``host3_*``        west   in, out    MAC, one block away, port 0 at the south
-``plane0_*`` to ``plane7_*``      east   out        plane adapters at the die edge, plane 0 at the
-                                                    south
-``credit0_*`` to ``credit7_*``    east   in, out    the same adapters, each port beside its plane
-``ahb_*``                         south  in, out    management fabric, across the die
-``clk``, ``rst_n``                south  in         chip clock and reset, clock near the middle
-``scan_en``, ``scan_*``           south  in, out    chip scan controller
-================================  =====  =========  ===============================================
+The copies share nothing inside the block. Each needs its own neighbours,
+its own select on the management bus and its own reset if it is to be reset
+alone. The clock may be common, but each copy's ``clk`` pin must be fed so
+that its latency window (Clock, below) lines up with its neighbours.
+
+============================  =================  ===================
+Item                          One copy           Four copies
+============================  =================  ===================
+host ports (MAC)              4                  16
+plane and credit ports        8 of each          32 of each
+AHB-Lite slave (4 KB window)  1                  4
+scan chains                   4                  16
+area                          0.1353 mm²         0.5411 mm²
+power, TT, bench workload     197.7 mW           791 mW
+supply current, TT            282 mA             1.13 A
+============================  =================  ===================
+
+The power is sign-off's figure for the bench's workload (run signoff-02),
+with the SRAMs at the specification's estimates.
+
+Pins
+----
+
+The pins below are read from the block's abstract (``fas_top.lef`` of
+fas_top-08). Places are in um from the block's south-west corner, along the
+edge, and pins of one layer are at least two tracks apart.
+
+=====  =====  ===================  ==================================
+Edge   Pins   Layers               Smallest pitch between pins
+=====  =====  ===================  ==================================
+west   1,088  M4 (686), M6 (402)   0.096 um on M4, 0.128 um on M6
+east   2,736  M4 (1,589), M6       0.096 um on M4, 0.128 um on M6
+              (1,147)
+south  117    M5 (65), M7 (52)     0.096 um on M5, 0.128 um on M7
+north  none
+=====  =====  ===================  ==================================
+
+Pin shapes are 0.084 um deep on M4 and M5 and 0.069 um on M6 and M7. The
+chip's wires meet them at the block's edge.
+
+=======================================  =====  =================  ========================================
+Ports                                    Edge   Span, um           Neighbour
+=======================================  =====  =================  ========================================
+``host0_*`` (272 pins)                   west   8.2 to 67.4        MAC, one block away
+``host1_*``                              west   101.4 to 160.6     MAC
+``host2_*``                              west   222.2 to 281.4     MAC
+``host3_*``                              west   315.4 to 374.7     MAC
+``planeP_*`` (324), ``creditP_*`` (18)   east   band *P* of 47.9   plane adapter *P* at the die edge, the
+                                                from the south     credit port beside its plane
+``clk``                                  south  195.09 (M7)        chip clock
+``scan_*``, ``rst_n``                    south  197.1 to 215.1     chip scan controller and reset
+``ahb_*``                                south  217.1 to 351.3     management fabric, across the die
+=======================================  =====  =================  ========================================
 
 Every output is driven from a flip-flop, except ``scan_out`` in shift mode.
-``planeP_restart`` belongs to its plane's group and ``creditP_ready`` goes to
-the same adapter as the plane's data.
+The AHB address and write data bits that the map does not decode
+(``ahb_haddr[31:12]``, ``ahb_hwdata[31:10]``) and ``ahb_htrans[0]`` are
+pins that drive nothing.
 
 Clock
 -----
 
 ``clk`` is the only clock. It runs at 850 MHz (1176 ps) in functional mode
 and at up to 100 MHz in scan shift. There is no asynchronous domain and no
-clock output.
+clock output. Inside the block a trunk on M7 carries it to the partitions and
+the top's own registers, as the clock distribution report describes.
 
-The port budgets below count from the mean arrival of ``clk`` at the block's
-port registers, not from the ``clk`` pin. The chip must therefore deliver the
+The port budgets below count from the mean arrival of ``clk`` at the top's
+own registers, not from the ``clk`` pin. The chip must therefore deliver the
 clock of every neighbouring register so that it arrives at the same time as
-the block's own port registers, within the tolerance below. Any difference
-comes straight out of the budget on that side.
+that mean, within the tolerance below. Any difference comes straight out of
+the budget on that side.
 
-=================  ==================================  ===========================
-Corner             Mean latency, ``clk`` pin to the    Every register and SRAM
-                   top's port registers                clock pin
-=================  ==================================  ===========================
-SS, 0.63 V, 100 C  408 ps                              358 to 424 ps
-TT, 0.7 V, 25 C    308 ps                              273 to 322 ps
-FF, 0.77 V, 0 C    251 ps                              226 to 270 ps
-=================  ==================================  ===========================
+=================  ==========================  ===========================  ================
+Corner             Mean latency, ``clk`` pin   Every register and SRAM      Insertion limit
+                   to the top's registers      clock pin
+=================  ==========================  ===========================  ================
+SS, 0.63 V, 100 C  413 ps                      357 to 429 ps                595 ps
+TT, 0.7 V, 25 C    313 ps                      272 to 328 ps
+FF, 0.77 V, 0 C    256 ps                      225 to 274 ps
+=================  ==========================  ===========================  ================
 
-The latencies are read from the routed layout, flat through both levels
-with extracted parasitics and without derates (run flat-02). The top's own
-registers lie within 17 ps of the mean at SS. The host ports' registers sit
-inside the slices and arrive up to 50 ps before it, which the slices' timing
-views carry into the top's sign-off. The tolerance that the chip must keep
-between the mean latency above and its own registers next to the block is
-±30 ps at every corner. The insertion limit is 595 ps at the slow corner.
+A neighbour's clock may arrive up to 12 ps before and 51 ps after the mean
+latency above, at every corner.
+
+The latencies are read flat through both levels from the routed layout,
+with extracted parasitics and without derates (run flat-03). The top's own
+registers lie within 18 ps of the mean at SS. The host ports' registers sit
+inside the slices and arrive up to 56 ps before it, which the slices' timing
+views carry into the top's sign-off. The insertion limit applies to the
+block alone, from its ``clk`` pin.
+
+The tolerance comes from the latency windows of run latency-02, which move
+the clock of each group of registers until a path fails. A neighbour whose
+clock comes early takes the time from the hold margin of the block's input
+registers, because every input's minimum budget is 0. The host inputs set
+the early side at 12 ps (``host1_data[188]`` at FF), and the plane outputs
+the late side at 51 ps (``plane5_data[251]`` at FF). By interface:
+
+==========  ======  ======
+Ports       Early   Late
+==========  ======  ======
+host        12 ps   88 ps
+plane       251 ps  51 ps
+credit      14 ps   55 ps
+AHB         16 ps   69 ps
+scan        34 ps   182 ps
+==========  ======  ======
 
 Port budgets
 ------------
@@ -145,6 +210,34 @@ registers at their reset values. Other slaves on a shared bus are not
 affected as long as the bus only looks at the selected slave's
 ``hreadyout``.
 
+Registers
+---------
+
+The slave decodes ``ahb_haddr[11:0]`` in the 4 KB window that the chip's
+decoder selects with ``ahb_hsel``. Only 32-bit word transfers are legal.
+Writes have no wait state and reads one. The interface specification gives
+the fields, the reset values and the responses (section Management slave
+(AHB-Lite)).
+
+============  =================  ====  ==========================================
+Offset        Register           Type  Contents
+============  =================  ====  ==========================================
+0x000         ``ID``             RO    0x46415301
+0x004         ``CONFIG``         RO    contexts, slices and planes
+0x010         ``TIMEOUT``        RW    frame timeout in cycles, reset 64
+0x020 + 4P    ``WEIGHT[P]``      RW    weight of plane *P*, reset 0
+0x080 + 4N    ``PACKETS[N]``     RO    packets accepted on host port *N*
+0x090 + 4N    ``ERRORS[N]``      RO    packets dropped on host port *N*
+0x0A0 + 4N    ``FRAMES[N]``      RO    frames closed in slice *N*
+0x0B0         ``DECISIONS``      RO    decisions made
+0x0B4         ``REFUSALS``       RO    heads refused
+0x0B8         ``BACKLOG``        RO    descriptors waiting, a byte per slice
+============  =================  ====  ==========================================
+
+Unlisted offsets below 0x100 read as zero, and offsets from 0x100 up get an
+ERROR response. Every register returns to its reset value when the block is
+reset, so software must write ``TIMEOUT`` and the weights again after it.
+
 Credit rules for adapters
 -------------------------
 
@@ -168,32 +261,75 @@ Credit rules for adapters
 Scan
 ----
 
-The block has four scan chains. Chain *i* runs from ``scan_in[i]`` through
-the four slices, the scheduler and the top's own registers to
-``scan_out[i]``. With ``scan_en`` at 1 the chains shift at up to 100 MHz on
-``clk``. Clock gates inside the block are enabled while ``scan_en`` is high.
-The routed chains hold 9,353 to 9,359 flops, and a pattern shifts through
-each of them in the routed netlists (run sims-03). The kit's scan flop has only an inverted output, so a bit is inverted
-at every flop of a chain.
+The block has four scan chains, shifted on ``clk`` with ``scan_en`` at 1 at
+up to 100 MHz. Chain *i* runs from ``scan_in[i]`` through chain *i* of
+``u_slice0`` to ``u_slice3``, then of ``u_sched``, then through the top's own
+registers to ``scan_out[i]``. Clock gates inside the block are enabled while
+``scan_en`` is high. In functional mode ``scan_en`` must be held at 0.
 
-Power
------
+=====  ==============  ===============  ============  ========  ======
+Chain  Each slice      Scheduler        Top's own     Total     Ports
+=====  ==============  ===============  ============  ========  ======
+0      1,873           831              1,036         9,359     ``scan_in[0]``, ``scan_out[0]``
+1      1,873           830              1,035         9,357     ``scan_in[1]``, ``scan_out[1]``
+2      1,873           831              1,035         9,358     ``scan_in[2]``, ``scan_out[2]``
+3      1,872           830              1,035         9,353     ``scan_in[3]``, ``scan_out[3]``
+=====  ==============  ===============  ============  ========  ======
 
-The block has one supply, ``VDD`` and ``VSS``. Its grid is on M8 and M9, and
-it expects to be fed on M9 through via patches the size of a 16 um pad on a
-50 um pitch, about 7 by 8 for each net, with the ``VSS`` patches half a pitch
-from the ``VDD`` ones. The static IR-drop limit of
-3% per rail is measured from those patches and split as 2.5% in the top
-level and 0.5% in each partition, which is 21 mV at the typical 0.7 V. Drop
-in the chip's grid above the patches is not part of that share.
+The counts are those that the layout flow reports when it stitches each
+level's chains (partitions-04 for the slice, partitions-02 for the
+scheduler, fas_top-06 for the top), and a pattern shifts through each whole
+chain in the routed netlists (run sims-03). Flat in mode ``shift`` the block
+has +1.096 ns of setup at SS and +0.0115 ns of hold at FF (flat-03). The
+kit's scan flop has only an inverted output, so a bit is inverted at every
+flop of a chain, and a bit reaches ``scan_out[i]`` inverted when the chain's
+length is odd (chains 0, 1 and 3).
 
-The SRAM power is 4 mW per ``fakeram_256x128`` and 2 mW per two-port macro,
-74 mW in all, which are the specification's estimates. At the bench's
-workload and the typical corner, sign-off puts the block at 196.9 mW, of which each slice
-takes 35.3 mW and the scheduler 40.0 mW (run signoff-01). The static drop
-reads 1.94% on ``VDD`` and 1.59% on ``VSS`` in the top, and at most 0.47%
-inside a partition, 2.41% for the worst rail of both levels added
-(targets-02).
+Power and supply pins
+---------------------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V typical. Its own
+grid runs up to M8, and its supply pins are straps on M9, the kit's top
+metal, across the whole core height (1.071 to 381.789 um). The abstract
+obstructs M8 and M9 over the whole block, so the chip's M8 and M9 grid stops
+at the block's outline and feeds the block from above, through a bump or via
+patch on each bundle below.
+
+====  =======================  =====================================  ===============================
+Net   Pins on M9               Bundle centres, um from the west edge  Current, TT workload
+====  =======================  =====================================  ===============================
+VDD   28 straps of 1.6 um, in  26.08 + 50 k, k = 0 to 6               281.3 mA, 40 mA a bundle on
+      7 bundles of 4 on a                                             average, 109 mA at most
+      4.8 um step (16 um)
+VSS   24 straps, in 6          51.08 + 50 k, k = 0 to 5               281.3 mA, 47 mA a bundle on
+      bundles of 4                                                    average, 198 mA at most
+====  =======================  =====================================  ===============================
+
+The bundles stand for the chip's bumps: a 16 um patch on a 50 um pitch,
+with ``VSS`` half a pitch from ``VDD``. Along the core height that is 7 or 8
+patches a bundle, 56 for ``VDD`` and 48 for ``VSS``, and some 5 to 6 mA a
+patch on average. The chip must feed every bundle along its length. A copy
+mirrored about its vertical axis has its ``VDD`` centres at 27.24 + 50 k um
+and its ``VSS`` centres at 52.24 + 50 k um from its new west edge, so the
+chip's bump columns must follow each copy's orientation.
+
+The bundle currents come from sign-off's IR analysis (signoff-01), summed
+over the vias from M8 to each bundle, with every M9 strap as an ideal
+supply. That analysis takes each partition's current at the middle of its
+supply pins, which puts most of the four slices' current on the bundles
+nearest the slices' middle, x = 99.3 um: 198 mA on the ``VSS`` bundle at
+101.08 um and 109 and 93 mA on the ``VDD`` bundles on either side. In
+silicon the slices draw over their whole area, so the real currents spread
+over more bundles. Until the chip's own analysis spreads them, a patch should
+be rated for the largest figure, 198 mA over 8 patches, or 25 mA a patch.
+
+The static IR-drop limit of 3% per rail is measured from the bundles and
+split as 2.5% in the top and 0.5% in each partition, which is 21 mV in all
+at 0.7 V. Sign-off reads 1.947% on ``VDD`` and 1.586% on ``VSS`` in the top
+and at most 0.468% inside a partition, 2.415% for the worst rail of both levels
+added (signoff-02). Drop in the chip's grid above the bundles is not part of
+that share. Of the 197.7 mW, the 21 SRAMs take 137.1 mW by sign-off's
+macro figures, which include the specification's estimates.
 
 Hand-off views
 --------------
@@ -215,12 +351,51 @@ File                           Contents
                                timing with ``read_spef -path`` on each partition
                                instance. ASAP7 has one set of extraction rules,
                                so one file serves every corner.
-``fas_top_{func,shift}.sdc``   constraints of the functional and shift modes
+``fas_top_{func,shift}.sdc``   constraints of the functional and shift modes,
+                               as signed off
+``fas_top_{func,shift}_``      stand-alone constraints of each mode and corner
+``{ss,tt,ff}.sdc``
+``VERSION``                    the release number
 =============================  ===================================================
 
-The constraints take their port reference from a helper that the sign-off
-installation provides (``at_mean_arrival``). Without it, the port delays
-count from the latencies in the clock section above. The Liberty views time
-the SRAMs through the kit's typical-only models with a 10% derate, so their
-SRAM arcs are estimates. The register files have no layout in the kit, so
-they stay empty cells in the GDS.
+The signed-off constraints take their port reference from a procedure of
+the sign-off installation (``at_mean_arrival``), which picks the top's
+register nearest the mean clock arrival. The stand-alone files state the
+same reference as a virtual clock (``fclk_ports``, ``sclk_ports``) with the
+measured early and late source latency at their corner, and every port delay
+as a number, so they need nothing beyond the files. Timed on the routed
+block, every port's setup and hold slack under them equals sign-off's within
+0.002 ps (run handoff-02). To match sign-off, their output delays take off a
+reconvergence credit of 15 to 58 ps (SS) that sign-off gives outputs whose
+launch register shares part of the tree with the reference. A neighbour on
+the chip's own tree earns no such credit; without it the outputs still meet
+(run handoff-01).
+
+``make handoff`` also checks the views as the chip's team will read them: it
+times the block's LEF and Liberty at SS and FF inside a wrapper with a
+register on every port, clocked at the latencies above, and finds every
+port's budget within 20 ps, and it checks that every LEF pin lies on the
+edge and layers given above (run handoff-02). The Liberty views time the
+SRAMs through the kit's typical-only models with a 10% derate, so their SRAM
+arcs are estimates. The register files have no layout in the kit, so they
+stay empty cells in the GDS.
+
+Known limits and open items
+---------------------------
+
+=========================================  ===================================  ==========
+Item                                       Figure                               Run
+=========================================  ===================================  ==========
+clock tolerance to neighbours              12 ps early, 51 ps late              latency-02
+hold at FF, flat                           +11.5 ps, a scan path inside the     flat-03
+                                           slices; closure margin 10 ps
+setup at SS, flat                          +26 ps, inside the scheduler         flat-03
+IR drop, worst rail of both levels added   2.415% of 3%                         signoff-02
+supply current on one bundle               198 mA (``VSS``, x = 101.08 um)      signoff-01
+SRAM timing and power                      typical-only views, 10% derate,      signoff-02
+                                           power at the specification's
+                                           estimates
+register files in the GDS                  empty cells, the kit has no layout
+crosstalk                                  not in flat timing or sign-off
+``ahb_hreadyout`` in the block's reset     low, unlike AHB-Lite's rule
+=========================================  ===================================  ==========

@@ -629,14 +629,15 @@ ports, not from the clock pin (R16). The integration notes publish that
 latency for each corner, with its tolerance, as a requirement on neighbouring
 clocks.
 
-As built (run fas_top-08), the trunk has two BUFx12f stages to the split,
+As built (run signoff-02), the trunk has two BUFx12f stages to the split,
 and the branches were padded with eight BUFx2 cells in all, after which
 every group's mean arrival, the partition's own insertion counted from its
-timing view, lies within 13 ps of the others at SS and 9 ps at FF. Measured flat through both levels (run
-flat-02), the insertion at SS is 358 to 424 ps and the flat skew 65 ps (44 ps
-at FF). The slice's own tree takes 174 to 216 ps below its pin, over its
-first share of 200 ps, and the top's part stays well inside its share, so
-the whole meets the limits with 171 ps and 35 ps to spare.
+timing view, lies within 14 ps of the others at SS and 11 ps at FF. Measured flat through
+both levels (run flat-03), the insertion at SS is 357 to 429 ps and the flat
+skew 72 ps (49 ps at FF). The slice's own tree takes 174 to 218 ps below its
+pin, inside its share of 240 and 45 ps, and the top's part stays well
+inside its share, so the whole meets the limits with 166 ps and 28 ps to
+spare.
 
 Hold closure
 ------------
@@ -808,21 +809,23 @@ die         353.322 x 382.860   135,272        fas_top-08
 Results
 ~~~~~~~
 
-Every level is routed to GDS with no router or deck violation, and timed
-extracted at SS and FF. The sign-off command ran whole on every level, in
-both modes, and gave SIGNOFF PASS at each (run signoff-01).
+Every level is routed to GDS with no router or deck violation and timed
+extracted at SS, TT and FF. One ``make signoff`` from a clean checkout built
+every level, the top's hold ECO included, and ran the sign-off command on
+each in both modes (run signoff-02).
 
-==========  ===========  ===========  ==========  =====  ================  ========
-Level       Setup, SS    Hold, worst  Hold area   SLVT   IR drop, VDD/VSS  Verdict
-==========  ===========  ===========  ==========  =====  ================  ========
-slice       +0.082 ns    +0.007 ns    4.5%        1.6%   0.245/0.246%      PASS
-scheduler   +0.033 ns    +0.011 ns    4.9%        3.7%   0.468/0.410%      PASS
-top         +0.099 ns    +0.006 ns    5.5%        0%     1.943/1.586%      PASS
-==========  ===========  ===========  ==========  =====  ================  ========
+==========  ===========  ==========  ==========  =====  ================  ========
+Level       Setup, SS    Hold, FF    Hold area   SLVT   IR drop, VDD/VSS  Verdict
+==========  ===========  ==========  ==========  =====  ================  ========
+slice       +0.058 ns    +0.013 ns   6.8%        1.6%   0.318/0.312%      PASS
+scheduler   +0.035 ns    +0.015 ns   5.2%        3.7%   0.468/0.410%      PASS
+top         +0.089 ns    +0.012 ns   4.1%        0%     1.947/1.586%      PASS
+==========  ===========  ==========  ==========  =====  ================  ========
 
-Flat through both levels with every partition's SPEF (run flat-02), setup
-has +0.024 ns at SS and hold +0.002 ns at FF, the insertion is 358 to
-424 ps at SS and the flat skew 65 ps. The SRAM arcs rest on typical-only
+Flat through both levels with every partition's SPEF (run flat-03), setup
+has +0.026 ns at SS, and hold +0.038 ns at SS and +0.0115 ns at FF in both
+modes, which meets the closure margin of 10 ps. The insertion is 357 to
+429 ps at SS and the flat skew 72 ps. The SRAM arcs rest on typical-only
 views with a 10% derate, so every figure through an SRAM is an estimate.
 
 References

@@ -4,50 +4,50 @@ fas_sched,bench_decisions_per_cycle,1
 fas_sched,bench_host_beats_per_cycle,3.676
 fas_sched,bench_window_end_ns,5159.1
 fas_sched,bench_window_start_ns,2793
-fas_sched,cell_area_um2,2763.22
+fas_sched,cell_area_um2,2774.49
 fas_sched,core_area_um2,6413.12
 fas_sched,die_area_um2,6763.73
 fas_sched,excepted_endpoints,0
 fas_sched,exceptions,2
-fas_sched,hold_slack_ns,0.0105
+fas_sched,hold_slack_ns,0.015049
 fas_sched,period_ns,1.176
-fas_sched,power_mw,39.9907
-fas_sched,setup_slack_ns,0.033077
+fas_sched,power_mw,39.9947
+fas_sched,setup_slack_ns,0.035001
 fas_sched,synth_cells,15586
 fas_sched,timed_endpoints,15022
-fas_sched,wire_length_um,101507
+fas_sched,wire_length_um,101457
 fas_slice,bench_cycles,4834
 fas_slice,bench_decisions_per_cycle,1
 fas_slice,bench_host_beats_per_cycle,3.676
 fas_slice,bench_window_end_ns,5159.1
 fas_slice,bench_window_start_ns,2793
-fas_slice,cell_area_um2,4397.12
+fas_slice,cell_area_um2,4496.54
 fas_slice,core_area_um2,16146.2
 fas_slice,die_area_um2,16737.2
 fas_slice,excepted_endpoints,0
 fas_slice,exceptions,2
-fas_slice,hold_slack_ns,0.007246
+fas_slice,hold_slack_ns,0.01279
 fas_slice,period_ns,1.176
-fas_slice,power_mw,35.3283
-fas_slice,setup_slack_ns,0.081618
+fas_slice,power_mw,35.397
+fas_slice,setup_slack_ns,0.057532
 fas_slice,synth_cells,20120
 fas_slice,timed_endpoints,31812
-fas_slice,wire_length_um,227356
+fas_slice,wire_length_um,227513
 fas_top,bench_cycles,4834
 fas_top,bench_decisions_per_cycle,1
 fas_top,bench_host_beats_per_cycle,3.676
 fas_top,bench_window_end_ns,5159.1
 fas_top,bench_window_start_ns,2793
-fas_top,cell_area_um2,4000.37
+fas_top,cell_area_um2,4382.63
 fas_top,core_area_um2,133687
 fas_top,die_area_um2,135273
 fas_top,excepted_endpoints,4
 fas_top,exceptions,6
-fas_top,hold_slack_ns,0.006501
+fas_top,hold_slack_ns,0.012362
 fas_top,max_delays_ns,1.176
 fas_top,period_ns,1.176
-fas_top,power_mw,196.933
-fas_top,setup_slack_ns,0.099157
-fas_top,synth_cells,16484
+fas_top,power_mw,197.722
+fas_top,setup_slack_ns,0.088959
+fas_top,synth_cells,16473
 fas_top,timed_endpoints,24970
-fas_top,wire_length_um,790761
+fas_top,wire_length_um,796429

@@ -50,7 +50,7 @@ route-08        fas_slice   GDS, extracted,          +0.075   0       +0.009 FF 
                             electrical passed
 flat-01         all         flat timing, placed top  -1.649   -12519  -1.567      n/a       n/a       no trunk, top not routed
 route-09        fas_sched   GDS, extracted, IR       +0.024   0       +0.011 FF   0 (8)†    0         die 82.1 x 82.4 um,
-                            drop from 1.08% to 0.47%                                                  hold buffers 4.9%
+                            drop 1.08% to 0.47%                                                       hold buffers 4.9%
 fas_top-07      fas_top     detailed route, stopped  +0.015   0       +0.011 FF   0 (21)†   8         51,860 cells after
                                                                                                       global-route repair
 fas_top-08      fas_top     GDS, extracted           +0.112   0       +0.004 FF   0 (23)†   0         die 353.3 x 382.9 um,
@@ -64,6 +64,28 @@ targets-01      all         design target checks,    n/a      n/a     n/a       
 signoff-01      all         whole sign-off, PASS     +0.033   0       +0.006      n/a       0         three levels, 29 checks
                             at every level                                                            at the top
 targets-02      all         design target checks     n/a      n/a     n/a         n/a       n/a       as signoff-01
+route-10        fas_slice   clock tree attempts,     +0.074   0       +0.011 FF   n/a       0         skew 29.6 to 44.9 ps below
+                            from route-08's place                                                     the pin; share raised
+flow-02         fas_sched,  shared procedures,       n/a      n/a     n/a         n/a       n/a       byte-identical results
+                fas_top     stages rerun
+cases-01        all         bad inputs of our        n/a      n/a     n/a         n/a       n/a       as signoff-01
+                            checks
+mutants-01      all         better tests for         n/a      n/a     n/a         n/a       n/a       scheduler 27 and 20,
+                            survivors, two proofs                                                     top 29 and 17 caught
+handoff-01      fas_top     stand-alone SDC and      n/a      n/a     n/a         n/a       n/a       as fas_top-08
+                            view checks
+latency-01      all         latency windows          n/a      n/a     n/a         n/a       n/a       as flat-02
+die-01          fas_top     die cost measured        n/a      n/a     n/a         n/a       n/a       top's cells 6.6% of
+                                                                                                      its own area
+signoff-02      all         clean build, ECO,        +0.035   0       +0.012 FF   0         0         die 353.3 x 382.9 um,
+                            sign-off of every level                                                   top hold cells 4.1%
+eco-01          fas_top     hold ECO, 416 cells      +0.089   0       +0.012 FF   0         0         as signoff-02
+flat-03         all         flat timing, closed      +0.026   0       +0.0115 FF  n/a       n/a       skew 72 ps, insertion
+                                                                                                      429 ps at SS
+latency-02      all         latency windows,         n/a      n/a     n/a         n/a       n/a       as signoff-02
+                            closed design
+handoff-02      fas_top     hand-off SDC of 7_eco,   n/a      n/a     n/a         n/a       n/a       as signoff-02
+                            view fault fixed
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.
