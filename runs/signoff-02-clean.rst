@@ -109,4 +109,5 @@ Next work
 
 The release build (signoff-03) runs the same command with ``--release`` on
 the commit that holds this run's record, the regenerated hand-off
-constraints and the fixed views, and must pass the hand-off checks too.
+constraints and the fixed views, and must pass the hand-off checks too. It
+did (signoff-03).

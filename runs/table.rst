@@ -86,6 +86,8 @@ latency-02      all         latency windows,         n/a      n/a     n/a       
                             closed design
 handoff-02      fas_top     hand-off SDC of 7_eco,   n/a      n/a     n/a         n/a       n/a       as signoff-02
                             view fault fixed
+signoff-03      all         release 1.0, PASS at     +0.035   0       +0.012 FF   0         0         as signoff-02
+                            every level and scripts
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.

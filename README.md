@@ -15,18 +15,19 @@ The routed top after its hold ECO (run signoff-02), 353.3 x 382.9 um, with
 its clock trunk and tree drawn. `runs/LEVEL-placement.png` colours every
 level's cells by unit, and `runs/LEVEL-clock.png` draws its clock tree.
 
-**Status: signed off by one clean `make signoff` (run signoff-02), release
-1.0 building.** The RTL is frozen. One `make signoff` from a clean checkout
-of commit add5513 built every level with the top's hold ECO and gave SIGNOFF
-PASS at the slice, the scheduler and the top. Our own scripts passed but for
-the hand-off check, whose constraints and views were mended after it (run
-handoff-02). The release build of 1.0 (`--release`) is running on commit
-f51cfa0.
+**Status: signed off; release 1.0 is commit f51cfa0, tagged `v1.0`.** The
+RTL is frozen. One `make signoff --release` build from a clean checkout of
+f51cfa0 gave SIGNOFF PASS at the slice, the scheduler and the top, and every
+one of our own scripts passed (run signoff-03). The first clean build,
+signoff-02 on add5513, recorded the figures, and the release build gave its
+layouts again byte for byte. `doc/release_notes.rst` has what 1.0 holds and
+its known weaknesses.
 
 ## Targets
 
-Figures come from the clean build of commit add5513 (run signoff-02)
-unless another run is named; records are in `runs/`, bench runs by their
+Figures come from the clean build of commit add5513 (run signoff-02), which
+the release build of f51cfa0 (signoff-03) gave again, unless another run is
+named; records are in `runs/`, bench runs by their
 `+test=` name.
 
 | Target | Limit | Measured | Run |
@@ -49,7 +50,7 @@ unless another run is named; records are in `runs/`, bench runs by their
 | Outline fixed at RTL freeze | die 135,300 um², slice 16,740, scheduler 6,770 | 135,273, 16,737 and 6,764 um² | signoff-02 |
 | Routed DRC (the router's checker and the kit's deck) | no violation | 0 at every level | signoff-02 |
 | Line and branch coverage of the bench | at least 90% | 100% and 100% at every level, with listed exclusions | signoff-02 |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 30 and 20; scheduler 26 and 19; top 29 and 16 (27 and 20, 29 and 17 with the tests of mutants-01) | signoff-02, mutants-01 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 30 and 20; scheduler 27 and 20; top 29 and 17 | signoff-03 |
 | Scan chains flushed, routed netlists | every chain | 4 per level, the top's 9,353 to 9,359 flops long through all five partitions | signoff-02 |
 | Control outputs known after reset, four-state | every level | pass | signoff-02 |
 | Cells | about 113,000 | 112,514 from synthesis, buffers and ties aside (slice 20,115, scheduler 15,581, top 16,473); 156,946 routed | signoff-02 |
@@ -68,7 +69,7 @@ checks of insertion, skew, hold-buffer area, SLVT share, channels and the IR
 drop of both levels added, each seen failing on its bad input in
 `tests/cases/`; the hand-off views with stand-alone constraints and their
 checks (`make handoff`); the clock distribution report and the integration
-notes.
+notes; release 1.0 with its release notes.
 
 Open and weak, each with its figure in `runs/`:
 
@@ -112,8 +113,8 @@ Open and weak, each with its figure in `runs/`:
 made: layout results repeat exactly at a fixed `THREADS`. Add
 `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
 `SIGNOFF_ARGS=--release` for a release. From an empty build folder it took
-172 minutes on a loaded machine (signoff-02), most of it in the top's
-deck checks.
+172 minutes on a loaded machine (signoff-02) and 121 minutes for the
+release (signoff-03), most of it in the top's deck checks.
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and the team's synthesis, layout, simulation and equivalence
