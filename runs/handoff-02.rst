@@ -1,5 +1,5 @@
 handoff-02: hand-off constraints and views of the ECO'd top
-============================================================
+===========================================================
 
 The top's final layout is now ``7_eco``, the routed top after its hold ECO,
 and the stand-alone constraints were written again from it with

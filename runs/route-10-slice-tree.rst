@@ -1,5 +1,5 @@
 route-10: the slice's clock tree against its share
-===================================================
+==================================================
 
 The specification gave each partition's tree 200 ps of insertion and 30 ps of
 skew at SS. The routed slice of route-08 took 183 to 225 ps below its clock
