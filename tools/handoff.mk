@@ -12,9 +12,10 @@ HANDOFF_RUN ?= handoff-01
 HANDOFF_TOP_RUN ?= fas_top-08
 HANDOFF_SESSIONS ?= func_ss func_tt func_ff shift_ss shift_tt shift_ff
 HANDOFF_VIEW_CORNERS ?= ss ff
-HANDOFF_LEF ?= $(TOP_RESULTS)/views/fas_top.lef
-# The routed top that the views come from
+# The routed top that the views come from: the released 1.0 top by default
+HANDOFF_RESULTS ?= $(TOP_RESULTS)
 HANDOFF_STAGE ?= $(or $(TOP_FINAL),6_final)
+HANDOFF_LEF ?= $(HANDOFF_RESULTS)/views/fas_top.lef
 
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
@@ -23,7 +24,7 @@ handoff_corner = $(word 2,$(subst _, ,$(1)))
 define handoff_timing
 	@mkdir -p $(3)
 	@echo "handoff: laypnr $(1) $(notdir $(2))"
-	@cd $(3) && HANDOFF_OUT=$(3) HANDOFF_DB=$(TOP_RESULTS)/$(HANDOFF_STAGE).odb HANDOFF_SPEF=$(TOP_RESULTS)/$(HANDOFF_STAGE).spef \
+	@cd $(3) && HANDOFF_OUT=$(3) HANDOFF_DB=$(HANDOFF_RESULTS)/$(HANDOFF_STAGE).odb HANDOFF_SPEF=$(HANDOFF_RESULTS)/$(HANDOFF_STAGE).spef \
 	  HANDOFF_LIBS="$(TOP_VIEW_LIBS_$(call handoff_corner,$(1)))" HANDOFF_SDC=$(2) \
 	  laypnr -threads $(THREADS) -exit $(FLOW_DIR)/common/handoff_timing.tcl > $(3)/timing.log 2>&1 \
 	  || { tail -20 $(3)/timing.log; exit 1; }
@@ -42,7 +43,7 @@ $(addprefix handoff-standalone-,$(HANDOFF_SESSIONS)): handoff-standalone-%:
 handoff-sdc: $(addprefix handoff-signoff-,$(HANDOFF_SESSIONS))
 	python3 $(FAS_ROOT)/scripts/handoff_sdc.py --constraints $(FLOW_DIR)/constraints \
 	  --sessions $(HANDOFF_CHECK_DIR)/signoff --run $(HANDOFF_RUN) --out $(HANDOFF_SDC_DIR) \
-	  --source "build/fas_top/$(HANDOFF_STAGE).odb and .spef of run $(HANDOFF_TOP_RUN)"
+	  --source "$(patsubst $(FAS_ROOT)/%,%,$(HANDOFF_RESULTS))/$(HANDOFF_STAGE).odb and .spef of run $(HANDOFF_TOP_RUN)"
 
 # Port slacks of the routed top, sign-off constraints against stand-alone ones
 handoff-sdc-check: $(addprefix handoff-signoff-,$(HANDOFF_SESSIONS)) $(addprefix handoff-standalone-,$(HANDOFF_SESSIONS))
@@ -63,7 +64,7 @@ handoff-view-check: $(addprefix handoff-signoff-func_,$(HANDOFF_VIEW_CORNERS))
 	  python3 $(FAS_ROOT)/scripts/handoff_views.py constraints --sdc $(abspath $(HANDOFF_SDC_DIR))/fas_top_func_$$corner.sdc \
 	    --lef $(HANDOFF_LEF) --out $$out/wrapper.sdc || exit 1; \
 	  ( cd $$out && HANDOFF_OUT=$$out HANDOFF_TECH_LEF=$(TOP_TECH_LEF) HANDOFF_LEFS="$(TOP_CELL_LEFS) $(HANDOFF_LEF)" \
-	    HANDOFF_LIBS="$$libs $(TOP_RESULTS)/views/fas_top_$$corner.lib" \
+	    HANDOFF_LIBS="$$libs $(HANDOFF_RESULTS)/views/fas_top_$$corner.lib" \
 	    HANDOFF_NETLIST=$(HANDOFF_CHECK_DIR)/views/fas_top_wrapper.v HANDOFF_SDC=$$out/wrapper.sdc \
 	    laypnr -threads $(THREADS) -exit $(FLOW_DIR)/common/handoff_wrapper.tcl > $$out/timing.log 2>&1 ) \
 	    || { tail -20 $$out/timing.log; exit 1; }; \
