@@ -25,6 +25,36 @@ help:
 	@echo "make signoff     layout, then the sign-off command at each level and the project's own checks"
 	@echo "make handoff     the views for chip integration, in build/handoff"
 
+# Release that make signoff, the hand-off and the project's own checks
+# build. Release 1.1 is the released top of 1.0 with the plane frame counters
+# as an ECO (eco/); RELEASE=1.0 builds and checks the 1.0 top as released.
+RELEASE ?= $(shell cat VERSION)
+ifeq ($(RELEASE),1.0)
+TOP_CONFIG := fas_top
+TOP_FINAL_DIR := $(BUILD)/fas_top
+TOP_FINAL_STAGE := 7_eco
+TOP_RTL := rtl
+TOP_HANDOFF_SDC := flow/constraints/handoff
+TOP_STITCH_LOG := $(BUILD)/fas_top/logs/place.log
+else
+TOP_CONFIG := fas_top_counters
+TOP_FINAL_DIR := $(BUILD)/fas_top_counters
+TOP_FINAL_STAGE := 8_counters
+TOP_RTL := $(BUILD)/counters/src/rtl
+TOP_HANDOFF_SDC := flow/constraints/handoff_counters
+TOP_STITCH_LOG := $(BUILD)/fas_top_counters/logs/counters.log
+endif
+RELEASE_TOP := $(TOP_FINAL_DIR)/$(TOP_FINAL_STAGE)
+export FLAT_TOP_NETLIST := $(abspath $(RELEASE_TOP).v)
+export FLAT_TOP_SPEF := $(abspath $(RELEASE_TOP).spef)
+export HANDOFF_RESULTS := $(abspath $(TOP_FINAL_DIR))
+export HANDOFF_STAGE := $(TOP_FINAL_STAGE)
+export HANDOFF_SDC_DIR := $(abspath $(TOP_HANDOFF_SDC))
+RESET_SIM_RTL := $(abspath $(TOP_RTL))
+TARGETS_TOP_DEF := $(RELEASE_TOP).def
+TARGETS_TOP_REPORT := $(BUILD)/signoff/$(TOP_CONFIG)/report.json
+CLOCK_REPORT_TOP := --top-def $(RELEASE_TOP).def --top-signoff $(TOP_CONFIG)
+
 include model/model.mk
 include tools/tools.mk
 include tools/top.mk
@@ -34,14 +64,19 @@ include tools/handoff.mk
 include scripts/targets.mk
 include scripts/cases.mk
 include scripts/clock_report.mk
+include eco/counters.mk
+include tools/counters.mk
+include eco/counters_wrap.mk
 
 # sign-off checks that need only the sources: the bench with its coverage, and mutants
 .PHONY: test bench-signoff mutants-signoff early-signoff bench picture $(addprefix picture-,$(LEVELS))
-bench-signoff: $(addprefix bench-signoff-,$(LEVELS))
+# The 1.1 top's configuration reads the patched sources in the build folder.
+bench-signoff: $(addprefix bench-signoff-,$(LEVELS) fas_top_counters)
+bench-signoff-fas_top_counters mutants-signoff-fas_top_counters: $(COUNTERS_SOURCES)/rtl/fas_top_ahb.sv
 bench-signoff-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/ci/$*-bench -j $(THREADS)
 
-mutants-signoff: $(addprefix mutants-signoff-,$(LEVELS))
+mutants-signoff: $(addprefix mutants-signoff-,$(LEVELS) fas_top_counters)
 mutants-signoff-%:
 	signoff run signoff/$*.toml --only mutants --out $(BUILD)/ci/$*-mutants -j $(THREADS)
 
@@ -53,10 +88,17 @@ early-signoff-fas_top: ci-flow
 	signoff run signoff/fas_top.toml --early $(BUILD)/fas_top/2_place.def --out $(BUILD)/ci/fas_top-early -j $(THREADS)
 
 # three jobs side by side, each sign-off run on its own four threads
-TEST_PARTS = bench-signoff mutants-signoff model-test ci-flow early-signoff
+TEST_PARTS = bench-signoff mutants-signoff model-test ci-flow early-signoff counters-units
 test:
+	$(MAKE) --no-print-directory counters-sources
 	$(MAKE) --no-print-directory -j 3 test-parts
-	@echo "test: $(words $(LEVELS) $(LEVELS) model ci-flow $(LEVELS)) passed, 0 failed"
+	@echo "test: $(words $(LEVELS) counters $(LEVELS) counters model ci-flow $(LEVELS) counters-units) passed, 0 failed"
+
+# Unit benches of the 1.1 counters, one after the other
+.PHONY: counters-units
+counters-units:
+	$(MAKE) --no-print-directory counters-wrap
+	$(MAKE) --no-print-directory counters-latency
 
 .PHONY: test-parts
 test-parts: $(TEST_PARTS)
@@ -117,6 +159,7 @@ layout:
 	$(MAKE) --no-print-directory -j 2 gds-fas_slice gds-fas_sched
 	$(MAKE) --no-print-directory -j 2 equivalence-fas_slice equivalence-fas_sched EQ_STAGE=6_final
 	$(MAKE) --no-print-directory gds-fas_top views-fas_top
+	$(if $(filter 1.0,$(RELEASE)),,$(MAKE) --no-print-directory gds-fas_top_counters views-fas_top_counters equivalence-fas_top_counters)
 
 # Sign-off's parasitics of the routed top, for its hold ECO. Slack may fail
 # in this run; the ECO needs only the parasitics.
@@ -151,24 +194,28 @@ signoff: layout
 	@rm -f $(BUILD)/signoff/*.result
 	@{ $(foreach step,$(SIGNOFF_BESIDE),$(call signoff_step,$(step));) } & \
 	{ $(foreach step,$(SIGNOFF_PARTITIONS),{ $(call signoff_step,$(step)); } &) wait; \
-	  $(call signoff_step,signoff-fas_top); }; wait
+	  $(call signoff_step,signoff-$(TOP_CONFIG)); }; wait
 	@$(foreach step,$(SIGNOFF_LAST),$(call signoff_step,$(step));)
-	@$(foreach step,$(SIGNOFF_PARTITIONS) signoff-fas_top $(SIGNOFF_BESIDE) $(SIGNOFF_LAST),\
+	@$(foreach step,$(SIGNOFF_PARTITIONS) signoff-$(TOP_CONFIG) $(SIGNOFF_BESIDE) $(SIGNOFF_LAST),\
 	  cat $(BUILD)/signoff/$(step).out; cat $(BUILD)/signoff/$(step).result >> $(BUILD)/signoff/summary.new;)
 	@mv $(BUILD)/signoff/summary.new $(BUILD)/signoff/summary.txt
 	@cat $(BUILD)/signoff/summary.txt
 	@! grep -q FAIL $(BUILD)/signoff/summary.txt
 
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+$(addprefix signoff-,$(LEVELS) fas_top_counters): signoff-%:
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/signoff/$*.log; exit 1; }
 	tail -1 $(BUILD)/signoff/$*.log
+
+# The patched sources of release 1.1 for the reset simulation
+reset-sim: $(if $(filter 1.0,$(RELEASE)),,counters-sources)
 
 # Scan chains of the routed netlists
 .PHONY: scan-shift-routed
 scan-shift-routed:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_fas_slice=$(CURDIR)/$(BUILD)/fas_slice/6_final.v \
-	  SCAN_NETLIST_fas_sched=$(CURDIR)/$(BUILD)/fas_sched/6_final.v SCAN_NETLIST_fas_top=$(CURDIR)/$(BUILD)/fas_top/7_eco.v
+	  SCAN_NETLIST_fas_sched=$(CURDIR)/$(BUILD)/fas_sched/6_final.v SCAN_NETLIST_fas_top=$(abspath $(RELEASE_TOP).v) \
+	  SCAN_STITCH_fas_top=$(abspath $(TOP_STITCH_LOG))
 
 # Views for chip integration: the merged GDS, the top's abstract and timing
 # views at each corner, the netlists and parasitics of every level, and the
@@ -178,13 +225,16 @@ scan-shift-routed:
 HANDOFF = $(BUILD)/handoff
 handoff: layout
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(BUILD)/fas_top/7_eco.gds $(HANDOFF)/fas_top.gds
-	cp $(BUILD)/fas_top/views/fas_top.lef $(HANDOFF)/fas_top.lef
-	for corner in ss ff tt; do cp $(BUILD)/fas_top/views/fas_top_$$corner.lib $(HANDOFF)/; done
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$(FINAL_$(level)).v $(HANDOFF)/$(level).v;)
-	$(foreach level,$(LEVELS),cp $(BUILD)/$(level)/$(FINAL_$(level)).spef $(HANDOFF)/$(level).spef;)
+	cp $(RELEASE_TOP).gds $(HANDOFF)/fas_top.gds
+	cp $(TOP_FINAL_DIR)/views/fas_top.lef $(HANDOFF)/fas_top.lef
+	for corner in ss ff tt; do cp $(TOP_FINAL_DIR)/views/fas_top_$$corner.lib $(HANDOFF)/; done
+	$(foreach level,fas_slice fas_sched,cp $(BUILD)/$(level)/$(FINAL_$(level)).v $(HANDOFF)/$(level).v;)
+	$(foreach level,fas_slice fas_sched,cp $(BUILD)/$(level)/$(FINAL_$(level)).spef $(HANDOFF)/$(level).spef;)
+	cp $(RELEASE_TOP).v $(HANDOFF)/fas_top.v
+	cp $(RELEASE_TOP).spef $(HANDOFF)/fas_top.spef
 	cp flow/constraints/fas_top_func.sdc flow/constraints/fas_top_shift.sdc $(HANDOFF)/
-	cp flow/constraints/handoff/fas_top_*_*.sdc VERSION $(HANDOFF)/
+	cp $(TOP_HANDOFF_SDC)/fas_top_*_*.sdc $(HANDOFF)/
+	echo $(RELEASE) > $(HANDOFF)/VERSION
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)

@@ -8,7 +8,8 @@ with one clock, one reset, scan and a management slave on its south edge.
 The behaviour at every port is given in the interface specification. These
 notes cover what the chip around the block must provide and what it gets.
 Figures come from the signed-off layouts of run signoff-02 unless another
-run is named.
+run is named. Release 1.1 adds the plane frame counters to the register map
+and changes nothing else at the ports (see Registers).
 
 Four copies on the chip
 -----------------------
@@ -219,24 +220,34 @@ Writes have no wait state and reads one. The interface specification gives
 the fields, the reset values and the responses (section Management slave
 (AHB-Lite)).
 
-============  =================  ====  ==========================================
-Offset        Register           Type  Contents
-============  =================  ====  ==========================================
-0x000         ``ID``             RO    0x46415301
-0x004         ``CONFIG``         RO    contexts, slices and planes
-0x010         ``TIMEOUT``        RW    frame timeout in cycles, reset 64
-0x020 + 4P    ``WEIGHT[P]``      RW    weight of plane *P*, reset 0
-0x080 + 4N    ``PACKETS[N]``     RO    packets accepted on host port *N*
-0x090 + 4N    ``ERRORS[N]``      RO    packets dropped on host port *N*
-0x0A0 + 4N    ``FRAMES[N]``      RO    frames closed in slice *N*
-0x0B0         ``DECISIONS``      RO    decisions made
-0x0B4         ``REFUSALS``       RO    heads refused
-0x0B8         ``BACKLOG``        RO    descriptors waiting, a byte per slice
-============  =================  ====  ==========================================
+============  ===================  ====  ==========================================
+Offset        Register             Type  Contents
+============  ===================  ====  ==========================================
+0x000         ``ID``               RO    0x46415301
+0x004         ``CONFIG``           RO    contexts, slices and planes
+0x010         ``TIMEOUT``          RW    frame timeout in cycles, reset 64
+0x020 + 4P    ``WEIGHT[P]``        RW    weight of plane *P*, reset 0
+0x080 + 4N    ``PACKETS[N]``       RO    packets accepted on host port *N*
+0x090 + 4N    ``ERRORS[N]``        RO    packets dropped on host port *N*
+0x0A0 + 4N    ``FRAMES[N]``        RO    frames closed in slice *N*
+0x0B0         ``DECISIONS``        RO    decisions made
+0x0B4         ``REFUSALS``         RO    heads refused
+0x0B8         ``BACKLOG``          RO    descriptors waiting, a byte per slice
+0x0C0 + 4P    ``PLANE_FRAMES[P]``  RO    frames sent on plane *P* (release 1.1)
+============  ===================  ====  ==========================================
 
 Unlisted offsets below 0x100 read as zero, and offsets from 0x100 up get an
 ERROR response. Every register returns to its reset value when the block is
 reset, so software must write ``TIMEOUT`` and the weights again after it.
+
+``PLANE_FRAMES[P]`` is new in release 1.1. It counts the frames that have
+left plane port *P* since reset. Like the other counters it is 32 bits wide
+and wraps, so software that keeps a total takes the difference of two reads
+modulo 2\ :sup:`32` and reads more often than the counter can wrap. A plane
+carries at most one frame every 8 cycles, which gives at least 40 s at
+850 MHz. A 1.0 block reads zero at 0x0C0 to 0x0DC, and ``ID`` reads the same
+in both releases. The block's pins, and the behaviour at every other port,
+are those of release 1.0.
 
 Credit rules for adapters
 -------------------------

@@ -227,20 +227,21 @@ returns zero. Note that the AHB-Lite protocol expects a slave to hold
 ``hreadyout`` high while the bus itself is in reset; this slave holds it low
 while the FAS alone is in reset, because it must not take a transfer then.
 
-========  ================  ====  ======================  =======================================================
-Offset    Name              Type  Reset                   Contents
-========  ================  ====  ======================  =======================================================
-0x000     ``ID``            RO    0x46415301              block identifier and version
-0x004     ``CONFIG``        RO    see contents            7:0 ``CONTEXTS``, 11:8 slices (4), 15:12 planes (8)
-0x010     ``TIMEOUT``       RW    64                      9:0 frame timeout in cycles, 0 to 1023
-0x020+4P  ``WEIGHT[P]``     RW    0                       7:0 weight subtracted from plane ``P``'s score
-0x080+4N  ``PACKETS[N]``    RO    0                       legal packets accepted on host port ``N``
-0x090+4N  ``ERRORS[N]``     RO    0                       packets dropped on host port ``N``
-0x0A0+4N  ``FRAMES[N]``     RO    0                       frames closed in slice ``N``
-0x0B0     ``DECISIONS``     RO    0                       decisions made by the scheduler
-0x0B4     ``REFUSALS``      RO    0                       descriptor heads refused (no eligible plane)
-0x0B8     ``BACKLOG``       RO    0                       byte ``N``: descriptors waiting in slice ``N``
-========  ================  ====  ======================  =======================================================
+========  ===================  ====  ======================  =======================================================
+Offset    Name                 Type  Reset                   Contents
+========  ===================  ====  ======================  =======================================================
+0x000     ``ID``               RO    0x46415301              block identifier and version
+0x004     ``CONFIG``           RO    see contents            7:0 ``CONTEXTS``, 11:8 slices (4), 15:12 planes (8)
+0x010     ``TIMEOUT``          RW    64                      9:0 frame timeout in cycles, 0 to 1023
+0x020+4P  ``WEIGHT[P]``        RW    0                       7:0 weight subtracted from plane ``P``'s score
+0x080+4N  ``PACKETS[N]``       RO    0                       legal packets accepted on host port ``N``
+0x090+4N  ``ERRORS[N]``        RO    0                       packets dropped on host port ``N``
+0x0A0+4N  ``FRAMES[N]``        RO    0                       frames closed in slice ``N``
+0x0B0     ``DECISIONS``        RO    0                       decisions made by the scheduler
+0x0B4     ``REFUSALS``         RO    0                       descriptor heads refused (no eligible plane)
+0x0B8     ``BACKLOG``          RO    0                       byte ``N``: descriptors waiting in slice ``N``
+0x0C0+4P  ``PLANE_FRAMES[P]``  RO    0                       frames whose first beat left plane port ``P``
+========  ===================  ====  ======================  =======================================================
 
 Bits not listed read as zero and ignore writes. Counters are 32 bits, wrap,
 and read the value they hold in the wait state of the read. ``REFUSALS``
@@ -248,6 +249,15 @@ counts every try at which a head is refused. Unlisted offsets below 0x100 read a
 OKAY. Addresses from 0x100 up are errors. A weight written while a decision reads
 it gives that decision either the old or the new weight; it applies to every
 decision made from the fourth cycle after the write's data phase.
+
+``PLANE_FRAMES[P]`` counts one for every beat with ``planeP_valid`` and
+``planeP_sof`` high, so it counts the frames sent on plane ``P``. A first beat
+on the plane port in cycle *C* is counted from cycle *C* + 3. A read whose
+wait state is in cycle *C* + 3 or later sees it, and a read that waits in
+cycle *C* + 2 or earlier does not. For example, a frame that starts on plane 5
+in cycle 100 is seen by a read whose address phase is in cycle 102, but not by
+one whose address phase is in cycle 101. Release 1.0 has no plane frame
+counters, and its slave reads zero at offsets 0x0C0 to 0x0DC.
 
 Reset
 -----

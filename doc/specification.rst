@@ -202,6 +202,27 @@ decision paths, the credit intake and the AHB-Lite register slave. The intake
 registers each credit port into a FIFO of 4 returns and drives its ready from
 a flop.
 
+Plane frame counters
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds a 32-bit frame counter for each plane, ``PLANE_FRAMES[P]``
+in the register map, as an ECO on the released top. Each plane's output flops
+in the crossbar feed one more flop beside the plane pins, which is set for
+one cycle when the beat that just left the port has ``valid`` and ``sof``
+high (``plane_first``). The register slave registers the eight pulses again in
+flops beside itself (``plane_first_q``), and each pulse there increments its
+plane's counter, which sits with the other counters in the slave and is read
+through the same read mux. The counters are reset to zero and wrap.
+
+The counters are kept at the slave and not at the planes because of the
+floorplan. The plane ports sit at the east edge and the slave sits west of
+the crossbar column, so only one registered pulse per plane crosses the die,
+eight wires in place of the 256 bits of the counters. With a flop at each end
+of that wire, the new path is timed like the other counter paths of the top,
+flop to flop in one cycle. The two pulse flops and the counter register delay
+the count by three cycles from the plane port, and the interface
+specification gives the cycle from which a read sees it.
+
 Throughput
 ----------
 

@@ -28,6 +28,13 @@ DESC_TO_ARBITRATION = 2
 DECISION_TO_SLICE = 2
 # the earliest first beat is 12 cycles after the decision
 DECISION_LEAD = 12
+# the crossbar's output flop, from the slice's beat pins to the plane port
+PLANE_PORT_DELAY = 1
+# a first beat at the plane port in cycle C shows in PLANE_FRAMES from C + 3
+PLANE_FRAMES_DELAY = 3
+
+PLANE_FRAMES = 0x0C0
+COUNTER_MASK = 0xFFFFFFFF
 
 
 @dataclasses.dataclass
@@ -528,6 +535,8 @@ class FasModel:
         self.credit_ready = [True] * PLANES
         self.credit_taken = 0
         self.latencies = []
+        self.plane_frames = [0] * PLANES
+        self.plane_frames_due = collections.defaultdict(list)
         for slice_model in self.slices:
             slice_model.update_ready()
 
@@ -579,7 +588,20 @@ class FasModel:
         for plane in range(PLANES):
             self.credit_ready[plane] = len(self.scheduler.returns[plane]) < CREDIT_QUEUE
         self.cycle += 1
+
+        # plane frame counters, as held in the new cycle
+        for plane in self.plane_frames_due.pop(self.cycle, []):
+            self.plane_frames[plane] = (self.plane_frames[plane] + 1) & COUNTER_MASK
         return taken_host, taken_credit
+
+    def read_register(self, offset):
+        """Value returned by a read of the register map whose wait state is the current cycle.
+
+        Only PLANE_FRAMES is modelled.
+        """
+        if offset % 4 == 0 and PLANE_FRAMES <= offset < PLANE_FRAMES + 4 * PLANES:
+            return self.plane_frames[(offset - PLANE_FRAMES) // 4]
+        raise ValueError(f"register offset 0x{offset:03x} is not in the model")
 
     def record(self, decision, descriptor):
         slice_model = self.slices[decision.slice]
@@ -597,6 +619,8 @@ class FasModel:
         self.latencies.append(decision.cycle + 3 - descriptor.sent)
         self.decisions.append(decision)
         self.frames.append(frame)
+        counted = decision.first_beat + PLANE_PORT_DELAY + PLANE_FRAMES_DELAY
+        self.plane_frames_due[counted].append(decision.plane)
 
     def run_until_idle(self, limit=10000):
         for _ in range(limit):
@@ -611,7 +635,8 @@ class FasModel:
                     for slice_model in self.slices)
                 and all(not queue for queue in scheduler.queues)
                 and not scheduler.attempts
-                and all(not queue for queue in scheduler.returns))
+                and all(not queue for queue in scheduler.returns)
+                and not self.plane_frames_due)
 
     def flush_open_frames(self):
         """Let every open frame time out and every frame be decided."""

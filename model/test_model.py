@@ -520,3 +520,62 @@ def test_command_line(tmp_path, capsys):
     assert len(frames) == 1
     assert frames[0][1:6] == ["4", "1", "0", "5", "4"]
     assert lines[-1] == "# decisions 1 refusals 0 errors 1"
+
+
+# plane frame counters
+
+def plane_frames_address(plane):
+    return fas_model.PLANE_FRAMES + 4 * plane
+
+
+def test_plane_frames_count_first_beats_per_plane():
+    model = FasModel()
+    full_credit(model, range(16))
+    send(model, {port: [Packet(4 * index + port, 4 + index) for index in range(4)]
+                 for port in range(4)})
+    model.flush_open_frames()
+    counts = collections.Counter(frame.plane for frame in model.frames)
+    assert len(model.frames) == 16
+    assert len(counts) > 1
+    for plane in range(8):
+        assert model.read_register(plane_frames_address(plane)) == counts[plane]
+
+
+def test_plane_frames_show_three_cycles_after_the_plane_port():
+    model = FasModel()
+    full_credit(model, [5])
+    send(model, {0: [Packet(5, 4)]})
+    while not model.frames:
+        model.step()
+    [frame] = model.frames
+    address = plane_frames_address(frame.plane)
+    port_cycle = frame.start + fas_model.PLANE_PORT_DELAY
+    seen = {}
+    while model.cycle <= port_cycle + 4:
+        seen[model.cycle - port_cycle] = model.read_register(address)
+        model.step()
+    assert [seen[delay] for delay in range(5)] == [0, 0, 0, 1, 1]
+
+
+def test_plane_frames_wrap_at_two_to_the_32():
+    # every frame goes to plane 2, the only plane without a weight
+    weights = [255] * 8
+    weights[2] = 0
+    model = FasModel(weights=weights)
+    model.plane_frames[2] = 0xFFFFFFFE
+    full_credit(model, range(4))
+    values = [model.read_register(plane_frames_address(2))]
+    for dest in range(3):
+        send(model, {0: [Packet(dest, 16)]})
+        model.run_until_idle()
+        values.append(model.read_register(plane_frames_address(2)))
+    assert values == [0xFFFFFFFE, 0xFFFFFFFF, 0, 1]
+    assert {frame.plane for frame in model.frames} == {2}
+    for plane in (0, 1, 3, 4, 5, 6, 7):
+        assert model.read_register(plane_frames_address(plane)) == 0
+
+
+@pytest.mark.parametrize("offset", [0x0BC, 0x0C2, 0x0E0])
+def test_plane_frames_offsets(offset):
+    with pytest.raises(ValueError):
+        FasModel().read_register(offset)

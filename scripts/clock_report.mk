@@ -11,7 +11,7 @@ CLOCK_SIGNOFF_RUN ?= the sign-off runs in $(BUILD)/signoff
 .PHONY: clock-report
 clock-report:
 	@mkdir -p $(CLOCK_REPORT_DIR)
-	python3 scripts/clock_report.py --build $(BUILD) --records $(CLOCK_REPORT_DIR) \
+	python3 scripts/clock_report.py --build $(BUILD) --records $(CLOCK_REPORT_DIR) $(CLOCK_REPORT_TOP) \
 	  --layout-run "$(CLOCK_LAYOUT_RUN)" --flat-run "$(CLOCK_FLAT_RUN)" --signoff-run "$(CLOCK_SIGNOFF_RUN)" \
 	  > $(CLOCK_REPORT_DIR)/tables.rst
 	@echo "clock report: $(CLOCK_REPORT_DIR)/tables.rst"

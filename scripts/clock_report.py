@@ -37,8 +37,8 @@ def lefs(level, build, flow_home):
     return cells + extra
 
 
-def run_session(level, build, records, flow_home, openroad):
-    definition = build / level / FINAL_STAGES[level]
+def run_session(level, build, records, flow_home, openroad, top_def=None):
+    definition = top_def if level == "fas_top" and top_def else build / level / FINAL_STAGES[level]
     paths = [definition] + lefs(level, build, flow_home)
     missing = [str(path) for path in paths if not path.is_file()]
     if missing:
@@ -267,10 +267,10 @@ def insertion_section(flat):
 
 
 # Clock network power from sign-off, whose power check groups instances as the timer's power report does
-def power_section(signoff_dir):
+def power_section(signoff_dir, top_signoff="fas_top"):
     figures = {}
     for level in LEVELS:
-        path = signoff_dir / level / "report.json"
+        path = signoff_dir / (top_signoff if level == "fas_top" else level) / "report.json"
         try:
             values = json.loads(path.read_text())["figures"]
             figures[level] = {key: float(values[key]) for key in ("power_mw", "clock_power_mw", "macro_power_mw")}
@@ -308,6 +308,9 @@ def main():
     parser.add_argument("--layout-run", default="the routed layouts in BUILD", help="run named under the trees' tables")
     parser.add_argument("--flat-run", default="the flat timing in BUILD/flat", help="run named under the insertion tables")
     parser.add_argument("--signoff-run", default="the sign-off runs in BUILD/signoff", help="run named under the power table")
+    parser.add_argument("--top-def", type=Path, help="the top's final layout (default BUILD/fas_top/7_eco.def)")
+    parser.add_argument("--top-signoff", default="fas_top", help="folder of the top's sign-off run under BUILD/signoff")
+    parser.add_argument("--flat", type=Path, help="flat timing folder (default BUILD/flat)")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--section", choices=SECTIONS, action="append")
@@ -317,20 +320,21 @@ def main():
     sections = args.section or list(SECTIONS)
 
     try:
-        flat = read_flat(build / "flat")
+        flat = read_flat((args.flat or build / "flat").resolve())
         records = {}
         if {"trunk", "trees", "srams"} & set(sections):
             records_dir.mkdir(parents=True, exist_ok=True)
             for level in LEVELS:
                 if not args.reuse:
-                    run_session(level, build, records_dir, args.flow_home, args.openroad)
+                    run_session(level, build, records_dir, args.flow_home, args.openroad,
+                                args.top_def.resolve() if args.top_def else None)
                 records[level] = read_records(records_dir / f"{level}.tsv")
         makers = {
             "trunk": lambda: trunk_section(records["fas_top"]),
             "trees": lambda: trees_section(records, flat),
             "srams": lambda: srams_section(records, flat),
             "insertion": lambda: insertion_section(flat),
-            "power": lambda: power_section(build / "signoff"),
+            "power": lambda: power_section(build / "signoff", args.top_signoff),
         }
         sources = {"trunk": args.layout_run, "trees": args.layout_run, "srams": args.layout_run,
                    "insertion": args.flat_run, "power": args.signoff_run}

@@ -12,10 +12,12 @@ TARGETS_LEFS_fas_sched := $(TARGETS_CELL_LEFS) $(TARGETS_LEF_DIR)/fakeregfile_64
 	$(TARGETS_LEF_DIR)/fakeregfile_128x64.lef
 TARGETS_LEFS_fas_top := $(TARGETS_CELL_LEFS) $(BUILD)/fas_slice/views/fas_slice.lef $(BUILD)/fas_sched/views/fas_sched.lef
 
-# The top's final layout is that of its hold ECO
-TARGETS_FINAL_fas_slice := 6_final
-TARGETS_FINAL_fas_sched := 6_final
-TARGETS_FINAL_fas_top := 7_eco
+# The top's final layout is that of its last ECO, and its sign-off run that of its configuration
+TARGETS_FINAL_fas_slice := $(BUILD)/fas_slice/6_final.def
+TARGETS_FINAL_fas_sched := $(BUILD)/fas_sched/6_final.def
+TARGETS_TOP_DEF ?= $(BUILD)/fas_top/7_eco.def
+TARGETS_FINAL_fas_top := $(TARGETS_TOP_DEF)
+TARGETS_TOP_REPORT ?= $(BUILD)/signoff/fas_top/report.json
 
 # Every check runs, and the target fails at the end if any of them failed.
 target_check = python3 scripts/check_targets.py $(1) >> $(TARGETS_LINES) 2>&1 || touch $(TARGETS_FAILED)
@@ -25,10 +27,10 @@ targets:
 	@mkdir -p $(TARGETS_DIR)
 	@rm -f $(TARGETS_LINES) $(TARGETS_FAILED)
 	@$(foreach level,fas_slice fas_sched fas_top,\
-	  $(call target_check,cells --level $(level) --def $(BUILD)/$(level)/$(TARGETS_FINAL_$(level)).def --lef $(TARGETS_LEFS_$(level)));)
-	@$(call target_check,channels --def $(BUILD)/fas_top/$(TARGETS_FINAL_fas_top).def --lef $(TARGETS_LEFS_fas_top) \
+	  $(call target_check,cells --level $(level) --def $(TARGETS_FINAL_$(level)) --lef $(TARGETS_LEFS_$(level)));)
+	@$(call target_check,channels --def $(TARGETS_TOP_DEF) --lef $(TARGETS_LEFS_fas_top) \
 	  --level fas_top --rules flow/fas_top/floorplan.rules --partitions fas_slice fas_sched)
-	@$(call target_check,ir --top $(BUILD)/signoff/fas_top/report.json \
+	@$(call target_check,ir --top $(TARGETS_TOP_REPORT) \
 	  --partition $(BUILD)/signoff/fas_slice/report.json $(BUILD)/signoff/fas_sched/report.json)
 	@cat $(TARGETS_LINES)
 	@if [ -e $(TARGETS_FAILED) ]; then echo "targets: some failed, see $(TARGETS_LINES)"; exit 1; fi

@@ -56,6 +56,9 @@ set hold_margin 10
 # with 2 ps for the partitions' views, which read port paths up to 1.5 ps
 # better than the flat netlists do.
 set eco_hold_margin 12
+# New paths of a functional ECO are repaired on the placement's estimate, so
+# setup keeps this much in hand for the routed wires.
+set eco_setup_margin 30
 set slew_margin 20
 # Each plane's output flops and credit intake stay in a band this wide at the east edge
 set crossbar_band_width 16.0
