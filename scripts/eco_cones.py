@@ -369,13 +369,21 @@ def main():
         for pin, net in pins.items():
             if pin not in outputs[master] and pin != "CLK" and not mapped[net].startswith("+"):
                 used.add(mapped[net])
+    # A routed gate is dead when every load of each of its outputs is a dead
+    # gate or a changed register's D pin, and no new cell reads it.
+    released = {(name, "D") for name in changed_registers}
     removed = []
-    stack = list(removed_loads)
     removed_set = set()
+
+    def dead(net):
+        if net in used or net in routed.ports:
+            return False
+        return all(load in released or load[0] in removed_set for load in routed.loads.get(net, []))
+
+    stack = list(removed_loads)
     while stack:
         net = stack.pop()
-        loads = [load for load in routed.loads.get(net, []) if load[0] not in removed_set]
-        if len(loads) > removed_loads[net] or net in used or net not in routed.driver:
+        if net not in routed.driver or not dead(net):
             continue
         name, _ = routed.driver[net]
         if not name or name in removed_set:
@@ -383,15 +391,63 @@ def main():
         master, pins = routed.instances[name]
         if REGISTER.match(master) or not FUNCTION.match(master):
             continue
-        outs = [n for p, n in pins.items() if p in outputs[master]]
-        if any(len([l for l in routed.loads.get(n, []) if l[0] not in removed_set]) > removed_loads[n] for n in outs):
+        if not all(dead(n) for p, n in pins.items() if p in outputs[master]):
             continue
         removed.append(name)
         removed_set.add(name)
         for pin, input_net in pins.items():
             if pin not in outputs[master]:
-                removed_loads[input_net] += 1
                 stack.append(input_net)
+
+    # The edited netlist must compute what the patched one does at every
+    # register and output, on both sets of patterns.
+    edited = Netlist.__new__(Netlist)
+    edited.path = "the edited netlist"
+    edited.outputs = outputs
+    edited.ports = routed.ports
+    edited.assigns = routed.assigns
+    edited.instances = {name: value for name, value in routed.instances.items() if name not in removed_set}
+
+    def edited_net(net):
+        target = mapped[net]
+        return f"new:{net}" if target.startswith("+") else target
+
+    for name in added + new_registers:
+        master, pins = patched.instances[name]
+        edited.instances[f"new:{name}"] = (master, {pin: edited_net(net) for pin, net in pins.items() if pin != "CLK"})
+    for name in changed_registers:
+        master, pins = edited.instances[name]
+        edited.instances[name] = (master, dict(pins, D=edited_net(patched.instances[name][1]["D"])))
+    edited.driver = {}
+    edited.loads = defaultdict(list)
+    for name, (master, pins) in edited.instances.items():
+        for pin, net in pins.items():
+            if pin in outputs[master]:
+                edited.driver[net] = (name, pin)
+    for name, kind in edited.ports.items():
+        if kind == "input":
+            edited.driver[name] = ("", name)
+
+    def edited_leaf(netlist, name, pin, net):
+        if name.startswith("new:") and REGISTER.match(netlist.master(name)):
+            return ("cell", name[4:], pin)
+        return leaf_key(netlist, name, pin, net)
+
+    for seed in (1, 2):
+        patterns = Patterns(seed)
+        edited_values, _ = simulate(edited, functions, patterns, edited_leaf)
+        patched_values, _ = simulate(patched, functions, patterns, leaf_key)
+        for name, (master, pins) in patched.instances.items():
+            if not REGISTER.match(master):
+                continue
+            here = f"new:{name}" if name in new_registers else name
+            if edited_values.get(edited.instances[here][1]["D"]) != patched_values.get(pins["D"]):
+                raise SystemExit(f"eco_cones: the edited netlist differs from the patched one at {name}/D")
+        for target, source in routed.assigns:
+            patched_source = dict(patched.assigns).get(target, target)
+            if not target.startswith("scan_out") and edited_values.get(source) != patched_values.get(patched_source):
+                raise SystemExit(f"eco_cones: the edited netlist differs from the patched one at {target}")
+    print("eco_cones: the edited netlist matches the patched one at every register, on both sets of patterns")
 
     # Where the routed cells are
     positions, dbu = read_def_positions(args.routed_def)

@@ -85,39 +85,33 @@ except = [
   "_18654_", "_18653_", "_18652_", "_18651_", "_18650_", "_18649_",
   "_18648_", "_18647_", "_18646_", "_18645_", "rebuffer12186", "rebuffer9803",
   "_18644_", "_18643_", "_18639_", "_18638_", "_18633_", "_18632_",
-  "_18627_", "_18623_", "_18622_", "rebuffer442", "_18621_", "_18620_",
-  "_18619_", "_18615_", "_18614_", "rebuffer9801", "_18840_", "_18839_",
-  "_18838_", "_18837_", "_18836_", "_18835_", "rebuffer437", "_18834_",
-  "_18833_", "_18832_", "_18831_", "_18829_", "_18609_", "_18608_",
-  "_18607_", "_18604_", "_18603_", "_18826_", "_18825_", "_18823_",
-  "_18822_", "_18821_", "_18820_", "rebuffer452", "_18819_", "rebuffer9350",
-  "_18818_", "_18814_", "_18813_", "rebuffer11515", "rebuffer11514", "rebuffer451",
-  "rebuffer450", "_18812_", "_18811_", "_18809_", "_18808_", "_18807_",
-  "_18806_", "rebuffer11513", "rebuffer11512", "rebuffer447", "rebuffer12197", "_18805_",
+  "_18627_", "_18623_", "_18622_", "_18621_", "_18620_", "_18619_",
+  "_18615_", "_18614_", "rebuffer9801", "_18840_", "_18839_", "_18838_",
+  "_18837_", "_18836_", "_18835_", "_18834_", "_18833_", "_18832_",
+  "_18831_", "_18829_", "_18609_", "_18608_", "_18607_", "_18604_",
+  "_18603_", "_18826_", "_18825_", "_18823_", "_18822_", "_18821_",
+  "_18820_", "_18819_", "rebuffer9350", "_18818_", "_18814_", "_18813_",
+  "rebuffer11515", "rebuffer11514", "_18812_", "_18811_", "_18809_", "_18808_",
+  "_18807_", "_18806_", "rebuffer11513", "rebuffer11512", "rebuffer12197", "_18805_",
   "_18804_", "rebuffer12196", "_18798_", "_18797_", "rebuffer12195", "_18791_",
   "_18790_", "_18788_", "_18787_", "_18786_", "_18785_", "rebuffer12194",
   "_18784_", "_18783_", "_18782_", "_18781_", "_18780_", "_18779_",
-  "_18778_", "rebuffer12193", "_18777_", "_18776_", "_18775_", "rebuffer8836",
-  "rebuffer8825", "rebuffer8829", "_18773_", "rebuffer8827", "rebuffer8815", "rebuffer8821",
+  "_18778_", "rebuffer12193", "_18777_", "_18776_", "_18775_", "_18773_",
   "rebuffer12192", "_18770_", "_18769_", "_18765_", "_18764_", "_18763_",
-  "_18762_", "_18760_", "_18759_", "_18758_", "rebuffer8831", "_18757_",
-  "rebuffer12185", "rebuffer12184", "rebuffer9802", "_18598_", "_18597_", "_18580_",
-  "_18570_", "rebuffer12191", "_18756_", "_18755_", "_18753_", "_18752_",
-  "_18751_", "_18750_", "rebuffer445", "rebuffer12190", "_18749_", "_18748_",
-  "rebuffer12189", "_18742_", "_18741_", "_18737_", "_18736_", "rebuffer8811",
-  "rebuffer12188", "_18735_", "_18734_", "_18728_", "_18730_", "rebuffer8819",
-  "rebuffer12187", "_18725_", "_18724_", "_18723_", "_18722_", "_18721_",
-  "_18720_", "_18719_", "rebuffer8823", "_18718_", "_18717_", "_18716_",
-  "_18715_", "rebuffer8776", "_18714_", "rebuffer8826", "_18713_", "rebuffer8814",
-  "_18712_", "rebuffer8834", "rebuffer12140", "_18711_", "_18710_", "_18706_",
-  "rebuffer8830", "rebuffer8824", "_18705_", "rebuffer12139", "rebuffer12138", "_18704_",
-  "_18703_", "_18700_", "_18702_", "rebuffer8818", "rebuffer8832", "rebuffer12137",
-  "_18697_", "_18696_", "_18692_", "_18691_", "rebuffer8828", "_18690_",
-  "_18689_", "_18686_", "rebuffer8822", "rebuffer8777", "_18688_", "_18687_",
-  "_18552_", "_18551_", "_18550_", "_18549_", "_18548_", "rebuffer11511",
-  "_18546_", "_18545_", "_18539_", "_18538_", "_18537_", "_18529_",
-  "_18528_", "_18527_", "_18526_", "_18525_", "_18515_", "_18514_",
-  "_18511_"
+  "_18762_", "_18760_", "_18759_", "_18758_", "_18757_", "rebuffer12185",
+  "rebuffer12184", "rebuffer9802", "_18598_", "_18597_", "_18580_", "_18570_",
+  "rebuffer12191", "_18756_", "_18755_", "_18753_", "_18752_", "_18751_",
+  "_18750_", "rebuffer12190", "_18749_", "_18748_", "rebuffer12189", "_18742_",
+  "_18741_", "_18737_", "_18736_", "rebuffer12188", "_18735_", "_18734_",
+  "_18728_", "_18730_", "rebuffer12187", "_18725_", "_18724_", "_18723_",
+  "_18722_", "_18721_", "_18720_", "_18719_", "_18718_", "_18717_",
+  "_18716_", "_18715_", "_18714_", "_18713_", "_18712_", "rebuffer12140",
+  "_18711_", "_18710_", "_18706_", "_18705_", "rebuffer12139", "rebuffer12138",
+  "_18704_", "_18703_", "_18700_", "_18702_", "rebuffer8836", "rebuffer12137",
+  "_18697_", "_18696_", "_18692_", "_18691_", "_18690_", "_18689_",
+  "_18686_", "_18688_", "_18687_", "_18552_", "_18551_", "_18550_",
+  "_18549_", "_18546_", "_18545_", "_18539_", "_18538_", "_18537_",
+  "_18529_", "_18528_", "_18526_", "_18525_"
 ]
 
 # Goals of the ECO
