@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it. Every fault below was shown with such a case, and the plan was then fixed
 as stated. R17 and R18 came later, from the cycle model and occupancy chains
 used for sizing in the specification, and were fixed in the RTL. R19 to R22
-came from the routed and signed-off design.
+came from the routed and signed-off design, and R23 to R27 from the review of
+the plane frame counters of release 1.1, an ECO on the routed top.
 
 Bench runs are named by their plusargs on the top-level testbench. The last
 column names the test or run that covers each fault. Every bench run named
@@ -273,6 +274,63 @@ there was run at seed 1 and passes, with the RTL's assertions on.
      - The targets are ``equivalence-LEVEL``, defined in ``tools/``, and the
        record speaks of the equivalence check.
      - the repository's own text
+   * - R23
+     - The 272 new flops need a clock. Hung on the slave's leaves, each leaf
+       would carry 80 sinks in place of 42. Seven new leaf buffers on the
+       branch net above the slave would take that net from 10 to 17 pins,
+       and a first layout that did so made the new flops the latest sinks
+       of the top (448 ps against 429 ps, nominal SS).
+     - high
+     - The new leaf buffers hang on a branch buffer of their own, a copy of
+       the branch above the nearest leaf, so that each 1.0 clock net gains
+       one pin at most. The eight pulse flops join the leaf of their
+       plane's output flops.
+     - run counters-01, the flat clock check and the clock report of the
+       release build
+   * - R24
+     - Hold on the new paths: the pulses from the plane side, the counters'
+       own loops, the new read mux into the read data flops and the new
+       scan links are all flop to flop, some of them short. The extra clock
+       pin also makes the clocks under that branch a few ps later, and the
+       slave's address flops fell to 7.4 ps of hold at FF by the layout's
+       extraction.
+     - high
+     - The ECO repairs the new nets to 12 ps on the placement's estimate,
+       then every net, 1.0 nets included, to the 10 ps closure margin on
+       the extracted wires, padding only the ends that miss it.
+     - run counters-01, flat timing and sign-off of the release build
+   * - R25
+     - Scan order: a new flop placed after the reset synchronizer's first
+       stage would let that stage feed two flops, and the scan shift check
+       holds every chain to the length that the layout reports.
+     - medium
+     - New flops go between two consecutive flops of a chain, never after
+       the first stage. The ECO prints each chain's new length, 1,102 to
+       1,106 flops in the top's segments, and the scan shift reads them.
+     - the scan shift simulation of the release build
+   * - R26
+     - The new cells need room beside the slave, which is dense, in the
+       crossbar column. Fill and decap are taken out for them, and a first
+       placement at the slave's middle overflowed routing there (128% of
+       what detailed routing can fill, about 10,000 violations in the
+       router's first passes).
+     - medium
+     - The new registers and their cones go into a free box east of the
+       slave at half density; only the new read mux stays beside the
+       counters it reads. Fill and decap are laid again after routing, and
+       the drop of both levels is checked again.
+     - run counters-01, the drop check of sign-off and the design targets of
+       the release build
+   * - R27
+     - The ECO removes the gates of the old read mux that the change leaves
+       without a load. A first sweep also removed gates that the timeout and
+       weight registers still read, which the frozen check showed as
+       changed logic at 18 registers.
+     - high
+     - A gate is removed only when every load of it is gone, and the edits
+       are simulated against the patched netlist at every register, on two
+       sets of random patterns, before they are written.
+     - run counters-01, the equivalence check of the release build
 
 Checks added for the mutant survivors
 -------------------------------------

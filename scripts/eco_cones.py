@@ -549,7 +549,7 @@ def main():
         best_distance = None
         for net in tree[target]:
             position = driver_position(net)
-            if position is None:
+            if position is None or routed.driver[net][0] in removed_set:
                 continue
             distance = abs(position[0] - point[0]) + abs(position[1] - point[1])
             if best_distance is None or distance < best_distance:
@@ -568,6 +568,8 @@ def main():
             return f"[$block findNet {{{new_net[net]}}}]"
         if point is not None:
             target = nearest_tree_net(target, point)
+        if target in routed.driver and routed.driver[target][0] in removed_set:
+            raise SystemExit(f"eco_cones: {net} would be read from {target}, whose driver is removed")
         return f"[$block findNet {{{target}}}]"
 
     def location(point):

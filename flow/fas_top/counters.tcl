@@ -145,17 +145,28 @@ foreach net $kept_nets {
   dict set kept_net_ids [$net getId] 1
 }
 set touched_length 0
-set pulse_length 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $kept_net_ids [$net getId]] || [$net getWire] eq "NULL"} {
     continue
   }
-  set length [[$net getWire] getLength]
-  set touched_length [expr {$touched_length + $length}]
+  set touched_length [expr {$touched_length + [[$net getWire] getLength]}]
+}
+
+# The pulses' nets, through the buffers that repair put on them
+proc net_length_through_buffers {net} {
+  set length [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match {u_crossbar.plane_first*} [[$iterm getInst] getName]]} {
-      set pulse_length [expr {$pulse_length + $length}]
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set length [expr {$length + [net_length_through_buffers [[$inst findITerm Y] getNet]]}]
     }
+  }
+  return $length
+}
+set pulse_length 0
+foreach inst [$block getInsts] {
+  if {[string match {u_crossbar.plane_first*} [$inst getName]]} {
+    set pulse_length [expr {$pulse_length + [net_length_through_buffers [[$inst findITerm QN] getNet]]}]
   }
 }
 set out [open $::env(REPORTS_DIR)/8_counters_route.txt w]
