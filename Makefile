@@ -159,7 +159,7 @@ layout:
 	$(MAKE) --no-print-directory -j 2 gds-fas_slice gds-fas_sched
 	$(MAKE) --no-print-directory -j 2 equivalence-fas_slice equivalence-fas_sched EQ_STAGE=6_final
 	$(MAKE) --no-print-directory gds-fas_top views-fas_top
-	$(if $(filter 1.0,$(RELEASE)),,$(MAKE) --no-print-directory gds-fas_top_counters views-fas_top_counters equivalence-fas_top_counters)
+	$(if $(filter 1.0,$(RELEASE)),,$(MAKE) --no-print-directory gds-fas_top_counters views-fas_top_counters)
 
 # Sign-off's parasitics of the routed top, for its hold ECO. Slack may fail
 # in this run; the ECO needs only the parasitics.
@@ -185,7 +185,8 @@ $(ECO_SPEF_SS) $(ECO_SPEF_FF) &: $(BUILD)/signoff/fas_top-route.sum
 # the target fails at the end if any failed; build/signoff/summary.txt lists
 # them, one line a step.
 SIGNOFF_PARTITIONS = signoff-fas_slice signoff-fas_sched
-SIGNOFF_BESIDE = scan-shift-routed reset-sim flat-timing flat-clock latency-window handoff-check
+SIGNOFF_BESIDE = scan-shift-routed reset-sim flat-timing flat-clock latency-window handoff-check \
+	$(if $(filter 1.0,$(RELEASE)),,equivalence-fas_top_counters)
 SIGNOFF_LAST = targets clock-report
 signoff_step = if $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).out 2>&1; then result=pass; else result=FAIL; fi; \
 	echo "$(1) $$result" > $(BUILD)/signoff/$(1).result

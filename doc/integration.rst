@@ -281,20 +281,24 @@ registers to ``scan_out[i]``. Clock gates inside the block are enabled while
 =====  ==============  ===============  ============  ========  ======
 Chain  Each slice      Scheduler        Top's own     Total     Ports
 =====  ==============  ===============  ============  ========  ======
-0      1,873           831              1,036         9,359     ``scan_in[0]``, ``scan_out[0]``
-1      1,873           830              1,035         9,357     ``scan_in[1]``, ``scan_out[1]``
-2      1,873           831              1,035         9,358     ``scan_in[2]``, ``scan_out[2]``
-3      1,872           830              1,035         9,353     ``scan_in[3]``, ``scan_out[3]``
+0      1,873           831              1,103         9,426     ``scan_in[0]``, ``scan_out[0]``
+1      1,873           830              1,106         9,428     ``scan_in[1]``, ``scan_out[1]``
+2      1,873           831              1,102         9,425     ``scan_in[2]``, ``scan_out[2]``
+3      1,872           830              1,102         9,420     ``scan_in[3]``, ``scan_out[3]``
 =====  ==============  ===============  ============  ========  ======
 
 The counts are those that the layout flow reports when it stitches each
 level's chains (partitions-04 for the slice, partitions-02 for the
-scheduler, fas_top-06 for the top), and a pattern shifts through each whole
-chain in the routed netlists (run sims-03). Flat in mode ``shift`` the block
-has +1.096 ns of setup at SS and +0.0115 ns of hold at FF (flat-03). The
-kit's scan flop has only an inverted output, so a bit is inverted at every
-flop of a chain, and a bit reaches ``scan_out[i]`` inverted when the chain's
-length is odd (chains 0, 1 and 3).
+scheduler), and for the top those that the counters ECO of release 1.1
+reports after it puts its 272 new flops on the chains (run counters-01). In
+release 1.0 the top's own segments held 1,036, 1,035, 1,035 and 1,035
+flops (fas_top-06). A pattern shifts through each whole chain in the routed
+netlists (run sims-03 for 1.0, signoff-04 for 1.1). Flat in mode ``shift``
+the 1.0 block has +1.096 ns of setup at SS and +0.0115 ns of hold at FF
+(flat-03). The kit's scan flop has only an inverted output, so a bit is
+inverted at every flop of a chain, and a bit reaches ``scan_out[i]``
+inverted when the chain's length is odd (chain 2 in release 1.1, chains 0,
+1 and 3 in release 1.0).
 
 Power and supply pins
 ---------------------

@@ -1,5 +1,5 @@
 diff --git a/tb/fas_tb.sv b/tb/fas_tb.sv
-index 90ea943..ac13095 100644
+index 90ea943..a0cca5e 100644
 --- a/tb/fas_tb.sv
 +++ b/tb/fas_tb.sv
 @@ -11,6 +11,7 @@ module fas_tb;
@@ -28,11 +28,12 @@ index 90ea943..ac13095 100644
    function automatic bit released();
      return reset_rise > reset_fall;
    endfunction
-@@ -358,6 +363,15 @@ module fas_tb;
+@@ -358,6 +363,16 @@ module fas_tb;
        end
      end
  
-+    // first beats for PLANE_FRAMES, counted from the edge that resets the logic
++    // First beats for PLANE_FRAMES. The logic is reset at edge F + 6, and any
++    // first beat before that edge is lost with the counters.
 +    if (cycle == reset_fall + 6)
 +      foreach (first_beats[plane])
 +        first_beats[plane].delete();
@@ -44,7 +45,7 @@ index 90ea943..ac13095 100644
      // plane ports
      if (judged) begin
        if ((|plane_restart) && !restart_seen)
-@@ -457,6 +471,70 @@ module fas_tb;
+@@ -457,6 +472,70 @@ module fas_tb;
                       direction(write), address, size));
    endtask
  
@@ -115,7 +116,7 @@ index 90ea943..ac13095 100644
    task automatic wait_hosts_quiet(int limit);
      longint start;
      bit quiet;
-@@ -652,12 +730,15 @@ module fas_tb;
+@@ -652,12 +731,15 @@ module fas_tb;
      end
      reg_expect(ADDR_DECISIONS, frames_total, "DECISIONS");
      reg_expect(ADDR_BACKLOG, 0, "BACKLOG");
@@ -131,7 +132,7 @@ index 90ea943..ac13095 100644
      $display("FIGURE cycles %0d", cycle);
      if (error_count == 0)
        $display("BENCH PASS");
-@@ -677,6 +758,7 @@ module fas_tb;
+@@ -677,6 +759,7 @@ module fas_tb;
      fas_tb_ahb_transfer backlog_end;
      int_list_t slice_dests [PORTS];
      real decisions_rate;
@@ -139,7 +140,7 @@ index 90ea943..ac13095 100644
  
      dests = span(0, DESTS);
      stagger_credit();
-@@ -685,7 +767,10 @@ module fas_tb;
+@@ -685,7 +768,10 @@ module fas_tb;
      wait_credit(dests);
      foreach (host[port])
        host[port].traffic(919, 4, 4, dests, 0, -1);
@@ -151,7 +152,7 @@ index 90ea943..ac13095 100644
      $display("FIGURE window_start_ns %0.1f", $realtime);
      measure_ports(2000, "workload", 1);
      $display("FIGURE window_end_ns %0.1f", $realtime);
-@@ -1106,13 +1191,19 @@ module fas_tb;
+@@ -1106,13 +1192,19 @@ module fas_tb;
  
      foreach (host[port])
        host[port].traffic(919, 5, 5, dests, 0, -1);
@@ -173,7 +174,13 @@ index 90ea943..ac13095 100644
      measure_ports(1000, "lengths, 4 to 16 beats", 1);
      drain(2000);
  
-@@ -1573,6 +1664,8 @@ module fas_tb;
+@@ -1569,10 +1661,13 @@ module fas_tb;
+   // rst_n pulsed alone while every model keeps running. One read is taken
+   // in cycle F + 4, the last before the ready outputs fall, so its data
+   // phase meets the reset. The next waits through the reset in its address
+-  // phase and must be taken in the first cycle after it.
++  // phase and must be taken in the first cycle after it. The plane counters
++  // are read right behind it, before any frame can have started.
    task automatic reset_pulse(int length);
      fas_tb_ahb_transfer caught;
      fas_tb_ahb_transfer transfer;
@@ -182,7 +189,7 @@ index 90ea943..ac13095 100644
      reset_request = 1;
      wait_cycles(length);
      reset_request = 0;
-@@ -1581,6 +1674,7 @@ module fas_tb;
+@@ -1581,6 +1676,7 @@ module fas_tb;
      wait_until(reset_fall + 5);
      transfer = ahb.start(0, ADDR_TIMEOUT, 0);
      ahb_wait(transfer);
@@ -190,7 +197,7 @@ index 90ea943..ac13095 100644
      resets_done++;
      $display("reset %0d: rst_n low for %0d cycles, first sampled low at edge %0d and high at edge %0d",
               resets_done, length, reset_fall, reset_rise);
-@@ -1602,6 +1696,20 @@ module fas_tb;
+@@ -1602,6 +1698,21 @@ module fas_tb;
                         plane, adapter[plane].first_return,
                         reset_rise + RESET_LATENCY + RESTART_CYCLES));
      reg_expect(ADDR_WEIGHT + 12, 0, "WEIGHT[3] after reset");
@@ -199,6 +206,7 @@ index 90ea943..ac13095 100644
 +             counters[0].taken, counters[PLANES - 1].taken);
 +  endtask
 +
++  // Counts under traffic, which the reset that follows must clear
 +  task automatic plane_frames_before_reset();
 +    int unsigned total;
 +    longint start;
@@ -211,7 +219,7 @@ index 90ea943..ac13095 100644
    endtask
  
    task automatic run_reset();
-@@ -1613,10 +1721,12 @@ module fas_tb;
+@@ -1613,10 +1724,12 @@ module fas_tb;
        host[port].traffic(919, 4, 16, dests, 0, -1);
      reg_write(ADDR_TIMEOUT, 500);
      reg_write(ADDR_WEIGHT + 12, 17);
@@ -226,7 +234,17 @@ index 90ea943..ac13095 100644
      reset_pulse(2);
      wait_cycles(500);
  
-@@ -1709,7 +1819,11 @@ module fas_tb;
+@@ -1682,7 +1795,8 @@ module fas_tb;
+     drain(1000);
+   endtask
+ 
+-  // Register map, bus responses, and a weight written under traffic
++  // Register map, bus responses, a weight written under traffic, and the
++  // plane counters
+   task automatic run_registers();
+     int unsigned offsets [$];
+     fas_tb_ahb_transfer first;
+@@ -1709,7 +1823,11 @@ module fas_tb;
      reg_expect(ADDR_DECISIONS, 0, "DECISIONS");
      reg_expect(ADDR_REFUSALS, 0, "REFUSALS");
      reg_expect(ADDR_BACKLOG, 0, "BACKLOG");
@@ -239,7 +257,7 @@ index 90ea943..ac13095 100644
      foreach (offsets[index])
        reg_expect(offsets[index], 0, "unlisted offset");
      reg_write(32'h00C, 32'hFFFF_FFFF);
-@@ -1736,6 +1850,8 @@ module fas_tb;
+@@ -1736,6 +1854,8 @@ module fas_tb;
      reg_write(ADDR_DECISIONS, 32'h88);
      reg_write(ADDR_REFUSALS, 32'h99);
      reg_write(ADDR_BACKLOG, 32'h0101_0101);
@@ -248,7 +266,7 @@ index 90ea943..ac13095 100644
      reg_expect(ADDR_ID, BLOCK_ID, "ID");
      reg_expect(ADDR_CONFIG, 32'h8400 | contexts, "CONFIG");
      reg_expect(ADDR_PACKETS, 0, "PACKETS[0]");
-@@ -1744,6 +1860,8 @@ module fas_tb;
+@@ -1744,6 +1864,8 @@ module fas_tb;
      reg_expect(ADDR_DECISIONS, 0, "DECISIONS");
      reg_expect(ADDR_REFUSALS, 0, "REFUSALS");
      reg_expect(ADDR_BACKLOG, 0, "BACKLOG");
@@ -257,7 +275,7 @@ index 90ea943..ac13095 100644
  
      // ERROR responses change nothing
      reg_write(ADDR_TIMEOUT, 200);
-@@ -1832,6 +1950,36 @@ module fas_tb;
+@@ -1832,6 +1954,36 @@ module fas_tb;
        fail("registers: planes 0 to 3 carried frames with weight 255 while planes 4 to 7 had credit");
      if (frames_on_planes(4, 7, window_b, window_b + 400) == 0)
        fail("registers: planes 4 to 7 carried no frames with weight 255 on planes 0 to 3");
