@@ -133,8 +133,12 @@ picture: $(addprefix picture-,$(LEVELS)) $(addprefix picture-floorplan-,$(LEVELS
 FINAL_fas_slice = 6_final
 FINAL_fas_sched = 6_final
 FINAL_fas_top = 7_eco
+# The release's top: 8_counters of build/fas_top_counters for 1.1
+FINAL_DEF_fas_slice = $(CURDIR)/$(BUILD)/fas_slice/6_final.def
+FINAL_DEF_fas_sched = $(CURDIR)/$(BUILD)/fas_sched/6_final.def
+FINAL_DEF_fas_top = $(abspath $(RELEASE_TOP).def)
 .SECONDEXPANSION:
-$(addprefix picture-,$(LEVELS)): picture-%: $(CURDIR)/$(BUILD)/%/$$(FINAL_$$*).def
+$(addprefix picture-,$(LEVELS)): picture-%: $$(FINAL_DEF_$$*)
 	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$< PICTURE_PNG=$(CURDIR)/runs/$*.png \
 	PICTURE_WIDTH=$(PICTURE_WIDTH_$*) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl \
 	  > $(BUILD)/picture-$*.log 2>&1 || { tail -20 $(BUILD)/picture-$*.log; exit 1; }
@@ -145,7 +149,7 @@ FLOORPLAN_WIDTH_fas_top = 2400
 FLOORPLAN_WIDTH_fas_slice = 2400
 FLOORPLAN_WIDTH_fas_sched = 1600
 .PHONY: $(addprefix picture-floorplan-,$(LEVELS))
-$(addprefix picture-floorplan-,$(LEVELS)): picture-floorplan-%: $(CURDIR)/$(BUILD)/%/$$(FINAL_$$*).def
+$(addprefix picture-floorplan-,$(LEVELS)): picture-floorplan-%: $$(FINAL_DEF_$$*)
 	PICTURE_LEFS="$(PICTURE_LEFS_$*)" PICTURE_DEF=$< PICTURE_WIDTH=$(FLOORPLAN_WIDTH_$*) \
 	PICTURE_PLACEMENT_PNG=$(CURDIR)/runs/$*-placement.png PICTURE_CLOCK_PNG=$(CURDIR)/runs/$*-clock.png \
 	klayout -zz -r scripts/picture_floorplan.py > $(BUILD)/picture-floorplan-$*.log 2>&1 \

@@ -267,8 +267,7 @@ def main():
             return ("cell", name, pin)
         return None
 
-    # Two independent sets of patterns; a net of the patched netlist stands
-    # for a routed net only when both agree.
+    # Two independent sets of patterns
     signatures = []
     for seed in (1, 2):
         patterns = Patterns(seed)
@@ -282,8 +281,7 @@ def main():
     def routed_signature(net):
         return tuple(values[0].get(net) for values in signatures)
 
-    # Routed nets by their values, roots of buffer trees first; constants
-    # stand only for constants.
+    # Routed nets seen through their repair buffers
     def root(net):
         seen = set()
         while net in routed.driver and net not in seen:
@@ -293,20 +291,6 @@ def main():
                 break
             net = routed.instances[name][1]["A"]
         return net
-
-    routed_by_signature = {}
-    for net in routed.driver:
-        signature = routed_signature(net)
-        if None in signature:
-            continue
-        routed_by_signature.setdefault(signature, root(net))
-    constants = {(0, 0), (signatures[0][2], signatures[1][2])}
-
-    def equal_routed(net):
-        signature = patched_signature(net)
-        if None in signature or signature in constants:
-            return None
-        return routed_by_signature.get(signature)
 
     # New and changed registers
     new_registers = []
@@ -330,8 +314,11 @@ def main():
             if patched_signature(net) != routed_signature(routed_net) and not port.startswith("scan_out"):
                 raise SystemExit(f"eco_cones: output {port} changed; this script handles registers only")
 
-    # Cells to add: the cones of those registers in the patched netlist, cut
-    # where a net has the value of a routed net
+    # Cells to add: the whole cones of those registers in the patched netlist,
+    # down to registers, hardened blocks and ports. Values of random patterns
+    # decide which registers changed, but never stand for a proof that an
+    # inner net equals a routed one: a read mux's decode can differ in a case
+    # that no pattern hits.
     mapped = {}
     added = []
     stack = [patched.instances[r][1]["D"] for r in new_registers + changed_registers]
@@ -346,12 +333,15 @@ def main():
         driver, pin = patched.driver.get(net, (None, None))
         if driver is None:
             raise SystemExit(f"eco_cones: net {net} of the patched netlist has no driver")
-        routed_net = equal_routed(net)
-        if routed_net is not None:
-            mapped[net] = routed_net
+        if not driver:
+            mapped[net] = root(net)
             continue
-        if not driver or not is_gate(patched.master(driver)):
-            raise SystemExit(f"eco_cones: leaf {net} ({driver}/{pin}) has no routed equal")
+        if not is_gate(patched.master(driver)):
+            routed_net = routed.instances.get(driver, (None, {}))[1].get(pin)
+            if routed_net is None:
+                raise SystemExit(f"eco_cones: leaf {driver}/{pin} is not in the routed netlist")
+            mapped[net] = root(routed_net)
+            continue
         master, pins = patched.instances[driver]
         for output_pin, output_net in pins.items():
             if output_pin in outputs[master]:

@@ -28,6 +28,7 @@ UNITS = {
         ("g_bank[0..3] credit banks", r"g_bank\[", CYAN),
     ],
     "fas_top": [
+        ("plane frame counters, the 1.1 ECO", r"counters_|u_ahb\.plane_f|u_crossbar\.plane_first", PINK),
         ("u_crossbar crossbar", r"u_crossbar\.", CYAN),
         ("gen_credit[0..7] credit intake", r"gen_credit\[", GREEN),
         ("u_ahb AHB slave", r"u_ahb\.", PURPLE),
