@@ -702,10 +702,13 @@ are. The patched RTL is synthesized with the 1.0 script, and
 simulating both on random patterns at the registers, partitions and ports.
 Only the 32 read data flops of the slave compute something new, and 272
 registers are new: the eight pulse flops beside the plane pins, their eight
-copies beside the slave and the 256 counter bits. The cones of these
-registers are copied from the new netlist down to the first net that the
-routed top already has, which gives 1,392 gates. The 208 gates of the old read
-mux that nothing reads any more are removed.
+copies beside the slave and the 256 counter bits. The whole cones of these
+registers are copied from the new netlist, down to registers, partitions and
+ports, which gives 1,554 gates, and the 372 gates of the old read mux that
+nothing reads any more are removed. Patterns decide only which registers
+changed. They never stand for a proof that an inner net equals a routed one,
+because a first version that reused such nets took one decode term of the
+old read mux for a new one that differs from it in a case no pattern hit.
 
 Placement follows the data flow. The pulse flops and their AND gates sit
 beside the output flops of their plane at the east edge. The counters, with
@@ -713,14 +716,14 @@ the slave's copies of the pulses, go into a free box of about 19 um east of
 the slave at half density, because the slave itself is too dense to take
 them (a first try there overflowed routing). The new read mux stays beside
 the counters it reads. Each pulse therefore crosses the die once, through
-the buffers that repair gives it, 159 um on average (1,269 um for all eight),
+the buffers that repair gives it, 171 um on average (1,369 um for all eight),
 and the counter bits never leave the box.
 
 The eight pulse flops join the leaf that clocks their plane's output flops.
 The other 264 new flops get seven leaf buffers of the top's own kind, 37 to
 38 flops each, behind one branch buffer that hangs on the net above the
 nearest leaf of the slave. Every 1.0 clock net therefore gains one pin at
-most, and the latest clock sink of the top moves from 429.4 to 432.2 ps
+most, and the latest clock sink of the top moves from 429.4 to 431.1 ps
 (nominal SS, the layout's extraction). The new flops are scan flops, placed
 in runs between two consecutive flops of the top's chains (never after the
 reset synchronizer's first stage), which makes the top's segments 1,102 to
@@ -729,8 +732,8 @@ reset synchronizer's first stage), which makes the top's segments 1,102 to
 The new nets are repaired on the placement's estimate to 30 ps of setup and
 12 ps of hold, with every 1.0 cell and every 1.0 net that no new cell reads
 held as it is. After routing, a second round pads any end under the 10 ps
-closure margin on the extracted wires. The ECO adds 2,023 cells, 272 of them
-flops and 298 repair and hold buffers, and 49.5 mm of wire on the new and
+closure margin on the extracted wires. The ECO adds 2,226 cells, 272 of them
+flops and 320 repair and hold buffers, and 52.1 mm of wire on the new and
 touched nets (run counters-01, and signoff-04 for the clean build).
 
 Partition port budgets

@@ -17,30 +17,32 @@ Synthesis of the patched top gives 17,972 cells, 4,413 of them registers,
 against 16,478 and 4,141 for 1.0. A structural match of the two netlists
 found almost nothing in common outside the registers (2,490 registers with a
 different cone), because the synthesis restructures the whole top when one
-module changes. The script therefore matches nets by their values: both
-netlists are simulated on two sets of 1,792 random patterns at the outputs of
-the registers, partitions and ports, at densities of ones from 2% to 98% so
-that wide AND and OR terms toggle. A register whose D input computes the same
-in both is unchanged. Only the 32 ``ahb_hrdata`` flops change, and 272
-registers are new. Their cones are copied from the patched netlist down to
-the first net that equals a routed one: 1,392 gates. 208 gates of the old
-read mux are left without a load and removed.
+module changes. The script therefore simulates both netlists on two sets of
+1,792 random patterns at the outputs of the registers, partitions and ports,
+at densities of ones from 2% to 98% so that wide AND and OR terms toggle. A
+register whose D input computes the same in both is unchanged. Only the 32
+``ahb_hrdata`` flops change, and 272 registers are new. Their whole cones are
+copied from the patched netlist down to registers, partitions and ports, and
+the gates of the old read mux that nothing reads any more are removed.
 
 ============================================  =========
 Edit                                          Count
 ============================================  =========
 new registers (8 + 8 pulse flops, 256 count)  272
 changed registers (read data)                 32
-gates copied from the patched netlist         1,392
-routed gates removed                          208
+gates copied from the patched netlist         1,554
+routed gates removed                          372
 new leaf buffers and their branch buffer      7 and 1
-flops that follow a new one on a scan chain   9
+flops that follow a new one on a scan chain   12
 ============================================  =========
 
 Before it writes the edits, the script builds the edited netlist and
 simulates it against the patched one at every register and output, on both
 sets of patterns, and it stops if a new cell would read a net whose buffer
-the sweep removes.
+the sweep removes. The netlist that the edits alone give (the routed top with
+``edits.tcl`` sourced, before any repair) was proved equal to the patched
+reference by the equivalence checker in about a minute, and matched it at
+every register on two further sets of patterns.
 
 Attempts
 --------
@@ -78,26 +80,41 @@ Attempts
    (the layout's own checks passed). The sweep counted a removed load twice.
    The second version left one new gate reading a net whose buffer it had
    removed, and the equivalence checker rejected the netlist (an undriven
-   net). Both are fixed, and the simulation check above now runs on every
-   build. A copy of the script with the first sweep stops with "246 gates
-   of the edited netlist are in a loop or undriven".
+   net). Both are fixed, and the simulation check above runs on every build.
+   A copy of the script with the first sweep stops with "246 gates of the
+   edited netlist are in a loop or undriven".
+7. The third version cut the copied cones wherever a net of the patched
+   netlist had the same values as a routed net on both sets of patterns, and
+   copied 1,392 gates. The equivalence checker gave no answer on it in 768 s,
+   and a third set of patterns showed ``ahb_hrdata[19]`` and ``[20]`` wrong:
+   one decode term of the old read mux (``_18739_``) had been taken for a new
+   one that differs from it for some offsets and counter bits, which none of
+   the 3,584 patterns had hit. The cones are now copied whole down to
+   registers, partitions and ports, and patterns only decide which
+   registers changed. The equivalence checker proves that netlist in about a
+   minute; the released 1.0 top passes the same job in 20 s.
 
 Result of the last attempt
 --------------------------
 
-At 4 threads, with the fixed sweep, the stage added 2,020 cells (272 flops,
-295 repair and hold buffers, 8 clock buffers and the copied gates) with no
-router violation and no antenna fault. On the layout's extraction, setup at
-SS was +21.3 ps and hold +10.1 ps after two rounds. The touched nets hold
-49.3 mm of wire.
+At 8 threads the stage added 2,226 cells (272 flops, 320 repair and hold
+buffers, 8 clock buffers and the copied gates) with no router violation and
+no antenna fault, in about 7 minutes. Global routing peaked at 117% in one
+2 um tile beside the slave. On the layout's extraction, setup at SS was
++69.9 ps and hold +7.2 ps after the first round, +10.7 ps after the second,
+which padded 3 ends (the slave's address flops). The new and touched nets
+hold 52.1 mm of wire, and the eight pulses 1,369 um with their buffers. The
+clean build of 1.1 (signoff-04) gave this layout again byte for byte.
 
 =====================================  ============  =============
 Reading (layout's extraction)          7_eco         8_counters
 =====================================  ============  =============
-setup at SS                            +89.7 ps      +21.3 ps
-hold at FF                             +10.6 ps      +10.1 ps
-latest clock sink, nominal SS          429.4 ps      431.3 ps
-cells added                            n/a           2,020
+setup at SS                            +89.7 ps      +69.9 ps
+hold at SS                             +39.4 ps      +48 ps
+hold at FF                             +10.6 ps      +10.7 ps
+latest clock sink, nominal SS          429.4 ps      431.1 ps
+hold cells                             2,312         2,315
+cells added                            n/a           2,226
 =====================================  ============  =============
 
 Sign-off's figures, flat timing and the other checks of 1.1 come from the

@@ -548,7 +548,11 @@ def main():
 
     prefix = args.prefix
     new_net = {}
-    cell_name = {name: f"{prefix}{re.sub(r'[^A-Za-z0-9_]', '_', name)}" if name in added_set else name for name in new_cells}
+    # A new register takes its RTL name, with the brackets escaped as the
+    # database holds the routed registers' names; unescaped, a reader of the
+    # DEF or SPEF takes them for bus indices and loses the cell's pins.
+    cell_name = {name: f"{prefix}{re.sub(r'[^A-Za-z0-9_]', '_', name)}" if name in added_set
+                 else name.replace("[", "\\[").replace("]", "\\]") for name in new_cells}
 
     def net_ref(net, point=None):
         target = mapped[net]
