@@ -305,8 +305,8 @@ there was run at seed 1 and passes, with the RTL's assertions on.
        holds every chain to the length that the layout reports.
      - medium
      - New flops go between two consecutive flops of a chain, never after
-       the first stage. The ECO prints each chain's new length, 1,102 to
-       1,106 flops in the top's segments, and the scan shift reads them.
+       the first stage. The ECO prints each chain's new length, 1,101 to
+       1,108 flops in the top's segments, and the scan shift reads them.
      - the scan shift simulation of the release build
    * - R26
      - The new cells need room beside the slave, which is dense, in the

@@ -281,10 +281,10 @@ registers to ``scan_out[i]``. Clock gates inside the block are enabled while
 =====  ==============  ===============  ============  ========  ======
 Chain  Each slice      Scheduler        Top's own     Total     Ports
 =====  ==============  ===============  ============  ========  ======
-0      1,873           831              1,103         9,426     ``scan_in[0]``, ``scan_out[0]``
-1      1,873           830              1,106         9,428     ``scan_in[1]``, ``scan_out[1]``
-2      1,873           831              1,102         9,425     ``scan_in[2]``, ``scan_out[2]``
-3      1,872           830              1,102         9,420     ``scan_in[3]``, ``scan_out[3]``
+0      1,873           831              1,102         9,425     ``scan_in[0]``, ``scan_out[0]``
+1      1,873           830              1,102         9,424     ``scan_in[1]``, ``scan_out[1]``
+2      1,873           831              1,108         9,431     ``scan_in[2]``, ``scan_out[2]``
+3      1,872           830              1,101         9,419     ``scan_in[3]``, ``scan_out[3]``
 =====  ==============  ===============  ============  ========  ======
 
 The counts are those that the layout flow reports when it stitches each
@@ -297,8 +297,8 @@ netlists (run sims-03 for 1.0, signoff-04 for 1.1). Flat in mode ``shift``
 the 1.0 block has +1.096 ns of setup at SS and +0.0115 ns of hold at FF
 (flat-03). The kit's scan flop has only an inverted output, so a bit is
 inverted at every flop of a chain, and a bit reaches ``scan_out[i]``
-inverted when the chain's length is odd (chain 2 in release 1.1, chains 0,
-1 and 3 in release 1.0).
+inverted when the chain's length is odd (chains 0, 2 and 3 in release 1.1,
+chains 0, 1 and 3 in release 1.0).
 
 Power and supply pins
 ---------------------

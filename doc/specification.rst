@@ -726,8 +726,8 @@ nearest leaf of the slave. Every 1.0 clock net therefore gains one pin at
 most, and the latest clock sink of the top moves from 429.4 to 431.1 ps
 (nominal SS, the layout's extraction). The new flops are scan flops, placed
 in runs between two consecutive flops of the top's chains (never after the
-reset synchronizer's first stage), which makes the top's segments 1,102 to
-1,106 flops long.
+reset synchronizer's first stage), which makes the top's segments 1,101 to
+1,108 flops long.
 
 The new nets are repaired on the placement's estimate to 30 ps of setup and
 12 ps of hold, with every 1.0 cell and every 1.0 net that no new cell reads

@@ -34,8 +34,8 @@ set_load 10 [all_outputs]
 # early and late with the derates above. The latency is a source latency, because a virtual
 # clock's network latency is dropped once the clocks are propagated behind the tree.
 create_clock -name sclk_ports -period 10000
-set_clock_latency -source -early 383.182 [get_clocks sclk_ports]
-set_clock_latency -source -late 443.057 [get_clocks sclk_ports]
+set_clock_latency -source -early 382.065 [get_clocks sclk_ports]
+set_clock_latency -source -late 441.885 [get_clocks sclk_ports]
 set_clock_uncertainty -setup 35 [get_clocks sclk_ports]
 set_clock_uncertainty -hold 8 [get_clocks sclk_ports]
 
@@ -64,11 +64,11 @@ set_false_path -hold -from [get_ports rst_n]
 # Reconvergence credit
 # In sign-off the reference is one of the block's own registers, so an output's path shares
 # part of the tree with it and gains that part's early-late spread as a reconvergence credit,
-# here 14.8 to 59.3 ps. These delays take the credit off the budgets above, so
+# here 14.8 to 59.2 ps. These delays take the credit off the budgets above, so
 # that every port's slack equals the sign-off's. A neighbour on the chip's own clock tree
 # earns no such credit, and there the budgets above apply in full.
-set_output_delay -clock sclk_ports -max 4940.727 [get_ports {plane1_data[191]}]
-set_output_delay -clock sclk_ports -max 4948.477 [get_ports {credit1_ready plane0_data[168] plane0_data[193] plane0_data[222] plane0_data[233]
+set_output_delay -clock sclk_ports -max 4940.783 [get_ports {plane1_data[191]}]
+set_output_delay -clock sclk_ports -max 4948.561 [get_ports {credit1_ready plane0_data[168] plane0_data[193] plane0_data[222] plane0_data[233]
   plane0_data[242] plane0_data[251] plane0_header[2] plane0_header[17] plane0_header[40]
   plane1_data[1] plane1_data[2] plane1_data[3] plane1_data[5] plane1_data[6] plane1_data[7]
   plane1_data[8] plane1_data[9] plane1_data[10] plane1_data[12] plane1_data[13]
@@ -117,7 +117,7 @@ set_output_delay -clock sclk_ports -max 4948.477 [get_ports {credit1_ready plane
   plane1_data[247] plane1_data[248] plane1_data[249] plane1_data[250] plane1_data[251]
   plane1_data[252] plane1_data[253] plane1_data[254] plane1_data[255] plane1_eof
   plane1_header[*] plane1_restart plane1_sof plane1_valid}]
-set_output_delay -clock sclk_ports -max 4955.496 [get_ports {credit2_ready credit3_ready credit4_ready plane1_data[0] plane1_data[4] plane1_data[11]
+set_output_delay -clock sclk_ports -max 4955.572 [get_ports {credit2_ready credit3_ready credit4_ready plane1_data[0] plane1_data[4] plane1_data[11]
   plane1_data[20] plane1_data[21] plane1_data[24] plane1_data[25] plane1_data[28]
   plane1_data[31] plane1_data[32] plane1_data[36] plane1_data[42] plane1_data[43]
   plane1_data[44] plane1_data[48] plane1_data[49] plane1_data[50] plane1_data[58]
@@ -174,7 +174,7 @@ set_output_delay -clock sclk_ports -max 4955.496 [get_ports {credit2_ready credi
   plane4_header[6] plane4_header[11] plane4_header[12] plane4_header[23] plane4_header[24]
   plane4_header[29] plane4_header[38] plane4_header[56] plane4_header[57] plane4_header[60]
   scan_out[0] scan_out[1]}]
-set_output_delay -clock sclk_ports -max 4960.723 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp credit0_ready plane0_data[0] plane0_data[1]
+set_output_delay -clock sclk_ports -max 4960.799 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp credit0_ready plane0_data[0] plane0_data[1]
   plane0_data[2] plane0_data[3] plane0_data[4] plane0_data[5] plane0_data[6] plane0_data[7]
   plane0_data[8] plane0_data[9] plane0_data[10] plane0_data[11] plane0_data[12]
   plane0_data[13] plane0_data[14] plane0_data[15] plane0_data[16] plane0_data[17]
@@ -238,7 +238,7 @@ set_output_delay -clock sclk_ports -max 4960.723 [get_ports {ahb_hrdata[*] ahb_h
   plane0_header[55] plane0_header[56] plane0_header[57] plane0_header[58] plane0_header[59]
   plane0_header[60] plane0_header[61] plane0_header[62] plane0_header[63] plane0_restart
   plane0_sof plane0_valid}]
-set_output_delay -clock sclk_ports -max 4966.356 [get_ports {credit5_ready credit6_ready credit7_ready plane4_data[4] plane4_data[8] plane4_data[9]
+set_output_delay -clock sclk_ports -max 4966.430 [get_ports {credit5_ready credit6_ready credit7_ready plane4_data[4] plane4_data[8] plane4_data[9]
   plane4_data[54] plane4_data[58] plane4_data[60] plane4_data[62] plane4_data[63]
   plane4_data[68] plane4_data[71] plane4_data[75] plane4_data[77] plane4_data[78]
   plane4_data[79] plane4_data[81] plane4_data[82] plane4_data[85] plane4_data[86]
@@ -258,9 +258,9 @@ set_output_delay -clock sclk_ports -max 4966.356 [get_ports {credit5_ready credi
   plane5_valid plane6_data[*] plane6_eof plane6_header[*] plane6_restart plane6_sof
   plane6_valid plane7_data[*] plane7_eof plane7_header[*] plane7_restart plane7_sof
   plane7_valid scan_out[2] scan_out[3]}]
-set_output_delay -clock sclk_ports -max 4985.159 [get_ports {host0_ready host1_ready host2_ready host3_ready}]
-set_output_delay -clock sclk_ports -min 14.841 [get_ports {host0_ready host1_ready host2_ready host3_ready}]
-set_output_delay -clock sclk_ports -min 33.644 [get_ports {credit5_ready credit6_ready credit7_ready plane4_data[4] plane4_data[8] plane4_data[9]
+set_output_delay -clock sclk_ports -max 4985.213 [get_ports {host0_ready host1_ready host2_ready host3_ready}]
+set_output_delay -clock sclk_ports -min 14.787 [get_ports {host0_ready host1_ready host2_ready host3_ready}]
+set_output_delay -clock sclk_ports -min 33.570 [get_ports {credit5_ready credit6_ready credit7_ready plane4_data[4] plane4_data[8] plane4_data[9]
   plane4_data[54] plane4_data[58] plane4_data[60] plane4_data[62] plane4_data[63]
   plane4_data[68] plane4_data[71] plane4_data[75] plane4_data[77] plane4_data[78]
   plane4_data[79] plane4_data[81] plane4_data[82] plane4_data[85] plane4_data[86]
@@ -280,7 +280,7 @@ set_output_delay -clock sclk_ports -min 33.644 [get_ports {credit5_ready credit6
   plane5_valid plane6_data[*] plane6_eof plane6_header[*] plane6_restart plane6_sof
   plane6_valid plane7_data[*] plane7_eof plane7_header[*] plane7_restart plane7_sof
   plane7_valid scan_out[2] scan_out[3]}]
-set_output_delay -clock sclk_ports -min 39.277 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp credit0_ready plane0_data[0] plane0_data[1]
+set_output_delay -clock sclk_ports -min 39.201 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp credit0_ready plane0_data[0] plane0_data[1]
   plane0_data[2] plane0_data[3] plane0_data[4] plane0_data[5] plane0_data[6] plane0_data[7]
   plane0_data[8] plane0_data[9] plane0_data[10] plane0_data[11] plane0_data[12]
   plane0_data[13] plane0_data[14] plane0_data[15] plane0_data[16] plane0_data[17]
@@ -344,7 +344,7 @@ set_output_delay -clock sclk_ports -min 39.277 [get_ports {ahb_hrdata[*] ahb_hre
   plane0_header[55] plane0_header[56] plane0_header[57] plane0_header[58] plane0_header[59]
   plane0_header[60] plane0_header[61] plane0_header[62] plane0_header[63] plane0_restart
   plane0_sof plane0_valid}]
-set_output_delay -clock sclk_ports -min 44.504 [get_ports {credit2_ready credit3_ready credit4_ready plane1_data[0] plane1_data[4] plane1_data[11]
+set_output_delay -clock sclk_ports -min 44.428 [get_ports {credit2_ready credit3_ready credit4_ready plane1_data[0] plane1_data[4] plane1_data[11]
   plane1_data[20] plane1_data[21] plane1_data[24] plane1_data[25] plane1_data[28]
   plane1_data[31] plane1_data[32] plane1_data[36] plane1_data[42] plane1_data[43]
   plane1_data[44] plane1_data[48] plane1_data[49] plane1_data[50] plane1_data[58]
@@ -401,7 +401,7 @@ set_output_delay -clock sclk_ports -min 44.504 [get_ports {credit2_ready credit3
   plane4_header[6] plane4_header[11] plane4_header[12] plane4_header[23] plane4_header[24]
   plane4_header[29] plane4_header[38] plane4_header[56] plane4_header[57] plane4_header[60]
   scan_out[0] scan_out[1]}]
-set_output_delay -clock sclk_ports -min 51.523 [get_ports {credit1_ready plane0_data[168] plane0_data[193] plane0_data[222] plane0_data[233]
+set_output_delay -clock sclk_ports -min 51.439 [get_ports {credit1_ready plane0_data[168] plane0_data[193] plane0_data[222] plane0_data[233]
   plane0_data[242] plane0_data[251] plane0_header[2] plane0_header[17] plane0_header[40]
   plane1_data[1] plane1_data[2] plane1_data[3] plane1_data[5] plane1_data[6] plane1_data[7]
   plane1_data[8] plane1_data[9] plane1_data[10] plane1_data[12] plane1_data[13]
@@ -450,4 +450,4 @@ set_output_delay -clock sclk_ports -min 51.523 [get_ports {credit1_ready plane0_
   plane1_data[247] plane1_data[248] plane1_data[249] plane1_data[250] plane1_data[251]
   plane1_data[252] plane1_data[253] plane1_data[254] plane1_data[255] plane1_eof
   plane1_header[*] plane1_restart plane1_sof plane1_valid}]
-set_output_delay -clock sclk_ports -min 59.273 [get_ports {plane1_data[191]}]
+set_output_delay -clock sclk_ports -min 59.217 [get_ports {plane1_data[191]}]

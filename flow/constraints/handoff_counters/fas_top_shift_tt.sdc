@@ -34,8 +34,8 @@ set_load 10 [all_outputs]
 # early and late with the derates above. The latency is a source latency, because a virtual
 # clock's network latency is dropped once the clocks are propagated behind the tree.
 create_clock -name sclk_ports -period 10000
-set_clock_latency -source -early 293.064 [get_clocks sclk_ports]
-set_clock_latency -source -late 336.265 [get_clocks sclk_ports]
+set_clock_latency -source -early 292.603 [get_clocks sclk_ports]
+set_clock_latency -source -late 335.754 [get_clocks sclk_ports]
 set_clock_uncertainty -setup 35 [get_clocks sclk_ports]
 set_clock_uncertainty -hold 8 [get_clocks sclk_ports]
 
@@ -64,10 +64,10 @@ set_false_path -hold -from [get_ports rst_n]
 # Reconvergence credit
 # In sign-off the reference is one of the block's own registers, so an output's path shares
 # part of the tree with it and gains that part's early-late spread as a reconvergence credit,
-# here 10.6 to 37.8 ps. These delays take the credit off the budgets above, so
+# here 10.6 to 37.7 ps. These delays take the credit off the budgets above, so
 # that every port's slack equals the sign-off's. A neighbour on the chip's own clock tree
 # earns no such credit, and there the budgets above apply in full.
-set_output_delay -clock sclk_ports -max 4962.225 [get_ports {credit2_ready plane2_data[0] plane2_data[1] plane2_data[2] plane2_data[9] plane2_data[10]
+set_output_delay -clock sclk_ports -max 4962.275 [get_ports {credit2_ready plane2_data[0] plane2_data[1] plane2_data[2] plane2_data[9] plane2_data[10]
   plane2_data[11] plane2_data[12] plane2_data[13] plane2_data[14] plane2_data[16]
   plane2_data[17] plane2_data[18] plane2_data[19] plane2_data[28] plane2_data[29]
   plane2_data[32] plane2_data[34] plane2_data[35] plane2_data[38] plane2_data[41]
@@ -123,7 +123,7 @@ set_output_delay -clock sclk_ports -max 4962.225 [get_ports {credit2_ready plane
   plane3_data[230] plane3_data[231] plane3_data[236] plane3_data[237] plane3_data[244]
   plane3_header[2] plane3_header[12] plane3_header[30] plane3_header[38] plane3_header[56]
   plane3_restart plane3_valid}]
-set_output_delay -clock sclk_ports -max 4967.081 [get_ports {credit1_ready credit3_ready credit4_ready plane0_data[168] plane0_data[193]
+set_output_delay -clock sclk_ports -max 4967.135 [get_ports {credit1_ready credit3_ready credit4_ready plane0_data[168] plane0_data[193]
   plane0_data[222] plane0_data[233] plane0_data[242] plane0_data[251] plane0_header[2]
   plane0_header[17] plane0_header[40] plane1_data[*] plane1_eof plane1_header[*]
   plane1_restart plane1_sof plane1_valid plane2_data[3] plane2_data[4] plane2_data[5]
@@ -250,7 +250,7 @@ set_output_delay -clock sclk_ports -max 4967.081 [get_ports {credit1_ready credi
   plane4_header[11] plane4_header[12] plane4_header[23] plane4_header[24] plane4_header[29]
   plane4_header[38] plane4_header[56] plane4_header[57] plane4_header[60] scan_out[0]
   scan_out[1]}]
-set_output_delay -clock sclk_ports -max 4970.998 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp credit0_ready plane0_data[0] plane0_data[1]
+set_output_delay -clock sclk_ports -max 4971.047 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp credit0_ready plane0_data[0] plane0_data[1]
   plane0_data[2] plane0_data[3] plane0_data[4] plane0_data[5] plane0_data[6] plane0_data[7]
   plane0_data[8] plane0_data[9] plane0_data[10] plane0_data[11] plane0_data[12]
   plane0_data[13] plane0_data[14] plane0_data[15] plane0_data[16] plane0_data[17]
@@ -314,7 +314,7 @@ set_output_delay -clock sclk_ports -max 4970.998 [get_ports {ahb_hrdata[*] ahb_h
   plane0_header[55] plane0_header[56] plane0_header[57] plane0_header[58] plane0_header[59]
   plane0_header[60] plane0_header[61] plane0_header[62] plane0_header[63] plane0_restart
   plane0_sof plane0_valid}]
-set_output_delay -clock sclk_ports -max 4975.434 [get_ports {credit5_ready credit6_ready credit7_ready plane4_data[4] plane4_data[8] plane4_data[9]
+set_output_delay -clock sclk_ports -max 4975.483 [get_ports {credit5_ready credit6_ready credit7_ready plane4_data[4] plane4_data[8] plane4_data[9]
   plane4_data[54] plane4_data[58] plane4_data[60] plane4_data[62] plane4_data[63]
   plane4_data[68] plane4_data[71] plane4_data[75] plane4_data[77] plane4_data[78]
   plane4_data[79] plane4_data[81] plane4_data[82] plane4_data[85] plane4_data[86]
@@ -334,9 +334,9 @@ set_output_delay -clock sclk_ports -max 4975.434 [get_ports {credit5_ready credi
   plane5_valid plane6_data[*] plane6_eof plane6_header[*] plane6_restart plane6_sof
   plane6_valid plane7_data[*] plane7_eof plane7_header[*] plane7_restart plane7_sof
   plane7_valid scan_out[2] scan_out[3]}]
-set_output_delay -clock sclk_ports -max 4989.377 [get_ports {host0_ready host1_ready host2_ready host3_ready}]
-set_output_delay -clock sclk_ports -min 10.623 [get_ports {host0_ready host1_ready host2_ready host3_ready}]
-set_output_delay -clock sclk_ports -min 24.566 [get_ports {credit5_ready credit6_ready credit7_ready plane4_data[4] plane4_data[8] plane4_data[9]
+set_output_delay -clock sclk_ports -max 4989.409 [get_ports {host0_ready host1_ready host2_ready host3_ready}]
+set_output_delay -clock sclk_ports -min 10.591 [get_ports {host0_ready host1_ready host2_ready host3_ready}]
+set_output_delay -clock sclk_ports -min 24.517 [get_ports {credit5_ready credit6_ready credit7_ready plane4_data[4] plane4_data[8] plane4_data[9]
   plane4_data[54] plane4_data[58] plane4_data[60] plane4_data[62] plane4_data[63]
   plane4_data[68] plane4_data[71] plane4_data[75] plane4_data[77] plane4_data[78]
   plane4_data[79] plane4_data[81] plane4_data[82] plane4_data[85] plane4_data[86]
@@ -356,7 +356,7 @@ set_output_delay -clock sclk_ports -min 24.566 [get_ports {credit5_ready credit6
   plane5_valid plane6_data[*] plane6_eof plane6_header[*] plane6_restart plane6_sof
   plane6_valid plane7_data[*] plane7_eof plane7_header[*] plane7_restart plane7_sof
   plane7_valid scan_out[2] scan_out[3]}]
-set_output_delay -clock sclk_ports -min 29.002 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp credit0_ready plane0_data[0] plane0_data[1]
+set_output_delay -clock sclk_ports -min 28.953 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp credit0_ready plane0_data[0] plane0_data[1]
   plane0_data[2] plane0_data[3] plane0_data[4] plane0_data[5] plane0_data[6] plane0_data[7]
   plane0_data[8] plane0_data[9] plane0_data[10] plane0_data[11] plane0_data[12]
   plane0_data[13] plane0_data[14] plane0_data[15] plane0_data[16] plane0_data[17]
@@ -420,7 +420,7 @@ set_output_delay -clock sclk_ports -min 29.002 [get_ports {ahb_hrdata[*] ahb_hre
   plane0_header[55] plane0_header[56] plane0_header[57] plane0_header[58] plane0_header[59]
   plane0_header[60] plane0_header[61] plane0_header[62] plane0_header[63] plane0_restart
   plane0_sof plane0_valid}]
-set_output_delay -clock sclk_ports -min 32.919 [get_ports {credit1_ready credit3_ready credit4_ready plane0_data[168] plane0_data[193]
+set_output_delay -clock sclk_ports -min 32.865 [get_ports {credit1_ready credit3_ready credit4_ready plane0_data[168] plane0_data[193]
   plane0_data[222] plane0_data[233] plane0_data[242] plane0_data[251] plane0_header[2]
   plane0_header[17] plane0_header[40] plane1_data[*] plane1_eof plane1_header[*]
   plane1_restart plane1_sof plane1_valid plane2_data[3] plane2_data[4] plane2_data[5]
@@ -547,7 +547,7 @@ set_output_delay -clock sclk_ports -min 32.919 [get_ports {credit1_ready credit3
   plane4_header[11] plane4_header[12] plane4_header[23] plane4_header[24] plane4_header[29]
   plane4_header[38] plane4_header[56] plane4_header[57] plane4_header[60] scan_out[0]
   scan_out[1]}]
-set_output_delay -clock sclk_ports -min 37.775 [get_ports {credit2_ready plane2_data[0] plane2_data[1] plane2_data[2] plane2_data[9] plane2_data[10]
+set_output_delay -clock sclk_ports -min 37.724 [get_ports {credit2_ready plane2_data[0] plane2_data[1] plane2_data[2] plane2_data[9] plane2_data[10]
   plane2_data[11] plane2_data[12] plane2_data[13] plane2_data[14] plane2_data[16]
   plane2_data[17] plane2_data[18] plane2_data[19] plane2_data[28] plane2_data[29]
   plane2_data[32] plane2_data[34] plane2_data[35] plane2_data[38] plane2_data[41]
