@@ -29,3 +29,19 @@ expect_fail() {
         failed=1
     fi
 }
+
+# A unit bench of the plane frame counters on the patched sources, and on a
+# copy of them with a bad patch:
+# counters_unit_case UNIT BAD-NAME PATCH REGEX
+counters_unit_case() {
+    local unit=$1 bad=$2 bad_patch=$3 message=$4
+    expect_pass good make --no-print-directory counters-$unit COUNTERS_UNIT_OUT=$scratch/good
+    cp -r ${BUILD:-build}/counters/src/rtl "$scratch/rtl"
+    if ! patch -s -p1 -d "$scratch" < "$bad_patch"; then
+        echo "$case: $bad_patch does not apply"
+        failed=1
+        return
+    fi
+    expect_fail "$bad" "$message" \
+        make --no-print-directory counters-$unit COUNTERS_UNIT_RTL=$scratch/rtl COUNTERS_UNIT_OUT=$scratch/$bad
+}

@@ -24,6 +24,9 @@ module counters_latency_tb;
   logic        ahb_hsel = 1'b0;
   logic [31:0] ahb_haddr = '0;
   logic [1:0]  ahb_htrans = 2'b00;
+  logic        ahb_hwrite = 1'b0;
+  logic [2:0]  ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
   logic        ahb_hready;
   logic        ahb_hreadyout;
   logic        ahb_hresp;
@@ -37,48 +40,19 @@ module counters_latency_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
-  fas_top_crossbar u_crossbar (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .beat_valid   (beat_valid),
-    .beat_plane   (beat_plane),
-    .beat_sof     (beat_sof),
-    .beat_eof     (beat_eof),
-    .beat_data    (beat_data),
-    .beat_header  (beat_header),
-    .plane_valid  (plane_valid),
-    .plane_sof    (plane_sof),
-    .plane_eof    (plane_eof),
-    .plane_data   (plane_data),
-    .plane_header (plane_header),
-    .plane_first  (plane_first)
-  );
+  fas_top_crossbar u_crossbar (.*);
 
+  // Every port has a signal of its name here, but the statistics inputs
   fas_top_ahb #(
     .CONTEXTS (16)
   ) u_ahb (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .ports_enable  (ports_enable),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (1'b0),
-    .ahb_hsize     (3'd2),
-    .ahb_hwdata    ('0),
-    .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata),
+    .*,
     .stat_packet   ('0),
     .stat_error    ('0),
     .stat_frame    ('0),
     .stat_backlog  ('0),
     .stat_decision (1'b0),
-    .stat_refusal  ('0),
-    .plane_first   (plane_first),
-    .cfg_timeout   (cfg_timeout),
-    .cfg_weight    (cfg_weight)
+    .stat_refusal  ('0)
   );
 
   function automatic void fail(input string message);

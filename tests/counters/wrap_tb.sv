@@ -29,31 +29,17 @@ module counters_wrap_tb;
   // Only slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
+  // Every port has a signal of its name here, but the statistics inputs
   fas_top_ahb #(
     .CONTEXTS (16)
   ) dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .ports_enable  (ports_enable),
-    .ahb_hsel      (ahb_hsel),
-    .ahb_haddr     (ahb_haddr),
-    .ahb_htrans    (ahb_htrans),
-    .ahb_hwrite    (ahb_hwrite),
-    .ahb_hsize     (ahb_hsize),
-    .ahb_hwdata    (ahb_hwdata),
-    .ahb_hready    (ahb_hready),
-    .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp     (ahb_hresp),
-    .ahb_hrdata    (ahb_hrdata),
+    .*,
     .stat_packet   ('0),
     .stat_error    ('0),
     .stat_frame    ('0),
     .stat_backlog  ('0),
     .stat_decision (1'b0),
-    .stat_refusal  ('0),
-    .plane_first   (plane_first),
-    .cfg_timeout   (cfg_timeout),
-    .cfg_weight    (cfg_weight)
+    .stat_refusal  ('0)
   );
 
   // Inputs change at the falling edge, so every rising edge samples one cycle
