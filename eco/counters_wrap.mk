@@ -18,7 +18,7 @@ $(COUNTERS_SOURCES)/rtl/fas_top_ahb.sv $(COUNTERS_SOURCES)/rtl/fas_top_crossbar.
 counters-wrap counters-latency: counters-%: $(COUNTERS_UNIT_RTL)/fas_top_ahb.sv $(COUNTERS_UNIT_RTL)/fas_top_crossbar.sv
 	rm -rf $(COUNTERS_UNIT_OUT)/$* && mkdir -p $(COUNTERS_UNIT_OUT)/$*
 	verilator --binary --timing -j $(THREADS) --top-module counters_$*_tb -Wno-fatal -Wno-lint -Wno-style \
-	  --timescale 1ns/1ps -o counters_$*_tb --Mdir $(COUNTERS_UNIT_OUT)/$*/obj $(COUNTERS_UNIT_FILES_$*) \
+	  --timescale 1ns/1ps -Itests/counters -o counters_$*_tb --Mdir $(COUNTERS_UNIT_OUT)/$*/obj $(COUNTERS_UNIT_FILES_$*) \
 	  > $(COUNTERS_UNIT_OUT)/$*/build.log 2>&1 || { tail -20 $(COUNTERS_UNIT_OUT)/$*/build.log; exit 1; }
 	timeout 300 $(COUNTERS_UNIT_OUT)/$*/obj/counters_$*_tb > $(COUNTERS_UNIT_OUT)/$*/sim.log 2>&1 \
 	  || { tail -20 $(COUNTERS_UNIT_OUT)/$*/sim.log; exit 1; }

@@ -6,9 +6,8 @@ module counters_latency_tb;
   // first beat at the plane port in cycle C, first read that sees it waits in C + SHOW_DELAY
   localparam int SHOW_DELAY = 3;
 
-  logic                clk = 1'b0;
-  logic                rst_n = 1'b0;
-  logic                ports_enable = 1'b0;
+`include "ahb_signals.svh"
+
   logic [3:0]          beat_valid = '0;
   logic [3:0][2:0]     beat_plane = '0;
   logic [3:0]          beat_sof = '0;
@@ -21,39 +20,12 @@ module counters_latency_tb;
   logic [7:0][255:0]   plane_data;
   logic [7:0][63:0]    plane_header;
   logic [7:0]          plane_first;
-  logic        ahb_hsel = 1'b0;
-  logic [31:0] ahb_haddr = '0;
-  logic [1:0]  ahb_htrans = 2'b00;
-  logic        ahb_hwrite = 1'b0;
-  logic [2:0]  ahb_hsize = 3'd2;
-  logic [31:0] ahb_hwdata = '0;
-  logic        ahb_hready;
-  logic        ahb_hreadyout;
-  logic        ahb_hresp;
-  logic [31:0] ahb_hrdata;
-  logic [9:0]  cfg_timeout;
-  logic [63:0] cfg_weight;
 
   int errors = 0;
 
-  always #0.588 clk = ~clk;
-
-  assign ahb_hready = ahb_hreadyout;
-
   fas_top_crossbar u_crossbar (.*);
 
-  // Every port has a signal of its name here, but the statistics inputs
-  fas_top_ahb #(
-    .CONTEXTS (16)
-  ) u_ahb (
-    .*,
-    .stat_packet   ('0),
-    .stat_error    ('0),
-    .stat_frame    ('0),
-    .stat_backlog  ('0),
-    .stat_decision (1'b0),
-    .stat_refusal  ('0)
-  );
+`include "ahb_slave.svh"
 
   function automatic void fail(input string message);
     errors++;

@@ -4,43 +4,14 @@ module counters_wrap_tb;
 
   localparam logic [11:0] PLANE_FRAMES = 12'h0C0;
 
-  logic        clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        ports_enable = 1'b0;
-  logic        ahb_hsel = 1'b0;
-  logic [31:0] ahb_haddr = '0;
-  logic [1:0]  ahb_htrans = 2'b00;
-  logic        ahb_hwrite = 1'b0;
-  logic [2:0]  ahb_hsize = 3'd2;
-  logic [31:0] ahb_hwdata = '0;
-  logic        ahb_hready;
-  logic        ahb_hreadyout;
-  logic        ahb_hresp;
-  logic [31:0] ahb_hrdata;
+`include "ahb_signals.svh"
+
   logic [7:0]  plane_first = '0;
-  logic [9:0]  cfg_timeout;
-  logic [63:0] cfg_weight;
 
   int errors = 0;
   int reads = 0;
 
-  always #0.588 clk = ~clk;
-
-  // Only slave on the bus
-  assign ahb_hready = ahb_hreadyout;
-
-  // Every port has a signal of its name here, but the statistics inputs
-  fas_top_ahb #(
-    .CONTEXTS (16)
-  ) dut (
-    .*,
-    .stat_packet   ('0),
-    .stat_error    ('0),
-    .stat_frame    ('0),
-    .stat_backlog  ('0),
-    .stat_decision (1'b0),
-    .stat_refusal  ('0)
-  );
+`include "ahb_slave.svh"
 
   // Inputs change at the falling edge, so every rising edge samples one cycle
   // of stimulus. A pulse passed as pulse_plane goes out in the address phase.
@@ -135,7 +106,7 @@ module counters_wrap_tb;
 
       // Bench-only preload, between edges and with no pulse in flight
       @(negedge clk);
-      dut.plane_frames[plane] = expected[0];
+      u_ahb.plane_frames[plane] = expected[0];
       expect_map(plane, expected[0], $sformatf("plane %0d preloaded", plane));
 
       // Wrap, one pulse at a time
