@@ -8,8 +8,11 @@ COUNTERS_SOURCES := $(BUILD)/counters/src
 COUNTERS_PATCHES := $(wildcard eco/counters/*.patch)
 
 .PHONY: counters-sources
+# The copy is made beside the old one and replaces it only when its content
+# differs, because sign-off of the top reads it while other steps run this.
 counters-sources:
-	rm -rf $(COUNTERS_SOURCES)
-	mkdir -p $(COUNTERS_SOURCES)
-	cp -r rtl tb $(COUNTERS_SOURCES)/
-	for file in $(COUNTERS_PATCHES); do patch -s -p1 -d $(COUNTERS_SOURCES) < $$file; done
+	@mkdir -p $(dir $(COUNTERS_SOURCES))
+	@new=$$(mktemp -d $(COUNTERS_SOURCES).XXXXXX) && cp -r rtl tb $$new/ \
+	  && for file in $(COUNTERS_PATCHES); do patch -s -p1 -d $$new < $$file || { rm -rf $$new; exit 1; }; done \
+	  && if diff -r -q $$new $(COUNTERS_SOURCES) > /dev/null 2>&1; then rm -rf $$new; \
+	  else rm -rf $(COUNTERS_SOURCES) && mv $$new $(COUNTERS_SOURCES) && echo "counters: patched sources in $(COUNTERS_SOURCES)"; fi
