@@ -64,7 +64,7 @@ $(COUNTERS_RESULTS)/8_counters.def: $(COUNTERS_RESULTS)/counters.sum
 # GDS, merged with the cells' and the partitions' layouts (KLayout)
 $(COUNTERS_RESULTS)/gds.sum: $(COUNTERS_RESULTS)/8_counters.def FORCE_TOP
 	$(call top_stamp,$(COUNTERS_RESULTS)/8_counters.def $(TOP_GDS_FILES) $(TOP_TECH_LEF) $(TOP_CELL_LEFS) \
-	  $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v))
+	  $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) $(FLOW_HOME)/util/def2stream.py $(FAS_ROOT)/scripts/gds_dates.py,$(shell klayout -v))
 
 .PHONY: gds-fas_top_counters
 gds-fas_top_counters: $(COUNTERS_RESULTS)/8_counters.gds
@@ -78,6 +78,7 @@ $(COUNTERS_RESULTS)/8_counters.gds: $(COUNTERS_RESULTS)/gds.sum
 	  -rd out_file=$(COUNTERS_RESULTS)/8_counters.new.gds -rd tech_file=$(COUNTERS_RESULTS)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(COUNTERS_RESULTS)/logs/gds.log 2>&1 \
 	  || { tail -20 $(COUNTERS_RESULTS)/logs/gds.log; exit 1; }
+	@python3 $(FAS_ROOT)/scripts/gds_dates.py $(COUNTERS_RESULTS)/8_counters.new.gds > /dev/null
 	@mv $(COUNTERS_RESULTS)/8_counters.new.gds $@
 	@grep -c "WARNING\|ERROR" $(COUNTERS_RESULTS)/logs/gds.log | sed 's/^/fas_top_counters: gds warnings and errors: /'
 

@@ -139,7 +139,7 @@ GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 
 $(RESULTS_DIR)/gds.sum: $(RESULTS_DIR)/6_final.def FORCE
 	$(call content_stamp,$(RESULTS_DIR)/6_final.def $(GDS_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	  $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v))
+	  $(FLOW_HOME)/util/def2stream.py $(FAS_ROOT)/scripts/gds_dates.py,$(shell klayout -v))
 
 gds: $(RESULTS_DIR)/6_final.gds
 $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/gds.sum
@@ -151,6 +151,7 @@ $(RESULTS_DIR)/6_final.gds: $(RESULTS_DIR)/gds.sum
 	  -rd in_def=$(RESULTS_DIR)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
 	  -rd out_file=$(RESULTS_DIR)/6_final.new.gds -rd tech_file=$(RESULTS_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@python3 $(FAS_ROOT)/scripts/gds_dates.py $(RESULTS_DIR)/6_final.new.gds > /dev/null
 	@mv $(RESULTS_DIR)/6_final.new.gds $@
 	@grep -c "WARNING\|ERROR" $(LOG_DIR)/gds.log | sed 's/^/$(LEVEL): gds warnings and errors: /'
 

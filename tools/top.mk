@@ -140,7 +140,7 @@ TOP_GDS_FILES = $(foreach vt,L R SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)
 
 $(TOP_RESULTS)/gds.sum: $(TOP_RESULTS)/$(TOP_FINAL).def FORCE_TOP
 	$(call top_stamp,$(TOP_RESULTS)/$(TOP_FINAL).def $(TOP_GDS_FILES) $(TOP_TECH_LEF) $(TOP_CELL_LEFS) \
-	  $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v))
+	  $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) $(FLOW_HOME)/util/def2stream.py $(FAS_ROOT)/scripts/gds_dates.py,$(shell klayout -v))
 
 .PHONY: gds-fas_top
 gds-fas_top: $(TOP_RESULTS)/$(TOP_FINAL).gds
@@ -153,6 +153,7 @@ $(TOP_RESULTS)/$(TOP_FINAL).gds: $(TOP_RESULTS)/gds.sum
 	  -rd in_def=$(TOP_RESULTS)/$(TOP_FINAL).def -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= \
 	  -rd out_file=$(TOP_RESULTS)/$(TOP_FINAL).new.gds -rd tech_file=$(TOP_RESULTS)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+	@python3 $(FAS_ROOT)/scripts/gds_dates.py $(TOP_RESULTS)/$(TOP_FINAL).new.gds > /dev/null
 	@mv $(TOP_RESULTS)/$(TOP_FINAL).new.gds $@
 	@grep -c "WARNING\|ERROR" $(TOP_LOGS)/gds.log | sed 's/^/fas_top: gds warnings and errors: /'
 
