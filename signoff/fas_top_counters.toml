@@ -151,11 +151,13 @@ except = [
 figure = "cells_added"
 max = 2500
 
-# The released 1.0 outline does not move.
+# The released 1.0 outline does not move: 353.322 x 382.860 um is
+# 135,272.86 um2, and one database unit more or less on either side moves it
+# by 0.35 um2 or more, out of this window.
 [[goal]]
 figure = "die_area_um2"
-min = 135273
-max = 135274
+min = 135272.8
+max = 135272.9
 
 # hardened partitions
 [[macro]]
