@@ -4,15 +4,18 @@ FAS clock distribution report
 The FAS has one clock, ``clk``, which enters at the south edge of the top.
 The top carries it on M7 through a scripted trunk to a split near the middle
 of the die, and from there over matched branches to the clock pins of the
-five partitions and to the root of a tree for the top's own 4,141 registers.
+five partitions and to the root of a tree for the top's own registers
+(4,413 in release 1.1, 4,141 in 1.0).
 Each partition builds its own tree below its pin, and the SRAM clock pins hang
 on those trees at the same depth as the flops. Because the top sees each
 partition only through its timing view, it balances every branch against
 the insertion that the view gives for the partition's own tree, so that every
 group of registers has the same mean arrival.
 
-The figures are those of the layouts of run signoff-02, the clean build
-with the top's hold ECO, timed flat in flat-03. Every table here is printed by
+The figures are those of release 1.1: the layouts of run signoff-04, the
+clean build with the top's hold ECO and the plane frame counters ECO on it,
+timed flat in flat-04. Release 1.0 (signoff-02, flat-03) differs only in the
+top's own tree, as the sections below say. Every table here is printed by
 ``scripts/clock_report.py``, and the line above each table names the section
 and the runs. The last section tells how to print them again for a new build.
 
@@ -36,7 +39,7 @@ and the register root, which is why only 64% of it is on M7. The pads are
 ``BUFx2`` cells that the balance step adds in front of a branch buffer (see
 below), and they stand beside it.
 
-Printed by ``scripts/clock_report.py --section trunk`` from signoff-02.
+Printed by ``scripts/clock_report.py --section trunk`` from signoff-04.
 
 Clock pin ``clk`` on M7 at (195.1, 0.0) um, split at (195.1, 191.4) um, pads: 3 on registers, 5 on u_sched.
 
@@ -77,19 +80,24 @@ clock pin, with ``BUFx12f`` at the root and ``BUFx4`` to ``BUFx12f`` below it,
 at a target skew of 10 ps. The slice's clock gates (``fas_clock_gate``) sit
 in its tree and may be sized but not copied. The scheduler has no clock gate.
 The top's own tree below ``clock_registers`` is built the same way at a
-target of 30 ps. Levels count the buffers and gates from the partition's pin,
+target of 30 ps. The counters ECO of release 1.1 put its 272 new flops on
+that tree without moving a 1.0 cell: the eight pulse flops on the leaf of
+their plane's output flops, and the other 264 on seven new ``BUFx12f`` leaf
+buffers behind one new branch buffer, which hangs on the net above the
+nearest leaf of the slave. The top's tree thus has 143 buffers and 119 leaf
+drivers, against 135 and 112 in 1.0. Levels count the buffers and gates from the partition's pin,
 or from the register root for the top, to a flop. Fanout counts the flops on
 each leaf driver.
 
-Printed by ``scripts/clock_report.py --section trees`` from signoff-02.
+Printed by ``scripts/clock_report.py --section trees`` from signoff-04.
 
-==========================  =====  ======  =======  ===============================================================  =====  ============  =====================
-Tree                        Flops  Levels  Buffers  By cell                                                          Gates  Leaf drivers  Fanout min, mean, max
-==========================  =====  ======  =======  ===============================================================  =====  ============  =====================
-slice                       7491   7 to 8  370      BUFx6f 231, BUFx12f 100, BUFx8 34, BUFx4 5                       29     290           1, 25.8, 45
-scheduler                   3322   4       105      BUFx12f 103, BUFx8 1, BUFx6f 1                                   0      80            20, 41.5, 48
-top, below clock_registers  4141   4       135      BUFx12f 97, BUFx6f 12, BUFx16f 11, BUFx24 7, 8 in 4 other sizes  0      112           3, 37.0, 48
-==========================  =====  ======  =======  ===============================================================  =====  ============  =====================
+==========================  =====  ======  =======  ================================================================  =====  ============  =====================
+Tree                        Flops  Levels  Buffers  By cell                                                           Gates  Leaf drivers  Fanout min, mean, max
+==========================  =====  ======  =======  ================================================================  =====  ============  =====================
+slice                       7491   7 to 8  370      BUFx6f 231, BUFx12f 100, BUFx8 34, BUFx4 5                        29     290           1, 25.8, 45
+scheduler                   3322   4       105      BUFx12f 103, BUFx8 1, BUFx6f 1                                    0      80            20, 41.5, 48
+top, below clock_registers  4413   4       143      BUFx12f 105, BUFx6f 12, BUFx16f 11, BUFx24 7, 8 in 4 other sizes  0      119           3, 37.1, 48
+==========================  =====  ======  =======  ================================================================  =====  ============  =====================
 
 The tree builder would give the SRAMs a tree of their own, which arrives well
 apart from the flops, so the flow takes their clock pins off the tree first.
@@ -100,7 +108,7 @@ the tree. A macro clock pin loads as much as some 40 flops, hence the
 separate buffer. The slice's four pins lie at the north end of the SRAM row,
 and the two-port macros of the scheduler have a read and a write clock each.
 
-Printed by ``scripts/clock_report.py --section srams`` from signoff-02.
+Printed by ``scripts/clock_report.py --section srams`` from signoff-04.
 
 =========  ====================================  ===========  ==========  =============  ============  ==================
 Level      SRAM clock pin                        Pin at, um   Own buffer  Buffer at, um  Buffer level  Fed from
@@ -133,7 +141,7 @@ partition's own clock pin. The row ``all`` holds the flat skew over every
 sink, which the specification limits to 100 ps, and the largest insertion,
 which it limits to 595 ps.
 
-Printed by ``scripts/clock_report.py --section insertion`` from flat-03.
+Printed by ``scripts/clock_report.py --section insertion`` from flat-04.
 
 ===========  =====  =======  ========  =======  ========  =================
 SS, group    Sinks  Min, ps  Mean, ps  Max, ps  Skew, ps  Below its pin, ps
@@ -145,8 +153,8 @@ u_slice3     7491   357      377       406      49        175 to 218
 u_sched      3322   381      394       412      31        117 to 140
 slice_srams  16     365      387       407      42        183 to 207
 sched_srams  10     393      404       415      22        130 to 143
-top          4141   395      413       429      34        -
-all          37453  357                429      72
+top          4413   396      415       431      35        -
+all          37725  357                431      74
 ===========  =====  =======  ========  =======  ========  =================
 
 ===========  =====  =======  ========  =======  ========  =================
@@ -159,8 +167,8 @@ u_slice3     7491   272      286       313      41        137 to 174
 u_sched      3322   285      295       308      23        88 to 105
 slice_srams  16     278      297       315      37        143 to 163
 sched_srams  10     295      303       311      16        98 to 108
-top          4141   298      313       328      30        -
-all          37453  272                328      56
+top          4413   299      314       328      29        -
+all          37725  272                328      56
 ===========  =====  =======  ========  =======  ========  =================
 
 ===========  =====  =======  ========  =======  ========  =================
@@ -173,15 +181,16 @@ u_slice3     7491   225      238       263      38        116 to 150
 u_sched      3322   231      239       250      19        72 to 86
 slice_srams  16     232      248       264      32        122 to 140
 sched_srams  10     240      245       252      12        81 to 88
-top          4141   243      256       270      27        -
-all          37453  225                274      49
+top          4413   244      257       270      26        -
+all          37725  225                274      49
 ===========  =====  =======  ========  =======  ========  =================
 
-At SS the largest insertion is 429 ps and the flat skew 72 ps, which leaves
-166 ps and 28 ps to the limits. Most of the skew is the slices' own trees
+At SS the largest insertion is 431 ps and the flat skew 74 ps, which leaves
+164 ps and 26 ps to the limits (429 and 72 ps in release 1.0; only the
+top's group moved, by 2 ps, when the counters ECO added its flops). Most of the skew is the slices' own trees
 (44 ps below their pins, over the first share of 30 ps; the specification's
 clocking section gives the slice tree 45 ps since run route-10). The rest
-comes from the group means, which lie between 376 and 413 ps. The top's
+comes from the group means, which lie between 376 and 415 ps. The top's
 balance, made at placement, had put every group within 13 ps at SS. After
 routing, ``u_slice2`` and ``u_slice3`` (on ``clock_north``) arrive 13 ps
 earlier than ``u_slice0`` and ``u_slice1`` (on ``clock_south``), and the
@@ -202,18 +211,18 @@ sequential and that of the SRAM clock pins with the macros. The top's run
 counts each partition with the power of its own run, so the block's row adds
 four slices, the scheduler and the top's own cells.
 
-Printed by ``scripts/clock_report.py --section power`` from signoff-02.
+Printed by ``scripts/clock_report.py --section power`` from signoff-04.
 
 =========  ======  =================  =========  =========  ===========
 Level      Copies  Clock network, mW  Level, mW  SRAMs, mW  Clock share
 =========  ======  =================  =========  =========  ===========
 slice      4       2.01               35.4       25.9       5.7%
 scheduler  1       1.60               40.0       33.5       4.0%
-top's own  1       2.16               16.1       0.0        13.4%
-block              11.79              197.7      137.1      6.0%
+top's own  1       2.30               16.6       0.0        13.8%
+block              11.93              198.2      137.1      6.0%
 =========  ======  =================  =========  =========  ===========
 
-Without the SRAMs the block draws 60.6 mW, of which the clock network takes 19.5%.
+Without the SRAMs the block draws 61.0 mW, of which the clock network takes 19.5%.
 
 The SRAM column is sign-off's macro group, which adds the specification's
 estimate for each macro to what its typical-only Liberty view gives, so it is
@@ -258,7 +267,8 @@ Printing the tables
 
 ``scripts/clock_report.py`` prints every table above. It runs three OpenROAD
 sessions on four threads with ``flow/common/clock_report.tcl``, one for each
-level's final DEF (the top's ``7_eco.def``) and the kit's LEF (with the partitions' LEF for the
+level's final DEF (the top's ``8_counters.def`` in release 1.1, ``7_eco.def`` with
+``RELEASE=1.0``) and the kit's LEF (with the partitions' LEF for the
 top), and walks the clock net from the ``clk`` port through buffers and gates.
 It reads the DEF because the installed OpenROAD does not read the routed
 databases' newer schema. Insertion comes from ``build/flat/CORNER_func/clock.txt``
@@ -267,8 +277,8 @@ error when an input is missing or a line cannot be read, and when the trees in
 the layouts reach a different number of flops or SRAM pins than flat timing
 counts. With ``scripts/clock_report.mk`` included in the Makefile::
 
-    make clock-report CLOCK_LAYOUT_RUN=signoff-02 \
-      CLOCK_FLAT_RUN=flat-03 CLOCK_SIGNOFF_RUN=signoff-02
+    make clock-report CLOCK_LAYOUT_RUN=signoff-04 \
+      CLOCK_FLAT_RUN=flat-04 CLOCK_SIGNOFF_RUN=signoff-04
 
 writes every table to ``build/clock_report/tables.rst``, and
 ``--section trunk`` (or ``trees``, ``srams``, ``insertion``, ``power``) prints

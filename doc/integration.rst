@@ -7,8 +7,9 @@ host ports on its west edge and drives eight 100G planes on its east edge,
 with one clock, one reset, scan and a management slave on its south edge.
 The behaviour at every port is given in the interface specification. These
 notes cover what the chip around the block must provide and what it gets.
-Figures come from the signed-off layouts of run signoff-02 unless another
-run is named. Release 1.1 adds the plane frame counters to the register map
+Figures are those of release 1.1, from the signed-off layouts of run
+signoff-04, unless another run is named; where release 1.0 differs, its
+figure is given beside it. Release 1.1 adds the plane frame counters to the register map
 and changes nothing else at the ports (see Registers).
 
 Four copies on the chip
@@ -27,18 +28,18 @@ plane and credit ports        8 of each          32 of each
 AHB-Lite slave (4 KB window)  1                  4
 scan chains                   4                  16
 area                          0.1353 mm²         0.5411 mm²
-power, TT, bench workload     197.7 mW           791 mW
-supply current, TT            282 mA             1.13 A
+power, TT, bench workload     198.2 mW           793 mW
+supply current, TT            283 mA             1.13 A
 ============================  =================  ===================
 
-The power is sign-off's figure for the bench's workload (run signoff-02),
-with the SRAMs at the specification's estimates.
+The power is sign-off's figure for the bench's workload (run signoff-04;
+197.7 mW in release 1.0), with the SRAMs at the specification's estimates.
 
 Pins
 ----
 
 The pins below are read from the block's abstract (``fas_top.lef`` of
-fas_top-08). Places are in um from the block's south-west corner, along the
+fas_top-08), and release 1.1 has the same pins (run handoff-03). Places are in um from the block's south-west corner, along the
 edge, and pins of one layer are at least two tracks apart.
 
 =====  =====  ===================  ==================================
@@ -91,37 +92,39 @@ the budget on that side.
 Corner             Mean latency, ``clk`` pin   Every register and SRAM      Insertion limit
                    to the top's registers      clock pin
 =================  ==========================  ===========================  ================
-SS, 0.63 V, 100 C  413 ps                      357 to 429 ps                595 ps
-TT, 0.7 V, 25 C    313 ps                      272 to 328 ps
-FF, 0.77 V, 0 C    256 ps                      225 to 274 ps
+SS, 0.63 V, 100 C  415 ps                      357 to 431 ps                595 ps
+TT, 0.7 V, 25 C    314 ps                      272 to 328 ps
+FF, 0.77 V, 0 C    258 ps                      225 to 274 ps
 =================  ==========================  ===========================  ================
 
-A neighbour's clock may arrive up to 12 ps before and 51 ps after the mean
-latency above, at every corner.
+A neighbour's clock may arrive up to 12 ps before and 49 ps after the mean
+latency above, at every corner. That is the smaller of the two releases on
+each side (13 and 49 ps in 1.1, 12 and 51 ps in 1.0).
 
 The latencies are read flat through both levels from the routed layout,
-with extracted parasitics and without derates (run flat-03). The top's own
-registers lie within 18 ps of the mean at SS. The host ports' registers sit
-inside the slices and arrive up to 56 ps before it, which the slices' timing
+with extracted parasitics and without derates (run flat-04; in release 1.0
+the mean was 413, 313 and 256 ps and the latest sink 429 ps at SS, run
+flat-03). The top's own registers lie within 19 ps of the mean at SS. The
+host ports' registers sit inside the slices and arrive up to 58 ps before it, which the slices' timing
 views carry into the top's sign-off. The insertion limit applies to the
 block alone, from its ``clk`` pin.
 
-The tolerance comes from the latency windows of run latency-02, which move
-the clock of each group of registers until a path fails. A neighbour whose
-clock comes early takes the time from the hold margin of the block's input
+The tolerance comes from the latency windows of release 1.1 (run flat-04;
+latency-02 for 1.0), which move the clock of each group of registers until a
+path fails. A neighbour whose clock comes early takes the time from the hold margin of the block's input
 registers, because every input's minimum budget is 0. The host inputs set
-the early side at 12 ps (``host1_data[188]`` at FF), and the plane outputs
-the late side at 51 ps (``plane5_data[251]`` at FF). By interface:
+the early side at 13 ps (``host1_data[33]`` at FF), and the plane outputs
+the late side at 49 ps (``plane2_data[195]`` at FF). By interface:
 
-==========  ======  ======
-Ports       Early   Late
-==========  ======  ======
-host        12 ps   88 ps
-plane       251 ps  51 ps
-credit      14 ps   55 ps
-AHB         16 ps   69 ps
-scan        34 ps   182 ps
-==========  ======  ======
+==========  =============  =============  =============  =============
+Ports       Early, 1.1     Late, 1.1      Early, 1.0     Late, 1.0
+==========  =============  =============  =============  =============
+host        13 ps          87 ps          12 ps          88 ps
+plane       246 ps         49 ps          251 ps         51 ps
+credit      14 ps          65 ps          14 ps          55 ps
+AHB         14 ps          68 ps          16 ps          69 ps
+scan        35 ps          173 ps         34 ps          182 ps
+==========  =============  =============  =============  =============
 
 Port budgets
 ------------
@@ -294,8 +297,8 @@ reports after it puts its 272 new flops on the chains (run counters-01). In
 release 1.0 the top's own segments held 1,036, 1,035, 1,035 and 1,035
 flops (fas_top-06). A pattern shifts through each whole chain in the routed
 netlists (run sims-03 for 1.0, signoff-04 for 1.1). Flat in mode ``shift``
-the 1.0 block has +1.096 ns of setup at SS and +0.0115 ns of hold at FF
-(flat-03). The kit's scan flop has only an inverted output, so a bit is
+the block has +1.096 ns of setup at SS and +0.0115 ns of hold at FF, in
+release 1.1 (flat-04) as in 1.0 (flat-03). The kit's scan flop has only an inverted output, so a bit is
 inverted at every flop of a chain, and a bit reaches ``scan_out[i]``
 inverted when the chain's length is odd (chains 0, 2 and 3 in release 1.1,
 chains 0, 1 and 3 in release 1.0).
@@ -337,13 +340,16 @@ nearest the slices' middle, x = 99.3 um: 198 mA on the ``VSS`` bundle at
 silicon the slices draw over their whole area, so the real currents spread
 over more bundles. Until the chip's own analysis spreads them, a patch should
 be rated for the largest figure, 198 mA over 8 patches, or 25 mA a patch.
+The bundle sums are those of release 1.0 and were not summed again for 1.1,
+whose counters draw 0.5 mW more (0.2% of the block).
 
 The static IR-drop limit of 3% per rail is measured from the bundles and
 split as 2.5% in the top and 0.5% in each partition, which is 21 mV in all
-at 0.7 V. Sign-off reads 1.947% on ``VDD`` and 1.586% on ``VSS`` in the top
+at 0.7 V. Sign-off reads 1.947% on ``VDD`` and 1.587% on ``VSS`` in the top
 and at most 0.468% inside a partition, 2.415% for the worst rail of both levels
-added (signoff-02). Drop in the chip's grid above the bundles is not part of
-that share. Of the 197.7 mW, the 21 SRAMs take 137.1 mW by sign-off's
+added (signoff-04; 1.586% on ``VSS`` and the same worst sum in 1.0,
+signoff-02). Drop in the chip's grid above the bundles is not part of
+that share. Of the 198.2 mW, the 21 SRAMs take 137.1 mW by sign-off's
 macro figures, which include the specification's estimates.
 
 Hand-off views
@@ -380,7 +386,7 @@ same reference as a virtual clock (``fclk_ports``, ``sclk_ports``) with the
 measured early and late source latency at their corner, and every port delay
 as a number, so they need nothing beyond the files. Timed on the routed
 block, every port's setup and hold slack under them equals sign-off's within
-0.002 ps (run handoff-02). To match sign-off, their output delays take off a
+0.001 ps in release 1.1 (run handoff-03) and 0.002 ps in 1.0 (handoff-02). To match sign-off, their output delays take off a
 reconvergence credit of 15 to 58 ps (SS) that sign-off gives outputs whose
 launch register shares part of the tree with the reference. A neighbour on
 the chip's own tree earns no such credit; without it the outputs still meet
@@ -390,7 +396,7 @@ the chip's own tree earns no such credit; without it the outputs still meet
 times the block's LEF and Liberty at SS and FF inside a wrapper with a
 register on every port, clocked at the latencies above, and finds every
 port's budget within 20 ps, and it checks that every LEF pin lies on the
-edge and layers given above (run handoff-02). The Liberty views time the
+edge and layers given above (runs handoff-03 and handoff-02). The Liberty views time the
 SRAMs through the kit's typical-only models with a 10% derate, so their SRAM
 arcs are estimates. The register files have no layout in the kit, so they
 stay empty cells in the GDS.
@@ -401,13 +407,13 @@ Known limits and open items
 =========================================  ===================================  ==========
 Item                                       Figure                               Run
 =========================================  ===================================  ==========
-clock tolerance to neighbours              12 ps early, 51 ps late              latency-02
-hold at FF, flat                           +11.5 ps, a scan path inside the     flat-03
+clock tolerance to neighbours              12 ps early, 49 ps late              flat-04
+hold at FF, flat                           +11.5 ps, a scan path inside the     flat-04
                                            slices; closure margin 10 ps
-setup at SS, flat                          +26 ps, inside the scheduler         flat-03
-IR drop, worst rail of both levels added   2.415% of 3%                         signoff-02
+setup at SS, flat                          +26 ps, inside the scheduler         flat-04
+IR drop, worst rail of both levels added   2.415% of 3%                         signoff-04
 supply current on one bundle               198 mA (``VSS``, x = 101.08 um)      signoff-01
-SRAM timing and power                      typical-only views, 10% derate,      signoff-02
+SRAM timing and power                      typical-only views, 10% derate,      signoff-04
                                            power at the specification's
                                            estimates
 register files in the GDS                  empty cells, the kit has no layout

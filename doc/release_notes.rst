@@ -1,6 +1,128 @@
 FAS release notes
 =================
 
+Each release is named by its commit, here and in the README; the repository
+holds no tags.
+
+=======  ==================  ===================================================
+Release  Commit              Content
+=======  ==================  ===================================================
+1.1      not yet released    1.0 with the plane frame counters as an ECO on the
+                             routed top
+1.0      f51cfa0             the FAS block as first released
+=======  ==================  ===================================================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the per-plane frame counters
+``PLANE_FRAMES[0..7]`` (offsets 0x0C0 to 0x0DC) added to the register map of
+the top, as a functional ECO on the routed 1.0 top. Each counts the frames
+whose first beat left its plane port; 1.0 reads zero at those offsets, and
+every other register, port, pin and the outline are as in 1.0. It is built
+by one ``make signoff`` from a clean checkout::
+
+    make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release
+    make handoff THREADS=8
+
+which builds the four slices and the scheduler as in 1.0, the 1.0 top with
+its hold ECO as the start of the ECO, and then the ECO stage ``8_counters``,
+and signs off the slice, the scheduler and ``fas_top-counters``.
+``make signoff RELEASE=1.0`` builds and checks release 1.0 instead, and
+``make signoff-fas_top`` signs off the 1.0 top with its own configuration.
+
+What changed
+~~~~~~~~~~~~
+
+==============================================  ==================================================
+Item                                            Release 1.1
+==============================================  ==================================================
+RTL and bench                                   ``eco/counters/rtl.patch`` and ``tb.patch``,
+                                                applied by make to a copy of ``rtl/`` and ``tb/``
+                                                in ``build/counters/src``; ``rtl/`` and ``tb/``
+                                                are those of 1.0
+unit benches                                    wrap and latency of the counters
+                                                (``make counters-units``), each seen failing on a
+                                                bad input in ``tests/cases/``
+layout                                          ECO stage ``8_counters`` on the routed 1.0 top
+                                                (``flow/fas_top/counters.tcl``, with
+                                                ``scripts/eco_cones.py``): 2,226 cells added
+                                                (272 flops, 320 repair and hold buffers, 8 clock
+                                                buffers), 372 removed, 52.1 mm of wire on the new
+                                                and touched nets
+partitions                                      not touched: their DEF files are those of a build
+                                                of the 1.0 commit byte for byte, and so are their
+                                                GDS files once the GDS dates are zeroed
+sign-off configuration                          ``signoff/fas_top_counters.toml``
+                                                (``fas_top-counters``) with ``frozen`` against the
+                                                1.0 top and goals on the cells added and the die
+                                                area
+stand-alone hand-off constraints                ``flow/constraints/handoff_counters`` (handoff-03)
+GDS                                             every level's GDS dates are zeroed, so a build
+                                                repeats byte for byte
+documents                                       the interface specification, specification,
+                                                integration notes, clock distribution report,
+                                                design review and reference model describe 1.1
+==============================================  ==================================================
+
+Sign-off
+~~~~~~~~
+
+The record of 1.1 is run signoff-04: ``make signoff ... SIGNOFF_ARGS=--record``
+on a clean clone of da708a3, with the top's record run again on the same
+build at 37d78e2 after its die-area goal, whose bounds had been rounded
+wrongly, was mended:
+
+==================  ============  ======  ==========  ==========  ==========
+Level               Verdict       Checks  Setup, SS   Hold, FF    Power, TT
+==================  ============  ======  ==========  ==========  ==========
+slice               SIGNOFF PASS  28      +0.058 ns   +0.013 ns   35.4 mW
+scheduler           SIGNOFF PASS  28      +0.035 ns   +0.015 ns   40.0 mW
+fas_top-counters    SIGNOFF PASS  30      +0.087 ns   +0.012 ns   198.2 mW
+==================  ============  ======  ==========  ==========  ==========
+
+``lock`` and ``frozen`` passed, and every one of our own scripts passed in
+the same run (signoff-04). The release run, ``--release`` on the commit that
+holds this record, has not been made yet; until it passes, 1.1 has no
+release commit.
+
+What was re-run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Re-run on 1.1, in the runs named: the bench's twelve runs and the unit
+benches on the patched sources, coverage and mutants of the patched top, the
+whole sign-off of every level (signoff-04), flat timing at SS, TT and FF in
+both modes, the flat clock limits and the latency windows (flat-04), the
+design targets, the scan shift of the routed netlists with the new chain
+lengths, the four-state reset simulation of the patched RTL, the clock report
+(printed again in the clock distribution report), the equivalence of the ECO
+netlist with the patched RTL, and the hand-off constraints and view checks
+(handoff-03).
+
+Not re-run: the partitions' own layout experiments, whose results the 1.1
+build reproduces byte for byte; the bundle currents of the integration notes
+(signoff-01 of 1.0); the latency windows at TT, as in 1.0; the Murphi models
+of the scheduler, which the change does not touch; and the two mutant proofs
+of mutants-01. The 1.0 top was not signed off again on the 1.1 commit; its
+configuration and constraints are unchanged since release 1.0.
+
+Known weaknesses of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.0 below stand, with the tolerance of neighbouring clocks now 12 ps
+early and 49 ps late (flat-04), and these come with the ECO:
+
+========================================================  ===================================================
+Weakness                                                  Figure and where it is recorded
+========================================================  ===================================================
+the counters wrap only in a unit bench                    preload of a counter by the bench; the top-level
+                                                          bench cannot reach 2^32 frames
+no mutant fell in the counters' own lines                 their checks rest on coverage (100%) and on the
+                                                          unit benches' bad inputs
+``ID`` reads the same in 1.0 and 1.1                      software tells the releases apart only by traffic
+the slice's early latency window shrank                   52 ps against 58 in 1.0 (flat-04)
+========================================================  ===================================================
+
 Release 1.0
 -----------
 
@@ -10,7 +132,7 @@ the scheduler and the top to GDS with the top's hold ECO, the constraints of
 both modes, the stand-alone hand-off constraints, the flow and sign-off
 configuration, and the documents. The version number stands in ``VERSION``.
 It is built by one ``make signoff`` from a clean checkout of the release
-commit, tagged ``v1.0``::
+commit::
 
     make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release
     make handoff THREADS=8
@@ -20,10 +142,11 @@ Liberty at SS, TT and FF, every level's netlist and SPEF, the constraints of
 both modes with and without the sign-off installation) and checks them.
 
 Sign-off
---------
+~~~~~~~~
 
-Release 1.0 is commit f51cfa0, tagged ``v1.0``. The command above ran on
-a clean checkout of it with an empty build folder (run signoff-03):
+Release 1.0 is commit f51cfa0. The repository holds no tags: this line and
+the README name the release by its commit. The command above ran on a clean
+checkout of it with an empty build folder (run signoff-03):
 
 ==========  ============  ======  ==========  ==========  ==========
 Level       Verdict       Checks  Setup, SS   Hold, FF    Power, TT
@@ -42,7 +165,7 @@ windows (latency-02), the clock report and the hand-off checks
 (handoff-02).
 
 Design targets
---------------
+~~~~~~~~~~~~~~
 
 Every target of the specification is met in the release build. The main
 figures, each from the run named:
@@ -63,13 +186,13 @@ decisions a cycle                        at least 1.0                 1.000
 =======================================  ===========================  =================================
 
 Pending rows
-------------
+~~~~~~~~~~~~
 
 ``signoff/pending`` is empty: no check of the sign-off command is open at
 any level.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 ========================================================  ===================================================
 Weakness                                                  Figure and where it is recorded

@@ -655,10 +655,11 @@ and the branches were padded with eight BUFx2 cells in all, after which
 every group's mean arrival, the partition's own insertion counted from its
 timing view, lies within 14 ps of the others at SS and 11 ps at FF. Measured flat through
 both levels (run flat-03), the insertion at SS is 357 to 429 ps and the flat
-skew 72 ps (49 ps at FF). The slice's own tree takes 174 to 218 ps below its
+skew 72 ps (49 ps at FF); with the counters ECO of release 1.1 they are 357 to
+431 ps and 74 ps (run flat-04). The slice's own tree takes 174 to 218 ps below its
 pin, inside its share of 240 and 45 ps, and the top's part stays well
 inside its share, so the whole meets the limits with 166 ps and 28 ps to
-spare.
+spare (164 ps and 26 ps in release 1.1).
 
 Hold closure
 ------------
@@ -877,7 +878,9 @@ Results
 Every level is routed to GDS with no router or deck violation and timed
 extracted at SS, TT and FF. One ``make signoff`` from a clean checkout built
 every level, the top's hold ECO included, and ran the sign-off command on
-each in both modes (run signoff-02).
+each in both modes (run signoff-02). Release 1.1 signs off the top with the
+counters ECO as ``fas_top-counters`` (run signoff-04); the partitions are
+those of 1.0.
 
 ==========  ===========  ==========  ==========  =====  ================  ========
 Level       Setup, SS    Hold, FF    Hold area   SLVT   IR drop, VDD/VSS  Verdict
@@ -885,12 +888,14 @@ Level       Setup, SS    Hold, FF    Hold area   SLVT   IR drop, VDD/VSS  Verdic
 slice       +0.058 ns    +0.013 ns   6.8%        1.6%   0.318/0.312%      PASS
 scheduler   +0.035 ns    +0.015 ns   5.2%        3.7%   0.468/0.410%      PASS
 top         +0.089 ns    +0.012 ns   4.1%        0%     1.947/1.586%      PASS
+top, 1.1    +0.087 ns    +0.012 ns   3.9%        0%     1.947/1.587%      PASS
 ==========  ===========  ==========  ==========  =====  ================  ========
 
 Flat through both levels with every partition's SPEF (run flat-03), setup
 has +0.026 ns at SS, and hold +0.038 ns at SS and +0.0115 ns at FF in both
 modes, which meets the closure margin of 10 ps. The insertion is 357 to
-429 ps at SS and the flat skew 72 ps. The SRAM arcs rest on typical-only
+429 ps at SS and the flat skew 72 ps. Release 1.1 gives the same setup and
+hold figures flat, with 357 to 431 ps and 74 ps (run flat-04). The SRAM arcs rest on typical-only
 views with a 10% derate, so every figure through an SRAM is an estimate.
 
 References

@@ -11,8 +11,8 @@ from start to end::
 ``--release`` applies the release bars: every check runs, an open item
 fails, and each level's figures are compared with ``runs/signoff.csv`` of
 signoff-02. The layouts came out byte for byte as in signoff-02 (the DEF
-files of every level), since the layout inputs had not changed. The commit
-is tagged ``v1.0``.
+files of every level), since the layout inputs had not changed. No tag was
+made; the release notes and the README name the release by this commit.
 
 Wall time
 ---------

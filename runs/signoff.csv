@@ -51,3 +51,21 @@ fas_top,setup_slack_ns,0.088959
 fas_top,synth_cells,16473
 fas_top,timed_endpoints,24970
 fas_top,wire_length_um,796429
+fas_top-counters,bench_cycles,4854
+fas_top-counters,bench_decisions_per_cycle,1
+fas_top-counters,bench_host_beats_per_cycle,3.676
+fas_top-counters,bench_window_end_ns,5159.1
+fas_top-counters,bench_window_start_ns,2793
+fas_top-counters,cell_area_um2,4623.42
+fas_top-counters,core_area_um2,133687
+fas_top-counters,die_area_um2,135273
+fas_top-counters,excepted_endpoints,4
+fas_top-counters,exceptions,6
+fas_top-counters,hold_slack_ns,0.01248
+fas_top-counters,max_delays_ns,1.176
+fas_top-counters,period_ns,1.176
+fas_top-counters,power_mw,198.165
+fas_top-counters,setup_slack_ns,0.087058
+fas_top-counters,synth_cells,17967
+fas_top-counters,timed_endpoints,26058
+fas_top-counters,wire_length_um,832261

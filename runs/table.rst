@@ -88,6 +88,16 @@ handoff-02      fas_top     hand-off SDC of 7_eco,   n/a      n/a     n/a       
                             view fault fixed
 signoff-03      all         release 1.0, PASS at     +0.035   0       +0.012 FF   0         0         as signoff-02
                             every level and scripts
+counters-01     fas_top     counters ECO on the      +0.070   0       +0.0107 FF  0         0         2,226 cells added, 372
+                            routed 1.0 top, seven                                                     removed; layout's own
+                            attempts                                                                  extraction
+handoff-03      fas_top     hand-off SDC and views   n/a      n/a     n/a         n/a       n/a       as signoff-04
+                            of release 1.1
+signoff-04      all         clean build of 1.1,      +0.035   0       +0.012 FF   0         0         die 353.3 x 382.9 um,
+                            record; PASS at every                                                     top hold cells 3.9%
+                            level after goal fix
+flat-04         all         flat timing, clock and   +0.026   0       +0.0115 FF  n/a       n/a       skew 74 ps, insertion
+                            latency windows of 1.1                                                    431 ps at SS
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.
