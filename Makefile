@@ -241,6 +241,5 @@ handoff: layout
 	cp $(TOP_HANDOFF_SDC)/fas_top_*_*.sdc $(HANDOFF)/
 	echo $(RELEASE) > $(HANDOFF)/VERSION
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
-	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-check

@@ -285,8 +285,8 @@ there was run at seed 1 and passes, with the RTL's assertions on.
        the branch above the nearest leaf, so that each 1.0 clock net gains
        one pin at most. The eight pulse flops join the leaf of their
        plane's output flops.
-     - run counters-01, the flat clock check and the clock report of the
-       release build
+     - run counters-01, and the flat clock check and the clock report of
+       signoff-04 (flat-04)
    * - R24
      - Hold on the new paths: the pulses from the plane side, the counters'
        own loops, the new read mux into the read data flops and the new
@@ -298,7 +298,7 @@ there was run at seed 1 and passes, with the RTL's assertions on.
      - The ECO repairs the new nets to 12 ps on the placement's estimate,
        then every net, 1.0 nets included, to the 10 ps closure margin on
        the extracted wires, padding only the ends that miss it.
-     - run counters-01, flat timing and sign-off of the release build
+     - run counters-01, flat timing (flat-04) and sign-off (signoff-04)
    * - R25
      - Scan order: a new flop placed after the reset synchronizer's first
        stage would let that stage feed two flops, and the scan shift check
@@ -307,7 +307,7 @@ there was run at seed 1 and passes, with the RTL's assertions on.
      - New flops go between two consecutive flops of a chain, never after
        the first stage. The ECO prints each chain's new length, 1,101 to
        1,108 flops in the top's segments, and the scan shift reads them.
-     - the scan shift simulation of the release build
+     - the scan shift simulation of signoff-04
    * - R26
      - The new cells need room beside the slave, which is dense, in the
        crossbar column. Fill and decap are taken out for them, and a first
@@ -320,7 +320,7 @@ there was run at seed 1 and passes, with the RTL's assertions on.
        counters it reads. Fill and decap are laid again after routing, and
        the drop of both levels is checked again.
      - run counters-01, the drop check of sign-off and the design targets of
-       the release build
+       signoff-04
    * - R27
      - The ECO removes the gates of the old read mux that the change leaves
        without a load. A first sweep also removed gates that the timeout and
@@ -330,7 +330,7 @@ there was run at seed 1 and passes, with the RTL's assertions on.
      - A gate is removed only when every load of it is gone, and the edits
        are simulated against the patched netlist at every register, on two
        sets of random patterns, before they are written.
-     - run counters-01, the equivalence check of the release build
+     - run counters-01, the equivalence checks of signoff-04
 
 Checks added for the mutant survivors
 -------------------------------------
