@@ -7,7 +7,7 @@ holds no tags.
 =======  ==================  ===================================================
 Release  Commit              Content
 =======  ==================  ===================================================
-1.1      not yet released    1.0 with the plane frame counters as an ECO on the
+1.1      bea8757             1.0 with the plane frame counters as an ECO on the
                              routed top
 1.0      f51cfa0             the FAS block as first released
 =======  ==================  ===================================================
@@ -82,9 +82,15 @@ fas_top-counters    SIGNOFF PASS  30      +0.087 ns   +0.012 ns   198.2 mW
 ==================  ============  ======  ==========  ==========  ==========
 
 ``lock`` and ``frozen`` passed, and every one of our own scripts passed in
-the same run (signoff-04). The release run, ``--release`` on the commit that
-holds this record, has not been made yet; until it passes, 1.1 has no
-release commit.
+the same run (signoff-04).
+
+Release 1.1 is commit bea8757, which holds that record. The first command
+above ran on a clean clone of it beside the project's checkout, with an
+empty build folder, in 71 minutes (run signoff-05): SIGNOFF PASS at the
+slice (29 checks), the scheduler (29) and ``fas_top-counters`` (31), with
+``lock`` and ``record`` passing at every level and ``frozen`` and ``goals``
+at the top, every one of our own scripts passing, and the layouts of
+signoff-04 byte for byte.
 
 What was re-run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -98,6 +98,8 @@ signoff-04      all         clean build of 1.1,      +0.035   0       +0.012 FF 
                             level after goal fix
 flat-04         all         flat timing, clock and   +0.026   0       +0.0115 FF  n/a       n/a       skew 74 ps, insertion
                             latency windows of 1.1                                                    431 ps at SS
+signoff-05      all         release 1.1, PASS at     +0.035   0       +0.012 FF   0         0         as signoff-04
+                            every level and scripts
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.

@@ -16,7 +16,7 @@ signoff-04), 353.3 x 382.9 um, with its clock trunk and tree drawn.
 `runs/LEVEL-placement.png` colours every level's cells by unit, the 1.1
 counters included, and `runs/LEVEL-clock.png` draws its clock tree.
 
-**Status: release 1.1 recorded and signed off in its record run (signoff-04); its release run is open.** Release 1.1 adds the per-plane frame
+**Status: signed off; release 1.1 is commit bea8757 (run signoff-05).** Release 1.1 adds the per-plane frame
 counters `PLANE_FRAMES[0..7]` to the released 1.0 top as a functional ECO
 on its routed database; the RTL of 1.0 stays frozen in `rtl/` and `tb/`,
 and the change stands as a patch in `eco/`. One `make signoff
@@ -25,7 +25,11 @@ the 1.0 top and the ECO and ran every check (run signoff-04): SIGNOFF PASS
 at the slice and the scheduler, and at `fas_top-counters` every check but
 one goal, whose window around the 1.0 die area had been rounded wrongly;
 with the window mended (37d78e2), the top's record was run again on the same
-build and passed. The `--release` run on the commit that holds this record has not been made yet. Release 1.0 is commit f51cfa0 (run
+build and passed. The `--release` run on bea8757, the commit that holds
+that record, from a clean clone beside the checkout, gave SIGNOFF PASS at
+all three levels with `lock`, `record` and `frozen` passing, every one of
+our own scripts passing, and the layouts of signoff-04 byte for byte (run
+signoff-05). Release 1.0 is commit f51cfa0 (run
 signoff-03); `make signoff RELEASE=1.0` builds and checks it, and `make
 signoff-fas_top` signs off its top. No release is tagged: the release notes
 name each by its commit. `doc/release_notes.rst` has what each release holds
@@ -34,8 +38,8 @@ and its known weaknesses.
 ## Targets
 
 Figures come from the clean build of release 1.1 (run signoff-04, commit
-da708a3 with the top's record run again at 37d78e2), unless another run is
-named; where 1.1 differs from 1.0, the 1.0 figure of signoff-02 follows in
+da708a3 with the top's record run again at 37d78e2), which the release
+build of bea8757 (signoff-05) gave again, unless another run is named; where 1.1 differs from 1.0, the 1.0 figure of signoff-02 follows in
 brackets. Records are in `runs/`, bench runs by their `+test=` name.
 
 | Target | Limit | Measured | Run |
@@ -95,8 +99,6 @@ of both levels added, each seen failing on its bad input in `tests/cases/`.
 
 Open and weak, each with its figure in `runs/`:
 
-- The release run of 1.1 (`make signoff SIGNOFF_ARGS=--release` on the
-  commit that holds the record of signoff-04) has not been made yet.
 - The SRAM paths rest on the kit's typical-only views with a 10% derate,
   so every timing figure through an SRAM is an estimate, and the SRAMs'
   power is the specification's estimate.
