@@ -109,8 +109,10 @@ Not re-run: the partitions' own layout experiments, whose results the 1.1
 build reproduces byte for byte; the bundle currents of the integration notes
 (signoff-01 of 1.0); the latency windows at TT, as in 1.0; the Murphi models
 of the scheduler, which the change does not touch; and the two mutant proofs
-of mutants-01. The 1.0 top was not signed off again on the 1.1 commit; its
-configuration and constraints are unchanged since release 1.0.
+of mutants-01. The 1.0 top, whose configuration and constraints are
+unchanged, was signed off again on the 1.1 build with ``make signoff-fas_top
+SIGNOFF_ARGS=--release``: SIGNOFF PASS, 31 checks, ``record`` against 1.0's
+figures passing (signoff-05).
 
 Known weaknesses of 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -75,3 +75,18 @@ Our own scripts
     clock-report pass
 
 The figures are those of signoff-04, flat-04 and handoff-03.
+
+The 1.0 top on the 1.1 commit
+-----------------------------
+
+On the same build, the 1.0 top ``7_eco`` was then signed off as released,
+with its own configuration, which is unchanged since 1.0::
+
+    make signoff-fas_top THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release
+
+It took 45 minutes and gave::
+
+    SIGNOFF PASS fas_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+with ``lock`` and ``frozen`` passing and ``record`` passing all 20 items
+against the 1.0 figures of signoff-02 in ``runs/signoff.csv``.

@@ -31,7 +31,8 @@ all three levels with `lock`, `record` and `frozen` passing, every one of
 our own scripts passing, and the layouts of signoff-04 byte for byte (run
 signoff-05). Release 1.0 is commit f51cfa0 (run
 signoff-03); `make signoff RELEASE=1.0` builds and checks it, and `make
-signoff-fas_top` signs off its top. No release is tagged: the release notes
+signoff-fas_top` signs off its top, which passed again with `--release` on
+the 1.1 build (signoff-05). No release is tagged: the release notes
 name each by its commit. `doc/release_notes.rst` has what each release holds
 and its known weaknesses.
 
