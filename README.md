@@ -127,7 +127,7 @@ Open and weak, each with its figure in `runs/`:
 
 ## Use
 
-    make test        what CI runs (25 minutes beside a sign-off run, three jobs of four threads)
+    make test        what CI runs (12 minutes alone, 25 beside a sign-off run; three jobs of four threads)
     make bench       the bench's twelve runs under Verilator
     make counters-units  the unit benches of the 1.1 counters: wrap and first-beat latency
     make layout      every level from synthesis to GDS, with the top's hold ECO and the 1.1 counters ECO
