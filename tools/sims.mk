@@ -35,7 +35,7 @@ SCAN_NETLIST_fas_slice ?= $(SIMS_BUILD)/fas_slice/2_place.v
 SCAN_NETLIST_fas_sched ?= $(SIMS_BUILD)/fas_sched/2_place.v
 SCAN_NETLIST_fas_top ?= $(SIMS_DIR)/fas_top/2_place.v
 SCAN_STITCH_fas_slice := $(SIMS_BUILD)/fas_slice/logs/global.log
-SCAN_STITCH_fas_sched := $(SIMS_BUILD)/fas_sched/logs/global.log
+SCAN_STITCH_fas_sched ?= $(SIMS_BUILD)/fas_sched/logs/global.log
 SCAN_STITCH_fas_top := $(SIMS_BUILD)/fas_top/logs/place.log
 
 # The top's placement writes no netlist, so it is written here from the

@@ -6,7 +6,7 @@ FAS_ROOT := $(patsubst %/tools/tools.mk,%,$(FAS_TOOLS_MK))
 FLOW_DIR := $(FAS_ROOT)/flow
 BUILD_DIR ?= $(FAS_ROOT)/build
 THREADS ?= 4
-PARTITIONS := fas_slice fas_sched
+PARTITIONS := fas_slice fas_sched fas_sched_narrow
 PARTITION_STEPS := synth floorplan global place cts groute route final gds views equivalence ci
 
 ifeq ($(LEVEL),)
@@ -31,7 +31,9 @@ export NUM_CORES := $(THREADS)
 export RESULTS_DIR := $(BUILD_DIR)/$(LEVEL)
 export REPORTS_DIR := $(RESULTS_DIR)/reports
 LOG_DIR := $(RESULTS_DIR)/logs
-SYNTH_DIR := $(RESULTS_DIR)/synth
+# A level that shares another's netlist (SYNTH_LEVEL) takes it from that
+# level's synthesis, which runs in a make of its own.
+SYNTH_DIR := $(BUILD_DIR)/$(or $(SYNTH_LEVEL),$(LEVEL))/synth
 export NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 
 .PHONY: synth floorplan global place cts groute route final gds views equivalence ci FORCE
@@ -57,6 +59,10 @@ SYNTH_WORDS = $(shell gatesyn --version) $(THREADS) $(LIB_FILES) $(ADDITIONAL_LI
 $(RESULTS_DIR)/synth.sum: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_WORDS))
 
+ifneq ($(SYNTH_LEVEL),)
+$(NETLIST): FORCE
+	@$(MAKE) --no-print-directory -f $(FAS_TOOLS_MK) LEVEL=$(SYNTH_LEVEL) synth
+else
 $(NETLIST): $(RESULTS_DIR)/synth.sum
 	@echo "$(LEVEL): gatesyn"
 	@rm -rf $(SYNTH_DIR)
@@ -67,6 +73,7 @@ $(NETLIST): $(RESULTS_DIR)/synth.sum
 	SYNTH_PARAMS="$(SYNTH_PARAMS)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" \
 	gatesyn $(FAS_ROOT)/tools/synth.tcl > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LOG_DIR)/synth.log
+endif
 
 # Layout stages, each from the database of the one before
 
@@ -74,7 +81,8 @@ LAYPNR_WORDS = $(shell laypnr --version) $(THREADS)
 run_stage = echo "$(LEVEL): laypnr $(1)" && cd $(RESULTS_DIR) \
 	&& laypnr -threads $(THREADS) -exit $(FLOW_DIR)/common/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
 	|| { tail -30 $(LOG_DIR)/$(1).log; exit 1; }
-LEVEL_SETTINGS = $(FLOW_DIR)/common/config.mk $(FLOW_DIR)/$(LEVEL)/config.mk
+# A level's settings may include another level's (LEVEL_BASE_SETTINGS).
+LEVEL_SETTINGS = $(FLOW_DIR)/common/config.mk $(FLOW_DIR)/$(LEVEL)/config.mk $(LEVEL_BASE_SETTINGS)
 
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILE) $(LEVEL_SETTINGS) $(MACRO_PLACEMENT_TCL) $(IO_PLACEMENT_TCL) \
 	$(addprefix $(FLOW_DIR)/common/,open.tcl floorplan.tcl macro_grid.tcl scan_swap.tcl pdn.tcl)

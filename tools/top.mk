@@ -9,7 +9,16 @@ THREADS ?= 4
 
 include $(FLOW_DIR)/fas_top/config.mk
 
-TOP_RESULTS := $(BUILD_DIR)/fas_top
+# A variant of the top (TOP_VARIANT) builds in a folder of its name, and its
+# own settings (flow/VARIANT/config.mk) follow the top's.
+TOP_VARIANT ?= fas_top
+TOP_SCHED_LEVEL ?= fas_sched
+ifneq ($(wildcard $(FLOW_DIR)/$(TOP_VARIANT)/config.mk),)
+include $(FLOW_DIR)/$(TOP_VARIANT)/config.mk
+endif
+TOP_FLOORPLAN_RULES ?= $(FLOW_DIR)/fas_top/floorplan.rules
+
+TOP_RESULTS ?= $(BUILD_DIR)/$(TOP_VARIANT)
 TOP_LOGS := $(TOP_RESULTS)/logs
 TOP_SYNTH := $(TOP_RESULTS)/synth
 TOP_NETLIST := $(TOP_SYNTH)/fas_top.v
@@ -31,7 +40,7 @@ endef
 TOP_VIEW_FILES = $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SCHED_LIB_SS) $(TOP_SLICE_LIB_FF) $(TOP_SCHED_LIB_FF)
 # Both partitions run side by side, at most two jobs at a time.
 TOP_VIEW_STEPS = $(if $(filter $(BUILD_DIR)/fas_slice/views,$(TOP_SLICE_VIEWS)),views-fas_slice) \
-	$(if $(filter $(BUILD_DIR)/fas_sched/views,$(TOP_SCHED_VIEWS)),views-fas_sched)
+	$(if $(filter $(BUILD_DIR)/$(TOP_SCHED_LEVEL)/views,$(TOP_SCHED_VIEWS)),views-$(TOP_SCHED_LEVEL))
 top-partition-views:
 	$(if $(strip $(TOP_VIEW_STEPS)),@$(MAKE) --no-print-directory -j2 -f $(FAS_ROOT)/tools/tools.mk $(TOP_VIEW_STEPS))
 
@@ -58,16 +67,16 @@ $(TOP_NETLIST): $(TOP_RESULTS)/synth.sum
 
 # Layout stages, each from the database of the one before
 
-TOP_LAYPNR_WORDS = $(shell laypnr --version) $(THREADS)
+TOP_LAYPNR_WORDS = $(shell laypnr --version) $(THREADS) $(TOP_VARIANT_ENV)
 TOP_LAYOUT_ENV = TOP_RESULTS=$(TOP_RESULTS) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) THREADS=$(THREADS) \
 	PLATFORM_DIR=$(TOP_PLATFORM_DIR) TOP_TECH_LEF=$(TOP_TECH_LEF) TOP_CELL_LEFS="$(TOP_CELL_LEFS)" \
 	TOP_LIBS_SS="$(TOP_LIBS_SS)" TOP_LIBS_FF="$(TOP_LIBS_FF)" TOP_DONT_USE="$(TOP_DONT_USE)" \
 	TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SCHED_LEF=$(TOP_SCHED_LEF) \
 	TOP_SLICE_LIB_SS=$(TOP_SLICE_LIB_SS) TOP_SCHED_LIB_SS=$(TOP_SCHED_LIB_SS) \
-	TOP_SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) TOP_SCHED_LIB_FF=$(TOP_SCHED_LIB_FF)
+	TOP_SLICE_LIB_FF=$(TOP_SLICE_LIB_FF) TOP_SCHED_LIB_FF=$(TOP_SCHED_LIB_FF) TOP_VARIANT_SETTINGS=$(TOP_VARIANT_SETTINGS) $(TOP_VARIANT_ENV)
 top_stage = echo "laypnr $(1)" && cd $(TOP_RESULTS) && $(TOP_LAYOUT_ENV) laypnr -threads $(THREADS) -exit $(FLOW_DIR)/fas_top/$(1).tcl \
 	> $(TOP_LOGS)/$(1).log 2>&1 || { rm -f $@; tail -30 $(TOP_LOGS)/$(1).log; exit 1; }
-TOP_COMMON_SCRIPTS = $(addprefix $(FLOW_DIR)/fas_top/,settings.tcl libraries.tcl config.mk)
+TOP_COMMON_SCRIPTS = $(addprefix $(FLOW_DIR)/fas_top/,settings.tcl libraries.tcl config.mk) $(TOP_VARIANT_FILES)
 
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_VIEW_FILES) $(TOP_COMMON_SCRIPTS) \
 	$(addprefix $(FLOW_DIR)/fas_top/,floorplan.tcl pins.tcl pdn.tcl) $(FLOW_DIR)/common/scan_swap.tcl
@@ -118,7 +127,7 @@ $(eval $(call top_layout_stage,final,6_final,5_route))
 # (ECO_SPEF_SS, ECO_SPEF_FF), and writes 7_eco, from which the GDS, the views
 # and sign-off take the top.
 TOP_FINAL := 7_eco
-ECO_SIGNOFF_DIR = $(BUILD_DIR)/signoff/fas_top-route
+ECO_SIGNOFF_DIR = $(BUILD_DIR)/signoff/$(TOP_VARIANT)-route
 ECO_SPEF_SS = $(ECO_SIGNOFF_DIR)/parasitics/SS.spef
 ECO_SPEF_FF = $(ECO_SIGNOFF_DIR)/parasitics/FF.spef
 
@@ -136,7 +145,7 @@ $(TOP_RESULTS)/7_eco.def: $(TOP_RESULTS)/eco.sum
 
 # GDS of the top, merged with the cells' and the partitions' layouts (KLayout)
 TOP_GDS_FILES = $(foreach vt,L R SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	$(BUILD_DIR)/fas_slice/6_final.gds $(BUILD_DIR)/fas_sched/6_final.gds
+	$(BUILD_DIR)/fas_slice/6_final.gds $(BUILD_DIR)/$(TOP_SCHED_LEVEL)/6_final.gds
 
 $(TOP_RESULTS)/gds.sum: $(TOP_RESULTS)/$(TOP_FINAL).def FORCE_TOP
 	$(call top_stamp,$(TOP_RESULTS)/$(TOP_FINAL).def $(TOP_GDS_FILES) $(TOP_TECH_LEF) $(TOP_CELL_LEFS) \
@@ -185,7 +194,7 @@ early-def-fas_top: $(TOP_RESULTS)/2_place.def
 .PHONY: check-floorplan-fas_top
 check-floorplan-fas_top: $(TOP_RESULTS)/2_place.def
 	@python3 $(FAS_ROOT)/scripts/check_floorplan.py --def $(TOP_RESULTS)/2_place.def \
-	  --floorplan-def $(TOP_RESULTS)/1_floorplan.def --rules $(FLOW_DIR)/fas_top/floorplan.rules \
+	  --floorplan-def $(TOP_RESULTS)/1_floorplan.def --rules $(TOP_FLOORPLAN_RULES) \
 	  --lef $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) \
 	  > $(TOP_RESULTS)/reports/check_floorplan.txt || { cat $(TOP_RESULTS)/reports/check_floorplan.txt; exit 1; }
 	@tail -1 $(TOP_RESULTS)/reports/check_floorplan.txt | sed 's/^/fas_top: /'
@@ -196,5 +205,5 @@ check-floorplan-fas_top: $(TOP_RESULTS)/2_place.def
 .PHONY: ci-flow
 # CI's partitions stop at placement, so the top reads their placed views.
 ci-flow:
-	@$(MAKE) --no-print-directory -j2 -f $(FAS_ROOT)/tools/tools.mk ci-partitions
+	@$(MAKE) --no-print-directory -j2 -f $(FAS_ROOT)/tools/tools.mk ci-fas_slice ci-$(TOP_SCHED_LEVEL)
 	@$(MAKE) --no-print-directory -f $(FAS_TOP_MK) check-floorplan-fas_top VIEW_STAGE=2_place
