@@ -16,6 +16,23 @@ fas_sched,setup_slack_ns,0.035001
 fas_sched,synth_cells,15586
 fas_sched,timed_endpoints,15022
 fas_sched,wire_length_um,101457
+fas_sched_narrow,bench_cycles,4834
+fas_sched_narrow,bench_decisions_per_cycle,1
+fas_sched_narrow,bench_host_beats_per_cycle,3.676
+fas_sched_narrow,bench_window_end_ns,5159.1
+fas_sched_narrow,bench_window_start_ns,2793
+fas_sched_narrow,cell_area_um2,2815.75
+fas_sched_narrow,core_area_um2,6416.88
+fas_sched_narrow,die_area_um2,6837.71
+fas_sched_narrow,excepted_endpoints,0
+fas_sched_narrow,exceptions,2
+fas_sched_narrow,hold_slack_ns,0.01564
+fas_sched_narrow,period_ns,1.176
+fas_sched_narrow,power_mw,40.0294
+fas_sched_narrow,setup_slack_ns,0.03892
+fas_sched_narrow,synth_cells,15586
+fas_sched_narrow,timed_endpoints,15022
+fas_sched_narrow,wire_length_um,110879
 fas_slice,bench_cycles,4834
 fas_slice,bench_decisions_per_cycle,1
 fas_slice,bench_host_beats_per_cycle,3.676
