@@ -28,7 +28,10 @@ help:
 # Release that make signoff, the hand-off and the project's own checks
 # build. Release 1.1 is the released top of 1.0 with the plane frame counters
 # as an ECO (eco/); RELEASE=1.0 builds and checks the 1.0 top as released.
+# Release 2.0 is the 1.1 function in the narrow outline: the top's whole flow
+# on the patched sources, with the narrow scheduler.
 RELEASE ?= $(shell cat VERSION)
+SCHED_LEVEL := fas_sched
 ifeq ($(RELEASE),1.0)
 TOP_CONFIG := fas_top
 TOP_FINAL_DIR := $(BUILD)/fas_top
@@ -36,13 +39,24 @@ TOP_FINAL_STAGE := 7_eco
 TOP_RTL := rtl
 TOP_HANDOFF_SDC := flow/constraints/handoff
 TOP_STITCH_LOG := $(BUILD)/fas_top/logs/place.log
-else
+else ifeq ($(RELEASE),1.1)
 TOP_CONFIG := fas_top_counters
 TOP_FINAL_DIR := $(BUILD)/fas_top_counters
 TOP_FINAL_STAGE := 8_counters
 TOP_RTL := $(BUILD)/counters/src/rtl
 TOP_HANDOFF_SDC := flow/constraints/handoff_counters
 TOP_STITCH_LOG := $(BUILD)/fas_top_counters/logs/counters.log
+else ifeq ($(RELEASE),2.0)
+export TOP_VARIANT := fas_top_narrow
+SCHED_LEVEL := fas_sched_narrow
+TOP_CONFIG := fas_top_narrow
+TOP_FINAL_DIR := $(BUILD)/fas_top_narrow
+TOP_FINAL_STAGE := 7_eco
+TOP_RTL := $(BUILD)/counters/src/rtl
+TOP_HANDOFF_SDC := flow/constraints/handoff_narrow
+TOP_STITCH_LOG := $(BUILD)/fas_top_narrow/logs/place.log
+else
+$(error RELEASE must be 1.0, 1.1 or 2.0, not $(RELEASE))
 endif
 RELEASE_TOP := $(TOP_FINAL_DIR)/$(TOP_FINAL_STAGE)
 export FLAT_TOP_NETLIST := $(abspath $(RELEASE_TOP).v)
@@ -50,10 +64,12 @@ export FLAT_TOP_SPEF := $(abspath $(RELEASE_TOP).spef)
 export HANDOFF_RESULTS := $(abspath $(TOP_FINAL_DIR))
 export HANDOFF_STAGE := $(TOP_FINAL_STAGE)
 export HANDOFF_SDC_DIR := $(abspath $(TOP_HANDOFF_SDC))
+export FLAT_SCHED_DIR := $(abspath $(BUILD)/$(SCHED_LEVEL))
+export TARGETS_SCHED := $(SCHED_LEVEL)
 RESET_SIM_RTL := $(abspath $(TOP_RTL))
 TARGETS_TOP_DEF := $(RELEASE_TOP).def
 TARGETS_TOP_REPORT := $(BUILD)/signoff/$(TOP_CONFIG)/report.json
-CLOCK_REPORT_TOP := --top-def $(RELEASE_TOP).def --top-signoff $(TOP_CONFIG)
+CLOCK_REPORT_TOP := --top-def $(RELEASE_TOP).def --top-signoff $(TOP_CONFIG) --sched-folder $(SCHED_LEVEL)
 
 include model/model.mk
 include tools/tools.mk
@@ -71,28 +87,32 @@ include eco/counters_wrap.mk
 # sign-off checks that need only the sources: the bench with its coverage, and mutants
 .PHONY: test bench-signoff mutants-signoff early-signoff bench picture $(addprefix picture-,$(LEVELS))
 # The 1.1 top's configuration reads the patched sources in the build folder.
-bench-signoff: $(addprefix bench-signoff-,$(LEVELS) fas_top_counters)
-bench-signoff-fas_top_counters mutants-signoff-fas_top_counters: $(COUNTERS_SOURCES)/rtl/fas_top_ahb.sv
+# The narrow levels of 2.0 share their design and bench with the scheduler
+# and the 1.1 top, so only their lock and design are checked again.
+bench-signoff: $(addprefix bench-signoff-,$(LEVELS) fas_top_counters) $(addprefix lock-signoff-,fas_sched_narrow fas_top_narrow)
+bench-signoff-fas_top_counters mutants-signoff-fas_top_counters lock-signoff-fas_top_narrow: $(COUNTERS_SOURCES)/rtl/fas_top_ahb.sv
 bench-signoff-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/ci/$*-bench -j $(THREADS)
+lock-signoff-%:
+	signoff run signoff/$*.toml --only lock,design --out $(BUILD)/ci/$*-lock -j $(THREADS)
 
 mutants-signoff: $(addprefix mutants-signoff-,$(LEVELS) fas_top_counters)
 mutants-signoff-%:
 	signoff run signoff/$*.toml --only mutants --out $(BUILD)/ci/$*-mutants -j $(THREADS)
 
 # constraints and taps of every placed level
-early-signoff: $(addprefix early-signoff-,$(LEVELS))
-early-signoff-fas_slice early-signoff-fas_sched: early-signoff-%: ci-flow
+early-signoff: early-signoff-fas_slice early-signoff-$(SCHED_LEVEL) early-signoff-fas_top
+early-signoff-fas_slice early-signoff-fas_sched early-signoff-fas_sched_narrow: early-signoff-%: ci-flow
 	signoff run signoff/$*.toml --early $(BUILD)/$*/PLACED.def --out $(BUILD)/ci/$*-early -j $(THREADS)
 early-signoff-fas_top: ci-flow
-	signoff run signoff/fas_top.toml --early $(BUILD)/fas_top/2_place.def --out $(BUILD)/ci/fas_top-early -j $(THREADS)
+	signoff run signoff/$(TOP_VARIANT).toml --early $(TOP_RESULTS)/2_place.def --out $(BUILD)/ci/$(TOP_VARIANT)-early -j $(THREADS)
 
 # three jobs side by side, each sign-off run on its own four threads
 TEST_PARTS = bench-signoff mutants-signoff model-test ci-flow early-signoff counters-units
 test:
 	$(MAKE) --no-print-directory counters-sources
 	$(MAKE) --no-print-directory -j 3 test-parts
-	@echo "test: $(words $(LEVELS) counters $(LEVELS) counters model ci-flow $(LEVELS) counters-units) passed, 0 failed"
+	@echo "test: $(words $(LEVELS) counters narrow-locks $(LEVELS) counters model ci-flow $(LEVELS) counters-units) passed, 0 failed"
 
 # Unit benches of the 1.1 counters, one after the other
 .PHONY: counters-units
@@ -124,7 +144,7 @@ PICTURE_CELL_LEFS = $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(addprefix $(PICTURE_LEF_DIR)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 PICTURE_LEFS_fas_slice = $(PICTURE_CELL_LEFS) $(PICTURE_LEF_DIR)/fakeram_256x128.lef
 PICTURE_LEFS_fas_sched = $(PICTURE_CELL_LEFS) $(PICTURE_LEF_DIR)/fakeregfile_64x64.lef $(PICTURE_LEF_DIR)/fakeregfile_128x64.lef
-PICTURE_LEFS_fas_top = $(PICTURE_CELL_LEFS) $(CURDIR)/$(BUILD)/fas_slice/views/fas_slice.lef $(CURDIR)/$(BUILD)/fas_sched/views/fas_sched.lef
+PICTURE_LEFS_fas_top = $(PICTURE_CELL_LEFS) $(CURDIR)/$(BUILD)/fas_slice/views/fas_slice.lef $(CURDIR)/$(BUILD)/$(SCHED_LEVEL)/views/fas_sched.lef
 PICTURE_WIDTH_fas_top = 480
 PICTURE_WIDTH_fas_slice = 480
 PICTURE_WIDTH_fas_sched = 240
@@ -135,7 +155,7 @@ FINAL_fas_sched = 6_final
 FINAL_fas_top = 7_eco
 # The release's top: 8_counters of build/fas_top_counters for 1.1
 FINAL_DEF_fas_slice = $(CURDIR)/$(BUILD)/fas_slice/6_final.def
-FINAL_DEF_fas_sched = $(CURDIR)/$(BUILD)/fas_sched/6_final.def
+FINAL_DEF_fas_sched = $(CURDIR)/$(BUILD)/$(SCHED_LEVEL)/6_final.def
 FINAL_DEF_fas_top = $(abspath $(RELEASE_TOP).def)
 .SECONDEXPANSION:
 $(addprefix picture-,$(LEVELS)): picture-%: $$(FINAL_DEF_$$*)
@@ -160,26 +180,28 @@ $(addprefix picture-floorplan-,$(LEVELS)): picture-floorplan-%: $$(FINAL_DEF_$$*
 # the RTL, and the top is built on their routed views.
 .PHONY: layout signoff handoff
 layout:
-	$(MAKE) --no-print-directory -j 2 gds-fas_slice gds-fas_sched
-	$(MAKE) --no-print-directory -j 2 equivalence-fas_slice equivalence-fas_sched EQ_STAGE=6_final
+	$(MAKE) --no-print-directory -j 2 gds-fas_slice gds-$(SCHED_LEVEL)
+	$(MAKE) --no-print-directory -j 2 equivalence-fas_slice equivalence-$(SCHED_LEVEL) EQ_STAGE=6_final
+	$(if $(filter 2.0,$(RELEASE)),$(MAKE) --no-print-directory counters-sources)
 	$(MAKE) --no-print-directory gds-fas_top views-fas_top
-	$(if $(filter 1.0,$(RELEASE)),,$(MAKE) --no-print-directory gds-fas_top_counters views-fas_top_counters)
+	$(if $(filter 1.1,$(RELEASE)),$(MAKE) --no-print-directory gds-fas_top_counters views-fas_top_counters)
 
 # Sign-off's parasitics of the routed top, for its hold ECO. Slack may fail
 # in this run; the ECO needs only the parasitics.
-ROUTE_SIGNOFF_INPUTS = $(TOP_RESULTS)/6_final.def signoff/fas_top.toml signoff/fas_top.limits.toml \
+ROUTE_SIGNOFF_INPUTS = $(TOP_RESULTS)/6_final.def signoff/$(TOP_VARIANT).toml signoff/fas_top.limits.toml \
 	flow/constraints/fas_top_func.sdc flow/constraints/fas_top_shift.sdc \
-	$(foreach level,fas_slice fas_sched,$(BUILD)/$(level)/views/$(level).lef $(wildcard $(BUILD)/$(level)/views/$(level)_*.lib))
+	$(BUILD)/fas_slice/views/fas_slice.lef $(wildcard $(BUILD)/fas_slice/views/fas_slice_*.lib) \
+	$(BUILD)/$(SCHED_LEVEL)/views/fas_sched.lef $(wildcard $(BUILD)/$(SCHED_LEVEL)/views/fas_sched_*.lib)
 .PHONY: FORCE
 FORCE:
-$(BUILD)/signoff/fas_top-route.sum: $(TOP_RESULTS)/6_final.def FORCE
+$(ECO_SIGNOFF_DIR).sum: $(TOP_RESULTS)/6_final.def FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ROUTE_SIGNOFF_INPUTS) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(ECO_SPEF_SS) $(ECO_SPEF_FF) &: $(BUILD)/signoff/fas_top-route.sum
-	signoff run signoff/fas_top.toml --only slack -D stage=6_final --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_THREADS) \
-	  > $(BUILD)/signoff/fas_top-route.log 2>&1 || true
-	tail -1 $(BUILD)/signoff/fas_top-route.log
+$(ECO_SPEF_SS) $(ECO_SPEF_FF) &: $(ECO_SIGNOFF_DIR).sum
+	signoff run signoff/$(TOP_VARIANT).toml --only slack -D stage=6_final --out $(ECO_SIGNOFF_DIR) -j $(SIGNOFF_THREADS) \
+	  > $(ECO_SIGNOFF_DIR).log 2>&1 || true
+	tail -1 $(ECO_SIGNOFF_DIR).log
 	test -s $(ECO_SPEF_SS) && test -s $(ECO_SPEF_FF)
 
 # Sign-off of every level and the project's own checks on the routed
@@ -188,9 +210,9 @@ $(ECO_SPEF_SS) $(ECO_SPEF_FF) &: $(BUILD)/signoff/fas_top-route.sum
 # report run beside them, and the two that do run last. Every step runs, and
 # the target fails at the end if any failed; build/signoff/summary.txt lists
 # them, one line a step.
-SIGNOFF_PARTITIONS = signoff-fas_slice signoff-fas_sched
+SIGNOFF_PARTITIONS = signoff-fas_slice signoff-$(SCHED_LEVEL)
 SIGNOFF_BESIDE = scan-shift-routed reset-sim flat-timing flat-clock latency-window handoff-check \
-	$(if $(filter 1.0,$(RELEASE)),,equivalence-fas_top_counters)
+	$(if $(filter 1.1,$(RELEASE)),equivalence-fas_top_counters)
 SIGNOFF_LAST = targets clock-report
 signoff_step = if $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).out 2>&1; then result=pass; else result=FAIL; fi; \
 	echo "$(1) $$result" > $(BUILD)/signoff/$(1).result
@@ -207,7 +229,7 @@ signoff: layout
 	@cat $(BUILD)/signoff/summary.txt
 	@! grep -q FAIL $(BUILD)/signoff/summary.txt
 
-$(addprefix signoff-,$(LEVELS) fas_top_counters): signoff-%:
+$(addprefix signoff-,$(LEVELS) fas_top_counters fas_sched_narrow fas_top_narrow): signoff-%:
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/signoff/$*.log; exit 1; }
 	tail -1 $(BUILD)/signoff/$*.log
@@ -219,7 +241,8 @@ reset-sim: $(if $(filter 1.0,$(RELEASE)),,counters-sources)
 .PHONY: scan-shift-routed
 scan-shift-routed:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_fas_slice=$(CURDIR)/$(BUILD)/fas_slice/6_final.v \
-	  SCAN_NETLIST_fas_sched=$(CURDIR)/$(BUILD)/fas_sched/6_final.v SCAN_NETLIST_fas_top=$(abspath $(RELEASE_TOP).v) \
+	  SCAN_NETLIST_fas_sched=$(CURDIR)/$(BUILD)/$(SCHED_LEVEL)/6_final.v SCAN_NETLIST_fas_top=$(abspath $(RELEASE_TOP).v) \
+	  SCAN_STITCH_fas_sched=$(CURDIR)/$(BUILD)/$(SCHED_LEVEL)/logs/global.log \
 	  SCAN_STITCH_fas_top=$(abspath $(TOP_STITCH_LOG))
 
 # Views for chip integration: the merged GDS, the top's abstract and timing
@@ -233,8 +256,10 @@ handoff: layout
 	cp $(RELEASE_TOP).gds $(HANDOFF)/fas_top.gds
 	cp $(TOP_FINAL_DIR)/views/fas_top.lef $(HANDOFF)/fas_top.lef
 	for corner in ss ff tt; do cp $(TOP_FINAL_DIR)/views/fas_top_$$corner.lib $(HANDOFF)/; done
-	$(foreach level,fas_slice fas_sched,cp $(BUILD)/$(level)/$(FINAL_$(level)).v $(HANDOFF)/$(level).v;)
-	$(foreach level,fas_slice fas_sched,cp $(BUILD)/$(level)/$(FINAL_$(level)).spef $(HANDOFF)/$(level).spef;)
+	cp $(BUILD)/fas_slice/6_final.v $(HANDOFF)/fas_slice.v
+	cp $(BUILD)/$(SCHED_LEVEL)/6_final.v $(HANDOFF)/fas_sched.v
+	cp $(BUILD)/fas_slice/6_final.spef $(HANDOFF)/fas_slice.spef
+	cp $(BUILD)/$(SCHED_LEVEL)/6_final.spef $(HANDOFF)/fas_sched.spef
 	cp $(RELEASE_TOP).v $(HANDOFF)/fas_top.v
 	cp $(RELEASE_TOP).spef $(HANDOFF)/fas_top.spef
 	cp flow/constraints/fas_top_func.sdc flow/constraints/fas_top_shift.sdc $(HANDOFF)/

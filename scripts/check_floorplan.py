@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
 import tomllib
@@ -141,6 +142,33 @@ def on_track(value, grids):
                for start, count, step in grids)
 
 
+def load_rules(path):
+    """Rules of a level, on top of the rules that their 'base' names, if any.
+
+    A [[pins]] entry replaces the base's entry for the same names, and a table
+    replaces the base's keys that it sets.
+    """
+    rules = tomllib.load(open(path, "rb"))
+    base = rules.pop("base", None)
+    if base is None:
+        return rules
+    merged = load_rules(os.path.join(os.path.dirname(path), base))
+    for key, value in rules.items():
+        if key == "pins":
+            pins = merged.setdefault("pins", [])
+            for entry in value:
+                same = [index for index, old in enumerate(pins) if old["names"] == entry["names"]]
+                if same:
+                    pins[same[0]] = entry
+                else:
+                    pins.append(entry)
+        elif isinstance(value, dict) and isinstance(merged.get(key), dict):
+            merged[key] = {**merged[key], **value}
+        else:
+            merged[key] = value
+    return merged
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
@@ -150,7 +178,7 @@ def main():
     parser.add_argument("--settings", nargs="*", default=[])
     args = parser.parse_args()
 
-    rules = tomllib.load(open(args.rules, "rb"))
+    rules = load_rules(args.rules)
     lef = read_lef(args.lef)
     masters = lef["masters"]
     design = read_def(args.def_file)

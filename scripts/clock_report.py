@@ -20,6 +20,8 @@ FLAT_GROUPS = ("u_slice0", "u_slice1", "u_slice2", "u_slice3", "u_sched", "slice
 SECTIONS = ("trunk", "trees", "srams", "insertion", "power")
 # The top's final layout is that of its hold ECO.
 FINAL_STAGES = {"fas_top": "7_eco.def", "fas_slice": "6_final.def", "fas_sched": "6_final.def"}
+# Build and sign-off folders of the partitions (the narrow scheduler has its own)
+FOLDERS = {"fas_slice": "fas_slice", "fas_sched": "fas_sched"}
 
 
 class ReportError(Exception):
@@ -32,13 +34,14 @@ def lefs(level, build, flow_home):
     extra = {
         "fas_slice": [kit / "fakeram_256x128.lef"],
         "fas_sched": [kit / "fakeregfile_64x64.lef", kit / "fakeregfile_128x64.lef"],
-        "fas_top": [build / "fas_slice" / "views" / "fas_slice.lef", build / "fas_sched" / "views" / "fas_sched.lef"],
+        "fas_top": [build / FOLDERS["fas_slice"] / "views" / "fas_slice.lef",
+                    build / FOLDERS["fas_sched"] / "views" / "fas_sched.lef"],
     }[level]
     return cells + extra
 
 
 def run_session(level, build, records, flow_home, openroad, top_def=None):
-    definition = top_def if level == "fas_top" and top_def else build / level / FINAL_STAGES[level]
+    definition = top_def if level == "fas_top" and top_def else build / FOLDERS.get(level, level) / FINAL_STAGES[level]
     paths = [definition] + lefs(level, build, flow_home)
     missing = [str(path) for path in paths if not path.is_file()]
     if missing:
@@ -270,7 +273,7 @@ def insertion_section(flat):
 def power_section(signoff_dir, top_signoff="fas_top"):
     figures = {}
     for level in LEVELS:
-        path = signoff_dir / (top_signoff if level == "fas_top" else level) / "report.json"
+        path = signoff_dir / (top_signoff if level == "fas_top" else FOLDERS[level]) / "report.json"
         try:
             values = json.loads(path.read_text())["figures"]
             figures[level] = {key: float(values[key]) for key in ("power_mw", "clock_power_mw", "macro_power_mw")}
@@ -310,12 +313,15 @@ def main():
     parser.add_argument("--signoff-run", default="the sign-off runs in BUILD/signoff", help="run named under the power table")
     parser.add_argument("--top-def", type=Path, help="the top's final layout (default BUILD/fas_top/7_eco.def)")
     parser.add_argument("--top-signoff", default="fas_top", help="folder of the top's sign-off run under BUILD/signoff")
+    parser.add_argument("--sched-folder", default="fas_sched",
+                        help="folder of the scheduler's layout under BUILD and of its sign-off run under BUILD/signoff")
     parser.add_argument("--flat", type=Path, help="flat timing folder (default BUILD/flat)")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--section", choices=SECTIONS, action="append")
     args = parser.parse_args()
     build = args.build.resolve()
+    FOLDERS["fas_sched"] = args.sched_folder
     records_dir = (args.records or build / "clock_report").resolve()
     sections = args.section or list(SECTIONS)
 

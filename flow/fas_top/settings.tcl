@@ -62,3 +62,8 @@ set eco_setup_margin 30
 set slew_margin 20
 # Each plane's output flops and credit intake stay in a band this wide at the east edge
 set crossbar_band_width 16.0
+
+# A variant of the top changes some of these in a file of its own
+if {[info exists ::env(TOP_VARIANT_SETTINGS)] && $::env(TOP_VARIANT_SETTINGS) ne ""} {
+  source $::env(TOP_VARIANT_SETTINGS)
+}

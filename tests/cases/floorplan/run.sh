@@ -6,6 +6,8 @@
 #   partition-turned  the top's u_slice1 turned from FS to N
 #   crowded           the scheduler's floorplan with 3,000 more BUFx2, over the start utilization
 #   settings          the scheduler's settings with CORE_UTILIZATION 60 instead of 56
+#   narrow-base-rules the narrow top held to the top's own rules, which its own rules
+#                     (on top of those) change for the clock pin and the utilization
 
 set -u
 build=${BUILD:-build}
@@ -22,6 +24,9 @@ slice=(--rules flow/fas_slice/floorplan.rules --lef $tech $cells $lef/fakeram_25
 sched=(--rules flow/fas_sched/floorplan.rules --lef $tech $cells $lef/fakeregfile_64x64.lef $lef/fakeregfile_128x64.lef)
 top=(--rules flow/fas_top/floorplan.rules --lef $tech $(printf "$lef/asap7sc7p5t_28_%s_1x_220121a.lef " R L)
      "$build/fas_slice/views/fas_slice.lef" "$build/fas_sched/views/fas_sched.lef")
+narrow_sched=(--rules flow/fas_sched_narrow/floorplan.rules --lef $tech $cells $lef/fakeregfile_64x64.lef $lef/fakeregfile_128x64.lef)
+narrow_lefs=(--lef $tech $(printf "$lef/asap7sc7p5t_28_%s_1x_220121a.lef " R L)
+     "$build/fas_slice/views/fas_slice.lef" "$build/fas_sched_narrow/views/fas_sched.lef")
 
 # Good runs, as CI runs them
 expect_pass good-slice python3 scripts/check_floorplan.py --def "$build/fas_slice/PLACED.def" \
@@ -30,6 +35,11 @@ expect_pass good-sched python3 scripts/check_floorplan.py --def "$build/fas_sche
     --floorplan-def "$build/fas_sched/1_floorplan.def" "${sched[@]}" --settings flow/common/config.mk flow/fas_sched/config.mk
 expect_pass good-top python3 scripts/check_floorplan.py --def "$build/fas_top/2_place.def" \
     --floorplan-def "$build/fas_top/1_floorplan.def" "${top[@]}"
+expect_pass good-narrow-sched python3 scripts/check_floorplan.py --def "$build/fas_sched_narrow/PLACED.def" \
+    --floorplan-def "$build/fas_sched_narrow/1_floorplan.def" "${narrow_sched[@]}" \
+    --settings flow/common/config.mk flow/fas_sched/config.mk flow/fas_sched_narrow/config.mk
+expect_pass good-narrow-top python3 scripts/check_floorplan.py --def "$build/fas_top_narrow/2_place.def" \
+    --floorplan-def "$build/fas_top_narrow/1_floorplan.def" --rules flow/fas_top_narrow/floorplan.rules "${narrow_lefs[@]}"
 
 # Bad placements
 sed -E 's/^(    - u_bank_even\.u_frame\.u_high fakeram_256x128 \+ FIXED \( [0-9]+ [0-9]+ \)) FN ;/\1 N ;/' \
@@ -57,5 +67,10 @@ sed 's/^export CORE_UTILIZATION = 56$/export CORE_UTILIZATION = 60/' flow/fas_sc
 expect_fail settings "^FAIL CORE_UTILIZATION is 60, not 56" \
     python3 scripts/check_floorplan.py --def "$build/fas_sched/PLACED.def" \
     --floorplan-def "$build/fas_sched/1_floorplan.def" "${sched[@]}" --settings flow/common/config.mk "$scratch/fas_sched-config.mk"
+
+# The narrow top against the rules that its own are based on
+expect_fail narrow-base-rules "^FAIL pin clk is on the south edge at 0\.6[0-9], not south \[0\.45, 0\.6\]" \
+    python3 scripts/check_floorplan.py --def "$build/fas_top_narrow/2_place.def" \
+    --floorplan-def "$build/fas_top_narrow/1_floorplan.def" --rules flow/fas_top/floorplan.rules "${narrow_lefs[@]}"
 
 exit $failed
