@@ -60,7 +60,7 @@ start = "build/fas_top_narrow/6_final.def"
 keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 
 # The narrow outline. The plan allows 316.2 x 382.9 um (121,100 um2) and aims
-# at 298.2 um; the chosen die is 297.864 x 382.860 um (114,040.4 um2), with a
+# at 298.2 um; the chosen die is 297.864 x 382.860 um (114,040.2 um2), with a
 # 9.7 um channel beside the scheduler and a 50 um crossbar column (run
 # narrow-01), so that figure is the goal.
 [[goal]]
