@@ -379,6 +379,37 @@ def main():
             if edge != rule["edge"] or not span[0] - 1e-3 <= share <= span[1] + 1e-3:
                 fail(f"pin {name} is on the {edge} edge at {share:.2f}, not {rule['edge']} {span}")
 
+    # Pins against the plan of another release: the same edge and layer for every pin, the same
+    # order along every edge, and the same place along the edges that the plan names
+    plan_rule = rules.get("pin_plan")
+    if plan_rule:
+        plan = {}
+        for line in open(os.path.join(os.path.dirname(args.rules), plan_rule["file"])):
+            if line.strip() and not line.startswith("#"):
+                name, edge, layer, position = line.split("\t")[:4]
+                plan[name] = (edge, layer, float(position))
+        for name in sorted(set(plan) - set(signal_pins)):
+            fail(f"pin {name} of the plan is missing")
+        for name in sorted(set(signal_pins) - set(plan)):
+            fail(f"pin {name} is not in the plan")
+        along = {}
+        for name in sorted(set(plan) & set(signal_pins)):
+            edge, layer, position = plan[name]
+            pin = signal_pins[name]
+            found = edge_of(pin["x"], pin["y"])
+            place = pin["y"] if found in ("west", "east") else pin["x"]
+            if found != edge or pin["layer"] != layer:
+                fail(f"pin {name} is on the {found} edge on {pin['layer']}, not the plan's {edge} edge on {layer}")
+            elif edge in plan_rule.get("places", []) and abs(place - position) > 1e-3:
+                fail(f"pin {name} is at {place:.3f} on the {edge} edge, not the plan's {position:.3f}")
+            along.setdefault(edge, []).append((position, place, name))
+        for edge, pins in along.items():
+            pins.sort()
+            for (_, first, first_name), (_, second, second_name) in zip(pins, pins[1:]):
+                if second <= first:
+                    fail(f"pins {first_name} and {second_name} on the {edge} edge are out of the plan's order")
+        print(f"pin plan: {len(plan)} pins, {len(set(plan) & set(signal_pins))} on the die")
+
     # Scan chains: traced from scan_in[i] through SI and QN (and buffers on
     # the way) to scan_out[i], entering a partition at its own scan_in[i]
     # and leaving it at its scan_out[i]

@@ -144,7 +144,7 @@ def trunk_section(top):
     for node in sorted(trunk, key=lambda node: (node["depth"], base_name(node))):
         loads = [names[child["name"]] for child in nodes.values() if child["parent"] == node["name"]]
         loads += [sink["pin"] for sink in top["sinks"] if sink["driver"] == node["name"]]
-        if base_name(node) == "clock_registers":
+        if base_name(node).startswith("clock_registers"):
             loads = [f"{node['buffers']} buffers of the top's tree"]
         location = "pin" if node["cell"] == "-" else f"{float(node['x']):.1f}, {float(node['y']):.1f}"
         rows.append((node["depth"], base_name(node), short_cell(node["cell"]), location,
@@ -167,7 +167,7 @@ def tree_figures(label, nodes, root, flops_expected):
     base = nodes[root]["depth"]
     leaves = [node for node in tree if node["flops"]]
     flops = sum(node["flops"] for node in tree)
-    if flops != flops_expected:
+    if flops_expected is not None and flops != flops_expected:
         raise ReportError(f"{label}: the tree reaches {flops} flops, flat timing counts {flops_expected}")
     cells = Counter(short_cell(node["cell"]).split("_")[0] for node in tree if node["cell"].startswith("BUF"))
     gates = Counter(short_cell(node["cell"]).split("_")[0] for node in tree if node["cell"].startswith("ICG"))
@@ -189,12 +189,17 @@ def flat_sinks(flat):
 def trees_section(records, flat):
     sinks = flat_sinks(flat)
     top = records["fas_top"]["nodes"]
-    root = next(name for name, node in top.items() if base_name(node) == "clock_registers")
+    # The top's registers hang below one root, or below two where the registers west of the
+    # scheduler have their own (release 2.0)
+    roots = sorted((base_name(node), name) for name, node in top.items() if base_name(node).startswith("clock_registers"))
     rows = [
         tree_figures("slice", records["fas_slice"]["nodes"], "clk", sinks["u_slice0"]),
         tree_figures("scheduler", records["fas_sched"]["nodes"], "clk", sinks["u_sched"]),
-        tree_figures("top, below clock_registers", top, root, sinks["top"]),
     ]
+    rows += [tree_figures(f"top, below {label}", top, root, None) for label, root in roots]
+    if sum(row[1] for row in rows[2:]) != sinks["top"]:
+        raise ReportError(f"top: the register trees reach {sum(row[1] for row in rows[2:])} flops, "
+                          f"flat timing counts {sinks['top']}")
     header = ("Tree", "Flops", "Levels", "Buffers", "By cell", "Gates", "Leaf drivers", "Fanout min, mean, max")
     return table(header, rows)
 

@@ -15,10 +15,32 @@ foreach iterm [$clock_net getITerms] {
     lappend register_iterms $iterm
   }
 }
-set register_pins [lmap iterm $register_iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 if {[dict size $partition_pins] != 5} {
   error "clock trunk: expected five partition clock pins, found [dict keys $partition_pins]"
 }
+
+# Register groups, each behind a root of its own
+# Where the scheduler is tall, a root east of it reached the registers west of its east edge
+# (the pipeline flops in the channel and the slave south of it) only round its end, 35 ps later
+# than the rest. With registers_west_of_scheduler set, those registers get a root of their own.
+set register_groups [dict create registers $register_iterms]
+if {[info exists registers_west_of_scheduler] && $registers_west_of_scheduler} {
+  set sched_east [microns [[[[dict get $partition_pins u_sched] getInst] getBBox] xMax]]
+  set east {}
+  set west {}
+  foreach iterm $register_iterms {
+    lassign [pin_location $iterm] x y
+    if {$x < $sched_east} {
+      lappend west $iterm
+    } else {
+      lappend east $iterm
+    }
+  }
+  set register_groups [dict create registers $east registers_west $west]
+}
+set register_pins [dict map {group iterms} $register_groups {
+  lmap iterm $iterms { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }
+}]
 
 # Plan
 # The trunk runs north on M7 from the clock pin, up the channel beside the scheduler, to a split
@@ -39,18 +61,21 @@ set split_y [expr {($y1 + $y2) / 2}]
 set south_y [expr {($y0 + $y1) / 2}]
 set north_y [expr {($y2 + $y3) / 2}]
 
-set register_x 0.0
-set register_y 0.0
-foreach iterm $register_iterms {
-  lassign [pin_location $iterm] x y
-  set register_x [expr {$register_x + $x}]
-  set register_y [expr {$register_y + $y}]
+set root_location {}
+dict for {group iterms} $register_groups {
+  set register_x 0.0
+  set register_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    set register_x [expr {$register_x + $x}]
+    set register_y [expr {$register_y + $y}]
+  }
+  set register_x [expr {$register_x / [llength $iterms]}]
+  set register_y [expr {$register_y / [llength $iterms]}]
+  dict set root_location $group [list $register_x $register_y]
+  puts [format "Clock trunk: pin at %.1f, split at (%.1f, %.1f), sub-splits at %.1f and %.1f, %s root at (%.1f, %.1f)" \
+    $trunk_x $trunk_x $split_y $south_y $north_y $group $register_x $register_y]
 }
-set register_x [expr {$register_x / [llength $register_iterms]}]
-set register_y [expr {$register_y / [llength $register_iterms]}]
-
-puts [format "Clock trunk: pin at %.1f, split at (%.1f, %.1f), sub-splits at %.1f and %.1f, register root at (%.1f, %.1f)" \
-  $trunk_x $trunk_x $split_y $south_y $north_y $register_x $register_y]
 
 # Branches, from the sinks back to the split
 set trunk_cell BUFx12f_ASAP7_75t_L
@@ -70,14 +95,18 @@ foreach name [dict keys $partition_pins] {
   set branch($name) [add_buffer $branch_cell [list $name/[[$iterm getMTerm] getName]] \
     [pin_location $iterm] clock_branch_$name]
 }
-set register_root [add_buffer $branch_cell $register_pins [list $register_x $register_y] clock_registers]
+set register_root {}
+dict for {group pins} $register_pins {
+  dict set register_root $group [add_buffer $branch_cell $pins [dict get $root_location $group] clock_$group]
+}
 
 set south [add_buffer $branch_cell [list [get_full_name $branch(u_slice0)]/A [get_full_name $branch(u_slice1)]/A] \
   [list $trunk_x $south_y] clock_south]
 set north [add_buffer $branch_cell [list [get_full_name $branch(u_slice2)]/A [get_full_name $branch(u_slice3)]/A] \
   [list $trunk_x $north_y] clock_north]
 set split [add_buffer $trunk_cell [list [get_full_name $south]/A [get_full_name $north]/A \
-  [get_full_name $branch(u_sched)]/A [get_full_name $register_root]/A] [list $trunk_x $split_y] clock_split]
+  [get_full_name $branch(u_sched)]/A {*}[lmap root [dict values $register_root] { string cat [get_full_name $root] /A }]] \
+  [list $trunk_x $split_y] clock_split]
 
 # Trunk, from the split back to the pin
 set next $split
@@ -100,11 +129,11 @@ foreach inst $::built {
 proc output_net {inst} {
   [[[ord::get_db_block] findInst [get_full_name $inst]] findITerm Y] getNet
 }
-set register_net [[output_net $register_root] getName]
+set register_nets [lmap root [dict values $register_root] { [output_net $root] getName }]
 set trunk_nets {}
 foreach inst $::built {
   set net [[output_net $inst] getName]
-  if {$net ne $register_net} {
+  if {$net ni $register_nets} {
     lappend trunk_nets $net
     assign_ndr -ndr clock_trunk -net $net
   }
@@ -112,8 +141,8 @@ foreach inst $::built {
 lappend trunk_nets [$clock_net getName]
 set_net_routing -layers M7 [get_nets $trunk_nets]
 
-# Tree of the top's own registers below the register root
-clock_tree_synthesis -clk_nets $register_net -max_skew 30 -apply_ndr none
+# Tree of the top's own registers below the register roots
+clock_tree_synthesis -clk_nets $register_nets -max_skew 30 -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # Branch balance
@@ -163,11 +192,13 @@ proc clock_arrival {pin scene} {
 proc group_arrivals {scene} {
   global partition_pins register_pins view_library
   set arrivals {}
-  set total 0.0
-  foreach pin $register_pins {
-    set total [expr {$total + [clock_arrival $pin $scene]}]
+  dict for {group pins} $register_pins {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [clock_arrival $pin $scene]}]
+    }
+    dict set arrivals $group [expr {$total / [llength $pins]}]
   }
-  dict set arrivals registers [expr {$total / [llength $register_pins]}]
   foreach name [lsort -dictionary [dict keys $partition_pins]] {
     set master [[[dict get $partition_pins $name] getInst] getMaster]
     lassign [view_insertion [dict get $view_library $scene [$master getName]] 20.0] low high
@@ -179,23 +210,44 @@ proc group_arrivals {scene} {
 set view_library [dict create \
   ss [dict create fas_slice $::env(TOP_SLICE_LIB_SS) fas_sched $::env(TOP_SCHED_LIB_SS)] \
   ff [dict create fas_slice $::env(TOP_SLICE_LIB_FF) fas_sched $::env(TOP_SCHED_LIB_FF)]]
-set branch_end [dict create registers $register_root]
+set branch_end $register_root
 foreach name [dict keys $partition_pins] {
   dict set branch_end $name $branch($name)
+}
+
+# Wires for the balance
+# Placement's estimate prices the trunk on M7. In the narrow top the branches to the scheduler and
+# to the registers run east round the tall scheduler on the layers below, and were routed 20 to
+# 50 ps later than that estimate. With balance_on_global_routes set, the balance reads global
+# routes instead.
+proc estimate_trunk {} {
+  if {[info exists ::balance_on_global_routes] && $::balance_on_global_routes} {
+    set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 # The target is the latest group before padding, so that groups only move later.
 set pad_cell BUFx2_ASAP7_75t_L
 set pads {}
-estimate_parasitics -placement
+estimate_trunk
 set arrivals [group_arrivals ss]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 set pad_delay 18.0
 for {set round 0} {$round < 12} {incr round} {
   puts "Clock trunk: round $round, [dict map {group arrival} $arrivals {format %.1f $arrival}]"
   set padded 0
+  set group_pads [dict create]
   dict for {group arrival} $arrivals {
-    set count [expr {int(round(($target - $arrival) / $pad_delay))}]
+    set goal $target
+    if {[string match registers* $group] && [info exists register_lead]} {
+      set goal [expr {$target + $register_lead}]
+    }
+    set count [expr {int(round(($goal - $arrival) / $pad_delay))}]
+    dict set group_pads $group $count
     set end [dict get $branch_end $group]
     for {set i 0} {$i < $count} {incr i} {
       unset_dont_touch [get_full_name $end]
@@ -208,7 +260,7 @@ for {set round 0} {$round < 12} {incr round} {
   }
   if {!$padded} break
   detailed_placement
-  estimate_parasitics -placement
+  estimate_trunk
   set before $arrivals
   set arrivals [group_arrivals ss]
 
@@ -217,7 +269,7 @@ for {set round 0} {$round < 12} {incr round} {
   set count 0
   dict for {group arrival} $arrivals {
     set step [expr {$arrival - [dict get $before $group]}]
-    set pads_added [expr {int(round(([dict get $before $group] - $target) / -$pad_delay))}]
+    set pads_added [dict get $group_pads $group]
     if {$pads_added > 0} {
       set added [expr {$added + $step}]
       incr count $pads_added

@@ -187,6 +187,9 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 source [file join [file dirname [info script]] .. common scan_swap.tcl]
 
 source [file join [file dirname [info script]] pdn.tcl]
+if {[info exists pin_plan]} {
+  clock_pin_clear_of_straps
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -1,5 +1,11 @@
 # Top pins by edge, from the partitions' places
 
+# A variant that keeps another release's pins places them from its plan
+if {[info exists pin_plan]} {
+  source [file join [file dirname [info script]] pins_from_plan.tcl]
+  return
+}
+
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]

@@ -18,5 +18,6 @@ TOP_CROSSBAR_WIDTH ?= 50.0
 TOP_SCHED_GAP ?= 9.7
 TOP_VARIANT_ENV = TOP_CROSSBAR_WIDTH=$(TOP_CROSSBAR_WIDTH) TOP_SCHED_GAP=$(TOP_SCHED_GAP)
 TOP_VARIANT_SETTINGS = $(FLOW_DIR)/fas_top_narrow/settings.tcl
-TOP_VARIANT_FILES = $(FLOW_DIR)/fas_top_narrow/config.mk $(TOP_VARIANT_SETTINGS)
+TOP_VARIANT_FILES = $(FLOW_DIR)/fas_top_narrow/config.mk $(TOP_VARIANT_SETTINGS) $(FLOW_DIR)/fas_top_narrow/pin_plan.tsv \
+	$(FLOW_DIR)/fas_top/pins_from_plan.tcl
 TOP_FLOORPLAN_RULES = $(FLOW_DIR)/fas_top_narrow/floorplan.rules

@@ -8,6 +8,8 @@
 #   settings          the scheduler's settings with CORE_UTILIZATION 60 instead of 56
 #   narrow-base-rules the narrow top held to the top's own rules, which its own rules
 #                     (on top of those) change for the clock pin and the utilization
+#   pin-moved         the narrow top's plane4_sof pin 1 um north of its place in release 1.1
+#   pin-order         the narrow top's ahb_haddr[4] and ahb_haddr[5] pins swapped
 
 set -u
 build=${BUILD:-build}
@@ -72,5 +74,24 @@ expect_fail settings "^FAIL CORE_UTILIZATION is 60, not 56" \
 expect_fail narrow-base-rules "^FAIL pin clk is on the south edge at 0\.6[0-9], not south \[0\.45, 0\.6\]" \
     python3 scripts/check_floorplan.py --def "$build/fas_top_narrow/2_place.def" \
     --floorplan-def "$build/fas_top_narrow/1_floorplan.def" --rules flow/fas_top/floorplan.rules "${narrow_lefs[@]}"
+
+# The narrow top's pins against the plan of release 1.1
+awk '/^    - / { pin = $2 } pin == "plane4_sof" && /^ *\+ (FIXED|PLACED) \(/ { $5 = $5 + 1000; $0 = "        " $0 } { print }' \
+    "$build/fas_top_narrow/2_place.def" > "$scratch/fas_top_narrow-pin-moved.def"
+expect_fail pin-moved "^FAIL pin plane4_sof is at 226\.420 on the east edge, not the plan's 225\.420" \
+    python3 scripts/check_floorplan.py --def "$scratch/fas_top_narrow-pin-moved.def" \
+    --floorplan-def "$build/fas_top_narrow/1_floorplan.def" --rules flow/fas_top_narrow/floorplan.rules "${narrow_lefs[@]}"
+
+awk '/^    - / { pin = $2 }
+     /^ *\+ (FIXED|PLACED) \(/ && pin == "ahb_haddr[4]" { first = $4 }
+     /^ *\+ (FIXED|PLACED) \(/ && pin == "ahb_haddr[5]" { second = $4 }
+     { lines[NR] = $0; pins[NR] = pin }
+     END { for (i = 1; i <= NR; i++) { line = lines[i]
+             if (line ~ /^ *\+ (FIXED|PLACED) \(/ && pins[i] == "ahb_haddr[4]") sub("\\( " first " ", "( " second " ", line)
+             else if (line ~ /^ *\+ (FIXED|PLACED) \(/ && pins[i] == "ahb_haddr[5]") sub("\\( " second " ", "( " first " ", line)
+             print line } }' "$build/fas_top_narrow/2_place.def" > "$scratch/fas_top_narrow-pin-order.def"
+expect_fail pin-order "^FAIL pins ahb_haddr\[[45]\] and ahb_haddr\[[45]\] on the south edge are out of the plan's order" \
+    python3 scripts/check_floorplan.py --def "$scratch/fas_top_narrow-pin-order.def" \
+    --floorplan-def "$build/fas_top_narrow/1_floorplan.def" --rules flow/fas_top_narrow/floorplan.rules "${narrow_lefs[@]}"
 
 exit $failed
