@@ -6,7 +6,10 @@ it. Every fault below was shown with such a case, and the plan was then fixed
 as stated. R17 and R18 came later, from the cycle model and occupancy chains
 used for sizing in the specification, and were fixed in the RTL. R19 to R22
 came from the routed and signed-off design, and R23 to R27 from the review of
-the plane frame counters of release 1.1, an ECO on the routed top.
+the plane frame counters of release 1.1, an ECO on the routed top. N1 to N4
+came from the review of the narrow outline of release 2.0 before its layout,
+R28 from its floorplan study at global routing, and R29 onwards from a
+reading of its floorplan as built, before the release.
 
 Bench runs are named by their plusargs on the top-level testbench. The last
 column names the test or run that covers each fault. Every bench run named
@@ -331,6 +334,154 @@ there was run at seed 1 and passes, with the RTL's assertions on.
        are simulated against the patched netlist at every register, on two
        sets of random patterns, before they are written.
      - run counters-01, the equivalence checks of signoff-04
+   * - N1
+     - Five register files do not fit one column of a 45 um scheduler. They
+       are 8.36 um wide and 33.6 um tall (the sequence file 28 um), with
+       their M4 pins on a long side, so one column needs 166.7 um against a
+       core of about 150 um. Turned by 90 degrees, their pins move to a short
+       edge and their M4 supply bars run beside the M5 straps, which then no
+       longer feed them.
+     - high
+     - Two upright columns face one channel of 8 um: the credit files in
+       two facing pairs, the sequence file above one pair, 24.7 um of the
+       42.8 um core width and 97.4 um of its height. The M5 straps every
+       1.8 um cross every file's supply bars.
+     - run sched-narrow-01 (the floorplan check and the placement), and the
+       ``ir`` check of ``fas_sched_narrow`` in signoff-06 (0.472%)
+   * - N2
+     - The scheduler's locked goal of 6,770 um2 and a 56% start cannot both
+       hold at 45 um wide: 3,590 um2 of cells and macros need 6,410 um2 of
+       core, a die of about 6,838 um2. An included limit cannot be loosened.
+     - medium
+     - The narrow scheduler is its own sign-off name, ``fas_sched_narrow``,
+       whose limits equal the scheduler's but for the die-area goal of its
+       own 56% outline, at most 6,850 um2. The die is 6,837.7 um2 at 55.93%.
+     - the ``goals`` check of ``fas_sched_narrow`` and the start utilization
+       of the design targets, signoff-06
+   * - N3
+     - The credit loop reads all four credit files and writes the debit back,
+       so its wire spans them: about 80 um in 1.1 and 138 um in one column,
+       at some 1.5 ps a um. The worst sign-off path is the booking path,
+       17 to 38 ps in the 1.1 scheduler's routed runs.
+     - medium
+     - The two-column arrangement of N1 keeps the credit files within 68.3
+       um. At placement the credit loop and the booking path are reported as
+       groups of their own: +130.6 and +56.8 ps, against +96.9 and +58.7 ps
+       for the 1.1 scheduler's placement of the same build.
+     - run sched-narrow-01, and the ``timing`` check of ``fas_sched_narrow``
+       in signoff-06
+   * - N4
+     - The clock pin sits on an M7 track under the channel between the
+       slices and the scheduler, and the slices do not move. The floorplan
+       check holds it to 0.45 to 0.60 of the south edge, which is 179 um on a
+       298 um die, so the check fails.
+     - low
+     - The pin stays under the channel, at its middle. The narrow top's
+       floorplan rules build on the top's and give the clock pin 0.60 to
+       0.67 of the south edge, with the reason beside it. It lies at 0.66
+       (x = 197.0 um, on the 297.9 um die).
+     - the floorplan check of the narrow top in CI (``make test``), and the
+       case ``floorplan/narrow-base-rules``, which holds the narrow top to
+       the top's own rules and sees it fail
+   * - R28
+     - 219 of the 326 beat pins of ``u_slice1`` and as many of ``u_slice2``
+       face the 152 um scheduler, which no top layer crosses from west to
+       east. Their wires run along the 6 um channel to its ends before they
+       turn east. At global routing of both planned outlines (316 and 298
+       um) the channel ran out of vertical tracks at the scheduler's two
+       ends: about 2,000 tracks left over, the tightest spot at 135%.
+     - high
+     - The channel is 9.7 um wide, the most that stays under 10 um once the
+       scheduler is on its pin tracks, and the crossbar column gives the
+       width back at 50 um. Global routing then leaves 22 tracks over, each
+       edge with free tracks, and the facing wires detour 4.9 and 5.0 um on
+       average, 34.5 um at worst.
+     - run narrow-01, and the ``routing`` and ``drc`` checks of
+       ``fas_top-narrow`` in signoff-06
+   * - R29
+     - The narrow top's pins kept their edges but not their places. Against
+       the released 1.1 top, 2,049 of the 2,736 east pins had moved (426 by
+       more than 5 um, ``plane4_sof`` from y = 225.42 to 194.32 um), 874
+       pairs of east pins and 72 of the 117 south pins were out of order,
+       and 1,010 pins had changed layer, because the pin placer was given
+       only each group's span. No check compared the pins with 1.1.
+     - high
+     - The narrow top places every pin from a plan written from the released
+       1.1 top (``scripts/pin_plan.py``): east and west pins on their 1.1
+       layer and height, south pins on their 1.1 layer and in their 1.1
+       order, spread east of the clock pin. The floorplan check holds every
+       pin to the plan.
+     - the floorplan check of the narrow top in CI, and the cases
+       ``floorplan/pin-moved`` and ``floorplan/pin-order``
+   * - R30
+     - The flat clock skew of the first routed narrow top was 108 ps at SS,
+       over the limit of 100 ps. The branch balance priced the trunk by the
+       placement's estimate on M7, but the branches to the scheduler and to
+       the register root east of it run round the 152 um scheduler on the
+       layers below, 20 to 50 ps later than estimated, and the registers
+       west of the scheduler were reached from that root round its south
+       end.
+     - high
+     - The registers west of the scheduler's east edge get a root of their
+       own, and the balance reads global routes of the trunk. Flat skew at
+       SS fell to 104 ps with the second root alone and to 64 ps with both
+       (runs narrow-02).
+     - the flat clock check of flat-05
+   * - R31
+     - With the trunk balanced level, the top's registers, which the port
+       budgets count from, came 10 to 18 ps before the partitions' flops at
+       both corners, where the 1.1 top's came some 30 ps after them. Hold
+       repair then put 8.8% of the top's cell area into hold buffers before
+       the ECO, against 3.9% in the signed-off 1.1 top.
+     - medium
+     - The top's register groups are balanced one pad (18 ps at SS) later
+       than the partitions. Hold buffers fell to 7.7% before the ECO, and
+       the flat skew is 57 ps at SS (run narrow-02).
+     - the design targets of signoff-06
+   * - R32
+     - The crossbar column is 50 um, where the plan allows 54 um only if
+       global routing shows no overflow there. No width met that literally:
+       the column kept 17 tracks over at 54 um and 20 at 50 um, each on an
+       edge with free tracks, and 0.5% of the die stood above 100% at
+       50 um. The study's record also placed the tightest spot at the east
+       edge; it lies beside the scheduler's south-east corner.
+     - medium
+     - The departure from the plan is written down with its reason in the
+       specification and in narrow-01, whose record is corrected. Detailed
+       routing of both widths ended without a violation.
+     - run narrow-01, and the ``routing`` and ``drc`` checks of
+       ``fas_top-narrow`` in signoff-06
+   * - R33
+     - The grid filled the widened channel with straps of its own, and an M7
+       ``VDD`` strap lay on the clock pin's track (x = 196.944 um), so the
+       trunk ran beside its own pin, 0.08 um from two straps.
+     - medium
+     - Once the grid is built, the clock pin moves to the M7 track nearest
+       the channel's middle that is two tracks clear of every M7 strap in
+       the channel (x = 196.496 um, 0.66 of the south edge).
+     - the floorplan log of the narrow top, and the ``clocks`` and
+       ``routing`` checks of signoff-06
+   * - R34
+     - The narrow scheduler's pin script types in the top's geometry (die
+       height, slice positions and the span of the slices' descriptor and
+       decision pins) and assumes the scheduler centred on the die. Today
+       the spans line up within 0.06 um (``u_slice1`` 141.23 to 155.53 um
+       against the scheduler's 141.23 to 155.47 um), but a new slice
+       abstract, margin or track shift would misalign them without a
+       failing check.
+     - low
+     - Not fixed in 2.0. The numbers sit together, with their reason, at
+       the top of the script; a change of the slice or of the top's margins
+       must revisit them.
+     - open, listed in the release notes
+   * - R35
+     - The documents lagged the build: rows that named a sign-off run not
+       yet made, a 6 um channel and a 54 um column in the specification, and
+       the version still 1.1.
+     - low
+     - The release's documents name only runs that exist and give the
+       layout as built.
+     - the release notes and the README of 2.0
 
 Checks added for the mutant survivors
 -------------------------------------

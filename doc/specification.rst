@@ -525,38 +525,92 @@ Die cost
 ~~~~~~~~
 
 The top's own cells use little of the die that the partitions leave them.
-In the routed top of fas_top-08, its 31,224 cells (taps, decap and fill left
-out) take 4,000 um², which is 6.6% of the 60,185 um² outside the partitions
-and their 0.54 um halos (run die-01). Decap fills 89% of that region. The
-cause is the outline, which the partitions and the beat buses set, not the
-top's logic. The slice column sets the height, and the slice, the scheduler
-and the crossbar column set the width. The crossbar column holds 2,990 um² of
-the cells, 10.7% of its area. The band of the scheduler is 88 um wide and
-the full height of the die, but the scheduler is only 82 um tall, so some
-27,000 um² above and below it hold 753 um² of cells.
+In the routed top of fas_top-08 (release 1.0), its 31,224 cells (taps, decap
+and fill left out) take 4,000 um², which is 6.6% of the 60,185 um² outside
+the partitions and their 0.54 um halos (run die-01). Decap fills 89% of that
+region. The cause is the outline, which the partitions and the beat buses
+set, not the top's logic. The slice column sets the height, and the slice,
+the scheduler and the crossbar column set the width.
 
 The height cannot shrink as long as every host port is on the west edge
 beside its own slice. The four slices then stand in one column, and each
-slice is as tall as its SRAM row, whose macros are 84 um tall with their pins
-on one long edge. A denser arrangement can only narrow the die. The figures
-below are estimates, and the outline fixed at the RTL freeze is not changed.
+slice is as tall as its SRAM row. A denser arrangement can only narrow the
+die, and release 2.0 does so with the narrow outline below. Measured on the
+routed tops (run die-02):
 
 =============================================  ====================  ===========  ======  ===========
-Arrangement                                    Die, um               Area, um²    Aspect  Top's cells
+Outline                                        Die, um               Area, um²    Aspect  Top's cells
 =============================================  ====================  ===========  ======  ===========
-as built (fas_top-08)                          353.3 x 382.9         135,273      0.92    6.6%
-scheduler 45 x 152 um, beside the column       316.2 x 382.9         121,044      0.83    8.7%
-and crossbar column at two thirds of tracks    298.2 x 382.9         114,153      0.78    10.2%
+release 1.0 (fas_top-08)                       353.3 x 382.9         135,273      0.92    6.6%
+release 1.1, with the counters                 353.3 x 382.9         135,273      0.92    7.7%
+release 2.0, the narrow outline (signoff-06)   297.9 x 382.9         114,040      0.78    10.5%
 =============================================  ====================  ===========  ======  ===========
 
-A scheduler of the same 56% core (6,411 um²) but 45 um wide, with its five
-register files in one column (the widest is 33.6 um), saves 37 um of width
-and keeps the 6 um channel to the slices, within the limit of 10 um. The
-crossbar column is 72 um because its 1,304 beat wires use half the tracks of
-M5 and M7. At two thirds of them it would need 54 um, which the routing of
-the present column (21 edges over 75%) does not prove. That outline, with an
-aspect of 0.78, is about as narrow as a near-square outline allows. Either
-step needs a new scheduler floorplan and a new top, with their sign-off.
+The narrow outline saves 21,233 um², 15.7% of the die. Its aspect of 0.78 is
+about as narrow as we still call near-square. Decap still fills 83% of the
+top's region, most of it above and below the scheduler and in the crossbar
+column, which wiring sets.
+
+Narrow outline (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps the function, the pins and the slices of release 1.1 and
+narrows the die by reshaping the scheduler (``fas_sched_narrow``, the same
+netlist) and the crossbar column.
+
+=========================  ==================  ==============================================
+Object                     Size                Place
+=========================  ==================  ==============================================
+slice                      185.6 x 90.2        as in release 1.1, the same routed slice
+scheduler                  45.0 x 152.0        east of the slice column at mid-height, 9.7 um
+                           (sched-narrow-01)   from it
+crossbar and intake        column 50 wide      along the east edge, plane flops beside their
+                                               pins
+die                        297.9 x 382.9       aspect 0.78
+                           (narrow-01)
+=========================  ==================  ==============================================
+
+The scheduler's five register files (8.36 um wide, 33.6 um tall, the
+sequence file 28 um) stand upright in two columns that face one channel of
+8 um, the credit files in two facing pairs and the sequence file above one
+pair, in the north-east corner of its core. That takes 24.7 um of the
+42.8 um core width and 97.4 um of its 149.9 um height, and keeps the four
+credit files within 68.3 um, so the credit loop, which reads all four and
+writes the debit back, stays short. One column would need 166.7 um. Its
+cells and macros (3,590 um²) fill 55.93% of the core at the start, which
+makes a die of 6,837.7 um² (design review N2). Each slice's descriptor and
+decision pins face that slice's own pins, those of ``u_slice0`` and
+``u_slice3`` at the scheduler's ends.
+
+219 of the 326 beat pins of ``u_slice1`` and as many of ``u_slice2`` face
+the 152 um scheduler, which no top layer crosses from west to east, so
+their wires run along the channel to its ends before they turn east. In a
+6 um channel that overflowed global routing by some 2,000 tracks at both
+ends (run narrow-01, design review R28). The channel is 9.7 um, the most
+that stays under 10 um once the scheduler sits on its pin tracks, and the
+crossbar column gives that width back at 50 um, 72% of the M5 and M7 tracks
+for its 1,304 beat wires. That departs from the plan, which kept the column
+at 54 um unless global routing showed no overflow there: no width met that
+literally (17 tracks left over at 54 um, 20 at 50 um, each on an edge with
+free tracks), and detailed routing of both ended without a violation. The
+die is then 5.4 + 185.6 + 9.7 + 45.0 + 50 = 295.7 um of core and 297.9 um
+of die.
+
+Every top pin keeps its edge, layer and order of release 1.1, and the east
+and west pins their places, from a pin plan written from the released top.
+The south pins east of the clock are spread over the narrower edge in their
+1.1 order. The clock pin stays under the channel between the slice column
+and the scheduler, on the M7 track nearest its middle that is clear of the
+grid's straps (x = 196.5 um, 0.66 of the south edge).
+
+The scripted trunk keeps its plan, but the top's registers hang below two
+roots: those west of the scheduler's east edge (the pipeline flops in the
+channel and the register slave south of the scheduler) and the rest. The
+branches to the scheduler and to the eastern root run round the tall
+scheduler on the layers below M7, so the branch balance reads global routes
+rather than the placement's estimate, and the top's registers are balanced
+one pad (18 ps at SS) later than the partitions, which keeps the inputs
+into the partitions' hold (runs narrow-02, design review R30 and R31).
 
 Layers and power
 ----------------

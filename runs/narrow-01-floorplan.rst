@@ -79,13 +79,20 @@ folders, as a check of the choice: no DRC or antenna violation, and setup
 Choice
 ------
 
-The die is 297.864 x 382.860 um (114,041 um2), with a 9.7 um channel
+The die is 297.864 x 382.860 um (114,040 um2), with a 9.7 um channel
 beside the scheduler and a 50 um crossbar column, the narrowest that global
 routing and placed timing support among the outlines that the plan and its
-fault give. Against the 50 um column, 0.5% of the die stands above 100% at
-global routing (tightest 104%, at the east edge), where 54 um had none. The
-settings are ``TOP_SCHED_GAP`` and ``TOP_CROSSBAR_WIDTH`` in
+fault give. The settings are ``TOP_SCHED_GAP`` and ``TOP_CROSSBAR_WIDTH`` in
 ``flow/fas_top_narrow/config.mk``.
+
+This departs from the plan, which takes the crossbar column to 54 um only
+if global routing shows no overflow there. No width met that literally: the
+column kept 219 tracks over at 72 um (with the 6 um channel), 17 at 54 um
+and 20 at 50 um, each on an edge with free tracks, and detailed routing
+cleared both widened candidates without a violation. At 50 um, 0.5% of the
+die stands above 100% at global routing, where 54 um had 0.0%, and the
+tightest spot (104%) lies beside the scheduler's south-east corner, at
+x = 264.5, y = 120.8 um.
 
 Not checked here: the fallback scheduler (65 x 104 um), which the beat
 detours would have called for only if widening the channel had failed, and

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock insertion and flat skew of the flat timing runs against their targets."""
+"""Clock insertion, flat skew and the flat closure margins of the flat timing runs against their targets."""
 
 import argparse
 import re
@@ -12,6 +12,9 @@ INSERTION_BOUND = f"at most {INSERTION_LIMIT_NS:.3f} ns"
 SKEW_BOUND = f"at most {SKEW_LIMIT_NS:.3f} ns"
 CORNERS = ("ss", "ff")
 MODE = "func"
+# The specification's closure margin for hold, flat at SS and FF in both modes; setup must meet.
+HOLD_MARGIN_NS = 0.010
+CLOSURE_SESSIONS = ("ss_func", "ff_func", "ss_shift", "ff_shift")
 GROUPS = ("u_slice0", "u_slice1", "u_slice2", "u_slice3", "u_sched", "slice_srams", "sched_srams", "top")
 SECTIONS = ("session", "timing", "clock")
 
@@ -40,6 +43,28 @@ def figure(clock, key):
         return float(clock[key])
     except (KeyError, ValueError):
         return None
+
+
+def check_closure(flat_dir, session):
+    """Lines of (item, figure, limit, passed) for the worst setup and hold of one session."""
+    path = flat_dir / session / "summary.txt"
+    if not path.is_file():
+        return [(f"{session} summary", f"missing {path}", "", False)]
+    try:
+        timing = read_summary(path).get("timing")
+    except ValueError as error:
+        return [(f"{session} summary", str(error), "", False)]
+    if timing is None:
+        return [(f"{session} summary", f"no section timing in {path}", "", False)]
+    results = []
+    for item, key, limit in (("setup", "setup_worst_slack_ns", 0.0), ("hold", "hold_worst_slack_ns", HOLD_MARGIN_NS)):
+        value = figure(timing, key)
+        bound = f"at least {limit:.3f} ns"
+        if value is None:
+            results.append((f"{session} {item}", f"no figure {key}", bound, False))
+        else:
+            results.append((f"{session} {item}", f"{value:.3f}", bound, value >= limit - 1e-9))
+    return results
 
 
 def check_session(flat_dir, corner):
@@ -88,6 +113,8 @@ def main():
     results = []
     for corner in CORNERS:
         results.extend(check_session(args.flat_dir, corner))
+    for session in CLOSURE_SESSIONS:
+        results.extend(check_closure(args.flat_dir, session))
 
     width = max(len(item) for item, *_ in results)
     for item, value, bound, passed in results:

@@ -124,23 +124,31 @@ foreach name $order {
         }
     }
 }
+# A group may have several such wires (the narrow top's registers hang below two roots), and then
+# they all move together.
 foreach group $window_groups {
-    if {[llength $cut($group)] != 1 || [[lindex $cut($group) 0] role] ne "wire"} {
-        error "latency window: $group has [llength $cut($group)] clock edges of its own, not one wire"
+    set wire_from($group) {}
+    set wire_to($group) {}
+    if {![llength $cut($group)]} {
+        error "latency window: $group has no clock edge of its own"
     }
-    set edge [lindex $cut($group) 0]
-    set wire_from($group) [$edge from_pin]
-    set wire_to($group) [$edge to_pin]
+    foreach edge $cut($group) {
+        if {[$edge role] ne "wire"} {
+            error "latency window: $group has a clock edge of its own that is no wire"
+        }
+        lappend wire_from($group) [$edge from_pin]
+        lappend wire_to($group) [$edge to_pin]
+    }
 }
 
 # Wires that leave the same drivers, with their delays
 set wires {}
-foreach group $window_groups {
-    set driver [get_full_name $wire_from($group)]
+foreach from_pin [concat {*}[lmap group $window_groups { set wire_from($group) }]] {
+    set driver [get_full_name $from_pin]
     if {[dict exists $wires $driver]} {
         continue
     }
-    foreach edge [get_timing_edges -from $wire_from($group)] {
+    foreach edge [get_timing_edges -from $from_pin] {
         if {[$edge role] ne "wire"} {
             continue
         }
@@ -191,7 +199,7 @@ set derate(max) 1.0
 set probe [lindex $group_sinks(u_sched) 0]
 set probe_early [get_property $probe arrival_min_rise]
 set probe_late [get_property $probe arrival_max_rise]
-assign_delay [get_full_name $wire_from(u_sched)] [get_full_name $wire_to(u_sched)] 100.0
+assign_delay [get_full_name [lindex $wire_from(u_sched) 0]] [get_full_name [lindex $wire_to(u_sched) 0]] 100.0
 set derate(min) [expr {([get_property $probe arrival_min_rise] - $probe_early) / 100.0}]
 set derate(max) [expr {([get_property $probe arrival_max_rise] - $probe_late) / 100.0}]
 
@@ -211,7 +219,9 @@ foreach {side before} [list max $setup_slack min $hold_slack] {
 }
 
 proc shift_group {group offset} {
-    assign_delay [get_full_name $::wire_from($group)] [get_full_name $::wire_to($group)] $offset
+    foreach from_pin $::wire_from($group) to_pin $::wire_to($group) {
+        assign_delay [get_full_name $from_pin] [get_full_name $to_pin] $offset
+    }
     if {$group ne $::reference_group} {
         return
     }

@@ -16,3 +16,8 @@ set balance_on_global_routes 1
 # than the partitions, as the 1.1 top's ended up by its wires. Balanced level with them, the
 # inputs into the slices needed hold buffers on most host pins.
 set register_lead 18.0
+
+# Repair
+# Flat timing read the credit inputs' hold at FF 5.3 ps below the top's own reading after the ECO
+# (+7.1 against +12.4 ps), so the narrow top's ECO keeps that much more in hand.
+set eco_hold_margin 17
