@@ -1,16 +1,48 @@
 FAS integration notes
 =====================
 
-The FAS is delivered as one hard block of 353.322 x 382.860 um, placed four
-times in the fabric chip. Each copy takes four 200G
-host ports on its west edge and drives eight 100G planes on its east edge,
-with one clock, one reset, scan and a management slave on its south edge.
-The behaviour at every port is given in the interface specification. These
-notes cover what the chip around the block must provide and what it gets.
-Figures are those of release 1.1, from the signed-off layouts of run
-signoff-04, unless another run is named; where release 1.0 differs, its
-figure is given beside it. Release 1.1 adds the plane frame counters to the register map
-and changes nothing else at the ports (see Registers).
+The FAS is delivered as one hard block of 297.864 x 382.860 um, placed four
+times in the fabric chip. Each copy takes four 200G host ports on its west
+edge and drives eight 100G planes on its east edge, with one clock, one
+reset, scan and a management slave on its south edge. The behaviour at every
+port is given in the interface specification. These notes cover what the
+chip around the block must provide and what it gets.
+
+Release 2.0, the narrow outline, is the function of release 1.1 on a
+narrower die. It has the same RTL, registers, ports and behaviour. The
+scheduler partition was laid out again from the same netlist in a tall
+outline, the crossbar column was narrowed, and the top's whole flow was
+redone. Figures are those of release 2.0, from the layouts of run
+signoff-06, unless another run is named. Where release 1.1 differs, its
+figure is given beside it.
+
+Changes for release 2.0
+-----------------------
+
+The chip's logic around each copy stays as it is for release 1.1. Its
+floorplan must change as follows.
+
+===========================  ==========================  ==========================
+Item                         Release 1.1                 Release 2.0
+===========================  ==========================  ==========================
+footprint, um                353.322 x 382.860           297.864 x 382.860
+``clk`` (M7), x              195.088 um                  196.496 um
+``scan_*`` and ``rst_n``, x  197.1 to 215.1 um           198.25 to 209.68 um
+``ahb_*``, x                 217.1 to 351.3 um           210.90 to 295.84 um
+``VDD`` bundles on M9        7, at 26.08 + 50 k um       6, at 26.08 + 50 k um
+``VSS`` bundles on M9        6, at 51.08 + 50 k um       5, at 51.08 + 50 k um
+mean clock latency at SS     415 ps                      426 ps
+neighbour clock tolerance    13 ps early, 49 ps late     11 ps early, 54 ps late
+===========================  ==========================  ==========================
+
+Places are in um from the block's south-west corner. Every pin keeps the
+edge, layer and order that it has in release 1.1, and the east and west pins
+keep their 1.1 heights exactly. Only the south pins move along their edge.
+Those east of the clock keep their 1.1 order at 0.633 of their 1.1 spacing
+(run narrow-02). The supply bundles keep their 50 um pitch and their 16 um
+patches, and the block has one bundle of each net fewer. The latencies at TT
+and FF are given under Clock and the bundle currents under Power and supply
+pins.
 
 Four copies on the chip
 -----------------------
@@ -27,33 +59,35 @@ host ports (MAC)              4                  16
 plane and credit ports        8 of each          32 of each
 AHB-Lite slave (4 KB window)  1                  4
 scan chains                   4                  16
-area                          0.1353 mm²         0.5411 mm²
-power, TT, bench workload     198.2 mW           793 mW
+area                          0.1140 mm²         0.4562 mm²
+power, TT, bench workload     197.9 mW           792 mW
 supply current, TT            283 mA             1.13 A
 ============================  =================  ===================
 
-The power is sign-off's figure for the bench's workload (run signoff-04;
-197.7 mW in release 1.0), with the SRAMs at the specification's estimates.
+The power is sign-off's figure for the bench's workload (run signoff-06),
+with the SRAMs at the specification's estimates. In release 1.1 a copy took
+0.1353 mm² and 198.2 mW (signoff-04), and the supply current rounds to the
+same 283 mA.
 
 Pins
 ----
 
-The pins below are read from the block's abstract (``fas_top.lef`` of
-fas_top-08), and release 1.1 has the same pins (run handoff-03). Places are in um from the block's south-west corner, along the
-edge, and pins of one layer are at least two tracks apart.
+The pins below are read from the block's abstract (``fas_top.lef`` of run
+narrow-02). Release 1.1 has the same pins on the same edges and layers (run
+handoff-03). Pins of one layer are at least two tracks apart.
 
 =====  =====  ===================  ==================================
 Edge   Pins   Layers               Smallest pitch between pins
 =====  =====  ===================  ==================================
 west   1,088  M4 (686), M6 (402)   0.096 um on M4, 0.128 um on M6
-east   2,736  M4 (1,589), M6       0.096 um on M4, 0.128 um on M6
-              (1,147)
+east   2,736  M4 (1,584), M6       0.096 um on M4, 0.128 um on M6
+              (1,152)
 south  117    M5 (65), M7 (52)     0.096 um on M5, 0.128 um on M7
 north  none
 =====  =====  ===================  ==================================
 
-Pin shapes are 0.084 um deep on M4 and M5 and 0.069 um on M6 and M7. The
-chip's wires meet them at the block's edge.
+Pin shapes are 0.084 um deep on M4 and M5 and 0.070 um on M6 and M7
+(0.069 um in 1.1). The chip's wires meet them at the block's edge.
 
 =======================================  =====  =================  ========================================
 Ports                                    Edge   Span, um           Neighbour
@@ -64,10 +98,14 @@ Ports                                    Edge   Span, um           Neighbour
 ``host3_*``                              west   315.4 to 374.7     MAC
 ``planeP_*`` (324), ``creditP_*`` (18)   east   band *P* of 47.9   plane adapter *P* at the die edge, the
                                                 from the south     credit port beside its plane
-``clk``                                  south  195.09 (M7)        chip clock
-``scan_*``, ``rst_n``                    south  197.1 to 215.1     chip scan controller and reset
-``ahb_*``                                south  217.1 to 351.3     management fabric, across the die
+``clk``                                  south  196.50 (M7)        chip clock
+``scan_*``, ``rst_n``                    south  198.25 to 209.68   chip scan controller and reset
+``ahb_*``                                south  210.90 to 295.84   management fabric, across the die
 =======================================  =====  =================  ========================================
+
+The west and east spans are those of release 1.1. On the south edge 1.1 had
+``clk`` at 195.09 um, ``scan_*`` and ``rst_n`` from 197.1 to 215.1 um and
+``ahb_*`` from 217.1 to 351.3 um.
 
 Every output is driven from a flip-flop, except ``scan_out`` in shift mode.
 The AHB address and write data bits that the map does not decode
@@ -80,7 +118,10 @@ Clock
 ``clk`` is the only clock. It runs at 850 MHz (1176 ps) in functional mode
 and at up to 100 MHz in scan shift. There is no asynchronous domain and no
 clock output. Inside the block a trunk on M7 carries it to the partitions and
-the top's own registers, as the clock distribution report describes.
+the top's own registers, as the clock distribution report describes. In
+release 2.0 the top's registers hang below two roots, west and east of the
+scheduler's east edge, and are balanced one pad (18 ps at SS) later than the
+partitions (run narrow-02).
 
 The port budgets below count from the mean arrival of ``clk`` at the top's
 own registers, not from the ``clk`` pin. The chip must therefore deliver the
@@ -92,38 +133,43 @@ the budget on that side.
 Corner             Mean latency, ``clk`` pin   Every register and SRAM      Insertion limit
                    to the top's registers      clock pin
 =================  ==========================  ===========================  ================
-SS, 0.63 V, 100 C  415 ps                      357 to 431 ps                595 ps
-TT, 0.7 V, 25 C    314 ps                      272 to 328 ps
-FF, 0.77 V, 0 C    258 ps                      225 to 274 ps
+SS, 0.63 V, 100 C  426 ps (1.1: 415 ps)        394 to 451 ps (1.1: 357 to   595 ps
+                                               431 ps)
+TT, 0.7 V, 25 C    327 ps (1.1: 314 ps)        304 to 347 ps (1.1: 272 to
+                                               328 ps)
+FF, 0.77 V, 0 C    270 ps (1.1: 258 ps)        250 to 295 ps (1.1: 225 to
+                                               274 ps)
 =================  ==========================  ===========================  ================
 
-A neighbour's clock may arrive up to 12 ps before and 49 ps after the mean
-latency above, at every corner. That is the smaller of the two releases on
-each side (13 and 49 ps in 1.1, 12 and 51 ps in 1.0).
+A neighbour's clock may arrive up to 11 ps before and 54 ps after the mean
+latency above, at every corner. In release 1.1 it was 13 ps before and
+49 ps after, so the early side is 2 ps tighter in 2.0.
 
 The latencies are read flat through both levels from the routed layout,
-with extracted parasitics and without derates (run flat-04; in release 1.0
-the mean was 413, 313 and 256 ps and the latest sink 429 ps at SS, run
-flat-03). The top's own registers lie within 19 ps of the mean at SS. The
-host ports' registers sit inside the slices and arrive up to 58 ps before it, which the slices' timing
-views carry into the top's sign-off. The insertion limit applies to the
-block alone, from its ``clk`` pin.
+with extracted parasitics and without derates (run flat-05, flat-04 for
+1.1). The top's own registers lie within 19 ps of the mean at SS. The
+slices' registers, those of the host ports among them, arrive up to 32 ps
+before it (58 ps in 1.1), which the slices' timing views carry into the
+top's sign-off. The flat skew is 58, 44 and 45 ps at SS, TT and FF (74, 56
+and 49 ps in 1.1). The insertion limit applies to the block alone, from its
+``clk`` pin.
 
-The tolerance comes from the latency windows of release 1.1 (run flat-04;
-latency-02 for 1.0), which move the clock of each group of registers until a
-path fails. A neighbour whose clock comes early takes the time from the hold margin of the block's input
-registers, because every input's minimum budget is 0. The host inputs set
-the early side at 13 ps (``host1_data[33]`` at FF), and the plane outputs
-the late side at 49 ps (``plane2_data[195]`` at FF). By interface:
+The tolerance comes from the latency windows (run flat-05, flat-04 for
+1.1), which move the clock of each group of registers until a path fails. A
+neighbour whose clock comes early takes the time from the hold margin of the
+block's input registers, because every input's minimum budget is 0. The
+host and credit inputs set the early side at 11 ps (``host1_data[146]`` and
+``credit5_dest[7]``, both at FF), and the plane outputs the late side at
+54 ps (``plane4_header[55]`` at FF). By interface:
 
 ==========  =============  =============  =============  =============
-Ports       Early, 1.1     Late, 1.1      Early, 1.0     Late, 1.0
+Ports       Early, 2.0     Late, 2.0      Early, 1.1     Late, 1.1
 ==========  =============  =============  =============  =============
-host        13 ps          87 ps          12 ps          88 ps
-plane       246 ps         49 ps          251 ps         51 ps
-credit      14 ps          65 ps          14 ps          55 ps
-AHB         14 ps          68 ps          16 ps          69 ps
-scan        35 ps          173 ps         34 ps          182 ps
+host        11 ps          56 ps          13 ps          87 ps
+plane       219 ps         54 ps          246 ps         49 ps
+credit      11 ps          65 ps          14 ps          65 ps
+AHB         17 ps          54 ps          14 ps          68 ps
+scan        44 ps          73 ps          35 ps          173 ps
 ==========  =============  =============  =============  =============
 
 Port budgets
@@ -249,8 +295,8 @@ and wraps, so software that keeps a total takes the difference of two reads
 modulo 2\ :sup:`32` and reads more often than the counter can wrap. A plane
 carries at most one frame every 8 cycles, which gives at least 40 s at
 850 MHz. A 1.0 block reads zero at 0x0C0 to 0x0DC, and ``ID`` reads the same
-in both releases. The block's pins, and the behaviour at every other port,
-are those of release 1.0.
+in every release. Release 2.0 has the register map of 1.1, and apart from
+this register both behave as release 1.0 at every port.
 
 Credit rules for adapters
 -------------------------
@@ -284,24 +330,23 @@ registers to ``scan_out[i]``. Clock gates inside the block are enabled while
 =====  ==============  ===============  ============  ========  ======
 Chain  Each slice      Scheduler        Top's own     Total     Ports
 =====  ==============  ===============  ============  ========  ======
-0      1,873           831              1,102         9,425     ``scan_in[0]``, ``scan_out[0]``
-1      1,873           830              1,102         9,424     ``scan_in[1]``, ``scan_out[1]``
-2      1,873           831              1,108         9,431     ``scan_in[2]``, ``scan_out[2]``
-3      1,872           830              1,101         9,419     ``scan_in[3]``, ``scan_out[3]``
+0      1,873           831              1,104         9,427     ``scan_in[0]``, ``scan_out[0]``
+1      1,873           830              1,103         9,425     ``scan_in[1]``, ``scan_out[1]``
+2      1,873           831              1,103         9,426     ``scan_in[2]``, ``scan_out[2]``
+3      1,872           830              1,103         9,421     ``scan_in[3]``, ``scan_out[3]``
 =====  ==============  ===============  ============  ========  ======
 
 The counts are those that the layout flow reports when it stitches each
-level's chains (partitions-04 for the slice, partitions-02 for the
-scheduler), and for the top those that the counters ECO of release 1.1
-reports after it puts its 272 new flops on the chains (run counters-01). In
-release 1.0 the top's own segments held 1,036, 1,035, 1,035 and 1,035
-flops (fas_top-06). A pattern shifts through each whole chain in the routed
-netlists (run sims-03 for 1.0, signoff-04 for 1.1). Flat in mode ``shift``
-the block has +1.096 ns of setup at SS and +0.0115 ns of hold at FF, in
-release 1.1 (flat-04) as in 1.0 (flat-03). The kit's scan flop has only an inverted output, so a bit is
-inverted at every flop of a chain, and a bit reaches ``scan_out[i]``
-inverted when the chain's length is odd (chains 0, 2 and 3 in release 1.1,
-chains 0, 1 and 3 in release 1.0).
+level's chains (partitions-04 for the slice, sched-narrow-01 for the
+scheduler and narrow-02 for the top). In release 1.1 the top's own segments
+held 1,102, 1,102, 1,108 and 1,101 of the same 4,413 registers (run
+counters-01), which made chains of 9,425, 9,424, 9,431 and 9,419 flops. A pattern shifts through each whole chain in the routed
+netlists (run signoff-06, signoff-04 for 1.1). Flat in mode ``shift`` the
+block has +1.088 ns of setup at SS and +0.0115 ns of hold at FF (flat-05),
+against +1.096 ns and +0.0115 ns in 1.1 (flat-04). The kit's scan flop has
+only an inverted output, so a bit is inverted at every flop of a chain, and
+a bit reaches ``scan_out[i]`` inverted when the chain's length is odd
+(chains 0, 1 and 3 in release 2.0, chains 0, 2 and 3 in release 1.1).
 
 Power and supply pins
 ---------------------
@@ -316,41 +361,48 @@ patch on each bundle below.
 ====  =======================  =====================================  ===============================
 Net   Pins on M9               Bundle centres, um from the west edge  Current, TT workload
 ====  =======================  =====================================  ===============================
-VDD   28 straps of 1.6 um, in  26.08 + 50 k, k = 0 to 6               281.3 mA, 40 mA a bundle on
-      7 bundles of 4 on a                                             average, 109 mA at most
+VDD   24 straps of 1.6 um, in  26.08 + 50 k, k = 0 to 5               282.7 mA, 47.1 mA a bundle on
+      6 bundles of 4 on a                                             average, 109.0 mA at most
       4.8 um step (16 um)
-VSS   24 straps, in 6          51.08 + 50 k, k = 0 to 5               281.3 mA, 47 mA a bundle on
-      bundles of 4                                                    average, 198 mA at most
+VSS   20 straps, in 5          51.08 + 50 k, k = 0 to 4               282.7 mA, 56.5 mA a bundle on
+      bundles of 4                                                    average, 198.2 mA at most
 ====  =======================  =====================================  ===============================
+
+Release 1.1 had 28 ``VDD`` straps in 7 bundles and 24 ``VSS`` straps in 6,
+on the same centres (k up to 6 and 5). They carried 283.1 mA, 40.4 and
+47.2 mA a bundle on average, and 109.0 and 198.2 mA at most (signoff-05).
 
 The bundles stand for the chip's bumps: a 16 um patch on a 50 um pitch,
 with ``VSS`` half a pitch from ``VDD``. Along the core height that is 7 or 8
-patches a bundle, 56 for ``VDD`` and 48 for ``VSS``, and some 5 to 6 mA a
+patches a bundle, 48 for ``VDD`` and 40 for ``VSS``, and some 6 to 7 mA a
 patch on average. The chip must feed every bundle along its length. A copy
-mirrored about its vertical axis has its ``VDD`` centres at 27.24 + 50 k um
-and its ``VSS`` centres at 52.24 + 50 k um from its new west edge, so the
-chip's bump columns must follow each copy's orientation.
+mirrored about its vertical axis has its ``VDD`` centres at 21.78 + 50 k um
+and its ``VSS`` centres at 46.78 + 50 k um from its new west edge (27.24 and
+52.24 in 1.1), so the chip's bump columns must follow each copy's
+orientation.
 
-The bundle currents come from sign-off's IR analysis (signoff-01), summed
-over the vias from M8 to each bundle, with every M9 strap as an ideal
-supply. That analysis takes each partition's current at the middle of its
-supply pins, which puts most of the four slices' current on the bundles
-nearest the slices' middle, x = 99.3 um: 198 mA on the ``VSS`` bundle at
-101.08 um and 109 and 93 mA on the ``VDD`` bundles on either side. In
-silicon the slices draw over their whole area, so the real currents spread
-over more bundles. Until the chip's own analysis spreads them, a patch should
-be rated for the largest figure, 198 mA over 8 patches, or 25 mA a patch.
-The bundle sums are those of release 1.0 and were not summed again for 1.1,
-whose counters draw 0.5 mW more (0.2% of the block).
+The bundle currents come from sign-off's IR analysis (signoff-06, and
+signoff-05 for 1.1), summed over the vias from M8 to each bundle, with every
+M9 strap as an ideal supply. That analysis takes each partition's current at
+the middle of its supply pins, which puts most of the four slices' current
+on the bundles nearest the slices' middle, x = 99.3 um: 198 mA on the
+``VSS`` bundle at 101.08 um and 109 and 93 mA on the ``VDD`` bundles on
+either side. The slices have not moved, so these figures are those of 1.1.
+In silicon the slices draw over their whole area, so the real currents
+spread over more bundles. Until the chip's own analysis spreads them, a
+patch should be rated for the largest figure, 198 mA over 8 patches, or
+25 mA a patch.
 
 The static IR-drop limit of 3% per rail is measured from the bundles and
 split as 2.5% in the top and 0.5% in each partition, which is 21 mV in all
-at 0.7 V. Sign-off reads 1.947% on ``VDD`` and 1.587% on ``VSS`` in the top
-and at most 0.468% inside a partition, 2.415% for the worst rail of both levels
-added (signoff-04; 1.586% on ``VSS`` and the same worst sum in 1.0,
-signoff-02). Drop in the chip's grid above the bundles is not part of
-that share. Of the 198.2 mW, the 21 SRAMs take 137.1 mW by sign-off's
-macro figures, which include the specification's estimates.
+at 0.7 V. Sign-off reads 1.947% on ``VDD`` and 1.336% on ``VSS`` in the top
+(signoff-06) and at most 0.472% inside a partition (the scheduler's
+``VSS``, sched-narrow-01), 2.406% for the worst rail of both levels added.
+Release 1.1 read 1.947% and 1.587% in the top and 2.415% added
+(signoff-04). Drop in the chip's grid above the bundles is not part of that
+share. Of the 197.9 mW, the 21 SRAMs take 137.2 mW by sign-off's macro
+figures, which include the specification's estimates (137.1 of 198.2 mW in
+1.1).
 
 Hand-off views
 --------------
@@ -379,6 +431,9 @@ File                           Contents
 ``VERSION``                    the release number
 =============================  ===================================================
 
+In release 2.0 ``fas_sched.v`` and ``fas_sched.spef`` hold the scheduler in
+its narrow layout (run sched-narrow-01), under the names of 1.1.
+
 The signed-off constraints take their port reference from a procedure of
 the sign-off installation (``at_mean_arrival``), which picks the top's
 register nearest the mean clock arrival. The stand-alone files state the
@@ -386,20 +441,21 @@ same reference as a virtual clock (``fclk_ports``, ``sclk_ports``) with the
 measured early and late source latency at their corner, and every port delay
 as a number, so they need nothing beyond the files. Timed on the routed
 block, every port's setup and hold slack under them equals sign-off's within
-0.001 ps in release 1.1 (run handoff-03) and 0.002 ps in 1.0 (handoff-02). To match sign-off, their output delays take off a
-reconvergence credit of 15 to 58 ps (SS) that sign-off gives outputs whose
+0.001 ps in release 2.0 (run handoff-04), as in 1.1 (handoff-03). To match
+sign-off, their output delays take off a reconvergence credit of 14.8 to
+60.3 ps at SS (14.8 to 59.2 ps in 1.1) that sign-off gives outputs whose
 launch register shares part of the tree with the reference. A neighbour on
-the chip's own tree earns no such credit; without it the outputs still meet
-(run handoff-01).
+the chip's own tree earns no such credit. Without it the outputs still meet
+(run handoff-04).
 
-``make handoff`` also checks the views as the chip's team will read them: it
+``make handoff`` also checks the views as the chip's team will read them. It
 times the block's LEF and Liberty at SS and FF inside a wrapper with a
 register on every port, clocked at the latencies above, and finds every
-port's budget within 20 ps, and it checks that every LEF pin lies on the
-edge and layers given above (runs handoff-03 and handoff-02). The Liberty views time the
-SRAMs through the kit's typical-only models with a 10% derate, so their SRAM
-arcs are estimates. The register files have no layout in the kit, so they
-stay empty cells in the GDS.
+port's budget within 20 ps. It also checks that every LEF pin lies on the
+edge and layers given above (runs handoff-04 and handoff-03). The Liberty
+views time the SRAMs through the kit's typical-only models with a 10%
+derate, so their SRAM arcs are estimates. The register files have no layout
+in the kit, so they stay empty cells in the GDS.
 
 Known limits and open items
 ---------------------------
@@ -407,13 +463,14 @@ Known limits and open items
 =========================================  ===================================  ==========
 Item                                       Figure                               Run
 =========================================  ===================================  ==========
-clock tolerance to neighbours              12 ps early, 49 ps late              flat-04
-hold at FF, flat                           +11.5 ps, a scan path inside the     flat-04
-                                           slices; closure margin 10 ps
-setup at SS, flat                          +26 ps, inside the scheduler         flat-04
-IR drop, worst rail of both levels added   2.415% of 3%                         signoff-04
-supply current on one bundle               198 mA (``VSS``, x = 101.08 um)      signoff-01
-SRAM timing and power                      typical-only views, 10% derate,      signoff-04
+clock tolerance to neighbours              11 ps early, 54 ps late              flat-05
+hold at FF, flat                           +11.5 ps, a scan path inside the     flat-05
+                                           slices, against a closure margin
+                                           of 10 ps
+setup at SS, flat                          +28 ps, inside the scheduler         flat-05
+IR drop, worst rail of both levels added   2.406% of 3%                         signoff-06
+supply current on one bundle               198 mA (``VSS``, x = 101.08 um)      signoff-06
+SRAM timing and power                      typical-only views, 10% derate,      signoff-06
                                            power at the specification's
                                            estimates
 register files in the GDS                  empty cells, the kit has no layout

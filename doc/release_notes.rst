@@ -7,10 +7,159 @@ holds no tags.
 =======  ==================  ===================================================
 Release  Commit              Content
 =======  ==================  ===================================================
+2.0      see its Sign-off    the 1.1 function on a narrower die, with a reshaped
+                             scheduler and the top's whole flow redone
 1.1      bea8757             1.0 with the plane frame counters as an ECO on the
                              routed top
 1.0      f51cfa0             the FAS block as first released
 =======  ==================  ===================================================
+
+Release 2.0
+-----------
+
+Release 2.0 is the function of release 1.1, the 1.0 sources with the plane
+frame counters, on a die of 297.864 x 382.860 um instead of 353.322 x
+382.860 um, 15.7% less area. The RTL, the bench, the slices and the
+scheduler's netlist are those of 1.1. The scheduler is laid out anew in a
+tall outline (``fas_sched_narrow``, 44.98 x 152.01 um), and the top's whole
+flow runs again on the patched sources, from synthesis to its hold ECO, as
+``fas_top-narrow``. Every top pin keeps its 1.1 edge, layer and order, and
+the east and west pins their heights. It is built by one ``make signoff``
+from a clean checkout::
+
+    make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release
+    make handoff THREADS=8
+
+which builds the four slices as in 1.1, the narrow scheduler and the narrow
+top, and signs off ``fas_slice``, ``fas_sched_narrow`` and
+``fas_top-narrow``. ``make signoff RELEASE=1.1`` and ``RELEASE=1.0`` build
+and check the earlier releases, whose layouts a build after these changes
+gives byte for byte (run rebuild-01).
+
+What changed
+~~~~~~~~~~~~
+
+==============================================  ==================================================
+Item                                            Release 2.0
+==============================================  ==================================================
+scheduler                                       ``fas_sched_narrow``: the 1.1 netlist, register
+                                                files upright in two columns facing one 8 um
+                                                channel, descriptor and decision pins opposite
+                                                their slices (sched-narrow-01); its own sign-off
+                                                name and locked limits, with a die-area goal of
+                                                6,850 um2
+top floorplan                                   channel beside the scheduler 9.7 um, crossbar
+                                                column 50 um, die 297.864 x 382.860 um
+                                                (narrow-01)
+top pins                                        placed from a plan of the released 1.1 top
+                                                (``flow/fas_top_narrow/pin_plan.tsv``), which the
+                                                floorplan check holds every pin to
+clock trunk                                     the top's registers below two roots, the branch
+                                                balance read on global routes, the top's
+                                                registers one pad later than the partitions
+                                                (narrow-02)
+hold ECO                                        17 ps of margin, where the 1.0 top keeps 12
+sign-off configurations                         ``signoff/fas_sched_narrow.toml``,
+                                                ``signoff/fas_top_narrow.toml``
+                                                (``fas_top-narrow``, die-area goal 114,041 um2)
+stand-alone hand-off constraints                ``flow/constraints/handoff_narrow`` (handoff-04)
+own checks                                      the flat clock check also holds setup and the
+                                                10 ps hold margin of every SS and FF session
+documents                                       specification (narrow outline, Die cost),
+                                                integration notes, clock distribution report
+                                                tables and design review at 2.0
+==============================================  ==================================================
+
+Sign-off
+~~~~~~~~
+
+The record of 2.0 is run signoff-06: ``make signoff ... SIGNOFF_ARGS=--record``
+on a clean clone of fdb995d beside the project's checkout, in 64 minutes:
+
+======================  ============  ======  ==========  ==========  ==========
+Level                   Verdict       Checks  Setup, SS   Hold, FF    Power, TT
+======================  ============  ======  ==========  ==========  ==========
+``fas_slice``           SIGNOFF PASS  28      +0.058 ns   +0.013 ns   35.4 mW
+``fas_sched_narrow``    SIGNOFF PASS  28      +0.039 ns   +0.016 ns   40.0 mW
+``fas_top-narrow``      SIGNOFF PASS  30      +0.089 ns   +0.009 ns   197.9 mW
+======================  ============  ======  ==========  ==========  ==========
+
+``lock`` passed at every level, ``goals`` and ``frozen`` at the top, and
+every one of our own scripts passed in the same run. The release run on the
+commit that holds this record has not been made yet.
+
+Release 2.0 against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ========================  ========================  ===================
+Figure                                          1.1                       2.0                       Runs, 1.1 / 2.0
+==============================================  ========================  ========================  ===================
+die                                             353.3 x 382.9 um,         297.9 x 382.9 um,         signoff-04 /
+                                                135,273 um2               114,040 um2               signoff-06
+power at TT, the block (top's sign-off)         198.2 mW                  197.9 mW                  signoff-04 / 06
+power at TT, the top's own logic                16.6 mW                   16.3 mW                   signoff-04 / 06
+wirelength, the top's own (sign-off)            832,261 um                717,142 um                signoff-04 / 06
+wirelength, the scheduler                       101,457 um                110,879 um                signoff-04 / 06
+worst setup at SS, top (sign-off)               +0.087 ns                 +0.089 ns                 signoff-04 / 06
+worst setup at SS, flat                         +0.026 ns                 +0.028 ns                 flat-04 / flat-05
+worst hold at FF, top (sign-off)                +0.012 ns                 +0.009 ns                 signoff-04 / 06
+worst hold, flat, at FF and SS                  +11.5 and +38 ps          +11.5 and +34 ps          flat-04 / flat-05
+clock insertion, flat, at SS                    357 to 431 ps             394 to 451 ps             flat-04 / flat-05
+flat skew at SS, TT and FF                      74, 56 and 49 ps          58, 44 and 45 ps          flat-04 / flat-05
+hold buffers, scheduler and top                 5.15% and 3.89%           6.22% and 7.77%           signoff-04 / 06
+SLVT cells, scheduler and top                   3.65% and 0%              5.75% and 0%              signoff-04 / 06
+IR drop, top, VDD and VSS                       1.947% and 1.587%         1.947% and 1.336%         signoff-04 / 06
+IR drop, both levels added, worst rail          2.415%                    2.406%                    signoff-04 / 06
+M9 supply bundles, VDD and VSS                  7 and 6                   6 and 5                   signoff-06
+channels between partitions                     3.00 to 6.02 um           3.00 to 9.71 um           signoff-04 / 06
+crossbar column                                 72 um                     50 um                     narrow-01
+top's own cells in its region outside the       7.7%                      10.8%                     die-02
+partitions
+==============================================  ========================  ========================  ===================
+
+The slice is the same layout in both. The top's own logic draws slightly
+less, and its wires are shorter, on the narrower die, while the taller
+scheduler's wires are longer. The hold buffers of the top rose with the
+clock trunk of the narrow outline (design review R31), and the top's own
+cells fill a larger share of a smaller region, with decap still most of it.
+
+What was re-run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Re-run on 2.0: the whole sign-off of every level, the bench with its
+coverage and mutants included (signoff-06 and signoff-07), flat timing at
+SS, TT and FF in both modes, the flat clock limits and the latency windows
+(flat-05), the design targets, the scan shift of the routed netlists, the
+four-state reset simulation, the clock report, and the hand-off constraints
+and view checks (handoff-04). The bundle currents were summed again for
+2.0 and, for the first time, for 1.1.
+
+Not re-run: the slice's layout, which is byte for byte that of 1.1; the
+Murphi models of the scheduler, whose protocol is unchanged; the two mutant
+proofs of mutants-01; the counters' unit benches, which CI runs; and the
+latency windows at TT, as in 1.0 and 1.1.
+
+Known weaknesses of 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.1 and 1.0 below stand, and these come with the narrow outline:
+
+========================================================  ===================================================
+Weakness                                                  Figure and where it is recorded
+========================================================  ===================================================
+more hold buffers in the top                              7.77% of its cell area against 3.89% in 1.1
+                                                          (signoff-06)
+a smaller tolerance of neighbouring clocks, early side    11 ps against 12 ps (flat-05)
+the crossbar column departs from the plan                 50 um, where the plan allowed 54 um only without
+                                                          overflow; 0.5% of the die above 100% at global
+                                                          routing (narrow-01, design review R32)
+the scheduler's pin plan types in the top's geometry      the spans line up within 0.06 um today; no check
+                                                          would see a change (design review R34)
+the ECO's hold margin covers a gap between the top's      5.3 ps on the credit inputs at FF (narrow-02)
+own timing and the flat reading
+``duplicates`` pairs the narrow scheduler's macro and     15 and 7 lines, kept apart so that the 1.1
+pin scripts with the 1.1 ones                             scheduler's inputs stay as released
+========================================================  ===================================================
 
 Release 1.1
 -----------

@@ -543,7 +543,7 @@ Outline                                        Die, um               Area, um² 
 =============================================  ====================  ===========  ======  ===========
 release 1.0 (fas_top-08)                       353.3 x 382.9         135,273      0.92    6.6%
 release 1.1, with the counters                 353.3 x 382.9         135,273      0.92    7.7%
-release 2.0, the narrow outline (signoff-06)   297.9 x 382.9         114,040      0.78    10.5%
+release 2.0, the narrow outline (signoff-06)   297.9 x 382.9         114,040      0.78    10.8%
 =============================================  ====================  ===========  ======  ===========
 
 The narrow outline saves 21,233 um², 15.7% of the die. Its aspect of 0.78 is

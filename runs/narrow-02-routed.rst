@@ -60,7 +60,7 @@ and the balance read on global routes       64 ps        53 ps        8.84%
 and the top's registers one pad later       57 ps        46 ps        7.68%
 ==========================================  ===========  ===========  ======================
 
-Read on global routes, the balance put the groups within 17 ps of each other
+Read on global routes, the balance put the groups within 15 ps of each other
 at SS, and the flat reading agreed. Level with the partitions, though, the
 top's registers, which the port budgets count from, came 10 to 18 ps before
 the partitions' flops at both corners, where in 1.1 they came some 30 ps

@@ -86,3 +86,21 @@ fas_top-counters,setup_slack_ns,0.087058
 fas_top-counters,synth_cells,17967
 fas_top-counters,timed_endpoints,26058
 fas_top-counters,wire_length_um,832261
+fas_top-narrow,bench_cycles,4854
+fas_top-narrow,bench_decisions_per_cycle,1
+fas_top-narrow,bench_host_beats_per_cycle,3.676
+fas_top-narrow,bench_window_end_ns,5159.1
+fas_top-narrow,bench_window_start_ns,2793
+fas_top-narrow,cell_area_um2,4187.96
+fas_top-narrow,core_area_um2,112575
+fas_top-narrow,die_area_um2,114040
+fas_top-narrow,excepted_endpoints,4
+fas_top-narrow,exceptions,6
+fas_top-narrow,hold_slack_ns,0.009121
+fas_top-narrow,max_delays_ns,1.176
+fas_top-narrow,period_ns,1.176
+fas_top-narrow,power_mw,197.876
+fas_top-narrow,setup_slack_ns,0.089416
+fas_top-narrow,synth_cells,18286
+fas_top-narrow,timed_endpoints,26058
+fas_top-narrow,wire_length_um,717142

@@ -100,6 +100,23 @@ flat-04         all         flat timing, clock and   +0.026   0       +0.0115 FF
                             latency windows of 1.1                                                    431 ps at SS
 signoff-05      all         release 1.1, PASS at     +0.035   0       +0.012 FF   0         0         as signoff-04
                             every level and scripts
+rebuild-01      all         release 1.1 built again  n/a      n/a     n/a         n/a       n/a       DEF, SPEF, GDS as
+                            after the 2.0 changes                                                     signoff-05 byte for byte
+sched-narrow-   2.0 sched   placement to sign-off,   +0.039   0       +0.016 FF   23†       0         die 45.0 x 152.0 um
+01                          PASS
+narrow-01       2.0 top     placement and global     +0.131   0       not timed   22†       0         die 297.9 x 382.9 um
+                            route, four outlines
+narrow-02       2.0 top     pins, clock trunk, hold  +0.028   0       +0.0115 FF  n/a       0         skew 58 ps at SS, top
+                            ECO, flat                                                                 hold buffers 7.77%
+die-02          2.0 top     top's own utilization    n/a      n/a     n/a         n/a       n/a       10.8% of the top's
+                                                                                                      region (1.1: 7.7%)
+signoff-06      all         record of release 2.0,   +0.039   0       +0.009 FF   0         0         die 114,040 um2, top
+                            PASS at every level and                                                   hold cells 7.77%
+                            scripts
+flat-05         all         flat timing, clock and   +0.028   0       +0.0115 FF  n/a       n/a       skew 58 ps, insertion
+                            latency windows of 2.0                                                    451 ps at SS
+handoff-04      fas_top     stand-alone constraints  n/a      n/a     n/a         n/a       n/a       slacks within 0.001 ps
+                            and views of 2.0                                                          of sign-off
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.
