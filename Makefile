@@ -245,6 +245,11 @@ scan-shift-routed:
 	  SCAN_STITCH_fas_sched=$(CURDIR)/$(BUILD)/$(SCHED_LEVEL)/logs/global.log \
 	  SCAN_STITCH_fas_top=$(abspath $(TOP_STITCH_LOG))
 
+# The release's stand-alone constraints, for the cases
+.PHONY: handoff-sdc-dir
+handoff-sdc-dir:
+	@echo $(HANDOFF_SDC_DIR)
+
 # Views for chip integration: the merged GDS, the top's abstract and timing
 # views at each corner, the netlists and parasitics of every level, and the
 # constraints of both modes, with the helper and stand-alone at each corner.
