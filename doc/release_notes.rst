@@ -7,7 +7,7 @@ holds no tags.
 =======  ==================  ===================================================
 Release  Commit              Content
 =======  ==================  ===================================================
-2.0      see its Sign-off    the 1.1 function on a narrower die, with a reshaped
+2.0      0dd275b             the 1.1 function on a narrower die, with a reshaped
                              scheduler and the top's whole flow redone
 1.1      bea8757             1.0 with the plane frame counters as an ECO on the
                              routed top
@@ -85,8 +85,17 @@ Level                   Verdict       Checks  Setup, SS   Hold, FF    Power, TT
 ======================  ============  ======  ==========  ==========  ==========
 
 ``lock`` passed at every level, ``goals`` and ``frozen`` at the top, and
-every one of our own scripts passed in the same run. The release run on the
-commit that holds this record has not been made yet.
+every one of our own scripts passed in the same run.
+
+Release 2.0 is commit 0dd275b, which holds that record. The first command
+above ran on a clean clone of it beside the project's checkout, with an
+empty build folder, in 50 minutes (run signoff-07): SIGNOFF PASS at
+``fas_slice`` (29 checks), ``fas_sched_narrow`` (29) and ``fas_top-narrow``
+(31), with ``lock`` and ``record`` passing at every level and ``goals`` and
+``frozen`` at the top, every one of our own scripts passing, and the layouts
+of signoff-06 byte for byte. CI passed on fdb995d, the commit that
+signoff-06 built, in 15 minutes; 0dd275b adds only records, documents and
+pictures to it.
 
 Release 2.0 against 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -26,5 +26,9 @@ compared with those of the release run signoff-05 by their SHA-256 sums::
     fas_top_counters/8_counters.gds: OK
 
 Every DEF, SPEF and GDS of release 1.1 came out byte for byte as in
-signoff-05. The sign-off command was not run on this build, since its
-inputs are those that signoff-05 signed off.
+signoff-05. The same build was made again, the same way, from commit
+e8e2a29, after the top's pin script, floorplan and clock trunk had taken the
+narrow top's options, and gave the same twelve files byte for byte, in 10
+minutes. No later commit of release 2.0 changes a file that the 1.1 layout
+reads. The sign-off command was not run on these builds, since their layouts
+are those that signoff-05 signed off.

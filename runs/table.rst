@@ -117,6 +117,8 @@ flat-05         all         flat timing, clock and   +0.028   0       +0.0115 FF
                             latency windows of 2.0                                                    451 ps at SS
 handoff-04      fas_top     stand-alone constraints  n/a      n/a     n/a         n/a       n/a       slacks within 0.001 ps
                             and views of 2.0                                                          of sign-off
+signoff-07      all         release 2.0, PASS at     +0.039   0       +0.009 FF   0         0         as signoff-06
+                            every level and scripts
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.

@@ -16,7 +16,7 @@ signoff-06), 297.9 x 382.9 um, with its clock trunk and trees drawn.
 `runs/LEVEL-placement.png` colours every level's cells by unit, and
 `runs/LEVEL-clock.png` draws its clock tree.
 
-**Status: release 2.0 recorded (run signoff-06); its release run is open.** Release 2.0 is the
+**Status: signed off; release 2.0 is commit 0dd275b (run signoff-07).** Release 2.0 is the
 function of release 1.1 (the 1.0 sources with the plane frame counters of
 `eco/`) on a die 15.7% smaller: the scheduler's netlist in a tall outline
 (`fas_sched_narrow`), and the top's whole flow run again on the patched
@@ -26,7 +26,11 @@ byte for byte. One `make signoff SIGNOFF_ARGS=--record` from a clean clone of fd
 beside the checkout built every level and ran every check in 64 minutes (run
 signoff-06): SIGNOFF PASS at `fas_slice`, `fas_sched_narrow` and
 `fas_top-narrow`, with `lock` passing at each, and every one of our own
-scripts passing. Releases 1.1 (bea8757) and 1.0 (f51cfa0) stay
+scripts passing. The `--release` run on 0dd275b, the commit that holds that
+record, from a clean clone beside the checkout, gave SIGNOFF PASS at all
+three levels with `lock` and `record` passing, every one of our own scripts
+passing, and the layouts of signoff-06 byte for byte, in 50 minutes (run
+signoff-07). Releases 1.1 (bea8757) and 1.0 (f51cfa0) stay
 buildable: `make signoff RELEASE=1.1` and `RELEASE=1.0` build and check
 them, and a build of 1.1 after the changes of 2.0 gave the DEF, SPEF and GDS
 files of its release run byte for byte (run rebuild-01). No release is
@@ -129,7 +133,7 @@ Open and weak, each with its figure in `runs/`:
 
 ## Use
 
-    make test        what CI runs (12 minutes alone, 25 beside a sign-off run; three jobs of four threads)
+    make test        what CI runs (15 minutes beside a sign-off run at 2.0; three jobs of four threads)
     make bench       the bench's twelve runs under Verilator
     make counters-units  the unit benches of the 1.1 counters: wrap and first-beat latency
     make layout      every level from synthesis to GDS, with the top's hold ECO (and for 1.1 the counters ECO)
