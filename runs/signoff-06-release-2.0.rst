@@ -64,8 +64,8 @@ fas_top-narrow     +0.089 ns   +0.009 ns   197.9 mW    114,040     717,142 um
 
 The slice's figures are those of 1.1, whose layout it gives byte for byte.
 The top's worst hold at FF is on the credit inputs (``credit2_limit[6]``
-and ``credit3_limit[1]``, +9.1 ps), read against the port reference of the
-sign-off's own helper. Flat timing reads the same paths above the closure
+and ``credit3_limit[1]``, +9.1 ps), read against the port reference that
+sign-off's constraints choose. Flat timing reads the same paths above the closure
 margin of 10 ps (flat-05).
 
 Our own scripts
