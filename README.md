@@ -133,7 +133,7 @@ Open and weak, each with its figure in `runs/`:
 
 ## Use
 
-    make test        what CI runs (15 minutes beside a sign-off run at 2.0; three jobs of four threads)
+    make test        what CI runs (11 minutes alone and 15 beside a sign-off run at 2.0; three jobs of four threads)
     make bench       the bench's twelve runs under Verilator
     make counters-units  the unit benches of the 1.1 counters: wrap and first-beat latency
     make layout      every level from synthesis to GDS, with the top's hold ECO (and for 1.1 the counters ECO)
