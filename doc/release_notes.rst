@@ -158,7 +158,7 @@ Weakness                                                  Figure and where it is
 ========================================================  ===================================================
 more hold buffers in the top                              7.77% of its cell area against 3.89% in 1.1
                                                           (signoff-06)
-a smaller tolerance of neighbouring clocks, early side    11 ps against 12 ps (flat-05)
+a smaller tolerance of neighbouring clocks, early side    11 ps against 13 ps in 1.1 (flat-05, flat-04)
 the crossbar column departs from the plan                 50 um, where the plan allowed 54 um only without
                                                           overflow; 0.5% of the die above 100% at global
                                                           routing (narrow-01, design review R32)

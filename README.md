@@ -112,7 +112,7 @@ Open and weak, each with its figure in `runs/`:
 - The narrow scheduler's pin script types in the top's geometry; today the
   spans line up within 0.06 um, but no check would see a change (R34).
 - A neighbour's clock may come only 11 ps early at the block's inputs
-  (12 ps in 1.1), because every input's minimum budget is 0 (flat-05).
+  (13 ps in 1.1, flat-04), because every input's minimum budget is 0 (flat-05).
 - The SRAM paths rest on the kit's typical-only views with a 10% derate,
   so every timing figure through an SRAM is an estimate, and the SRAMs'
   power is the specification's estimate.
