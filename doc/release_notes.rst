@@ -34,7 +34,9 @@ which builds the four slices as in 1.1, the narrow scheduler and the narrow
 top, and signs off ``fas_slice``, ``fas_sched_narrow`` and
 ``fas_top-narrow``. ``make signoff RELEASE=1.1`` and ``RELEASE=1.0`` build
 and check the earlier releases, whose layouts a build after these changes
-gives byte for byte (run rebuild-01).
+gives byte for byte; on such a build, release 1.1 was signed off again as
+released, SIGNOFF PASS at all three levels with ``record`` against 1.1's
+figures (run rebuild-01).
 
 What changed
 ~~~~~~~~~~~~

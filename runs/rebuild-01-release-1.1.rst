@@ -32,3 +32,23 @@ narrow top's options, and gave the same twelve files byte for byte, in 10
 minutes. No later commit of release 2.0 changes a file that the 1.1 layout
 reads. The sign-off command was not run on these builds, since their layouts
 are those that signoff-05 signed off.
+
+Release 1.1 signed off again
+----------------------------
+
+On that build, brought to commit 754b56b (which changes no file that the 1.1
+layout reads, so nothing was laid out again), release 1.1 was signed off as
+released::
+
+    make signoff RELEASE=1.1 THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release
+
+In 45 minutes it gave::
+
+    SIGNOFF PASS fas_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fas_sched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS fas_top-counters: 31 passed; not applicable: antenna, rebuilt, faults
+
+with ``lock`` and ``record`` passing at every level against 1.1's figures,
+``frozen`` 8 of 8 items against the 1.0 top, and every one of our own
+scripts passing on 1.1, the equivalence of the counters ECO included.
+Release 1.0 was not signed off again in this work.

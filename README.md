@@ -33,7 +33,8 @@ passing, and the layouts of signoff-06 byte for byte, in 50 minutes (run
 signoff-07). Releases 1.1 (bea8757) and 1.0 (f51cfa0) stay
 buildable: `make signoff RELEASE=1.1` and `RELEASE=1.0` build and check
 them, and a build of 1.1 after the changes of 2.0 gave the DEF, SPEF and GDS
-files of its release run byte for byte (run rebuild-01). No release is
+files of its release run byte for byte and signed off again as released
+(run rebuild-01). No release is
 tagged: the release notes name each by its commit. `doc/release_notes.rst`
 has what each release holds, a table of 2.0 against 1.1, and the known
 weaknesses.
