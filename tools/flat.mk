@@ -15,6 +15,7 @@ FLAT_THREADS := 4
 
 FLAT_TOP_NETLIST ?= $(BUILD_DIR)/fas_top/7_eco.v
 FLAT_TOP_SPEF ?= $(BUILD_DIR)/fas_top/7_eco.spef
+FLAT_SLICE_DIR ?= $(BUILD_DIR)/fas_slice
 FLAT_SCHED_DIR ?= $(BUILD_DIR)/fas_sched
 
 ifeq ($(FLAT_SESSION),)
@@ -65,7 +66,7 @@ flat-session:
 	FLAT_LEFS="$(TECH_LEF) $(SC_LEF) $(FLAT_SLICE_LEFS) $(FLAT_SCHED_LEFS)" \
 	FLAT_LIBS="$(FLAT_CORNER_LIBS) $(FLAT_SLICE_LIBS) $(FLAT_SCHED_LIBS)" \
 	FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) \
-	FLAT_SLICE_NETLIST=$(BUILD_DIR)/fas_slice/6_final.v FLAT_SLICE_SPEF=$(BUILD_DIR)/fas_slice/6_final.spef \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE_DIR)/6_final.v FLAT_SLICE_SPEF=$(FLAT_SLICE_DIR)/6_final.spef \
 	FLAT_SCHED_NETLIST=$(FLAT_SCHED_DIR)/6_final.v FLAT_SCHED_SPEF=$(FLAT_SCHED_DIR)/6_final.spef \
 	FLAT_SDC=$(FLOW_DIR)/constraints/fas_top_$(FLAT_MODE).sdc \
 	laypnr -threads $(FLAT_THREADS) -exit $(FLOW_DIR)/common/flat_timing.tcl > $(FLAT_OUT)/flat.log 2>&1 \

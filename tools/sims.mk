@@ -100,14 +100,19 @@ scan-shift-case:
 # copy of rtl/, to see the check fail.
 RESET_SIM_RTL ?= $(SIMS_ROOT)/rtl
 reset_sim_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SIMS_ROOT)/designs/$(1).json'))['files']))")
+# The design file of a level, which may name the files of a patched copy (the 2.1 top's)
+RESET_SIM_DESIGN_fas_slice ?= fas_slice
+RESET_SIM_DESIGN_fas_sched ?= fas_sched
+RESET_SIM_DESIGN_fas_top ?= fas_top
 
 reset-sim: $(addprefix reset-sim-,$(SIMS_LEVELS))
 
 $(addprefix reset-sim-,$(SIMS_LEVELS)): reset-sim-%:
 	@rm -rf $(SIMS_DIR)/reset-$* && mkdir -p $(SIMS_DIR)/reset-$*
 	@python3 $(SIMS_ROOT)/scripts/reset_sim.py bench --top $* --rtl $(RESET_SIM_RTL)/$*.sv --out $(SIMS_DIR)/reset-$*/bench.sv
-	@printf '%s\n' -v $(SIMS_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(addprefix -v ,$(SIMS_MACROS)) \
-	  $(patsubst rtl/%,$(RESET_SIM_RTL)/%,$(call reset_sim_files,$*)) bench.sv > $(SIMS_DIR)/reset-$*/files.f
+	@printf '%s\n' -v $(SIMS_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(SIMS_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	  $(addprefix -v ,$(SIMS_MACROS)) \
+	  $(addprefix $(RESET_SIM_RTL)/,$(notdir $(call reset_sim_files,$(RESET_SIM_DESIGN_$*)))) bench.sv > $(SIMS_DIR)/reset-$*/files.f
 	@echo "$*: poppy reset, from an all-X start"
 	@cd $(SIMS_DIR)/reset-$* && status=0 && checked=0 \
 	  && { $(POPPY_SIM) -f files.f --top reset_sim_tb > sim.log 2>&1 || status=$$?; } \

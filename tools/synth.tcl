@@ -29,6 +29,22 @@ foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
 read_rtl -top $top {*}$options {*}$::env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Kept cells and nets, by name pattern. A pattern that names nothing stops
+# the run, so that a renamed instance cannot lose its keep unseen.
+foreach pattern [expr {[info exists ::env(SYNTH_DONT_TOUCH)] ? $::env(SYNTH_DONT_TOUCH) : ""}] {
+    set cells [get_cells -quiet $pattern]
+    set nets [get_nets -quiet $pattern]
+    if {![llength $cells] && ![llength $nets]} {
+        error "SYNTH_DONT_TOUCH: no cell or net matches $pattern"
+    }
+    if {[llength $cells]} {
+        set_dont_touch $cells
+    }
+    if {[llength $nets]} {
+        set_dont_touch $nets
+    }
+}
+
 synthesize -stages $out/stages
 
 # Results

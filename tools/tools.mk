@@ -6,7 +6,7 @@ FAS_ROOT := $(patsubst %/tools/tools.mk,%,$(FAS_TOOLS_MK))
 FLOW_DIR := $(FAS_ROOT)/flow
 BUILD_DIR ?= $(FAS_ROOT)/build
 THREADS ?= 4
-PARTITIONS := fas_slice fas_sched fas_sched_narrow
+PARTITIONS := fas_slice fas_sched fas_sched_narrow fas_slice_spare fas_sched_spare
 PARTITION_STEPS := synth floorplan global place cts groute route final gds views equivalence ci
 
 ifeq ($(LEVEL),)
@@ -97,7 +97,8 @@ $(RESULTS_DIR)/1_floorplan.def: $(RESULTS_DIR)/floorplan.sum
 	@cat $(REPORTS_DIR)/outline.txt
 
 GLOBAL_INPUTS = $(RESULTS_DIR)/1_floorplan.def $(LEVEL_SETTINGS) \
-	$(addprefix $(FLOW_DIR)/common/,open.tcl global.tcl scan_stitch.tcl procs.tcl checks.tcl)
+	$(addprefix $(FLOW_DIR)/common/,open.tcl global.tcl scan_stitch.tcl procs.tcl checks.tcl) \
+	$(if $(SPARE_PITCH),$(FLOW_DIR)/common/spares.tcl)
 
 $(RESULTS_DIR)/global.sum: $(RESULTS_DIR)/1_floorplan.def FORCE
 	$(call content_stamp,$(GLOBAL_INPUTS),$(LAYPNR_WORDS))

@@ -12,6 +12,7 @@ include $(FLOW_DIR)/fas_top/config.mk
 # A variant of the top (TOP_VARIANT) builds in a folder of its name, and its
 # own settings (flow/VARIANT/config.mk) follow the top's.
 TOP_VARIANT ?= fas_top
+TOP_SLICE_LEVEL ?= fas_slice
 TOP_SCHED_LEVEL ?= fas_sched
 ifneq ($(wildcard $(FLOW_DIR)/$(TOP_VARIANT)/config.mk),)
 include $(FLOW_DIR)/$(TOP_VARIANT)/config.mk
@@ -39,7 +40,7 @@ endef
 # TOP_SCHED_VIEWS pointed elsewhere, that flow is not called.
 TOP_VIEW_FILES = $(TOP_SLICE_LEF) $(TOP_SCHED_LEF) $(TOP_SLICE_LIB_SS) $(TOP_SCHED_LIB_SS) $(TOP_SLICE_LIB_FF) $(TOP_SCHED_LIB_FF)
 # Both partitions run side by side, at most two jobs at a time.
-TOP_VIEW_STEPS = $(if $(filter $(BUILD_DIR)/fas_slice/views,$(TOP_SLICE_VIEWS)),views-fas_slice) \
+TOP_VIEW_STEPS = $(if $(filter $(BUILD_DIR)/$(TOP_SLICE_LEVEL)/views,$(TOP_SLICE_VIEWS)),views-$(TOP_SLICE_LEVEL)) \
 	$(if $(filter $(BUILD_DIR)/$(TOP_SCHED_LEVEL)/views,$(TOP_SCHED_VIEWS)),views-$(TOP_SCHED_LEVEL))
 top-partition-views:
 	$(if $(strip $(TOP_VIEW_STEPS)),@$(MAKE) --no-print-directory -j2 -f $(FAS_ROOT)/tools/tools.mk $(TOP_VIEW_STEPS))
@@ -49,7 +50,7 @@ top-partition-views:
 synth-fas_top: $(TOP_NETLIST)
 
 TOP_SYNTH_INPUTS = $(FAS_ROOT)/tools/synth.tcl $(TOP_SDC) $(TOP_VERILOG_FILES) $(TOP_SLICE_LIB_SS) $(TOP_SCHED_LIB_SS)
-TOP_SYNTH_WORDS = $(shell gatesyn --version) $(TOP_LIBS_SS) $(TOP_DONT_USE) $(TOP_BLACKBOXES) $(THREADS)
+TOP_SYNTH_WORDS = $(shell gatesyn --version) $(TOP_LIBS_SS) $(TOP_DONT_USE) $(TOP_BLACKBOXES) $(THREADS) $(TOP_DONT_TOUCH)
 
 $(TOP_RESULTS)/synth.sum: top-partition-views FORCE_TOP
 	$(call top_stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_WORDS))
@@ -61,7 +62,7 @@ $(TOP_NETLIST): $(TOP_RESULTS)/synth.sum
 	@SYNTH_TOP=fas_top SYNTH_OUT=$(TOP_SYNTH) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(TOP_LIBS_SS) $(TOP_SLICE_LIB_SS) $(TOP_SCHED_LIB_SS)" SYNTH_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS)" \
 	SYNTH_DONT_USE="$(TOP_DONT_USE)" SYNTH_SOURCES="$(TOP_VERILOG_FILES)" SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_PARAMS= SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" \
+	SYNTH_PARAMS= SYNTH_BLACKBOXES="$(TOP_BLACKBOXES)" SYNTH_DONT_TOUCH="$(TOP_DONT_TOUCH)" \
 	gatesyn $(FAS_ROOT)/tools/synth.tcl > $(TOP_LOGS)/synth.log 2>&1 || { tail -20 $(TOP_LOGS)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(TOP_LOGS)/synth.log
 
@@ -145,7 +146,7 @@ $(TOP_RESULTS)/7_eco.def: $(TOP_RESULTS)/eco.sum
 
 # GDS of the top, merged with the cells' and the partitions' layouts (KLayout)
 TOP_GDS_FILES = $(foreach vt,L R SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	$(BUILD_DIR)/fas_slice/6_final.gds $(BUILD_DIR)/$(TOP_SCHED_LEVEL)/6_final.gds
+	$(BUILD_DIR)/$(TOP_SLICE_LEVEL)/6_final.gds $(BUILD_DIR)/$(TOP_SCHED_LEVEL)/6_final.gds
 
 $(TOP_RESULTS)/gds.sum: $(TOP_RESULTS)/$(TOP_FINAL).def FORCE_TOP
 	$(call top_stamp,$(TOP_RESULTS)/$(TOP_FINAL).def $(TOP_GDS_FILES) $(TOP_TECH_LEF) $(TOP_CELL_LEFS) \
@@ -205,5 +206,5 @@ check-floorplan-fas_top: $(TOP_RESULTS)/2_place.def
 .PHONY: ci-flow
 # CI's partitions stop at placement, so the top reads their placed views.
 ci-flow:
-	@$(MAKE) --no-print-directory -j2 -f $(FAS_ROOT)/tools/tools.mk ci-fas_slice ci-$(TOP_SCHED_LEVEL)
+	@$(MAKE) --no-print-directory -j2 -f $(FAS_ROOT)/tools/tools.mk ci-$(TOP_SLICE_LEVEL) ci-$(TOP_SCHED_LEVEL)
 	@$(MAKE) --no-print-directory -f $(FAS_TOP_MK) check-floorplan-fas_top VIEW_STAGE=2_place
