@@ -29,8 +29,10 @@ help:
 # build. Release 1.1 is the released top of 1.0 with the plane frame counters
 # as an ECO (eco/); RELEASE=1.0 builds and checks the 1.0 top as released.
 # Release 2.0 is the 1.1 function in the narrow outline: the top's whole flow
-# on the patched sources, with the narrow scheduler.
+# on the patched sources, with the narrow scheduler. Release 2.1 is 2.0 with
+# spare cells at every level and the version byte in tie cells.
 RELEASE ?= $(shell cat VERSION)
+SLICE_LEVEL := fas_slice
 SCHED_LEVEL := fas_sched
 ifeq ($(RELEASE),1.0)
 TOP_CONFIG := fas_top
@@ -55,8 +57,18 @@ TOP_FINAL_STAGE := 7_eco
 TOP_RTL := $(BUILD)/counters/src/rtl
 TOP_HANDOFF_SDC := flow/constraints/handoff_narrow
 TOP_STITCH_LOG := $(BUILD)/fas_top_narrow/logs/place.log
+else ifeq ($(RELEASE),2.1)
+export TOP_VARIANT := fas_top_spare
+SLICE_LEVEL := fas_slice_spare
+SCHED_LEVEL := fas_sched_spare
+TOP_CONFIG := fas_top_spare
+TOP_FINAL_DIR := $(BUILD)/fas_top_spare
+TOP_FINAL_STAGE := 7_eco
+TOP_RTL := $(BUILD)/spare/src/rtl
+TOP_HANDOFF_SDC := flow/constraints/handoff_spare
+TOP_STITCH_LOG := $(BUILD)/fas_top_spare/logs/place.log
 else
-$(error RELEASE must be 1.0, 1.1 or 2.0, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1, 2.0 or 2.1, not $(RELEASE))
 endif
 RELEASE_TOP := $(TOP_FINAL_DIR)/$(TOP_FINAL_STAGE)
 export FLAT_TOP_NETLIST := $(abspath $(RELEASE_TOP).v)
@@ -64,9 +76,12 @@ export FLAT_TOP_SPEF := $(abspath $(RELEASE_TOP).spef)
 export HANDOFF_RESULTS := $(abspath $(TOP_FINAL_DIR))
 export HANDOFF_STAGE := $(TOP_FINAL_STAGE)
 export HANDOFF_SDC_DIR := $(abspath $(TOP_HANDOFF_SDC))
+export FLAT_SLICE_DIR := $(abspath $(BUILD)/$(SLICE_LEVEL))
 export FLAT_SCHED_DIR := $(abspath $(BUILD)/$(SCHED_LEVEL))
+export TARGETS_SLICE := $(SLICE_LEVEL)
 export TARGETS_SCHED := $(SCHED_LEVEL)
 RESET_SIM_RTL := $(abspath $(TOP_RTL))
+$(if $(filter 2.1,$(RELEASE)),$(eval RESET_SIM_DESIGN_fas_top := fas_top_spare))
 TARGETS_TOP_DEF := $(RELEASE_TOP).def
 TARGETS_TOP_REPORT := $(BUILD)/signoff/$(TOP_CONFIG)/report.json
 CLOCK_REPORT_TOP := --top-def $(RELEASE_TOP).def --top-signoff $(TOP_CONFIG) --sched-folder $(SCHED_LEVEL)
@@ -81,38 +96,48 @@ include scripts/targets.mk
 include scripts/cases.mk
 include scripts/clock_report.mk
 include eco/counters.mk
+include eco/spare.mk
 include tools/counters.mk
 include eco/counters_wrap.mk
+include scripts/spares.mk
 
 # sign-off checks that need only the sources: the bench with its coverage, and mutants
 .PHONY: test bench-signoff mutants-signoff early-signoff bench picture $(addprefix picture-,$(LEVELS))
 # The 1.1 top's configuration reads the patched sources in the build folder.
 # The narrow levels of 2.0 share their design and bench with the scheduler
-# and the 1.1 top, so only their lock and design are checked again.
-bench-signoff: $(addprefix bench-signoff-,$(LEVELS) fas_top_counters) $(addprefix lock-signoff-,fas_sched_narrow fas_top_narrow)
+# and the 1.1 top, so only their lock and design are checked again; so do the
+# partitions of 2.1. The 2.1 top has its version cells, so its bench and
+# mutants run as well.
+bench-signoff: $(addprefix bench-signoff-,$(LEVELS) fas_top_counters fas_top_spare) \
+	$(addprefix lock-signoff-,fas_sched_narrow fas_top_narrow fas_slice_spare fas_sched_spare)
 bench-signoff-fas_top_counters mutants-signoff-fas_top_counters lock-signoff-fas_top_narrow: $(COUNTERS_SOURCES)/rtl/fas_top_ahb.sv
+bench-signoff-fas_top_spare mutants-signoff-fas_top_spare: spare-sources
 bench-signoff-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/ci/$*-bench -j $(THREADS)
 lock-signoff-%:
 	signoff run signoff/$*.toml --only lock,design --out $(BUILD)/ci/$*-lock -j $(THREADS)
 
-mutants-signoff: $(addprefix mutants-signoff-,$(LEVELS) fas_top_counters)
+mutants-signoff: $(addprefix mutants-signoff-,$(LEVELS) fas_top_counters fas_top_spare)
 mutants-signoff-%:
 	signoff run signoff/$*.toml --only mutants --out $(BUILD)/ci/$*-mutants -j $(THREADS)
 
 # constraints and taps of every placed level
-early-signoff: early-signoff-fas_slice early-signoff-$(SCHED_LEVEL) early-signoff-fas_top
-early-signoff-fas_slice early-signoff-fas_sched early-signoff-fas_sched_narrow: early-signoff-%: ci-flow
+early-signoff: early-signoff-$(SLICE_LEVEL) early-signoff-$(SCHED_LEVEL) early-signoff-fas_top
+early-signoff-fas_slice early-signoff-fas_sched early-signoff-fas_sched_narrow early-signoff-fas_slice_spare early-signoff-fas_sched_spare: early-signoff-%: ci-flow
 	signoff run signoff/$*.toml --early $(BUILD)/$*/PLACED.def --out $(BUILD)/ci/$*-early -j $(THREADS)
 early-signoff-fas_top: ci-flow
 	signoff run signoff/$(TOP_VARIANT).toml --early $(TOP_RESULTS)/2_place.def --out $(BUILD)/ci/$(TOP_VARIANT)-early -j $(THREADS)
 
 # three jobs side by side, each sign-off run on its own four threads
-TEST_PARTS = bench-signoff mutants-signoff model-test ci-flow early-signoff counters-units
+TEST_PARTS = bench-signoff mutants-signoff model-test ci-flow early-signoff counters-units \
+	$(if $(filter 2.1,$(RELEASE)),spares-placed)
+$(addprefix spares-placed-,$(SPARE_LEVELS)) version-placed: ci-flow
 test:
 	$(MAKE) --no-print-directory counters-sources
+	$(MAKE) --no-print-directory spare-sources
 	$(MAKE) --no-print-directory -j 3 test-parts
-	@echo "test: $(words $(LEVELS) counters narrow-locks $(LEVELS) counters model ci-flow $(LEVELS) counters-units) passed, 0 failed"
+	@echo "test: $(words $(LEVELS) counters spare narrow-locks spare-locks $(LEVELS) counters spare model ci-flow $(LEVELS) counters-units \
+	  $(if $(filter 2.1,$(RELEASE)),$(SPARE_LEVELS) version)) passed, 0 failed"
 
 # Unit benches of the 1.1 counters, one after the other
 .PHONY: counters-units
@@ -144,7 +169,7 @@ PICTURE_CELL_LEFS = $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(addprefix $(PICTURE_LEF_DIR)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 PICTURE_LEFS_fas_slice = $(PICTURE_CELL_LEFS) $(PICTURE_LEF_DIR)/fakeram_256x128.lef
 PICTURE_LEFS_fas_sched = $(PICTURE_CELL_LEFS) $(PICTURE_LEF_DIR)/fakeregfile_64x64.lef $(PICTURE_LEF_DIR)/fakeregfile_128x64.lef
-PICTURE_LEFS_fas_top = $(PICTURE_CELL_LEFS) $(CURDIR)/$(BUILD)/fas_slice/views/fas_slice.lef $(CURDIR)/$(BUILD)/$(SCHED_LEVEL)/views/fas_sched.lef
+PICTURE_LEFS_fas_top = $(PICTURE_CELL_LEFS) $(CURDIR)/$(BUILD)/$(SLICE_LEVEL)/views/fas_slice.lef $(CURDIR)/$(BUILD)/$(SCHED_LEVEL)/views/fas_sched.lef
 PICTURE_WIDTH_fas_top = 480
 PICTURE_WIDTH_fas_slice = 480
 PICTURE_WIDTH_fas_sched = 240
@@ -154,7 +179,7 @@ FINAL_fas_slice = 6_final
 FINAL_fas_sched = 6_final
 FINAL_fas_top = 7_eco
 # The release's top: 8_counters of build/fas_top_counters for 1.1
-FINAL_DEF_fas_slice = $(CURDIR)/$(BUILD)/fas_slice/6_final.def
+FINAL_DEF_fas_slice = $(CURDIR)/$(BUILD)/$(SLICE_LEVEL)/6_final.def
 FINAL_DEF_fas_sched = $(CURDIR)/$(BUILD)/$(SCHED_LEVEL)/6_final.def
 FINAL_DEF_fas_top = $(abspath $(RELEASE_TOP).def)
 .SECONDEXPANSION:
@@ -180,9 +205,10 @@ $(addprefix picture-floorplan-,$(LEVELS)): picture-floorplan-%: $$(FINAL_DEF_$$*
 # the RTL, and the top is built on their routed views.
 .PHONY: layout signoff handoff
 layout:
-	$(MAKE) --no-print-directory -j 2 gds-fas_slice gds-$(SCHED_LEVEL)
-	$(MAKE) --no-print-directory -j 2 equivalence-fas_slice equivalence-$(SCHED_LEVEL) EQ_STAGE=6_final
+	$(MAKE) --no-print-directory -j 2 gds-$(SLICE_LEVEL) gds-$(SCHED_LEVEL)
+	$(MAKE) --no-print-directory -j 2 equivalence-$(SLICE_LEVEL) equivalence-$(SCHED_LEVEL) EQ_STAGE=6_final
 	$(if $(filter 2.0,$(RELEASE)),$(MAKE) --no-print-directory counters-sources)
+	$(if $(filter 2.1,$(RELEASE)),$(MAKE) --no-print-directory spare-sources)
 	$(MAKE) --no-print-directory gds-fas_top views-fas_top
 	$(if $(filter 1.1,$(RELEASE)),$(MAKE) --no-print-directory gds-fas_top_counters views-fas_top_counters)
 
@@ -190,7 +216,7 @@ layout:
 # in this run; the ECO needs only the parasitics.
 ROUTE_SIGNOFF_INPUTS = $(TOP_RESULTS)/6_final.def signoff/$(TOP_VARIANT).toml signoff/fas_top.limits.toml \
 	flow/constraints/fas_top_func.sdc flow/constraints/fas_top_shift.sdc \
-	$(BUILD)/fas_slice/views/fas_slice.lef $(wildcard $(BUILD)/fas_slice/views/fas_slice_*.lib) \
+	$(BUILD)/$(SLICE_LEVEL)/views/fas_slice.lef $(wildcard $(BUILD)/$(SLICE_LEVEL)/views/fas_slice_*.lib) \
 	$(BUILD)/$(SCHED_LEVEL)/views/fas_sched.lef $(wildcard $(BUILD)/$(SCHED_LEVEL)/views/fas_sched_*.lib)
 .PHONY: FORCE
 FORCE:
@@ -210,9 +236,9 @@ $(ECO_SPEF_SS) $(ECO_SPEF_FF) &: $(ECO_SIGNOFF_DIR).sum
 # report run beside them, and the two that do run last. Every step runs, and
 # the target fails at the end if any failed; build/signoff/summary.txt lists
 # them, one line a step.
-SIGNOFF_PARTITIONS = signoff-fas_slice signoff-$(SCHED_LEVEL)
+SIGNOFF_PARTITIONS = signoff-$(SLICE_LEVEL) signoff-$(SCHED_LEVEL)
 SIGNOFF_BESIDE = scan-shift-routed reset-sim flat-timing flat-clock latency-window handoff-check \
-	$(if $(filter 1.1,$(RELEASE)),equivalence-fas_top_counters)
+	$(if $(filter 1.1,$(RELEASE)),equivalence-fas_top_counters) $(if $(filter 2.1,$(RELEASE)),spares-routed)
 SIGNOFF_LAST = targets clock-report
 signoff_step = if $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).out 2>&1; then result=pass; else result=FAIL; fi; \
 	echo "$(1) $$result" > $(BUILD)/signoff/$(1).result
@@ -229,18 +255,19 @@ signoff: layout
 	@cat $(BUILD)/signoff/summary.txt
 	@! grep -q FAIL $(BUILD)/signoff/summary.txt
 
-$(addprefix signoff-,$(LEVELS) fas_top_counters fas_sched_narrow fas_top_narrow): signoff-%:
+$(addprefix signoff-,$(LEVELS) fas_top_counters fas_sched_narrow fas_top_narrow fas_slice_spare fas_sched_spare fas_top_spare): signoff-%:
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/signoff/$*.log; exit 1; }
 	tail -1 $(BUILD)/signoff/$*.log
 
 # The patched sources of release 1.1 for the reset simulation
-reset-sim: $(if $(filter 1.0,$(RELEASE)),,counters-sources)
+reset-sim: $(if $(filter 1.0,$(RELEASE)),,counters-sources) $(if $(filter 2.1,$(RELEASE)),spare-sources)
 
 # Scan chains of the routed netlists
 .PHONY: scan-shift-routed
 scan-shift-routed:
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_fas_slice=$(CURDIR)/$(BUILD)/fas_slice/6_final.v \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST_fas_slice=$(CURDIR)/$(BUILD)/$(SLICE_LEVEL)/6_final.v \
+	  SCAN_STITCH_fas_slice=$(CURDIR)/$(BUILD)/$(SLICE_LEVEL)/logs/global.log \
 	  SCAN_NETLIST_fas_sched=$(CURDIR)/$(BUILD)/$(SCHED_LEVEL)/6_final.v SCAN_NETLIST_fas_top=$(abspath $(RELEASE_TOP).v) \
 	  SCAN_STITCH_fas_sched=$(CURDIR)/$(BUILD)/$(SCHED_LEVEL)/logs/global.log \
 	  SCAN_STITCH_fas_top=$(abspath $(TOP_STITCH_LOG))
@@ -261,15 +288,19 @@ handoff: layout
 	cp $(RELEASE_TOP).gds $(HANDOFF)/fas_top.gds
 	cp $(TOP_FINAL_DIR)/views/fas_top.lef $(HANDOFF)/fas_top.lef
 	for corner in ss ff tt; do cp $(TOP_FINAL_DIR)/views/fas_top_$$corner.lib $(HANDOFF)/; done
-	cp $(BUILD)/fas_slice/6_final.v $(HANDOFF)/fas_slice.v
+	cp $(BUILD)/$(SLICE_LEVEL)/6_final.v $(HANDOFF)/fas_slice.v
 	cp $(BUILD)/$(SCHED_LEVEL)/6_final.v $(HANDOFF)/fas_sched.v
-	cp $(BUILD)/fas_slice/6_final.spef $(HANDOFF)/fas_slice.spef
+	cp $(BUILD)/$(SLICE_LEVEL)/6_final.spef $(HANDOFF)/fas_slice.spef
 	cp $(BUILD)/$(SCHED_LEVEL)/6_final.spef $(HANDOFF)/fas_sched.spef
 	cp $(RELEASE_TOP).v $(HANDOFF)/fas_top.v
 	cp $(RELEASE_TOP).spef $(HANDOFF)/fas_top.spef
 	cp flow/constraints/fas_top_func.sdc flow/constraints/fas_top_shift.sdc $(HANDOFF)/
 	cp $(TOP_HANDOFF_SDC)/fas_top_*_*.sdc $(HANDOFF)/
+	$(if $(filter 2.1,$(RELEASE)),$(MAKE) --no-print-directory spares-routed)
+	$(if $(filter 2.1,$(RELEASE)),for level in slice sched top; do cp $(SPARES_MAPS)/fas_$${level}_spare.tsv $(HANDOFF)/spares_fas_$$level.tsv; done)
+	$(if $(filter 2.1,$(RELEASE)),cp $(SPARES_MAPS)/version_cells.tsv $(HANDOFF)/)
 	echo $(RELEASE) > $(HANDOFF)/VERSION
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-check
+	$(if $(filter 2.1,$(RELEASE)),$(MAKE) --no-print-directory handoff-maps-check)

@@ -7,6 +7,7 @@ import os
 import re
 import sys
 import tomllib
+from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import placed_box, read_def, read_lef  # noqa: E402
@@ -79,30 +80,40 @@ def check_cells(args):
     if unknown:
         raise Unreadable(f"no LEF for {len(unknown)} masters of {args.def_file}, such as {unknown[0]}")
 
-    # Standard cells only
-    cells = slvt_cells = hold_cells = 0
-    cell_area = hold_area = 0.0
+    # Standard cells only, and again without the spare cells
+    shares = {"": defaultdict(float), " without spares": defaultdict(float)}
+    spares = 0
     for name, component in design["components"].items():
         master = masters[component["master"]]
         if master["kind"].startswith("BLOCK") or re.match(r"(TAPCELL|FILLER|DECAP)", component["master"]):
             continue
         width, height = master["size"]
-        cells += 1
-        cell_area += width * height
-        if re.fullmatch(r"hold\d+", name):
-            hold_cells += 1
-            hold_area += width * height
-        if component["master"].endswith("_ASAP7_75t_SL"):
-            slvt_cells += 1
-    if not cells:
+        spare = name.startswith("spare_")
+        spares += spare
+        for suffix in ("",) if spare else ("", " without spares"):
+            share = shares[suffix]
+            share["cells"] += 1
+            share["cell area"] += width * height
+            if re.fullmatch(r"hold\d+", name):
+                share["hold cells"] += 1
+                share["hold area"] += width * height
+            if component["master"].endswith("_ASAP7_75t_SL"):
+                share["slvt cells"] += 1
+    if not shares[""]["cells"]:
         raise Unreadable(f"no standard cells in {args.def_file}")
+    if spares and not shares[" without spares"]["cells"]:
+        raise Unreadable(f"no standard cells but spares in {args.def_file}")
 
-    hold_pct = 100.0 * hold_area / cell_area
-    slvt_pct = 100.0 * slvt_cells / cells
-    passed = line(args.level, "hold buffer area", f"{hold_pct:.2f}%", f"under {HOLD_AREA_PCT}%",
-                  hold_pct < HOLD_AREA_PCT, f"{hold_cells} cells, {hold_area:.1f} of {cell_area:.1f} um2")
-    passed &= line(args.level, "SLVT cells", f"{slvt_pct:.2f}%", f"at most {SLVT_CELLS_PCT}%",
-                   slvt_pct <= SLVT_CELLS_PCT, f"{slvt_cells} of {cells} cells")
+    passed = True
+    for suffix in ("", " without spares") if spares else ("",):
+        share = shares[suffix]
+        hold_pct = 100.0 * share["hold area"] / share["cell area"]
+        slvt_pct = 100.0 * share["slvt cells"] / share["cells"]
+        passed &= line(args.level, "hold buffer area" + suffix, f"{hold_pct:.2f}%", f"under {HOLD_AREA_PCT}%",
+                       hold_pct < HOLD_AREA_PCT,
+                       f"{share['hold cells']:.0f} cells, {share['hold area']:.1f} of {share['cell area']:.1f} um2")
+        passed &= line(args.level, "SLVT cells" + suffix, f"{slvt_pct:.2f}%", f"at most {SLVT_CELLS_PCT}%",
+                       slvt_pct <= SLVT_CELLS_PCT, f"{share['slvt cells']:.0f} of {share['cells']:.0f} cells")
     return passed
 
 

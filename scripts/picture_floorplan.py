@@ -40,6 +40,7 @@ OWN_COLOR = "#bfef45"
 LOOSE_COLOR = "#c8c8c8"
 HOLD_COLOR = "#000000"
 REPAIR_COLOR = "#ffe119"
+SPARE_COLOR = "#f032e6"
 CLOCK_COLOR = "#e6194b"
 TRUNK_COLOR = "#800000"
 GATE_COLOR = "#f58231"
@@ -50,6 +51,7 @@ METAL_COLORS = ["#808080", "#4363d8", "#3cb44b", "#911eb4", "#42d4f4", "#9a6324"
 
 LOGIC_NAME = re.compile(r"_\d+_$|remap\d+$")
 HOLD_NAME = re.compile(r"hold\d+$")
+SPARE_NAME = re.compile(r"spare_\d+_|version_partner_")
 REPAIR_NAME = re.compile(r"(rebuffer|split|input|output|load_slew|max_length|max_cap|max_fanout|wire|repeater)\d+$")
 TRUNK_NAME = re.compile(r"clock_")
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP")
@@ -191,6 +193,7 @@ OWN = f"{level} registers outside submodules"
 LOOSE = "logic without a unit"
 HOLD = "hold buffers (hold*)"
 REPAIR = "repeaters, repair and port buffers"
+SPARE = "spare cells and version partners"
 CLOCK = "clock buffers"
 unit_of = {}
 kind_of = {}
@@ -200,6 +203,9 @@ for name, (master, _) in instances.items():
         continue
     if name in clock_buffers:
         kind_of[name] = CLOCK
+        continue
+    if SPARE_NAME.match(name):
+        kind_of[name] = SPARE
         continue
     for label, rule in unit_rules:
         if rule.match(name):
@@ -378,7 +384,7 @@ if counts[OWN]:
     kind_layers[OWN] = style(OWN_COLOR, darker(OWN_COLOR))
     shown = ", ".join(prefix for prefix, _ in own_prefixes.most_common(3))
     entries.append((f"own registers: {shown}, ...", counts[OWN], kind_layers[OWN]))
-for label, color in ((LOOSE, LOOSE_COLOR), (CLOCK, CLOCK_COLOR), (HOLD, HOLD_COLOR), (REPAIR, REPAIR_COLOR)):
+for label, color in ((LOOSE, LOOSE_COLOR), (CLOCK, CLOCK_COLOR), (HOLD, HOLD_COLOR), (REPAIR, REPAIR_COLOR), (SPARE, SPARE_COLOR)):
     if counts[label]:
         kind_layers[label] = style(color, darker(color, 0.8))
         entries.append((label, counts[label], kind_layers[label]))

@@ -12,10 +12,11 @@ TARGETS_LEFS_fas_sched := $(TARGETS_CELL_LEFS) $(TARGETS_LEF_DIR)/fakeregfile_64
 	$(TARGETS_LEF_DIR)/fakeregfile_128x64.lef
 # The scheduler's layout and sign-off run (the narrow one in release 2.0)
 TARGETS_SCHED ?= fas_sched
-TARGETS_LEFS_fas_top := $(TARGETS_CELL_LEFS) $(BUILD)/fas_slice/views/fas_slice.lef $(BUILD)/$(TARGETS_SCHED)/views/fas_sched.lef
+TARGETS_SLICE ?= fas_slice
+TARGETS_LEFS_fas_top := $(TARGETS_CELL_LEFS) $(BUILD)/$(TARGETS_SLICE)/views/fas_slice.lef $(BUILD)/$(TARGETS_SCHED)/views/fas_sched.lef
 
 # The top's final layout is that of its last ECO, and its sign-off run that of its configuration
-TARGETS_FINAL_fas_slice := $(BUILD)/fas_slice/6_final.def
+TARGETS_FINAL_fas_slice := $(BUILD)/$(TARGETS_SLICE)/6_final.def
 TARGETS_FINAL_fas_sched := $(BUILD)/$(TARGETS_SCHED)/6_final.def
 TARGETS_TOP_DEF ?= $(BUILD)/fas_top/7_eco.def
 TARGETS_FINAL_fas_top := $(TARGETS_TOP_DEF)
@@ -33,6 +34,6 @@ targets:
 	@$(call target_check,channels --def $(TARGETS_TOP_DEF) --lef $(TARGETS_LEFS_fas_top) \
 	  --level fas_top --rules flow/fas_top/floorplan.rules --partitions fas_slice fas_sched)
 	@$(call target_check,ir --top $(TARGETS_TOP_REPORT) \
-	  --partition $(BUILD)/signoff/fas_slice/report.json $(BUILD)/signoff/$(TARGETS_SCHED)/report.json)
+	  --partition $(BUILD)/signoff/$(TARGETS_SLICE)/report.json $(BUILD)/signoff/$(TARGETS_SCHED)/report.json)
 	@cat $(TARGETS_LINES)
 	@if [ -e $(TARGETS_FAILED) ]; then echo "targets: some failed, see $(TARGETS_LINES)"; exit 1; fi

@@ -19,7 +19,8 @@ unset_case_analysis [get_ports scan_en]
 # Electrical repair on the routes
 # Unasked, repair buffers every net into or over a partition for sharper edges: 24,531 buffers in
 # one run, where one net was over its limit. So the buffer that drives a pin over its limit is
-# sized up first, and the full repair runs only if a miss is left after that.
+# sized up first, any other driver gets a strong buffer behind it, and the full repair runs only
+# if a miss is left after that.
 proc limit_violators {} {
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
   set pins {}
@@ -30,14 +31,24 @@ proc limit_violators {} {
   }
   return [lsort -unique $pins]
 }
+set drivers {}
 foreach pin [limit_violators] {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet $pin]] -filter "direction == output"] {
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {[get_property $cell is_buffer] && [regexp {_ASAP7_75t_(\w+)$} $master -> vt]} {
-      puts "Limit miss at $pin: [get_full_name $cell] from $master to BUFx12f_ASAP7_75t_$vt"
-      replace_cell $cell BUFx12f_ASAP7_75t_$vt
-    }
+    dict set drivers [get_full_name $driver] $pin
+  }
+}
+dict for {name pin} $drivers {
+  set driver [get_pins $name]
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {![regexp {_ASAP7_75t_(\w+)$} $master -> vt]} continue
+  if {[get_property $cell is_buffer]} {
+    puts "Limit miss at $pin: [get_full_name $cell] from $master to BUFx12f_ASAP7_75t_$vt"
+    replace_cell $cell BUFx12f_ASAP7_75t_$vt
+  } else {
+    set net [get_nets -of_objects $driver]
+    puts "Limit miss at $pin: BUFx12f_ASAP7_75t_$vt after [get_full_name $cell] ($master) on [get_full_name $net]"
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$vt -net $net -buffer_name limit_buffer
   }
 }
 estimate_parasitics -global_routing

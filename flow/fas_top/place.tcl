@@ -15,6 +15,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
+# Version cells and their nets are kept from the timing-driven placer and repair
+if {[info exists spare_version_cells]} {
+  foreach inst [$block getInsts] {
+    if {[string match $spare_version_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
+  }
+}
+
 # Registers that drive a port, through buffers and inverters
 proc registers_behind {port} {
   set found {}
@@ -106,6 +120,12 @@ buffer_ports
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# Spare cells and version cells, for a top that has them. They follow the
+# repair, so that the grid also covers the repeaters on the long wires.
+if {[info exists spare_pitch]} {
+  source [file join [file dirname [info script]] .. common spares.tcl]
+}
 detailed_placement
 
 # Setup repair at placement

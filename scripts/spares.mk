@@ -1,0 +1,68 @@
+# Spare cells and version cells of release 2.1, on the placed levels for CI
+# and on the routed ones for make signoff, with the maps for the hand-off
+
+BUILD ?= build
+SPARE_LEVELS := fas_slice_spare fas_sched_spare fas_top_spare
+SPARES_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+SPARES_CELL_LEFS := $(SPARES_LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(SPARES_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SPARES_LEFS_fas_slice_spare := $(SPARES_CELL_LEFS) $(SPARES_LEF_DIR)/fakeram_256x128.lef
+SPARES_LEFS_fas_sched_spare := $(SPARES_CELL_LEFS) $(SPARES_LEF_DIR)/fakeregfile_64x64.lef \
+	$(SPARES_LEF_DIR)/fakeregfile_128x64.lef
+SPARES_LEFS_fas_top_spare := $(SPARES_CELL_LEFS) $(BUILD)/fas_slice_spare/views/fas_slice.lef \
+	$(BUILD)/fas_sched_spare/views/fas_sched.lef
+SPARES_KIND_fas_slice_spare := partition
+SPARES_KIND_fas_sched_spare := partition
+SPARES_KIND_fas_top_spare := top
+SPARES_PLACED_fas_slice_spare := $(BUILD)/fas_slice_spare/PLACED.def
+SPARES_PLACED_fas_sched_spare := $(BUILD)/fas_sched_spare/PLACED.def
+SPARES_PLACED_fas_top_spare := $(BUILD)/fas_top_spare/2_place.def
+SPARES_ROUTED_fas_slice_spare := $(BUILD)/fas_slice_spare/6_final.def
+SPARES_ROUTED_fas_sched_spare := $(BUILD)/fas_sched_spare/6_final.def
+SPARES_ROUTED_fas_top_spare := $(BUILD)/fas_top_spare/7_eco.def
+SPARES_TOP := $(BUILD)/fas_top_spare
+SPARES_MAPS := $(BUILD)/spares
+
+.PHONY: spares-placed spares-routed version-placed version-routed
+.PHONY: $(addprefix spares-placed-,$(SPARE_LEVELS)) $(addprefix spares-routed-,$(SPARE_LEVELS))
+
+# CI: the placed levels, and the version cells in the synthesized netlist
+# and the placed DEF
+spares-placed: $(addprefix spares-placed-,$(SPARE_LEVELS)) version-placed
+$(addprefix spares-placed-,$(SPARE_LEVELS)): spares-placed-%:
+	@mkdir -p $(SPARES_MAPS)
+	@python3 scripts/check_spares.py --kind $(SPARES_KIND_$*) --def $(SPARES_PLACED_$*) --lef $(SPARES_LEFS_$*) \
+	  > $(SPARES_MAPS)/$*-placed.txt || { cat $(SPARES_MAPS)/$*-placed.txt; exit 1; }
+	@tail -1 $(SPARES_MAPS)/$*-placed.txt | sed 's/^/$*: /'
+version-placed:
+	@mkdir -p $(SPARES_MAPS)
+	@python3 scripts/check_version.py $(SPARES_TOP)/synth/fas_top.v --def $(SPARES_TOP)/2_place.def \
+	  --lef $(SPARES_CELL_LEFS) > $(SPARES_MAPS)/version-placed.txt || { cat $(SPARES_MAPS)/version-placed.txt; exit 1; }
+	@tail -1 $(SPARES_MAPS)/version-placed.txt
+
+# make signoff: the routed levels, with the maps
+spares-routed: $(addprefix spares-routed-,$(SPARE_LEVELS)) version-routed
+$(addprefix spares-routed-,$(SPARE_LEVELS)): spares-routed-%:
+	@mkdir -p $(SPARES_MAPS)
+	python3 scripts/check_spares.py --kind $(SPARES_KIND_$*) --def $(SPARES_ROUTED_$*) --lef $(SPARES_LEFS_$*) \
+	  --map $(SPARES_MAPS)/$*.tsv > $(SPARES_MAPS)/$*.txt || { cat $(SPARES_MAPS)/$*.txt; exit 1; }
+	@cat $(SPARES_MAPS)/$*.txt
+version-routed:
+	@mkdir -p $(SPARES_MAPS)
+	python3 scripts/check_version.py $(SPARES_TOP)/7_eco.v --def $(SPARES_TOP)/7_eco.def --lef $(SPARES_CELL_LEFS) \
+	  --map $(SPARES_MAPS)/version_cells.tsv > $(SPARES_MAPS)/version.txt || { cat $(SPARES_MAPS)/version.txt; exit 1; }
+	@cat $(SPARES_MAPS)/version.txt
+
+# Hand-off: the maps in the hand-off folder held to the routed DEFs
+.PHONY: handoff-maps-check $(addprefix handoff-map-,$(SPARE_LEVELS))
+handoff-maps-check: $(addprefix handoff-map-,$(SPARE_LEVELS))
+	@python3 scripts/check_version.py $(SPARES_TOP)/7_eco.v --def $(SPARES_TOP)/7_eco.def --lef $(SPARES_CELL_LEFS) \
+	  --check-map $(HANDOFF)/version_cells.tsv > $(SPARES_MAPS)/version-handoff.txt \
+	  || { cat $(SPARES_MAPS)/version-handoff.txt; exit 1; }
+	@tail -1 $(SPARES_MAPS)/version-handoff.txt | sed 's/^/version cells map: /'
+$(addprefix handoff-map-,$(SPARE_LEVELS)): handoff-map-%:
+	@mkdir -p $(SPARES_MAPS)
+	@python3 scripts/check_spares.py --kind $(SPARES_KIND_$*) --def $(SPARES_ROUTED_$*) --lef $(SPARES_LEFS_$*) \
+	  --check-map $(HANDOFF)/spares_$(subst _spare,,$*).tsv > $(SPARES_MAPS)/$*-handoff.txt \
+	  || { cat $(SPARES_MAPS)/$*-handoff.txt; exit 1; }
+	@tail -1 $(SPARES_MAPS)/$*-handoff.txt | sed 's/^/$* map: /'
