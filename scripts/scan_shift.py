@@ -7,7 +7,8 @@ import sys
 
 CHAINS = 4
 STITCHED = re.compile(r"^[Ss]can: (?:top )?chain (\d+) holds (\d+) flops$")
-SCAN_FLOP = re.compile(r"^\s*SDFH\w+\s+\S+\s*\(")
+# Spare scan flops (spare_N_scan) stay off the chains until an ECO stitches one in.
+SCAN_FLOP = re.compile(r"^\s*SDFH\w+\s+(?!spare_\d+_)\S+\s*\(")
 CHAIN = re.compile(r"^scan_shift: chain (\d+) length (\d+) checked (\d+) mismatches (\d+) unknown (\d+)$")
 MISMATCH = re.compile(r"^scan_shift: mismatch chain \d+ edge \d+ read [01xz] expected [01]$")
 SUMMARY = re.compile(r"^scan_shift: edges (\d+) pattern (\d+)$")

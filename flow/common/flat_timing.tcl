@@ -137,8 +137,15 @@ unset_timing_derate
 # clocks are no register clocks to the timer
 set macros [get_cells -hierarchical -filter "is_memory == 1"]
 set sinks {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     if {[get_property [get_property $pin instance] is_memory]} {
+        continue
+    }
+    # Spare flops keep their clock pins tied low until an ECO uses them, so
+    # they are counted apart.
+    if {[regexp {(^|/)spare_\d+_} [get_full_name $pin]]} {
+        incr spare_flops
         continue
     }
     set owner [lindex [split [get_full_name $pin] /] 0]
@@ -247,6 +254,7 @@ puts $summary [format "port_reference_mean_ns %.3f" [expr {$reference_mean / 100
 puts $summary "\[clock\]"
 puts $summary "sinks [llength $all_late]"
 puts $summary "unclocked_sinks $unclocked"
+puts $summary "spare_flops $spare_flops"
 foreach group $groups {
     puts $summary "${group}_sinks [llength $late($group)]"
     puts $summary "${group}_min_ns [ns $early($group) min]"

@@ -2,12 +2,12 @@
 #
 # Each group is two rows of small cells with every input on the group's own
 # tie-low cell and every output open, so that a later fix is a change of
-# metal. Groups stand in every channel between two blocks, then on a regular
-# grid of at most spare_pitch over the tiles of the core that hold standard
-# cells, and then wherever a standard cell is still further than spare_reach
-# from a group. Blocks, halos, blockages and
-# fixed cells are kept clear. Gates and ties are kept from repair; the flops
-# are fixed but free, because the tree builder stops at a dont_touch flop.
+# metal. Groups stand in every narrow channel beside a block, then on a
+# regular grid of at most spare_pitch over the tiles of the core that hold
+# standard cells, and then wherever a standard cell is still further than
+# spare_reach from a group. Blocks, halos, blockages and fixed cells are kept
+# clear. Gates and ties are kept from repair; the flops are fixed but free,
+# because the tree builder stops at a dont_touch flop.
 #
 # Settings: spare_pitch and spare_reach (um); at the top also
 # spare_version_cells, a pattern for the version cells, each of which gets a
@@ -262,19 +262,36 @@ foreach inst [$spare_block getInsts] {
   }
 }
 
-# Channels between blocks that face each other closer than the pitch: one
-# column of groups down the middle, at the pitch
+# Channels narrower than the pitch, between two blocks that face each other
+# with nothing between them or between a block and the core's edge, get one
+# column of groups down the middle at half the pitch. A 60 um stretch of a
+# channel then holds four groups, as a 60 x 60 um window of the grid does.
+set strip_pitch [expr {$pitch / 2}]
 set channels {}
 foreach west $spare_blocks {
+  lassign $west wxlo wylo wxhi wyhi
   foreach east $spare_blocks {
-    lassign $west wxlo wylo wxhi wyhi
     lassign $east exlo eylo exhi eyhi
     set gap [expr {$exlo - $wxhi}]
     set ylo [expr {max($wylo, $eylo)}]
     set yhi [expr {min($wyhi, $eyhi)}]
-    if {$gap > 0 && $gap < $pitch && $yhi > $ylo} {
+    if {$gap <= 0 || $gap >= $pitch || $yhi <= $ylo} continue
+    set between 0
+    foreach other $spare_blocks {
+      lassign $other oxlo oylo oxhi oyhi
+      if {$oxlo >= $wxhi && $oxhi <= $exlo && $oyhi > $ylo && $oylo < $yhi} {
+        set between 1
+      }
+    }
+    if {!$between} {
       lappend channels [list $wxhi $exlo $ylo $yhi]
     }
+  }
+  if {$wxlo - [$core xMin] > 0 && $wxlo - [$core xMin] < $pitch} {
+    lappend channels [list [$core xMin] $wxlo $wylo $wyhi]
+  }
+  if {[$core xMax] - $wxhi > 0 && [$core xMax] - $wxhi < $pitch} {
+    lappend channels [list $wxhi [$core xMax] $wylo $wyhi]
   }
 }
 # Stretches of one channel that several blocks share are joined.
@@ -292,7 +309,7 @@ foreach channel $channels {
 }
 foreach channel $joined {
   lassign $channel xlo xhi ylo yhi
-  set count [expr {max(1, int(ceil(double($yhi - $ylo) / $pitch)))}]
+  set count [expr {max(1, int(ceil(double($yhi - $ylo) / $strip_pitch)))}]
   set step [expr {double($yhi - $ylo) / $count}]
   for {set index 0} {$index < $count} {incr index} {
     set y [expr {$ylo + ($index + 0.5) * $step}]
