@@ -279,7 +279,7 @@ def pin_nets(design, instances):
     return connections
 
 
-def check_group(group, members, design, masters, connections, faults):
+def check_group(group, members, design, masters, connections, used, faults):
     net = f"spare_{group}_low"
     components = design["components"]
     expected = set()
@@ -300,11 +300,13 @@ def check_group(group, members, design, masters, connections, faults):
             on = connections.get((name, pin), [])
             if direction == "INPUT" or member == "tielo":
                 expected.add((name, pin))
+                if name in used:
+                    continue
                 if not on:
                     faults.append(f"{name}/{pin} is on no net, not {net}")
                 elif on != [net]:
                     faults.append(f"{name}/{pin} is on {', '.join(on)}, not {net}")
-            elif on:
+            elif on and name not in used:
                 faults.append(f"{name}/{pin} is an output on {', '.join(on)}, where it must be open")
 
     # The tie net holds the group's own pins alone
@@ -316,6 +318,19 @@ def check_group(group, members, design, masters, connections, faults):
             faults.append(f"{net} also holds {owner}/{pin}")
     if (f"spare_{group}_tielo", "L") not in design["nets"][net]:
         faults.append(f"{net} is not driven by spare_{group}_tielo/L")
+
+
+def read_used(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path} ({error.strerror})")
+    names = []
+    for line in lines:
+        name = line.split("#", 1)[0].strip().replace("\\", "")
+        if name:
+            names.append(name)
+    return names
 
 
 def check(args):
@@ -332,8 +347,16 @@ def check(args):
     groups = find_groups(design, faults)
     spares = {name for members in groups.values() for name in members.values()}
     connections = pin_nets(design, spares)
+    listed = read_used(args.used) if args.used else []
+    used = set(listed) & spares
+    for name, count in sorted(Counter(listed).items()):
+        if name not in spares:
+            where = f"{components[name]['master']} in the DEF" if name in components else "not in the DEF"
+            faults.append(f"used list {args.used} names {name}, which is no spare ({where})")
+        if count > 1:
+            faults.append(f"used list {args.used} names {name} {count} times")
     for group in sorted(groups):
-        check_group(group, groups[group], design, masters, connections, faults)
+        check_group(group, groups[group], design, masters, connections, used, faults)
     for net in design["nets"]:
         found = TIE_NET.fullmatch(net)
         if found and int(found.group(1)) not in groups:
@@ -397,6 +420,7 @@ def check(args):
     print(f"{label} {'spare cell area':<36} {spare_area:>8.3f} um2  "
           f"{share:.2f}% of {cell_area:.3f} um2 of standard cells")
     print(f"{label} {'own standard cells':<36} {len(own):>12}")
+    print(f"{label} {'spare cells used':<36} {len(used):>12}  {', '.join(sorted(used)) or '-'}")
 
     group_centres = []
     for group, members in sorted(groups.items()):
@@ -435,11 +459,19 @@ def check(args):
 
     item = "largest spacing to the nearest group"
     if len(group_centres) > 1:
-        buckets = Buckets([point for _, point in group_centres], 30.0)
-        spacing, index = max((buckets.nearest(*point, skip=index)[0], index)
-                             for index, (_, point) in enumerate(group_centres))
-        neighbour = buckets.nearest(*group_centres[index][1], skip=index)[1]
-        print(f"{label} {item:<36} {spacing:>9.2f} um  {group_centres[index][0]} to {group_centres[neighbour][0]}")
+        buckets = Buckets([point for _, point in group_centres], max(5.0, args.max_spacing))
+        spacings = []
+        for index, (name, (x, y)) in enumerate(group_centres):
+            spacing, neighbour = buckets.nearest(x, y, skip=index)
+            spacings.append((spacing, f"{name} at ({x:.2f}, {y:.2f})", "{} at ({:.2f}, {:.2f})".format(
+                group_centres[neighbour][0], *group_centres[neighbour][1])))
+        spacing, group, neighbour = max(spacings)
+        print(f"{label} {item:<36} {spacing:>9.2f} um  at most {args.max_spacing:g} um, {group} to {neighbour}")
+        for spacing, group, neighbour in sorted(spacings, reverse=True):
+            if spacing <= args.max_spacing:
+                break
+            faults.append(f"{group} is {spacing:.2f} um from its nearest group, {neighbour}, "
+                          f"over {args.max_spacing:g} um")
     else:
         print(f"{label} {item:<36} {'none':>12}")
 
@@ -454,7 +486,7 @@ def check(args):
         except OSError as error:
             raise Unreadable(f"cannot write {args.map} ({error.strerror})")
     if args.check_map:
-        faults.extend(compare_map(args.check_map, rows))
+        faults.extend(compare_map(args.check_map, rows, used))
     return level, faults
 
 
@@ -474,7 +506,7 @@ def map_rows(groups, design, connections):
     return rows
 
 
-def compare_map(path, rows):
+def compare_map(path, rows, used):
     try:
         lines = [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
     except OSError as error:
@@ -497,6 +529,8 @@ def compare_map(path, rows):
         faults.append(f"map lacks {name}")
     for name in sorted(set(built) & set(mapped)):
         for column, ours, theirs in zip(MAP_HEADER, built[name], mapped[name]):
+            if column == "tie_net" and name in used:
+                continue
             if column in ("x_um", "y_um"):
                 try:
                     same = abs(float(ours) - float(theirs)) < 0.0005
@@ -517,11 +551,16 @@ def main():
     parser.add_argument("--partitions", nargs="+", default=["fas_slice", "fas_sched"],
                         help="masters of the hardened partitions at the top")
     parser.add_argument("--max-distance", type=float, default=25.0, help="um from any own cell to the spares")
+    parser.add_argument("--max-spacing", type=float, default=30.0, help="um from a group to its nearest group")
+    parser.add_argument("--used", help="spare instances used by an ECO, one a line; needs --check-map")
     parser.add_argument("--map", help="write the spare cell map (TSV) here")
     parser.add_argument("--check-map", help="compare this spare cell map with the DEF")
     args = parser.parse_args()
 
     try:
+        if args.used and not args.check_map:
+            raise Unreadable("--used needs --check-map, the map from before the ECO, to hold the used spares "
+                             "to their masters and places")
         level, faults = check(args)
     except Unreadable as error:
         print(f"FAIL cannot run: {error}")

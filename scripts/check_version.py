@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trace read-data bits 7 to 0 of the top's netlist back to their own version cells."""
+"""Trace read-data bits 7 to 0 of the top's netlist back to their version cells, or to the partner ties of flipped bits."""
 
 import argparse
 import os
@@ -382,12 +382,13 @@ class Netlist:
 
 
 def check_netlist(netlist, version):
-    """Lines of (bit, register, cell, detail, passed) for read-data bits 7 to 0."""
+    """Lines of (bit, register, driver, detail, passed) for read-data bits 7 to 0."""
     cells = {bit: CELL_NAME.format(bit=bit) for bit in BITS}
-    owners = {name: bit for bit, name in cells.items()}
+    partners = {bit: PARTNER_NAME.format(bit=bit) for bit in BITS}
+    owners = {name: bit for bit, name in list(cells.items()) + list(partners.items())}
     results = []
     for bit in BITS:
-        cell = cells[bit]
+        cell, partner = cells[bit], partners[bit]
         port = (READ_DATA, bit)
         if netlist.ports.get(port) != "output":
             raise Unreadable(f"{netlist.path}: no output port {READ_DATA}[{bit}]")
@@ -407,29 +408,50 @@ def check_netlist(netlist, version):
         if constants:
             cone += ", " + ", ".join(constants)
 
+        # Either tie of the pair may drive the bit, the other stays open
         expected = "TIEHI" if (version >> bit) & 1 else "TIELO"
-        others = sorted(owners[name] for name in ties if name in owners and name != cell)
+        pair = [name for name in (cell, partner) if name in netlist.instances]
+        drivers = [name for name in pair if name in ties]
+        others = sorted({owners[name] for name in ties if name in owners and name not in (cell, partner)})
         if cell not in netlist.instances:
             results.append((bit, register, cell, f"missing; the cone of D has {cone}", False))
-        elif not netlist.instances[cell][0].startswith(expected):
-            results.append((bit, register, cell, f"{netlist.instances[cell][0]}, not {expected}", False))
-        elif cell not in ties:
-            results.append((bit, register, cell, f"not in the cone of D ({cone})", False))
-        elif others:
+            continue
+        if not drivers:
+            results.append((bit, register, cell, f"not in the cone of D ({cone}), nor is {partner}", False))
+            continue
+        if others:
             listed = ", ".join(str(other) for other in others)
             results.append((bit, register, cell, f"the cone of D also holds the version cells of bits {listed}", False))
-        else:
-            master, pins = netlist.instances[cell]
-            elsewhere = sorted(netlist.fan_out(pins["H" if expected == "TIEHI" else "L"]) - {f"{register}/D"})
-            if elsewhere:
-                listed = ", ".join(elsewhere[:3]) + (f" and {len(elsewhere) - 3} more" if len(elsewhere) > 3 else "")
-                results.append((bit, register, cell, f"its net also reaches {listed}", False))
-            else:
-                results.append((bit, register, cell, f"{master} in the cone of D ({cone}), and nothing else", True))
+            continue
+        if len(drivers) == 2:
+            results.append((bit, register, cell, f"{cell} and {partner} are both in the cone of D", False))
+            continue
+        driver = drivers[0]
+        role = "version cell" if driver == cell else "partner"
+        master, pins = netlist.instances[driver]
+        if tie_value(master) != (version >> bit) & 1:
+            results.append((bit, register, driver, f"{role} {master} drives it, not {expected}", False))
+            continue
+        idle = next((name for name in pair if name != driver), None)
+        idle_nets = [netlist.bit_name(net) for pin, nets in netlist.instances[idle][1].items()
+                     if pin in OUTPUT_PINS for net in nets if not isinstance(net, str)] if idle else []
+        if idle_nets:
+            results.append((bit, register, driver, f"{role} {master} drives it, and {idle} drives "
+                            f"{', '.join(idle_nets)}, where its output must be open", False))
+            continue
+        output = [net for pin, nets in pins.items() if pin in OUTPUT_PINS for net in nets]
+        elsewhere = sorted(netlist.fan_out(output) - {f"{register}/D"})
+        if elsewhere:
+            listed = ", ".join(elsewhere[:3]) + (f" and {len(elsewhere) - 3} more" if len(elsewhere) > 3 else "")
+            results.append((bit, register, driver, f"its net also reaches {listed}", False))
+            continue
+        open_note = f", {idle} open" if idle else ""
+        results.append((bit, register, driver, f"{role} {master} in the cone of D ({cone}) "
+                        f"and nothing else{open_note}", True))
     return results
 
 
-def check_partners(def_path, lef_paths, version):
+def check_partners(def_path, lef_paths, version, drivers):
     """Lines of (bit, place, partner, detail, passed) for the version cells and their partners in a DEF."""
     try:
         masters = read_lef(lef_paths)["masters"]
@@ -442,6 +464,10 @@ def check_partners(def_path, lef_paths, version):
     except (AttributeError, ValueError):
         raise Unreadable(f"cannot read the UNITS or DIEAREA of {def_path}")
     components = design["components"]
+    nets_of = defaultdict(list)
+    for net, connections in design["nets"].items():
+        for owner, _ in connections:
+            nets_of[owner].append(net.replace("\\", ""))
 
     def box(name):
         component = components[name]
@@ -454,7 +480,7 @@ def check_partners(def_path, lef_paths, version):
     for bit in BITS:
         cell = CELL_NAME.format(bit=bit)
         partner = PARTNER_NAME.format(bit=bit)
-        expected = "TIELO" if (version >> bit) & 1 else "TIEHI"
+        expected = "TIEHI" if (version >> bit) & 1 else "TIELO"
         if cell not in components or components[cell]["status"] == "UNPLACED":
             results.append((bit, "", partner, f"{cell} missing or not placed", False))
             continue
@@ -472,18 +498,42 @@ def check_partners(def_path, lef_paths, version):
         there = box(partner)
         touching = abs(here[2] - there[0]) < 1e-6 or abs(there[2] - here[0]) < 1e-6
         problems = []
-        if not component["master"].startswith(expected):
-            problems.append(f"{component['master']}, not {expected}")
+
+        # Opposite polarities, one row, abutting, both fixed
+        cell_value = tie_value(components[cell]["master"])
+        opposite = {1: "TIELO", 0: "TIEHI"}.get(cell_value)
+        if opposite is None:
+            problems.append(f"{cell} is {components[cell]['master']}, not a tie")
+        elif not component["master"].startswith(opposite):
+            problems.append(f"{component['master']}, not {opposite}")
         if abs(here[1] - there[1]) > 1e-6:
             problems.append(f"in another row, at y {there[1]:.3f}")
         elif not touching:
             problems.append(f"not beside it, at x {there[0]:.3f}")
-        if component["status"] != "FIXED":
-            problems.append(component["status"])
-        if any(owner == partner for connections in design["nets"].values() for owner, _ in connections):
-            problems.append("its output is on a net")
-        detail = "; ".join(problems) or f"{component['master']} at ({there[0]:.3f}, {there[1]:.3f}) FIXED"
-        results.append((bit, place, partner, detail, not problems))
+        for name in (cell, partner):
+            if components[name]["status"] != "FIXED":
+                problems.append(f"{'the version cell' if name == cell else 'the partner'} is {components[name]['status']}")
+
+        # Exactly one of the two on a net, of the bit's value
+        on = [name for name in (cell, partner) if nets_of.get(name)]
+        driver = None
+        if not on:
+            problems.append(f"neither {cell} nor {partner} is on a net")
+        elif len(on) == 2:
+            problems.append(f"both drive nets ({nets_of[cell][0]}, {nets_of[partner][0]}), where one must be open")
+        else:
+            driver = on[0]
+            master = components[driver]["master"]
+            if tie_value(master) != (version >> bit) & 1:
+                problems.append(f"{driver} {master} drives {nets_of[driver][0]}, not {expected}")
+            if drivers.get(bit) and drivers[bit] != driver:
+                problems.append(f"{driver} drives {nets_of[driver][0]}, where the netlist has {drivers[bit]}")
+        if problems:
+            results.append((bit, place, partner, "; ".join(problems), False))
+            continue
+        role = "version cell" if driver == cell else "partner"
+        results.append((bit, place, partner, f"{component['master']} at ({there[0]:.3f}, {there[1]:.3f}) FIXED, "
+                        f"the {role} drives {nets_of[driver][0]}", True))
     return results, rows
 
 
@@ -505,13 +555,16 @@ def main():
     failed = 0
     try:
         netlist = Netlist(args.netlist, args.top)
-        for bit, register, cell, detail, passed in check_netlist(netlist, args.version):
-            print(f"bit {bit}  {register or '-':<34} {cell:<44} {'PASS' if passed else 'FAIL'}  {detail}")
+        drivers = {}
+        for bit, register, driver, detail, passed in check_netlist(netlist, args.version):
+            print(f"bit {bit}  {register or '-':<34} {driver:<44} {'PASS' if passed else 'FAIL'}  {detail}")
             failed += not passed
+            if passed:
+                drivers[bit] = driver
         if args.def_file:
             if not args.lef:
                 raise Unreadable("--def needs --lef")
-            results, rows = check_partners(args.def_file, args.lef, args.version)
+            results, rows = check_partners(args.def_file, args.lef, args.version, drivers)
             for bit, place, partner, detail, passed in results:
                 print(f"bit {bit}  version cell at {place or '-':<20} {partner:<19} {'PASS' if passed else 'FAIL'}  {detail}")
                 failed += not passed
@@ -535,8 +588,10 @@ def main():
         print("version cells: FAIL")
         return 1
     checks = (16 if args.def_file else 8) + bool(args.def_file and args.check_map)
+    flipped = sorted((bit for bit, driver in drivers.items() if driver == PARTNER_NAME.format(bit=bit)), reverse=True)
+    moved = f", bit{'s' * (len(flipped) > 1)} {', '.join(map(str, flipped))} from the partner" if flipped else ""
     print(f"version cells: {'PASS' if not failed else 'FAIL'}, {checks - failed} of {checks} checks passed "
-          f"(ID[7:0] = 0x{args.version:02x})")
+          f"(ID[7:0] = 0x{args.version:02x}{moved})")
     return 1 if failed else 0
 
 

@@ -262,10 +262,11 @@ foreach inst [$spare_block getInsts] {
   }
 }
 
-# Channels narrower than the pitch, between two blocks that face each other
-# with nothing between them or between a block and the core's edge, get one
-# column of groups down the middle at half the pitch. A 60 um stretch of a
-# channel then holds four groups, as a 60 x 60 um window of the grid does.
+# Channels narrower than half the pitch, between two blocks that face each
+# other with nothing between them or between a block and the core's edge, get
+# one column of groups down the middle at half the pitch. A 60 um stretch of
+# a channel then holds four groups, as a 60 x 60 um window of the grid does.
+# Wider ones are left to the grid.
 set strip_pitch [expr {$pitch / 2}]
 set channels {}
 foreach west $spare_blocks {
@@ -275,7 +276,7 @@ foreach west $spare_blocks {
     set gap [expr {$exlo - $wxhi}]
     set ylo [expr {max($wylo, $eylo)}]
     set yhi [expr {min($wyhi, $eyhi)}]
-    if {$gap <= 0 || $gap >= $pitch || $yhi <= $ylo} continue
+    if {$gap <= 0 || $gap >= $strip_pitch || $yhi <= $ylo} continue
     set between 0
     foreach other $spare_blocks {
       lassign $other oxlo oylo oxhi oyhi
@@ -287,10 +288,10 @@ foreach west $spare_blocks {
       lappend channels [list $wxhi $exlo $ylo $yhi]
     }
   }
-  if {$wxlo - [$core xMin] > 0 && $wxlo - [$core xMin] < $pitch} {
+  if {$wxlo - [$core xMin] > 0 && $wxlo - [$core xMin] < $strip_pitch} {
     lappend channels [list [$core xMin] $wxlo $wylo $wyhi]
   }
-  if {[$core xMax] - $wxhi > 0 && [$core xMax] - $wxhi < $pitch} {
+  if {[$core xMax] - $wxhi > 0 && [$core xMax] - $wxhi < $strip_pitch} {
     lappend channels [list $wxhi [$core xMax] $wylo $wyhi]
   }
 }

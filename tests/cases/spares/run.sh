@@ -9,6 +9,12 @@
 #   master      spare_G_nand1 of LVT instead of RVT
 #   map-moved   the good map with spare_G_inv0 one site (0.054 um) further east
 #   cut         the DEF cut at half its size, as a write that died leaves it
+#   unlisted    spare_G_inv0 wired in front of an inverter or buffer input, as an ECO uses it, without --used
+#   not-spare   the same with --used naming that load cell as well
+#   used-moved  the same with --used, and spare_G_inv0 one site further east than in the good map
+#   used-no-map the same with --used and no map to hold the used spare to
+#   spacing     the good DEF held to 20 um between nearest groups, under its own largest spacing
+# The ECO's DEF with spare_G_inv0 named in --used must pass.
 
 set -u
 build=${BUILD:-build}
@@ -93,5 +99,59 @@ expect_fail map-moved "FAIL map has spare_${group}_inv0 x_um [0-9.]+, the DEF [0
 
 head -c $(( $(stat -L -c %s "$good") / 2 )) "$good" > "$scratch/cut.def"
 expect_fail cut "FAIL cannot run: .*(has no END|ends before END DESIGN)" check --def "$scratch/cut.def"
+
+# Spares used by an ECO
+read -r load < <(python3 - "$good" "$scratch" "$group" <<'EOF'
+import math, re, sys
+good, scratch, group = sys.argv[1], sys.argv[2], sys.argv[3]
+spare = f"spare_{group}_inv0"
+text = open(good).read()
+head, nets, tail = re.match(r"(.*?^NETS \d+ ;\n)(.*?)(^END NETS.*)", text, re.M | re.S).groups()
+place = {name.replace("\\", ""): (master, int(x), int(y)) for name, master, x, y in
+         re.findall(r"^ *- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)}
+entries = re.findall(r" *- .*?;\n", nets, re.S)
+
+# The inverter goes in front of the nearest inverter or buffer input
+_, x, y = place[spare]
+best = None
+for index, entry in enumerate(entries):
+    if entry.split()[1].startswith("spare_") or "( PIN " in entry:
+        continue
+    for cell in re.findall(r"\( (\S+) A \)", entry):
+        master, cell_x, cell_y = place.get(cell.replace("\\", ""), ("", 0, 0))
+        if re.match(r"(INV|BUF)x", master):
+            distance = math.hypot(cell_x - x, cell_y - y)
+            if best is None or distance < best[0]:
+                best = (distance, index, cell)
+_, index, cell = best
+entries[index] = entries[index].replace(f"( {cell} A )", f"( {spare} A )", 1)
+for number, entry in enumerate(entries):
+    if entry.split()[1] == f"spare_{group}_low":
+        entries[number] = entry.replace(f" ( {spare} A )", "", 1)
+entries.append(f"    - eco_{spare} ( {spare} Y ) ( {cell} A ) + USE SIGNAL ;\n")
+count = int(re.search(r"^NETS (\d+) ;", head, re.M).group(1))
+head = re.sub(r"^NETS \d+ ;", f"NETS {count + 1} ;", head, flags=re.M)
+open(f"{scratch}/used.def", "w").write(head + "".join(entries) + tail)
+print(cell.replace("\\", ""))
+EOF
+)
+printf '# inverter in front of %s\nspare_%s_inv0\n' "$load" "$group" > "$scratch/used.list"
+printf '%s\n%s\n' "$(cat "$scratch/used.list")" "$load" > "$scratch/not-spare.list"
+echo "$case: spare_${group}_inv0 wired in front of $load"
+expect_pass used check --def "$scratch/used.def" --used "$scratch/used.list" --check-map "$scratch/good.map"
+
+expect_fail unlisted "FAIL spare_${group}_inv0/A is on \S+, not spare_${group}_low" \
+    check --def "$scratch/used.def" --check-map "$scratch/good.map"
+expect_fail not-spare "FAIL used list \S+ names $load, which is no spare" \
+    check --def "$scratch/used.def" --used "$scratch/not-spare.list" --check-map "$scratch/good.map"
+awk -v name="spare_${group}_inv0" '$2 == name { $7 += 54 } { print }' "$scratch/used.def" > "$scratch/used-moved.def"
+expect_fail used-moved "FAIL map has spare_${group}_inv0 x_um [0-9.]+, the DEF [0-9.]+" \
+    check --def "$scratch/used-moved.def" --used "$scratch/used.list" --check-map "$scratch/good.map"
+expect_fail used-no-map "FAIL cannot run: --used needs --check-map" \
+    check --def "$scratch/used.def" --used "$scratch/used.list"
+
+# Groups further apart than the spacing allows
+expect_fail spacing "FAIL spare_[0-9]+ at \([0-9., ]+\) is [0-9.]+ um from its nearest group, spare_[0-9]+ at \([0-9., ]+\), over 20 um" \
+    check --def "$good" --max-spacing 20
 
 exit $failed
