@@ -84,7 +84,7 @@ RESET_SIM_RTL := $(abspath $(TOP_RTL))
 $(if $(filter 2.1,$(RELEASE)),$(eval RESET_SIM_DESIGN_fas_top := fas_top_spare))
 TARGETS_TOP_DEF := $(RELEASE_TOP).def
 TARGETS_TOP_REPORT := $(BUILD)/signoff/$(TOP_CONFIG)/report.json
-CLOCK_REPORT_TOP := --top-def $(RELEASE_TOP).def --top-signoff $(TOP_CONFIG) --sched-folder $(SCHED_LEVEL)
+CLOCK_REPORT_TOP := --top-def $(RELEASE_TOP).def --top-signoff $(TOP_CONFIG) --slice-folder $(SLICE_LEVEL) --sched-folder $(SCHED_LEVEL)
 
 include model/model.mk
 include tools/tools.mk

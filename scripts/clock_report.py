@@ -318,6 +318,8 @@ def main():
     parser.add_argument("--signoff-run", default="the sign-off runs in BUILD/signoff", help="run named under the power table")
     parser.add_argument("--top-def", type=Path, help="the top's final layout (default BUILD/fas_top/7_eco.def)")
     parser.add_argument("--top-signoff", default="fas_top", help="folder of the top's sign-off run under BUILD/signoff")
+    parser.add_argument("--slice-folder", default="fas_slice",
+                        help="folder of the slice's layout under BUILD and of its sign-off run under BUILD/signoff")
     parser.add_argument("--sched-folder", default="fas_sched",
                         help="folder of the scheduler's layout under BUILD and of its sign-off run under BUILD/signoff")
     parser.add_argument("--flat", type=Path, help="flat timing folder (default BUILD/flat)")
@@ -326,6 +328,7 @@ def main():
     parser.add_argument("--section", choices=SECTIONS, action="append")
     args = parser.parse_args()
     build = args.build.resolve()
+    FOLDERS["fas_slice"] = args.slice_folder
     FOLDERS["fas_sched"] = args.sched_folder
     records_dir = (args.records or build / "clock_report").resolve()
     sections = args.section or list(SECTIONS)
