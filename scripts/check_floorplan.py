@@ -420,7 +420,10 @@ def main():
         for owner, pin in connections:
             loads[net].append((owner, pin))
             driven[(owner, pin)] = net
-    flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")}
+    # Spare scan flops (spare_N_scan) stay off the chains until an ECO stitches one in.
+    spares = {name for name, component in design["components"].items()
+              if component["master"].startswith("SDFH") and re.match(r"spare_\d+_", name)}
+    flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")} - spares
     first_stage = scan.get("sync_first_stage", "")
     through = scan.get("partitions", [])
     in_chain = set()
@@ -493,7 +496,8 @@ def main():
             if first_stage and fnmatch.fnmatchcase(current, first_stage) \
                     and following not in data_loads(driven[(current, "QN")]):
                 fail(f"scan chain {index} leaves the synchronizer stage {current} for {following}")
-    print(f"scan chains {lengths} flops" + (f", each through {' '.join(through)}" if through else ""))
+    print(f"scan chains {lengths} flops" + (f", each through {' '.join(through)}" if through else "")
+          + (f", {len(spares)} spare scan flops off them" if spares else ""))
     if flops - in_chain:
         fail(f"{len(flops - in_chain)} scan flops are on no chain, such as {sorted(flops - in_chain)[0]}")
     if lengths and max(lengths) - min(lengths) > scan.get("imbalance", 2):
