@@ -235,6 +235,30 @@ set pad_cell BUFx2_ASAP7_75t_L
 set pads {}
 estimate_trunk
 set arrivals [group_arrivals ss]
+
+# Global routing again after every round moves unpadded branches by up to 25 ps, more than a
+# pad. With balance_calibrated_once set, the global routes are read once, for each group's
+# difference from the placement's estimate, and the rounds add that difference to the
+# placement's estimate, which moves only where pads go.
+set calibrated [expr {[info exists balance_calibrated_once] && $balance_calibrated_once}]
+if {$calibrated} {
+  estimate_parasitics -placement
+  set placement_arrivals [group_arrivals ss]
+  set calibration [dict create]
+  dict for {group arrival} $arrivals {
+    dict set calibration $group [expr {$arrival - [dict get $placement_arrivals $group]}]
+  }
+  puts "Clock trunk: global routes against placement, [dict map {group offset} $calibration {format %+.1f $offset}]"
+}
+proc calibrated_arrivals {scene} {
+  set arrivals [group_arrivals $scene]
+  if {$::calibrated} {
+    dict for {group offset} $::calibration {
+      dict set arrivals $group [expr {[dict get $arrivals $group] + $offset}]
+    }
+  }
+  return $arrivals
+}
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 set pad_delay 18.0
 for {set round 0} {$round < 12} {incr round} {
@@ -260,9 +284,13 @@ for {set round 0} {$round < 12} {incr round} {
   }
   if {!$padded} break
   detailed_placement
-  estimate_trunk
+  if {$calibrated} {
+    estimate_parasitics -placement
+  } else {
+    estimate_trunk
+  }
   set before $arrivals
-  set arrivals [group_arrivals ss]
+  set arrivals [calibrated_arrivals ss]
 
   # The delay of one pad, from the groups padded in this round
   set added 0.0
@@ -283,6 +311,9 @@ if {$padded} {
   error "clock trunk: branches not balanced after $round rounds"
 }
 
+if {$calibrated} {
+  estimate_trunk
+}
 foreach scene {ss ff} {
   dict for {group arrival} [group_arrivals $scene] {
     puts [format "Clock trunk: %s %s arrival %.1f ps" $scene $group $arrival]
