@@ -34,8 +34,8 @@ set_load 10 [all_outputs]
 # early and late with the derates above. The latency is a source latency, because a virtual
 # clock's network latency is dropped once the clocks are propagated behind the tree.
 create_clock -name fclk_ports -period 1176
-set_clock_latency -source -early 409.418 [get_clocks fclk_ports]
-set_clock_latency -source -late 470.329 [get_clocks fclk_ports]
+set_clock_latency -source -early 410.841 [get_clocks fclk_ports]
+set_clock_latency -source -late 471.814 [get_clocks fclk_ports]
 set_clock_uncertainty -setup 35 [get_clocks fclk_ports]
 set_clock_uncertainty -hold 8 [get_clocks fclk_ports]
 
@@ -85,15 +85,15 @@ set_false_path -hold -from [get_ports rst_n]
 # here 14.6 to 60.2 ps. These delays take the credit off the budgets above, so
 # that every port's slack equals the sign-off's. A neighbour on the chip's own clock tree
 # earns no such credit, and there the budgets above apply in full.
-set_output_delay -clock fclk_ports -max 47.135 [get_ports {scan_out[2]}]
-set_output_delay -clock fclk_ports -max 53.443 [get_ports {scan_out[3]}]
-set_output_delay -clock fclk_ports -max 85.407 [get_ports {scan_out[0] scan_out[1]}]
-set_output_delay -clock fclk_ports -max 515.407 [get_ports {host0_ready host1_ready host2_ready host3_ready}]
-set_output_delay -clock fclk_ports -max 529.809 [get_ports {plane5_data[10] plane5_data[13] plane5_data[41] plane5_data[110] plane5_data[118]
+set_output_delay -clock fclk_ports -max 47.095 [get_ports {scan_out[2]}]
+set_output_delay -clock fclk_ports -max 53.374 [get_ports {scan_out[3]}]
+set_output_delay -clock fclk_ports -max 85.405 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay -clock fclk_ports -max 515.405 [get_ports {host0_ready host1_ready host2_ready host3_ready}]
+set_output_delay -clock fclk_ports -max 529.751 [get_ports {plane5_data[10] plane5_data[13] plane5_data[41] plane5_data[110] plane5_data[118]
   plane5_data[124] plane5_data[126] plane5_data[128] plane5_data[129] plane5_data[133]
   plane5_data[137] plane5_data[146] plane5_data[148] plane5_data[151] plane5_data[152]
   plane5_sof}]
-set_output_delay -clock fclk_ports -max 537.135 [get_ports {credit5_ready plane4_data[5] plane4_data[8] plane4_data[9] plane4_data[44] plane4_data[49]
+set_output_delay -clock fclk_ports -max 537.095 [get_ports {credit5_ready plane4_data[5] plane4_data[8] plane4_data[9] plane4_data[44] plane4_data[49]
   plane4_data[54] plane4_data[58] plane4_data[59] plane4_data[62] plane4_data[63]
   plane4_data[67] plane4_data[69] plane4_data[74] plane4_data[75] plane4_data[76]
   plane4_data[77] plane4_data[78] plane4_data[79] plane4_data[80] plane4_data[81]
@@ -150,7 +150,7 @@ set_output_delay -clock fclk_ports -max 537.135 [get_ports {credit5_ready plane4
   plane5_header[28] plane5_header[29] plane5_header[30] plane5_header[38] plane5_header[40]
   plane5_header[41] plane5_header[44] plane5_header[45] plane5_header[46] plane5_header[48]
   plane5_header[53] plane5_header[55] plane5_header[56] plane5_header[60]}]
-set_output_delay -clock fclk_ports -max 543.443 [get_ports {credit3_ready credit4_ready credit6_ready credit7_ready plane3_data[4] plane3_data[5]
+set_output_delay -clock fclk_ports -max 543.374 [get_ports {credit3_ready credit4_ready credit6_ready credit7_ready plane3_data[4] plane3_data[5]
   plane3_data[7] plane3_data[8] plane3_data[9] plane3_data[28] plane3_data[29]
   plane3_data[30] plane3_data[31] plane3_data[38] plane3_data[44] plane3_data[47]
   plane3_data[48] plane3_data[49] plane3_data[50] plane3_data[51] plane3_data[52]
@@ -245,7 +245,7 @@ set_output_delay -clock fclk_ports -max 543.443 [get_ports {credit3_ready credit
   plane5_header[61] plane5_header[62] plane5_header[63] plane5_restart plane5_valid
   plane6_data[*] plane6_eof plane6_header[*] plane6_restart plane6_sof plane6_valid
   plane7_data[*] plane7_eof plane7_header[*] plane7_restart plane7_sof plane7_valid}]
-set_output_delay -clock fclk_ports -max 548.973 [get_ports {credit0_ready credit1_ready credit2_ready plane0_data[*] plane0_eof plane0_header[*]
+set_output_delay -clock fclk_ports -max 548.944 [get_ports {credit0_ready credit1_ready credit2_ready plane0_data[*] plane0_eof plane0_header[*]
   plane0_restart plane0_sof plane0_valid plane1_data[*] plane1_eof plane1_header[*]
   plane1_restart plane1_sof plane1_valid plane2_data[*] plane2_eof plane2_header[*]
   plane2_restart plane2_sof plane2_valid plane3_data[0] plane3_data[1] plane3_data[2]
@@ -290,10 +290,10 @@ set_output_delay -clock fclk_ports -max 548.973 [get_ports {credit0_ready credit
   plane3_data[248] plane3_data[249] plane3_data[250] plane3_data[251] plane3_data[254]
   plane3_data[255] plane3_header[2] plane3_header[12] plane3_header[30] plane3_header[38]
   plane3_header[56] plane3_restart plane3_sof plane3_valid}]
-set_output_delay -clock fclk_ports -max 625.407 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_output_delay -clock fclk_ports -min 14.593 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp host0_ready host1_ready host2_ready host3_ready
+set_output_delay -clock fclk_ports -max 625.405 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_output_delay -clock fclk_ports -min 14.595 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp host0_ready host1_ready host2_ready host3_ready
   scan_out[0] scan_out[1]}]
-set_output_delay -clock fclk_ports -min 41.027 [get_ports {credit0_ready credit1_ready credit2_ready plane0_data[*] plane0_eof plane0_header[*]
+set_output_delay -clock fclk_ports -min 41.056 [get_ports {credit0_ready credit1_ready credit2_ready plane0_data[*] plane0_eof plane0_header[*]
   plane0_restart plane0_sof plane0_valid plane1_data[*] plane1_eof plane1_header[*]
   plane1_restart plane1_sof plane1_valid plane2_data[*] plane2_eof plane2_header[*]
   plane2_restart plane2_sof plane2_valid plane3_data[0] plane3_data[1] plane3_data[2]
@@ -338,7 +338,7 @@ set_output_delay -clock fclk_ports -min 41.027 [get_ports {credit0_ready credit1
   plane3_data[248] plane3_data[249] plane3_data[250] plane3_data[251] plane3_data[254]
   plane3_data[255] plane3_header[2] plane3_header[12] plane3_header[30] plane3_header[38]
   plane3_header[56] plane3_restart plane3_sof plane3_valid}]
-set_output_delay -clock fclk_ports -min 46.557 [get_ports {credit3_ready credit4_ready credit6_ready credit7_ready plane3_data[4] plane3_data[5]
+set_output_delay -clock fclk_ports -min 46.626 [get_ports {credit3_ready credit4_ready credit6_ready credit7_ready plane3_data[4] plane3_data[5]
   plane3_data[7] plane3_data[8] plane3_data[9] plane3_data[28] plane3_data[29]
   plane3_data[30] plane3_data[31] plane3_data[38] plane3_data[44] plane3_data[47]
   plane3_data[48] plane3_data[49] plane3_data[50] plane3_data[51] plane3_data[52]
@@ -434,7 +434,7 @@ set_output_delay -clock fclk_ports -min 46.557 [get_ports {credit3_ready credit4
   plane6_data[*] plane6_eof plane6_header[*] plane6_restart plane6_sof plane6_valid
   plane7_data[*] plane7_eof plane7_header[*] plane7_restart plane7_sof plane7_valid
   scan_out[3]}]
-set_output_delay -clock fclk_ports -min 52.865 [get_ports {credit5_ready plane4_data[5] plane4_data[8] plane4_data[9] plane4_data[44] plane4_data[49]
+set_output_delay -clock fclk_ports -min 52.905 [get_ports {credit5_ready plane4_data[5] plane4_data[8] plane4_data[9] plane4_data[44] plane4_data[49]
   plane4_data[54] plane4_data[58] plane4_data[59] plane4_data[62] plane4_data[63]
   plane4_data[67] plane4_data[69] plane4_data[74] plane4_data[75] plane4_data[76]
   plane4_data[77] plane4_data[78] plane4_data[79] plane4_data[80] plane4_data[81]
@@ -491,7 +491,7 @@ set_output_delay -clock fclk_ports -min 52.865 [get_ports {credit5_ready plane4_
   plane5_header[28] plane5_header[29] plane5_header[30] plane5_header[38] plane5_header[40]
   plane5_header[41] plane5_header[44] plane5_header[45] plane5_header[46] plane5_header[48]
   plane5_header[53] plane5_header[55] plane5_header[56] plane5_header[60] scan_out[2]}]
-set_output_delay -clock fclk_ports -min 60.191 [get_ports {plane5_data[10] plane5_data[13] plane5_data[41] plane5_data[110] plane5_data[118]
+set_output_delay -clock fclk_ports -min 60.249 [get_ports {plane5_data[10] plane5_data[13] plane5_data[41] plane5_data[110] plane5_data[118]
   plane5_data[124] plane5_data[126] plane5_data[128] plane5_data[129] plane5_data[133]
   plane5_data[137] plane5_data[146] plane5_data[148] plane5_data[151] plane5_data[152]
   plane5_sof}]
