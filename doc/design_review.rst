@@ -9,7 +9,13 @@ came from the routed and signed-off design, and R23 to R27 from the review of
 the plane frame counters of release 1.1, an ECO on the routed top. N1 to N4
 came from the review of the narrow outline of release 2.0 before its layout,
 R28 from its floorplan study at global routing, and R29 onwards from a
-reading of its floorplan as built, before the release.
+reading of its floorplan as built, before the release. S1 to S5 came from the
+review of the plan for release 2.1, which adds spare cells and version cells
+to 2.0, and S6 onwards from a reading of its placed spares and version cells
+as built. Figures marked as those of the first layouts come from the 2.1
+layouts of commit c7fea68, since superseded, which run spare-01 keeps beside
+its own. The layouts of run spare-01 are those that the record run of 2.1,
+signoff-08, signed off, and its spare and version checks read them again.
 
 Bench runs are named by their plusargs on the top-level testbench. The last
 column names the test or run that covers each fault. Every bench run named
@@ -482,6 +488,205 @@ there was run at seed 1 and passes, with the RTL's assertions on.
      - The release's documents name only runs that exist and give the
        layout as built.
      - the release notes and the README of 2.0
+   * - S1
+     - Spare flops kept from repair stop the clock tree. The groups must
+       survive repair, but the tree builder stops at a flop under
+       ``dont_touch``, so spare flops kept like the gates would have stopped
+       each level's clock tree stage.
+     - high
+     - ``dont_touch`` on the gates and ties only. The two flops of a group
+       are fixed but free, with their clock and data pins on the group's
+       tie net, off the tree and off the scan chains. Flat timing and the
+       scan shift check count them apart.
+     - each level's clock tree stage, and the spare check after routing,
+       which counts the flops and holds every input to its group's tie net
+       (run spare-01: 25 flops and 25 scan flops in the slice, 14 and 14 in
+       the scheduler, 79 and 79 at the top)
+   * - S2
+     - Synthesis folds the version byte. ``ID[7:0]`` written as a constant
+       goes into the read mux with the rest of ``ID``, as in the netlists
+       of 2.0, so no cell holds it and a new version would need new base
+       layers.
+     - high
+     - ``ID[7:0]`` comes from eight tie cells in the register slave
+       (``u_ahb.u_version.gen_bit[b].gen_tie.u_cell``) under
+       ``dont_touch``. Layout fixes each one and places a tie of the other
+       polarity against it (``version_partner_b``). As built, synthesis
+       keeps the cells by ``dont_touch`` on the cells alone, because with
+       two or more kept nets it rebuilt logic across the whole top, the
+       crossbar included (Tools, section Synthesis script). Layout keeps
+       both the cells and their nets.
+     - the version check in CI, which traces read-data bits 7 to 0 to their
+       cells and is seen failing on the folded netlists of 2.0 (cases
+       ``version/folded`` and ``version/folded-routed``). On the routed 2.1
+       top it passes 16 of 16 checks (runs spare-01 and signoff-08).
+   * - S3
+     - The channel pipeline got no spares. A grid over the core does not
+       follow the channels between blocks, and the channel between the
+       slice column and the scheduler, which holds the top's descriptor and
+       decision pipeline flops, got no group of its own.
+     - high
+     - A column of groups runs down every channel between two facing
+       blocks, and the channel's track use is read at global routing. As
+       built the column stands at 15 um, not 30 um, because every channel
+       is under 15 um wide and a 60 um stretch at 30 um holds two groups,
+       against the design case's four. In run spare-01 the channel beside
+       the scheduler holds 10 groups.
+     - the spare check's distance figure at the top (no cell over 20.83 um
+       from a group, signoff-08) and the top's overflow at global routing
+       (47 gcell edges over their adjusted capacity by one track each,
+       every one with free tracks, against 60 in 2.0; 13 of them in the
+       channel before repair and none after it, run spare-01)
+   * - S4
+     - Later hold fixes are not metal-only. The base's own hold ECO stage
+       adds delay cells and lays fill again, which is right for building
+       2.1, but a fix made that way after tape-out changes the base layers.
+     - medium
+     - Two hold delays (``HB1xp67``) in every group. The first metal-only
+       release brings its own ECO stage, which only rewires spare cells,
+       keeps fill and has a frozen table that keeps ``base_layers``.
+     - the design case (every standard cell of every level lies in a
+       60 x 60 um window of at least four groups, so eight hold delays,
+       run spare-01), the spare-cell maps, and the sign-off of the first
+       metal-only release
+   * - S5
+     - A spare flop on the nearest leaf may be gated. A flop that joins a
+       clock gate's leaf without sharing its enable misses the cycles in
+       which the gate is off. In the slice, 21 of the 44 spare flops of the
+       first layouts had a gated sink nearer than any ungated one, and 24
+       of 50 in run spare-01.
+     - medium
+     - The flop joins the nearest ungated leaf net, or the leaf of a clock
+       gate whose enable it shares, and the metal-only ECO lists the added
+       sink under ``except`` in its frozen table. As built, no spare flop
+       of the slice is more than 18.94 um from an ungated sink
+       (``spare_18_flop``, first layouts), or 18.93 um in run spare-01
+       (``spare_21_flop``), which the procedure handles.
+     - the procedure of the integration notes (section Metal-only changes
+       on this base), and the equivalence check of the first metal-only
+       release
+   * - S6
+     - Our own checks accepted the layout only as built, so a legitimate
+       metal change failed them: a version bit moved to its partner, or a
+       spare cell used.
+     - medium
+     - The version check takes each bit from its version cell or from its
+       partner, at the value of ``--version``, with the other's output
+       open. The spare check takes ``--used``, the spares that an ECO used,
+       held to the hand-off map.
+     - the cases ``version/flipped``, ``version/flipped-0x01``,
+       ``version/both`` and ``version/both-def``, and ``spares/used``,
+       ``spares/unlisted``, ``spares/not-spare``, ``spares/used-moved`` and
+       ``spares/used-no-map``
+   * - S7
+     - 24 of the top's 120 spare flops, in the groups of the west strip and
+       the slice column's margins, lay 177 to 192 um from the nearest clock
+       sink of the top, and 14 more 25.5 to 53.6 um from it (first
+       layouts). With the west strip's column at 15 um, 54 of the 158 in
+       run spare-01 lie 188.1 to 197.5 um away and 18 more 26.2 to 51.4 um.
+     - medium
+     - Open. Those flops serve only with a new clock branch. The gates and
+       hold delays of their groups serve hold fixes on the host inputs.
+     - open, stated in the integration notes (section Metal-only changes
+       on this base)
+   * - S8
+     - The west strip of the top (x < 6.48 um, 3,244 cells, of which 2,156
+       hold buffers and 1,084 input buffers) held at most 3 groups in any
+       60 x 60 um window, and 2 for 2,124 of its cells. Two groups stood
+       41.2 um from their nearest neighbour, and the spare check did not
+       fail on spacing (first layouts).
+     - medium
+     - Channels under 15 um, also those between a block and the core's
+       edge, get a column at 15 um, and the spare check fails where a group
+       is over 30 um from its nearest neighbour (``--max-spacing``). In run
+       spare-01 the strip holds 27 groups, every one of its cells lies in a
+       60 x 60 um window of at least four groups, and the largest spacing at
+       the top is 29.43 um.
+     - the spare check of every level, and the case ``spares/spacing``
+   * - S9
+     - Three redundant groups in the slice. A pair of SRAMs with a third
+       between them was taken as a channel (first layouts).
+     - low
+     - No channel across a block: two blocks make a channel only with
+       nothing between them. In run spare-01 the slice has 25 groups, 12 of
+       them in the logic channels of its two SRAM pairs.
+     - the slice's spare map (run spare-01)
+   * - S10
+     - The top's spare cells took 2.97% of its standard-cell area, against
+       the plan's figure of about 2%, and four groups stood in the slice
+       column's margins, where only three repeaters stand (first layouts).
+       In run spare-01 the top carries 79 groups, 167.0 um² and 3.70%
+       (signoff-08), 27 of the groups in the west strip.
+     - low
+     - Open. The groups follow the area over which the top's cells spread,
+       not the cells' area, and the top has few cells for its die.
+     - open
+   * - S11
+     - The spare hold delay (``HB1xp67``), flop (``DFFHQx4``) and scan flop
+       are masters that the flow keeps from synthesis and repair
+       (``DONT_USE_CELLS``). Every ``HB1xp67`` in the layouts is a spare
+       (50, 28 and 158 at the slice, the scheduler and the top, run
+       spare-01), and no route to an ``HB1xp67`` output has been tried.
+     - low
+     - Open. A trial ECO route in the first metal-only release.
+     - open
+   * - S12
+     - The crossbar's east column of groups (x about 280 to 284 um) lies
+       under the top's tightest routing: 10 of the 13 overflow edges at
+       global routing lay at x = 281.6 to 282.2 um (first layouts). In run
+       spare-01, 19 of the 40 gcell edges that the final congestion report
+       of global routing lists lie at x = 281.58 to 282.15 um.
+     - low
+     - Open.
+     - open
+   * - S13
+     - The scheduler's groups stand among the cells of its credit loop
+       and booking path, which sched-narrow-01 follows as path groups.
+       In the first layouts the loop lost up to 43 ps extracted against
+       2.0, and the booking path up to 9.7 ps (section Scheduler paths
+       with spare groups, below).
+     - low
+     - The six groups down the logic west of the register files came from
+       a channel rule that was too wide. Columns now go only into channels
+       under 15 um, and run spare-01 has 14 groups in the scheduler, 6 of
+       them in channels. The loop then has its 2.0 margin again, +84.3 ps
+       extracted against +82.7 ps, but the booking path keeps 3.6 ps less,
+       +24.4 ps against +28.0 ps, and is the worst setup path flat (+24.4
+       ps at SS in flat-06, +28.0 ps in flat-05). The booking path's loss
+       stays open.
+     - the path groups of spare-01 and flat timing of flat-06; open
+   * - S14
+     - The integration notes had no section on the spare maps, the version
+       cells and the clock rule for spare flops.
+     - low
+     - The integration notes have one (section Metal-only changes on this
+       base).
+     - the integration notes
+
+Scheduler paths with spare groups
+---------------------------------
+
+The scheduler's credit loop (the credit files' read clock to the debit's
+write data) and its booking path (every end in ``u_book``) were reported as
+path groups of their own, with the scripts of sched-narrow-01, at placement
+with ideal clocks at SS and on the extracted layout. The slack of each
+layout, in ps, is from run spare-01, which also keeps those of the first
+layouts:
+
+========================================================  ========  ==========  ========  ==========
+Layout                                                    Loop,     Loop,       Booking,  Booking,
+                                                          placed    extracted   placed    extracted
+========================================================  ========  ==========  ========  ==========
+2.0, ``fas_sched_narrow`` (sched-narrow-01)               +130.6    +82.7       +56.8     +28.0
+2.1 first, 11 groups, 3 in the files' channel at 30 um    +118.0    +58.0       +54.6     +18.3
+2.1 second, 18 groups, 6 of them west of the files        +116.5    +39.5       +56.9     +19.1
+2.1 spare-01, 14 groups, 6 in the channel                 +149.6    +84.3       +61.6     +24.4
+========================================================  ========  ==========  ========  ==========
+
+In the second layout the six groups down the logic west of the files stood
+among the loop's cells and cost it 43 ps extracted. Without them the loop
+has the margin of 2.0 again, while the booking path keeps 3.6 ps less
+(row S13).
 
 Checks added for the mutant survivors
 -------------------------------------
@@ -507,6 +712,8 @@ Mutants that survive
 The mutant check draws 30 mutants and 20 more in control logic at each
 level. The slice's bench catches all of them. The scheduler's catches 27
 of 30 and 20 of 20, and the top's 29 of 30 and 17 of 20 (run mutants-01).
+The sign-off of 2.1 draws the same mutants and finds the same survivors
+(signoff-08).
 Scheduler 7 (the credit SRAM's write clock inverted), scheduler 109 (the
 descriptor queue's ready limit) and top 102 (the first beat of a killed
 packet written) are now caught, by the register files' clock

@@ -8,13 +8,48 @@ reset, scan and a management slave on its south edge. The behaviour at every
 port is given in the interface specification. These notes cover what the
 chip around the block must provide and what it gets.
 
+Release 2.1 is release 2.0 with spare cells at every level and the version
+byte of ``ID`` in metal-programmable cells, so that a later fix can be made
+in metal and vias alone (section Metal-only changes on this base). The
+block's function, pins, outline, supply bundles and behaviour are those of
+2.0, and the chip around each copy stays as it is for 2.0, except that its
+clock must now meet the block's new mean latency (section Changes for
+release 2.1).
+
 Release 2.0, the narrow outline, is the function of release 1.1 on a
 narrower die. It has the same RTL, registers, ports and behaviour. The
 scheduler partition was laid out again from the same netlist in a tall
 outline, the crossbar column was narrowed, and the top's whole flow was
-redone. Figures are those of release 2.0, from the layouts of run
-signoff-06, unless another run is named. Where release 1.1 differs, its
-figure is given beside it.
+redone.
+
+Figures are those of release 2.1, from its record run signoff-08 on the
+layouts of run spare-01 and from its flat timing (run flat-06), unless
+another run is named. Where release 2.0 differs, its figure (signoff-06,
+flat-05) is given beside it. The section on the changes for release 2.0
+gives those of 1.1.
+
+Changes for release 2.1
+-----------------------
+
+The chip's logic and floorplan around each copy stay as they are for
+release 2.0. Only the clock changes: the neighbours' clock must arrive at
+the new mean latency below, within the new tolerance (section Clock).
+
+==================================  ============================  ============================
+Item                                Release 2.0                   Release 2.1
+==================================  ============================  ============================
+footprint, pins and supply bundles  as in the next section          the same
+mean clock latency at SS, TT, FF    426, 327 and 270 ps           445, 342 and 284 ps
+neighbour clock tolerance           11 ps early, 54 ps late       18 ps early, 45 ps late
+power, TT, bench workload           197.9 mW                      198.0 mW
+``ID``                              0x46415301                    0x46415301, its low byte in
+                                                                  version cells
+hand-off views                      as listed under Hand-off      with maps of the spare and
+                                    views                         version cells
+==================================  ============================  ============================
+
+The latencies are those of flat-06 and flat-05, and the power that of
+signoff-08 and signoff-06.
 
 Changes for release 2.0
 -----------------------
@@ -60,21 +95,23 @@ plane and credit ports        8 of each          32 of each
 AHB-Lite slave (4 KB window)  1                  4
 scan chains                   4                  16
 area                          0.1140 mm²         0.4562 mm²
-power, TT, bench workload     197.9 mW           792 mW
+power, TT, bench workload     198.0 mW           792 mW
 supply current, TT            283 mA             1.13 A
 ============================  =================  ===================
 
-The power is sign-off's figure for the bench's workload (run signoff-06),
-with the SRAMs at the specification's estimates. In release 1.1 a copy took
-0.1353 mm² and 198.2 mW (signoff-04), and the supply current rounds to the
-same 283 mA.
+The power is sign-off's figure for the bench's workload (run signoff-08),
+with the SRAMs at the specification's estimates. In release 2.0 a copy took
+197.9 mW (signoff-06), and in release 1.1 0.1353 mm² and 198.2 mW
+(signoff-04), and the supply current rounds to the same 283 mA in all
+three.
 
 Pins
 ----
 
 The pins below are read from the block's abstract (``fas_top.lef`` of run
-narrow-02). Release 1.1 has the same pins on the same edges and layers (run
-handoff-03). Pins of one layer are at least two tracks apart.
+narrow-02). The 2.1 abstract has the same 3,941 signal pins on the same
+edges and layers (the hand-off's pin check in signoff-08), and release 1.1
+has them too (run handoff-03). Pins of one layer are at least two tracks apart.
 
 =====  =====  ===================  ==================================
 Edge   Pins   Layers               Smallest pitch between pins
@@ -121,7 +158,10 @@ clock output. Inside the block a trunk on M7 carries it to the partitions and
 the top's own registers, as the clock distribution report describes. In
 release 2.0 the top's registers hang below two roots, west and east of the
 scheduler's east edge, and are balanced one pad (18 ps at SS) later than the
-partitions (run narrow-02).
+partitions (run narrow-02). In release 2.1 the balance corrects the
+placement's estimate once by the global routes, and the top's registers
+stand 29 to 34 ps after the slices at SS (run spare-01), which moves the
+mean latency below.
 
 The port budgets below count from the mean arrival of ``clk`` at the top's
 own registers, not from the ``clk`` pin. The chip must therefore deliver the
@@ -133,44 +173,50 @@ the budget on that side.
 Corner             Mean latency, ``clk`` pin   Every register and SRAM      Insertion limit
                    to the top's registers      clock pin
 =================  ==========================  ===========================  ================
-SS, 0.63 V, 100 C  426 ps (1.1: 415 ps)        394 to 451 ps (1.1: 357 to   595 ps
-                                               431 ps)
-TT, 0.7 V, 25 C    327 ps (1.1: 314 ps)        304 to 347 ps (1.1: 272 to
-                                               328 ps)
-FF, 0.77 V, 0 C    270 ps (1.1: 258 ps)        250 to 295 ps (1.1: 225 to
-                                               274 ps)
+SS, 0.63 V, 100 C  445 ps (2.0: 426 ps)        400 to 464 ps (2.0: 394 to   595 ps
+                                               451 ps)
+TT, 0.7 V, 25 C    342 ps (2.0: 327 ps)        311 to 352 ps (2.0: 304 to
+                                               347 ps)
+FF, 0.77 V, 0 C    284 ps (2.0: 270 ps)        257 to 293 ps (2.0: 250 to
+                                               295 ps)
 =================  ==========================  ===========================  ================
 
-A neighbour's clock may arrive up to 11 ps before and 54 ps after the mean
-latency above, at every corner. In release 1.1 it was 13 ps before and
-49 ps after, so the early side is 2 ps tighter in 2.0.
+A neighbour's clock may arrive up to 18 ps before and 45 ps after the mean
+latency above, at every corner. In release 2.0 it was 11 ps before and
+54 ps after, so the early side is 7 ps wider in 2.1 and the late side 9 ps
+tighter.
 
 The latencies are read flat through both levels from the routed layout,
-with extracted parasitics and without derates (run flat-05, flat-04 for
-1.1). The top's own registers lie within 19 ps of the mean at SS. The
-slices' registers, those of the host ports among them, arrive up to 32 ps
-before it (58 ps in 1.1), which the slices' timing views carry into the
-top's sign-off. The flat skew is 58, 44 and 45 ps at SS, TT and FF (74, 56
-and 49 ps in 1.1). The insertion limit applies to the block alone, from its
-``clk`` pin.
+with extracted parasitics and without derates (run flat-06, flat-05 for
+2.0). The top's own registers lie within 19 ps of the mean at SS, as in
+2.0. The slices' registers, those of the host ports among them, arrive up
+to 45 ps before it (32 ps in 2.0), which the slices' timing views carry
+into the top's sign-off. The flat skew is 64, 41 and 36 ps at SS, TT and FF
+(58, 44 and 45 ps in 2.0). The insertion limit applies to the block alone,
+from its ``clk`` pin.
 
-The tolerance comes from the latency windows (run flat-05, flat-04 for
-1.1), which move the clock of each group of registers until a path fails. A
+The tolerance comes from the latency windows (run flat-06, flat-05 for
+2.0), which move the clock of each group of registers until a path fails. A
 neighbour whose clock comes early takes the time from the hold margin of the
 block's input registers, because every input's minimum budget is 0. The
-host and credit inputs set the early side at 11 ps (``host1_data[146]`` and
-``credit5_dest[7]``, both at FF), and the plane outputs the late side at
-54 ps (``plane4_header[55]`` at FF). By interface:
+host and credit inputs set the early side at 18 ps (``host1_dest[0]`` and
+``credit2_limit[0]``, both at FF), and the AHB read data the late side at
+45 ps (``ahb_hrdata[23]`` at FF). In 2.0 the plane outputs set the late
+side. By interface:
 
 ==========  =============  =============  =============  =============
-Ports       Early, 2.0     Late, 2.0      Early, 1.1     Late, 1.1
+Ports       Early, 2.1     Late, 2.1      Early, 2.0     Late, 2.0
 ==========  =============  =============  =============  =============
-host        11 ps          56 ps          13 ps          87 ps
-plane       219 ps         54 ps          246 ps         49 ps
-credit      11 ps          65 ps          14 ps          65 ps
-AHB         17 ps          54 ps          14 ps          68 ps
-scan        44 ps          73 ps          35 ps          173 ps
+host        18 ps          56 ps          11 ps          56 ps
+plane       249 ps         54 ps          219 ps         54 ps
+credit      18 ps          62 ps          11 ps          65 ps
+AHB         43 ps          45 ps          17 ps          54 ps
+scan        56 ps          85 ps          44 ps          73 ps
 ==========  =============  =============  =============  =============
+
+In release 1.1 the host ports had 13 and 87 ps, the planes 246 and 49 ps,
+the credit ports 14 and 65 ps, AHB 14 and 68 ps and scan 35 and 173 ps
+(flat-04).
 
 Port budgets
 ------------
@@ -294,9 +340,11 @@ left plane port *P* since reset. Like the other counters it is 32 bits wide
 and wraps, so software that keeps a total takes the difference of two reads
 modulo 2\ :sup:`32` and reads more often than the counter can wrap. A plane
 carries at most one frame every 8 cycles, which gives at least 40 s at
-850 MHz. A 1.0 block reads zero at 0x0C0 to 0x0DC, and ``ID`` reads the same
-in every release. Release 2.0 has the register map of 1.1, and apart from
-this register both behave as release 1.0 at every port.
+850 MHz. A 1.0 block reads zero at 0x0C0 to 0x0DC, and ``ID`` reads
+0x46415301 in every release; from 2.1 on its low byte comes from version
+cells that a metal-only release can change (section Version cells).
+Releases 2.0 and 2.1 have the register map of 1.1, and apart from this
+register they behave as release 1.0 at every port.
 
 Credit rules for adapters
 -------------------------
@@ -338,15 +386,19 @@ Chain  Each slice      Scheduler        Top's own     Total     Ports
 
 The counts are those that the layout flow reports when it stitches each
 level's chains (partitions-04 for the slice, sched-narrow-01 for the
-scheduler and narrow-02 for the top). In release 1.1 the top's own segments
-held 1,102, 1,102, 1,108 and 1,101 of the same 4,413 registers (run
-counters-01), which made chains of 9,425, 9,424, 9,431 and 9,419 flops. A pattern shifts through each whole chain in the routed
-netlists (run signoff-06, signoff-04 for 1.1). Flat in mode ``shift`` the
-block has +1.088 ns of setup at SS and +0.0115 ns of hold at FF (flat-05),
-against +1.096 ns and +0.0115 ns in 1.1 (flat-04). The kit's scan flop has
-only an inverted output, so a bit is inverted at every flop of a chain, and
-a bit reaches ``scan_out[i]`` inverted when the chain's length is odd
-(chains 0, 1 and 3 in release 2.0, chains 0, 2 and 3 in release 1.1).
+scheduler and narrow-02 for the top). Release 2.1 has chains of the same
+lengths, and its spare scan flops stay out of them until a change stitches
+one in (signoff-08). In release 1.1 the top's own segments held 1,102,
+1,102, 1,108 and 1,101 of the same 4,413 registers (run counters-01), which
+made chains of 9,425, 9,424, 9,431 and 9,419 flops. A pattern shifts through
+each whole chain in the routed netlists (run signoff-08, signoff-06 for 2.0
+and signoff-04 for 1.1). Flat in mode ``shift`` the block has +1.086 ns of
+setup at SS and +0.0133 ns of hold at FF (flat-06), against +1.088 ns and
++0.0115 ns in 2.0 (flat-05) and +1.096 ns and +0.0115 ns in 1.1 (flat-04).
+The kit's scan flop has only an inverted output, so a bit is inverted at
+every flop of a chain, and a bit reaches ``scan_out[i]`` inverted when the
+chain's length is odd (chains 0, 1 and 3 in releases 2.0 and 2.1, chains 0,
+2 and 3 in release 1.1).
 
 Power and supply pins
 ---------------------
@@ -361,16 +413,18 @@ patch on each bundle below.
 ====  =======================  =====================================  ===============================
 Net   Pins on M9               Bundle centres, um from the west edge  Current, TT workload
 ====  =======================  =====================================  ===============================
-VDD   24 straps of 1.6 um, in  26.08 + 50 k, k = 0 to 5               282.7 mA, 47.1 mA a bundle on
-      6 bundles of 4 on a                                             average, 109.0 mA at most
+VDD   24 straps of 1.6 um, in  26.08 + 50 k, k = 0 to 5               282.8 mA, 47.1 mA a bundle on
+      6 bundles of 4 on a                                             average, 108.8 mA at most
       4.8 um step (16 um)
-VSS   20 straps, in 5          51.08 + 50 k, k = 0 to 4               282.7 mA, 56.5 mA a bundle on
-      bundles of 4                                                    average, 198.2 mA at most
+VSS   20 straps, in 5          51.08 + 50 k, k = 0 to 4               282.8 mA, 56.6 mA a bundle on
+      bundles of 4                                                    average, 197.9 mA at most
 ====  =======================  =====================================  ===============================
 
-Release 1.1 had 28 ``VDD`` straps in 7 bundles and 24 ``VSS`` straps in 6,
-on the same centres (k up to 6 and 5). They carried 283.1 mA, 40.4 and
-47.2 mA a bundle on average, and 109.0 and 198.2 mA at most (signoff-05).
+Release 2.0 has the same straps, and they carried 282.7 mA, 47.1 and 56.5 mA
+a bundle on average, and 109.0 and 198.2 mA at most (signoff-06). Release
+1.1 had 28 ``VDD`` straps in 7 bundles and 24 ``VSS`` straps in 6, on the
+same centres (k up to 6 and 5). They carried 283.1 mA, 40.4 and 47.2 mA a
+bundle on average, and 109.0 and 198.2 mA at most (signoff-05).
 
 The bundles stand for the chip's bumps: a 16 um patch on a 50 um pitch,
 with ``VSS`` half a pitch from ``VDD``. Along the core height that is 7 or 8
@@ -381,13 +435,14 @@ and its ``VSS`` centres at 46.78 + 50 k um from its new west edge (27.24 and
 52.24 in 1.1), so the chip's bump columns must follow each copy's
 orientation.
 
-The bundle currents come from sign-off's IR analysis (signoff-06, and
-signoff-05 for 1.1), summed over the vias from M8 to each bundle, with every
-M9 strap as an ideal supply. That analysis takes each partition's current at
-the middle of its supply pins, which puts most of the four slices' current
-on the bundles nearest the slices' middle, x = 99.3 um: 198 mA on the
-``VSS`` bundle at 101.08 um and 109 and 93 mA on the ``VDD`` bundles on
-either side. The slices have not moved, so these figures are those of 1.1.
+The bundle currents come from sign-off's IR analysis (signoff-08, signoff-06
+for 2.0 and signoff-05 for 1.1), summed over the vias from M8 to each bundle
+by ``scripts/bundle_currents.py``, with every M9 strap as an ideal supply.
+That analysis takes each partition's current at the middle of its supply
+pins, which puts most of the four slices' current on the bundles nearest
+the slices' middle, x = 99.3 um: 197.9 mA on the ``VSS`` bundle at
+101.08 um and 108.8 and 92.5 mA on the ``VDD`` bundles on either side. The
+slices have not moved, so these figures stay within 0.3 mA of those of 1.1.
 In silicon the slices draw over their whole area, so the real currents
 spread over more bundles. Until the chip's own analysis spreads them, a
 patch should be rated for the largest figure, 198 mA over 8 patches, or
@@ -395,14 +450,15 @@ patch should be rated for the largest figure, 198 mA over 8 patches, or
 
 The static IR-drop limit of 3% per rail is measured from the bundles and
 split as 2.5% in the top and 0.5% in each partition, which is 21 mV in all
-at 0.7 V. Sign-off reads 1.947% on ``VDD`` and 1.336% on ``VSS`` in the top
-(signoff-06) and at most 0.472% inside a partition (the scheduler's
-``VSS``, sched-narrow-01), 2.406% for the worst rail of both levels added.
-Release 1.1 read 1.947% and 1.587% in the top and 2.415% added
+at 0.7 V. Sign-off reads 1.944% on ``VDD`` and 1.336% on ``VSS`` in the top
+(signoff-08) and at most 0.472% inside a partition (the scheduler's
+``VSS``), 2.402% for the worst rail of both levels added, the scheduler's
+and the top's ``VDD``. Release 2.0 read 1.947% and 1.336% in the top and
+2.406% added (signoff-06), and release 1.1 1.947%, 1.587% and 2.415%
 (signoff-04). Drop in the chip's grid above the bundles is not part of that
-share. Of the 197.9 mW, the 21 SRAMs take 137.2 mW by sign-off's macro
-figures, which include the specification's estimates (137.1 of 198.2 mW in
-1.1).
+share. Of the 198.0 mW, the 21 SRAMs take 137.2 mW by sign-off's macro
+figures, which include the specification's estimates (137.2 of 197.9 mW in
+2.0 and 137.1 of 198.2 mW in 1.1).
 
 Hand-off views
 --------------
@@ -428,52 +484,274 @@ File                           Contents
                                as signed off
 ``fas_top_{func,shift}_``      stand-alone constraints of each mode and corner
 ``{ss,tt,ff}.sdc``
+``spares_LEVEL.tsv``           the spare cells of each level (``fas_slice``,
+                               ``fas_sched`` and ``fas_top``), one row a cell
+``version_cells.tsv``          the version cells and their partners, with their
+                               bits
 ``VERSION``                    the release number
 =============================  ===================================================
 
 In release 2.0 ``fas_sched.v`` and ``fas_sched.spef`` hold the scheduler in
-its narrow layout (run sched-narrow-01), under the names of 1.1.
+its narrow layout (run sched-narrow-01), under the names of 1.1. In release
+2.1 the partition files hold the slice and the narrow scheduler with their
+spare groups, under the same names, and the maps of spare and version cells
+are added.
 
-The signed-off constraints take their port reference from a procedure of
-the sign-off installation (``at_mean_arrival``), which picks the top's
-register nearest the mean clock arrival. The stand-alone files state the
-same reference as a virtual clock (``fclk_ports``, ``sclk_ports``) with the
+The signed-off constraints take their port reference from a procedure of the
+sign-off installation (``at_mean_arrival``), which picks the top's register
+nearest the mean clock arrival. The stand-alone files state the same
+reference as a virtual clock (``fclk_ports``, ``sclk_ports``) with the
 measured early and late source latency at their corner, and every port delay
-as a number, so they need nothing beyond the files. Timed on the routed
-block, every port's setup and hold slack under them equals sign-off's within
-0.001 ps in release 2.0 (run handoff-04), as in 1.1 (handoff-03). To match
-sign-off, their output delays take off a reconvergence credit of 14.8 to
-60.3 ps at SS (14.8 to 59.2 ps in 1.1) that sign-off gives outputs whose
-launch register shares part of the tree with the reference. A neighbour on
-the chip's own tree earns no such credit. Without it the outputs still meet
-(run handoff-04).
+as a number, so they need nothing beyond the files. In release 2.1 that
+reference is 410.8 to 471.8 ps at SS, early to late (397.5 to 458.1 ps in
+2.0, run handoff-05). Timed on the routed block, every port's setup and hold
+slack under them equals sign-off's within 0.001 ps in release 2.1 (run
+handoff-05, checked in signoff-08), as in 2.0 (handoff-04) and 1.1
+(handoff-03). To match sign-off, their output delays take off a
+reconvergence credit, 14.8 to 60.3 ps at SS in 2.0 (handoff-04) and 14.8 to
+59.2 ps in 1.1, that sign-off gives outputs whose launch register shares
+part of the tree with the reference. A neighbour on the chip's own tree
+earns no such credit. Without it the outputs still meet (run handoff-04).
 
 ``make handoff`` also checks the views as the chip's team will read them. It
 times the block's LEF and Liberty at SS and FF inside a wrapper with a
 register on every port, clocked at the latencies above, and finds every
 port's budget within 20 ps. It also checks that every LEF pin lies on the
-edge and layers given above (runs handoff-04 and handoff-03). The Liberty
-views time the SRAMs through the kit's typical-only models with a 10%
-derate, so their SRAM arcs are estimates. The register files have no layout
-in the kit, so they stay empty cells in the GDS.
+edge and layers given above (handoff-05 in signoff-08, and runs handoff-04
+and handoff-03). The Liberty views time the SRAMs through the kit's
+typical-only models with a 10% derate, so their SRAM arcs are estimates. The
+register files have no layout in the kit, so they stay empty cells in the
+GDS.
+
+Metal-only changes on this base
+-------------------------------
+
+Release 2.1 is a base for later releases that change metal and vias only.
+Every level carries groups of spare cells, and the top carries the version
+byte of ``ID`` in tie cells with a partner of the other polarity beside each
+one. A fix of a few gates, a flop or two, a few hold delays or the version
+is then made by rewiring these cells, and every cell of the base stays where
+it is. The figures in this section are those of the 2.1 layouts of run
+spare-01, as the spare check read them in signoff-08.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group *g* holds the 18 RVT cells below in two adjacent rows, 7.83 um of
+row and 2.114 um² in all. Every cell of a group is fixed. Every input of the
+group, the flops' clock pins included, is on the group's own tie net
+``spare_<g>_low``, which ``spare_<g>_tielo`` drives, and every output is
+open. The gates and ties are kept from repair, and the flops stay off the
+clock tree and the scan chains until a change uses them. Synthesis and
+repair never use ``HB1xp67``, so every cell of that master in the block is a
+spare hold delay.
+
+==============================================  =======================  =====================  ====================
+Instances                                       Master                   Pins, in to out        Use
+==============================================  =======================  =====================  ====================
+``spare_<g>_inv0``, ``spare_<g>_inv1``          ``INVx1_ASAP7_75t_R``    A to Y                 inverter
+``spare_<g>_buf0``, ``spare_<g>_buf1``          ``BUFx2_ASAP7_75t_R``    A to Y                 buffer
+``spare_<g>_delay0``, ``spare_<g>_delay1``      ``HB1xp67_ASAP7_75t_R``  A to Y                 hold delay
+``spare_<g>_nand0``, ``spare_<g>_nand1``        ``NAND2x1_ASAP7_75t_R``  A, B to Y              NAND2
+``spare_<g>_nor0``, ``spare_<g>_nor1``          ``NOR2x1_ASAP7_75t_R``   A, B to Y              NOR2
+``spare_<g>_aoi``                               ``AOI22x1_ASAP7_75t_R``  A1, A2, B1, B2 to Y    AND-OR-invert
+``spare_<g>_oai``                               ``OAI22x1_ASAP7_75t_R``  A1, A2, B1, B2 to Y    OR-AND-invert
+``spare_<g>_xor``                               ``XOR2x1_ASAP7_75t_R``   A, B to Y              XOR2
+``spare_<g>_mux``                               ``AO22x1_ASAP7_75t_R``   A1, A2, B1, B2 to Y    mux
+``spare_<g>_flop``                              ``DFFHQx4_ASAP7_75t_R``  CLK, D to Q            flop
+``spare_<g>_scan``                              ``SDFHx1_ASAP7_75t_R``   CLK, D, SE, SI to QN   scan flop
+``spare_<g>_tiehi``                             ``TIEHIx1_ASAP7_75t_R``  H                      logic 1, open
+``spare_<g>_tielo``                             ``TIELOx1_ASAP7_75t_R``  L                      the tie net
+==============================================  =======================  =====================  ====================
+
+The mux is an AO22, so a 2:1 mux takes its select on A2 and the inverted
+select, from one of the group's inverters, on B2.
+
+Groups stand first in every channel under 15 um wide, between two blocks
+that face each other or between a block and the core's edge, as a column at
+15 um. Then each tile of a 30 um grid over the core that holds standard
+cells but no group gets one at the free place nearest its centre, and more
+go wherever a cell is still over 23 um from a group. The spare check then
+holds every standard cell to within 25 um of a group, of a spare flop and of
+a spare hold delay, and every group to within 30 um of its nearest
+neighbour.
+
+=========  ======  =====  ===================  ==============================  ===============
+Level      Groups  Cells  In channels, on the  Farthest cell from a group, a   Largest spacing
+                          grid, to reach       spare flop, a hold delay        between groups
+=========  ======  =====  ===================  ==============================  ===============
+slice      25      450    12, 13, 0            19.59, 19.03, 19.53 um          29.43 um
+scheduler  14      252    6, 7, 1              18.36, 18.02, 18.73 um          23.74 um
+top        79      1,422  37, 42, 0            20.83, 20.30, 20.64 um          29.43 um
+=========  ======  =====  ===================  ==============================  ===============
+
+The block therefore carries 4 x 25 + 14 + 79 = 193 groups. In the slice, 12
+groups stand in the logic channels of the two SRAM pairs. At the top, 27
+stand in the west strip beside the slices (x < 6.48 um) and 10 in the
+channel between the slice column and the scheduler.
+
+The groups are sized for a fix of up to 16 gates, 4 flops and 8 hold delays
+within one 60 x 60 um region of a level. With two hold delays a group,
+that region must hold four groups. Every standard cell of every level lies
+in a 60 x 60 um window that holds at least four groups (five in the
+scheduler), measured from the groups' centres.
+
+Version cells
+~~~~~~~~~~~~~
+
+``ID[7:0]`` reads 0x01 in release 2.1. Each bit *b* comes from a tie cell in
+the register slave, ``u_ahb.u_version.gen_bit[b].gen_tie.u_cell``, on a net
+of its own into the read mux in front of the bit's read-data flop. Beside
+it in the same row, abutting on its east side, is ``version_partner_<b>``, a
+tie of the other polarity with its output open. Synthesis keeps the version
+cells, layout keeps both the cells and their nets, and all 16 cells are
+fixed.
+
+===  =====  ============  ============  =====================
+Bit  Value  Version cell  Partner       Version cell at, um
+===  =====  ============  ============  =====================
+7    0      ``TIELOx1``   ``TIEHIx1``   225.558, 110.160
+6    0      ``TIELOx1``   ``TIEHIx1``   225.882, 110.160
+5    0      ``TIELOx1``   ``TIEHIx1``   206.118, 103.410
+4    0      ``TIELOx1``   ``TIEHIx1``   221.508, 101.520
+3    0      ``TIELOx1``   ``TIEHIx1``   205.686, 103.410
+2    0      ``TIELOx1``   ``TIEHIx1``   205.146, 103.410
+1    0      ``TIELOx1``   ``TIEHIx1``   203.796, 102.870
+0    1      ``TIEHIx1``   ``TIELOx1``   205.470, 100.710
+===  =====  ============  ============  =====================
+
+Places are the lower-left corners of the cells, from the block's south-west
+corner. Every partner lies 0.162 um east of its version cell.
+
+Layers
+~~~~~~
+
+The cells' pins are on M1, and the router reaches them from M2 through V1.
+A metal-only change therefore touches V1 and the layers above it: M2 to M7
+and V1 to V6 at the top, and M2 to M6 and V1 to V5 in a partition. The
+transistor layers, M1, the power grid and every cell, fill, decap and taps
+included, stay as they are. The sign-off of such a release holds its layout
+to the base's with a frozen table that keeps ``base_layers`` (the same cells
+in the same places, fill included).
+
+Using a spare gate or hold delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix takes cells from the groups nearest the logic that it changes, whose
+places the hand-off map gives. Each input that the fix uses is cut from
+``spare_<g>_low`` and routed to its new net, and the output is routed to its
+loads. Inputs that the fix does not use stay on the tie net. An input that
+must be held high, such as the second input of a NAND2 used as an inverter,
+goes to the group's ``spare_<g>_tiehi``. A hold fix on a register input,
+for example, cuts the net at the register's D pin, routes it to
+``spare_<g>_delay0``/A and runs a new net from its Y to D.
+
+Using a spare flop
+~~~~~~~~~~~~~~~~~~
+
+The flop's CLK and D are cut from the tie net like a gate's inputs. CLK
+joins the nearest ungated leaf net of the clock tree, or the leaf of a clock
+gate whose enable the new flop shares (design review S5). A flop on a gated
+leaf misses the cycles in which its gate is off. The added sink changes the
+clock tree, so the change's frozen table lists it under ``except``.
+
+Of the three levels, only the slice has clock gates. There, 24 of the 50
+spare flops have a gated sink nearer than any ungated one, and no spare flop
+is more than 18.93 um from an ungated sink (``spare_21_flop``). At the top,
+the 54 spare flops of the 27 groups in the west strip lie 188.1 to 197.5 um
+from the nearest register of the top, and 18 more lie 26.2 to 51.4 um from
+it, measured between cell centres. A flop of the west strip can serve only
+with a new clock branch. The gates and hold delays there serve hold fixes on
+the host inputs.
+
+Using the scan flop in a chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``spare_<g>_scan`` joins a chain between two consecutive flops. Its SI is
+routed from the previous flop's QN, its QN to the next flop's SI, and SE to
+``scan_en``. As in release 1.1, it never goes after the first stage of the
+reset synchronizer. The chain then holds one flop more, so a bit's
+inversion at ``scan_out`` changes (section Scan, above). The scan shift
+check holds every chain to its length, so the change must report each new
+length.
+
+Changing the version
+~~~~~~~~~~~~~~~~~~~~
+
+To flip bit *b*, its net is moved from the output of its version cell to
+that of ``version_partner_<b>``, and the version cell's output is left open.
+Moving bit 1, for example, makes ``ID[7:0]`` 0x03 and ``ID`` 0x46415303.
+The new netlist and DEF are checked with ``scripts/check_version.py`` at the
+new value (``--version 0x03`` in the example), which traces read-data bits
+7 to 0 to the cell or the partner that drives each one. A change of the
+version, like a change of function, comes with its RTL and bench patch in
+``eco/``, as the counters of release 1.1 did, so that the locked bench stays
+as it is.
+
+After a change, ``scripts/check_spares.py`` runs with ``--used``, a list of
+the spares used, and ``--check-map`` on the base's map. It then holds the
+used spares to their masters and places in the map and every other spare to
+its tie net.
+
+Hand-off maps
+~~~~~~~~~~~~~
+
+The hand-off adds one map of spare cells per level and one of the version
+cells, as tab-separated files with a header line. ``make handoff`` writes
+them from the routed DEFs and then checks them against the same DEFs.
+
+==============================  ================================================
+File                            Columns
+==============================  ================================================
+``spares_fas_slice.tsv``,       ``group``, ``instance``, ``type`` (inverter,
+``spares_fas_sched.tsv``,       hold delay, flop and so on), ``master``,
+``spares_fas_top.tsv``          ``x_um``, ``y_um``, ``orientation``,
+                                ``tie_net`` (``spare_<g>_low``, or ``-`` for
+                                the tie-high)
+``version_cells.tsv``           ``bit``, ``value``, ``role`` (``version`` or
+                                ``partner``), ``instance``, ``master``,
+                                ``x_um``, ``y_um``, ``orientation``
+==============================  ================================================
+
+Places are lower-left corners in um, in the level's own coordinates. A
+partition's spares are therefore placed from its own south-west corner, and
+the slices ``u_slice0`` and ``u_slice1`` stand mirrored in the top.
+
+Hold fixes after release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own hold ECO stage adds delay cells and lays fill again. That is
+right for building 2.1, but it is not a metal-only change (design review
+S4). The first metal-only release therefore brings its own ECO stage, which
+only rewires spare cells, keeps fill, and signs off with a frozen table that
+keeps ``base_layers``. Its hold fixes use the groups' hold delays.
 
 Known limits and open items
 ---------------------------
 
-=========================================  ===================================  ==========
+=========================================  ===================================  ============
 Item                                       Figure                               Run
-=========================================  ===================================  ==========
-clock tolerance to neighbours              11 ps early, 54 ps late              flat-05
-hold at FF, flat                           +11.5 ps, a scan path inside the     flat-05
-                                           slices, against a closure margin
-                                           of 10 ps
-setup at SS, flat                          +28 ps, inside the scheduler         flat-05
-IR drop, worst rail of both levels added   2.406% of 3%                         signoff-06
-supply current on one bundle               198 mA (``VSS``, x = 101.08 um)      signoff-06
-SRAM timing and power                      typical-only views, 10% derate,      signoff-06
+=========================================  ===================================  ============
+clock tolerance to neighbours              18 ps early, 45 ps late              flat-06
+hold at FF, flat                           +13.3 ps, a scan path inside the     flat-06
+                                           slices, against a closure margin of
+                                           10 ps
+setup at SS, flat                          +24.4 ps, the scheduler's booking    flat-06
+                                           path
+the top's registers after the slices       29 to 34 ps at SS, against 18 ps     spare-01
+                                           asked
+IR drop, worst rail of both levels added   2.402% of 3%                         signoff-08
+supply current on one bundle               197.9 mA (``VSS``, x = 101.08 um)    signoff-08
+SRAM timing and power                      typical-only views, 10% derate,      signoff-08
                                            power at the specification's
                                            estimates
 register files in the GDS                  empty cells, the kit has no layout
 crosstalk                                  not in flat timing or sign-off
 ``ahb_hreadyout`` in the block's reset     low, unlike AHB-Lite's rule
-=========================================  ===================================  ==========
+spare flops far from the top's registers   54 of 158 at the top, 188.1 to       spare-01
+                                           197.5 um from the nearest register
+groups under the top's tightest routing    19 of the 40 gcell edges over        spare-01
+                                           capacity after global routing, all
+                                           between x of 281.58 and 282.15 um
+route to a spare hold delay's output       not tried
+=========================================  ===================================  ============

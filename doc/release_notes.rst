@@ -4,15 +4,242 @@ FAS release notes
 Each release is named by its commit, here and in the README; the repository
 holds no tags.
 
-=======  ==================  ===================================================
-Release  Commit              Content
-=======  ==================  ===================================================
-2.0      0dd275b             the 1.1 function on a narrower die, with a reshaped
-                             scheduler and the top's whole flow redone
-1.1      bea8757             1.0 with the plane frame counters as an ECO on the
-                             routed top
-1.0      f51cfa0             the FAS block as first released
-=======  ==================  ===================================================
+=======  ============================  ====================================================
+Release  Commit                        Content
+=======  ============================  ====================================================
+2.1      the commit of run signoff-09  2.0 with spare cells at every level and the version
+                                       byte of ``ID`` in metal-programmable cells
+2.0      0dd275b                       the 1.1 function on a narrower die, with a reshaped
+                                       scheduler and the top's whole flow redone
+1.1      bea8757                       1.0 with the plane frame counters as an ECO on the
+                                       routed top
+1.0      f51cfa0                       the FAS block as first released
+=======  ============================  ====================================================
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with groups of spare cells at every level and
+the low byte of ``ID`` in tie cells, so that a later fix can be made in
+metal and vias alone. The function, the bench, the outlines, pins, macro
+places, power grid and clock structure are those of 2.0, and ``ID`` still
+reads 0x46415301. Every level is laid out again: the slice and the narrow
+scheduler from their 2.0 netlists as ``fas_slice_spare`` and
+``fas_sched_spare``, and the top through its whole flow on the sources with
+the counters and the version cells as ``fas_top_spare``. It is built by one
+``make signoff`` from a clean checkout::
+
+    make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release
+    make handoff THREADS=8
+
+which builds the three levels with their spares and signs off
+``fas_slice-spare``, ``fas_sched-spare`` and ``fas_top-spare``. The second
+command adds the maps of spare and version cells to ``build/handoff`` and
+checks them against the routed DEFs. ``make signoff RELEASE=2.0``, ``1.1``
+and ``1.0`` build and check the earlier releases. A clean build of 2.0 at
+c7fea68, the commit that brought the 2.1 flow, gave the DEF, SPEF and GDS
+files of signoff-06 byte for byte at all three levels, the top's netlists
+included, and so did the same clone brought to f14b758. Release 2.0 signed
+off again on that build as released: SIGNOFF PASS at ``fas_slice`` (29
+checks), ``fas_sched_narrow`` (29) and ``fas_top-narrow`` (31), with
+``lock`` and ``record`` passing at every level, and every one of our own
+scripts passing, in 60 minutes (run rebuild-02).
+
+What changed
+~~~~~~~~~~~~
+
+==============================================  ==================================================
+Item                                            Release 2.1
+==============================================  ==================================================
+spare groups                                    18 RVT cells a group in two adjacent rows, 2.114
+                                                um2, every input on the group's own tie-low net
+                                                and every output open; placed by
+                                                ``flow/common/spares.tcl`` after global placement
+                                                in the partitions and after the placement's repair
+                                                at the top, as columns at 15 um in every channel
+                                                under 15 um, on a grid of 30 um tiles, and
+                                                wherever a cell is still over 23 um from a group:
+                                                25, 14 and 79 groups (spare-01)
+version cells                                   ``ID[7:0]`` from eight tie cells in the register
+                                                slave (``eco/version/rtl.patch`` on the patched
+                                                copy of the sources), each with a tie of the other
+                                                polarity beside it (``version_partner_<b>``), kept
+                                                by synthesis and layout
+levels                                          ``fas_slice_spare`` and ``fas_sched_spare`` from
+                                                the 2.0 partitions' netlists, and the top variant
+                                                ``fas_top_spare`` through its whole flow, with
+                                                their settings in ``flow/*_spare``
+sign-off configurations                         ``signoff/fas_slice_spare.toml``,
+                                                ``signoff/fas_sched_spare.toml`` and
+                                                ``signoff/fas_top_spare.toml``
+                                                (``fas_slice-spare``, ``fas_sched-spare`` and
+                                                ``fas_top-spare``)
+top, global routing                             a ``BUFx12f`` behind any driver other than a
+                                                buffer of a net over its limit
+                                                (``flow/fas_top/groute.tcl``), where the first 2.1
+                                                top ran the full electrical repair (spare-01); the
+                                                2.0 and 1.0 tops have no such net
+clock trunk                                     the global routes are read once, for each group's
+                                                difference from the placement's estimate, and the
+                                                rounds of pads run on the corrected estimate
+                                                (``balance_calibrated_once``, spare-01)
+own checks                                      ``scripts/check_spares.py`` and
+                                                ``scripts/check_version.py`` on the placed levels
+                                                in CI and on the routed ones in ``make signoff``,
+                                                with cases in ``tests/cases/spares`` and
+                                                ``version``; flat timing, the scan shift check and
+                                                the floorplan check count the spare flops apart;
+                                                the design targets read the hold buffer and SLVT
+                                                shares with and without spares
+stand-alone hand-off constraints                ``flow/constraints/handoff_spare`` (handoff-05)
+hand-off                                        the maps ``spares_fas_slice.tsv``,
+                                                ``spares_fas_sched.tsv``, ``spares_fas_top.tsv``
+                                                and ``version_cells.tsv``, checked against the
+                                                routed DEFs by ``make handoff-maps-check``
+documents                                       specification (spare cells, measured power),
+                                                integration notes (section Metal-only changes on
+                                                this base), clock distribution report, design
+                                                review rows S1 to S14 and these notes at 2.1
+==============================================  ==================================================
+
+Sign-off
+~~~~~~~~
+
+The record of 2.1 is run signoff-08: ``make signoff THREADS=8
+SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record`` in a clean clone of 99a6dd8, on
+the layouts that run spare-01 had built in the same clone from b8e377e
+(99a6dd8 adds only the stand-alone constraints of handoff-05), in 48
+minutes:
+
+====================  ============  ======  ==========  ==========  ==========
+Level                 Verdict       Checks  Setup, SS   Hold, FF    Power, TT
+====================  ============  ======  ==========  ==========  ==========
+``fas_slice-spare``   SIGNOFF PASS  28      +0.056 ns   +0.013 ns   35.3 mW
+``fas_sched-spare``   SIGNOFF PASS  28      +0.035 ns   +0.015 ns   40.0 mW
+``fas_top-spare``     SIGNOFF PASS  30      +0.080 ns   +0.017 ns   198.0 mW
+====================  ============  ======  ==========  ==========  ==========
+
+``lock`` passed at every level, and ``frozen``, ``goals`` and ``levels`` at
+the top. Every one of our own scripts passed in the same run: the scan
+shift of the routed netlists, the four-state reset simulation, flat timing
+at SS, TT and FF in both modes and the flat clock limits (flat-06), the
+latency windows, the hand-off checks with the constraints of handoff-05,
+the spare and version checks on the routed levels, the design targets and
+the clock report. CI passed on b3586e6 in 15 minutes
+(``test: 22 passed, 0 failed``). The three commits from there to 99a6dd8
+set the 2.1 top's clock trunk and wrote its stand-alone constraints, and
+the record run checked both.
+
+Release 2.1 will be the commit that holds this record and these documents.
+Its release run, signoff-09, runs the first command above on a clean clone
+of that commit, and its outcome is added here when it has finished.
+
+Release 2.1 against 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ========================  ========================  ===================
+Figure                                          2.0                       2.1                       Runs, 2.0 / 2.1
+==============================================  ========================  ========================  ===================
+die                                             297.9 x 382.9 um,         the same                  signoff-06 / 08
+                                                114,040 um2
+power at TT, the block (top's sign-off)         197.9 mW                  198.0 mW                  signoff-06 / 08
+power at TT, slice and scheduler                35.4 and 40.0 mW          35.3 and 40.0 mW          signoff-06 / 08
+power at TT, the top's own logic                16.3 mW                   16.6 mW                   signoff-06 / 08
+leakage, slice, scheduler and top's own         536, 662 and 5.3 uW       539, 664 and 6.6 uW       signoff-06 / 08
+wirelength, slice, scheduler and top's own      227,513, 110,879 and      226,987, 109,968 and      signoff-06 / 08
+                                                717,142 um                734,088 um
+worst setup at SS, slice, scheduler, top        +0.058, +0.039 and        +0.056, +0.035 and        signoff-06 / 08
+                                                +0.089 ns                 +0.080 ns
+worst setup at SS, flat                         +0.028 ns                 +0.024 ns                 flat-05 / flat-06
+worst hold at FF, slice, scheduler, top         +0.013, +0.016 and        +0.013, +0.015 and        signoff-06 / 08
+                                                +0.009 ns                 +0.017 ns
+worst hold, flat, at FF and SS                  +11.5 and +34 ps          +13.3 and +40 ps          flat-05 / flat-06
+clock insertion, flat, at SS and FF             394 to 451 ps, 250 to     400 to 464 ps, 257 to     flat-05 / flat-06
+                                                295 ps                    293 ps
+flat skew at SS, TT and FF                      58, 44 and 45 ps          64, 41 and 36 ps          flat-05 / flat-06
+hold buffers, slice, scheduler, top             6.77%, 6.22% and 7.77%    5.61%, 5.83% and 7.80%    signoff-06 / 08
+hold buffers, spares left out of the area       (no spares)               5.68%, 5.89% and 8.10%    signoff-08
+SLVT cells, slice, scheduler, top               1.55%, 5.75% and 0%       1.99%, 6.52% and 0%       signoff-06 / 08
+SLVT cells, spares left out of the count        (no spares)               2.02%, 6.61% and 0%       signoff-08
+cells of the top's hold ECO                     56                        72                        signoff-06 /
+                                                                                                    spare-01
+IR drop, top, VDD and VSS                       1.947% and 1.336%         1.944% and 1.336%         signoff-06 / 08
+IR drop, slice and scheduler, worst rail        0.318% and 0.472%         0.303% and 0.472%         signoff-06 / 08
+IR drop, both levels added, worst rail          2.406%                    2.402%                    signoff-06 / 08
+spare groups, slice, scheduler, top             none                      25, 14 and 79, 193 in     signoff-08
+                                                                          the block
+spare cells, and their share of cell area       none                      450, 252 and 1,422        signoff-08
+                                                                          cells; 1.17%, 1.04% and
+                                                                          3.70%
+farthest cell from a group                      -                         19.59, 18.36 and 20.83    signoff-08
+                                                                          um (limit 25)
+farthest cell from a spare flop                 -                         19.03, 18.02 and 20.30    signoff-08
+                                                                          um
+farthest cell from a spare hold delay           -                         19.53, 18.73 and 20.64    signoff-08
+                                                                          um
+largest spacing to the nearest group            -                         29.43, 23.74 and 29.43    signoff-08
+                                                                          um (limit 30)
+neighbour clock tolerance, early and late       11 and 54 ps              18 and 45 ps              flat-05 / flat-06
+==============================================  ========================  ========================  ===================
+
+Shares of cell area count the spare cells in the area unless the row says
+otherwise. The spare cells do not switch, so the power moves only with the
+layout: the slice draws slightly less and the top's own logic 0.3 mW more,
+with 2.4% more wire. Leakage grows with the spares, by 1 to 3 uW a level.
+The partitions hold fewer hold buffers in their new layouts, and the top
+slightly more.
+
+What was re-run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Re-run on 2.1: the layout of every level with its spares (spare-01), the
+whole sign-off of every level with the bench, coverage and mutants
+(signoff-08), flat timing at SS, TT and FF in both modes, the flat clock
+limits and the latency windows (flat-06), the design targets with and
+without spares, the scan shift of the routed netlists, the four-state reset
+simulation, the clock report, the stand-alone constraints and the hand-off
+checks (handoff-05), and the spare and version checks. The bundle currents
+were summed again from the IR analysis of signoff-08.
+
+Not re-run: the Murphi models of the scheduler, whose protocol is
+unchanged; the two mutant proofs of mutants-01; the counters' unit benches,
+which CI runs; and the latency windows at TT, as in earlier releases. Not
+tried yet: a route to a spare's output and a metal-only ECO on this base.
+
+Known weaknesses of 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 2.0, 1.1 and 1.0 below stand, except that a neighbour's clock may
+now come 18 ps early (flat-06), more than the 11 ps of 2.0 and the 13 ps of
+1.1. These come with the spares:
+
+========================================================  ===================================================
+Weakness                                                  Figure and where it is recorded
+========================================================  ===================================================
+the scheduler's booking path lost some margin             +24.4 ps extracted against +28.0 ps in 2.0
+                                                          (spare-01), and the worst flat setup, +24.4 ps at
+                                                          SS (flat-06); design review S13
+the top's registers later than the trunk asks             29 to 34 ps after the slices at SS against 18 ps,
+                                                          their branch read 44.7 ps later on the global
+                                                          routes than estimated (spare-01)
+a larger flat skew at SS                                  64 ps against 58 ps, the top's registers being the
+                                                          latest sinks (flat-06, flat-05)
+more cells in the top's hold ECO                          72 against 56, nearly all on the credit intake
+                                                          (spare-01)
+a smaller tolerance of neighbouring clocks, late side     45 ps against 54 ps, set by ``ahb_hrdata[23]`` at
+                                                          FF; the cause is not traced (flat-06)
+spare flops far from the top's registers                  54 of 158 lie 188.1 to 197.5 um from the nearest
+                                                          one (spare-01, design review S7)
+the top's spares above the plan's share                   3.70% of its standard-cell area against about 2%
+                                                          (signoff-08, design review S10)
+no spare output routed, no metal-only ECO made            not tried on this base (spare-01, design review
+                                                          S11)
+groups under the top's tightest routing                   19 of the 40 gcell edges over capacity after global
+                                                          routing at x = 281.58 to 282.15 um (spare-01,
+                                                          design review S12)
+``ID`` reads as in 2.0                                    0x46415301; its low byte is in version cells from
+                                                          2.1 on
+========================================================  ===================================================
 
 Release 2.0
 -----------

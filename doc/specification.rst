@@ -34,6 +34,31 @@ buffers (4.5%, 4.9% and 5.5% of each level's cell area) and the port
 buffers. The whole block holds 4 x 24,555 + 18,508 + 31,224 = 147,952 routed
 cells, of which 112,576 come from synthesis.
 
+Release 2.1 adds spare cells at every level, in groups of 18 (Spare cells
+of release 2.1, under Floorplan), and version cells at the top. They are
+counted apart from the cells above.
+
+=========  ======  ===========  ==========  =========  ===========  =====================  ======
+Level      Groups  Spare cells  Area, um²   Own cells  Cells, all   Standard cells, um²    Share
+=========  ======  ===========  ==========  =========  ===========  =====================  ======
+slice      25      450          52.852      25,585     26,035       4,520.733              1.17%
+scheduler  14      252          29.597      18,964     19,216       2,835.912              1.04%
+top        79      1,422        167.014     33,275     34,697       4,508.369              3.70%
+=========  ======  ===========  ==========  =========  ===========  =====================  ======
+
+The figures are those of the 2.1 layouts of run spare-01, the top's after
+its hold ECO, as the spare check and the design targets read them in the
+record run signoff-08. Own cells are the level's standard cells without
+spares, taps, fill and decap, and the last two columns count the spares
+in. The share is the spare cells' part of the level's standard-cell area,
+which counts every standard cell but fill, decap and taps. The whole block
+carries 4 x 25 + 14 + 79 = 193 groups, 3,474 spare cells and 408.0 um² of
+them, and 4 x 26,035 + 19,216 + 34,697 = 158,053 routed cells with the
+spares, 154,579 without. The version cells are eight tie cells in the
+register slave that hold ``ID[7:0]``, each with a tie of the other polarity
+beside it, 16 cells that are counted with the top's own cells and not as
+spares.
+
 The 21 SRAMs have 26 clock pins, because every two-port macro has a read and a
 write clock. SRAMs, clock gates and synchronizers are instantiated through the
 wrappers ``fas_sram_*``, ``fas_clock_gate`` and ``fas_sync``. The kit has no
@@ -612,6 +637,66 @@ rather than the placement's estimate, and the top's registers are balanced
 one pad (18 ps at SS) later than the partitions, which keeps the inputs
 into the partitions' hold (runs narrow-02, design review R30 and R31).
 
+Spare cells of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps the outlines, pins, macro places, grid and clock
+structure of 2.0, and every level of run spare-01 has the die of 2.0. It
+adds groups of spare cells at every level and the version cells at the top,
+so that a later fix is a change of metal and vias only (integration notes,
+section Metal-only changes on this base). A group is 18 RVT cells in two
+adjacent rows, 7.83 um of row and 2.114 um²: two inverters, two buffers, two
+hold delays, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, an AO22 as a
+mux, a flop, a scan flop, a tie-high and a tie-low. Every input is on the
+group's own tie-low net and every output is open, and every cell is fixed.
+
+The design case sets the density: a fix of up to 16 gates, 4 flops and 8
+hold delays within one 60 x 60 um region of a level. The hold delays, two a
+group, decide it, so such a region must hold four groups, which a grid of
+30 um gives. A channel under 15 um wide holds only two groups in a 60 um
+stretch at that pitch, so every such channel, between two facing blocks
+with nothing between them or between a block and the core's edge, first
+gets a column of groups at 15 um (design review S3 and S8). Then each
+30 um tile of the core that holds standard cells and no group gets one at
+the free place nearest its centre, and more go wherever a cell is still
+over 23 um from a group. The spare check holds every standard cell to
+within 25 um of a group, of a spare flop and of a spare hold delay, and
+every group to within 30 um of its nearest neighbour. No group overlaps a
+macro, its halo or a partition.
+
+=========  =====================================  ========  ===============  ===============
+Level      In channel columns                     On grid,  Farthest cell    Largest spacing
+                                                  to reach  from a group     between groups
+=========  =====================================  ========  ===============  ===============
+slice      12, in the logic channels of the two   13, 0     19.59 um         29.43 um
+           SRAM pairs
+scheduler  6                                      7, 1      18.36 um         23.74 um
+top        37, of which 27 in the west strip      42, 0     20.83 um         29.43 um
+           (x < 6.48 um) and 10 in the channel
+           beside the scheduler
+=========  =====================================  ========  ===============  ===============
+
+The figures are those of run spare-01, as the spare check read them on
+the routed layouts in signoff-08. As built, every standard cell of every
+level lies in a 60 x 60 um window that holds at least four groups (five in
+the scheduler), so the design case finds 8 hold delays, 8 flops and 48
+gates wherever it falls. The top's share of 3.70% is above the plan's 2% or
+so, because the groups follow the area over which the top's cells spread,
+not the cells' area (design review S10).
+
+The 2.1 top keeps the trunk's plan and its two register roots, but its
+balance reads the global routes once, for each group's difference from the
+placement's estimate, and pads on the corrected estimate. Its registers
+then stand 29 to 34 ps after the slices at SS, not the 18 ps asked for,
+because their branch was read 44.7 ps later on the routes than estimated
+(run spare-01). Flat through both levels the insertion is 400 to 464 ps and
+the skew 64 ps at SS (run flat-06).
+
+The eight version cells and their partners stand in the register slave
+south of the scheduler, with their lower-left corners within x = 203.8 to
+226.0 um and y = 100.7 to 110.2 um of the die (run spare-01). The
+integration notes give their places bit by bit.
+
 Layers and power
 ----------------
 
@@ -639,8 +724,54 @@ scheduler      5 x 2 = 10 mW     0.0067              1.49 W/mm²
 =============  ================  ==================  =========================
 
 The macro powers are the specification's (4 mW per ``fakeram_256x128`` and
-2 mW per two-port macro), 74 mW in all. Logic power comes from the workload's
-activity and has not been computed yet. All of these are estimates.
+2 mW per two-port macro), 74 mW in all.
+
+Sign-off measures power at TT in mode ``func``, with the activity of the
+bench's workload on each level's final netlist and extracted parasitics.
+The timer splits what its Liberty views give into internal, switching and
+leakage power, the macros' typical-only views included, and sign-off adds
+the specification's estimate for every macro to it. The same total also
+splits by group, where the macros' group holds both their views' power and
+the estimate. In release 2.1 (run signoff-08) the figures are these, in mW:
+
+==================  =========  ==========  =========  ==========  =========
+Level               Internal   Switching   Leakage    Macro est.  Total
+==================  =========  ==========  =========  ==========  =========
+slice               15.356     3.438       0.539      16.000      35.334
+scheduler           27.329     2.029       0.664      10.000      40.022
+top's own cells     8.568      8.049       0.007      -           16.623
+==================  =========  ==========  =========  ==========  =========
+
+==================  =========  ==========  =============  =========  =========
+Level               Clock net  Sequential  Combinational  Macros     Total
+==================  =========  ==========  =============  =========  =========
+slice               2.022      5.133       2.276          25.903     35.334
+scheduler           1.554      3.526       1.392          33.550     40.022
+top's own cells     2.265      5.345       9.014          -          16.623
+==================  =========  ==========  =============  =========  =========
+
+The clock net group holds the clock buffers and gates with the nets they
+drive, and the sequential group the flops' internal power. The top's
+sign-off counts each partition with the power of its own run, so the block
+draws 4 x 35.334 + 40.022 + 16.623 = 197.98 mW. The 21 SRAMs take 4 x
+25.90 + 33.55 = 137.2 mW of it and the logic of every level the other 60.8
+mW, of which the clock networks take 11.9 mW. Release 2.0 measured 35.40,
+40.03 and 16.26 mW and 197.88 mW for the block (signoff-06). The macro
+figures rest on typical-only views and the estimates, and the activity
+comes from a run without cell delays, which leaves glitch power out, so
+all of these figures are estimates.
+
+Sign-off's static IR drop in signoff-08 is 0.303% on ``VDD`` and 0.298% on
+``VSS`` in the slice, 0.459% and 0.472% in the scheduler and 1.944% and
+1.336% in the top, so the worst rail of both levels added is 2.402%, the
+scheduler's and the top's ``VDD`` (2.406% in 2.0, signoff-06).
+
+The spare cells and version cells of release 2.1 have their pins on M1,
+like every cell, and signal wires reach them from M2 through V1. A
+metal-only change therefore touches V1 and the layers above it, M2 to M6 in
+a partition and M2 to M7 at the top, and leaves the transistor layers, M1,
+the grid and every cell, fill included, as they are. The spare cells do not
+switch, because every input is tied and every output is open.
 
 Clocking
 --------
@@ -934,7 +1065,9 @@ extracted at SS, TT and FF. One ``make signoff`` from a clean checkout built
 every level, the top's hold ECO included, and ran the sign-off command on
 each in both modes (run signoff-02). Release 1.1 signs off the top with the
 counters ECO as ``fas_top-counters`` (run signoff-04); the partitions are
-those of 1.0.
+those of 1.0. Release 2.1 signs off the three levels with their spare cells
+(run signoff-08), with the hold buffer share counted over an area that
+includes the spares.
 
 ==========  ===========  ==========  ==========  =====  ================  ========
 Level       Setup, SS    Hold, FF    Hold area   SLVT   IR drop, VDD/VSS  Verdict
@@ -943,13 +1076,19 @@ slice       +0.058 ns    +0.013 ns   6.8%        1.6%   0.318/0.312%      PASS
 scheduler   +0.035 ns    +0.015 ns   5.2%        3.7%   0.468/0.410%      PASS
 top         +0.089 ns    +0.012 ns   4.1%        0%     1.947/1.586%      PASS
 top, 1.1    +0.087 ns    +0.012 ns   3.9%        0%     1.947/1.587%      PASS
+slice, 2.1  +0.056 ns    +0.013 ns   5.6%        2.0%   0.303/0.298%      PASS
+sched, 2.1  +0.035 ns    +0.015 ns   5.8%        6.5%   0.459/0.472%      PASS
+top, 2.1    +0.080 ns    +0.017 ns   7.8%        0%     1.944/1.336%      PASS
 ==========  ===========  ==========  ==========  =====  ================  ========
 
 Flat through both levels with every partition's SPEF (run flat-03), setup
 has +0.026 ns at SS, and hold +0.038 ns at SS and +0.0115 ns at FF in both
 modes, which meets the closure margin of 10 ps. The insertion is 357 to
 429 ps at SS and the flat skew 72 ps. Release 1.1 gives the same setup and
-hold figures flat, with 357 to 431 ps and 74 ps (run flat-04). The SRAM arcs rest on typical-only
+hold figures flat, with 357 to 431 ps and 74 ps (run flat-04). Release 2.1
+has +0.024 ns of setup at SS, and +0.040 ns of hold at SS and +0.0133 ns at
+FF, with an insertion of 400 to 464 ps and a flat skew of 64 ps at SS (run
+flat-06). The SRAM arcs rest on typical-only
 views with a 10% derate, so every figure through an SRAM is an estimate.
 
 References

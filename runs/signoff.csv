@@ -16,6 +16,23 @@ fas_sched,setup_slack_ns,0.035001
 fas_sched,synth_cells,15586
 fas_sched,timed_endpoints,15022
 fas_sched,wire_length_um,101457
+fas_sched-spare,bench_cycles,4834
+fas_sched-spare,bench_decisions_per_cycle,1
+fas_sched-spare,bench_host_beats_per_cycle,3.676
+fas_sched-spare,bench_window_end_ns,5159.1
+fas_sched-spare,bench_window_start_ns,2793
+fas_sched-spare,cell_area_um2,2835.91
+fas_sched-spare,core_area_um2,6416.88
+fas_sched-spare,die_area_um2,6837.71
+fas_sched-spare,excepted_endpoints,0
+fas_sched-spare,exceptions,2
+fas_sched-spare,hold_slack_ns,0.01516
+fas_sched-spare,period_ns,1.176
+fas_sched-spare,power_mw,40.0224
+fas_sched-spare,setup_slack_ns,0.035079
+fas_sched-spare,synth_cells,15586
+fas_sched-spare,timed_endpoints,15022
+fas_sched-spare,wire_length_um,109968
 fas_sched_narrow,bench_cycles,4834
 fas_sched_narrow,bench_decisions_per_cycle,1
 fas_sched_narrow,bench_host_beats_per_cycle,3.676
@@ -50,6 +67,23 @@ fas_slice,setup_slack_ns,0.057532
 fas_slice,synth_cells,20120
 fas_slice,timed_endpoints,31812
 fas_slice,wire_length_um,227513
+fas_slice-spare,bench_cycles,4834
+fas_slice-spare,bench_decisions_per_cycle,1
+fas_slice-spare,bench_host_beats_per_cycle,3.676
+fas_slice-spare,bench_window_end_ns,5159.1
+fas_slice-spare,bench_window_start_ns,2793
+fas_slice-spare,cell_area_um2,4520.73
+fas_slice-spare,core_area_um2,16146.2
+fas_slice-spare,die_area_um2,16737.2
+fas_slice-spare,excepted_endpoints,0
+fas_slice-spare,exceptions,2
+fas_slice-spare,hold_slack_ns,0.012704
+fas_slice-spare,period_ns,1.176
+fas_slice-spare,power_mw,35.3337
+fas_slice-spare,setup_slack_ns,0.056206
+fas_slice-spare,synth_cells,20120
+fas_slice-spare,timed_endpoints,31812
+fas_slice-spare,wire_length_um,226987
 fas_top,bench_cycles,4834
 fas_top,bench_decisions_per_cycle,1
 fas_top,bench_host_beats_per_cycle,3.676
@@ -104,3 +138,21 @@ fas_top-narrow,setup_slack_ns,0.089416
 fas_top-narrow,synth_cells,18286
 fas_top-narrow,timed_endpoints,26058
 fas_top-narrow,wire_length_um,717142
+fas_top-spare,bench_cycles,4854
+fas_top-spare,bench_decisions_per_cycle,1
+fas_top-spare,bench_host_beats_per_cycle,3.676
+fas_top-spare,bench_window_end_ns,5159.1
+fas_top-spare,bench_window_start_ns,2793
+fas_top-spare,cell_area_um2,4508.37
+fas_top-spare,core_area_um2,112575
+fas_top-spare,die_area_um2,114040
+fas_top-spare,excepted_endpoints,4
+fas_top-spare,exceptions,6
+fas_top-spare,hold_slack_ns,0.017054
+fas_top-spare,max_delays_ns,1.176
+fas_top-spare,period_ns,1.176
+fas_top-spare,power_mw,197.98
+fas_top-spare,setup_slack_ns,0.079521
+fas_top-spare,synth_cells,17984
+fas_top-spare,timed_endpoints,26058
+fas_top-spare,wire_length_um,734088

@@ -119,6 +119,16 @@ handoff-04      fas_top     stand-alone constraints  n/a      n/a     n/a       
                             and views of 2.0                                                          of sign-off
 signoff-07      all         release 2.0, PASS at     +0.039   0       +0.009 FF   0         0         as signoff-06
                             every level and scripts
+spare-01        all         2.1 layouts with spare   +0.083   0       +0.018 FF   47†       0         193 spare groups, die as
+                            and version cells                                                         2.0
+handoff-05      fas_top     stand-alone constraints  n/a      n/a     n/a         n/a       n/a       slacks within 0.001 ps
+                            and views of 2.1                                                          of sign-off
+flat-06         all         flat timing, clock and   +0.024   0       +0.013 FF   n/a       n/a       skew 64 ps, insertion
+                            latency windows of 2.1                                                    464 ps at SS
+signoff-08      all         record of 2.1, PASS at   +0.035   0       +0.013 FF   0         0         as spare-01
+                            every level and scripts
+rebuild-02      all         2.0 built again after    as       0       as          0         0         signoff-06's layouts
+                            2.1, signed off again    2.0              2.0                             byte for byte
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.
