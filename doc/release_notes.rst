@@ -7,7 +7,7 @@ holds no tags.
 =======  ============================  ====================================================
 Release  Commit                        Content
 =======  ============================  ====================================================
-2.1      the commit of run signoff-09  2.0 with spare cells at every level and the version
+2.1      d02235b                       2.0 with spare cells at every level and the version
                                        byte of ``ID`` in metal-programmable cells
 2.0      0dd275b                       the 1.1 function on a narrower die, with a reshaped
                                        scheduler and the top's whole flow redone
@@ -125,14 +125,16 @@ shift of the routed netlists, the four-state reset simulation, flat timing
 at SS, TT and FF in both modes and the flat clock limits (flat-06), the
 latency windows, the hand-off checks with the constraints of handoff-05,
 the spare and version checks on the routed levels, the design targets and
-the clock report. CI passed on b3586e6 in 15 minutes
-(``test: 22 passed, 0 failed``). The three commits from there to 99a6dd8
-set the 2.1 top's clock trunk and wrote its stand-alone constraints, and
-the record run checked both.
+the clock report. CI passed on b3586e6 in 15 minutes and on d02235b, the
+commit that holds the record, in 20 minutes beside the release run
+(``test: 22 passed, 0 failed``).
 
-Release 2.1 will be the commit that holds this record and these documents.
-Its release run, signoff-09, runs the first command above on a clean clone
-of that commit, and its outcome is added here when it has finished.
+Release 2.1 is d02235b, the commit that holds this record and these
+documents. Its release run, signoff-09, ran the first command above on a
+clean clone of it, beside the checkout, in 47 minutes: SIGNOFF PASS at
+``fas_slice-spare``, ``fas_sched-spare`` and ``fas_top-spare`` with
+``lock`` and ``record`` passing at every level, every one of our own
+scripts passing, and the layouts of spare-01 byte for byte.
 
 Release 2.1 against 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~

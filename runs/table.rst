@@ -129,6 +129,10 @@ signoff-08      all         record of 2.1, PASS at   +0.035   0       +0.013 FF 
                             every level and scripts
 rebuild-02      all         2.0 built again after    as       0       as          0         0         signoff-06's layouts
                             2.1, signed off again    2.0              2.0                             byte for byte
+cases-02        checks      our own checks on their  n/a      n/a     n/a         n/a       n/a       13 folders passed
+                            bad inputs at 2.1
+signoff-09      all         release 2.1, PASS at     +0.035   0       +0.013 FF   0         0         as spare-01, byte for
+                            every level and scripts                                                   byte
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.

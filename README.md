@@ -16,7 +16,7 @@ after its hold ECO (run spare-01), 297.9 x 382.9 um, with its clock trunk
 and trees drawn. `runs/LEVEL-placement.png` colours every level's cells by
 unit, and `runs/LEVEL-clock.png` draws its clock tree.
 
-**Status: release 2.1 recorded; its release run, signoff-09, is to come.**
+**Status: signed off; release 2.1 is commit d02235b (run signoff-09).**
 Release 2.1 is release 2.0 with spare cells at every level and the version
 byte of `ID` in metal-programmable cells, so that a later fix can be made in
 metal and vias alone. Its function, pins, outline, macro places, power grid
@@ -27,9 +27,11 @@ its spare groups (`fas_slice_spare`, `fas_sched_spare` and the top variant
 clone of 99a6dd8, on those layouts, took 48 minutes (run signoff-08) and
 gave SIGNOFF PASS at `fas_slice-spare`, `fas_sched-spare` and
 `fas_top-spare`, with `lock` passing at each, and every one of our own
-scripts passing, the spare and version checks among them. The release run of 2.1 will build the commit
-that holds this record from a clean clone; the release notes will name that
-commit once it has passed.
+scripts passing, the spare and version checks among them. The `--release`
+run on d02235b, the commit that holds that record, from a clean clone beside
+the checkout, gave SIGNOFF PASS at all three levels with `lock` and `record`
+passing, every one of our own scripts passing, and the layouts of spare-01
+byte for byte, in 47 minutes (run signoff-09).
 
 Release 2.0 is commit 0dd275b (run signoff-07), 1.1 is bea8757 and 1.0 is
 f51cfa0, and all three stay buildable: `make signoff RELEASE=2.0`, `1.1` and
@@ -80,7 +82,7 @@ spare cells in the area unless the row says otherwise. Records are in
 | Partition utilization at the start | 56% | slice 55.99%, scheduler 55.93%, the floorplans of 2.0 | signoff-06, spare-01 |
 | Static IR drop per rail, two levels added | at most 3% | worst 2.402% (scheduler 0.459% and top 1.944% on VDD) (2.406%) | signoff-08 |
 | Static IR drop, each level's share | 0.5% partition, 2.5% top | slice 0.303% on VDD (0.318%), scheduler 0.472% on VSS, top 1.944% on VDD (1.947%) | signoff-08 |
-| Top pins against release 1.1 | every pin on its 1.1 edge, layer and order; east and west pins at their 1.1 heights | all 3,941 | the floorplan check in CI on b3586e6, the hand-off's pin check in signoff-08 |
+| Top pins against release 1.1 | every pin on its 1.1 edge, layer and order; east and west pins at their 1.1 heights | all 3,941 | the floorplan check in CI on d02235b, the hand-off's pin check in signoff-08 |
 | Routed DRC (the router's checker and the kit's deck) | no violation | 0 at every level | signoff-08 |
 | Line and branch coverage of the bench | at least 90% | 100% and 100% at every level, with listed exclusions | signoff-08 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 30 and 20, scheduler 27 and 20, top 29 and 17, as 2.0's | signoff-08 |
@@ -207,8 +209,11 @@ Open and weak, each with its figure in `runs/`:
     make reset-sim   four-state reset simulation of every level
     make model       the Murphi models (outside CI; needs rumur)
 
-CI ran on commit b3586e6 in 15 minutes and ended with
-`test: 22 passed, 0 failed`. `make signoff THREADS=8 SIGNOFF_THREADS=12` is
+CI ran on commit d02235b in 20 minutes beside the release run (15 minutes
+alone on b3586e6) and ended with `test: 22 passed, 0 failed`. Always give
+`THREADS=8` to a target that may lay out (`make picture` and `make cases`
+among them): at another thread count the layout stamps differ and every
+level is laid out again. `make signoff THREADS=8 SIGNOFF_THREADS=12` is
 how the recorded runs were made: layout results repeat exactly at a fixed
 `THREADS`. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
 `SIGNOFF_ARGS=--release` for a release. `RELEASE` picks what is built and
