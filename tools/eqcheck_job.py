@@ -31,6 +31,7 @@ def main():
     parser.add_argument("--constant", action="append", default=[])
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--findings", type=Path, required=True)
+    parser.add_argument("--boxes", type=Path, help="the reference's boxes, when it is not beside it")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--budget", default="300")
     args = parser.parse_args()
@@ -39,7 +40,7 @@ def main():
     # drives them from the chains.
     inputs = args.folder / "in"
     (inputs / "ref.v").write_text(drop_output_ports(args.reference.read_text(), args.remove_port))
-    shutil.copy(f"{args.reference}.boxes", inputs / "ref.v.boxes")
+    shutil.copy(args.boxes or f"{args.reference}.boxes", inputs / "ref.v.boxes")
     (inputs / "net.v").write_text(drop_output_ports(args.netlist.read_text(), args.remove_port))
 
     # Where the RTL leaves a value open (an x, or a read past the end of an

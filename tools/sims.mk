@@ -96,6 +96,39 @@ scan-shift-case:
 	  && echo "scan_shift/skipped-flop: failed as expected: $$found" \
 	  || { echo "scan_shift/skipped-flop: failed without the expected chain length"; tail -5 $(SCAN_CASE_DIR)/skipped-flop.log; exit 1; }
 
+# Case on the spare tops (tests/cases/scan_shift): the routed 2.1 top, whose
+# spare scan flops are all unused, and the routed 2.2 top, whose ECO stitched
+# one into chain 1, pass. A copy of the 2.2 netlist with that flop's SI back
+# on its group's tie net must fail on chain 1's length.
+SCAN_CASE_SPARE_DIR := $(SCAN_CASE_DIR)-spare
+SCAN_CASE_SPARE := spare_50_scan
+SCAN_CASE_SPARE_TOP ?= $(SIMS_BUILD)/fas_top_spare/7_eco.v
+SCAN_CASE_SPARE_STITCH ?= $(SIMS_BUILD)/fas_top_spare/logs/place.log
+SCAN_CASE_STATUS_TOP ?= $(SIMS_BUILD)/fas_top_status/8_status.v
+SCAN_CASE_STATUS_STITCH ?= $(SIMS_BUILD)/fas_top_status/logs/edit.log
+SCAN_CASE_TOP_SHIFT = $(MAKE) --no-print-directory -f $(SIMS_MK) scan-shift-fas_top SIMS_DIR=$(SCAN_CASE_SPARE_DIR) \
+	SCAN_NETLIST_fas_slice=$(SIMS_BUILD)/fas_slice_spare/6_final.v SCAN_STITCH_fas_slice=$(SIMS_BUILD)/fas_slice_spare/logs/global.log \
+	SCAN_NETLIST_fas_sched=$(SIMS_BUILD)/fas_sched_spare/6_final.v SCAN_STITCH_fas_sched=$(SIMS_BUILD)/fas_sched_spare/logs/global.log
+
+.PHONY: scan-shift-case-spare
+scan-shift-case-spare:
+	@rm -rf $(SCAN_CASE_SPARE_DIR) && mkdir -p $(SCAN_CASE_SPARE_DIR)
+	@sed -E '/ $(SCAN_CASE_SPARE) \(/,/\);/s/\.SI\([^)]*\)/.SI($(SCAN_CASE_SPARE:_scan=_low))/' $(SCAN_CASE_STATUS_TOP) \
+	  > $(SCAN_CASE_SPARE_DIR)/fas_top-si-tied.v
+	@grep -q '\.SI($(SCAN_CASE_SPARE:_scan=_low)));' $(SCAN_CASE_SPARE_DIR)/fas_top-si-tied.v \
+	  || { echo "scan_shift/si-tied: no SI of $(SCAN_CASE_SPARE) in $(SCAN_CASE_STATUS_TOP)"; exit 1; }
+	@for run in spare-top:$(SCAN_CASE_SPARE_TOP):$(SCAN_CASE_SPARE_STITCH) status-top:$(SCAN_CASE_STATUS_TOP):$(SCAN_CASE_STATUS_STITCH); do \
+	  name=$${run%%:*}; netlist=$${run#*:}; stitch=$${netlist#*:}; netlist=$${netlist%%:*}; \
+	  if $(SCAN_CASE_TOP_SHIFT) SCAN_NETLIST_fas_top=$$netlist SCAN_STITCH_fas_top=$$stitch > $(SCAN_CASE_SPARE_DIR)/$$name.log 2>&1; then \
+	    echo "scan_shift/$$name: $$netlist passed ($$(tail -1 $(SCAN_CASE_SPARE_DIR)/$$name.log))"; \
+	  else echo "scan_shift/$$name: $$netlist failed"; tail -8 $(SCAN_CASE_SPARE_DIR)/$$name.log; exit 1; fi; \
+	done
+	@if $(SCAN_CASE_TOP_SHIFT) SCAN_NETLIST_fas_top=$(SCAN_CASE_SPARE_DIR)/fas_top-si-tied.v SCAN_STITCH_fas_top=$(SCAN_CASE_STATUS_STITCH) \
+	  > $(SCAN_CASE_SPARE_DIR)/si-tied.log 2>&1; then echo "scan_shift/si-tied: passed on its bad input"; exit 1; fi
+	@found=$$(grep -m 1 -E "^chain 1: [0-9]+ flops shifted, [0-9]+ stitched$$" $(SCAN_CASE_SPARE_DIR)/si-tied.log) \
+	  && echo "scan_shift/si-tied: failed as expected: $$found" \
+	  || { echo "scan_shift/si-tied: failed without the expected chain length"; tail -5 $(SCAN_CASE_SPARE_DIR)/si-tied.log; exit 1; }
+
 # Four-state reset of the RTL at each level. RESET_SIM_RTL may point at a
 # copy of rtl/, to see the check fail.
 RESET_SIM_RTL ?= $(SIMS_ROOT)/rtl
