@@ -248,6 +248,43 @@ flop to flop in one cycle. The two pulse flops and the counter register delay
 the count by three cycles from the plane port, and the interface
 specification gives the cycle from which a read sees it.
 
+Bus error flag
+~~~~~~~~~~~~~~
+
+Release 2.2 adds the ``STATUS`` register and moves the version byte of ``ID``
+to 0x02. Management software that reaches the block through a bridge that does
+not pass AHB ERROR responses on cannot tell that a transfer was refused, so the
+slave keeps a flag that software can read and clear.
+
+========  ==========  ====  ==========  ===================================================
+Offset    Name        Type  Reset       Contents
+========  ==========  ====  ==========  ===================================================
+0x000     ``ID``      RO    0x46415302  block identifier and version
+0x0E0     ``STATUS``  W1C   0           bit 0 ``BUS_ERROR``: a transfer got an ERROR response
+========  ==========  ====  ==========  ===================================================
+
+Releases 1.0 to 2.1 read 0x46415301 at ``ID`` and zero at 0x0E0. The new
+version byte changes two of the eight version cells, so bit 0 takes a tie-low
+cell and bit 1 a tie-high cell.
+
+``BUS_ERROR`` is one flop in the slave (``bus_error``). Every ERROR response
+sets it at the edge that ends the response's first cycle, which is the cycle in
+which the registered response (``error_pending``) is high. A write of 1 to bit
+0 clears it at the end of the write's data phase, as any register is written.
+A write of 0 to bit 0 and a write to any other offset leave it as it is. Bits
+31:1 read as zero and ignore writes, and the slave's synchronous reset clears
+the flag. The first cycle of an ERROR response is a data phase of its own and
+cannot meet the data phase of a write, so set and clear do not fall at one
+edge. An assertion in the slave checks this.
+
+A read returns the flag as it stands in the read's wait state, through the
+read mux like the other registers. For example, a read of 0x100 taken in cycle
+100 gets its ERROR response in cycles 101 and 102 and sets the flag at the end
+of cycle 101. A read of ``STATUS`` taken in cycle 102 waits in cycle 103 and
+returns 1. A write of 1 to ``STATUS`` taken in cycle 104 clears the flag at the
+end of cycle 105, and a read taken in cycle 105, right behind the write,
+returns 0.
+
 Throughput
 ----------
 

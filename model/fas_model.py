@@ -33,8 +33,19 @@ PLANE_PORT_DELAY = 1
 # a first beat at the plane port in cycle C shows in PLANE_FRAMES from C + 3
 PLANE_FRAMES_DELAY = 3
 
+# register map
+ID = 0x000
+TIMEOUT = 0x010
+WEIGHT = 0x020
 PLANE_FRAMES = 0x0C0
+STATUS = 0x0E0
+MAP_END = 0x100
 COUNTER_MASK = 0xFFFFFFFF
+
+# Releases that the model answers for. Release 2.2 adds STATUS, whose offset
+# reads zero before it, and the version byte 0x02.
+RELEASES = ("2.1", "2.2")
+ID_VALUES = {"2.1": 0x46415301, "2.2": 0x46415302}
 
 
 @dataclasses.dataclass
@@ -522,9 +533,13 @@ class FasModel:
     """Slices and scheduler, stepped once a cycle."""
 
     def __init__(self, contexts=16, timeout=TIMEOUT_RESET, weights=None,
-                 close_to_desc=1, credit_latency=2):
+                 close_to_desc=1, credit_latency=2, release=RELEASES[-1]):
         if not 16 <= contexts <= 48:
             raise ValueError("CONTEXTS must lie between 16 and 48")
+        if release not in RELEASES:
+            raise ValueError(f"release must be one of {', '.join(RELEASES)}")
+        self.release = release
+        self.has_status = tuple(int(part) for part in release.split(".")) >= (2, 2)
         self.timeout = timeout
         self.slices = [Slice(index, contexts, close_to_desc) for index in range(SLICES)]
         self.scheduler = Scheduler(weights or [0] * PLANES, credit_latency)
@@ -537,6 +552,8 @@ class FasModel:
         self.latencies = []
         self.plane_frames = [0] * PLANES
         self.plane_frames_due = collections.defaultdict(list)
+        self.bus_error = 0
+        self.bus_error_due = {}
         for slice_model in self.slices:
             slice_model.update_ready()
 
@@ -589,19 +606,49 @@ class FasModel:
             self.credit_ready[plane] = len(self.scheduler.returns[plane]) < CREDIT_QUEUE
         self.cycle += 1
 
-        # plane frame counters, as held in the new cycle
+        # plane frame counters and the bus error flag, as held in the new cycle
         for plane in self.plane_frames_due.pop(self.cycle, []):
             self.plane_frames[plane] = (self.plane_frames[plane] + 1) & COUNTER_MASK
+        if self.cycle in self.bus_error_due:
+            self.bus_error = self.bus_error_due.pop(self.cycle)
         return taken_host, taken_credit
 
     def read_register(self, offset):
         """Value returned by a read of the register map whose wait state is the current cycle.
 
-        Only PLANE_FRAMES is modelled.
+        Only ID, PLANE_FRAMES and STATUS are modelled.
         """
+        if offset == ID:
+            return ID_VALUES[self.release]
         if offset % 4 == 0 and PLANE_FRAMES <= offset < PLANE_FRAMES + 4 * PLANES:
             return self.plane_frames[(offset - PLANE_FRAMES) // 4]
+        if offset == STATUS:
+            return self.bus_error if self.has_status else 0
         raise ValueError(f"register offset 0x{offset:03x} is not in the model")
+
+    def data_phase(self, address, write, size=2, data=0):
+        """A transfer of the management bus whose data phase starts in the current cycle.
+
+        size is hsize (2 for 32 bits), and only bits 11:0 of the address are
+        decoded. A refused transfer's ERROR response starts here, and it sets the
+        bus error flag at the end of this cycle. A write of 1 to STATUS bit 0
+        clears the flag at the same edge. Writes to TIMEOUT and WEIGHT are not
+        modelled, and the other registers ignore writes. Returns True for an
+        ERROR response.
+        """
+        offset = address % 0x1000
+        refused = size != 2 or offset % 4 != 0 or offset >= MAP_END
+        if write and not refused and (offset == TIMEOUT or WEIGHT <= offset < WEIGHT + 4 * PLANES):
+            raise ValueError(f"writes to offset 0x{offset:03x} are not in the model")
+        if self.cycle + 1 in self.bus_error_due:
+            raise ValueError(f"two data phases start in cycle {self.cycle}")
+        value = self.bus_error
+        if refused:
+            value = 1
+        elif write and offset == STATUS and data & 1 and self.has_status:
+            value = 0
+        self.bus_error_due[self.cycle + 1] = value
+        return refused
 
     def record(self, decision, descriptor):
         slice_model = self.slices[decision.slice]
@@ -636,7 +683,8 @@ class FasModel:
                 and all(not queue for queue in scheduler.queues)
                 and not scheduler.attempts
                 and all(not queue for queue in scheduler.returns)
-                and not self.plane_frames_due)
+                and not self.plane_frames_due
+                and not self.bus_error_due)
 
     def flush_open_frames(self):
         """Let every open frame time out and every frame be decided."""

@@ -575,7 +575,114 @@ def test_plane_frames_wrap_at_two_to_the_32():
         assert model.read_register(plane_frames_address(plane)) == 0
 
 
-@pytest.mark.parametrize("offset", [0x0BC, 0x0C2, 0x0E0])
+@pytest.mark.parametrize("offset", [0x0BC, 0x0C2, 0x0E4])
 def test_plane_frames_offsets(offset):
     with pytest.raises(ValueError):
         FasModel().read_register(offset)
+
+
+# ID and the bus error flag
+
+STATUS = fas_model.STATUS
+
+
+def test_id_per_release():
+    assert FasModel(release="2.1").read_register(fas_model.ID) == 0x46415301
+    assert FasModel(release="2.2").read_register(fas_model.ID) == 0x46415302
+    assert FasModel().read_register(fas_model.ID) == 0x46415302
+    with pytest.raises(ValueError):
+        FasModel(release="2.3")
+
+
+def run_transfers(model, transfers):
+    """Transfers back to back from the current cycle, each (address, write, size, data).
+
+    Gives the value that each read of STATUS returns. An address phase follows a
+    write's by one cycle, and a read's or an ERROR response's by two.
+    """
+    reads = []
+    for address, write, size, data in transfers:
+        model.step()
+        refused = model.data_phase(address, write, size, data)
+        if not write and not refused and address % 0x100 == STATUS:
+            reads.append(model.read_register(STATUS))
+        if refused or not write:
+            model.step()
+    return reads
+
+
+def read(address=STATUS):
+    return (address, False, 2, 0)
+
+
+def write(data, address=STATUS):
+    return (address, True, 2, data)
+
+
+@pytest.mark.parametrize("transfer", [
+    (STATUS, False, 0, 0), (STATUS, True, 1, 1), (STATUS, False, 3, 0), (STATUS, True, 7, 1),
+    (STATUS + 1, False, 2, 0), (STATUS + 2, True, 2, 1), (STATUS + 3, False, 2, 0),
+    (0x100, False, 2, 0), (0x1E0, True, 2, 1), (0xFFC, False, 2, 0), (0x12345100, True, 2, 1)])
+def test_every_refused_transfer_sets_the_flag(transfer):
+    model = FasModel()
+    assert run_transfers(model, [read(), transfer, read(), write(1), read()]) == [0, 1, 0]
+
+
+def test_reads_and_other_writes_leave_the_flag():
+    model = FasModel()
+    transfers = [read(0x100), read(), read(), read(fas_model.ID), read(fas_model.PLANE_FRAMES),
+                 write(0), write(2), write(0xFFFFFFFE), read()]
+    transfers += [write(1, STATUS ^ (1 << bit)) for bit in range(2, 8)] + [read()]
+    assert run_transfers(model, transfers) == [1, 1, 1, 1]
+
+
+def test_write_of_one_clears_the_flag_at_an_alias():
+    model = FasModel()
+    assert run_transfers(model, [read(0x100), write(1, 0xABCD_E0E0), read(), write(1), read()]) == [0, 0]
+
+
+def test_set_and_clear_back_to_back():
+    model = FasModel()
+    transfers = [read(0x104), write(1), read(), write(1), read(0x104), read(),
+                 read(0x100), write(1), write(1, STATUS + 2), read()]
+    assert run_transfers(model, transfers) == [0, 1, 1]
+
+
+def test_flag_changes_at_the_end_of_the_data_phase():
+    model = FasModel()
+    model.step()
+    assert model.data_phase(0x100, False)
+    seen = [model.read_register(STATUS)]
+    model.step()
+    seen.append(model.read_register(STATUS))
+    model.step()
+    assert not model.data_phase(STATUS, True, data=1)
+    seen.append(model.read_register(STATUS))
+    model.step()
+    seen.append(model.read_register(STATUS))
+    assert seen == [0, 1, 1, 0]
+
+
+def test_one_data_phase_a_cycle():
+    model = FasModel()
+    model.data_phase(0x100, False)
+    with pytest.raises(ValueError):
+        model.data_phase(STATUS, True, data=1)
+
+
+def test_release_2_1_has_no_flag():
+    model = FasModel(release="2.1")
+    assert run_transfers(model, [read(0x100), read(), write(1), read()]) == [0, 0]
+    assert model.read_register(fas_model.ID) == 0x46415301
+
+
+def test_new_model_starts_with_the_flag_clear():
+    assert FasModel().read_register(STATUS) == 0
+
+
+def test_register_writes_outside_the_model():
+    model = FasModel()
+    with pytest.raises(ValueError):
+        model.data_phase(fas_model.TIMEOUT, True, data=5)
+    with pytest.raises(ValueError):
+        model.data_phase(fas_model.WEIGHT + 28, True, data=5)
