@@ -420,10 +420,17 @@ def main():
         for owner, pin in connections:
             loads[net].append((owner, pin))
             driven[(owner, pin)] = net
-    # Spare scan flops (spare_N_scan) stay off the chains until an ECO stitches one in.
-    spares = {name for name, component in design["components"].items()
-              if component["master"].startswith("SDFH") and re.match(r"spare_\d+_", name)}
+    # Spare scan flops (spare_N_scan) stay off the chains until an ECO stitches
+    # one in. An ECO that uses one takes its clock pin off the group's tie net
+    # (spare_N_low), and from then on it is a chain flop like any other.
+    spares = set()
+    for name, component in design["components"].items():
+        spare = re.fullmatch(r"spare_(\d+)_\w+", name)
+        if component["master"].startswith("SDFH") and spare \
+                and driven.get((name, "CLK")) == f"spare_{spare.group(1)}_low":
+            spares.add(name)
     flops = {name for name, component in design["components"].items() if component["master"].startswith("SDFH")} - spares
+    used_spares = {name for name in flops if re.fullmatch(r"spare_\d+_\w+", name)}
     first_stage = scan.get("sync_first_stage", "")
     through = scan.get("partitions", [])
     in_chain = set()
@@ -497,7 +504,9 @@ def main():
                     and following not in data_loads(driven[(current, "QN")]):
                 fail(f"scan chain {index} leaves the synchronizer stage {current} for {following}")
     print(f"scan chains {lengths} flops" + (f", each through {' '.join(through)}" if through else "")
-          + (f", {len(spares)} spare scan flops off them" if spares else ""))
+          + (f", {len(spares)} spare scan flops off them" if spares else "")
+          + (f", {len(used_spares)} used spare scan flop{'s' if len(used_spares) > 1 else ''} held to them"
+             if used_spares else ""))
     if flops - in_chain:
         fail(f"{len(flops - in_chain)} scan flops are on no chain, such as {sorted(flops - in_chain)[0]}")
     if lengths and max(lengths) - min(lengths) > scan.get("imbalance", 2):

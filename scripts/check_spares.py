@@ -38,6 +38,9 @@ STANDARD_CELL = re.compile(r".+_ASAP7_75t_\w+")
 NOT_OWN = re.compile(r"(TAPCELL|FILLER|DECAP)")
 TURNED = {"W", "E", "FW", "FE"}
 MAP_HEADER = ["group", "instance", "type", "master", "x_um", "y_um", "orientation", "tie_net"]
+# The map after an ECO marks each cell used or spare, and gives a used cell's
+# pins with their nets
+ECO_MAP_HEADER = MAP_HEADER + ["use", "pins"]
 
 # DEF statements of one line, and sections closed by END that are read past
 DEF_STATEMENTS = {"VERSION", "NAMESCASESENSITIVE", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "UNITS",
@@ -357,6 +360,11 @@ def check(args):
             faults.append(f"used list {args.used} names {name} {count} times")
     for group in sorted(groups):
         check_group(group, groups[group], design, masters, connections, used, faults)
+    for name in sorted(used):
+        tie = f"spare_{SPARE_NAME.fullmatch(name).group(1)}_low"
+        on = {net for (owner, _), nets in connections.items() if owner == name for net in nets}
+        if on <= {tie}:
+            faults.append(f"used list {args.used} names {name}, whose pins are all on {tie} or open")
     for net in design["nets"]:
         found = TIE_NET.fullmatch(net)
         if found and int(found.group(1)) not in groups:
@@ -475,49 +483,64 @@ def check(args):
     else:
         print(f"{label} {item:<36} {'none':>12}")
 
-    # Hand-off map
-    rows = map_rows(groups, design, connections)
+    # Hand-off map, after an ECO with the used cells marked
+    rows = map_rows(groups, design, connections, used if args.used else None)
     if args.map:
         try:
             with open(args.map, "w") as stream:
-                stream.write("\t".join(MAP_HEADER) + "\n")
+                stream.write("\t".join(ECO_MAP_HEADER if args.used else MAP_HEADER) + "\n")
                 for row in rows:
                     stream.write("\t".join(row) + "\n")
         except OSError as error:
             raise Unreadable(f"cannot write {args.map} ({error.strerror})")
     if args.check_map:
-        faults.extend(compare_map(args.check_map, rows, used))
+        faults.extend(compare_map(args.check_map, map_rows(groups, design, connections, used), used))
     return level, faults
 
 
-def map_rows(groups, design, connections):
+def map_rows(groups, design, connections, used=None):
     nets = defaultdict(set)
-    for (owner, _), on in connections.items():
+    pins = defaultdict(list)
+    for (owner, pin), on in sorted(connections.items()):
         nets[owner].update(on)
+        pins[owner].extend(f"{pin}={net}" for net in on)
     rows = []
     for group in sorted(groups):
+        tie = f"spare_{group}_low"
         for member, _, kind in MEMBERS:
             name = groups[group].get(member)
             if name is None:
                 continue
             component = design["components"][name]
-            rows.append([str(group), name, kind, component["master"], f"{component['x']:.3f}", f"{component['y']:.3f}",
-                         component["orient"], ",".join(sorted(nets[name])) or "-"])
+            row = [str(group), name, kind, component["master"], f"{component['x']:.3f}", f"{component['y']:.3f}",
+                   component["orient"], ",".join(sorted(nets[name])) or "-"]
+            if used is not None:
+                if name in used:
+                    row[-1] = tie if tie in nets[name] else "-"
+                    row += ["used", ",".join(pins[name]) or "-"]
+                else:
+                    row += ["spare", "-"]
+            rows.append(row)
     return rows
 
 
 def compare_map(path, rows, used):
+    # The map from before an ECO (MAP_HEADER) leaves out the used cells' nets,
+    # and the map after it (ECO_MAP_HEADER) must match in every column.
     try:
         lines = [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
     except OSError as error:
         raise Unreadable(f"cannot read {path} ({error.strerror})")
-    if not lines or lines[0] != MAP_HEADER:
-        raise Unreadable(f"{path} does not begin with the header {' '.join(MAP_HEADER)}")
+    if not lines or lines[0] not in (MAP_HEADER, ECO_MAP_HEADER):
+        raise Unreadable(f"{path} does not begin with the header {' '.join(MAP_HEADER)}, "
+                         f"or that with {' '.join(ECO_MAP_HEADER[len(MAP_HEADER):])}")
+    header = lines[0]
+    before_eco = header == MAP_HEADER
     faults = []
     mapped = {}
     for number, fields in enumerate(lines[1:], 2):
-        if len(fields) != len(MAP_HEADER):
-            faults.append(f"map {path}:{number} has {len(fields)} fields, not {len(MAP_HEADER)}")
+        if len(fields) != len(header):
+            faults.append(f"map {path}:{number} has {len(fields)} fields, not {len(header)}")
         elif fields[1] in mapped:
             faults.append(f"map {path}:{number} lists {fields[1]} again")
         else:
@@ -528,8 +551,8 @@ def compare_map(path, rows, used):
     for name in sorted(set(built) - set(mapped)):
         faults.append(f"map lacks {name}")
     for name in sorted(set(built) & set(mapped)):
-        for column, ours, theirs in zip(MAP_HEADER, built[name], mapped[name]):
-            if column == "tie_net" and name in used:
+        for column, ours, theirs in zip(header, built[name], mapped[name]):
+            if column == "tie_net" and name in used and before_eco:
                 continue
             if column in ("x_um", "y_um"):
                 try:
@@ -553,14 +576,14 @@ def main():
     parser.add_argument("--max-distance", type=float, default=25.0, help="um from any own cell to the spares")
     parser.add_argument("--max-spacing", type=float, default=30.0, help="um from a group to its nearest group")
     parser.add_argument("--used", help="spare instances used by an ECO, one a line; needs --check-map")
-    parser.add_argument("--map", help="write the spare cell map (TSV) here")
+    parser.add_argument("--map", help="write the spare cell map (TSV) here, with the used cells marked after an ECO")
     parser.add_argument("--check-map", help="compare this spare cell map with the DEF")
     args = parser.parse_args()
 
     try:
         if args.used and not args.check_map:
-            raise Unreadable("--used needs --check-map, the map from before the ECO, to hold the used spares "
-                             "to their masters and places")
+            raise Unreadable("--used needs --check-map, the map from before the ECO or after it, to hold the used "
+                             "spares to their masters and places")
         level, faults = check(args)
     except Unreadable as error:
         print(f"FAIL cannot run: {error}")

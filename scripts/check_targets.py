@@ -23,7 +23,7 @@ class Unreadable(Exception):
 
 
 def line(level, item, figure, limit, passed, detail=""):
-    print(f"{level:<18} {item:<36} {figure:>20}  {limit:<14} {'PASS' if passed else 'FAIL'}"
+    print(f"{level:<18} {item:<40} {figure:>20}  {limit:<14} {'PASS' if passed else 'FAIL'}"
           + (f"  {detail}" if detail else ""))
     return passed
 
@@ -80,17 +80,33 @@ def check_cells(args):
     if unknown:
         raise Unreadable(f"no LEF for {len(unknown)} masters of {args.def_file}, such as {unknown[0]}")
 
-    # Standard cells only, and again without the spare cells
-    shares = {"": defaultdict(float), " without spares": defaultdict(float)}
-    spares = 0
+    # Standard cells only, and again without the unused spare cells. A spare
+    # is used once an ECO has put a pin of it on a net other than its group's
+    # tie net (spare_N_low), a spare flop once its clock pin is off that net.
+    # Used spares are logic and stay in both counts.
+    pin_nets = defaultdict(dict)
+    for net, connections in design["nets"].items():
+        for owner, pin in connections:
+            pin_nets[owner][pin] = net
+    shares = {"": defaultdict(float), " without unused spares": defaultdict(float)}
+    spares = used = 0
     for name, component in design["components"].items():
         master = masters[component["master"]]
         if master["kind"].startswith("BLOCK") or re.match(r"(TAPCELL|FILLER|DECAP)", component["master"]):
             continue
         width, height = master["size"]
         spare = name.startswith("spare_")
+        group = re.fullmatch(r"spare_(\d+)_\w+", name)
+        if group:
+            tie = f"spare_{group.group(1)}_low"
+            pins = pin_nets.get(name, {})
+            if "CLK" in master["pins"]:
+                spare = pins.get("CLK") == tie
+            else:
+                spare = all(net == tie for net in pins.values())
+            used += not spare
         spares += spare
-        for suffix in ("",) if spare else ("", " without spares"):
+        for suffix in ("",) if spare else ("", " without unused spares"):
             share = shares[suffix]
             share["cells"] += 1
             share["cell area"] += width * height
@@ -101,19 +117,21 @@ def check_cells(args):
                 share["slvt cells"] += 1
     if not shares[""]["cells"]:
         raise Unreadable(f"no standard cells in {args.def_file}")
-    if spares and not shares[" without spares"]["cells"]:
+    if spares and not shares[" without unused spares"]["cells"]:
         raise Unreadable(f"no standard cells but spares in {args.def_file}")
 
     passed = True
-    for suffix in ("", " without spares") if spares else ("",):
+    for suffix in ("", " without unused spares") if spares else ("",):
         share = shares[suffix]
+        counted = f", {used} used spares counted" if suffix and used else ""
         hold_pct = 100.0 * share["hold area"] / share["cell area"]
         slvt_pct = 100.0 * share["slvt cells"] / share["cells"]
         passed &= line(args.level, "hold buffer area" + suffix, f"{hold_pct:.2f}%", f"under {HOLD_AREA_PCT}%",
                        hold_pct < HOLD_AREA_PCT,
-                       f"{share['hold cells']:.0f} cells, {share['hold area']:.1f} of {share['cell area']:.1f} um2")
+                       f"{share['hold cells']:.0f} cells, {share['hold area']:.1f} of {share['cell area']:.1f} um2"
+                       + counted)
         passed &= line(args.level, "SLVT cells" + suffix, f"{slvt_pct:.2f}%", f"at most {SLVT_CELLS_PCT}%",
-                       slvt_pct <= SLVT_CELLS_PCT, f"{share['slvt cells']:.0f} of {share['cells']:.0f} cells")
+                       slvt_pct <= SLVT_CELLS_PCT, f"{share['slvt cells']:.0f} of {share['cells']:.0f} cells" + counted)
     return passed
 
 
@@ -235,7 +253,7 @@ def main():
     try:
         passed = args.run(args)
     except Unreadable as error:
-        print(f"{args.label(args):<18} {'cannot run':<36} {'':>20}  {'':<14} FAIL  {error}")
+        print(f"{args.label(args):<18} {'cannot run':<40} {'':>20}  {'':<14} FAIL  {error}")
         passed = False
     sys.exit(0 if passed else 1)
 

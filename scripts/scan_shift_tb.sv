@@ -38,6 +38,8 @@ module scan_shift_tb;
   int checked [CHAINS];
   int mismatches [CHAINS];
   int unknowns [CHAINS];
+  int inverted [CHAINS];
+  int direct [CHAINS];
 
   // Bit k is driven before rising edge k. The chain starts unknown, so
   // scan_out first becomes known after as many edges as the chain has
@@ -53,6 +55,8 @@ module scan_shift_tb;
       checked[c] = 0;
       mismatches[c] = 0;
       unknowns[c] = 0;
+      inverted[c] = 0;
+      direct[c] = 0;
     end
 
     edges = 0;
@@ -70,10 +74,17 @@ module scan_shift_tb;
             expected = sent[c][edges - length[c] + 1] ^ length[c][0];
             if ($isunknown(scan_out[c])) begin
               unknowns[c]++;
-            end else if (scan_out[c] !== expected) begin
-              if (mismatches[c] < 4)
-                $display("scan_shift: mismatch chain %0d edge %0d read %b expected %b", c, edges, scan_out[c], expected);
-              mismatches[c]++;
+            end else begin
+              // The polarity as read, apart from the one that the length implies
+              if (scan_out[c] === sent[c][edges - length[c] + 1])
+                direct[c]++;
+              else
+                inverted[c]++;
+              if (scan_out[c] !== expected) begin
+                if (mismatches[c] < 4)
+                  $display("scan_shift: mismatch chain %0d edge %0d read %b expected %b", c, edges, scan_out[c], expected);
+                mismatches[c]++;
+              end
             end
             checked[c]++;
           end
@@ -95,8 +106,8 @@ module scan_shift_tb;
     end
 
     for (int c = 0; c < CHAINS; c++)
-      $display("scan_shift: chain %0d length %0d checked %0d mismatches %0d unknown %0d",
-               c, length[c], checked[c], mismatches[c], unknowns[c]);
+      $display("scan_shift: chain %0d length %0d checked %0d mismatches %0d unknown %0d inverted %0d direct %0d",
+               c, length[c], checked[c], mismatches[c], unknowns[c], inverted[c], direct[c]);
     $display("scan_shift: edges %0d pattern %0d", edges, PATTERN);
     $finish;
   end

@@ -142,11 +142,14 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     if {[get_property [get_property $pin instance] is_memory]} {
         continue
     }
-    # Spare flops keep their clock pins tied low until an ECO uses them, so
-    # they are counted apart.
-    if {[regexp {(^|/)spare_\d+_} [get_full_name $pin]]} {
-        incr spare_flops
-        continue
+    # Spare flops keep their clock pins on their group's tie net until an ECO
+    # uses them, so they are counted apart until then. A used one is a sink.
+    if {[regexp {(^|/)spare_(\d+)_[^/]+/[^/]+$} [get_full_name $pin] -> - spare_group]} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [regexp "(^|/)spare_${spare_group}_low\$" [get_full_name $net]]} {
+            incr spare_flops
+            continue
+        }
     }
     set owner [lindex [split [get_full_name $pin] /] 0]
     set group [expr {[regexp {^u_(slice\d|sched)$} $owner] ? $owner : "top"}]

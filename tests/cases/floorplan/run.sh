@@ -10,6 +10,12 @@
 #                     (on top of those) change for the clock pin and the utilization
 #   pin-moved         the narrow top's plane4_sof pin 1 um north of its place in release 1.1
 #   pin-order         the narrow top's ahb_haddr[4] and ahb_haddr[5] pins swapped
+#   status-si-tied    the routed 2.2 top with the SI of the spare scan flop that its ECO used
+#                     back on the group's tie net, which leaves chain 1 open after it
+#   status-unstitched the same, with the flop after it on chain 1 back on the net before it,
+#                     so that the used spare flop is clocked but on no chain
+# The placed 2.1 top, whose spare scan flops are all unused, and the routed
+# 2.2 top must pass.
 
 set -u
 build=${BUILD:-build}
@@ -93,5 +99,55 @@ awk '/^    - / { pin = $2 }
 expect_fail pin-order "^FAIL pins ahb_haddr\[[45]\] and ahb_haddr\[[45]\] on the south edge are out of the plan's order" \
     python3 scripts/check_floorplan.py --def "$scratch/fas_top_narrow-pin-order.def" \
     --floorplan-def "$build/fas_top_narrow/1_floorplan.def" --rules flow/fas_top_narrow/floorplan.rules "${narrow_lefs[@]}"
+
+# Spare tops: a spare scan flop counts apart while its clock pin is on the
+# group's tie net, and once an ECO uses it, it is a chain flop
+spare_top=(--floorplan-def "$build/fas_top_spare/1_floorplan.def" --rules flow/fas_top_narrow/floorplan.rules --lef $tech
+     $(printf "$lef/asap7sc7p5t_28_%s_1x_220121a.lef " R L) "$build/fas_slice_spare/views/fas_slice.lef"
+     "$build/fas_sched_spare/views/fas_sched.lef")
+status=$build/fas_top_status/8_status.def
+expect_pass good-spare-top python3 scripts/check_floorplan.py --def "$build/fas_top_spare/2_place.def" "${spare_top[@]}"
+expect_pass good-status-top python3 scripts/check_floorplan.py --def "$status" "${spare_top[@]}"
+
+spare=$(grep -m 1 -E '^spare_[0-9]+_scan$' "$build/fas_top_status/8_status_used_spares.txt")
+python3 - "$status" "$scratch" "$spare" <<'EOF'
+import re, sys
+status, scratch, spare = sys.argv[1:]
+text = open(status).read()
+head, nets, tail = re.match(r"(.*?^NETS \d+ ;\n)(.*?)(^END NETS.*)", text, re.M | re.S).groups()
+entries = re.findall(r" *- .*?;\n", nets, re.S)
+tie = re.sub(r"_scan$", "_low", spare)
+
+
+def connections(entry):
+    return entry.split(" + ")[0]
+
+
+def move(entries, pin, source, target):
+    # "( pin )" off the net source, and first on the net target
+    out = []
+    for entry in entries:
+        name = entry.split()[1]
+        if name == source:
+            entry = entry.replace(f" ( {pin} )", "", 1)
+        elif name == target:
+            entry = re.sub(r"^( *- \S+ )", lambda found: f"{found.group(1)}( {pin} ) ", entry)
+        out.append(entry)
+    return out
+
+
+before = next(entry.split()[1] for entry in entries if f"( {spare} SI )" in connections(entry))
+after = next(entry for entry in entries if f"( {spare} QN )" in connections(entry))
+following = next(load for load in re.findall(r"\( (\S+) SI \)", connections(after)) if load != spare)
+tied = move(entries, f"{spare} SI", before, tie)
+open(f"{scratch}/fas_top_status-si-tied.def", "w").write(head + "".join(tied) + tail)
+unstitched = move(tied, f"{following} SI", after.split()[1], before)
+open(f"{scratch}/fas_top_status-unstitched.def", "w").write(head + "".join(unstitched) + tail)
+print(f"floorplan: {spare} SI from {before} to {tie}, then {following.replace(chr(92), '')} SI back on {before}")
+EOF
+expect_fail status-si-tied "^FAIL scan chain 1 has 0 ways on after [0-9]+ flops" \
+    python3 scripts/check_floorplan.py --def "$scratch/fas_top_status-si-tied.def" "${spare_top[@]}"
+expect_fail status-unstitched "^FAIL 1 scan flops are on no chain, such as $spare" \
+    python3 scripts/check_floorplan.py --def "$scratch/fas_top_status-unstitched.def" "${spare_top[@]}"
 
 exit $failed

@@ -14,7 +14,11 @@
 #   used-moved  the same with --used, and spare_G_inv0 one site further east than in the good map
 #   used-no-map the same with --used and no map to hold the used spare to
 #   spacing     the good DEF held to 20 um between nearest groups, under its own largest spacing
-# The ECO's DEF with spare_G_inv0 named in --used must pass.
+#   status-used-as-spare  the 2.2 top's map with its used spare scan flop marked spare on its tie net
+#   status-not-used       the 2.2 top's used list naming an unused spare inverter as well
+# The ECO's DEF with spare_G_inv0 named in --used must pass, and so must the
+# routed 2.2 top with its used list, against the 2.1 map and against the map
+# that it writes.
 
 set -u
 build=${BUILD:-build}
@@ -153,5 +157,28 @@ expect_fail used-no-map "FAIL cannot run: --used needs --check-map" \
 # Groups further apart than the spacing allows
 expect_fail spacing "FAIL spare_[0-9]+ at \([0-9., ]+\) is [0-9.]+ um from its nearest group, spare_[0-9]+ at \([0-9., ]+\), over 20 um" \
     check --def "$good" --max-spacing 20
+
+# The 2.2 top: its map from the 2.1 map and the ECO's used list, and that
+# map held to the routed DEF as the hand-off holds it
+status=$build/fas_top_status
+status_lefs="$lef/asap7_tech_1x_201209.lef $(printf "$lef/asap7sc7p5t_28_%s_1x_220121a.lef " R L SL)
+    $build/fas_slice_spare/views/fas_slice.lef $build/fas_sched_spare/views/fas_sched.lef"
+top_check() {
+    python3 scripts/check_spares.py --kind top --def "$status/8_status.def" --lef $status_lefs "$@"
+}
+expect_pass good-status top_check --used "$status/8_status_used_spares.txt" --check-map "$status/base_spares.tsv" \
+    --map "$scratch/status.map"
+expect_pass good-status-map top_check --used "$status/8_status_used_spares.txt" --check-map "$scratch/status.map"
+
+scan=$(grep -m 1 -E '^spare_[0-9]+_scan$' "$status/8_status_used_spares.txt")
+unused=$(awk -F '\t' '$9 == "spare" && $3 == "inverter" { print $2; exit }' "$scratch/status.map")
+echo "$case: $scan marked spare in the 2.2 map, $unused named as used"
+awk -F '\t' -v OFS='\t' -v name="$scan" '$2 == name { $8 = "spare_" $1 "_low"; $9 = "spare"; $10 = "-" } { print }' \
+    "$scratch/status.map" > "$scratch/status-used-as-spare.map"
+expect_fail status-used-as-spare "FAIL map has $scan use spare, the DEF used" \
+    top_check --used "$status/8_status_used_spares.txt" --check-map "$scratch/status-used-as-spare.map"
+{ cat "$status/8_status_used_spares.txt"; echo "$unused"; } > "$scratch/status-not-used.list"
+expect_fail status-not-used "FAIL used list \S+ names $unused, whose pins are all on spare_[0-9]+_low or open" \
+    top_check --used "$scratch/status-not-used.list" --check-map "$status/base_spares.tsv"
 
 exit $failed

@@ -7,6 +7,10 @@
 #   cut         the scheduler's DEF cut at half its size, as a write that died leaves it
 #   ir-high     the scheduler's report with drop/VDD one point higher, over 3% with the top's
 #   no-ir       the scheduler's report without its ir check, as a run with --only leaves it
+#   status-hold the routed 2.2 top with 1,400 more BUFx2 named holdN, under 10% of the cell area
+#               with the spares and over it without the unused ones
+# The routed 2.1 and 2.2 tops must pass, the 2.2 top with its used spares
+# counted as logic.
 
 set -u
 build=${BUILD:-build}
@@ -69,5 +73,23 @@ expect_fail ir-high "fas_sched\+fas_top +IR drop VDD +[0-9.+=]+% +at most 3% +FA
     python3 scripts/check_targets.py ir --top "$build/signoff/fas_top/report.json" --partition "$scratch/fas_sched-ir-high.json"
 expect_fail no-ir "IR drop +cannot run +FAIL +no ir check with items in" \
     python3 scripts/check_targets.py ir --top "$build/signoff/fas_top/report.json" --partition "$scratch/fas_sched-no-ir.json"
+
+# Spare tops: the shares without spares leave out the unused ones alone
+spare_top_lefs="$cells $build/fas_slice_spare/views/fas_slice.lef $build/fas_sched_spare/views/fas_sched.lef"
+status=$build/fas_top_status/8_status.def
+expect_pass good-spare-top python3 scripts/check_targets.py cells --level fas_top \
+    --def "$build/fas_top_spare/7_eco.def" --lef $spare_top_lefs
+expect_pass good-status-top python3 scripts/check_targets.py cells --level fas_top --def "$status" --lef $spare_top_lefs
+if ! grep -qE "^fas_top +SLVT cells without unused spares .*, [0-9]+ used spares counted$" "$scratch/good-status-top.log"; then
+    echo "$case/good-status-top: no used spares counted in $status"
+    failed=1
+fi
+
+awk '/^COMPONENTS / { print "COMPONENTS", $2 + 1400, ";"
+                      for (i = 0; i < 1400; i++) printf "    - hold%d BUFx2_ASAP7_75t_R + PLACED ( 200000 100000 ) N ;\n", 900000 + i
+                      next }
+     { print }' "$status" > "$scratch/fas_top_status-hold.def"
+expect_fail status-hold "fas_top +hold buffer area without unused spares +[0-9.]+% +under 10% +FAIL" \
+    python3 scripts/check_targets.py cells --level fas_top --def "$scratch/fas_top_status-hold.def" --lef $spare_top_lefs
 
 exit $failed
