@@ -30,7 +30,9 @@ help:
 # as an ECO (eco/); RELEASE=1.0 builds and checks the 1.0 top as released.
 # Release 2.0 is the 1.1 function in the narrow outline: the top's whole flow
 # on the patched sources, with the narrow scheduler. Release 2.1 is 2.0 with
-# spare cells at every level and the version byte in tie cells.
+# spare cells at every level and the version byte in tie cells. Release 2.2
+# is the bus-error status bit and version 0x02 in metal and vias alone on the
+# 2.1 top (fas_top_status).
 RELEASE ?= $(shell cat VERSION)
 SLICE_LEVEL := fas_slice
 SCHED_LEVEL := fas_sched
@@ -67,8 +69,18 @@ TOP_FINAL_STAGE := 7_eco
 TOP_RTL := $(BUILD)/spare/src/rtl
 TOP_HANDOFF_SDC := flow/constraints/handoff_spare
 TOP_STITCH_LOG := $(BUILD)/fas_top_spare/logs/place.log
+else ifeq ($(RELEASE),2.2)
+export TOP_VARIANT := fas_top_spare
+SLICE_LEVEL := fas_slice_spare
+SCHED_LEVEL := fas_sched_spare
+TOP_CONFIG := fas_top_status
+TOP_FINAL_DIR := $(BUILD)/fas_top_status
+TOP_FINAL_STAGE := 8_status
+TOP_RTL := $(BUILD)/status/src/rtl
+TOP_HANDOFF_SDC := flow/constraints/handoff_status
+TOP_STITCH_LOG := $(BUILD)/fas_top_status/logs/edit.log
 else
-$(error RELEASE must be 1.0, 1.1, 2.0 or 2.1, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1, 2.0, 2.1 or 2.2, not $(RELEASE))
 endif
 RELEASE_TOP := $(TOP_FINAL_DIR)/$(TOP_FINAL_STAGE)
 export FLAT_TOP_NETLIST := $(abspath $(RELEASE_TOP).v)
@@ -82,6 +94,7 @@ export TARGETS_SLICE := $(SLICE_LEVEL)
 export TARGETS_SCHED := $(SCHED_LEVEL)
 RESET_SIM_RTL := $(abspath $(TOP_RTL))
 $(if $(filter 2.1,$(RELEASE)),$(eval RESET_SIM_DESIGN_fas_top := fas_top_spare))
+$(if $(filter 2.2,$(RELEASE)),$(eval RESET_SIM_DESIGN_fas_top := fas_top_status))
 TARGETS_TOP_DEF := $(RELEASE_TOP).def
 TARGETS_TOP_REPORT := $(BUILD)/signoff/$(TOP_CONFIG)/report.json
 CLOCK_REPORT_TOP := --top-def $(RELEASE_TOP).def --top-signoff $(TOP_CONFIG) --slice-folder $(SLICE_LEVEL) --sched-folder $(SCHED_LEVEL)
@@ -97,7 +110,13 @@ include scripts/cases.mk
 include scripts/clock_report.mk
 include eco/counters.mk
 include eco/spare.mk
+include eco/status.mk
 include tools/counters.mk
+# Sign-off's parasitics of the 2.1 top, for the 2.2 ECO's hold
+STATUS_SIGNOFF_DIR = $(BUILD_DIR)/signoff/fas_top_spare-final
+STATUS_SPEF_SS = $(STATUS_SIGNOFF_DIR)/parasitics/SS.spef
+STATUS_SPEF_FF = $(STATUS_SIGNOFF_DIR)/parasitics/FF.spef
+include tools/status.mk
 include eco/counters_wrap.mk
 include scripts/spares.mk
 
@@ -106,18 +125,19 @@ include scripts/spares.mk
 # The 1.1 top's configuration reads the patched sources in the build folder.
 # The narrow levels of 2.0 share their design and bench with the scheduler
 # and the 1.1 top, so only their lock and design are checked again; so do the
-# partitions of 2.1. The 2.1 top has its version cells, so its bench and
-# mutants run as well.
-bench-signoff: $(addprefix bench-signoff-,$(LEVELS) fas_top_counters fas_top_spare) \
+# partitions of 2.1. The 2.1 top has its version cells and the 2.2 top its
+# status bit, so their benches and mutants run as well.
+bench-signoff: $(addprefix bench-signoff-,$(LEVELS) fas_top_counters fas_top_spare fas_top_status) \
 	$(addprefix lock-signoff-,fas_sched_narrow fas_top_narrow fas_slice_spare fas_sched_spare)
 bench-signoff-fas_top_counters mutants-signoff-fas_top_counters lock-signoff-fas_top_narrow: $(COUNTERS_SOURCES)/rtl/fas_top_ahb.sv
 bench-signoff-fas_top_spare mutants-signoff-fas_top_spare: spare-sources
+bench-signoff-fas_top_status mutants-signoff-fas_top_status: status-sources
 bench-signoff-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/ci/$*-bench -j $(THREADS)
 lock-signoff-%:
 	signoff run signoff/$*.toml --only lock,design --out $(BUILD)/ci/$*-lock -j $(THREADS)
 
-mutants-signoff: $(addprefix mutants-signoff-,$(LEVELS) fas_top_counters fas_top_spare)
+mutants-signoff: $(addprefix mutants-signoff-,$(LEVELS) fas_top_counters fas_top_spare fas_top_status)
 mutants-signoff-%:
 	signoff run signoff/$*.toml --only mutants --out $(BUILD)/ci/$*-mutants -j $(THREADS)
 
@@ -130,14 +150,16 @@ early-signoff-fas_top: ci-flow
 
 # three jobs side by side, each sign-off run on its own four threads
 TEST_PARTS = bench-signoff mutants-signoff model-test ci-flow early-signoff counters-units \
-	$(if $(filter 2.1,$(RELEASE)),spares-placed)
+	$(if $(filter 2.1 2.2,$(RELEASE)),spares-placed) $(if $(filter 2.2,$(RELEASE)),version-status)
 $(addprefix spares-placed-,$(SPARE_LEVELS)) version-placed: ci-flow
 test:
 	$(MAKE) --no-print-directory counters-sources
 	$(MAKE) --no-print-directory spare-sources
+	$(MAKE) --no-print-directory status-sources
 	$(MAKE) --no-print-directory -j 3 test-parts
-	@echo "test: $(words $(LEVELS) counters spare narrow-locks spare-locks $(LEVELS) counters spare model ci-flow $(LEVELS) counters-units \
-	  $(if $(filter 2.1,$(RELEASE)),$(SPARE_LEVELS) version)) passed, 0 failed"
+	@echo "test: $(words $(LEVELS) counters spare status narrow-locks spare-locks $(LEVELS) counters spare status model ci-flow \
+	  $(LEVELS) counters-units $(if $(filter 2.1 2.2,$(RELEASE)),$(SPARE_LEVELS) version) \
+	  $(if $(filter 2.2,$(RELEASE)),version-status)) passed, 0 failed"
 
 # Unit benches of the 1.1 counters, one after the other
 .PHONY: counters-units
@@ -208,9 +230,11 @@ layout:
 	$(MAKE) --no-print-directory -j 2 gds-$(SLICE_LEVEL) gds-$(SCHED_LEVEL)
 	$(MAKE) --no-print-directory -j 2 equivalence-$(SLICE_LEVEL) equivalence-$(SCHED_LEVEL) EQ_STAGE=6_final
 	$(if $(filter 2.0,$(RELEASE)),$(MAKE) --no-print-directory counters-sources)
-	$(if $(filter 2.1,$(RELEASE)),$(MAKE) --no-print-directory spare-sources)
+	$(if $(filter 2.1 2.2,$(RELEASE)),$(MAKE) --no-print-directory spare-sources)
 	$(MAKE) --no-print-directory gds-fas_top views-fas_top
 	$(if $(filter 1.1,$(RELEASE)),$(MAKE) --no-print-directory gds-fas_top_counters views-fas_top_counters)
+	$(if $(filter 2.2,$(RELEASE)),$(MAKE) --no-print-directory status-sources)
+	$(if $(filter 2.2,$(RELEASE)),$(MAKE) --no-print-directory layout-fas_top_status)
 
 # Sign-off's parasitics of the routed top, for its hold ECO. Slack may fail
 # in this run; the ECO needs only the parasitics.
@@ -230,6 +254,18 @@ $(ECO_SPEF_SS) $(ECO_SPEF_FF) &: $(ECO_SIGNOFF_DIR).sum
 	tail -1 $(ECO_SIGNOFF_DIR).log
 	test -s $(ECO_SPEF_SS) && test -s $(ECO_SPEF_FF)
 
+# Sign-off's parasitics of the 2.1 top, for the 2.2 ECO
+STATUS_SIGNOFF_INPUTS = $(subst 6_final,7_eco,$(ROUTE_SIGNOFF_INPUTS))
+$(STATUS_SIGNOFF_DIR).sum: $(TOP_RESULTS)/7_eco.def FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STATUS_SIGNOFF_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(STATUS_SPEF_SS) $(STATUS_SPEF_FF) &: $(STATUS_SIGNOFF_DIR).sum
+	signoff run signoff/fas_top_spare.toml --only slack --out $(STATUS_SIGNOFF_DIR) -j $(SIGNOFF_THREADS) \
+	  > $(STATUS_SIGNOFF_DIR).log 2>&1 || true
+	tail -1 $(STATUS_SIGNOFF_DIR).log
+	test -s $(STATUS_SPEF_SS) && test -s $(STATUS_SPEF_FF)
+
 # Sign-off of every level and the project's own checks on the routed
 # netlists. The partitions' sign-off runs go side by side and the top's
 # follows, since it needs their verdicts; the checks that read no sign-off
@@ -238,7 +274,8 @@ $(ECO_SPEF_SS) $(ECO_SPEF_FF) &: $(ECO_SIGNOFF_DIR).sum
 # them, one line a step.
 SIGNOFF_PARTITIONS = signoff-$(SLICE_LEVEL) signoff-$(SCHED_LEVEL)
 SIGNOFF_BESIDE = scan-shift-routed reset-sim flat-timing flat-clock latency-window handoff-check \
-	$(if $(filter 1.1,$(RELEASE)),equivalence-fas_top_counters) $(if $(filter 2.1,$(RELEASE)),spares-routed)
+	$(if $(filter 1.1,$(RELEASE)),equivalence-fas_top_counters) $(if $(filter 2.1,$(RELEASE)),spares-routed) \
+	$(if $(filter 2.2,$(RELEASE)),equivalence-fas_top_status spares-status)
 SIGNOFF_LAST = targets clock-report
 signoff_step = if $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).out 2>&1; then result=pass; else result=FAIL; fi; \
 	echo "$(1) $$result" > $(BUILD)/signoff/$(1).result
@@ -255,13 +292,15 @@ signoff: layout
 	@cat $(BUILD)/signoff/summary.txt
 	@! grep -q FAIL $(BUILD)/signoff/summary.txt
 
-$(addprefix signoff-,$(LEVELS) fas_top_counters fas_sched_narrow fas_top_narrow fas_slice_spare fas_sched_spare fas_top_spare): signoff-%:
+$(addprefix signoff-,$(LEVELS) fas_top_counters fas_sched_narrow fas_top_narrow fas_slice_spare fas_sched_spare fas_top_spare \
+	fas_top_status): signoff-%:
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/signoff/$*.log; exit 1; }
 	tail -1 $(BUILD)/signoff/$*.log
 
 # The patched sources of release 1.1 for the reset simulation
-reset-sim: $(if $(filter 1.0,$(RELEASE)),,counters-sources) $(if $(filter 2.1,$(RELEASE)),spare-sources)
+reset-sim: $(if $(filter 1.0,$(RELEASE)),,counters-sources) $(if $(filter 2.1,$(RELEASE)),spare-sources) \
+	$(if $(filter 2.2,$(RELEASE)),status-sources)
 
 # Scan chains of the routed netlists
 .PHONY: scan-shift-routed
@@ -299,8 +338,29 @@ handoff: layout
 	$(if $(filter 2.1,$(RELEASE)),$(MAKE) --no-print-directory spares-routed)
 	$(if $(filter 2.1,$(RELEASE)),for level in slice sched top; do cp $(SPARES_MAPS)/fas_$${level}_spare.tsv $(HANDOFF)/spares_fas_$$level.tsv; done)
 	$(if $(filter 2.1,$(RELEASE)),cp $(SPARES_MAPS)/version_cells.tsv $(HANDOFF)/)
+	$(if $(filter 2.2,$(RELEASE)),$(MAKE) --no-print-directory spares-status handoff-status-tables)
+	$(if $(filter 2.2,$(RELEASE)),for level in slice sched; do cp $(SPARES_MAPS)/fas_$${level}_spare.tsv $(HANDOFF)/spares_fas_$$level.tsv; done)
+	$(if $(filter 2.2,$(RELEASE)),cp $(SPARES_MAPS)/fas_top_status.tsv $(HANDOFF)/spares_fas_top.tsv)
+	$(if $(filter 2.2,$(RELEASE)),cp $(SPARES_MAPS)/version_cells_status.tsv $(HANDOFF)/version_cells.tsv)
+	$(if $(filter 2.2,$(RELEASE)),cp $(STATUS_TABLES)/scan_chains.tsv $(STATUS_TABLES)/gds_layers_changed.tsv $(HANDOFF)/)
 	echo $(RELEASE) > $(HANDOFF)/VERSION
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-check
 	$(if $(filter 2.1,$(RELEASE)),$(MAKE) --no-print-directory handoff-maps-check)
+	$(if $(filter 2.2,$(RELEASE)),$(MAKE) --no-print-directory handoff-maps-status)
+
+# Release 2.2's tables for the chip: its scan chains, for test patterns, and
+# the GDS layers in which its top differs from the released 2.1 stream, whose
+# masks are made again
+STATUS_TABLES := $(BUILD)/fas_top_status/tables
+# KLayout's Python module
+PYTHON_EXE ?= python3
+.PHONY: handoff-status-tables
+handoff-status-tables:
+	@mkdir -p $(STATUS_TABLES)
+	python3 scripts/scan_chains.py --top $(RELEASE_TOP).v --slice $(BUILD)/$(SLICE_LEVEL)/6_final.v \
+	  --sched $(BUILD)/$(SCHED_LEVEL)/6_final.v --out $(STATUS_TABLES)/scan_chains.tsv
+	$(PYTHON_EXE) scripts/gds_xor.py $(BUILD)/fas_top_spare/7_eco.gds $(RELEASE_TOP).gds \
+	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --threads $(THREADS) --out $(STATUS_TABLES)/gds_layers_changed.tsv \
+	  --may-differ V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7

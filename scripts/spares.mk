@@ -66,3 +66,40 @@ $(addprefix handoff-map-,$(SPARE_LEVELS)): handoff-map-%:
 	  --check-map $(HANDOFF)/spares_$(subst _spare,,$*).tsv > $(SPARES_MAPS)/$*-handoff.txt \
 	  || { cat $(SPARES_MAPS)/$*-handoff.txt; exit 1; }
 	@tail -1 $(SPARES_MAPS)/$*-handoff.txt | sed 's/^/$* map: /'
+
+# Release 2.2: the 2.1 top's spare cells with those that the ECO used, held to
+# the 2.1 map, and the version cells at 0x02, on the ECO's layout; in CI, the
+# version cells of the synthesized 2.2 netlist
+STATUS_TOP := $(BUILD)/fas_top_status
+STATUS_VERSION := 0x02
+.PHONY: spares-status version-status
+spares-status: $(addprefix spares-routed-,fas_slice_spare fas_sched_spare)
+	@mkdir -p $(SPARES_MAPS)
+	python3 scripts/check_spares.py --kind top --def $(STATUS_TOP)/8_status.def --lef $(SPARES_LEFS_fas_top_spare) \
+	  --used $(STATUS_TOP)/8_status_used_spares.txt --check-map $(STATUS_TOP)/base_spares.tsv \
+	  --map $(SPARES_MAPS)/fas_top_status.tsv > $(SPARES_MAPS)/fas_top_status.txt \
+	  || { cat $(SPARES_MAPS)/fas_top_status.txt; exit 1; }
+	@cat $(SPARES_MAPS)/fas_top_status.txt
+	python3 scripts/check_version.py $(STATUS_TOP)/8_status.v --version $(STATUS_VERSION) --def $(STATUS_TOP)/8_status.def \
+	  --lef $(SPARES_CELL_LEFS) --map $(SPARES_MAPS)/version_cells_status.tsv > $(SPARES_MAPS)/version_status.txt \
+	  || { cat $(SPARES_MAPS)/version_status.txt; exit 1; }
+	@cat $(SPARES_MAPS)/version_status.txt
+# CI builds the partitions to placement, so the top reads their placed views.
+version-status: ci-flow
+	$(MAKE) --no-print-directory synth-fas_top_status VIEW_STAGE=2_place
+	@mkdir -p $(SPARES_MAPS)
+	@python3 scripts/check_version.py $(STATUS_TOP)/synth/fas_top.v --version $(STATUS_VERSION) \
+	  > $(SPARES_MAPS)/version-status-synth.txt || { cat $(SPARES_MAPS)/version-status-synth.txt; exit 1; }
+	@tail -1 $(SPARES_MAPS)/version-status-synth.txt
+
+# Hand-off at 2.2: the maps in the hand-off folder held to the ECO's layout
+.PHONY: handoff-maps-status
+handoff-maps-status: $(addprefix handoff-map-,fas_slice_spare fas_sched_spare)
+	@python3 scripts/check_spares.py --kind top --def $(STATUS_TOP)/8_status.def --lef $(SPARES_LEFS_fas_top_spare) \
+	  --used $(STATUS_TOP)/8_status_used_spares.txt --check-map $(HANDOFF)/spares_fas_top.tsv \
+	  > $(SPARES_MAPS)/fas_top_status-handoff.txt || { cat $(SPARES_MAPS)/fas_top_status-handoff.txt; exit 1; }
+	@tail -1 $(SPARES_MAPS)/fas_top_status-handoff.txt | sed 's/^/fas_top_status map: /'
+	@python3 scripts/check_version.py $(STATUS_TOP)/8_status.v --version $(STATUS_VERSION) --def $(STATUS_TOP)/8_status.def \
+	  --lef $(SPARES_CELL_LEFS) --check-map $(HANDOFF)/version_cells.tsv > $(SPARES_MAPS)/version-status-handoff.txt \
+	  || { cat $(SPARES_MAPS)/version-status-handoff.txt; exit 1; }
+	@tail -1 $(SPARES_MAPS)/version-status-handoff.txt | sed 's/^/version cells map: /'
