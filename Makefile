@@ -275,7 +275,7 @@ $(STATUS_SPEF_SS) $(STATUS_SPEF_FF) &: $(STATUS_SIGNOFF_DIR).sum
 SIGNOFF_PARTITIONS = signoff-$(SLICE_LEVEL) signoff-$(SCHED_LEVEL)
 SIGNOFF_BESIDE = scan-shift-routed reset-sim flat-timing flat-clock latency-window handoff-check \
 	$(if $(filter 1.1,$(RELEASE)),equivalence-fas_top_counters) $(if $(filter 2.1,$(RELEASE)),spares-routed) \
-	$(if $(filter 2.2,$(RELEASE)),equivalence-fas_top_status spares-status)
+	$(if $(filter 2.2,$(RELEASE)),equivalence-fas_top_status spares-status floorplan-status)
 SIGNOFF_LAST = targets clock-report
 signoff_step = if $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).out 2>&1; then result=pass; else result=FAIL; fi; \
 	echo "$(1) $$result" > $(BUILD)/signoff/$(1).result

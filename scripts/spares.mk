@@ -103,3 +103,14 @@ handoff-maps-status: $(addprefix handoff-map-,fas_slice_spare fas_sched_spare)
 	  --lef $(SPARES_CELL_LEFS) --check-map $(HANDOFF)/version_cells.tsv > $(SPARES_MAPS)/version-status-handoff.txt \
 	  || { cat $(SPARES_MAPS)/version-status-handoff.txt; exit 1; }
 	@tail -1 $(SPARES_MAPS)/version-status-handoff.txt | sed 's/^/version cells map: /'
+
+# The floorplan check on the ECO's layout, with the 2.1 floorplan and rules:
+# its used scan flop counts on its chain
+.PHONY: floorplan-status
+floorplan-status:
+	@mkdir -p $(SPARES_MAPS)
+	python3 scripts/check_floorplan.py --def $(STATUS_TOP)/8_status.def --floorplan-def $(SPARES_TOP)/1_floorplan.def \
+	  --rules flow/fas_top_narrow/floorplan.rules --lef $(SPARES_CELL_LEFS) $(BUILD)/fas_slice_spare/views/fas_slice.lef \
+	  $(BUILD)/fas_sched_spare/views/fas_sched.lef > $(SPARES_MAPS)/floorplan-status.txt \
+	  || { cat $(SPARES_MAPS)/floorplan-status.txt; exit 1; }
+	@tail -3 $(SPARES_MAPS)/floorplan-status.txt
