@@ -101,7 +101,8 @@ scan-shift-case:
 # one into chain 1, pass. A copy of the 2.2 netlist with that flop's SI back
 # on its group's tie net must fail on chain 1's length.
 SCAN_CASE_SPARE_DIR := $(SCAN_CASE_DIR)-spare
-SCAN_CASE_SPARE := spare_50_scan
+# the scan flop that the 2.2 ECO used, as its edit chose it
+SCAN_CASE_SPARE = $(shell grep -m 1 -E '^spare_[0-9]+_scan$$' $(SIMS_BUILD)/fas_top_status/8_status_used_spares.txt)
 SCAN_CASE_SPARE_TOP ?= $(SIMS_BUILD)/fas_top_spare/7_eco.v
 SCAN_CASE_SPARE_STITCH ?= $(SIMS_BUILD)/fas_top_spare/logs/place.log
 SCAN_CASE_STATUS_TOP ?= $(SIMS_BUILD)/fas_top_status/8_status.v

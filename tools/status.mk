@@ -126,7 +126,8 @@ $(STATUS_RESULTS)/8_status.def: $(STATUS_RESULTS)/route.sum
 	  || { rm -f $@; tail -30 $(STATUS_RESULTS)/logs/route.log; exit 1; }
 	@grep "^route:\|violations\.$$\|^Total wire length =" $(STATUS_RESULTS)/logs/route.log | tail -3
 	python3 $(FAS_ROOT)/scripts/def_splice.py --patched $(STATUS_RESULTS)/8_status_edit.def \
-	  --routed $(STATUS_RESULTS)/8_status_routed_nets.def --nets $(STATUS_RESULTS)/8_status_changed_nets.txt --out $@.new
+	  --routed $(STATUS_RESULTS)/8_status_routed_nets.def --nets $(STATUS_RESULTS)/8_status_changed_nets.txt \
+	  --lef $(TOP_TECH_LEF) --out $@.new
 	mv $@.new $@
 
 # Checks, parasitics and timing of the spliced layout, and its database
