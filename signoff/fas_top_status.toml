@@ -61,7 +61,8 @@ keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "cl
 layers = ["M1", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 2.2 is the bus-error status bit and version 0x02 as a change of metal and vias alone on the 2.1 top"
 # The flag is a spare group's scan flop, and its clock pin joins a leaf of the
-# register tree: the tree gains that one sink.
+# register tree: the tree gains that one sink. The name is the one that the
+# edit chose (the flag line of build/fas_top_status/reports/8_status_edit.txt).
 except = ["spare_50_scan"]
 
 # The die of release 2.0 (297.864 x 382.860 um, 114,040.2 um2), which the

@@ -108,6 +108,7 @@ foreach entry $groups {
 # Gates, ties and their nets are dont_touch in the base; each edit lifts that
 # for its own step and sets it again.
 set changed [dict create]
+set lost [dict create]
 set used {}
 proc note_net {net} {
   if {$net ne "NULL"} {
@@ -129,6 +130,7 @@ proc connect {inst_name pin net} {
     }
   }
   if {$old ne "NULL"} {
+    dict set ::lost [$old getName] 1
     $iterm disconnect
   }
   if {$net ne "NULL"} {
@@ -142,6 +144,7 @@ proc connect {inst_name pin net} {
 proc new_net {name} {
   set net [odb::dbNet_create $::block status_$name]
   note_net $net
+  dict set ::lost [$net getName] 1
   return $net
 }
 proc take {types location} {
@@ -267,13 +270,15 @@ foreach gate $logic {
   puts "status: $name on $instance ($taken)"
 }
 
-# The flag's pins, and its place in the nearest scan chain of the top's own
-# registers, ahead of the nearest such flop
+# The flag's pins, and its place in a scan chain of the top's own registers,
+# ahead of the nearest register on its own clock leaf, so that the stitch
+# sees no skew
 set leaf [register_net write_pending CLK]
 set next_in_chain {}
-foreach inst [$block getInsts] {
+foreach iterm [$leaf getITerms] {
+  set inst [$iterm getInst]
   set name [$inst getName]
-  if {[[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R" || [string match spare_* $name]} {
+  if {[$iterm isOutputSignal] || [[$inst getMaster] getName] ne "SDFHx1_ASAP7_75t_R" || [string match spare_* $name]} {
     continue
   }
   set scan_in [[$inst findITerm SI] getNet]
@@ -283,6 +288,9 @@ foreach inst [$block getInsts] {
   if {$next_in_chain eq {} || [distance [inst_location $inst] $flag_location] < [distance [inst_location $next_in_chain] $flag_location]} {
     set next_in_chain $inst
   }
+}
+if {$next_in_chain eq {}} {
+  error "status: no register on a scan chain is clocked from [$leaf getName]"
 }
 set scan_in [[$next_in_chain findITerm SI] getNet]
 set scan_enable [[$next_in_chain findITerm SE] getNet]
@@ -432,11 +440,13 @@ foreach chain {0 1 2 3} {
   puts "scan: top chain $chain inverts $inversions times, from [$inst getName]"
 }
 
-# The changed nets lose their wires; every other net keeps its own
+# A changed net that lost a pin loses its wires, since they land on that
+# pin. One that only gained pins keeps them, and the router adds the new
+# branches; every other net keeps its own.
 set names [lsort [dict keys $changed]]
 foreach name $names {
   set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && [dict exists $lost $name]} {
     odb::dbWire_destroy $wire
   }
 }

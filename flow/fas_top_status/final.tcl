@@ -40,21 +40,27 @@ read_spef $::env(TOP_RESULTS)/8_status.spef
 set edit [open $::env(REPORTS_DIR)/8_status_edit.txt]
 set ends {}
 foreach line [split [read $edit] \n] {
-  if {[regexp {^hold (\S+)(?: from (\S+))?:} $line -> pin from]} {
-    lappend ends [list $pin $from]
+  if {[regexp {^hold (\S+)(?: from (\S+))?:.*\(margin (\S+) ps\)} $line -> pin from margin]} {
+    lappend ends [list $pin $from $margin]
   }
 }
 close $edit
 set out [open $::env(REPORTS_DIR)/8_status_timing.txt w]
+# Each new end keeps the hold margin that the edit asked of it.
+set short 0
 foreach end $ends {
-  lassign $end pin from
+  lassign $end pin from margin
   set options [list -path_delay min -to [get_pins $pin] -group_path_count 1 -endpoint_path_count 1]
   if {$from ne {}} {
     lappend options -from [get_ports $from]
   }
   set hold [expr {1e12 * [[lindex [find_timing_paths {*}$options] 0] slack]}]
   set setup [expr {1e12 * [[lindex [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1] 0] slack]}]
-  puts $out [format "%s%s: hold %.1f ps, setup %.1f ps" $pin [expr {$from ne {} ? " from $from" : ""}] $hold $setup]
+  puts $out [format "%s%s: hold %.1f ps (margin %s ps), setup %.1f ps" $pin [expr {$from ne {} ? " from $from" : ""}] \
+    $hold $margin $setup]
+  if {$hold < $margin || $setup < 0} {
+    incr short
+  }
 }
 foreach scene [sta::scenes] {
   puts $out [format "worst %s: setup %.1f ps, hold %.1f ps" [$scene name] \
@@ -63,13 +69,14 @@ foreach scene [sta::scenes] {
 puts $out "drc_violations $violations"
 puts $out "antenna_violations $antennas"
 puts $out "wiring_faults $opens"
+puts $out "ends_short $short"
 close $out
 report_stage 8_status
 report_corners 8_status
 
 write_db $::env(TOP_RESULTS)/8_status.odb
 write_verilog -remove_cells [concat $tap_cell $fill_cells] $::env(TOP_RESULTS)/8_status.v
-if {$violations || $antennas || $opens} {
-  puts "status: $violations violations, $antennas antenna faults and $opens wiring faults"
+if {$violations || $antennas || $opens || $short} {
+  puts "status: $violations violations, $antennas antenna faults, $opens wiring faults and $short new ends short of their margins"
   exit 1
 }
