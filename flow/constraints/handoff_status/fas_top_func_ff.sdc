@@ -34,8 +34,8 @@ set_load 10 [all_outputs]
 # early and late with the derates above. The latency is a source latency, because a virtual
 # clock's network latency is dropped once the clocks are propagated behind the tree.
 create_clock -name fclk_ports -period 1176
-set_clock_latency -source -early 264.994 [get_clocks fclk_ports]
-set_clock_latency -source -late 302.018 [get_clocks fclk_ports]
+set_clock_latency -source -early 264.991 [get_clocks fclk_ports]
+set_clock_latency -source -late 302.015 [get_clocks fclk_ports]
 set_clock_uncertainty -setup 35 [get_clocks fclk_ports]
 set_clock_uncertainty -hold 8 [get_clocks fclk_ports]
 

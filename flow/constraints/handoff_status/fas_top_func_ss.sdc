@@ -34,8 +34,8 @@ set_load 10 [all_outputs]
 # early and late with the derates above. The latency is a source latency, because a virtual
 # clock's network latency is dropped once the clocks are propagated behind the tree.
 create_clock -name fclk_ports -period 1176
-set_clock_latency -source -early 410.844 [get_clocks fclk_ports]
-set_clock_latency -source -late 471.817 [get_clocks fclk_ports]
+set_clock_latency -source -early 410.841 [get_clocks fclk_ports]
+set_clock_latency -source -late 471.814 [get_clocks fclk_ports]
 set_clock_uncertainty -setup 35 [get_clocks fclk_ports]
 set_clock_uncertainty -hold 8 [get_clocks fclk_ports]
 
@@ -245,7 +245,7 @@ set_output_delay -clock fclk_ports -max 543.374 [get_ports {credit3_ready credit
   plane5_header[61] plane5_header[62] plane5_header[63] plane5_restart plane5_valid
   plane6_data[*] plane6_eof plane6_header[*] plane6_restart plane6_sof plane6_valid
   plane7_data[*] plane7_eof plane7_header[*] plane7_restart plane7_sof plane7_valid}]
-set_output_delay -clock fclk_ports -max 548.943 [get_ports {credit0_ready credit1_ready credit2_ready plane0_data[*] plane0_eof plane0_header[*]
+set_output_delay -clock fclk_ports -max 548.944 [get_ports {credit0_ready credit1_ready credit2_ready plane0_data[*] plane0_eof plane0_header[*]
   plane0_restart plane0_sof plane0_valid plane1_data[*] plane1_eof plane1_header[*]
   plane1_restart plane1_sof plane1_valid plane2_data[*] plane2_eof plane2_header[*]
   plane2_restart plane2_sof plane2_valid plane3_data[0] plane3_data[1] plane3_data[2]

@@ -34,8 +34,8 @@ set_load 10 [all_outputs]
 # early and late with the derates above. The latency is a source latency, because a virtual
 # clock's network latency is dropped once the clocks are propagated behind the tree.
 create_clock -name sclk_ports -period 10000
-set_clock_latency -source -early 317.835 [get_clocks sclk_ports]
-set_clock_latency -source -late 363.644 [get_clocks sclk_ports]
+set_clock_latency -source -early 317.832 [get_clocks sclk_ports]
+set_clock_latency -source -late 363.641 [get_clocks sclk_ports]
 set_clock_uncertainty -setup 35 [get_clocks sclk_ports]
 set_clock_uncertainty -hold 8 [get_clocks sclk_ports]
 
@@ -67,7 +67,7 @@ set_false_path -hold -from [get_ports rst_n]
 # here 10.6 to 45.1 ps. These delays take the credit off the budgets above, so
 # that every port's slack equals the sign-off's. A neighbour on the chip's own clock tree
 # earns no such credit, and there the budgets above apply in full.
-set_output_delay -clock sclk_ports -max 4954.901 [get_ports {plane5_data[10] plane5_data[13] plane5_data[41] plane5_data[110] plane5_data[118]
+set_output_delay -clock sclk_ports -max 4954.902 [get_ports {plane5_data[10] plane5_data[13] plane5_data[41] plane5_data[110] plane5_data[118]
   plane5_data[124] plane5_data[126] plane5_data[128] plane5_data[129] plane5_data[133]
   plane5_data[137] plane5_data[146] plane5_data[148] plane5_data[151] plane5_data[152]
   plane5_sof}]
@@ -128,7 +128,7 @@ set_output_delay -clock sclk_ports -max 4960.076 [get_ports {credit5_ready plane
   plane5_header[28] plane5_header[29] plane5_header[30] plane5_header[38] plane5_header[40]
   plane5_header[41] plane5_header[44] plane5_header[45] plane5_header[46] plane5_header[48]
   plane5_header[53] plane5_header[55] plane5_header[56] plane5_header[60] scan_out[2]}]
-set_output_delay -clock sclk_ports -max 4964.807 [get_ports {credit3_ready credit4_ready credit6_ready credit7_ready plane3_data[4] plane3_data[5]
+set_output_delay -clock sclk_ports -max 4964.808 [get_ports {credit3_ready credit4_ready credit6_ready credit7_ready plane3_data[4] plane3_data[5]
   plane3_data[7] plane3_data[8] plane3_data[9] plane3_data[28] plane3_data[29]
   plane3_data[30] plane3_data[31] plane3_data[38] plane3_data[44] plane3_data[47]
   plane3_data[48] plane3_data[49] plane3_data[50] plane3_data[51] plane3_data[52]
@@ -318,7 +318,7 @@ set_output_delay -clock sclk_ports -min 31.018 [get_ports {credit0_ready credit1
   plane3_data[248] plane3_data[249] plane3_data[250] plane3_data[251] plane3_data[254]
   plane3_data[255] plane3_header[2] plane3_header[12] plane3_header[30] plane3_header[38]
   plane3_header[56] plane3_restart plane3_sof plane3_valid}]
-set_output_delay -clock sclk_ports -min 35.193 [get_ports {credit3_ready credit4_ready credit6_ready credit7_ready plane3_data[4] plane3_data[5]
+set_output_delay -clock sclk_ports -min 35.192 [get_ports {credit3_ready credit4_ready credit6_ready credit7_ready plane3_data[4] plane3_data[5]
   plane3_data[7] plane3_data[8] plane3_data[9] plane3_data[28] plane3_data[29]
   plane3_data[30] plane3_data[31] plane3_data[38] plane3_data[44] plane3_data[47]
   plane3_data[48] plane3_data[49] plane3_data[50] plane3_data[51] plane3_data[52]
@@ -471,7 +471,7 @@ set_output_delay -clock sclk_ports -min 39.924 [get_ports {credit5_ready plane4_
   plane5_header[28] plane5_header[29] plane5_header[30] plane5_header[38] plane5_header[40]
   plane5_header[41] plane5_header[44] plane5_header[45] plane5_header[46] plane5_header[48]
   plane5_header[53] plane5_header[55] plane5_header[56] plane5_header[60] scan_out[2]}]
-set_output_delay -clock sclk_ports -min 45.099 [get_ports {plane5_data[10] plane5_data[13] plane5_data[41] plane5_data[110] plane5_data[118]
+set_output_delay -clock sclk_ports -min 45.098 [get_ports {plane5_data[10] plane5_data[13] plane5_data[41] plane5_data[110] plane5_data[118]
   plane5_data[124] plane5_data[126] plane5_data[128] plane5_data[129] plane5_data[133]
   plane5_data[137] plane5_data[146] plane5_data[148] plane5_data[151] plane5_data[152]
   plane5_sof}]
