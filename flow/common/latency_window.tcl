@@ -51,7 +51,7 @@ proc delay_words {words} {
         set word [lindex $words $i]
         if {$word in {-clock -reference_pin}} {
             lappend options $word [lindex $words [incr i]]
-        } elseif {[string match -* $word]} {
+        } elseif {[string match -* $word] && ![string is double -strict $word]} {
             lappend options $word
         } else {
             lappend values $word
@@ -229,6 +229,9 @@ proc shift_group {group offset} {
     # to leave the ports where they were.
     foreach {kind words} $::port_delays {
         lassign [delay_words $words] options value ports
+        if {"-reference_pin" ni $options} {
+            continue
+        }
         set sign [expr {$kind eq "input" ? -1 : 1}]
         set_${kind}_delay {*}$options [expr {$value + $sign * $offset}] $ports
     }
@@ -414,6 +417,55 @@ foreach group $window_groups {
     }
 }
 
+# Port delays against the mean
+# The tolerance of neighbouring clocks counts from the mean arrival at the
+# top's registers, as the integration notes publish it, and not from the one
+# register that the constraints take as reference. An output path would also
+# be credited with the clock path that its register shares with that
+# reference, which no neighbour shares. For the class offsets the output
+# delays therefore count from the clock edge plus the mean early or late
+# arrival, and the input delays, which get no such credit, keep their
+# reference but move by its distance from the mean.
+set mean_early 0.0
+set mean_late 0.0
+set mean_count 0
+foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[llength [split [get_full_name $pin] /]] != 2} {
+        continue
+    }
+    set mean_early [expr {$mean_early + [get_property $pin arrival_min_rise]}]
+    set mean_late [expr {$mean_late + [get_property $pin arrival_max_rise]}]
+    incr mean_count
+}
+set mean_early [expr {$mean_early / $mean_count}]
+set mean_late [expr {$mean_late / $mean_count}]
+set reference_early [get_property [get_pins $reference_name] arrival_min_rise]
+set reference_late [get_property [get_pins $reference_name] arrival_max_rise]
+set mean_delays {}
+foreach {kind words} $port_delays {
+    lassign [delay_words $words] options value ports
+    if {"-min" in $options} {
+        set side min
+    } elseif {"-max" in $options} {
+        set side max
+    } else {
+        error "latency window: the port delay '$words' is set for neither -min nor -max"
+    }
+    set at [lsearch -exact $options -reference_pin]
+    if {$at < 0} {
+        error "latency window: the port delay '$words' counts from no register"
+    }
+    if {$kind eq "output"} {
+        set options [lreplace $options $at $at+1]
+        set value [expr {$value - ($side eq "max" ? $mean_early : $mean_late)}]
+    } else {
+        set value [expr {$value + ($side eq "min" ? $mean_early - $reference_early : $mean_late - $reference_late)}]
+    }
+    set_${kind}_delay {*}$options $value $ports
+    lappend mean_delays $kind [list {*}$options $value $ports]
+}
+set port_delays $mean_delays
+
 # Class offsets
 # Every path that a class query returns moves by exactly the offset, so its
 # slack at no offset is where it fails. One evaluation 2 ps further confirms
@@ -509,5 +561,7 @@ foreach group $window_groups {
 }
 puts $summary "narrowest_ps [lindex $narrowest 0]"
 puts $summary "narrowest_group [lindex $narrowest 1]_[lindex $narrowest 2]"
+puts $summary [format "port_mean_early_ps %.3f" $mean_early]
+puts $summary [format "port_mean_late_ps %.3f" $mean_late]
 puts $summary "seconds $seconds"
 close $summary
