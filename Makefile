@@ -275,7 +275,7 @@ $(STATUS_SPEF_SS) $(STATUS_SPEF_FF) &: $(STATUS_SIGNOFF_DIR).sum
 SIGNOFF_PARTITIONS = signoff-$(SLICE_LEVEL) signoff-$(SCHED_LEVEL)
 SIGNOFF_BESIDE = scan-shift-routed reset-sim flat-timing flat-clock latency-window handoff-check \
 	$(if $(filter 1.1,$(RELEASE)),equivalence-fas_top_counters) $(if $(filter 2.1,$(RELEASE)),spares-routed) \
-	$(if $(filter 2.2,$(RELEASE)),equivalence-fas_top_status spares-status floorplan-status)
+	$(if $(filter 2.2,$(RELEASE)),equivalence-fas_top_status spares-status floorplan-status gds-layers-status)
 SIGNOFF_LAST = targets clock-report
 signoff_step = if $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).out 2>&1; then result=pass; else result=FAIL; fi; \
 	echo "$(1) $$result" > $(BUILD)/signoff/$(1).result
@@ -356,11 +356,16 @@ handoff: layout
 STATUS_TABLES := $(BUILD)/fas_top_status/tables
 # KLayout's Python module
 PYTHON_EXE ?= python3
-.PHONY: handoff-status-tables
-handoff-status-tables:
+.PHONY: handoff-status-tables scan-chains-status gds-layers-status
+handoff-status-tables: scan-chains-status gds-layers-status
+scan-chains-status:
 	@mkdir -p $(STATUS_TABLES)
 	python3 scripts/scan_chains.py --top $(RELEASE_TOP).v --slice $(BUILD)/$(SLICE_LEVEL)/6_final.v \
 	  --sched $(BUILD)/$(SCHED_LEVEL)/6_final.v --out $(STATUS_TABLES)/scan_chains.tsv
+# Every layer but V1 to M7 of the top equals 2.1's released stream, M1 too,
+# where sign-off's frozen check counts V1 vias (signoff/pending).
+gds-layers-status:
+	@mkdir -p $(STATUS_TABLES)
 	$(PYTHON_EXE) scripts/gds_xor.py $(BUILD)/fas_top_spare/7_eco.gds $(RELEASE_TOP).gds \
 	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --threads $(THREADS) --out $(STATUS_TABLES)/gds_layers_changed.tsv \
 	  --may-differ V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
