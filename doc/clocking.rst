@@ -21,6 +21,13 @@ printed by ``scripts/clock_report.py``, and the line above each table names
 the section and the runs. The last section tells how to print them again for
 a new build.
 
+Release 2.2 changes one leaf. Its status flag, a spare scan flop, joins the
+leaf of ``write_pending`` in the tree of the top's west registers, which
+keeps every wire of 2.1 and gains a branch to the new sink (run
+status-01). The top then has 4,414 registers, and flat timing of 2.2 gives
+the insertion and skew of 2.1 to the picosecond (flat-07), so the tables
+below stand for both releases.
+
 Trunk
 -----
 

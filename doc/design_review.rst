@@ -12,10 +12,13 @@ R28 from its floorplan study at global routing, and R29 onwards from a
 reading of its floorplan as built, before the release. S1 to S5 came from the
 review of the plan for release 2.1, which adds spare cells and version cells
 to 2.0, and S6 onwards from a reading of its placed spares and version cells
-as built. Figures marked as those of the first layouts come from the 2.1
-layouts of commit c7fea68, since superseded, which run spare-01 keeps beside
-its own. The layouts of run spare-01 are those that the record run of 2.1,
-signoff-08, signed off, and its spare and version checks read them again.
+as built. E1 to E4 came from the review of the plan for release 2.2, the bus
+error flag and version 0x02 made in metal on the 2.1 top, and stand in a
+part of their own below. Figures marked as those of the first layouts come
+from the 2.1 layouts of commit c7fea68, since superseded, which run
+spare-01 keeps beside its own. The layouts of run spare-01 are those that
+the record run of 2.1, signoff-08, signed off, and its spare and version
+checks read them again.
 
 Bench runs are named by their plusargs on the top-level testbench. The last
 column names the test or run that covers each fault. Every bench run named
@@ -628,8 +631,13 @@ there was run at seed 1 and passes, with the RTL's assertions on.
        (50, 28 and 158 at the slice, the scheduler and the top, run
        spare-01), and no route to an ``HB1xp67`` output has been tried.
      - low
-     - Open. A trial ECO route in the first metal-only release.
-     - open
+     - The first metal-only release, 2.2, was made on the 2.1 top (run
+       status-01). It routed 34 nets to 15 spare cells of two groups, among
+       them the outputs of 14 gates and of the scan flop, each through a V1
+       via on the cell's M1 pin, with no routing violation, antenna fault or
+       wiring fault. Its new ends met hold without a delay, so the output of
+       an ``HB1xp67`` is still unrouted.
+     - run status-01; open for the hold delay
    * - S12
      - The crossbar's east column of groups (x about 280 to 284 um) lies
        under the top's tightest routing: 10 of the 13 overflow edges at
@@ -662,6 +670,180 @@ there was run at seed 1 and passes, with the RTL's assertions on.
      - The integration notes have one (section Metal-only changes on this
        base).
      - the integration notes
+
+Metal-only ECO (release 2.2)
+----------------------------
+
+Release 2.2 adds ``STATUS.BUS_ERROR`` and moves the version byte to 0x02 by
+rewiring spare cells of the 2.1 top, in metal and vias alone. E1 to E4 came
+from the review of its plan, before the ECO was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new input path can narrow the published clock tolerance.
+       ``ahb_hwdata[0]`` reaches the flag through the clear gates, and a
+       neighbour's early clock takes its time from the hold margin of the
+       register that an input reaches. Closed only to the closure margin of
+       10 ps, that path would cut the AHB inputs' early tolerance from 43 ps
+       (flat-06) to about 12 ps.
+     - high
+     - The input path keeps at least 43 ps of hold at FF flat. The edit holds
+       it to 48 ps on its estimate before routing, 5 ps more for the routed
+       wires, and the final stage holds it there after routing. The flag is
+       clocked from a leaf of the slave's data-phase
+       registers, and the latency window runs in the 2.2 sign-off, where no
+       interface's tolerance may fall below that of 2.1. As built,
+       the flag is on the leaf of ``write_pending`` and ``ahb_hrdata[0]``,
+       because ``error_pending`` is on another leaf 40 um away.
+     - the edit's hold check on that path (56.6 ps against the 48 ps asked,
+       54.6 ps after routing, run status-01), the latency window of the 2.2
+       sign-off, and flat timing in run flat-07 (55.2 ps flat at FF, and
+       the AHB early tolerance at 43 ps, as in 2.1)
+   * - E2
+     - The read term escapes the slave's synchronous reset. The D of
+       ``ahb_hrdata[0]`` is ``rst_n & read_pending & read_value[0]``, and an
+       AO22 that adds the flag's term after that gating would load 1 at a
+       reset edge while a read of 0x0E0 waits with the flag set.
+     - medium
+     - ``rst_n`` goes into the AO22's select, the AND pair that carries the
+       flag's read term, and the old D goes on both inputs of the other
+       pair. The flag is set from ``error_pending``. The edited netlist is
+       proved equal to the resynthesized 2.2 netlist before routing.
+     - the equivalence proof of run status-01 and its fault case
+       ``tests/cases/status_equivalence``, in which a copy without ``rst_n``
+       in the select is left undecided and fails, sign-off's ``equiv`` on
+       such a copy of the layout, which names ``u_ahb.ahb_hrdata[0]``
+       (status-01), and ``equiv`` and ``rtl`` of ``fas_top-status``
+       (signoff-10)
+   * - E3
+     - The flag was to be held inverted, for no gain. The inverted flop would
+       reset to 1 where the RTL's ``bus_error`` resets to 0, and the
+       equivalence check could no longer pair the two registers.
+     - medium
+     - The flop holds the true value of ``BUS_ERROR``. Its QN, the only
+       output of the kit's scan flop, gives the complement that the NAND and
+       NOR terms want.
+     - the equivalence proof of run status-01
+   * - E4
+     - "The 2.1 top's routed database" named the wrong stage. ``6_final``
+       comes before the top's hold ECO, so an ECO started there would drop
+       the 72 cells that the hold ECO added (run spare-01), and its layout
+       would not be the released top's.
+     - low
+     - ``build/fas_top_spare/7_eco`` is both the ECO's input and the start
+       of the frozen check.
+     - the frozen check of ``fas_top-status`` (placement and base layers
+       unchanged, run status-01) and the XOR of the 2.1 and 2.2 streams,
+       which finds every base layer unchanged
+
+Review of the ECO as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reviewer who had no part in the ECO read its scripts, configuration,
+patches and outputs, and the first version of run status-01, after the
+first ECO was built. F1 to F8 are the faults found; the ECO and the record
+were changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The 2.2 sign-off cannot end better than open. The frozen table holds
+       M1, and its check counts every VIA12 of the change as a change of M1,
+       so the item fails, and the XOR that stands in for it ran only in the
+       hand-off.
+     - high
+     - M1 stays under ``layers``, as the plan asks, and the item is pending
+       with its reason. The stream XOR, which fails on a difference in any
+       layer but V1 to M7, runs as a step of ``make signoff`` at 2.2.
+     - the pending row, the sign-off step ``gds-layers-status``, and the
+       ``gds_xor/held`` case
+   * - F2
+     - Hold margins were asserted only on the estimate before routing.
+       Routing took up to 19 ps from a new end, and a layout under its
+       margin would still have passed every stage.
+     - medium
+     - The final stage fails any new end under the margin that the edit
+       asked of it, on the routed wires.
+     - the final stage's ``ends_short`` line (0 in run status-01)
+   * - F3
+     - Figures in the first record had no file behind them or were wrong:
+       the version and spare checks at 2.2 quoted from no output, the leaf's
+       sink count, the time of the XOR, and an antenna result on a kit
+       without antenna rules.
+     - medium
+     - The record quotes each figure with the file or target that made it,
+       and says that antenna is not judged on this kit.
+     - run status-01
+   * - F4
+     - The rules deck, LVS, ``equiv``, ``rtl``, gate-level simulation, power
+       and IR drop had not run on the 2.2 layout.
+     - medium
+     - The full sign-off of ``fas_top-status``.
+     - run signoff-10
+   * - F5
+     - The flag was clocked from leaf 32 but stitched between two registers
+       of leaf 7, so its scan input crossed leaves and kept 18.2 ps of hold,
+       the tightest new end.
+     - low
+     - The flag joins its chain ahead of the nearest chain register that
+       its own leaf clocks (``u_ahb.ahb_hrdata[3]``): 40.3 ps. The routing
+       session's lack of clock layers for the leaf was tried as well: the
+       clock layers cost ``ahb_hrdata[0]``'s output 3.7 ps at SS, so the
+       leaf keeps its 2.1 wires.
+     - run status-01
+   * - F6
+     - Changed nets that kept all their loads, the clock leaf, the reset
+       and scan enable branches and ``ahb_hwdata[0]`` among them, were
+       routed anew whole, which moved their old loads' wires and cost
+       ``ahb_hrdata[0]``'s output 2 ps at SS.
+     - low
+     - A net that only gained pins keeps its 2.1 wires and gets a branch,
+       and the splice checks that their metal is still there: 13 of the 34
+       nets.
+     - run status-01, and the ``def_splice`` cases
+   * - F7
+     - The equivalence case of E2 fails for another reason: the proof finds
+       no relation between the registers and gives no answer, so it does
+       not show the difference.
+     - low
+     - Sign-off's ``equiv`` on a copy of the 2.2 layout with that fault
+       names ``u_ahb.ahb_hrdata[0]``. Our own proof stays undecided on it,
+       which still fails the proof; no bench run puts a reset edge in a
+       read of ``STATUS`` with the flag set.
+     - run status-01; open for our own proof
+   * - F8
+     - Names that the edit chooses by query were typed elsewhere: the scan
+       shift case's flop and the frozen table's ``except``.
+     - low
+     - The case takes the flop from the edit's list of used spares. The
+       configuration names the flop as sign-off needs a name, with a note
+       that it follows the edit's report.
+     - ``tests/cases/scan_shift``
+
+Checked without a fault shown: the gate logic equals the RTL in every case,
+reset and scan included (the hit decodes offset 0x38 exactly, set wins over
+clear, the clear needs ``write_pending`` and ``ahb_hwdata[0]``, ``rst_n`` is
+in both AO22 selects, and the read term adds only where 2.1 reads 0); the
+source nets are the registers' QN, ``logic_rst_n`` at true polarity and
+``ahb_hwdata[0]`` uninverted; the edited and routed netlists connect alike;
+the DEF's header, vias, rules, regions, components, pins, special nets and
+groups equal 2.1's; the 2.1 base equals the 2.1 release build byte for byte;
+no tool name appears outside ``tools/``.
 
 Scheduler paths with spare groups
 ---------------------------------

@@ -8,6 +8,14 @@ reset, scan and a management slave on its south edge. The behaviour at every
 port is given in the interface specification. These notes cover what the
 chip around the block must provide and what it gets.
 
+Release 2.2 is release 2.1 with one register more, ``STATUS``, whose bit 0
+records that the slave refused a transfer, and with version 0x02 in ``ID``.
+It was made in metal and vias alone by rewiring spare cells of the 2.1 top
+(section Metal-only change of release 2.2). Its cells and their places,
+pins, outline and supply bundles are those of 2.1, and so are its
+partitions. The chip around each copy stays as it is for 2.1 (section
+Changes for release 2.2).
+
 Release 2.1 is release 2.0 with spare cells at every level and the version
 byte of ``ID`` in metal-programmable cells, so that a later fix can be made
 in metal and vias alone (section Metal-only changes on this base). The
@@ -26,7 +34,45 @@ Figures are those of release 2.1, from its record run signoff-08 on the
 layouts of run spare-01 and from its flat timing (run flat-06), unless
 another run is named. Where release 2.0 differs, its figure (signoff-06,
 flat-05) is given beside it. The section on the changes for release 2.0
-gives those of 1.1.
+gives those of 1.1. Release 2.2 has the cells of 2.1 in the same places,
+and the sections on it give its own figures where they differ.
+
+Changes for release 2.2
+-----------------------
+
+The chip's logic and floorplan around each copy stay as they are for
+release 2.1. Management software can read the new flag, and the chip's test
+patterns must follow the new length and inversion of chain 1. In the block
+only the top's V1 to V6 and M2 to M6 change, so a metal-only turn of the
+chip needs new masks of those layers alone.
+
+==================================  ============================  ============================
+Item                                Release 2.1                   Release 2.2
+==================================  ============================  ============================
+footprint, pins and supply bundles  as in release 2.0             the same
+mean clock latency at SS, TT, FF    445, 342 and 284 ps           the same
+neighbour clock tolerance           18 ps early, 28 ps late       the same (18 and 28 ps)
+                                    (published as 45 ps late in
+                                    flat-06)
+power, TT, bench workload           198.0 mW                      198.0 mW
+``ID``                              0x46415301                    0x46415302
+registers                           the map of release 1.1        ``STATUS`` added at 0x0E0
+chain 1                             9,425 flops, inverting        9,426 flops, not inverting
+layers changed                      every layer, a new layout     V1 to V6 and M2 to M6 of the
+                                                                  top
+hand-off views                      with maps of the spare and    the top's spare map with the
+                                    version cells                 used cells, the version map
+                                                                  at 0x02, and tables of the
+                                                                  scan chains and of the
+                                                                  changed GDS layers
+==================================  ============================  ============================
+
+The latencies and tolerance are those of flat-07, which measured 2.1 again
+the same way (section Clock), and the power that of signoff-10, against
+signoff-08 for 2.1. The pins, outline and
+layers are those of the frozen check and the stream XOR in run status-01,
+and the chains those of its scan shift check (section Scan). No
+interface's clock tolerance falls below its 2.1 figure (design review E1).
 
 Changes for release 2.1
 -----------------------
@@ -181,13 +227,16 @@ FF, 0.77 V, 0 C    284 ps (2.0: 270 ps)        257 to 293 ps (2.0: 250 to
                                                295 ps)
 =================  ==========================  ===========================  ================
 
-A neighbour's clock may arrive up to 18 ps before and 45 ps after the mean
-latency above, at every corner. In release 2.0 it was 11 ps before and
-54 ps after, so the early side is 7 ps wider in 2.1 and the late side 9 ps
-tighter.
+A neighbour's clock may arrive up to 18 ps before and 28 ps after the mean
+latency above, at every corner, in releases 2.1 and 2.2 alike (run
+flat-07). Until flat-07 the window counted the ports from the one register
+that the constraints take as reference, and gave an output path the clock
+path that its register shares with that register, which no neighbour's
+clock shares. The late side of 2.1 was published so as 45 ps (flat-06),
+and that of 2.0 as 54 ps with 11 ps early (flat-05).
 
 The latencies are read flat through both levels from the routed layout,
-with extracted parasitics and without derates (run flat-06, flat-05 for
+with extracted parasitics and without derates (run flat-07, flat-05 for
 2.0). The top's own registers lie within 19 ps of the mean at SS, as in
 2.0. The slices' registers, those of the host ports among them, arrive up
 to 45 ps before it (32 ps in 2.0), which the slices' timing views carry
@@ -195,28 +244,30 @@ into the top's sign-off. The flat skew is 64, 41 and 36 ps at SS, TT and FF
 (58, 44 and 45 ps in 2.0). The insertion limit applies to the block alone,
 from its ``clk`` pin.
 
-The tolerance comes from the latency windows (run flat-06, flat-05 for
-2.0), which move the clock of each group of registers until a path fails. A
-neighbour whose clock comes early takes the time from the hold margin of the
-block's input registers, because every input's minimum budget is 0. The
-host and credit inputs set the early side at 18 ps (``host1_dest[0]`` and
-``credit2_limit[0]``, both at FF), and the AHB read data the late side at
-45 ps (``ahb_hrdata[23]`` at FF). In 2.0 the plane outputs set the late
-side. By interface:
+The tolerance comes from the latency windows, which move the clock of each
+group of registers until a path fails. A neighbour whose clock comes early
+takes the time from the hold margin of the block's input registers, because
+every input's minimum budget is 0. The host and credit inputs set the early
+side at 18 ps (``host1_dest[0]`` and ``credit2_limit[0]``, both at FF), and
+the plane outputs the late side at 28 ps (``plane0_header[7]`` at FF). By
+interface, with the figures of 2.1 and 2.0 as first published:
 
-==========  =============  =============  =============  =============
-Ports       Early, 2.1     Late, 2.1      Early, 2.0     Late, 2.0
-==========  =============  =============  =============  =============
-host        18 ps          56 ps          11 ps          56 ps
-plane       249 ps         54 ps          219 ps         54 ps
-credit      18 ps          62 ps          11 ps          65 ps
-AHB         43 ps          45 ps          17 ps          54 ps
-scan        56 ps          85 ps          44 ps          73 ps
-==========  =============  =============  =============  =============
+==========  ==============  ==============  ================  ================
+Ports       2.2 and 2.1     2.2 and 2.1     2.1, flat-06      2.0, flat-05
+            early           late            early, late       early, late
+==========  ==============  ==============  ================  ================
+host        18 ps           48 ps           18, 56 ps         11, 56 ps
+plane       207 ps          28 ps           249, 54 ps        219, 54 ps
+credit      18 ps           36 ps           18, 62 ps         11, 65 ps
+AHB         43 ps           37 ps           43, 45 ps         17, 54 ps
+scan        56 ps           76 ps           56, 85 ps         44, 73 ps
+==========  ==============  ==============  ================  ================
 
-In release 1.1 the host ports had 13 and 87 ps, the planes 246 and 49 ps,
-the credit ports 14 and 65 ps, AHB 14 and 68 ps and scan 35 and 173 ps
-(flat-04).
+2.1 and 2.2 agree to 0.1 ps in every class (flat-07), and the new path from
+``ahb_hwdata[0]`` into the status flag keeps more than the 43 ps of the AHB
+inputs (design review E1). In release 1.1 the host ports had 13 and 87 ps,
+the planes 246 and 49 ps, the credit ports 14 and 65 ps, AHB 14 and 68 ps
+and scan 35 and 173 ps (flat-04), measured the earlier way.
 
 Port budgets
 ------------
@@ -318,7 +369,7 @@ the fields, the reset values and the responses (section Management slave
 ============  ===================  ====  ==========================================
 Offset        Register             Type  Contents
 ============  ===================  ====  ==========================================
-0x000         ``ID``               RO    0x46415301
+0x000         ``ID``               RO    0x46415302 (0x46415301 up to release 2.1)
 0x004         ``CONFIG``           RO    contexts, slices and planes
 0x010         ``TIMEOUT``          RW    frame timeout in cycles, reset 64
 0x020 + 4P    ``WEIGHT[P]``        RW    weight of plane *P*, reset 0
@@ -329,6 +380,8 @@ Offset        Register             Type  Contents
 0x0B4         ``REFUSALS``         RO    heads refused
 0x0B8         ``BACKLOG``          RO    descriptors waiting, a byte per slice
 0x0C0 + 4P    ``PLANE_FRAMES[P]``  RO    frames sent on plane *P* (release 1.1)
+0x0E0         ``STATUS``           W1C   bit 0 ``BUS_ERROR``, a transfer was
+                                         refused (release 2.2)
 ============  ===================  ====  ==========================================
 
 Unlisted offsets below 0x100 read as zero, and offsets from 0x100 up get an
@@ -340,11 +393,22 @@ left plane port *P* since reset. Like the other counters it is 32 bits wide
 and wraps, so software that keeps a total takes the difference of two reads
 modulo 2\ :sup:`32` and reads more often than the counter can wrap. A plane
 carries at most one frame every 8 cycles, which gives at least 40 s at
-850 MHz. A 1.0 block reads zero at 0x0C0 to 0x0DC, and ``ID`` reads
-0x46415301 in every release; from 2.1 on its low byte comes from version
-cells that a metal-only release can change (section Version cells).
-Releases 2.0 and 2.1 have the register map of 1.1, and apart from this
-register they behave as release 1.0 at every port.
+850 MHz. A 1.0 block reads zero at 0x0C0 to 0x0DC. Releases 2.0 and 2.1
+have the register map of 1.1, and apart from this register they behave as
+release 1.0 at every port.
+
+``STATUS`` is new in release 2.2. Every ERROR response of the slave sets
+its bit 0, ``BUS_ERROR``, and a write of 1 to that bit clears it (W1C).
+Management software behind a bridge that does not pass ERROR responses on
+cannot otherwise tell that a transfer was refused. It can read ``STATUS``
+after a series of transfers and write 1 to clear it before the next. A
+1.0 to 2.1 block reads zero at 0x0E0. The interface specification gives the
+cycle in which a response sets the flag and a write clears it (section
+Management slave (AHB-Lite)).
+
+``ID`` reads 0x46415301 in releases 1.0 to 2.1 and 0x46415302 in release
+2.2. From 2.1 on its low byte comes from version cells that a metal-only
+release can change (section Version cells).
 
 Credit rules for adapters
 -------------------------
@@ -375,30 +439,35 @@ up to 100 MHz. Chain *i* runs from ``scan_in[i]`` through chain *i* of
 registers to ``scan_out[i]``. Clock gates inside the block are enabled while
 ``scan_en`` is high. In functional mode ``scan_en`` must be held at 0.
 
-=====  ==============  ===============  ============  ========  ======
-Chain  Each slice      Scheduler        Top's own     Total     Ports
-=====  ==============  ===============  ============  ========  ======
-0      1,873           831              1,104         9,427     ``scan_in[0]``, ``scan_out[0]``
-1      1,873           830              1,103         9,425     ``scan_in[1]``, ``scan_out[1]``
-2      1,873           831              1,103         9,426     ``scan_in[2]``, ``scan_out[2]``
-3      1,872           830              1,103         9,421     ``scan_in[3]``, ``scan_out[3]``
-=====  ==============  ===============  ============  ========  ======
+=====  ==============  ===============  ============  ========  ========  ======
+Chain  Each slice      Scheduler        Top's own     Total     Inverted  Ports
+=====  ==============  ===============  ============  ========  ========  ======
+0      1,873           831              1,104         9,427     yes       ``scan_in[0]``, ``scan_out[0]``
+1      1,873           830              1,104         9,426     no        ``scan_in[1]``, ``scan_out[1]``
+2      1,873           831              1,103         9,426     no        ``scan_in[2]``, ``scan_out[2]``
+3      1,872           830              1,103         9,421     yes       ``scan_in[3]``, ``scan_out[3]``
+=====  ==============  ===============  ============  ========  ========  ======
 
-The counts are those that the layout flow reports when it stitches each
-level's chains (partitions-04 for the slice, sched-narrow-01 for the
-scheduler and narrow-02 for the top). Release 2.1 has chains of the same
-lengths, and its spare scan flops stay out of them until a change stitches
+The counts are those of release 2.2, whose ECO stitched the bus error flag,
+a spare scan flop, into the top's part of chain 1 (run status-01). In
+releases 2.0 and 2.1 that part holds 1,103 flops, chain 1 holds 9,425 and
+inverts, and the other chains are as above. Those are the counts that the
+layout flow reports when it stitches each level's chains (partitions-04 for
+the slice, sched-narrow-01 for the scheduler and narrow-02 for the top), and
+the spare scan flops of 2.1 stay out of the chains until a change stitches
 one in (signoff-08). In release 1.1 the top's own segments held 1,102,
 1,102, 1,108 and 1,101 of the same 4,413 registers (run counters-01), which
 made chains of 9,425, 9,424, 9,431 and 9,419 flops. A pattern shifts through
-each whole chain in the routed netlists (run signoff-08, signoff-06 for 2.0
-and signoff-04 for 1.1). Flat in mode ``shift`` the block has +1.086 ns of
-setup at SS and +0.0133 ns of hold at FF (flat-06), against +1.088 ns and
-+0.0115 ns in 2.0 (flat-05) and +1.096 ns and +0.0115 ns in 1.1 (flat-04).
-The kit's scan flop has only an inverted output, so a bit is inverted at
-every flop of a chain, and a bit reaches ``scan_out[i]`` inverted when the
-chain's length is odd (chains 0, 1 and 3 in releases 2.0 and 2.1, chains 0,
-2 and 3 in release 1.1).
+each whole chain in the routed netlists (run status-01 for 2.2, signoff-08
+for 2.1, signoff-06 for 2.0 and signoff-04 for 1.1). Flat in mode ``shift``
+the block has +1.086 ns of setup at SS and +0.0133 ns of hold at FF
+(flat-06), against +1.088 ns and +0.0115 ns in 2.0 (flat-05) and +1.096 ns
+and +0.0115 ns in 1.1 (flat-04). The kit's scan flop has only an inverted
+output, so a bit is inverted at every flop of a chain, and a bit reaches
+``scan_out[i]`` inverted when the chain's length is odd (chains 0, 1 and 3
+in releases 2.0 and 2.1, chains 0, 2 and 3 in release 1.1). From release 2.2
+on, the hand-off gives each chain's length and inversion in a table for the
+test patterns (section Hand-off views).
 
 Power and supply pins
 ---------------------
@@ -488,6 +557,10 @@ File                           Contents
                                ``fas_sched`` and ``fas_top``), one row a cell
 ``version_cells.tsv``          the version cells and their partners, with their
                                bits
+``scan_chains.tsv``            each whole scan chain's length and inversion, with
+                               its flops by level (from release 2.2)
+``gds_layers_changed.tsv``     the XOR of the top's stream with that of release
+                               2.1, layer by layer (from release 2.2)
 ``VERSION``                    the release number
 =============================  ===================================================
 
@@ -495,7 +568,10 @@ In release 2.0 ``fas_sched.v`` and ``fas_sched.spef`` hold the scheduler in
 its narrow layout (run sched-narrow-01), under the names of 1.1. In release
 2.1 the partition files hold the slice and the narrow scheduler with their
 spare groups, under the same names, and the maps of spare and version cells
-are added.
+are added. In release 2.2 the top's files come from the layout of its ECO,
+the partitions' files are those of 2.1, the top's spare map marks the used
+cells, and the two tables are added (section Metal-only change of release
+2.2).
 
 The signed-off constraints take their port reference from a procedure of the
 sign-off installation (``at_mean_arrival``), which picks the top's register
@@ -634,6 +710,15 @@ included, stay as they are. The sign-off of such a release holds its layout
 to the base's with a frozen table that keeps ``base_layers`` (the same cells
 in the same places, fill included).
 
+Every new connection to a cell pin lands a V1 via on the pin, and the via's
+M1 enclosure lies inside the pin's own M1, so the drawn M1 does not change.
+Sign-off's frozen check counts each such via as a change of M1, though, so
+its M1 item fails for every change that uses a spare's output. In release
+2.2 it counted 32 of the 34 changed nets, while the XOR of the 2.1 and 2.2
+streams found M1 unchanged (run status-01). The item is pending as a fault
+of the check, and the hand-off's table of changed GDS layers stands in for
+it.
+
 Using a spare gate or hold delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -646,14 +731,25 @@ goes to the group's ``spare_<g>_tiehi``. A hold fix on a register input,
 for example, cuts the net at the register's D pin, routes it to
 ``spare_<g>_delay0``/A and runs a new net from its Y to D.
 
+The top's registers are scan flops, whose only output is QN, so a fix that
+reads a register works from its complement. A NOR2 or NAND2 can also come
+from a group's AOI22 or OAI22 with its inputs paired (A1 and A2 on one
+signal, B1 and B2 on the other). Release 2.2 needed five NOR2 from two
+groups that hold four, and took the fifth from an AOI22 (run status-01).
+
 Using a spare flop
 ~~~~~~~~~~~~~~~~~~
 
 The flop's CLK and D are cut from the tie net like a gate's inputs. CLK
 joins the nearest ungated leaf net of the clock tree, or the leaf of a clock
 gate whose enable the new flop shares (design review S5). A flop on a gated
-leaf misses the cycles in which its gate is off. The added sink changes the
-clock tree, so the change's frozen table lists it under ``except``.
+leaf misses the cycles in which its gate is off. Where the new flop
+exchanges data with a few registers, the leaf of those beside it keeps the
+skew on its new paths small. The leaves must be read from the routed base,
+because registers of one function can hang on different leaves: in the 2.1
+top ``error_pending`` and ``write_pending`` are on two leaves 40 um apart
+(run status-01). The added sink changes the clock tree, so the change's
+frozen table lists it under ``except``.
 
 Of the three levels, only the slice has clock gates. There, 24 of the 50
 spare flops have a gated sink nearer than any ungated one, and no spare flop
@@ -667,19 +763,24 @@ the host inputs.
 Using the scan flop in a chain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``spare_<g>_scan`` joins a chain between two consecutive flops. Its SI is
-routed from the previous flop's QN, its QN to the next flop's SI, and SE to
-``scan_en``. As in release 1.1, it never goes after the first stage of the
-reset synchronizer. The chain then holds one flop more, so a bit's
-inversion at ``scan_out`` changes (section Scan, above). The scan shift
-check holds every chain to its length, so the change must report each new
-length.
+``spare_<g>_scan`` joins a chain between two consecutive flops, ahead of the
+second. Its SI takes over that flop's scan input net, its QN drives that
+flop's SI, and its SE joins that flop's scan-enable net, one of the buffered
+copies of ``scan_en``. QN is the scan flop's only output, so it also carries
+the complement of the flop's value to the logic. As in release 1.1, it never
+goes after the first stage of the reset synchronizer. The chain then holds
+one flop more, so a bit's inversion at ``scan_out`` changes (section Scan,
+above). The scan shift check holds every chain to its length, so the change
+must report each new length.
 
 Changing the version
 ~~~~~~~~~~~~~~~~~~~~
 
 To flip bit *b*, its net is moved from the output of its version cell to
 that of ``version_partner_<b>``, and the version cell's output is left open.
+Sign-off's frozen check then counts each moved bit's version cell as a cell
+removed and its partner as a cell added, two of each in release 2.2, while
+its placement item finds no change (run status-01).
 Moving bit 1, for example, makes ``ID[7:0]`` 0x03 and ``ID`` 0x46415303.
 The new netlist and DEF are checked with ``scripts/check_version.py`` at the
 new value (``--version 0x03`` in the example), which traces read-data bits
@@ -717,14 +818,180 @@ Places are lower-left corners in um, in the level's own coordinates. A
 partition's spares are therefore placed from its own south-west corner, and
 the slices ``u_slice0`` and ``u_slice1`` stand mirrored in the top.
 
+After a metal-only change the changed level's map has two more columns:
+``use`` (``used`` or ``spare``) and ``pins``, every pin of a used cell with
+its net, such as ``A=status_read_hit,Y=status_read_hit_n`` for
+``spare_46_inv1`` in release 2.2. A used cell's ``tie_net`` is its group's
+tie net while one of its inputs is still on it, and ``-`` otherwise.
+
 Hold fixes after release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top's own hold ECO stage adds delay cells and lays fill again. That is
 right for building 2.1, but it is not a metal-only change (design review
-S4). The first metal-only release therefore brings its own ECO stage, which
-only rewires spare cells, keeps fill, and signs off with a frozen table that
-keeps ``base_layers``. Its hold fixes use the groups' hold delays.
+S4). Release 2.2, the first metal-only release, therefore brought its own
+ECO stage, which only rewires spare cells, keeps fill, and signs off with a
+frozen table that keeps ``base_layers``. It checks hold on every new end at
+FF before routing, with the new wires left out, which is the safe side for
+hold, and puts the nearest free hold delay of any group ahead of an end
+below its margin. No end of release 2.2 needed one (run status-01), so no
+route to a hold delay's output has been made yet.
+
+Metal-only change of release 2.2
+--------------------------------
+
+Release 2.2 adds ``STATUS.BUS_ERROR`` and moves ``ID[7:0]`` to 0x02 on the
+signed-off 2.1 top (``build/fas_top_spare/7_eco``), as the section
+Metal-only changes on this base describes. Every cell, fill, tap and decap,
+the grid, M1 and the wiring of every net that the change leaves alone are
+those of 2.1, and the partitions are the 2.1 layouts. The edited netlist was
+proved equal to the 2.2 RTL's resynthesized netlist before routing, with
+``scan_en`` at 0. The figures in this section are those of run status-01,
+which gives every cell with its net and function.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The change takes the two groups nearest the slave's data-phase registers in
+the 2.1 map, groups 50 and 46, 12.7 and 17.3 um from the registers' centre.
+They stand 29.4 um apart in one column east of the slave, so the change
+stays inside one 60 x 60 um region. It uses 15 of their 36 cells.
+
+===========  =========================  ========  ========
+Type         Master                     Group 50  Group 46
+===========  =========================  ========  ========
+NOR2         ``NOR2x1_ASAP7_75t_R``     2         2
+NAND2        ``NAND2x1_ASAP7_75t_R``    2         1
+inverter     ``INVx1_ASAP7_75t_R``      1         2
+AOI22        ``AOI22x1_ASAP7_75t_R``    1         1
+mux          ``AO22x1_ASAP7_75t_R``     1         1
+scan flop    ``SDFHx1_ASAP7_75t_R``     1         0
+in all                                  8         7
+===========  =========================  ========  ========
+
+The gates decode word 0x38 from the slave's offset register and form the
+clear (a write data phase at 0x0E0 with ``ahb_hwdata[0]`` high) and the read
+term. Group 46's AO22 makes the flag's D with ``rst_n`` on one input of each
+pair, so that the reset clears the flag. Group 50's AO22 adds the read term
+to the old D of ``ahb_hrdata[0]``, with ``rst_n`` beside the read term so
+that a read caught by the reset still loads 0 (design review E2). Group 50's
+AOI22 serves as the fifth NOR2. The flag is group 50's scan flop and holds
+the true value of ``BUS_ERROR`` (design review E3). Both groups keep their
+buffers, hold delays, OAI22, XOR2, plain flop and other unused cells on
+their tie nets.
+
+Nets and layers
+~~~~~~~~~~~~~~~
+
+The change touches 34 nets. 15 are new: the flag's output and the output of
+each gate. 19 gained or lost pins: the QN nets of the six offset flops and
+of ``write_pending``, ``read_pending`` and ``error_pending``, the old D of
+``ahb_hrdata[0]``, ``ahb_hwdata[0]`` after its two hold buffers, the
+slave's reset, the clock leaf, a scan-enable net, the scan link that the
+flag takes over, the nets of version bits 0 and 1, and the two groups' tie
+nets. No cell was added, moved, resized or removed.
+
+The router moves sound wires of other nets to make way for new ones, so the
+routing session holds every other net (36,189) as special wiring that keeps
+its shapes, and routes only the 34, on M2 to M7, with no violation. The 21
+nets that are new or lost a pin are routed anew. The 13 that only gained
+pins (the clock leaf, the reset, the scan enable, ``ahb_hwdata[0]`` and the
+QN nets) keep every 2.1 wire and via and get a branch to each new pin; the
+router dropped one 37 nm metal patch of theirs that a branch made needless.
+Their wiring is then spliced into the patched DEF, which keeps every other
+net as 2.1 wrote it. The final checks of the spliced layout find no routing
+violation or wiring fault (the kit has no antenna rules).
+
+The XOR of the 2.1 and 2.2 top streams compares 47 layers and finds 11
+changed, all in the slave's corner of the top:
+
+=========================================  ==============================  =====================
+Layers                                     GDS layer/datatype              In release 2.2
+=========================================  ==============================  =====================
+V1 to V6                                   21/0, 25/0, 35/0, 45/0, 55/0,   changed
+                                           65/0
+M2 to M6                                   20/0, 30/0, 40/0, 50/0, 60/0    changed
+M7                                         70/0                            unchanged
+M1                                         19/0                            unchanged
+every base layer, every layer above M7                                     unchanged
+=========================================  ==============================  =====================
+
+Sign-off's frozen check against the 2.1 top finds the base layers,
+placement, clock tree, ports, pins, pin order and outline unchanged, with
+the flag's clock pin listed under ``except``, and 34 rerouted nets, exactly
+the changed ones. Its M1 item fails on the V1 vias at the new pins (section
+Layers, above).
+
+Clock, scan and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The flag hangs on the leaf of ``write_pending`` and ``ahb_hrdata[0]``,
+which now has 34 sinks. It is stitched into chain 1 ahead of the nearest
+chain register that the same leaf clocks, ``u_ahb.ahb_hrdata[3]``, so that
+the stitch sees no skew, and chain 1 holds one flop more and no longer
+inverts (section Scan).
+
+Hold was checked at FF before routing, on sign-off's parasitics of 2.1 and
+the layout tool's estimate for the changed nets. The path from
+``ahb_hwdata[0]`` into the flag was held to 48 ps, the AHB inputs' early
+tolerance of 43 ps (flat-06) and 5 ps for the difference from the routed
+wires, and every other new end to 17 ps. No end needed a hold delay. After
+routing, the final stage holds each end to its margin again: the input path
+keeps 54.6 ps and the flag's scan input 40.3 ps on the flow's extraction
+(run status-01). Flat timing and the latency window give the block's
+tolerances (section Changes for release 2.2).
+
+Hand-off at release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off of release 2.2 holds the top's views from the ECO's layout,
+the partitions' files of 2.1 and these maps and tables. ``make handoff``
+checks the maps against the ECO's DEF and netlist, the used spares against
+the 2.1 map.
+
+==========================  ======================================================
+File                        Contents at release 2.2
+==========================  ======================================================
+``spares_fas_top.tsv``      the 2.1 map's columns with ``use`` and ``pins``, the
+                            15 used cells marked (section Hand-off maps)
+``spares_fas_slice.tsv``,   as in release 2.1
+``spares_fas_sched.tsv``
+``version_cells.tsv``       the columns of 2.1, with the bit values of 0x02
+``scan_chains.tsv``         one row a chain: ``chain``, ``scan_in``,
+                            ``scan_out``, ``flops``, ``inverts`` (``yes`` or
+                            ``no``), the flops at each level (``top_flops``,
+                            ``u_slice0_flops`` to ``u_slice3_flops`` and
+                            ``u_sched_flops``), ``order`` (the levels in chain
+                            order with their counts), ``first_flop`` and
+                            ``last_flop``
+``gds_layers_changed.tsv``  one row for each layer of the two streams:
+                            ``layer``, ``name``, and the XOR's ``polygons``,
+                            ``area_um2`` and ``extent_um``. A layer with no
+                            polygons needs no new mask.
+==========================  ======================================================
+
+The next metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 showed where a plan made from the RTL and the spare map falls
+short. The next metal-only change should:
+
+* read the clock leaves, registers and nets from the routed base. The plan
+  of 2.2 put ``error_pending`` and ``write_pending`` on one leaf, but the
+  2.1 top has them on two.
+* keep the routing session that holds every other net as special wiring.
+  The router moves sound wires to make way for new ones, whatever their
+  type, and would otherwise change nets that the fix does not touch.
+* count a group's AOI22 and OAI22 as a NOR2 and a NAND2 with paired inputs
+  when it sizes the gates, and count on QN alone at the top's registers.
+* estimate hold with the new wires left out, which is the safe side, and
+  ask a few ps more than the margin for them (5 ps on the AHB input path of
+  2.2).
+* count the V1 landings. Every used pin takes a V1 via on M1, which the
+  frozen check counts as a change of M1 until the check is corrected.
+* keep the modules that the fix leaves alone out of sign-off's mutant draw.
+  The draw follows each line's text, and with 2.1's configuration it put no
+  mutant on the new lines of 2.2.
 
 Known limits and open items
 ---------------------------
@@ -753,5 +1020,10 @@ spare flops far from the top's registers   54 of 158 at the top, 188.1 to       
 groups under the top's tightest routing    19 of the 40 gcell edges over        spare-01
                                            capacity after global routing, all
                                            between x of 281.58 and 282.15 um
-route to a spare hold delay's output       not tried
+route to a spare hold delay's output       not tried, release 2.2 needed no     status-01
+                                           hold delay
+M1 item of the frozen check                fails on the V1 vias at M1 pins (31  status-01
+                                           of 34 nets in release 2.2), pending
+                                           as a fault of the check, the XOR of
+                                           the streams standing in
 =========================================  ===================================  ============

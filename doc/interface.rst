@@ -216,7 +216,8 @@ Management slave (AHB-Lite)
 A transfer is taken in its address phase when ``hsel``, ``htrans[1]`` and
 ``hready`` are high. Only 32-bit transfers (``hsize`` = 2) to word-aligned
 addresses of the map are legal. Others get a two-cycle ERROR response and
-change nothing. Writes have no wait state. Reads have one wait state, and
+change no register but ``STATUS`` (see below). Writes have no wait state.
+Reads have one wait state, and
 ``hrdata`` is valid in the last cycle of the data phase. A write changes the
 register at the end of its data phase, and a read in the next transfer sees the
 new value. Writes to read-only registers are ignored with an OKAY response.
@@ -230,7 +231,7 @@ while the FAS alone is in reset, because it must not take a transfer then.
 ========  ===================  ====  ======================  =======================================================
 Offset    Name                 Type  Reset                   Contents
 ========  ===================  ====  ======================  =======================================================
-0x000     ``ID``               RO    0x46415301              block identifier and version
+0x000     ``ID``               RO    0x46415302              block identifier, version in 7:0
 0x004     ``CONFIG``           RO    see contents            7:0 ``CONTEXTS``, 11:8 slices (4), 15:12 planes (8)
 0x010     ``TIMEOUT``          RW    64                      9:0 frame timeout in cycles, 0 to 1023
 0x020+4P  ``WEIGHT[P]``        RW    0                       7:0 weight subtracted from plane ``P``'s score
@@ -241,8 +242,10 @@ Offset    Name                 Type  Reset                   Contents
 0x0B4     ``REFUSALS``         RO    0                       descriptor heads refused (no eligible plane)
 0x0B8     ``BACKLOG``          RO    0                       byte ``N``: descriptors waiting in slice ``N``
 0x0C0+4P  ``PLANE_FRAMES[P]``  RO    0                       frames whose first beat left plane port ``P``
+0x0E0     ``STATUS``           W1C   0                       bit 0 ``BUS_ERROR``: a transfer got an ERROR response
 ========  ===================  ====  ======================  =======================================================
 
+A W1C bit is cleared by a write of 1 and left as it is by a write of 0.
 Bits not listed read as zero and ignore writes. Counters are 32 bits, wrap,
 and read the value they hold in the wait state of the read. ``REFUSALS``
 counts every try at which a head is refused. Unlisted offsets below 0x100 read as zero and ignore writes, with
@@ -258,6 +261,28 @@ cycle *C* + 2 or earlier does not. For example, a frame that starts on plane 5
 in cycle 100 is seen by a read whose address phase is in cycle 102, but not by
 one whose address phase is in cycle 101. Release 1.0 has no plane frame
 counters, and its slave reads zero at offsets 0x0C0 to 0x0DC.
+
+``STATUS.BUS_ERROR`` tells software that cannot see ``hresp``, such as
+software behind a bridge that does not pass ERROR responses on, that a
+transfer was refused. A transfer refused in its address phase in cycle *a*
+gets its ERROR response in cycles *a* + 1 and *a* + 2, and the flag is set at
+edge *a* + 2, so it reads 1 from cycle *a* + 2. Every ERROR response sets it,
+a refused write to 0x0E0 included. A legal write of 1 to bit 0 whose address
+phase is in cycle *w* clears the flag at edge *w* + 2, the end of its data
+phase, so it reads 0 from cycle *w* + 2. The first cycle of an ERROR response
+is a data phase of its own and never the data phase of a write, so the flag is
+never set and cleared at one edge. Reset clears it. A read returns the flag
+as it stands in the read's wait state.
+
+For example, a read of 0x100 taken in cycle 100 gets its ERROR response in
+cycles 101 and 102, and the flag is 1 from cycle 102. A read of ``STATUS``
+taken in cycle 102 waits in cycle 103 and returns 1. A write of 1 to
+``STATUS`` taken in cycle 104 clears the flag at edge 106, and a read taken
+in cycle 105, right behind the write, waits in cycle 106 and returns 0.
+
+``ID`` reads 0x46415302 in release 2.2, whose version byte is 0x02. Releases
+1.0 to 2.1 read 0x46415301 at ``ID`` and zero at 0x0E0, where a write of 1
+has no effect.
 
 Reset
 -----

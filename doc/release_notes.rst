@@ -7,6 +7,8 @@ holds no tags.
 =======  ============================  ====================================================
 Release  Commit                        Content
 =======  ============================  ====================================================
+2.2      the commit of run signoff-11  2.1 with the bus error flag and version 0x02, made
+                                       in metal and vias alone on the 2.1 top
 2.1      d02235b                       2.0 with spare cells at every level and the version
                                        byte of ``ID`` in metal-programmable cells
 2.0      0dd275b                       the 1.1 function on a narrower die, with a reshaped
@@ -15,6 +17,185 @@ Release  Commit                        Content
                                        routed top
 1.0      f51cfa0                       the FAS block as first released
 =======  ============================  ====================================================
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with one register more, ``STATUS`` at 0x0E0,
+whose bit 0 ``BUS_ERROR`` is set by every ERROR response of the slave and
+cleared by a write of 1, and with ``ID`` at 0x46415302. It is the first
+change made on the 2.1 base in metal and vias alone: 15 spare cells of two
+groups of the 2.1 top are rewired, and every cell, fill, tap and decap, M1
+and every layer above M7 stay as in 2.1. The partitions are the 2.1
+layouts. It is built by one ``make signoff`` from a clean checkout::
+
+    make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release
+    make handoff THREADS=8
+
+which builds the 2.1 levels, runs the ECO on the 2.1 top (``fas_top_status``)
+and signs off ``fas_slice-spare``, ``fas_sched-spare`` and
+``fas_top-status``. The second command adds the 2.2 maps and the tables of
+the scan chains and of the changed GDS layers to ``build/handoff``.
+
+What changed
+~~~~~~~~~~~~
+
+==============================================  ==================================================
+Item                                            Release 2.2
+==============================================  ==================================================
+function                                        ``STATUS.BUS_ERROR`` (``eco/status/rtl.patch`` on
+                                                the 2.1 sources), ``ID`` 0x46415302, with its bench
+                                                checks in ``eco/status/tb.patch`` and the
+                                                reference model per release
+ECO stage                                       ``flow/fas_top_status/``: the edit on the 2.1 top's
+                                                ``7_eco`` database, equivalence of the edited
+                                                netlist with the resynthesized one before routing,
+                                                routing of the changed nets alone with every other
+                                                net held as special wiring, and the splice into
+                                                the patched DEF (``scripts/def_splice.py``)
+sign-off configuration                          ``signoff/fas_top_status.toml``
+                                                (``fas_top-status``), frozen against the 2.1 top
+own checks                                      used spare cells counted by the scan shift,
+                                                floorplan, spare, flat timing and target checks;
+                                                the scan chain table (``scripts/scan_chains.py``),
+                                                the GDS XOR (``scripts/gds_xor.py``) as a step of
+                                                ``make signoff``; the latency window counts the
+                                                ports from the mean arrival (flat-07)
+stand-alone hand-off constraints                ``flow/constraints/handoff_status``, equal to 2.1's
+                                                but for their first line (handoff-06)
+hand-off                                        the top's spare map with the used cells and their
+                                                pins, the version map at 0x02, ``scan_chains.tsv``
+                                                and ``gds_layers_changed.tsv``
+documents                                       interface specification (register map),
+                                                specification, integration notes (the 2.2 change),
+                                                clock distribution report, design review rows E1
+                                                to E4 and F1 to F8, and these notes at 2.2
+==============================================  ==================================================
+
+Sign-off
+~~~~~~~~
+
+The record of 2.2 is run signoff-10: ``make signoff THREADS=8
+SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record`` in the checkout of 2a027cf, on
+the 2.1 layouts rebuilt there and the ECO of run status-01, in 66 minutes:
+
+====================  ============  ======  ==========  ==========  ==========
+Level                 Verdict       Checks  Setup, SS   Hold, FF    Power, TT
+====================  ============  ======  ==========  ==========  ==========
+``fas_slice-spare``   SIGNOFF PASS  28      +0.056 ns   +0.013 ns   35.3 mW
+``fas_sched-spare``   SIGNOFF PASS  28      +0.035 ns   +0.015 ns   40.0 mW
+``fas_top-status``    SIGNOFF OPEN  29      +0.080 ns   +0.017 ns   198.0 mW
+====================  ============  ======  ==========  ==========  ==========
+
+The top is open on one item, the M1 of ``frozen``: the check counts each new
+or removed V1 via on a cell's M1 pin as a change of M1, though the XOR of
+the two streams finds M1 unchanged. A metal-only change that uses a spare's
+output must land such a via, so the item stands in ``signoff/pending`` as a
+fault of the check, and ``make signoff`` runs the XOR in its place. Every
+other check passed at the top, ``lock``, ``equiv``, ``rtl``, ``gatesim``,
+``drc`` and ``lvs`` among them, and every one of our own scripts passed.
+
+Release 2.2 against 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ========================  ========================  ===================
+Figure                                          2.1                       2.2                       Runs, 2.1 / 2.2
+==============================================  ========================  ========================  ===================
+spare cells used                                none                      15 of the top's: 4 NOR2,  status-01
+                                                                          3 NAND2, 3 INV, 2 AOI22
+                                                                          (one as a NOR2), 2 AO22,
+                                                                          1 scan flop; groups 50
+                                                                          and 46
+cells added, moved, resized or removed          -                         none                      status-01 /
+                                                                                                    signoff-10
+nets rerouted                                   -                         34: 15 new, 19 that       signoff-10
+                                                                          gained or lost pins, 13
+                                                                          of them on their 2.1
+                                                                          wires
+GDS layers changed, the top                     -                         V1 to V6, M2 to M6        status-01
+hold at FF, flat, new paths                     -                         flag D from               flat-07
+                                                                          ``ahb_hwdata[0]`` 55.2
+                                                                          ps, flag SI 40.3 ps,
+                                                                          ``ahb_hrdata[0]`` D 90.0
+                                                                          ps
+setup at SS, new paths (flow's extraction)      -                         flag D 140.2 ps,          status-01
+                                                                          ``ahb_hrdata[0]`` D
+                                                                          277.6 ps
+neighbour clock tolerance, from the mean        host 18/48, plane         the same, to 0.1 ps       flat-07
+arrival, early/late                             207/28, credit 18/36,
+                                                AHB 43/37, scan 56/76 ps
+die                                             297.9 x 382.9 um,         the same                  signoff-08 / 10
+                                                114,040 um2
+power at TT, the block (top's sign-off)         198.0 mW                  198.0 mW                  signoff-08 / 10
+power at TT, slice and scheduler                35.3 and 40.0 mW          the same                  signoff-08 / 10
+power at TT, the top's own logic                16.6 mW                   16.6 mW                   signoff-08 / 10
+leakage, slice, scheduler and top's own         539, 664 and 6.6 uW       the same                  signoff-08 / 10
+wirelength, slice, scheduler and top's own      226,987, 109,968 and      the partitions' the       signoff-08 / 10
+                                                734,088 um                same, 734,399 um
+worst setup at SS, slice, scheduler, top        +0.056, +0.035 and        the same (top 0.006 ps    signoff-08 / 10
+                                                +0.080 ns                 less)
+worst setup at SS, flat                         +0.024 ns                 +0.024 ns                 flat-06 / flat-07
+worst hold at FF, slice, scheduler, top         +0.013, +0.015 and        the same                  signoff-08 / 10
+                                                +0.017 ns
+worst hold, flat, at FF and SS                  +13.3 and +40 ps          +13 and +40 ps            flat-06 / flat-07
+clock insertion, flat, at SS and FF             400 to 464 ps, 257 to     the same                  flat-06 / flat-07
+                                                293 ps
+flat skew at SS, TT and FF                      64, 41 and 36 ps          the same                  flat-06 / flat-07
+hold buffers, slice, scheduler, top             5.61%, 5.83% and 7.80%    the same                  signoff-08 / 10
+hold buffers, unused spares left out            5.68%, 5.89% and 8.10%    the same                  signoff-08 / 10
+SLVT cells, slice, scheduler, top               1.99%, 6.52% and 0%       the same                  signoff-08 / 10
+SLVT cells, unused spares left out              2.02%, 6.61% and 0%       the same                  signoff-08 / 10
+IR drop, top, VDD and VSS                       1.944% and 1.336%         the same                  signoff-08 / 10
+IR drop, slice and scheduler, worst rail        0.303% and 0.472%         the same                  signoff-08 / 10
+IR drop, both levels added, worst rail          2.402%                    2.402%                    signoff-08 / 10
+spare groups, slice, scheduler, top             25, 14 and 79             the same                  signoff-08 / 10
+spare cells, and their share of cell area       450, 252 and 1,422;       the same, 15 of the       signoff-08 / 10
+                                                1.17%, 1.04% and 3.70%    top's used
+scan chain 1                                    9,425 flops, inverting    9,426, not inverting      signoff-08 / 10
+mutants, top                                    29 of 30, 17 of 20        29 of 30, 19 of 20, four  signoff-08 / 10
+                                                                          on the new lines
+``ID``                                          0x46415301                0x46415302                signoff-08 / 10
+==============================================  ========================  ========================  ===================
+
+The 2.1 tolerance in this table is measured as 2.2's (flat-07); flat-06
+published it from one reference register, with a clock-path credit that no
+neighbour shares, as host 18/56, plane 249/54, credit 18/62, AHB 43/45 and
+scan 56/85 ps. Measured that old way, the first 2.2 ECO read 1 ps less at
+the plane ports, only because another register became the reference.
+
+What was re-run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Re-run on 2.2: the ECO (status-01), the whole sign-off of every level with
+the bench, coverage and mutants (signoff-10), flat timing and the latency
+windows, of 2.1 as well (flat-07), the design targets, the scan shift of the
+routed netlists, the four-state reset simulation, the clock report, the
+stand-alone constraints and the hand-off checks (handoff-06), and the spare
+and version checks. Not re-run: the Murphi models, the mutant proofs of
+mutants-01, and the latency windows at TT.
+
+Known weaknesses of 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 2.1 below stand, except S11, which the ECO closes but for a hold
+delay's output. These come with 2.2:
+
+=====================================================  ========================================================
+Weakness                                               Figure and where it is recorded
+=====================================================  ========================================================
+``fas_top-status`` is open on ``frozen``'s M1          32 of the 34 nets land new V1 vias on M1 pins, and M1 is
+                                                       unchanged by the XOR (status-01, signoff-10, design
+                                                       review F1)
+the published late tolerance of 2.1 was too high       45 ps published (flat-06), 28 ps counted from the mean
+                                                       arrival (flat-07)
+our own proof leaves the fault of E2 undecided         exit 2 on the copy without ``rst_n`` in the select;
+                                                       sign-off's ``equiv`` names it (F7)
+the bench cannot time the flag's set edge              the first read after an ERROR waits in its third cycle
+the top's mutants fall in the slave and the top alone  the other top modules drew theirs in signoff-08
+no spare hold delay's output routed                    no new end needed one (status-01, S11)
+``ahb_hrdata[0]``'s output path                        about 2 ps less at SS on the flow's extraction
+                                                       (status-01)
+=====================================================  ========================================================
 
 Release 2.1
 -----------

@@ -44,6 +44,7 @@ Level      Groups  Spare cells  Area, um²   Own cells  Cells, all   Standard ce
 slice      25      450          52.852      25,585     26,035       4,520.733              1.17%
 scheduler  14      252          29.597      18,964     19,216       2,835.912              1.04%
 top        79      1,422        167.014     33,275     34,697       4,508.369              3.70%
+top, 2.2   79      1,407        165.352     33,290     34,697       4,508.369              3.67%
 =========  ======  ===========  ==========  =========  ===========  =====================  ======
 
 The figures are those of the 2.1 layouts of run spare-01, the top's after
@@ -58,6 +59,15 @@ spares, 154,579 without. The version cells are eight tie cells in the
 register slave that hold ``ID[7:0]``, each with a tie of the other polarity
 beside it, 16 cells that are counted with the top's own cells and not as
 spares.
+
+Release 2.2 has exactly the cells of the 2.1 top in their places and the
+partitions of 2.1, and its ECO wires 15 of the top's spare cells into the
+bus error flag (run status-01). From 2.2 on the counts are therefore given
+with and without the unused spares, and a used spare counts as one of the
+level's own cells. The row of the 2.2 top gives its 1,407 unused spare
+cells, their area and their share. The 15 used cells take 1.662 um², so
+the block carries 3,459 unused spare cells and 406.4 um² of them, and
+158,053 routed cells with the unused spares, 154,594 without.
 
 The 21 SRAMs have 26 clock pins, because every two-port macro has a read and a
 write clock. SRAMs, clock gates and synchronizers are instantiated through the
@@ -734,6 +744,22 @@ south of the scheduler, with their lower-left corners within x = 203.8 to
 226.0 um and y = 100.7 to 110.2 um of the die (run spare-01). The
 integration notes give their places bit by bit.
 
+Release 2.2 on the 2.1 floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 keeps the outlines, pins, macro places, grid and clock
+structure of 2.1, every cell of the 2.1 top in its place and the partitions
+of 2.1. Sign-off's frozen check finds the base layers and the placement of
+the top unchanged (run status-01). The ECO wires 15 spare cells of groups
+50 and 46, which stand in one column east of the register slave, 12.7 and
+17.3 um from its data-phase registers and 29.4 um apart. The two groups
+keep 21 unused cells, their hold delays, buffers and plain flops among them,
+and the other 77 groups of the top are as in 2.1. Bits 0 and 1 of
+``ID[7:0]`` now come from their partners, which stand where they stood.
+Every change lies within x = 203.7 to 227.7 um and y = 49.9 to 105.4 um of
+the die, on V1 to V6 and M2 to M6 (integration notes, section Metal-only
+change of release 2.2).
+
 Layers and power
 ----------------
 
@@ -807,8 +833,10 @@ The spare cells and version cells of release 2.1 have their pins on M1,
 like every cell, and signal wires reach them from M2 through V1. A
 metal-only change therefore touches V1 and the layers above it, M2 to M6 in
 a partition and M2 to M7 at the top, and leaves the transistor layers, M1,
-the grid and every cell, fill included, as they are. The spare cells do not
-switch, because every input is tied and every output is open.
+the grid and every cell, fill included, as they are. An unused spare cell
+does not switch, because every input is tied and every output is open. The
+15 cells that release 2.2 uses switch with the slave's logic, which the
+top's power of 198.0 mW includes (signoff-10).
 
 Clocking
 --------

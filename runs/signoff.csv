@@ -156,3 +156,21 @@ fas_top-spare,setup_slack_ns,0.079521
 fas_top-spare,synth_cells,17984
 fas_top-spare,timed_endpoints,26058
 fas_top-spare,wire_length_um,734088
+fas_top-status,bench_cycles,4854
+fas_top-status,bench_decisions_per_cycle,1
+fas_top-status,bench_host_beats_per_cycle,3.676
+fas_top-status,bench_window_end_ns,5159.1
+fas_top-status,bench_window_start_ns,2793
+fas_top-status,cell_area_um2,4508.37
+fas_top-status,core_area_um2,112575
+fas_top-status,die_area_um2,114040
+fas_top-status,excepted_endpoints,4
+fas_top-status,exceptions,6
+fas_top-status,hold_slack_ns,0.017054
+fas_top-status,max_delays_ns,1.176
+fas_top-status,period_ns,1.176
+fas_top-status,power_mw,197.982
+fas_top-status,setup_slack_ns,0.079515
+fas_top-status,synth_cells,18076
+fas_top-status,timed_endpoints,26062
+fas_top-status,wire_length_um,734399

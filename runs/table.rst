@@ -133,6 +133,13 @@ cases-02        checks      our own checks on their  n/a      n/a     n/a       
                             bad inputs at 2.1
 signoff-09      all         release 2.1, PASS at     +0.035   0       +0.013 FF   0         0         as spare-01, byte for
                             every level and scripts                                                   byte
+status-01       top         2.2 metal-only ECO on    +0.083   0       +0.018 FF   0         0         15 spares, 34 nets, V1 to
+                            the 2.1 top                                                               V6 and M2 to M6 changed
+flat-07         all         2.2 flat, and the port   +0.024   0       +0.013 FF   n/a       n/a       tolerance 18/28 ps for 2.1
+                            tolerance from the mean                                                   and 2.2 alike
+handoff-06      top         2.2 hand-off             n/a      n/a     n/a         n/a       n/a       constraints as 2.1's
+signoff-10      all         record of 2.2, OPEN at   +0.035   0       +0.013 FF   0         0         frozen's M1 pending
+                            the top on frozen's M1
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.
