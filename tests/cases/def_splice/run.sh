@@ -4,6 +4,7 @@
 # derived into the scratch folder:
 #   missing-net  the router's DEF without the entry of one changed net
 #   no-wires     the router's DEF with one changed net's connections but none of its wires
+#   lost-wire    the router's DEF with one wire missing that a changed net kept from 2.1
 # The router's DEF as built must splice into a DEF equal to the routed 2.2 top.
 
 set -u
@@ -16,7 +17,8 @@ source tests/cases/common.sh
 
 status=$build/fas_top_status
 splice() {
-    python3 scripts/def_splice.py --patched "$status/8_status_edit.def" --nets "$status/8_status_changed_nets.txt" "$@"
+    python3 scripts/def_splice.py --patched "$status/8_status_edit.def" --nets "$status/8_status_changed_nets.txt" \
+        --lef "$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef" "$@"
 }
 
 # Good run, against the routed top
@@ -43,17 +45,29 @@ open(f"{scratch}/missing-net.def", "w").write(
 
 bare = [entry.split(" + ROUTED")[0].rstrip() + " ;\n" if entry.split()[1] == name else entry for entry in entries]
 open(f"{scratch}/no-wires.def", "w").write(head + "".join(bare) + tail)
+
+# The kept wire: the first wire of the patched DEF's entry for that net, taken
+# out of its routed entry
+patched = open(sys.argv[2].replace("8_status_changed_nets.txt", "8_status_edit.def")).read()
+old = re.search(rf"^ *- {re.escape(name)} .*?;\n", patched, re.M | re.S).group(0)
+wire = re.search(r"(?:ROUTED|NEW) (M\d \( \d+ \d+ \) \( [\d*]+ [\d*]+ \))", old).group(1)
+lost = [entry.replace("NEW " + wire + "\n", "", 1) if entry.split()[1] == name else entry for entry in entries]
+if lost == entries:
+    raise SystemExit(f"def_splice case: wire {wire} of {name} not found as a NEW line")
+open(f"{scratch}/lost-wire.def", "w").write(head + "".join(lost) + tail)
 print(name)
 EOF
 )
 echo "$case: net $net taken out and stripped of its wires"
 
 # Bad router's DEFs
-expect_fail missing-net "def_splice: net $net is missing from a DEF" \
+expect_fail missing-net "def_splice: net $net is missing from $scratch/missing-net.def" \
     splice --routed "$scratch/missing-net.def" --out "$scratch/missing-net-out.def"
 expect_fail no-wires "def_splice: net $net was not routed" \
     splice --routed "$scratch/no-wires.def" --out "$scratch/no-wires-out.def"
-for name in missing-net no-wires; do
+expect_fail lost-wire "def_splice: net $net lost 1 of its wires in routing" \
+    splice --routed "$scratch/lost-wire.def" --out "$scratch/lost-wire-out.def"
+for name in missing-net no-wires lost-wire; do
     if [ -e "$scratch/$name-out.def" ]; then
         echo "$case/$name: a spliced DEF was written all the same"
         failed=1
