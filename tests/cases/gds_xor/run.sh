@@ -2,10 +2,11 @@
 # Layers in which two GDS streams differ (scripts/gds_xor.py, for the 2.2
 # hand-off), on the streams in the build folder:
 #   equal      the scheduler's stream against a copy of itself, where no layer may differ
-#   releases   the 2.1 top against the 2.2 top, a metal-only ECO, where M2 to M7 and V1 to V6
-#              must differ and no other layer
+#   releases   the 2.1 top against the 2.2 top, a metal-only ECO, where M2 to M6 and V1 to V6
+#              must differ and no other layer (M7 neither: the nets that reach it keep
+#              their 2.1 wires there)
 #   held       the 2.1 top against the 2.2 top with only M2 allowed to differ, where the
-#              held layers V1 and M3 to M7 must fail the run
+#              held layers V1 and M3 to M6 must fail the run
 #   other-top  the 2.1 top against the scheduler's stream, whose top cell is another
 # Without --may-differ the script compares and does not judge, so the first
 # two are held to its summary line; the last two must fail.
@@ -39,8 +40,8 @@ expect_summary equal "^gds_xor: [0-9]+ layers compared, 0 differ: none$" \
 
 metal="M2 drawing \(20/0\), V1 drawing \(21/0\), V2 drawing \(25/0\), M3 drawing \(30/0\), V3 drawing \(35/0\),"
 metal+=" M4 drawing \(40/0\), V4 drawing \(45/0\), M5 drawing \(50/0\), V5 drawing \(55/0\), M6 drawing \(60/0\),"
-metal+=" V6 drawing \(65/0\), M7 drawing \(70/0\)"
-expect_summary releases "^gds_xor: [0-9]+ layers compared, 12 differ: $metal$" \
+metal+=" V6 drawing \(65/0\)"
+expect_summary releases "^gds_xor: [0-9]+ layers compared, 11 differ: $metal$" \
     "$build/fas_top_spare/7_eco.gds" "$build/fas_top_status/8_status.gds"
 
 expect_fail held "gds_xor: FAIL, layers that must not change differ: V1 drawing" \
