@@ -140,6 +140,11 @@ flat-07         all         2.2 flat, and the port   +0.024   0       +0.013 FF 
 handoff-06      top         2.2 hand-off             n/a      n/a     n/a         n/a       n/a       constraints as 2.1's
 signoff-10      all         record of 2.2, OPEN at   +0.035   0       +0.013 FF   0         0         frozen's M1 pending
                             the top on frozen's M1
+signoff-11      all         release 2.2, FAIL at     +0.035   0       +0.013 FF   0         0         as signoff-10; 2.1 levels
+                            the top on frozen's M1                                                    byte for byte
+rebuild-03      all         2.1 byte for byte; 2.1,  as each  0       as each     0         0         PASS at every level of
+                            2.0, 1.1, 1.0 signed     release          release                         2.1, 2.0, 1.1 and 1.0
+                            off again after 2.2
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.
