@@ -7,7 +7,7 @@ holds no tags.
 =======  ============================  ====================================================
 Release  Commit                        Content
 =======  ============================  ====================================================
-2.2      the commit of run signoff-11  2.1 with the bus error flag and version 0x02, made
+2.2      0cba461 (run signoff-11)      2.1 with the bus error flag and version 0x02, made
                                        in metal and vias alone on the 2.1 top
 2.1      d02235b                       2.0 with spare cells at every level and the version
                                        byte of ``ID`` in metal-programmable cells
@@ -94,6 +94,18 @@ output must land such a via, so the item stands in ``signoff/pending`` as a
 fault of the check, and ``make signoff`` runs the XOR in its place. Every
 other check passed at the top, ``lock``, ``equiv``, ``rtl``, ``gatesim``,
 ``drc`` and ``lvs`` among them, and every one of our own scripts passed.
+
+The release run is signoff-11: ``make signoff THREADS=8 SIGNOFF_THREADS=8
+SIGNOFF_ARGS=--release`` from a clean clone of 0cba461 beside the checkout,
+in 173 minutes. It gave SIGNOFF PASS at ``fas_slice-spare`` and
+``fas_sched-spare`` (29 checks each) and SIGNOFF FAIL at ``fas_top-status``:
+30 checks passed, ``lock`` and ``record`` among them, and ``frozen`` failed
+on the same M1 item, since under ``--release`` a pending row does not turn a
+failure into an open item. Every figure equals signoff-10's, the 2.1 levels
+came out byte for byte as signoff-08's, and the stream XOR passed as a step
+of the run. Release 2.2 is therefore not signed off at the top; the item
+stays open as a fault of the command, and was tried again with the
+command's version 1.6d, with the same 32 changes (signoff-11).
 
 Release 2.2 against 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~

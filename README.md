@@ -16,29 +16,40 @@ metal (run status-01), 297.9 x 382.9 um, with its clock trunk and trees
 drawn. `runs/LEVEL-placement.png` colours every level's cells by unit, and
 `runs/LEVEL-clock.png` draws its clock tree.
 
-**Status: release 2.2 recorded (run signoff-10); the top is open on one
-item, a fault of the sign-off command's frozen check.** Release 2.2 is
+**Status: release 2.2 is commit 0cba461 (release run signoff-11); it is not
+signed off at the top, whose one failing item is a fault of the sign-off
+command's frozen check.** Release 2.2 is
 release 2.1 with a status register, `STATUS.BUS_ERROR` at 0x0E0 (set by
 every ERROR response, write one to clear), and `ID` 0x46415302, made in
 metal and vias alone on the 2.1 top: 15 spare cells of two groups rewired,
 34 nets changed, no cell added, moved, resized or removed, and the
 partitions the 2.1 layouts byte for byte. The XOR of the 2.1 and 2.2 top
-streams finds only V1 to V6 and M2 to M6 changed (run status-01). One
-`make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--record` on 2a027cf
-took 66 minutes (run signoff-10) and gave SIGNOFF PASS at `fas_slice-spare`
-and `fas_sched-spare`, and SIGNOFF OPEN at `fas_top-status`, whose 29 other
-checks passed, `lock`, `equiv`, `rtl`, `gatesim`, `drc` and `lvs` among
-them; every one of our own scripts passed. The open item is `frozen`'s M1:
-the check counts each new V1 via on a cell's M1 pin as a change of M1,
-though the stream XOR finds M1 unchanged, so no metal-only change that uses
-a spare's output can pass it on this kit. It stands in `signoff/pending`
-as a fault of the command (`tool:`), with the XOR as a step of `make
-signoff` in its place. The release run follows on the commit that holds
-this record.
+streams finds only V1 to V6 and M2 to M6 changed (run status-01). The
+release run, one `make signoff THREADS=8 SIGNOFF_THREADS=8
+SIGNOFF_ARGS=--release` from a clean clone of 0cba461 beside the checkout,
+took 173 minutes (run signoff-11) and gave SIGNOFF PASS at `fas_slice-spare`
+and `fas_sched-spare`, and SIGNOFF FAIL at `fas_top-status`, whose 30 other
+checks passed, `lock`, `record`, `equiv`, `rtl`, `gatesim`, `drc` and `lvs`
+among them; every one of our own scripts passed but the step that holds the
+top's verdict, and every figure equals the record run's (signoff-10 on
+2a027cf, which gave SIGNOFF OPEN at the top on the same item). The failing
+item is `frozen`'s M1: the check counts each new V1 via on a cell's M1 pin
+as a change of M1, though the stream XOR finds M1 unchanged, so no
+metal-only change that uses a spare's output can pass it on this kit. It
+stands in `signoff/pending` as a fault of the command (`tool:`), with the
+XOR as a step of `make signoff` in its place; under `--release` a pending
+row does not turn a failure into an open item, so the top's verdict is
+FAIL. The item was tried again with the command's version 1.6d and failed
+in the same way (signoff-11).
 
 Release 2.1 is commit d02235b (run signoff-09), 2.0 is 0dd275b (run
 signoff-07), 1.1 is bea8757 and 1.0 is f51cfa0, and all stay buildable:
-`make signoff RELEASE=2.1`, `2.0`, `1.1` and `1.0` build and check them. No
+`make signoff RELEASE=2.1`, `2.0`, `1.1` and `1.0` build and check them
+(run rebuild-03). After the 2.2 changes, clean builds of 2.1 gave
+signoff-08's DEF, SPEF and GDS byte for byte at all three levels, and 2.1
+signed off again as released, SIGNOFF PASS at every level with
+`--release`; clean clones of ff2e8e0 gave SIGNOFF PASS at every level of
+2.0, 1.1 and 1.0, with every own script passing (rebuild-03). No
 release is tagged: the release notes name each by its commit.
 `doc/release_notes.rst` has what each release holds, a table of 2.2 against
 2.1, and the known weaknesses.
@@ -150,12 +161,17 @@ on its bad input in `tests/cases/`.
 
 Open and weak, each with its figure in `runs/`:
 
-- `fas_top-status` is SIGNOFF OPEN on `frozen`'s M1 item: the check counts
-  each new or removed V1 via on a cell's M1 pin as a change of M1 (32 of the
-  34 changed nets), though each via's M1 landing lies inside its pin and the
-  stream XOR finds M1 unchanged (status-01, signoff-10). The row in
+- Release 2.2 is not signed off at the top: `fas_top-status` is SIGNOFF
+  FAIL in the release run (signoff-11) and SIGNOFF OPEN in the record run
+  (signoff-10), on `frozen`'s M1 item alone. The check counts each new or
+  removed V1 via on a cell's M1 pin as a change of M1 (32 of the 34 changed
+  nets), though each via's M1 landing lies inside its pin and the stream XOR
+  finds M1 unchanged (status-01, signoff-10, signoff-11). The row in
   `signoff/pending` is a `tool:` row, and `make signoff` runs the XOR in its
-  place (design review F1). The key stays in the configuration.
+  place (design review F1). The key stays in the configuration. The item
+  was tried again with the command's version 1.6d, in signoff-11 and on a
+  fresh build of ff2e8e0 (`--only frozen`, rebuild-03), with the same 32
+  changes.
 - The published late tolerance of 2.1 (45 ps, flat-06) counted a clock-path
   credit that no neighbour shares; measured from the mean arrival, 2.1 and
   2.2 both give 18 ps early and 28 ps late, set by the plane outputs
@@ -176,6 +192,10 @@ Open and weak, each with its figure in `runs/`:
 - No hold delay was needed, so no spare `HB1xp67` output has been routed
   (design review S11). The flag's clock leaf is that of `write_pending`;
   `error_pending`'s is 40 um away (status-01).
+- `make cases` has no recorded run at 2.2: the last record of every case
+  run together is cases-02 at 2.1, only the status equivalence case's
+  faults are quoted at 2.2 (status-01), and the GDS XOR case, changed to
+  expect eleven layers, has not been run since (rebuild-03).
 - `ahb_hrdata[0]`'s output path keeps about 2 ps less at SS than in 2.1 on
   the flow's extraction, from the flag's load on its clock leaf
   (status-01); the worst setup slack of the top moved by 0.006 ps.
@@ -242,8 +262,9 @@ Open and weak, each with its figure in `runs/`:
     make reset-sim   four-state reset simulation of every level
     make model       the Murphi models (outside CI; needs rumur)
 
-CI ran on commit b0f0879 in 38 minutes beside a sign-off run and a flat
-timing run, and ended with `test: 25 passed, 0 failed`; at 2.2 it also runs
+CI (`.ci/run` with an empty HOME, on a clean clone) ran on commit d26245f
+in 15 minutes, beside a sign-off run and a flat timing run, and ended with
+`test: 25 passed, 0 failed`; at 2.2 it also runs
 the 2.2 top's bench and mutants and the version check on the synthesized
 2.2 netlist. Always give
 `THREADS=8` to a target that may lay out (`make picture` and `make cases`
@@ -258,7 +279,8 @@ version cells), `RELEASE=2.0` (the narrow outline),
 `RELEASE=1.1` (the 1.0 top with the counters ECO) and `RELEASE=1.0`. The
 2.2 record took 66 minutes on layouts already built in its folder, beside a
 CI run (signoff-10), and the 2.1 record 48 minutes (signoff-08). From an empty build folder, 2.0 took 64 minutes (signoff-06)
-and 1.1 75 minutes (signoff-04), most of it in the top's deck checks.
+and 1.1 75 minutes (signoff-04), most of it in the top's deck checks; run
+side by side, 2.0, 1.0 and 1.1 took 96, 106 and 102 minutes (rebuild-03).
 
 The project needs the machine's `signoff` command, which is the project's
 sign-off, and the team's synthesis, layout, simulation and equivalence
