@@ -418,6 +418,9 @@ Credit rules for adapters
   that the adapter will have accepted since the last restart.
 * A limit never moves backwards, and the limit minus the beats received stays
   within 0 to 255.
+* For every destination, some plane's adapter must in time offer credit for
+  16 beats, the longest frame. A frame that no plane can take holds back every
+  later frame of its slice.
 * A return is transferred in a cycle in which ``creditP_valid`` and
   ``creditP_ready`` are both high. Returns for one destination take effect in
   the order they were sent, and none is lost.

@@ -138,8 +138,9 @@ A timed-out frame closes at most ``CONTEXTS + 4`` cycles after its time passed.
 A ``TIMEOUT`` written while frames are open applies to every open frame from
 the fourth cycle after the write's data phase at the latest.
 
-Frames for one destination that come from one host port are sent in the
-order in which they closed, and so carry increasing sequence numbers. Frames
+Frames for one destination that come from one host port are decided in the
+order in which they closed, and so carry increasing sequence numbers. Their
+first beats can leave in another order, on different planes or phases. Frames
 for one destination from different ports are ordered only by their sequence
 numbers, which the scheduler gives in decision order.
 
@@ -181,7 +182,9 @@ that the adapter will have accepted on that plane since the last restart,
 modulo 256. The scheduler debits a frame's beats from ``limit - consumed``
 (modulo 256) and sends a frame only where that covers all its beats. The
 adapter never moves a limit backwards and keeps ``limit - received`` within 0
-to 255. Returns for one destination and plane take effect in the order in
+to 255. For every destination, some plane's adapter must in time offer credit
+for 16 beats, the longest frame. A frame that no plane can take holds back
+every later frame of its slice. Returns for one destination and plane take effect in the order in
 which they were transferred. A plane sends at most one return every 8 cycles
 in normal operation. Outside it, for example after a restart, an adapter may
 send returns in consecutive cycles; the port takes one in every cycle while
@@ -228,9 +231,9 @@ returns zero. Note that the AHB-Lite protocol expects a slave to hold
 ``hreadyout`` high while the bus itself is in reset; this slave holds it low
 while the FAS alone is in reset, because it must not take a transfer then.
 
-========  ===================  ====  ======================  =======================================================
+========  ===================  ====  ======================  =====================================================================================================================================
 Offset    Name                 Type  Reset                   Contents
-========  ===================  ====  ======================  =======================================================
+========  ===================  ====  ======================  =====================================================================================================================================
 0x000     ``ID``               RO    0x46415302              block identifier, version in 7:0
 0x004     ``CONFIG``           RO    see contents            7:0 ``CONTEXTS``, 11:8 slices (4), 15:12 planes (8)
 0x010     ``TIMEOUT``          RW    64                      9:0 frame timeout in cycles, 0 to 1023
@@ -240,10 +243,10 @@ Offset    Name                 Type  Reset                   Contents
 0x0A0+4N  ``FRAMES[N]``        RO    0                       frames closed in slice ``N``
 0x0B0     ``DECISIONS``        RO    0                       decisions made by the scheduler
 0x0B4     ``REFUSALS``         RO    0                       descriptor heads refused (no eligible plane)
-0x0B8     ``BACKLOG``          RO    0                       byte ``N``: descriptors waiting in slice ``N``
+0x0B8     ``BACKLOG``          RO    0                       byte ``N``: closed frames of slice ``N`` whose descriptor has not yet left the slice (those in the scheduler's queue are not counted)
 0x0C0+4P  ``PLANE_FRAMES[P]``  RO    0                       frames whose first beat left plane port ``P``
 0x0E0     ``STATUS``           W1C   0                       bit 0 ``BUS_ERROR``: a transfer got an ERROR response
-========  ===================  ====  ======================  =======================================================
+========  ===================  ====  ======================  =====================================================================================================================================
 
 A W1C bit is cleared by a write of 1 and left as it is by a write of 0.
 Bits not listed read as zero and ignore writes. Counters are 32 bits, wrap,
