@@ -1,27 +1,39 @@
-# Spare cells and version cells of release 2.1, on the placed levels for CI
-# and on the routed ones for make signoff, with the maps for the hand-off
+# Spare cells and version cells of releases 2.1 and 2.3, on the placed levels
+# for CI and on the routed ones for make signoff, with the maps for the hand-off
 
 BUILD ?= build
+ifeq ($(RELEASE),2.3)
+SPARE_LEVELS := fas_slice_fix fas_sched_fix fas_top_fix
+SPARES_VERSION := 0x03
+else
 SPARE_LEVELS := fas_slice_spare fas_sched_spare fas_top_spare
+SPARES_VERSION := 0x01
+endif
 SPARES_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 SPARES_CELL_LEFS := $(SPARES_LEF_DIR)/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(SPARES_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Each release's levels: kind, LEFs and DEFs
+define spare_level
+SPARES_KIND_$(1) := $(2)
+SPARES_PLACED_$(1) := $(BUILD)/$(1)/$(if $(filter top,$(2)),2_place,PLACED).def
+SPARES_ROUTED_$(1) := $(BUILD)/$(1)/$(if $(filter top,$(2)),7_eco,6_final).def
+endef
+$(foreach level,fas_slice_spare fas_sched_spare fas_slice_fix fas_sched_fix,$(eval $(call spare_level,$(level),partition)))
+$(foreach level,fas_top_spare fas_top_fix,$(eval $(call spare_level,$(level),top)))
 SPARES_LEFS_fas_slice_spare := $(SPARES_CELL_LEFS) $(SPARES_LEF_DIR)/fakeram_256x128.lef
+SPARES_LEFS_fas_slice_fix := $(SPARES_LEFS_fas_slice_spare)
 SPARES_LEFS_fas_sched_spare := $(SPARES_CELL_LEFS) $(SPARES_LEF_DIR)/fakeregfile_64x64.lef \
 	$(SPARES_LEF_DIR)/fakeregfile_128x64.lef
+SPARES_LEFS_fas_sched_fix := $(SPARES_LEFS_fas_sched_spare)
 SPARES_LEFS_fas_top_spare := $(SPARES_CELL_LEFS) $(BUILD)/fas_slice_spare/views/fas_slice.lef \
 	$(BUILD)/fas_sched_spare/views/fas_sched.lef
-SPARES_KIND_fas_slice_spare := partition
-SPARES_KIND_fas_sched_spare := partition
-SPARES_KIND_fas_top_spare := top
-SPARES_PLACED_fas_slice_spare := $(BUILD)/fas_slice_spare/PLACED.def
-SPARES_PLACED_fas_sched_spare := $(BUILD)/fas_sched_spare/PLACED.def
-SPARES_PLACED_fas_top_spare := $(BUILD)/fas_top_spare/2_place.def
-SPARES_ROUTED_fas_slice_spare := $(BUILD)/fas_slice_spare/6_final.def
-SPARES_ROUTED_fas_sched_spare := $(BUILD)/fas_sched_spare/6_final.def
-SPARES_ROUTED_fas_top_spare := $(BUILD)/fas_top_spare/7_eco.def
-SPARES_TOP := $(BUILD)/fas_top_spare
+SPARES_LEFS_fas_top_fix := $(SPARES_CELL_LEFS) $(BUILD)/fas_slice_fix/views/fas_slice.lef \
+	$(BUILD)/fas_sched_fix/views/fas_sched.lef
+SPARES_TOP := $(BUILD)/$(lastword $(SPARE_LEVELS))
 SPARES_MAPS := $(BUILD)/spares
+# The hand-off names a level's map by its partition
+spares_handoff_name = $(firstword $(subst _, ,$(1)))_$(word 2,$(subst _, ,$(1)))
 
 .PHONY: spares-placed spares-routed version-placed version-routed
 .PHONY: $(addprefix spares-placed-,$(SPARE_LEVELS)) $(addprefix spares-routed-,$(SPARE_LEVELS))
@@ -36,7 +48,7 @@ $(addprefix spares-placed-,$(SPARE_LEVELS)): spares-placed-%:
 	@tail -1 $(SPARES_MAPS)/$*-placed.txt | sed 's/^/$*: /'
 version-placed:
 	@mkdir -p $(SPARES_MAPS)
-	@python3 scripts/check_version.py $(SPARES_TOP)/synth/fas_top.v --def $(SPARES_TOP)/2_place.def \
+	@python3 scripts/check_version.py $(SPARES_TOP)/synth/fas_top.v --version $(SPARES_VERSION) --def $(SPARES_TOP)/2_place.def \
 	  --lef $(SPARES_CELL_LEFS) > $(SPARES_MAPS)/version-placed.txt || { cat $(SPARES_MAPS)/version-placed.txt; exit 1; }
 	@tail -1 $(SPARES_MAPS)/version-placed.txt
 
@@ -49,21 +61,21 @@ $(addprefix spares-routed-,$(SPARE_LEVELS)): spares-routed-%:
 	@cat $(SPARES_MAPS)/$*.txt
 version-routed:
 	@mkdir -p $(SPARES_MAPS)
-	python3 scripts/check_version.py $(SPARES_TOP)/7_eco.v --def $(SPARES_TOP)/7_eco.def --lef $(SPARES_CELL_LEFS) \
-	  --map $(SPARES_MAPS)/version_cells.tsv > $(SPARES_MAPS)/version.txt || { cat $(SPARES_MAPS)/version.txt; exit 1; }
+	python3 scripts/check_version.py $(SPARES_TOP)/7_eco.v --version $(SPARES_VERSION) --def $(SPARES_TOP)/7_eco.def \
+	  --lef $(SPARES_CELL_LEFS) --map $(SPARES_MAPS)/version_cells.tsv > $(SPARES_MAPS)/version.txt || { cat $(SPARES_MAPS)/version.txt; exit 1; }
 	@cat $(SPARES_MAPS)/version.txt
 
 # Hand-off: the maps in the hand-off folder held to the routed DEFs
 .PHONY: handoff-maps-check $(addprefix handoff-map-,$(SPARE_LEVELS))
 handoff-maps-check: $(addprefix handoff-map-,$(SPARE_LEVELS))
-	@python3 scripts/check_version.py $(SPARES_TOP)/7_eco.v --def $(SPARES_TOP)/7_eco.def --lef $(SPARES_CELL_LEFS) \
-	  --check-map $(HANDOFF)/version_cells.tsv > $(SPARES_MAPS)/version-handoff.txt \
+	@python3 scripts/check_version.py $(SPARES_TOP)/7_eco.v --version $(SPARES_VERSION) --def $(SPARES_TOP)/7_eco.def \
+	  --lef $(SPARES_CELL_LEFS) --check-map $(HANDOFF)/version_cells.tsv > $(SPARES_MAPS)/version-handoff.txt \
 	  || { cat $(SPARES_MAPS)/version-handoff.txt; exit 1; }
 	@tail -1 $(SPARES_MAPS)/version-handoff.txt | sed 's/^/version cells map: /'
 $(addprefix handoff-map-,$(SPARE_LEVELS)): handoff-map-%:
 	@mkdir -p $(SPARES_MAPS)
 	@python3 scripts/check_spares.py --kind $(SPARES_KIND_$*) --def $(SPARES_ROUTED_$*) --lef $(SPARES_LEFS_$*) \
-	  --check-map $(HANDOFF)/spares_$(subst _spare,,$*).tsv > $(SPARES_MAPS)/$*-handoff.txt \
+	  --check-map $(HANDOFF)/spares_$(call spares_handoff_name,$*).tsv > $(SPARES_MAPS)/$*-handoff.txt \
 	  || { cat $(SPARES_MAPS)/$*-handoff.txt; exit 1; }
 	@tail -1 $(SPARES_MAPS)/$*-handoff.txt | sed 's/^/$* map: /'
 
