@@ -227,7 +227,12 @@ new value. Writes to read-only registers are ignored with an OKAY response.
 ``hreadyout`` is low in reset, so a transfer that meets the reset waits and is
 not taken until the ports are ready. A transfer whose data phase meets the
 reset completes after it with OKAY; a write then has no effect and a read
-returns zero. Note that the AHB-Lite protocol expects a slave to hold
+returns zero. The reset never cuts an ERROR response short. A transfer
+refused in its address phase in cycle *F* + 3 (see Reset), the last that the
+slave takes before the reset, gets its ERROR response in cycles *F* + 4 and
+*F* + 5, so ``hreadyout`` is high in cycle *F* + 5. A refused transfer seen in
+cycle *F* + 4 or later is not taken, and it completes after the reset with
+OKAY. Note that the AHB-Lite protocol expects a slave to hold
 ``hreadyout`` high while the bus itself is in reset; this slave holds it low
 while the FAS alone is in reset, because it must not take a transfer then.
 
@@ -296,14 +301,20 @@ cycle. ``rst_n`` must stay low across at least two rising
 edges of ``clk``. Let edge *E* be the first at which the synchronizer's first stage
 samples ``rst_n`` high. The logic is out of reset from cycle *E* + 5, and
 ``hostN_ready`` and ``ahb_hreadyout`` are high in cycle *E* + ``RESET_LATENCY``.
+An address phase in cycle *E* + 5 is taken, as the logic is out of reset, and
+a read or refused transfer taken there holds ``ahb_hreadyout`` low in cycle
+*E* + ``RESET_LATENCY`` as usual.
 ``planeP_restart`` is low and ``creditP_ready`` is high in cycle *E* + 22
 (unless the port's queue is full).
 
 Let edge *F* be the first at which the synchronizer's first stage samples
-``rst_n`` low. Every ready output is low from cycle *F* + 5, ``planeP_restart``
-is high from cycle *F* + 5, and the logic is reset at edge *F* + 6 and at every
-edge after it while the reset lasts. A transfer seen in cycle *F* + 4 is taken
-by logic that is not yet in reset, and none seen in cycle *F* + 5 or later is
+``rst_n`` low. Every ready output is low from cycle *F* + 5, except
+``ahb_hreadyout`` in the second cycle of an ERROR response that began in cycle
+*F* + 4 (see Management slave). ``planeP_restart`` is high from cycle *F* + 5,
+and the logic is reset at edge *F* + 6 and at every edge after it while the
+reset lasts. A transfer seen in cycle *F* + 4 is taken
+by logic that is not yet in reset, except the management slave, which takes no
+address phase from cycle *F* + 4 on. None seen in cycle *F* + 5 or later is
 taken, so no port takes a transfer while the logic behind it is in reset. Every register of the block, counters and
 configuration included, returns to its reset value. A reset of this block
 alone, while the hosts, adapters and management fabric keep running, drops
