@@ -1,8 +1,8 @@
 # Flat timing of the top with both partitions' netlists and parasitics, a
 # laypnr session for each corner and mode, and TT in mode func for the clock
 # latency that the integration notes publish. Include it from the top
-# Makefile, or run it alone. For another top, such as the placed one:
-# make -f tools/flat.mk flat-timing FLAT_TOP_NETLIST=build/sims/fas_top/2_place.v FLAT_TOP_SPEF=
+# Makefile, or run it alone. Another top is given with its own netlist and
+# SPEF, as FLAT_TOP_NETLIST and FLAT_TOP_SPEF.
 
 FAS_FLAT_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 FAS_ROOT := $(patsubst %/tools/flat.mk,%,$(FAS_FLAT_MK))
@@ -57,9 +57,10 @@ FLAT_OUT := $(FLAT_DIR)/$(FLAT_SESSION)
 
 .PHONY: flat-session
 flat-session:
-	@test -f "$(FLAT_TOP_NETLIST)" || { echo "flat timing: no top netlist $(FLAT_TOP_NETLIST)"; \
-	  echo "for the placed top: FLAT_TOP_NETLIST=build/sims/fas_top/2_place.v FLAT_TOP_SPEF="; exit 1; }
-	@test -z "$(FLAT_TOP_SPEF)" || test -f "$(FLAT_TOP_SPEF)" || { echo "flat timing: no top SPEF $(FLAT_TOP_SPEF)"; exit 1; }
+	@test -f "$(FLAT_TOP_NETLIST)" || { echo "flat timing: no top netlist $(FLAT_TOP_NETLIST)"; exit 1; }
+	@for spef in "$(FLAT_TOP_SPEF)" $(FLAT_SLICE_DIR)/6_final.spef $(FLAT_SCHED_DIR)/6_final.spef; do \
+	  test -s "$$spef" || { echo "flat timing: no SPEF at '$$spef', and no level is timed without its wires"; exit 1; }; \
+	done
 	@mkdir -p $(FLAT_OUT)
 	@echo "flat timing: laypnr $(FLAT_SESSION)"
 	@FLAT_CORNER=$(FLAT_CORNER) FLAT_MODE=$(FLAT_MODE) FLAT_OUT=$(FLAT_OUT) FLAT_LATENCY_WINDOW=$(FLAT_LATENCY_WINDOW) \
