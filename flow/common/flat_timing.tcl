@@ -19,33 +19,32 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 link_design -hier fas_top
 
 # Parasitics
-# The reader's warnings are counted, because a name that the netlist lacks is
-# only warned about and leaves that net without its wires.
-set spef_files [list {} $::env(FLAT_TOP_SPEF)]
+# Every level is read with its own SPEF, and the reader's warnings are
+# counted, because a name that the netlist lacks is only warned about and
+# leaves that net without its wires.
+set spef_files [list top $::env(FLAT_TOP_SPEF)]
 foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
     lappend spef_files $instance $::env(FLAT_SLICE_SPEF)
 }
 lappend spef_files u_sched $::env(FLAT_SCHED_SPEF)
 set spef_warnings {}
-foreach {instance spef} $spef_files {
-    set name [expr {$instance eq "" ? "top" : $instance}]
-    dict set spef_warnings $name none
-    if {$spef eq ""} {
-        continue
+foreach {name spef} $spef_files {
+    if {$spef eq "" || ![file isfile $spef] || [file size $spef] == 0} {
+        error "flat timing: no SPEF for $name at '$spef'"
     }
-    set path [expr {$instance eq "" ? {} : [list -path $instance]}]
+    set path [expr {$name eq "top" ? {} : [list -path $name]}]
     with_output_to_variable messages { read_spef {*}$path $spef }
     puts -nonewline $messages
-    dict set spef_warnings $name [llength [regexp -all -inline -line {^.*WARNING.*$} $messages]]
+    dict set spef_warnings $name [llength [regexp -all -inline -line -nocase {^.*warning.*$} $messages]]
 }
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set annotation_file [open $out/unannotated.txt w]
 puts -nonewline $annotation_file $annotation
 close $annotation_file
-set unannotated 0
-set partial 0
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "flat timing: no driver counts in the annotation report ($out/unannotated.txt)"
+}
 
 # Constraints of the mode, read as after the clock tree
 # Port budgets count from the mean clock arrival at the top's own registers,
@@ -122,8 +121,12 @@ report_checks -path_delay max -group_path_count 100 -format end -digits 1 > $out
 report_checks -path_delay min -group_path_count 100 -format end -digits 1 > $out/hold_ends.txt
 check_setup -unconstrained_endpoints -verbose > $out/unconstrained.txt
 with_output_to_variable text { check_setup -unconstrained_endpoints }
-set unconstrained 0
-regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained
+# The check prints nothing at all when every endpoint is constrained.
+if {[string trim $text] eq ""} {
+    set unconstrained 0
+} elseif {![regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained]} {
+    error "flat timing: no endpoint count in '[string trim $text]'"
+}
 
 set setup_slack [expr {[sta::worst_slack -max] / 1000.0}]
 set hold_slack [expr {[sta::worst_slack -min] / 1000.0}]
@@ -239,7 +242,7 @@ puts $summary "corner $corner"
 puts $summary "mode $mode"
 puts $summary "clock $clock"
 puts $summary "top_netlist $::env(FLAT_TOP_NETLIST)"
-puts $summary "top_spef [expr {$::env(FLAT_TOP_SPEF) eq "" ? "none" : $::env(FLAT_TOP_SPEF)}]"
+puts $summary "top_spef $::env(FLAT_TOP_SPEF)"
 dict for {name count} $spef_warnings {
     puts $summary "spef_warnings_$name $count"
 }

@@ -8,6 +8,11 @@
 #   no-sinks         u_sched without sinks, written as "none" the way the session writes it
 #   no-netlist       a session asked to read a top netlist that does not exist; the rule
 #                    must stop before the layout tool starts
+#   no-top-spef      a session given an empty FLAT_TOP_SPEF, as the placed top once was run
+#   empty-top-spef   a session given a top SPEF of no bytes
+#   no-sched-spef    a session whose scheduler folder holds no 6_final.spef
+# The three SPEF cases give stand-in files for every other input, so the rule
+# must stop at the SPEF it lacks.
 
 set -u
 good=${BUILD:-build}/flat
@@ -55,5 +60,29 @@ if [ -e "$scratch/build/flat/ss_func" ]; then
     echo "flat_timing/no-netlist: the session started without its netlist"
     failed=1
 fi
+
+mkdir -p "$scratch/inputs/slice" "$scratch/inputs/sched" "$scratch/inputs/none"
+for file in top.v top.spef slice/6_final.spef sched/6_final.spef; do
+    echo "*SPEF stand-in" > "$scratch/inputs/$file"
+done
+: > "$scratch/inputs/empty.spef"
+
+# spef_case NAME REGEX VARIABLE=VALUE...
+spef_case() {
+    local name=$1 message=$2
+    shift 2
+    expect_fail "$name" "$message" \
+        make --no-print-directory -f tools/flat.mk flat-ss_func BUILD_DIR="$PWD/$scratch/$name" \
+        FLAT_DIR="$PWD/$scratch/$name/flat" FLAT_TOP_NETLIST="$scratch/inputs/top.v" \
+        FLAT_TOP_SPEF="$scratch/inputs/top.spef" FLAT_SLICE_DIR="$scratch/inputs/slice" \
+        FLAT_SCHED_DIR="$scratch/inputs/sched" "$@"
+    if [ -e "$scratch/$name/flat/ss_func" ]; then
+        echo "flat_timing/$name: the session started without its SPEF"
+        failed=1
+    fi
+}
+spef_case no-top-spef "flat timing: no SPEF at ''" FLAT_TOP_SPEF=
+spef_case empty-top-spef "flat timing: no SPEF at '.*/empty.spef'" FLAT_TOP_SPEF="$scratch/inputs/empty.spef"
+spef_case no-sched-spef "flat timing: no SPEF at '.*/none/6_final.spef'" FLAT_SCHED_DIR="$scratch/inputs/none"
 
 exit $failed
