@@ -28,9 +28,11 @@ flat-timing:
 $(addprefix flat-,$(FLAT_SESSIONS)): flat-%:
 	@$(MAKE) --no-print-directory -f $(FAS_FLAT_MK) FLAT_SESSION=$* flat-session
 
-# Insertion and flat skew against the clock targets, at SS and FF in mode func
+# Insertion and flat skew against the clock targets, at SS and FF in mode func,
+# with the release's list of names excused from the parasitics and endpoints
+FLAT_WAIVERS ?= $(FAS_ROOT)/scripts/flat_waivers/$(shell cat $(FAS_ROOT)/VERSION).toml
 flat-clock:
-	@python3 $(FAS_ROOT)/scripts/check_clock.py --flat-dir $(FLAT_DIR)
+	@python3 $(FAS_ROOT)/scripts/check_clock.py --flat-dir $(FLAT_DIR) --waivers $(FLAT_WAIVERS)
 
 # The sessions at SS and FF again, each moving every group's clock early and
 # late until a path fails (flow/common/latency_window.tcl), and the windows
