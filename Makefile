@@ -96,6 +96,7 @@ endif
 RELEASE_TOP := $(TOP_FINAL_DIR)/$(TOP_FINAL_STAGE)
 export FLAT_TOP_NETLIST := $(abspath $(RELEASE_TOP).v)
 export FLAT_TOP_SPEF := $(abspath $(RELEASE_TOP).spef)
+export FLAT_WAIVERS := $(abspath scripts/flat_waivers/$(RELEASE).toml)
 export HANDOFF_RESULTS := $(abspath $(TOP_FINAL_DIR))
 export HANDOFF_STAGE := $(TOP_FINAL_STAGE)
 export HANDOFF_SDC_DIR := $(abspath $(TOP_HANDOFF_SDC))

@@ -20,7 +20,6 @@ CLOSURE_SESSIONS = ("ss_func", "ff_func", "ss_shift", "ff_shift")
 GROUPS = ("u_slice0", "u_slice1", "u_slice2", "u_slice3", "u_sched", "slice_srams", "sched_srams", "top")
 SECTIONS = ("session", "timing", "clock")
 SPEF_LEVELS = ("top", "u_slice0", "u_slice1", "u_slice2", "u_slice3", "u_sched")
-WAIVERS = Path(__file__).with_name("flat_waivers.toml")
 # Names the sessions report without parasitics or constraints: the list's
 # table, the summary's section and count, the report that names them and the
 # report's section
@@ -259,9 +258,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flat-dir", type=Path, default=Path("build/flat"),
                         help="folder with one folder for each corner and mode (default build/flat)")
-    parser.add_argument("--waivers", type=Path, default=WAIVERS,
-                        help=f"names excused from the parasitics and endpoint checks, each with its reason "
-                             f"(default {WAIVERS.name} beside this script)")
+    parser.add_argument("--waivers", type=Path, required=True,
+                        help="the release's names excused from the parasitics and endpoint checks, each with its reason")
     args = parser.parse_args()
 
     results = []
