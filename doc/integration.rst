@@ -307,13 +307,14 @@ first at which the synchronizer samples ``rst_n`` high, and edge *F*, the
 first at which it samples it low, the ports change as follows. The interface
 specification gives the full rules.
 
-=================================================  ==========
-Event                                              Cycle
-=================================================  ==========
-``hostN_ready`` and ``ahb_hreadyout`` high         *E* + 6
-``planeP_restart`` low, ``creditP_ready`` high     *E* + 22
-every ready output low, ``planeP_restart`` high    *F* + 5
-=================================================  ==========
+======================================================================  ==========
+Event                                                                   Cycle
+======================================================================  ==========
+``hostN_ready`` and ``ahb_hreadyout`` high                              *E* + 6
+``planeP_restart`` low, ``creditP_ready`` high                          *E* + 22
+every ready output low but the one below, ``planeP_restart`` high       *F* + 5
+``ahb_hreadyout`` low after the ERROR of a transfer refused in *F* + 3  *F* + 6
+======================================================================  ==========
 
 The block can be reset alone while the MACs, adapters and management fabric
 keep running. It then behaves as follows.
