@@ -14,7 +14,8 @@ review of the plan for release 2.1, which adds spare cells and version cells
 to 2.0, and S6 onwards from a reading of its placed spares and version cells
 as built. E1 to E4 came from the review of the plan for release 2.2, the bus
 error flag and version 0x02 made in metal on the 2.1 top, and stand in a
-part of their own below. Figures marked as those of the first layouts come
+part of their own below. R36 came from running release 2.2 with one plane
+oversubscribed and was fixed in the RTL of release 2.3. Figures marked as those of the first layouts come
 from the 2.1 layouts of commit c7fea68, since superseded, which run
 spare-01 keeps beside its own. The layouts of run spare-01 are those that
 the record run of 2.1, signoff-08, signed off, and its spare and version
@@ -180,7 +181,8 @@ there was run at seed 1 and passes, with the RTL's assertions on.
        the same destination keep taking it, so it can wait forever.
      - medium
      - After 8 refusals of one head, other slices' frames to its destination
-       are held until it issues, for one such head at a time.
+       are held until it issues, for one such head at a time, the heads
+       taking the hold in turn (R36).
      - ``test=starve``
    * - R14
      - The hazard check compared destinations, but the two-port SRAMs collide
@@ -670,6 +672,26 @@ there was run at seed 1 and passes, with the RTL's assertions on.
      - The integration notes have one (section Metal-only changes on this
        base).
      - the integration notes
+   * - R36
+     - Plane 3 alone has credit for destinations 0 to 15, 255 beats ahead,
+       and port *N* sends 16-beat packets at 0.919 beat a cycle to 4\ *N* to
+       4\ *N* + 3, with a timeout of 1023. The plane stays booked to the
+       horizon and frees once every 32 cycles, always at the same point of
+       the four-cycle rotation of longest-waiting-first, so one slice's
+       retry takes every frame. The hold of R13 held only the refused
+       head's destination, which does nothing at the horizon, and it went
+       to the lowest waiting slice.
+     - high
+     - Heads refused 8 times take the hold in turn. The planes that had
+       credit for the holder but were booked to the horizon are not
+       eligible for other slices' frames while it holds, and a holder gives
+       the hold up after 128 cycles when another head waits. A head that a
+       plane keeps credit for is decided within 512 cycles of its first
+       refusal (interface specification, scheduler).
+     - ``test=sharing`` (the case above), ``test=sharing_lengths`` (5-, 8-,
+       11- and 16-beat packets), ``test=sharing_light`` (0.25 beat a cycle),
+       and the scheduler's assertion that a holder with a reserved plane is
+       decided within 56 cycles
 
 Metal-only ECO (release 2.2)
 ----------------------------

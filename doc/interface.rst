@@ -483,10 +483,21 @@ the return at the head of plane ``P``'s queue has waited 4 cycles or more,
 planes 2⌊``P``/2⌋ and 2⌊``P``/2⌋ + 1 are not eligible, so no debit takes the
 write port from it. While a
 plane's queue holds returns, one of them is written at least every 8 cycles,
-as fast as a plane may send them. A head
-that keeps being refused for credit while other slices take the credit it
-waits for is protected: after 8 refusals, the scheduler holds other slices'
-frames to that destination until the head issues, for one such head at a time.
+as fast as a plane may send them.
+
+A head that keeps being refused, for credit or at the horizon, is protected
+once it has been refused 8 times. Such heads take the hold one at a time, in
+turn from the slice after the last holder. While a head holds, other slices'
+frames to its destination wait, and the planes that had credit for it at its
+last refusal but were booked to the horizon are not eligible for other
+slices' frames. The hold ends when the head is decided, or when it has lasted
+128 cycles and another head waits for it. A head for which one plane keeps
+enough credit from its first refusal on is thus decided within 512 cycles of
+that refusal, plus the hazard cycles below. That is 42 cycles for its first
+8 tries (one at most every 6 cycles), 2 to take the hold, 3 x 129 for the
+holders ahead of it and 50 for its own hold, in which the reservation acts
+within 11 cycles, the plane (booked at most 94 cycles ahead) falls below the
+horizon 32 cycles later, and the head is tried again within 6.
 
 A head waits while a decision for its own destination is in c3, or while a
 decision in c4 shares its sequence word, or while a return that has waited 4

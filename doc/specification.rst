@@ -217,9 +217,11 @@ minus delay minus the plane's weight, and the best score wins. The decision
 books the plane and the phase until *T* + 2 x beats, so no plane ever gets
 beats in two consecutive cycles.
 
-A head that no plane can take is refused and retried. After 8 refusals of one
-head, other slices' frames to that destination are held until it issues, for
-one such head at a time.
+A head that no plane can take is refused and retried. A head refused 8 times
+takes the hold in turn with other such heads. While it holds, other slices'
+frames to its destination wait, and the planes that had credit for it but
+were booked to the horizon are kept for it, so that a plane is shared among
+the slices that want it.
 
 The sequence and credit pipeline is a protocol that the egress depends on for
 order, so it is model-checked in Murphi (``make model``). The protocol models
