@@ -302,7 +302,9 @@ from reset at size 1, which is also the state after a reset of the FAS alone,
 and has no reset rule.
 
 The Python model covers the booking, the score, the refusal hold and all
-four slices and eight planes, on directed cases and on the workload.
+four slices and eight planes, on directed cases and on the workload. For
+release 2.3 and later its hold goes in turn and keeps the holder's planes
+that are booked to the horizon, as the interface specification gives it.
 
 Reference model
 ---------------
@@ -362,7 +364,9 @@ hazards                the interface's example of destinations 8 to 11 from four
                        cycles apart), other words once a cycle, a slice waiting for its
                        own outcome
 credit                 refusal hold, returns under a stream of debits, an aged return
-                       under a debit in every cycle, credit port ready
+                       under a debit in every cycle, credit port ready, one plane with
+                       credit for four slices' destinations, shared with the hold of
+                       release 2.3 and not without it
 throughput             see below
 command line           a stimulus file
 =====================  ======================================================================

@@ -18,6 +18,7 @@ FRAME_BEATS = 16
 TIMEOUT_RESET = 64
 CREDIT_QUEUE = 4
 REFUSAL_HOLD = 8
+HOLD_LIMIT = 128
 RETURN_AGE = 4
 RETURN_BOUND = 16
 RETURN_INTERVAL = 8
@@ -332,8 +333,9 @@ class CreditReturn:
 class Scheduler:
     """Decision rule, hazards and credit write port of fas_sched."""
 
-    def __init__(self, weights, credit_latency):
+    def __init__(self, weights, credit_latency, sharing=False):
         self.weights = list(weights)
+        self.sharing = sharing
         self.credit_latency = credit_latency
         self.queues = [collections.deque() for _ in range(SLICES)]
         self.limit = [[0] * PLANES for _ in range(256)]
@@ -350,6 +352,9 @@ class Scheduler:
         self.last_served = SLICES - 1
         self.refusals = [0] * SLICES
         self.hold = None
+        self.hold_planes = set()
+        self.hold_start = 0
+        self.last_holder = SLICES - 1
         self.decisions = 0
         self.refused = 0
         self.return_waits = []
@@ -384,6 +389,8 @@ class Scheduler:
     def choose(self, descriptor, cycle):
         earliest = cycle + DECISION_LEAD
         masked = self.aged_planes()
+        if self.hold is not None and self.hold[0] != descriptor.slice:
+            masked |= self.hold_planes
         best = None
         for plane in range(PLANES):
             if plane in masked:
@@ -419,7 +426,10 @@ class Scheduler:
         if choice is None:
             self.refused += 1
             self.refusals[descriptor.slice] += 1
-            if self.refusals[descriptor.slice] >= REFUSAL_HOLD and self.hold is None:
+            if self.sharing:
+                if self.hold is not None and self.hold[0] == descriptor.slice:
+                    self.hold_planes = self.horizon_planes(descriptor, cycle)
+            elif self.refusals[descriptor.slice] >= REFUSAL_HOLD and self.hold is None:
                 self.hold = (descriptor.slice, descriptor.dest)
             return None
         _, plane, phase, first_beat = choice
@@ -427,6 +437,7 @@ class Scheduler:
         self.refusals[descriptor.slice] = 0
         if self.hold == (descriptor.slice, descriptor.dest):
             self.hold = None
+            self.hold_planes = set()
         self.book(descriptor, plane, phase, first_beat)
         seq = self.seq[descriptor.dest]
         self.seq[descriptor.dest] = (seq + 1) % 65536
@@ -438,6 +449,37 @@ class Scheduler:
         return Decision(cycle=cycle, slice=descriptor.slice, slot=descriptor.slot,
                         plane=plane, seq=seq, start=first_beat - arrival,
                         first_beat=first_beat, phase=phase)
+
+    def horizon_planes(self, descriptor, cycle):
+        """Planes with credit for a refused head that were booked to the horizon."""
+        planes = set()
+        for plane in range(PLANES):
+            if self.credit(descriptor.dest, plane) < descriptor.beats:
+                continue
+            start = min(self.phase_start(descriptor, plane, phase, cycle + DECISION_LEAD)[0]
+                        for phase in (0, 1))
+            if start - (cycle + DECISION_LEAD) >= HORIZON:
+                planes.add(plane)
+        return planes
+
+    # Heads refused REFUSAL_HOLD times take the hold in turn from the slice
+    # after the last holder. A holder gives it up after HOLD_LIMIT cycles
+    # when another head waits.
+    def pass_hold(self, cycle):
+        waiting = [index for index in range(SLICES) if self.refusals[index] >= REFUSAL_HOLD
+                   and (self.hold is None or self.hold[0] != index)]
+        if self.hold is not None and waiting and cycle - self.hold_start >= HOLD_LIMIT:
+            self.hold = None
+            self.hold_planes = set()
+        if self.hold is not None or not waiting:
+            return
+        for step in range(1, SLICES + 1):
+            index = (self.last_holder + step) % SLICES
+            if index in waiting:
+                self.hold = (index, self.queues[index][0].dest)
+                self.hold_start = cycle
+                self.last_holder = index
+                return
 
     def busy(self, slice_index, cycle):
         """The outcome of an attempt is registered at the end of its c4."""
@@ -522,6 +564,8 @@ class Scheduler:
         attempt = self.attempts.get(cycle - 1)
         if attempt is not None:
             decision = self.decide(attempt, cycle)
+        if self.sharing:
+            self.pass_hold(cycle)
         self.write_returns(cycle)
         self.debits.pop(cycle, None)
         self.arbitrate(cycle)
@@ -542,7 +586,8 @@ class FasModel:
         self.has_status = tuple(int(part) for part in release.split(".")) >= (2, 2)
         self.timeout = timeout
         self.slices = [Slice(index, contexts, close_to_desc) for index in range(SLICES)]
-        self.scheduler = Scheduler(weights or [0] * PLANES, credit_latency)
+        self.scheduler = Scheduler(weights or [0] * PLANES, credit_latency,
+                                   sharing=tuple(int(part) for part in release.split(".")) >= (2, 3))
         self.cycle = 0
         self.frames = []
         self.decisions = []

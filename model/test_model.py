@@ -390,6 +390,33 @@ def test_refusal_hold_ends_starvation():
     assert later
 
 
+@pytest.mark.parametrize("sharing", [False, True])
+def test_oversubscribed_plane_is_shared(sharing):
+    """Plane 3 alone has credit for destinations 0 to 15, and each port sends
+    16-beat packets to its own four of them, back to back."""
+    model = FasModel(timeout=1023)
+    model.scheduler.sharing = sharing
+    full_credit(model, range(16), planes=[3])
+    packets = {port: [Packet(4 * port + index % 4, 16) for index in range(40)] for port in range(4)}
+    streams = {port: collections.deque(beat for packet in packets[port] for beat in packet.beat_list())
+               for port in range(4)}
+    start = model.cycle + 500
+    for _ in range(3000):
+        host = [streams[port][0] if streams[port] else None for port in range(4)]
+        taken, _ = model.step(host=host)
+        for port in range(4):
+            if streams[port] and taken[port]:
+                streams[port].popleft()
+    decided = {port: [frame.decided for frame in model.frames
+                      if frame.slice == port and frame.decided >= start] for port in range(4)}
+    gaps = [max(b - a for a, b in zip([start] + times, times + [model.cycle])) for times in decided.values()]
+    if sharing:
+        assert all(decided.values())
+        assert max(gaps) <= 512
+    else:
+        assert max(gaps) > 512
+
+
 def test_credit_returns_land_under_a_debit_stream():
     model = FasModel(timeout=0)
     dests = [2 * index for index in range(1, 60)]
