@@ -206,7 +206,7 @@ diff -ruN a/rtl/fas_sched_issue.sv b/rtl/fas_sched_issue.sv
 diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
 --- a/tb/fas_tb.sv
 +++ b/tb/fas_tb.sv
-@@ -2314,6 +2314,90 @@
+@@ -2314,6 +2314,96 @@
        fail("starve: the protected 16-beat frame went after every frame of slices 2 and 3");
    endtask
  
@@ -215,7 +215,9 @@ diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
 +  // carries, so the plane stays booked to the horizon. A slice's next head is
 +  // first tried within 6 cycles of the last decision and decided within 512
 +  // cycles of that try, and a frame starts up to 63 cycles after its earliest
-+  // start, so every slice starts a frame at least once in 581 cycles.
++  // start, so every slice starts a frame at least once in 581 cycles. With
++  // a stuck destination, port 0 first sends it a packet that no plane has
++  // credit for, so slice 0 only holds and gives the hold up in turn.
 +  localparam int SHARING_PLANE = 3;
 +  localparam int SHARING_GAP = 6 + 512 + 63;
 +
@@ -234,7 +236,7 @@ diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
 +    host[port].queue = kept;
 +  endfunction
 +
-+  task automatic run_sharing(int lengths [PORTS], int rate_milli);
++  task automatic run_sharing(int lengths [PORTS], int rate_milli, int stuck_dest = -1);
 +    longint first;
 +    longint last;
 +    int frames [PORTS];
@@ -248,6 +250,8 @@ diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
 +    start_run();
 +    reg_write(ADDR_TIMEOUT, 1023);
 +    wait_credit(span(0, 16), SHARING_PLANE, SHARING_PLANE);
++    if (stuck_dest >= 0)
++      void'(host[0].push_packet(stuck_dest, 16));
 +    foreach (host[port])
 +      host[port].traffic(rate_milli, lengths[port], lengths[port], span(4 * port, 4), 1, -1);
 +    wait_cycles(500);
@@ -284,7 +288,7 @@ diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
 +    $display("%s: frames of slices 0 to 3 started in cycles %0d to %0d:%s; longest wait for a start:%s cycles; REFUSALS %0d",
 +             test_name, first, last, counts, gaps, refusals);
 +    foreach (frames[port])
-+      if (longest[port] > SHARING_GAP)
++      if (longest[port] > SHARING_GAP && !(port == 0 && stuck_dest >= 0))
 +        fail($sformatf("%s: slice %0d started no frame on plane %0d for %0d cycles, over %0d",
 +                       test_name, port, SHARING_PLANE, longest[port], SHARING_GAP));
 +
@@ -292,18 +296,21 @@ diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
 +    foreach (host[port])
 +      trim_host(port);
 +    credit(span(0, 16), 64);
++    if (stuck_dest >= 0)
++      credit('{stuck_dest}, 64);
 +  endtask
 +
    initial begin : run_program
      wait (scoreboard != null);
      case (test_name)
-@@ -2330,6 +2414,9 @@
+@@ -2330,6 +2420,10 @@
        "status": run_status();
        "collisions": run_collisions();
        "starve": run_starve();
 +      "sharing": run_sharing('{16, 16, 16, 16}, 919);
 +      "sharing_lengths": run_sharing('{5, 8, 11, 16}, 919);
 +      "sharing_light": run_sharing('{16, 16, 16, 16}, 250);
++      "sharing_stuck": run_sharing('{16, 16, 16, 16}, 919, 64);
        default: fail($sformatf("no run named %s", test_name));
      endcase
      finish_run();
