@@ -690,8 +690,9 @@ there was run at seed 1 and passes, with the RTL's assertions on.
        refusal (interface specification, scheduler).
      - ``test=sharing`` (the case above), ``test=sharing_lengths`` (5-, 8-,
        11- and 16-beat packets), ``test=sharing_light`` (0.25 beat a cycle),
-       and the scheduler's assertion that a holder with a reserved plane is
-       decided within 56 cycles
+       ``test=sharing_stuck`` (slice 0's head has no credit anywhere and
+       must give the hold up), and the scheduler's assertion that a holder
+       with a reserved plane is decided within 56 cycles
 
 Metal-only ECO (release 2.2)
 ----------------------------
