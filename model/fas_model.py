@@ -44,9 +44,10 @@ MAP_END = 0x100
 COUNTER_MASK = 0xFFFFFFFF
 
 # Releases that the model answers for. Release 2.2 adds STATUS, whose offset
-# reads zero before it, and the version byte 0x02.
-RELEASES = ("2.1", "2.2")
-ID_VALUES = {"2.1": 0x46415301, "2.2": 0x46415302}
+# reads zero before it, and the version byte 0x02. Release 2.3 shares a plane
+# booked to the horizon among the slices that want it, with version 0x03.
+RELEASES = ("2.1", "2.2", "2.3")
+ID_VALUES = {"2.1": 0x46415301, "2.2": 0x46415302, "2.3": 0x46415303}
 
 
 @dataclasses.dataclass

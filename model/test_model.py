@@ -616,9 +616,10 @@ STATUS = fas_model.STATUS
 def test_id_per_release():
     assert FasModel(release="2.1").read_register(fas_model.ID) == 0x46415301
     assert FasModel(release="2.2").read_register(fas_model.ID) == 0x46415302
-    assert FasModel().read_register(fas_model.ID) == 0x46415302
+    assert FasModel(release="2.3").read_register(fas_model.ID) == 0x46415303
+    assert FasModel().read_register(fas_model.ID) == 0x46415303
     with pytest.raises(ValueError):
-        FasModel(release="2.3")
+        FasModel(release="2.4")
 
 
 def run_transfers(model, transfers):

@@ -1,4 +1,4 @@
-diff -ruN a/rtl/fas_sched.sv b/rtl/fas_sched.sv
+diff --git a/rtl/fas_sched.sv b/rtl/fas_sched.sv
 --- a/rtl/fas_sched.sv
 +++ b/rtl/fas_sched.sv
 @@ -165,6 +165,9 @@
@@ -46,7 +46,7 @@ diff -ruN a/rtl/fas_sched.sv b/rtl/fas_sched.sv
      .win          (win),
      .decide       (decide),
      .refuse       (refuse)
-diff -ruN a/rtl/fas_sched_choice.sv b/rtl/fas_sched_choice.sv
+diff --git a/rtl/fas_sched_choice.sv b/rtl/fas_sched_choice.sv
 --- a/rtl/fas_sched_choice.sv
 +++ b/rtl/fas_sched_choice.sv
 @@ -12,6 +12,7 @@
@@ -67,7 +67,7 @@ diff -ruN a/rtl/fas_sched_choice.sv b/rtl/fas_sched_choice.sv
        capped_credit[p] = (credit[p] > 8'd16) ? 5'd16 : credit[p][4:0];
        score[p] = {2'b10, 3'd0, capped_credit[p]} - {1'b0, weighted_delay[p]};
      end
-diff -ruN a/rtl/fas_sched_issue.sv b/rtl/fas_sched_issue.sv
+diff --git a/rtl/fas_sched_issue.sv b/rtl/fas_sched_issue.sv
 --- a/rtl/fas_sched_issue.sv
 +++ b/rtl/fas_sched_issue.sv
 @@ -3,7 +3,9 @@
@@ -203,11 +203,11 @@ diff -ruN a/rtl/fas_sched_issue.sv b/rtl/fas_sched_issue.sv
    one_grant: assert property (@(posedge clk) disable iff (reset || !checks_on) (grant & (grant - 1'b1)) == '0);
    stages_apart: assert property (@(posedge clk) disable iff (reset || !checks_on)
      stage3_valid && stage4_valid |-> stage3_slice != stage4_slice);
-diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
+diff --git a/tb/fas_tb.sv b/tb/fas_tb.sv
 --- a/tb/fas_tb.sv
 +++ b/tb/fas_tb.sv
-@@ -2314,6 +2314,96 @@
-       fail("starve: the protected 16-beat frame went after every frame of slices 2 and 3");
+@@ -2426,6 +2426,96 @@
+     transfer_at_fall(1, ADDR_STATUS + 2, 2, 3);
    endtask
  
 +  // Plane SHARING_PLANE alone has credit for destinations 0 to 15, 255 beats
@@ -303,10 +303,10 @@ diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
    initial begin : run_program
      wait (scoreboard != null);
      case (test_name)
-@@ -2330,6 +2420,10 @@
-       "status": run_status();
-       "collisions": run_collisions();
+@@ -2444,6 +2534,10 @@
        "starve": run_starve();
+       "reset_error_read": run_reset_error_read();
+       "reset_error_write": run_reset_error_write();
 +      "sharing": run_sharing('{16, 16, 16, 16}, 919);
 +      "sharing_lengths": run_sharing('{5, 8, 11, 16}, 919);
 +      "sharing_light": run_sharing('{16, 16, 16, 16}, 250);
