@@ -70,13 +70,7 @@
       "+test=reset",
       "+test=registers",
       "+test=collisions",
-      "+test=starve",
-      "+test=reset_error_read",
-      "+test=reset_error_write",
-      "+test=sharing",
-      "+test=sharing_lengths",
-      "+test=sharing_light",
-      "+test=sharing_stuck"
+      "+test=starve"
     ]
   },
   "spec": "doc/specification.rst",

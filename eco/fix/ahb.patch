@@ -1,4 +1,4 @@
-diff -ruN a/rtl/fas_top_ahb.sv b/rtl/fas_top_ahb.sv
+diff --git a/rtl/fas_top_ahb.sv b/rtl/fas_top_ahb.sv
 --- a/rtl/fas_top_ahb.sv
 +++ b/rtl/fas_top_ahb.sv
 @@ -84,7 +84,9 @@
@@ -12,7 +12,7 @@ diff -ruN a/rtl/fas_top_ahb.sv b/rtl/fas_top_ahb.sv
        ahb_hresp <= error_accept | error_pending;
        ahb_hrdata <= read_pending ? read_value : '0;
      end
-diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
+diff --git a/tb/fas_tb.sv b/tb/fas_tb.sv
 --- a/tb/fas_tb.sv
 +++ b/tb/fas_tb.sv
 @@ -264,6 +264,8 @@
@@ -76,7 +76,7 @@ diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
      // management bus
      ahb.step(judged && !ready_low, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_hsel, ahb_haddr,
               ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready);
-@@ -2314,6 +2336,96 @@
+@@ -2314,6 +2336,91 @@
        fail("starve: the protected 16-beat frame went after every frame of slices 2 and 3");
    endtask
  
@@ -145,9 +145,9 @@ diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
 +    wait_until(reset_rise + RESET_LATENCY + RESTART_CYCLES + 2);
 +  endtask
 +
-+  // Refused reads near a reset, with a legal read beside them
-+  task automatic run_reset_error_read();
-+    start_run();
++  // Refused reads and writes near a reset, with a legal transfer of each
++  // kind beside them. They follow the reset run's own resets.
++  task automatic reset_errors();
 +    transfer_at_fall(0, 32'h100, 2, 2);
 +    transfer_at_fall(0, 32'h100, 2, 4);
 +    refused_at_rise(0, 32'h100, 2);
@@ -155,11 +155,6 @@ diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
 +    transfer_at_fall(0, 32'h100, 2, 3);
 +    transfer_at_fall(0, ADDR_TIMEOUT, 0, 3);
 +    transfer_at_fall(0, ADDR_ID + 2, 2, 3);
-+  endtask
-+
-+  // Refused writes near a reset, with a legal write beside them
-+  task automatic run_reset_error_write();
-+    start_run();
 +    transfer_at_fall(1, ADDR_TIMEOUT, 0, 2);
 +    transfer_at_fall(1, ADDR_TIMEOUT, 0, 4);
 +    refused_at_rise(1, ADDR_TIMEOUT, 0);
@@ -173,12 +168,15 @@ diff -ruN a/tb/fas_tb.sv b/tb/fas_tb.sv
    initial begin : run_program
      wait (scoreboard != null);
      case (test_name)
-@@ -2330,6 +2442,8 @@
+@@ -2325,7 +2432,10 @@
+       "credit_early": run_credit_early();
+       "two_planes": run_two_planes();
+       "backlog16": run_backlog16();
+-      "reset": run_reset();
++      "reset": begin
++        run_reset();
++        reset_errors();
++      end
+       "registers": run_registers();
        "status": run_status();
        "collisions": run_collisions();
-       "starve": run_starve();
-+      "reset_error_read": run_reset_error_read();
-+      "reset_error_write": run_reset_error_write();
-       default: fail($sformatf("no run named %s", test_name));
-     endcase
-     finish_run();

@@ -206,7 +206,7 @@ diff --git a/rtl/fas_sched_issue.sv b/rtl/fas_sched_issue.sv
 diff --git a/tb/fas_tb.sv b/tb/fas_tb.sv
 --- a/tb/fas_tb.sv
 +++ b/tb/fas_tb.sv
-@@ -2426,6 +2426,96 @@
+@@ -2421,6 +2421,109 @@
      transfer_at_fall(1, ADDR_STATUS + 2, 2, 3);
    endtask
  
@@ -300,17 +300,34 @@ diff --git a/tb/fas_tb.sv b/tb/fas_tb.sv
 +      credit('{stuck_dest}, 64);
 +  endtask
 +
++  // The sharing cases follow the starvation run, each from a reset of the
++  // block with every plane's credit withdrawn, so that plane SHARING_PLANE
++  // alone has credit for their destinations.
++  task automatic sharing_after_reset(int lengths [PORTS], int rate_milli, int stuck_dest = -1);
++    foreach (host[port])
++      trim_host(port);
++    foreach (adapter[plane])
++      adapter[plane].withdraw_all();
++    reset_request = 1;
++    wait_cycles(2);
++    run_sharing(lengths, rate_milli, stuck_dest);
++  endtask
++
    initial begin : run_program
      wait (scoreboard != null);
      case (test_name)
-@@ -2444,6 +2534,10 @@
-       "starve": run_starve();
-       "reset_error_read": run_reset_error_read();
-       "reset_error_write": run_reset_error_write();
-+      "sharing": run_sharing('{16, 16, 16, 16}, 919);
-+      "sharing_lengths": run_sharing('{5, 8, 11, 16}, 919);
-+      "sharing_light": run_sharing('{16, 16, 16, 16}, 250);
-+      "sharing_stuck": run_sharing('{16, 16, 16, 16}, 919, 64);
+@@ -2439,7 +2542,13 @@
+       "registers": run_registers();
+       "status": run_status();
+       "collisions": run_collisions();
+-      "starve": run_starve();
++      "starve": begin
++        run_starve();
++        sharing_after_reset('{16, 16, 16, 16}, 919);
++        sharing_after_reset('{5, 8, 11, 16}, 919);
++        sharing_after_reset('{16, 16, 16, 16}, 250);
++        sharing_after_reset('{16, 16, 16, 16}, 919, 64);
++      end
        default: fail($sformatf("no run named %s", test_name));
      endcase
      finish_run();
