@@ -688,10 +688,10 @@ there was run at seed 1 and passes, with the RTL's assertions on.
        the hold up after 128 cycles when another head waits. A head that a
        plane keeps credit for is decided within 512 cycles of its first
        refusal (interface specification, scheduler).
-     - ``test=sharing`` (the case above), ``test=sharing_lengths`` (5-, 8-,
-       11- and 16-beat packets), ``test=sharing_light`` (0.25 beat a cycle),
-       ``test=sharing_stuck`` (slice 0's head has no credit anywhere and
-       must give the hold up), and the scheduler's assertion that a holder
+     - ``test=starve``, which after its own case runs four sharing cases,
+       each from a reset: the case above, 5-, 8-, 11- and 16-beat packets,
+       0.25 beat a cycle, and slice 0's head with no credit anywhere, which
+       must give the hold up; and the scheduler's assertion that a holder
        with a reserved plane is decided within 56 cycles
 
 Metal-only ECO (release 2.2)
