@@ -3,10 +3,10 @@
 #
 # The patches of 2.2 go first, then those of eco/fix/ in the order of the
 # list: the version byte 0x03, the slave's ERROR response across a reset, the
-# slice's timeout scan and the scheduler's sharing of a plane.
+# scheduler's sharing of a plane and the slice's timeout scan.
 
 FIX_SOURCES := $(BUILD)/fix/src
-FIX_PATCHES := $(STATUS_PATCHES) eco/fix/version.patch $(wildcard eco/fix/ahb.patch eco/fix/timeout.patch eco/fix/sharing.patch)
+FIX_PATCHES := $(STATUS_PATCHES) $(addprefix eco/fix/,version.patch ahb.patch sharing.patch timeout.patch)
 
 .PHONY: fix-sources
 fix-sources:
