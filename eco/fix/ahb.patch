@@ -58,13 +58,14 @@ diff --git a/tb/fas_tb.sv b/tb/fas_tb.sv
          fail($sformatf("host ready %b and hreadyout %b in the first cycle after reset, expected all high",
                         host_ready, ahb_hreadyout));
        first_taken_cycle = cycle;
-@@ -402,6 +413,17 @@
+@@ -402,6 +413,18 @@
        credit_limit[plane] = limit;
      end
  
 +    // Two-cycle ERROR response, judged across the block's reset as the bus
-+    // keeps running
-+    if (!$isunknown({ahb_hreadyout, ahb_hresp})) begin
++    // keeps running, from the end of the first reset, before which the
++    // slave's outputs hold any value
++    if (judged && !$isunknown({ahb_hreadyout, ahb_hresp})) begin
 +      if (error_first_cycle && !(ahb_hresp && ahb_hreadyout))
 +        fail($sformatf("AHB-Lite: ERROR response cut short, hreadyout %b and hresp %b after its first cycle",
 +                       ahb_hreadyout, ahb_hresp));
@@ -76,7 +77,7 @@ diff --git a/tb/fas_tb.sv b/tb/fas_tb.sv
      // management bus
      ahb.step(judged && !ready_low, ahb_hreadyout, ahb_hresp, ahb_hrdata, ahb_hsel, ahb_haddr,
               ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready);
-@@ -2314,6 +2336,91 @@
+@@ -2314,6 +2337,91 @@
        fail("starve: the protected 16-beat frame went after every frame of slices 2 and 3");
    endtask
  
@@ -168,7 +169,7 @@ diff --git a/tb/fas_tb.sv b/tb/fas_tb.sv
    initial begin : run_program
      wait (scoreboard != null);
      case (test_name)
-@@ -2325,7 +2432,10 @@
+@@ -2325,7 +2433,10 @@
        "credit_early": run_credit_early();
        "two_planes": run_two_planes();
        "backlog16": run_backlog16();

@@ -206,7 +206,7 @@ diff --git a/rtl/fas_sched_issue.sv b/rtl/fas_sched_issue.sv
 diff --git a/tb/fas_tb.sv b/tb/fas_tb.sv
 --- a/tb/fas_tb.sv
 +++ b/tb/fas_tb.sv
-@@ -2421,6 +2421,109 @@
+@@ -2422,6 +2422,109 @@
      transfer_at_fall(1, ADDR_STATUS + 2, 2, 3);
    endtask
  
@@ -316,7 +316,7 @@ diff --git a/tb/fas_tb.sv b/tb/fas_tb.sv
    initial begin : run_program
      wait (scoreboard != null);
      case (test_name)
-@@ -2439,7 +2542,13 @@
+@@ -2440,7 +2543,13 @@
        "registers": run_registers();
        "status": run_status();
        "collisions": run_collisions();

@@ -59,7 +59,7 @@ diff --git a/rtl/fas_slice_context.sv b/rtl/fas_slice_context.sv
 diff --git a/tb/fas_tb.sv b/tb/fas_tb.sv
 --- a/tb/fas_tb.sv
 +++ b/tb/fas_tb.sv
-@@ -1503,6 +1503,357 @@
+@@ -1504,6 +1504,357 @@
      drain(1000);
    endtask
  
@@ -417,7 +417,7 @@ diff --git a/tb/fas_tb.sv b/tb/fas_tb.sv
    // Packets that just fit or miss a frame, and malformed packets
    task automatic run_length_field();
      int_list_t dests;
-@@ -2524,13 +2875,33 @@
+@@ -2525,13 +2876,33 @@
      run_sharing(lengths, rate_milli, stuck_dest);
    endtask
  

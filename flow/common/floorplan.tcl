@@ -39,7 +39,12 @@ if {[info exists ::env(CORE_HEIGHT)]} {
     set height [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}]
 }
 set rows [expr {int(ceil($height / $row_height - 1e-6))}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width - 1e-6))}]
+# A level whose outline was fixed by an earlier release gives its core width.
+if {[info exists ::env(CORE_WIDTH)]} {
+    set sites [expr {int(round($::env(CORE_WIDTH) / $site_width))}]
+} else {
+    set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width - 1e-6))}]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin $::env(CORE_MARGIN)
