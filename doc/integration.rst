@@ -8,6 +8,15 @@ reset, scan and a management slave on its south edge. The behaviour at every
 port is given in the interface specification. These notes cover what the
 chip around the block must provide and what it gets.
 
+Release 2.3 is release 2.2's function with four defects mended: a frame
+no longer closes before its timeout, the management slave completes an ERROR
+response that a reset of the block would have cut short, a plane booked to
+its horizon is shared among the slices that want it, and the flat timing
+check judges the parasitics that it reads. Its RTL changes in the slice and
+the scheduler, so every level was laid out again with the 2.1 flow, in the
+same outline, with the same pins and supply bundles (section Changes for
+release 2.3). Its figures are given where they differ from 2.2's.
+
 Release 2.2 is release 2.1 with one register more, ``STATUS``, whose bit 0
 records that the slave refused a transfer, and with version 0x02 in ``ID``.
 It was made in metal and vias alone by rewiring spare cells of the 2.1 top
@@ -36,6 +45,40 @@ another run is named. Where release 2.0 differs, its figure (signoff-06,
 flat-05) is given beside it. The section on the changes for release 2.0
 gives those of 1.1. Release 2.2 has the cells of 2.1 in the same places,
 and the sections on it give its own figures where they differ.
+
+Changes for release 2.3
+-----------------------
+
+The chip's floorplan around each copy stays as it is for release 2.2, but
+every mask layer of the block changes, since every level was laid out
+again. The neighbours' clock must meet the new mean latency and the smaller
+early tolerance below (section Clock), and the chip's test patterns must
+follow the new chain lengths. Management software sees ``ID`` 0x46415303 and
+the three changes of behaviour, each stated in the interface specification:
+a frame's timeout now always counts from its last packet's ``eop``, a
+transfer refused in cycle *F* + 3 of a reset gets its whole ERROR response,
+and a head refused for a plane booked to its horizon is decided within 512
+cycles of its first refusal.
+
+==================================  ============================  ============================
+Item                                Release 2.2                   Release 2.3
+==================================  ============================  ============================
+footprint, pins and supply bundles  as in release 2.0             the same
+mean clock latency at SS, TT, FF    445, 342 and 284 ps           428, 329 and 273 ps
+neighbour clock tolerance           18 ps early, 28 ps late       11 ps early, 29 ps late
+``ID``                              0x46415302                    0x46415303
+registers                           the map of 2.1 and            the same
+                                    ``STATUS``
+scan chains                         9,421 to 9,427 flops,         9,429 to 9,435 flops, every
+                                    chain 1 not inverting         chain inverting
+layers changed                      V1 to V6 and M2 to M6 of the  every layer, a new layout
+                                    top
+hand-off views                      the 2.2 maps and tables       maps of the spare and version
+                                                                  cells, as for 2.1
+==================================  ============================  ============================
+
+The latencies and tolerance are those of flat-08, the chains those of the
+scan shift check in signoff-12.
 
 Changes for release 2.2
 -----------------------
@@ -219,29 +262,31 @@ the budget on that side.
 Corner             Mean latency, ``clk`` pin   Every register and SRAM      Insertion limit
                    to the top's registers      clock pin
 =================  ==========================  ===========================  ================
-SS, 0.63 V, 100 C  445 ps (2.0: 426 ps)        400 to 464 ps (2.0: 394 to   595 ps
-                                               451 ps)
-TT, 0.7 V, 25 C    342 ps (2.0: 327 ps)        311 to 352 ps (2.0: 304 to
-                                               347 ps)
-FF, 0.77 V, 0 C    284 ps (2.0: 270 ps)        257 to 293 ps (2.0: 250 to
-                                               295 ps)
+SS, 0.63 V, 100 C  428 ps (2.2: 445 ps)        385 to 451 ps (2.2: 400 to   595 ps
+                                               464 ps)
+TT, 0.7 V, 25 C    329 ps (2.2: 342 ps)        292 to 342 ps (2.2: 311 to
+                                               352 ps)
+FF, 0.77 V, 0 C    273 ps (2.2: 284 ps)        242 to 284 ps (2.2: 257 to
+                                               293 ps)
 =================  ==========================  ===========================  ================
 
-A neighbour's clock may arrive up to 18 ps before and 28 ps after the mean
-latency above, at every corner, in releases 2.1 and 2.2 alike (run
-flat-07). Until flat-07 the window counted the ports from the one register
-that the constraints take as reference, and gave an output path the clock
-path that its register shares with that register, which no neighbour's
-clock shares. The late side of 2.1 was published so as 45 ps (flat-06),
-and that of 2.0 as 54 ps with 11 ps early (flat-05).
+A neighbour's clock may arrive up to 11 ps before and 29 ps after the mean
+latency above, at every corner, in release 2.3 (run flat-08). The early side
+is set by the hold of ``host1_data[38]`` into ``u_slice1`` at FF. Releases
+2.1 and 2.2 allow 18 ps before and 28 ps after their mean (run flat-07).
+Until flat-07 the window counted the ports from the one register that the
+constraints take as reference, and gave an output path the clock path that
+its register shares with that register, which no neighbour's clock shares.
+The late side of 2.1 was published so as 45 ps (flat-06), and that of 2.0
+as 54 ps with 11 ps early (flat-05).
 
 The latencies are read flat through both levels from the routed layout,
-with extracted parasitics and without derates (run flat-07, flat-05 for
-2.0). The top's own registers lie within 19 ps of the mean at SS, as in
-2.0. The slices' registers, those of the host ports among them, arrive up
-to 45 ps before it (32 ps in 2.0), which the slices' timing views carry
-into the top's sign-off. The flat skew is 64, 41 and 36 ps at SS, TT and FF
-(58, 44 and 45 ps in 2.0). The insertion limit applies to the block alone,
+with extracted parasitics and without derates (run flat-08, flat-07 for
+2.2). The top's own registers lie within 23 ps of the mean at SS (19 ps in
+2.2). The slices' registers, those of the host ports among them, arrive up
+to 43 ps before it (45 ps in 2.2), which the slices' timing views carry
+into the top's sign-off. The flat skew is 65, 49 and 42 ps at SS, TT and FF
+(64, 41 and 36 ps in 2.2). The insertion limit applies to the block alone,
 from its ``clk`` pin.
 
 The tolerance comes from the latency windows, which move the clock of each
@@ -702,6 +747,11 @@ Bit  Value  Version cell  Partner       Version cell at, um
 
 Places are the lower-left corners of the cells, from the block's south-west
 corner. Every partner lies 0.162 um east of its version cell.
+
+Release 2.3 is a new layout with the same scheme. Its version cells are
+synthesized at 0x03, so bits 0 and 1 are tie-high cells with tie-low
+partners, and their places are those of the hand-off's
+``version_cells.tsv`` (the version check in signoff-12).
 
 Layers
 ~~~~~~

@@ -184,8 +184,11 @@ modulo 256. The scheduler debits a frame's beats from ``limit - consumed``
 adapter never moves a limit backwards and keeps ``limit - received`` within 0
 to 255. For every destination, some plane's adapter must in time offer credit
 for 16 beats, the longest frame. A frame that no plane can take holds back
-every later frame of its slice. Returns for one destination and plane take effect in the order in
-which they were transferred. A plane sends at most one return every 8 cycles
+every later frame of its slice. A frame for which one plane keeps enough
+credit is decided within 512 cycles of its first refusal, plus hazard
+cycles, however many slices want that plane (section Scheduler). Returns
+for one destination and plane take effect in the order in which they were
+transferred. A plane sends at most one return every 8 cycles
 in normal operation. Outside it, for example after a restart, an adapter may
 send returns in consecutive cycles; the port takes one in every cycle while
 its queue has room, and ``creditP_ready`` holds back the rest.
@@ -239,7 +242,7 @@ while the FAS alone is in reset, because it must not take a transfer then.
 ========  ===================  ====  ======================  =====================================================================================================================================
 Offset    Name                 Type  Reset                   Contents
 ========  ===================  ====  ======================  =====================================================================================================================================
-0x000     ``ID``               RO    0x46415302              block identifier, version in 7:0
+0x000     ``ID``               RO    0x46415303              block identifier, version in 7:0
 0x004     ``CONFIG``           RO    see contents            7:0 ``CONTEXTS``, 11:8 slices (4), 15:12 planes (8)
 0x010     ``TIMEOUT``          RW    64                      9:0 frame timeout in cycles, 0 to 1023
 0x020+4P  ``WEIGHT[P]``        RW    0                       7:0 weight subtracted from plane ``P``'s score
@@ -288,9 +291,9 @@ taken in cycle 102 waits in cycle 103 and returns 1. A write of 1 to
 ``STATUS`` taken in cycle 104 clears the flag at edge 106, and a read taken
 in cycle 105, right behind the write, waits in cycle 106 and returns 0.
 
-``ID`` reads 0x46415302 in release 2.2, whose version byte is 0x02. Releases
-1.0 to 2.1 read 0x46415301 at ``ID`` and zero at 0x0E0, where a write of 1
-has no effect.
+``ID`` reads 0x46415303 in release 2.3, whose version byte is 0x03, and
+0x46415302 in release 2.2. Releases 1.0 to 2.1 read 0x46415301 at ``ID`` and
+zero at 0x0E0, where a write of 1 has no effect.
 
 Reset
 -----

@@ -271,13 +271,14 @@ slave keeps a flag that software can read and clear.
 ========  ==========  ====  ==========  ===================================================
 Offset    Name        Type  Reset       Contents
 ========  ==========  ====  ==========  ===================================================
-0x000     ``ID``      RO    0x46415302  block identifier and version
+0x000     ``ID``      RO    0x46415303  block identifier and version
 0x0E0     ``STATUS``  W1C   0           bit 0 ``BUS_ERROR``: a transfer got an ERROR response
 ========  ==========  ====  ==========  ===================================================
 
-Releases 1.0 to 2.1 read 0x46415301 at ``ID`` and zero at 0x0E0. The new
-version byte changes two of the eight version cells, so bit 0 takes a tie-low
-cell and bit 1 a tie-high cell.
+Releases 1.0 to 2.1 read 0x46415301 at ``ID`` and zero at 0x0E0, and 2.2
+reads 0x46415302. The version byte of 2.2 changed two of the eight version
+cells in metal, so bit 0 took a tie-low cell and bit 1 a tie-high cell.
+Release 2.3 is laid out again and synthesizes its version cells at 0x03.
 
 ``BUS_ERROR`` is one flop in the slave (``bus_error``). Every ERROR response
 sets it at the edge that ends the response's first cycle, which is the cycle in
