@@ -65,3 +65,8 @@ model = ["rtl/macros/fakeram_256x128.v"]
 module = "fas_sched_credit"
 text = ["else if (waited[j] != 4'd15)"]
 reason = "A return at a queue head is forced after 4 cycles and written within 16 of reaching the head whatever the inputs. The count therefore never reaches 15 (the return_in_time assertion checks it), and the counter never saturates."
+
+[[coverage.exclude]]
+module = "fas_sched_issue"
+text = ["else if (reserved_age != 7'd127)"]
+reason = "The age of a reserved plane's hold only serves the hold_served assertion, which holds it under 56 cycles, so the counter never reaches 127 and never saturates."
