@@ -16,6 +16,7 @@
 
 set -u
 good=${BUILD:-build}/flat
+waivers=scripts/flat_waivers/${RELEASE:-$(cat VERSION)}.toml
 scratch=${CASES_SCRATCH:-build/scratch-cases}/flat_timing
 rm -rf "$scratch" && mkdir -p "$scratch"
 failed=0
@@ -29,28 +30,28 @@ bad_flat() {
 }
 
 # Good run
-expect_pass good python3 scripts/check_clock.py --flat-dir "$good"
+expect_pass good python3 scripts/check_clock.py --flat-dir "$good" --waivers "$waivers"
 
 # Bad summaries
 bad_flat wrong-mode
 cp "$good/ss_shift/summary.txt" "$scratch/wrong-mode/ss_func/"
 expect_fail wrong-mode "ss_func summary +holds ss shift in" \
-    python3 scripts/check_clock.py --flat-dir "$scratch/wrong-mode"
+    python3 scripts/check_clock.py --flat-dir "$scratch/wrong-mode" --waivers "$waivers"
 
 bad_flat no-clock
 sed '/^\[clock\]/,$d' "$good/ss_func/summary.txt" > "$scratch/no-clock/ss_func/summary.txt"
 expect_fail no-clock "ss_func summary +no section clock in" \
-    python3 scripts/check_clock.py --flat-dir "$scratch/no-clock"
+    python3 scripts/check_clock.py --flat-dir "$scratch/no-clock" --waivers "$waivers"
 
 bad_flat no-summary
 expect_fail no-summary "ss_func summary +missing .*ss_func/summary.txt" \
-    python3 scripts/check_clock.py --flat-dir "$scratch/no-summary"
+    python3 scripts/check_clock.py --flat-dir "$scratch/no-summary" --waivers "$waivers"
 
 bad_flat no-sinks
 sed -E 's/^(u_sched_sinks) .*/\1 0/; s/^(u_sched_\w+_ns) .*/\1 none/' "$good/ss_func/summary.txt" \
     > "$scratch/no-sinks/ss_func/summary.txt"
 expect_fail no-sinks "ss_func insertion u_sched \(0 sinks\) +no figure u_sched_max_ns" \
-    python3 scripts/check_clock.py --flat-dir "$scratch/no-sinks"
+    python3 scripts/check_clock.py --flat-dir "$scratch/no-sinks" --waivers "$waivers"
 
 # Session rule, run in the scratch folder so that nothing in build/flat is touched
 expect_fail no-netlist "flat timing: no top netlist" \
