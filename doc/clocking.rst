@@ -21,6 +21,15 @@ printed by ``scripts/clock_report.py``, and the line above each table names
 the section and the runs. The last section tells how to print them again for
 a new build.
 
+Release 2.3 lays every level out again with the same scripts, in the same
+outline and with the same trunk, so the structure below stands, but its
+figures move. Flat timing of 2.3 gives insertion of 385 to 451 ps at SS and
+242 to 284 ps at FF, a flat skew of 65, 49 and 42 ps at SS, TT and FF, and
+a mean latency of the top's registers of 428 ps at SS, with ``u_slice2``
+and ``u_slice3`` 13 ps before ``u_slice0`` and ``u_slice1`` on average
+(flat-08). The tables of 2.3, printed by the script below from the 2.3
+build, are in ``runs/clock-report-2.3.rst``.
+
 Release 2.2 changes one leaf. Its status flag, a spare scan flop, joins the
 leaf of ``write_pending`` in the tree of the top's west registers, which
 keeps every wire of 2.1 and gains a branch to the new sink (run

@@ -7,6 +7,8 @@ holds no tags.
 =======  ============================  ====================================================
 Release  Commit                        Content
 =======  ============================  ====================================================
+2.3      record run signoff-12; no     2.2's function with four defects at the ports mended,
+         release run yet               every level laid out again
 2.2      0cba461 (run signoff-11)      2.1 with the bus error flag and version 0x02, made
                                        in metal and vias alone on the 2.1 top
 2.1      d02235b                       2.0 with spare cells at every level and the version
@@ -17,6 +19,163 @@ Release  Commit                        Content
                                        routed top
 1.0      f51cfa0                       the FAS block as first released
 =======  ============================  ====================================================
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2's function and register map with four defects at
+its ports mended:
+
+* A frame no longer closes before its timeout. The slice's timeout scan
+  closed a context on state read up to three cycles before, so a packet
+  placed to it in between could leave in a frame closed early, and an append
+  dropped on its second beat did not restart its frame's timeout.
+* A transfer refused by the management slave in cycle *F* + 3 of a reset of
+  the block gets its whole two-cycle ERROR response, where 2.2 ended it with
+  OKAY after the reset.
+* A plane booked to its horizon is shared among the slices that want it. In
+  2.2 one slice could take every frame while the others starved; now a head
+  for which one plane keeps credit is decided within 512 cycles of its first
+  refusal (interface specification, Scheduler).
+* The flat timing check fails on SPEF warnings, on a level timed without
+  its SPEF, and on drivers without parasitics or unconstrained endpoints
+  that the release's list does not name with a reason.
+
+``ID`` reads 0x46415303. The RTL of the slice and the scheduler changes, so
+every level was laid out again with the 2.1 flow, in the 2.0 outline, with
+the same pins and supply bundles and new spare maps. It is built by one
+``make signoff`` from a clean checkout::
+
+    make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--release
+    make handoff THREADS=8
+
+which signs off ``fas_slice-fix``, ``fas_sched-fix`` and ``fas_top-fix``.
+
+What changed
+~~~~~~~~~~~~
+
+==============================================  ==================================================
+Item                                            Release 2.3
+==============================================  ==================================================
+function                                        ``eco/fix/``: ``version.patch`` (0x03),
+                                                ``ahb.patch``, ``sharing.patch`` and
+                                                ``timeout.patch`` after the 2.2 patches, each with
+                                                its bench cases inside the twelve runs (fix-01);
+                                                the reference model answers for 2.3
+layout                                          the levels ``fas_slice_fix``, ``fas_sched_fix``
+                                                and ``fas_top_fix``, the 2.1 flow on the 2.3
+                                                sources; the scheduler keeps the 2.0 core width
+                                                (fix-02)
+sign-off configurations                         ``signoff/fas_slice_fix.toml``,
+                                                ``fas_sched_fix.toml`` and ``fas_top_fix.toml``
+own checks                                      the flat clock check reads the SPEF warnings,
+                                                drivers and endpoints against
+                                                ``scripts/flat_waivers/2.3.toml`` (fix-01)
+stand-alone hand-off constraints                ``flow/constraints/handoff_fix`` (handoff-07)
+documents                                       interface specification (Frames, Credit ports,
+                                                Reset, Management slave, Scheduler, register map),
+                                                specification, integration notes (the 2.3
+                                                changes), design review R36, and these notes
+==============================================  ==================================================
+
+Sign-off
+~~~~~~~~
+
+The record of 2.3 is run signoff-12, made in the checkout on the layouts of
+fix-02 (built at cc1c890) with the sign-off files of 64afa08, step by step
+with ``SIGNOFF_ARGS=--record``:
+
+====================  ============  ======  ==========  ==========  ==========
+Level                 Verdict       Checks  Setup, SS   Hold, FF    Power, TT
+====================  ============  ======  ==========  ==========  ==========
+``fas_slice-fix``     SIGNOFF PASS  28      +0.041 ns   +0.001 ns   35.5 mW
+``fas_sched-fix``     SIGNOFF PASS  28      +0.033 ns   +0.014 ns   40.1 mW
+``fas_top-fix``       SIGNOFF PASS  30      +0.097 ns   +0.013 ns   198.4 mW
+====================  ============  ======  ==========  ==========  ==========
+
+Every one of our own steps passed with them, flat timing among them
+(flat-08). The top's first run, started beside the partitions', failed
+``levels`` and counted no block's power; it was run again after them
+(signoff-12). No release run (``--release`` from a clean clone) has been
+made yet.
+
+Release 2.3 against 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ========================  ========================  ===================
+Figure                                          2.2                       2.3                       Runs, 2.2 / 2.3
+==============================================  ========================  ========================  ===================
+frames closed early, timeout edge cases         52 of the cases, and 20   none                      fix-01
+                                                of 2,400 random packets
+ERROR response, transfer refused in *F* + 3     cut short, OKAY after     two cycles, in *F* + 4    fix-01
+                                                the reset                 and *F* + 5
+frames started by slices 0 to 3 at a plane      0, 0, 77 and 0            19, 19, 20 and 19         fix-01
+booked to its horizon, 2,500 cycles
+synthesized cells, slice, scheduler, top        20,124, 15,586 and        19,991, 15,851 and        signoff-10 / 12
+                                                18,076                    18,060
+die, and the scheduler's core                   114,040 um2; 42.822 um    the same                  signoff-10 / 12
+                                                wide
+worst setup at SS, slice, scheduler, top        +0.056, +0.035 and        +0.041, +0.033 and        signoff-10 / 12
+                                                +0.080 ns                 +0.097 ns
+worst hold at FF, slice, scheduler, top         +0.013, +0.015 and        +0.001, +0.014 and        signoff-10 / 12
+                                                +0.017 ns                 +0.013 ns
+worst setup at SS, flat                         +0.024 ns                 +0.022 ns                 flat-07 / flat-08
+worst hold, flat, at FF and SS                  +13 and +40 ps            +12 and +21 ps            flat-07 / flat-08
+clock insertion, flat, at SS and FF             400 to 464 ps, 257 to     385 to 451 ps, 242 to     flat-07 / flat-08
+                                                293 ps                    284 ps
+flat skew at SS, TT and FF                      64, 41 and 36 ps          65, 49 and 42 ps          flat-07 / flat-08
+neighbour clock tolerance, early/late           18 and 28 ps              11 and 29 ps              flat-07 / flat-08
+hold buffers, slice, scheduler, top             5.61%, 5.83% and 7.80%    5.68%, 5.71% and 6.83%    signoff-10 / 12
+SLVT cells, slice, scheduler, top               1.99%, 6.52% and 0%       2.17%, 5.06% and 0%       signoff-10 / 12
+power at TT, slice and scheduler                35.3 and 40.0 mW          35.5 and 40.1 mW          signoff-10 / 12
+power at TT, the block (top's sign-off)         198.0 mW                  198.4 mW                  signoff-10 / 12
+IR drop, slice and scheduler, worst rail        0.303% and 0.472%         0.247% and 0.472%         signoff-10 / 12
+IR drop, top, VDD and VSS                       1.944% and 1.336%         1.954% and 1.338%         signoff-10 / 12
+IR drop, both levels added, worst rail          2.402%                    2.413%                    signoff-10 / 12
+spare groups, slice, scheduler, top             25, 14 and 79             26, 14 and 79             signoff-10 / 12
+scan chains, the top                            9,421 to 9,427 flops      9,429 to 9,435 flops,     signoff-10 / 12
+                                                                          every chain inverting
+mutants, slice, scheduler, top                  30/20, 27/20 and 29/19    29/19, 27/20 and 29/17    signoff-10 / 12
+``ID``                                          0x46415302                0x46415303                signoff-10 / 12
+==============================================  ========================  ========================  ===================
+
+What was re-run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Re-run on 2.3: the layout of every level (fix-02), the whole sign-off of
+every level with the bench, coverage and mutants (signoff-12), flat timing
+and the latency windows (flat-08), the design targets, the scan shift of the
+routed netlists, the four-state reset simulation, the spare and version
+checks, the stand-alone constraints and the hand-off checks (handoff-07),
+and our own checks' bad inputs at 2.2 (cases-03). The clock distribution
+report's tables of 2.3 are in ``runs/clock-report-2.3.rst``. Not re-run:
+the Murphi models, which leave out the refusal hold; the mutant proofs of
+mutants-01; the latency windows at TT; the release run.
+
+Known weaknesses of 2.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 2.1 below stand, and those of 2.2 that concern its metal change
+stay with 2.2. These come with 2.3:
+
+=====================================================  ========================================================
+Weakness                                               Figure and where it is recorded
+=====================================================  ========================================================
+early neighbour clock tolerance 11 ps                  ``host1_data[38]`` into ``u_slice1`` at FF; 18 ps in 2.2
+                                                       (flat-08)
+the slice's hold at FF                                 +1.4 ps on ``scan_in[0]`` into its first scan flop
+                                                       (signoff-12)
+a slice mutant at the timeout scan's compare stage     survives, since the close it allows is also allowed by
+                                                       the specification; only an RTL assertion sees it
+                                                       (signoff-12)
+the random timeout checker                             lower bounds only, with a loose excuse for evicted frames
+                                                       (fix-01)
+the sharing bound                                      leaves out the issue stage's hazard cycles (interface
+                                                       specification, design review R36)
+flat check lists for older releases                    only 2.2 and 2.3 have one, so older releases fail
+                                                       ``flat-clock`` (fix-01)
+four mutants of the top's draw survive                 in modules that 2.3 does not change (signoff-12)
+=====================================================  ========================================================
 
 Release 2.2
 -----------

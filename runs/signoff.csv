@@ -16,6 +16,23 @@ fas_sched,setup_slack_ns,0.035001
 fas_sched,synth_cells,15586
 fas_sched,timed_endpoints,15022
 fas_sched,wire_length_um,101457
+fas_sched-fix,bench_cycles,4855
+fas_sched-fix,bench_decisions_per_cycle,1
+fas_sched-fix,bench_host_beats_per_cycle,3.676
+fas_sched-fix,bench_window_end_ns,5159.1
+fas_sched-fix,bench_window_start_ns,2793
+fas_sched-fix,cell_area_um2,2854.24
+fas_sched-fix,core_area_um2,6416.88
+fas_sched-fix,die_area_um2,6837.71
+fas_sched-fix,excepted_endpoints,0
+fas_sched-fix,exceptions,2
+fas_sched-fix,hold_slack_ns,0.014492
+fas_sched-fix,period_ns,1.176
+fas_sched-fix,power_mw,40.0874
+fas_sched-fix,setup_slack_ns,0.033306
+fas_sched-fix,synth_cells,15851
+fas_sched-fix,timed_endpoints,15150
+fas_sched-fix,wire_length_um,110838
 fas_sched-spare,bench_cycles,4834
 fas_sched-spare,bench_decisions_per_cycle,1
 fas_sched-spare,bench_host_beats_per_cycle,3.676
@@ -67,6 +84,23 @@ fas_slice,setup_slack_ns,0.057532
 fas_slice,synth_cells,20120
 fas_slice,timed_endpoints,31812
 fas_slice,wire_length_um,227513
+fas_slice-fix,bench_cycles,4855
+fas_slice-fix,bench_decisions_per_cycle,1
+fas_slice-fix,bench_host_beats_per_cycle,3.676
+fas_slice-fix,bench_window_end_ns,5159.1
+fas_slice-fix,bench_window_start_ns,2793
+fas_slice-fix,cell_area_um2,4537.54
+fas_slice-fix,core_area_um2,16146.2
+fas_slice-fix,die_area_um2,16737.2
+fas_slice-fix,excepted_endpoints,0
+fas_slice-fix,exceptions,2
+fas_slice-fix,hold_slack_ns,0.00141
+fas_slice-fix,period_ns,1.176
+fas_slice-fix,power_mw,35.5206
+fas_slice-fix,setup_slack_ns,0.040638
+fas_slice-fix,synth_cells,19991
+fas_slice-fix,timed_endpoints,31812
+fas_slice-fix,wire_length_um,236671
 fas_slice-spare,bench_cycles,4834
 fas_slice-spare,bench_decisions_per_cycle,1
 fas_slice-spare,bench_host_beats_per_cycle,3.676
@@ -120,6 +154,24 @@ fas_top-counters,setup_slack_ns,0.087058
 fas_top-counters,synth_cells,17967
 fas_top-counters,timed_endpoints,26058
 fas_top-counters,wire_length_um,832261
+fas_top-fix,bench_cycles,4855
+fas_top-fix,bench_decisions_per_cycle,1
+fas_top-fix,bench_host_beats_per_cycle,3.676
+fas_top-fix,bench_window_end_ns,5159.1
+fas_top-fix,bench_window_start_ns,2793
+fas_top-fix,cell_area_um2,4295.11
+fas_top-fix,core_area_um2,112575
+fas_top-fix,die_area_um2,114040
+fas_top-fix,excepted_endpoints,4
+fas_top-fix,exceptions,6
+fas_top-fix,hold_slack_ns,0.012541
+fas_top-fix,max_delays_ns,1.176
+fas_top-fix,period_ns,1.176
+fas_top-fix,power_mw,198.44
+fas_top-fix,setup_slack_ns,0.096527
+fas_top-fix,synth_cells,18060
+fas_top-fix,timed_endpoints,26062
+fas_top-fix,wire_length_um,733958
 fas_top-narrow,bench_cycles,4854
 fas_top-narrow,bench_decisions_per_cycle,1
 fas_top-narrow,bench_host_beats_per_cycle,3.676

@@ -145,12 +145,29 @@ signoff-11      all         release 2.2, FAIL at     +0.035   0       +0.013 FF 
 rebuild-03      all         2.1 byte for byte; 2.1,  as each  0       as each     0         0         PASS at every level of
                             2.0, 1.1, 1.0 signed     release          release                         2.1, 2.0, 1.1 and 1.0
                             off again after 2.2
+fix-01          checks      2.2 defects: 2.3 bench   n/a      n/a     n/a         n/a       n/a       each case fails on 2.2,
+                            on 2.2 and 2.3 RTL,                                                       passes on 2.3
+                            flat check cases
+fix-02          all         2.3 laid out at every    +0.022   0       +0.015 FF   10 on 9   0         scheduler in the 2.0
+                            level (flow's figures)                                edges‡              outline; first try missed
+                                                                                                      its goal and IR share
+flat-08         all         2.3 flat, parasitics     +0.022   0       +0.012 FF   n/a       n/a       tolerance 11/29 ps
+                            and endpoints judged
+handoff-07      top         2.3 stand-alone          n/a      n/a     n/a         n/a       n/a       constraints of the new
+                            constraints                                                               top
+signoff-12      all         record of 2.3, PASS at   +0.033   0       +0.001 FF   0         0         top run again after the
+                            every level                                                               partitions (levels)
+cases-03        checks      our own checks on their  n/a      n/a     n/a         n/a       n/a       17 folders passed
+                            bad inputs at 2.2
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.
 
 † gcell edges above the 25% derated global-route capacity, each with free
 tracks. No edge is short of real tracks.
+
+‡ as †, but 3 of the edges were short of real tracks at global routing;
+detailed routing ended with no violation.
 
 From route-01 on, timing is with a built tree at SS and FF: WNS is setup at
 SS, and Hold is the worst hold slack of the two corners.
