@@ -172,8 +172,6 @@ the random timeout checker                             lower bounds only, with a
                                                        (fix-01)
 the sharing bound                                      leaves out the issue stage's hazard cycles (interface
                                                        specification, design review R36)
-flat check lists for older releases                    only 2.2 and 2.3 have one, so older releases fail
-                                                       ``flat-clock`` (fix-01)
 four mutants of the top's draw survive                 in modules that 2.3 does not change (signoff-12)
 =====================================================  ========================================================
 

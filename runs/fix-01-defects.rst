@@ -143,6 +143,5 @@ specification forbids, so only the assertion sees its loss. The random
 timeout checker holds lower bounds only, and its excuse for an evicted
 frame is loose. The sharing bound leaves out the hazard cycles of the
 issue stage and assumes that other slices do not take the credit before the
-head gets the hold. Lists for the flat check exist for 2.2 and 2.3 only, so
-``make signoff RELEASE=2.1`` and older now fail at ``flat-clock`` until
-theirs are written.
+head gets the hold. The lists of the older releases were measured afterwards
+(flat-09).

@@ -37,8 +37,10 @@ change that uses a spare's output can pass it on this kit. It stands in
 `signoff/pending` as a fault of the command (`tool:`), with the XOR as a
 step of `make signoff` in its place. Release 2.1 is commit d02235b (run
 signoff-09), 2.0 is 0dd275b (run signoff-07), 1.1 is bea8757 and 1.0 is
-f51cfa0, and all stay buildable with `make signoff RELEASE=2.2`, `2.1`,
-`2.0`, `1.1` and `1.0` (run rebuild-03). No release is tagged: the release
+f51cfa0, and all stay buildable: `make signoff RELEASE=2.2`, `2.1`, `2.0`,
+`1.1` and `1.0` build and check them, each signed off again after 2.2 (run
+rebuild-03), and each with its own list of names that the new flat check
+excuses (flat-09). No release is tagged: the release
 notes name each by its commit. `doc/release_notes.rst` has what each
 release holds, a table of 2.3 against 2.2, and the known weaknesses.
 
@@ -195,9 +197,6 @@ Open and weak, each with its figure in `runs/`:
   for evicted frames, and the sharing bound leaves out the issue stage's
   hazard cycles and assumes that no other slice takes the kept credit
   before the head holds (fix-01).
-- The flat check's lists of excused names exist for 2.2 and 2.3 only, so
-  `make signoff RELEASE=2.1` and older now fail at `flat-clock` until
-  theirs are measured and written (fix-01).
 - Release 2.2 is not signed off at the top: `fas_top-status` is SIGNOFF
   FAIL in the release run (signoff-11) and SIGNOFF OPEN in the record run
   (signoff-10), on `frozen`'s M1 item alone. The check counts each new or
@@ -270,7 +269,10 @@ Open and weak, each with its figure in `runs/`:
   top's own (9 lines of `flow/fas_top/corners.tcl`), kept apart so that the
   2.1 top's stages keep their inputs; the 2.2 rules in `tools/status.mk`
   repeat the shape of the 1.1 ECO's GDS and view rules, besides the pairs
-  listed for 1.1.
+  listed for 1.1. At 2.3 it adds two: the Makefile's 2.3 block of level
+  names repeats the shape of the 2.1 and 2.2 blocks (10 lines), and the
+  flat clock check opens a session's summary in the same 7 lines for the
+  clock and for the parasitics.
 
 ## Use
 
@@ -295,11 +297,11 @@ Open and weak, each with its figure in `runs/`:
     make reset-sim   four-state reset simulation of every level
     make model       the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run` with an empty HOME, on a clean clone) was last recorded on
-commit d26245f at 2.2, in 15 minutes, with `test: 25 passed, 0 failed`. At
-2.3 it also runs the three 2.3 levels' benches and mutants, their flow to
-placement with equivalence and early sign-off, and the spare and version
-checks at 0x03. Always give
+CI (`.ci/run` with an empty HOME, on a clean clone) ran on commit e4b3360
+at 2.3 in 26 minutes, beside the top's sign-off run and a run of the cases,
+and ended with `test: 30 passed, 0 failed`. At 2.3 it also runs the three
+2.3 levels' benches and mutants, their flow to placement with equivalence
+and early sign-off, and the spare and version checks at 0x03. Always give
 `THREADS=8` to a target that may lay out (`make picture` and `make cases`
 among them): at another thread count the layout stamps differ and every
 level is laid out again. `make signoff THREADS=8 SIGNOFF_THREADS=12` is
