@@ -7,8 +7,8 @@ holds no tags.
 =======  ============================  ====================================================
 Release  Commit                        Content
 =======  ============================  ====================================================
-2.3      record run signoff-12; no     2.2's function with four defects at the ports mended,
-         release run yet               every level laid out again
+2.3      fbebe92 (run signoff-13)      2.2's function with four defects at the ports mended,
+                                       every level laid out again
 2.2      0cba461 (run signoff-11)      2.1 with the bus error flag and version 0x02, made
                                        in metal and vias alone on the 2.1 top
 2.1      d02235b                       2.0 with spare cells at every level and the version
@@ -96,8 +96,13 @@ Level                 Verdict       Checks  Setup, SS   Hold, FF    Power, TT
 Every one of our own steps passed with them, flat timing among them
 (flat-08). The top's first run, started beside the partitions', failed
 ``levels`` and counted no block's power; it was run again after them
-(signoff-12). No release run (``--release`` from a clean clone) has been
-made yet.
+(signoff-12).
+
+The release run is signoff-13: ``make signoff THREADS=8 SIGNOFF_THREADS=8
+SIGNOFF_ARGS=--release`` from a clean clone of fbebe92, in 62 minutes. It
+gave SIGNOFF PASS at all three levels (29, 29 and 31 checks, ``record``
+among them), every own step passed, and every figure and every routed DEF,
+GDS and SPEF equals signoff-12's. Release 2.3 is signed off.
 
 Release 2.3 against 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,7 +155,7 @@ checks, the stand-alone constraints and the hand-off checks (handoff-07),
 and our own checks' bad inputs at 2.2 (cases-03). The clock distribution
 report's tables of 2.3 are in ``runs/clock-report-2.3.rst``. Not re-run:
 the Murphi models, which leave out the refusal hold; the mutant proofs of
-mutants-01; the latency windows at TT; the release run.
+mutants-01; the latency windows at TT.
 
 Known weaknesses of 2.3
 ~~~~~~~~~~~~~~~~~~~~~~~

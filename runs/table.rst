@@ -157,6 +157,8 @@ handoff-07      top         2.3 stand-alone          n/a      n/a     n/a       
                             constraints                                                               top
 signoff-12      all         record of 2.3, PASS at   +0.033   0       +0.001 FF   0         0         top run again after the
                             every level                                                               partitions (levels)
+signoff-13      all         release 2.3, PASS at     +0.033   0       +0.001 FF   0         0         signoff-12's layouts and
+                            every level and scripts                                                   figures
 flat-09         all         the flat check's lists   as each  0       as each     n/a       n/a       66 passed at each
                             for 2.1, 2.0, 1.1, 1.0   release          release                         release
 cases-03        checks      our own checks on their  n/a      n/a     n/a         n/a       n/a       17 folders passed

@@ -15,10 +15,11 @@ The routed top of release 2.3 (run fix-02), 297.9 x 382.9 um, with its
 clock trunk and trees drawn. `runs/LEVEL-placement.png` colours every
 level's cells by unit, and `runs/LEVEL-clock.png` draws its clock tree.
 
-**Status: release 2.3 is signed off at every level in its record run
-(signoff-12, on the layouts of fix-02 built at cc1c890, with the sign-off
-files of 64afa08), with every one of our own scripts passing; its release
-run from a clean clone has not been made at this commit.** Release 2.3 is release 2.2's
+**Status: release 2.3 is commit fbebe92, signed off at every level: its
+release run from a clean clone (signoff-13) gave SIGNOFF PASS at
+`fas_slice-fix`, `fas_sched-fix` and `fas_top-fix`, with every one of our
+own scripts passing, and every figure and layout of the record run
+signoff-12.** Release 2.3 is release 2.2's
 function with four defects at its ports mended: the slice's timeout scan
 closed a frame on state read before a packet was placed to it, the
 management slave cut short an ERROR response that a reset of the block
@@ -86,7 +87,7 @@ their `+test=` name.
 | Static IR drop, each level's share | 0.5% partition, 2.5% top | slice 0.247% on VDD, scheduler 0.472% on VSS, top 1.954% on VDD (0.303%, 0.472%, 1.944%) | signoff-12 |
 | Top pins against release 1.1 | every pin on its 1.1 edge, layer and order; east and west pins at their 1.1 heights | all 3,941 | the floorplan check on the placed 2.3 top, fix-02 |
 | Routed DRC (the router's checker and the kit's deck) | no violation | 0 at every level | signoff-12 |
-| Line and branch coverage of the bench | at least 90% | 100% and 100% at every level, with listed exclusions; the scheduler's branches 99.2% in signoff-12, before the exclusion of its hold age counter's saturation, which the `hold_served` assertion rules out | signoff-12 |
+| Line and branch coverage of the bench | at least 90% | 100% and 100% at every level, with listed exclusions (the scheduler's branches 99.2% in signoff-12, before the exclusion of its hold age counter's saturation, which the `hold_served` assertion rules out) | signoff-13 |
 | Mutants caught | 85% of 30, 70% of 20 in control | slice 29 and 19, scheduler 27 and 20, top 29 and 17 | signoff-12 |
 | Scan chains flushed, routed netlists | every chain | 4 per level, the top's 9,429 to 9,435 flops long through all five partitions | signoff-12 |
 | Control outputs known after reset, four-state | every level | pass, the top's from cycle 7 | signoff-12 |
@@ -174,10 +175,6 @@ on its bad input in `tests/cases/`.
 
 Open and weak, each with its figure in `runs/`:
 
-- Release 2.3 has a record run (signoff-12) but no release run: one
-  `make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--release` from a
-  clean clone of the release commit, which also proves that `make` builds
-  2.3 from the committed files alone, has not been made at this commit.
 - In the record run the top's sign-off started while the partitions' runs
   were still running, so its `levels` check found no run of theirs and its
   power counted no block (16.27 mW, IR 0.72%). It was run again once they
@@ -313,8 +310,8 @@ again with the four mends), or `RELEASE=2.2` (the 2.1 top with the status
 flag in metal), `RELEASE=2.1` (the narrow outline with spare and
 version cells), `RELEASE=2.0` (the narrow outline),
 `RELEASE=1.1` (the 1.0 top with the counters ECO) and `RELEASE=1.0`. The
-2.3 record's sign-off runs took 20 minutes for the partitions, side by
-side, and 32 minutes for the top (signoff-12). The
+2.3 release run took 62 minutes from an empty build folder (signoff-13),
+its layout 15 of them. The
 2.2 record took 66 minutes on layouts already built in its folder, beside a
 CI run (signoff-10), and the 2.1 record 48 minutes (signoff-08). From an empty build folder, 2.0 took 64 minutes (signoff-06)
 and 1.1 75 minutes (signoff-04), most of it in the top's deck checks; run
