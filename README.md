@@ -175,10 +175,6 @@ on its bad input in `tests/cases/`.
 
 Open and weak, each with its figure in `runs/`:
 
-- In the record run the top's sign-off started while the partitions' runs
-  were still running, so its `levels` check found no run of theirs and its
-  power counted no block (16.27 mW, IR 0.72%). It was run again once they
-  had passed (signoff-12), and `--only levels` on the first gave PASS.
 - The early neighbour clock tolerance of 2.3 is 11 ps, set by the hold of
   `host1_data[38]` into `u_slice1` at FF, against 18 ps in 2.1 and 2.2
   (flat-08). A MAC clock that arrives more than 11 ps before the block's
@@ -190,6 +186,11 @@ Open and weak, each with its figure in `runs/`:
   no port shows it; the RTL assertion `no_close_after_placement` catches it
   in `test=timeout` (seen by hand on a mutated copy), but sign-off's
   mutants run without the assertions (signoff-12).
+- Four mutants of the top's draw survive without a better test, all in
+  modules that 2.3 does not change: the reset value of the slice egress's
+  `spill_candidate`, the ingress's `target_valid` term and the descriptor
+  ring's `closes == 2` stuck at 1, and a scheduler queue's reset stuck at 0
+  (29 of 30 and 17 of 20 caught, signoff-12 and signoff-13).
 - The random timeout checker holds lower bounds only, with a loose excuse
   for evicted frames, and the sharing bound leaves out the issue stage's
   hazard cycles and assumes that no other slice takes the kept credit
