@@ -295,9 +295,9 @@ Open and weak, each with its figure in `runs/`:
     make reset-sim   four-state reset simulation of every level
     make model       the Murphi models (outside CI; needs rumur)
 
-CI (`.ci/run` with an empty HOME, on a clean clone) ran on commit e4b3360
-at 2.3 in 26 minutes, beside the top's sign-off run and a run of the cases,
-and ended with `test: 30 passed, 0 failed`. At 2.3 it also runs the three
+CI (`.ci/run` with an empty HOME, on a clean clone) ran on commit 3795019
+at 2.3 in 21 minutes, alone on the machine, and ended with `test: 30
+passed, 0 failed` (26 minutes on e4b3360 beside a sign-off run). At 2.3 it also runs the three
 2.3 levels' benches and mutants, their flow to placement with equivalence
 and early sign-off, and the spare and version checks at 0x03. Always give
 `THREADS=8` to a target that may lay out (`make picture` and `make cases`
