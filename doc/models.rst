@@ -305,6 +305,11 @@ The Python model covers the booking, the score, the refusal hold and all
 four slices and eight planes, on directed cases and on the workload. For
 release 2.3 and later its hold goes in turn and keeps the holder's planes
 that are booked to the horizon, as the interface specification gives it.
+From release 2.4 a head refused 8 times also keeps other slices' heads for its
+destination waiting until it is decided, unless they have been refused 8
+times as well. This lasts after the head gives up the hold, so the credit
+returned for its destination builds up for it and short frames from another
+slice can no longer take every return.
 
 Reference model
 ---------------
@@ -366,7 +371,9 @@ hazards                the interface's example of destinations 8 to 11 from four
 credit                 refusal hold, returns under a stream of debits, an aged return
                        under a debit in every cycle, credit port ready, one plane with
                        credit for four slices' destinations, shared with the hold of
-                       release 2.3 and not without it
+                       release 2.3 and not without it, a 16-beat head refused for
+                       credit while another plane is booked to the horizon, decided
+                       with the rule of release 2.4 and not without it
 throughput             see below
 command line           a stimulus file
 =====================  ======================================================================
@@ -376,7 +383,7 @@ of 4-beat packets to random destinations, the ports take 3.676 beats a cycle
 over 6,000 cycles, every closed frame is decided, nothing is refused and no
 plane gets beats in consecutive cycles. While every slice has descriptors
 waiting, the scheduler makes one decision a cycle. The tests take about 2
-seconds. Each test was seen to fail on at least one of 24 faults planted in a
+seconds. Each test was seen to fail on at least one of 25 faults planted in a
 copy of the model. The one planted fault that no test caught is the hold of
 heads on an aged return's word, for the reason given above.
 

@@ -46,8 +46,11 @@ COUNTER_MASK = 0xFFFFFFFF
 # Releases that the model answers for. Release 2.2 adds STATUS, whose offset
 # reads zero before it, and the version byte 0x02. Release 2.3 shares a plane
 # booked to the horizon among the slices that want it, with version 0x03.
-RELEASES = ("2.1", "2.2", "2.3")
-ID_VALUES = {"2.1": 0x46415301, "2.2": 0x46415302, "2.3": 0x46415303}
+# Release 2.4, with version 0x04, makes other slices' heads for the destination
+# of a head refused 8 times wait until it is decided, unless they were refused
+# 8 times as well.
+RELEASES = ("2.1", "2.2", "2.3", "2.4")
+ID_VALUES = {"2.1": 0x46415301, "2.2": 0x46415302, "2.3": 0x46415303, "2.4": 0x46415304}
 
 
 @dataclasses.dataclass
@@ -334,9 +337,10 @@ class CreditReturn:
 class Scheduler:
     """Decision rule, hazards and credit write port of fas_sched."""
 
-    def __init__(self, weights, credit_latency, sharing=False):
+    def __init__(self, weights, credit_latency, sharing=False, guarding=False):
         self.weights = list(weights)
         self.sharing = sharing
+        self.guarding = guarding
         self.credit_latency = credit_latency
         self.queues = [collections.deque() for _ in range(SLICES)]
         self.limit = [[0] * PLANES for _ in range(256)]
@@ -499,7 +503,18 @@ class Scheduler:
             return True
         if self.hold is not None and self.hold[0] != head.slice and self.hold[1] == head.dest:
             return True
+        if self.guarding and self.guarded(head):
+            return True
         return False
+
+    # A head refused REFUSAL_HOLD times keeps the credit of its destination
+    # even after it gives up the hold, so that short frames of other slices
+    # cannot take every return. Heads refused as often are left to the hold.
+    def guarded(self, head):
+        if self.refusals[head.slice] >= REFUSAL_HOLD:
+            return False
+        return any(self.refusals[index] >= REFUSAL_HOLD and self.queues[index][0].dest == head.dest
+                   for index in range(SLICES) if index != head.slice)
 
     def arbitrate(self, cycle):
         """Arbitration in cycle t gives the attempt whose read is at the pins in t + 1."""
@@ -584,11 +599,12 @@ class FasModel:
         if release not in RELEASES:
             raise ValueError(f"release must be one of {', '.join(RELEASES)}")
         self.release = release
-        self.has_status = tuple(int(part) for part in release.split(".")) >= (2, 2)
+        version = tuple(int(part) for part in release.split("."))
+        self.has_status = version >= (2, 2)
         self.timeout = timeout
         self.slices = [Slice(index, contexts, close_to_desc) for index in range(SLICES)]
         self.scheduler = Scheduler(weights or [0] * PLANES, credit_latency,
-                                   sharing=tuple(int(part) for part in release.split(".")) >= (2, 3))
+                                   sharing=version >= (2, 3), guarding=version >= (2, 4))
         self.cycle = 0
         self.frames = []
         self.decisions = []

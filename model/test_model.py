@@ -417,6 +417,56 @@ def test_oversubscribed_plane_is_shared(sharing):
         assert max(gaps) > 512
 
 
+@pytest.mark.parametrize("guarding", [False, True])
+def test_head_refused_for_credit_keeps_it_after_the_hold(guarding):
+    """Plane 0 alone gets credit for destination 90, 4 beats every 48 cycles.
+    Port 0 sends one 16-beat packet to it and port 1 4-beat packets. Ports 2
+    and 3 send 16-beat packets to their own eight destinations, which have
+    credit on plane 3 alone, so that plane stays booked to the horizon."""
+    model = FasModel(timeout=0)
+    model.scheduler.guarding = guarding
+    full_credit(model, range(32, 48), planes=[3])
+    packets = {0: [Packet(90, 16)], 1: [Packet(90, 4) for _ in range(100)]}
+    for port in (2, 3):
+        packets[port] = [Packet(32 + 8 * (port - 2) + index % 8, 16) for index in range(120)]
+    streams = {port: collections.deque() for port in range(4)}
+    for port in range(4):
+        for packet in packets[port]:
+            streams[port].extend(packet.beat_list())
+            # idle cycles keep each of port 1's packets in a frame of its own
+            if port == 1:
+                streams[port].extend([None, None])
+    start = model.cycle
+    limit = 0
+    first_refusal = None
+    for cycle in range(3000):
+        host = [streams[port][0] if streams[port] else None for port in range(4)]
+        credit = [None] * 8
+        if cycle % 48 == 0:
+            limit = (limit + 4) % 256
+            credit[0] = (90, limit)
+        taken, _ = model.step(host=host, credit=credit)
+        for port in range(4):
+            if streams[port] and (host[port] is None or taken[port]):
+                streams[port].popleft()
+        if first_refusal is None and model.scheduler.refusals[0]:
+            first_refusal = model.cycle - 1
+    big = [frame.decided for frame in model.frames if frame.slice == 0]
+    decided = {port: [frame.decided for frame in model.frames if frame.slice == port] for port in (2, 3)}
+    gaps = [max(b - a for a, b in zip([start] + times, times + [model.cycle])) for times in decided.values()]
+    if guarding:
+        # The 8th refusal comes at most 42 cycles after the first. From then on
+        # only a head of slice 1 that was refused 8 times as well can take
+        # credit for destination 90, so plane 0 needs at most 16 + 4 beats,
+        # which five returns bring within 5 x 48 cycles. The last return is
+        # written within 16 cycles and the head tried within 6 more, 304 in all.
+        assert big and big[0] - first_refusal <= 42 + 5 * 48 + 16 + 6
+        assert all(decided.values())
+        assert max(gaps) <= 512
+    else:
+        assert not big
+
+
 def test_credit_returns_land_under_a_debit_stream():
     model = FasModel(timeout=0)
     dests = [2 * index for index in range(1, 60)]
@@ -617,9 +667,10 @@ def test_id_per_release():
     assert FasModel(release="2.1").read_register(fas_model.ID) == 0x46415301
     assert FasModel(release="2.2").read_register(fas_model.ID) == 0x46415302
     assert FasModel(release="2.3").read_register(fas_model.ID) == 0x46415303
-    assert FasModel().read_register(fas_model.ID) == 0x46415303
+    assert FasModel(release="2.4").read_register(fas_model.ID) == 0x46415304
+    assert FasModel().read_register(fas_model.ID) == 0x46415304
     with pytest.raises(ValueError):
-        FasModel(release="2.4")
+        FasModel(release="2.5")
 
 
 def run_transfers(model, transfers):
