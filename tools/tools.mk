@@ -6,7 +6,8 @@ FAS_ROOT := $(patsubst %/tools/tools.mk,%,$(FAS_TOOLS_MK))
 FLOW_DIR := $(FAS_ROOT)/flow
 BUILD_DIR ?= $(FAS_ROOT)/build
 THREADS ?= 4
-PARTITIONS := fas_slice fas_sched fas_sched_narrow fas_slice_spare fas_sched_spare fas_slice_fix fas_sched_fix
+PARTITIONS := fas_slice fas_sched fas_sched_narrow fas_slice_spare fas_sched_spare fas_slice_fix fas_sched_fix \
+	fas_sched_credit
 PARTITION_STEPS := synth floorplan global place cts groute route final gds views equivalence ci
 
 ifeq ($(LEVEL),)
