@@ -34,6 +34,9 @@ help:
 # is the bus-error status bit and version 0x02 in metal and vias alone on the
 # 2.1 top (fas_top_status). Release 2.3 is 2.2's function with four defects
 # at the ports mended (eco/fix/), every level laid out again with the 2.1 flow.
+# Release 2.4 is 2.3 with the scheduler's protection of a head refused for
+# credit mended (eco/credit/): the scheduler and the top are laid out again
+# and the slice is 2.3's.
 RELEASE ?= $(shell cat VERSION)
 SLICE_LEVEL := fas_slice
 SCHED_LEVEL := fas_sched
@@ -90,8 +93,18 @@ TOP_FINAL_STAGE := 7_eco
 TOP_RTL := $(BUILD)/fix/src/rtl
 TOP_HANDOFF_SDC := flow/constraints/handoff_fix
 TOP_STITCH_LOG := $(BUILD)/fas_top_fix/logs/place.log
+else ifeq ($(RELEASE),2.4)
+export TOP_VARIANT := fas_top_credit
+SLICE_LEVEL := fas_slice_fix
+SCHED_LEVEL := fas_sched_credit
+TOP_CONFIG := fas_top_credit
+TOP_FINAL_DIR := $(BUILD)/fas_top_credit
+TOP_FINAL_STAGE := 7_eco
+TOP_RTL := $(BUILD)/credit/src/rtl
+TOP_HANDOFF_SDC := flow/constraints/handoff_credit
+TOP_STITCH_LOG := $(BUILD)/fas_top_credit/logs/place.log
 else
-$(error RELEASE must be 1.0, 1.1, 2.0, 2.1, 2.2 or 2.3, not $(RELEASE))
+$(error RELEASE must be 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 or 2.4, not $(RELEASE))
 endif
 RELEASE_TOP := $(TOP_FINAL_DIR)/$(TOP_FINAL_STAGE)
 export FLAT_TOP_NETLIST := $(abspath $(RELEASE_TOP).v)
@@ -108,6 +121,8 @@ RESET_SIM_RTL := $(abspath $(TOP_RTL))
 $(if $(filter 2.1,$(RELEASE)),$(eval RESET_SIM_DESIGN_fas_top := fas_top_spare))
 $(if $(filter 2.2,$(RELEASE)),$(eval RESET_SIM_DESIGN_fas_top := fas_top_status))
 $(if $(filter 2.3,$(RELEASE)),$(foreach level,fas_slice fas_sched fas_top,$(eval RESET_SIM_DESIGN_$(level) := $(level)_fix)))
+$(if $(filter 2.4,$(RELEASE)),$(eval RESET_SIM_DESIGN_fas_slice := fas_slice_fix)$(eval RESET_SIM_DESIGN_fas_sched := fas_sched_credit)\
+	$(eval RESET_SIM_DESIGN_fas_top := fas_top_credit))
 TARGETS_TOP_DEF := $(RELEASE_TOP).def
 TARGETS_TOP_REPORT := $(BUILD)/signoff/$(TOP_CONFIG)/report.json
 CLOCK_REPORT_TOP := --top-def $(RELEASE_TOP).def --top-signoff $(TOP_CONFIG) --slice-folder $(SLICE_LEVEL) --sched-folder $(SCHED_LEVEL)
@@ -131,6 +146,7 @@ STATUS_SPEF_SS = $(STATUS_SIGNOFF_DIR)/parasitics/SS.spef
 STATUS_SPEF_FF = $(STATUS_SIGNOFF_DIR)/parasitics/FF.spef
 include tools/status.mk
 include eco/fix.mk
+include eco/credit.mk
 include eco/counters_wrap.mk
 include scripts/spares.mk
 
@@ -141,41 +157,44 @@ include scripts/spares.mk
 # and the 1.1 top, so only their lock and design are checked again; so do the
 # partitions of 2.1. The 2.1 top has its version cells and the 2.2 top its
 # status bit, so their benches and mutants run as well.
-bench-signoff: $(addprefix bench-signoff-,$(LEVELS) fas_top_counters fas_top_spare fas_top_status $(FIX_CONFIGS)) \
+bench-signoff: $(addprefix bench-signoff-,$(LEVELS) fas_top_counters fas_top_spare fas_top_status $(FIX_CONFIGS) $(CREDIT_CONFIGS)) \
 	$(addprefix lock-signoff-,fas_sched_narrow fas_top_narrow fas_slice_spare fas_sched_spare)
 bench-signoff-fas_top_counters mutants-signoff-fas_top_counters lock-signoff-fas_top_narrow: $(COUNTERS_SOURCES)/rtl/fas_top_ahb.sv
 bench-signoff-fas_top_spare mutants-signoff-fas_top_spare: spare-sources
 bench-signoff-fas_top_status mutants-signoff-fas_top_status: status-sources
 $(addprefix bench-signoff-,$(FIX_CONFIGS)) $(addprefix mutants-signoff-,$(FIX_CONFIGS)): fix-sources
+$(addprefix bench-signoff-,$(CREDIT_CONFIGS)) $(addprefix mutants-signoff-,$(CREDIT_CONFIGS)): credit-sources
 bench-signoff-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage --out $(BUILD)/ci/$*-bench -j $(THREADS)
 lock-signoff-%:
 	signoff run signoff/$*.toml --only lock,design --out $(BUILD)/ci/$*-lock -j $(THREADS)
 
-mutants-signoff: $(addprefix mutants-signoff-,$(LEVELS) fas_top_counters fas_top_spare fas_top_status $(FIX_CONFIGS))
+mutants-signoff: $(addprefix mutants-signoff-,$(LEVELS) fas_top_counters fas_top_spare fas_top_status $(FIX_CONFIGS) $(CREDIT_CONFIGS))
 mutants-signoff-%:
 	signoff run signoff/$*.toml --only mutants --out $(BUILD)/ci/$*-mutants -j $(THREADS)
 
 # constraints and taps of every placed level
 early-signoff: early-signoff-$(SLICE_LEVEL) early-signoff-$(SCHED_LEVEL) early-signoff-fas_top
 early-signoff-fas_slice early-signoff-fas_sched early-signoff-fas_sched_narrow early-signoff-fas_slice_spare early-signoff-fas_sched_spare \
-	early-signoff-fas_slice_fix early-signoff-fas_sched_fix: early-signoff-%: ci-flow
+	early-signoff-fas_slice_fix early-signoff-fas_sched_fix early-signoff-fas_sched_credit: early-signoff-%: ci-flow
 	signoff run signoff/$*.toml --early $(BUILD)/$*/PLACED.def --out $(BUILD)/ci/$*-early -j $(THREADS)
 early-signoff-fas_top: ci-flow
 	signoff run signoff/$(TOP_VARIANT).toml --early $(TOP_RESULTS)/2_place.def --out $(BUILD)/ci/$(TOP_VARIANT)-early -j $(THREADS)
 
 # three jobs side by side, each sign-off run on its own four threads
 TEST_PARTS = bench-signoff mutants-signoff model-test ci-flow early-signoff counters-units \
-	$(if $(filter 2.1 2.2 2.3,$(RELEASE)),spares-placed) $(if $(filter 2.2,$(RELEASE)),version-status)
+	$(if $(filter 2.1 2.2 2.3 2.4,$(RELEASE)),spares-placed) $(if $(filter 2.2,$(RELEASE)),version-status)
 $(addprefix spares-placed-,$(SPARE_LEVELS)) version-placed: ci-flow
 test:
 	$(MAKE) --no-print-directory counters-sources
 	$(MAKE) --no-print-directory spare-sources
 	$(MAKE) --no-print-directory status-sources
 	$(MAKE) --no-print-directory fix-sources
+	$(MAKE) --no-print-directory credit-sources
 	$(MAKE) --no-print-directory -j 3 test-parts
-	@echo "test: $(words $(LEVELS) counters spare status $(FIX_CONFIGS) narrow-locks spare-locks $(LEVELS) counters spare status \
-	  $(FIX_CONFIGS) model ci-flow $(LEVELS) counters-units $(if $(filter 2.1 2.2 2.3,$(RELEASE)),$(SPARE_LEVELS) version) \
+	@echo "test: $(words $(LEVELS) counters spare status $(FIX_CONFIGS) $(CREDIT_CONFIGS) narrow-locks spare-locks $(LEVELS) counters \
+	  spare status $(FIX_CONFIGS) $(CREDIT_CONFIGS) model ci-flow $(LEVELS) counters-units \
+	  $(if $(filter 2.1 2.2 2.3 2.4,$(RELEASE)),$(SPARE_LEVELS) version) \
 	  $(if $(filter 2.2,$(RELEASE)),version-status)) passed, 0 failed"
 
 # Unit benches of the 1.1 counters, one after the other
@@ -244,7 +263,8 @@ $(addprefix picture-floorplan-,$(LEVELS)): picture-floorplan-%: $$(FINAL_DEF_$$*
 # the RTL, and the top is built on their routed views.
 .PHONY: layout signoff handoff
 layout:
-	$(if $(filter 2.3,$(RELEASE)),$(MAKE) --no-print-directory fix-sources)
+	$(if $(filter 2.3 2.4,$(RELEASE)),$(MAKE) --no-print-directory fix-sources)
+	$(if $(filter 2.4,$(RELEASE)),$(MAKE) --no-print-directory credit-sources)
 	$(MAKE) --no-print-directory -j 2 gds-$(SLICE_LEVEL) gds-$(SCHED_LEVEL)
 	$(MAKE) --no-print-directory -j 2 equivalence-$(SLICE_LEVEL) equivalence-$(SCHED_LEVEL) EQ_STAGE=6_final
 	$(if $(filter 2.0,$(RELEASE)),$(MAKE) --no-print-directory counters-sources)
@@ -292,7 +312,7 @@ $(STATUS_SPEF_SS) $(STATUS_SPEF_FF) &: $(STATUS_SIGNOFF_DIR).sum
 # them, one line a step.
 SIGNOFF_PARTITIONS = signoff-$(SLICE_LEVEL) signoff-$(SCHED_LEVEL)
 SIGNOFF_BESIDE = scan-shift-routed reset-sim flat-timing flat-clock latency-window handoff-check \
-	$(if $(filter 1.1,$(RELEASE)),equivalence-fas_top_counters) $(if $(filter 2.1 2.3,$(RELEASE)),spares-routed) \
+	$(if $(filter 1.1,$(RELEASE)),equivalence-fas_top_counters) $(if $(filter 2.1 2.3 2.4,$(RELEASE)),spares-routed) \
 	$(if $(filter 2.2,$(RELEASE)),equivalence-fas_top_status spares-status floorplan-status gds-layers-status)
 SIGNOFF_LAST = targets clock-report
 signoff_step = if $(MAKE) --no-print-directory $(1) > $(BUILD)/signoff/$(1).out 2>&1; then result=pass; else result=FAIL; fi; \
@@ -311,14 +331,15 @@ signoff: layout
 	@! grep -q FAIL $(BUILD)/signoff/summary.txt
 
 $(addprefix signoff-,$(LEVELS) fas_top_counters fas_sched_narrow fas_top_narrow fas_slice_spare fas_sched_spare fas_top_spare \
-	fas_top_status $(FIX_CONFIGS)): signoff-%:
+	fas_top_status $(FIX_CONFIGS) $(CREDIT_CONFIGS)): signoff-%:
 	signoff run signoff/$*.toml --out $(BUILD)/signoff/$* -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/signoff/$*.log; exit 1; }
 	tail -1 $(BUILD)/signoff/$*.log
 
 # The patched sources of release 1.1 for the reset simulation
 reset-sim: $(if $(filter 1.0,$(RELEASE)),,counters-sources) $(if $(filter 2.1,$(RELEASE)),spare-sources) \
-	$(if $(filter 2.2,$(RELEASE)),status-sources) $(if $(filter 2.3,$(RELEASE)),fix-sources)
+	$(if $(filter 2.2,$(RELEASE)),status-sources) $(if $(filter 2.3 2.4,$(RELEASE)),fix-sources) \
+	$(if $(filter 2.4,$(RELEASE)),credit-sources)
 
 # Scan chains of the routed netlists
 .PHONY: scan-shift-routed
@@ -353,9 +374,9 @@ handoff: layout
 	cp $(RELEASE_TOP).spef $(HANDOFF)/fas_top.spef
 	cp flow/constraints/fas_top_func.sdc flow/constraints/fas_top_shift.sdc $(HANDOFF)/
 	cp $(TOP_HANDOFF_SDC)/fas_top_*_*.sdc $(HANDOFF)/
-	$(if $(filter 2.1 2.3,$(RELEASE)),$(MAKE) --no-print-directory spares-routed)
-	$(if $(filter 2.1 2.3,$(RELEASE)),for level in $(SPARE_LEVELS); do cp $(SPARES_MAPS)/$$level.tsv $(HANDOFF)/spares_$$(echo $$level | cut -d_ -f1-2).tsv; done)
-	$(if $(filter 2.1 2.3,$(RELEASE)),cp $(SPARES_MAPS)/version_cells.tsv $(HANDOFF)/)
+	$(if $(filter 2.1 2.3 2.4,$(RELEASE)),$(MAKE) --no-print-directory spares-routed)
+	$(if $(filter 2.1 2.3 2.4,$(RELEASE)),for level in $(SPARE_LEVELS); do cp $(SPARES_MAPS)/$$level.tsv $(HANDOFF)/spares_$$(echo $$level | cut -d_ -f1-2).tsv; done)
+	$(if $(filter 2.1 2.3 2.4,$(RELEASE)),cp $(SPARES_MAPS)/version_cells.tsv $(HANDOFF)/)
 	$(if $(filter 2.2,$(RELEASE)),$(MAKE) --no-print-directory spares-status handoff-status-tables)
 	$(if $(filter 2.2,$(RELEASE)),for level in slice sched; do cp $(SPARES_MAPS)/fas_$${level}_spare.tsv $(HANDOFF)/spares_fas_$$level.tsv; done)
 	$(if $(filter 2.2,$(RELEASE)),cp $(SPARES_MAPS)/fas_top_status.tsv $(HANDOFF)/spares_fas_top.tsv)
@@ -365,7 +386,7 @@ handoff: layout
 	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 	ls -l $(HANDOFF)
 	$(MAKE) --no-print-directory handoff-check
-	$(if $(filter 2.1 2.3,$(RELEASE)),$(MAKE) --no-print-directory handoff-maps-check)
+	$(if $(filter 2.1 2.3 2.4,$(RELEASE)),$(MAKE) --no-print-directory handoff-maps-check)
 	$(if $(filter 2.2,$(RELEASE)),$(MAKE) --no-print-directory handoff-maps-status)
 
 # Release 2.2's tables for the chip: its scan chains, for test patterns, and

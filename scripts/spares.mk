@@ -1,10 +1,14 @@
-# Spare cells and version cells of releases 2.1 and 2.3, on the placed levels
-# for CI and on the routed ones for make signoff, with the maps for the hand-off
+# Spare cells and version cells of releases 2.1, 2.3 and 2.4, on the placed
+# levels for CI and on the routed ones for make signoff, with the maps for the
+# hand-off
 
 BUILD ?= build
 ifeq ($(RELEASE),2.3)
 SPARE_LEVELS := fas_slice_fix fas_sched_fix fas_top_fix
 SPARES_VERSION := 0x03
+else ifeq ($(RELEASE),2.4)
+SPARE_LEVELS := fas_slice_fix fas_sched_credit fas_top_credit
+SPARES_VERSION := 0x04
 else
 SPARE_LEVELS := fas_slice_spare fas_sched_spare fas_top_spare
 SPARES_VERSION := 0x01
@@ -19,17 +23,20 @@ SPARES_KIND_$(1) := $(2)
 SPARES_PLACED_$(1) := $(BUILD)/$(1)/$(if $(filter top,$(2)),2_place,PLACED).def
 SPARES_ROUTED_$(1) := $(BUILD)/$(1)/$(if $(filter top,$(2)),7_eco,6_final).def
 endef
-$(foreach level,fas_slice_spare fas_sched_spare fas_slice_fix fas_sched_fix,$(eval $(call spare_level,$(level),partition)))
-$(foreach level,fas_top_spare fas_top_fix,$(eval $(call spare_level,$(level),top)))
+$(foreach level,fas_slice_spare fas_sched_spare fas_slice_fix fas_sched_fix fas_sched_credit,$(eval $(call spare_level,$(level),partition)))
+$(foreach level,fas_top_spare fas_top_fix fas_top_credit,$(eval $(call spare_level,$(level),top)))
 SPARES_LEFS_fas_slice_spare := $(SPARES_CELL_LEFS) $(SPARES_LEF_DIR)/fakeram_256x128.lef
 SPARES_LEFS_fas_slice_fix := $(SPARES_LEFS_fas_slice_spare)
 SPARES_LEFS_fas_sched_spare := $(SPARES_CELL_LEFS) $(SPARES_LEF_DIR)/fakeregfile_64x64.lef \
 	$(SPARES_LEF_DIR)/fakeregfile_128x64.lef
 SPARES_LEFS_fas_sched_fix := $(SPARES_LEFS_fas_sched_spare)
+SPARES_LEFS_fas_sched_credit := $(SPARES_LEFS_fas_sched_spare)
 SPARES_LEFS_fas_top_spare := $(SPARES_CELL_LEFS) $(BUILD)/fas_slice_spare/views/fas_slice.lef \
 	$(BUILD)/fas_sched_spare/views/fas_sched.lef
 SPARES_LEFS_fas_top_fix := $(SPARES_CELL_LEFS) $(BUILD)/fas_slice_fix/views/fas_slice.lef \
 	$(BUILD)/fas_sched_fix/views/fas_sched.lef
+SPARES_LEFS_fas_top_credit := $(SPARES_CELL_LEFS) $(BUILD)/fas_slice_fix/views/fas_slice.lef \
+	$(BUILD)/fas_sched_credit/views/fas_sched.lef
 SPARES_TOP := $(BUILD)/$(lastword $(SPARE_LEVELS))
 SPARES_MAPS := $(BUILD)/spares
 # The hand-off names a level's map by its partition
