@@ -140,6 +140,10 @@ foreach inst $::built {
 }
 lappend trunk_nets [$clock_net getName]
 set_net_routing -layers M7 [get_nets $trunk_nets]
+# The split's net alone runs east and west round the scheduler, on the layers below M7.
+if {[info exists split_layers]} {
+  set_net_routing -layers $split_layers [get_nets [[output_net $split] getName]]
+}
 
 # Tree of the top's own registers below the register roots
 clock_tree_synthesis -clk_nets $register_nets -max_skew 30 -apply_ndr none
