@@ -15,7 +15,10 @@ to 2.0, and S6 onwards from a reading of its placed spares and version cells
 as built. E1 to E4 came from the review of the plan for release 2.2, the bus
 error flag and version 0x02 made in metal on the 2.1 top, and stand in a
 part of their own below. R36 came from running release 2.2 with one plane
-oversubscribed and was fixed in the RTL of release 2.3. Figures marked as those of the first layouts come
+oversubscribed and was fixed in the RTL of release 2.3. R37 came from
+running release 2.3 with a head refused for credit while other slices'
+heads were refused at another plane's horizon, and was fixed in the RTL of
+release 2.4. Figures marked as those of the first layouts come
 from the 2.1 layouts of commit c7fea68, since superseded, which run
 spare-01 keeps beside its own. The layouts of run spare-01 are those that
 the record run of 2.1, signoff-08, signed off, and its spare and version
@@ -180,9 +183,9 @@ there was run at seed 1 and passes, with the RTL's assertions on.
      - A long frame waits for credit while short frames from other slices to
        the same destination keep taking it, so it can wait forever.
      - medium
-     - After 8 refusals of one head, other slices' frames to its destination
-       are held until it issues, for one such head at a time, the heads
-       taking the hold in turn (R36).
+     - After 8 refusals of one head, other slices' heads for its
+       destination wait until it is decided, unless they have 8 refusals
+       too (R37). Such heads take the hold in turn (R36).
      - ``test=starve``
    * - R14
      - The hazard check compared destinations, but the two-port SRAMs collide
@@ -693,6 +696,26 @@ there was run at seed 1 and passes, with the RTL's assertions on.
        0.25 beat a cycle, and slice 0's head with no credit anywhere, which
        must give the hold up; and the scheduler's assertion that a holder
        with a reserved plane is decided within 56 cycles
+   * - R37
+     - Plane *P* alone returns credit for destination *D*, 4 beats every 48
+       cycles, and port 1 sends 4-beat packets to *D*. Ports 2 and 3 send
+       16-beat packets to destinations that plane *Q* alone has credit
+       for, so their heads keep being refused 8 times at *Q*'s horizon.
+       Port 0's 16-beat frame to *D* takes the hold, gives it up after 128
+       cycles to slice 2 or 3, and slice 1's frames then take the returns
+       for *D*, so the frame never leaves. Since R36 the protection of a
+       head's destination lasted only as long as its hold.
+     - high
+     - Every head with 8 refusals keeps other slices' heads for its
+       destination waiting until it is decided, unless they have 8
+       refusals too, whether or not it holds. A head refused for credit
+       is decided within a bound set by the beats that its plane returns
+       and how often (interface specification, scheduler).
+     - ``test=starve``, which after the sharing cases runs the case above
+       from a reset on two pairs of planes and expects each of port 0's
+       frames to start within 391 cycles of its ``eop``, and slices 2 and
+       3 to keep sharing *Q*; and the reference model's test of the same
+       case
 
 Metal-only ECO (release 2.2)
 ----------------------------

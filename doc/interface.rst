@@ -186,7 +186,9 @@ to 255. For every destination, some plane's adapter must in time offer credit
 for 16 beats, the longest frame. A frame that no plane can take holds back
 every later frame of its slice. A frame for which one plane keeps enough
 credit is decided within 512 cycles of its first refusal, plus hazard
-cycles, however many slices want that plane (section Scheduler). Returns
+cycles, however many slices want that plane, and a frame that waits for
+credit is decided within a bound set by the beats that its plane returns and
+how often (section Scheduler). Returns
 for one destination and plane take effect in the order in which they were
 transferred. A plane sends at most one return every 8 cycles
 in normal operation. Outside it, for example after a restart, an adapter may
@@ -242,7 +244,7 @@ while the FAS alone is in reset, because it must not take a transfer then.
 ========  ===================  ====  ======================  =====================================================================================================================================
 Offset    Name                 Type  Reset                   Contents
 ========  ===================  ====  ======================  =====================================================================================================================================
-0x000     ``ID``               RO    0x46415303              block identifier, version in 7:0
+0x000     ``ID``               RO    0x46415304              block identifier, version in 7:0
 0x004     ``CONFIG``           RO    see contents            7:0 ``CONTEXTS``, 11:8 slices (4), 15:12 planes (8)
 0x010     ``TIMEOUT``          RW    64                      9:0 frame timeout in cycles, 0 to 1023
 0x020+4P  ``WEIGHT[P]``        RW    0                       7:0 weight subtracted from plane ``P``'s score
@@ -291,8 +293,8 @@ taken in cycle 102 waits in cycle 103 and returns 1. A write of 1 to
 ``STATUS`` taken in cycle 104 clears the flag at edge 106, and a read taken
 in cycle 105, right behind the write, waits in cycle 106 and returns 0.
 
-``ID`` reads 0x46415303 in release 2.3, whose version byte is 0x03, and
-0x46415302 in release 2.2. Releases 1.0 to 2.1 read 0x46415301 at ``ID`` and
+``ID`` reads 0x46415304 in release 2.4, whose version byte is 0x04,
+0x46415303 in release 2.3 and 0x46415302 in release 2.2. Releases 1.0 to 2.1 read 0x46415301 at ``ID`` and
 zero at 0x0E0, where a write of 1 has no effect.
 
 Reset
@@ -489,18 +491,35 @@ plane's queue holds returns, one of them is written at least every 8 cycles,
 as fast as a plane may send them.
 
 A head that keeps being refused, for credit or at the horizon, is protected
-once it has been refused 8 times. Such heads take the hold one at a time, in
-turn from the slice after the last holder. While a head holds, other slices'
-frames to its destination wait, and the planes that had credit for it at its
-last refusal but were booked to the horizon are not eligible for other
-slices' frames. The hold ends when the head is decided, or when it has lasted
-128 cycles and another head waits for it. A head for which one plane keeps
-enough credit from its first refusal on is thus decided within 512 cycles of
-that refusal, plus the hazard cycles below. That is 42 cycles for its first
-8 tries (one at most every 6 cycles), 2 to take the hold, 3 x 129 for the
-holders ahead of it and 50 for its own hold, in which the reservation acts
-within 11 cycles, the plane (booked at most 94 cycles ahead) falls below the
-horizon 32 cycles later, and the head is tried again within 6.
+once it has been refused 8 times. Until it is decided, other slices' heads for
+its destination wait, unless they have been refused 8 times as well, so the
+credit that comes back for that destination is kept for it. Such heads also
+take the hold one at a time, in turn from the slice after the last holder.
+While a head holds, other slices' frames to its destination wait, and the
+planes that had credit for it at its last refusal but were booked to the
+horizon are not eligible for other slices' frames. The hold ends when the head
+is decided, or when it has lasted 128 cycles and another head waits for it. A
+head that gives up the hold keeps the protection of its destination. A head
+for which one plane keeps enough credit from its first refusal on is thus
+decided within 512 cycles of that refusal, plus the hazard cycles below. That
+is 42 cycles for its first 8 tries (one at most every 6 cycles), 2 to take the
+hold, 3 x 129 for the holders ahead of it and 50 for its own hold, in which the
+reservation acts within 11 cycles, the plane (booked at most 94 cycles ahead)
+falls below the horizon 32 cycles later, and the head is tried again within 6.
+
+A head refused for credit waits for returns. After its eighth refusal the
+only frames of other slices that can take its destination's credit are at
+most one head of each slice, one that was in c3 or c4 at that refusal or had
+been refused 8 times too. Where one plane's adapter
+returns at least *b* beats for the destination every *t* cycles and that plane
+stays below the horizon, a head of *L* beats is decided within
+42 + *t* x ceil((*L* + *M*) / *b*) + 22 cycles of its first refusal, plus the
+hazard cycles below. *M* is the length of those other heads together, 48 beats
+at most, and the last 22 cycles are 16 for the return to be written and 6 for
+the next try. A 16-beat head that shares its destination with one other
+slice's 4-beat frames, at 4 beats every 48 cycles, is thus decided within 304
+cycles. Where that plane is booked to the horizon once its credit covers the
+head, the bound of 512 cycles applies from then on.
 
 A head waits while a decision for its own destination is in c3, or while a
 decision in c4 shares its sequence word, or while a return that has waited 4

@@ -217,11 +217,14 @@ minus delay minus the plane's weight, and the best score wins. The decision
 books the plane and the phase until *T* + 2 x beats, so no plane ever gets
 beats in two consecutive cycles.
 
-A head that no plane can take is refused and retried. A head refused 8 times
-takes the hold in turn with other such heads. While it holds, other slices'
-frames to its destination wait, and the planes that had credit for it but
-were booked to the horizon are kept for it, so that a plane is shared among
-the slices that want it.
+A head that no plane can take is refused and retried. Once a head has been
+refused 8 times, other slices' heads for its destination wait until it is
+decided, unless they have been refused 8 times too, so that the credit that
+comes back for that destination builds up for it. Such heads also take the
+hold in turn. While one holds, the planes that had credit for it but were
+booked to the horizon are kept for it, so that a plane is shared among the
+slices that want it. A holder gives the hold up after 128 cycles when another
+head waits, and keeps the protection of its destination.
 
 The sequence and credit pipeline is a protocol that the egress depends on for
 order, so it is model-checked in Murphi (``make model``). The protocol models
@@ -271,14 +274,15 @@ slave keeps a flag that software can read and clear.
 ========  ==========  ====  ==========  ===================================================
 Offset    Name        Type  Reset       Contents
 ========  ==========  ====  ==========  ===================================================
-0x000     ``ID``      RO    0x46415303  block identifier and version
+0x000     ``ID``      RO    0x46415304  block identifier and version
 0x0E0     ``STATUS``  W1C   0           bit 0 ``BUS_ERROR``: a transfer got an ERROR response
 ========  ==========  ====  ==========  ===================================================
 
 Releases 1.0 to 2.1 read 0x46415301 at ``ID`` and zero at 0x0E0, and 2.2
 reads 0x46415302. The version byte of 2.2 changed two of the eight version
 cells in metal, so bit 0 took a tie-low cell and bit 1 a tie-high cell.
-Release 2.3 is laid out again and synthesizes its version cells at 0x03.
+Release 2.3 is laid out again and synthesizes its version cells at 0x03,
+and release 2.4 at 0x04.
 
 ``BUS_ERROR`` is one flop in the slave (``bus_error``). Every ERROR response
 sets it at the edge that ends the response's first cycle, which is the cycle in
