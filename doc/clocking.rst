@@ -30,6 +30,18 @@ and ``u_slice3`` 13 ps before ``u_slice0`` and ``u_slice1`` on average
 (flat-08). The tables of 2.3, printed by the script below from the 2.3
 build, are in ``runs/clock-report-2.3.rst``.
 
+Release 2.4 lays the scheduler and the top out again; the slice is 2.3's.
+Its scheduler is one row taller, and the global router then took the
+split's net round the scheduler's south end with 43 um of M2, which gave up
+to 427 ps of slew at the eastern root's pad at SS (run credit-02). In 2.4
+that one net may therefore use M6 as well as M7 (``split_layers``), and the
+other trunk nets keep M7 alone. Its pads then see 85 to 164 ps at global
+routing, and the balance places 19 pads (16 in 2.3). Flat timing of 2.4
+gives insertion of 399 to 459 ps at SS and 252 to 293 ps at FF, a flat skew
+of 60, 48 and 41 ps at SS, TT and FF, and a mean latency of the top's
+registers of 444 ps at SS (flat-10). Its tables are in
+``runs/clock-report-2.4.rst``.
+
 Release 2.2 changes one leaf. Its status flag, a spare scan flop, joins the
 leaf of ``write_pending`` in the tree of the top's west registers, which
 keeps every wire of 2.1 and gains a branch to the new sink (run

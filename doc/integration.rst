@@ -8,6 +8,13 @@ reset, scan and a management slave on its south edge. The behaviour at every
 port is given in the interface specification. These notes cover what the
 chip around the block must provide and what it gets.
 
+Release 2.4 is release 2.3 with one defect of the scheduler mended: a head
+that waits for credit keeps its destination's returns while other slices'
+heads are refused at a plane's horizon. The scheduler and the top were laid
+out again with the 2.3 flow, in the same outline, with the same pins and
+supply bundles; the slice is 2.3's layout (section Changes for release
+2.4). Its figures are given where they differ from 2.3's.
+
 Release 2.3 is release 2.2's function with four defects mended: a frame
 no longer closes before its timeout, the management slave completes an ERROR
 response that a reset of the block would have cut short, a plane booked to
@@ -45,6 +52,38 @@ another run is named. Where release 2.0 differs, its figure (signoff-06,
 flat-05) is given beside it. The section on the changes for release 2.0
 gives those of 1.1. Release 2.2 has the cells of 2.1 in the same places,
 and the sections on it give its own figures where they differ.
+
+Changes for release 2.4
+-----------------------
+
+The chip's floorplan around each copy stays as it is for release 2.3. The
+slice's layout is 2.3's, and the scheduler's and the top's mask layers
+change. The neighbours' clock must meet the new mean latency and tolerance
+below (section Clock), which are later by 16 ps and wider early by 7 ps.
+The chains keep 2.3's lengths. Management software sees ``ID`` 0x46415304
+and one change of behaviour, stated in the interface specification
+(Scheduler): a head refused for credit keeps other slices' heads for its
+destination waiting until it is decided, so it is decided within a bound
+set by the returns of its plane.
+
+==================================  ============================  ============================
+Item                                Release 2.3                   Release 2.4
+==================================  ============================  ============================
+footprint, pins and supply bundles  as in release 2.0             the same
+mean clock latency at SS, TT, FF    428, 329 and 273 ps           444, 339 and 280 ps
+neighbour clock tolerance           11 ps early, 29 ps late       18 ps early, 25 ps late
+``ID``                              0x46415303                    0x46415304
+registers                           the map of 2.2                the same
+scan chains                         9,429 to 9,435 flops, every   the same
+                                    chain inverting
+layers changed                      every layer, a new layout     every layer of the scheduler
+                                                                  and the top
+hand-off views                      maps of the spare and         the same, from the new layout
+                                    version cells
+==================================  ============================  ============================
+
+The latencies and tolerance are those of flat-10, the chains those of the
+scan shift check in signoff-14.
 
 Changes for release 2.3
 -----------------------
@@ -262,18 +301,20 @@ the budget on that side.
 Corner             Mean latency, ``clk`` pin   Every register and SRAM      Insertion limit
                    to the top's registers      clock pin
 =================  ==========================  ===========================  ================
-SS, 0.63 V, 100 C  428 ps (2.2: 445 ps)        385 to 451 ps (2.2: 400 to   595 ps
-                                               464 ps)
-TT, 0.7 V, 25 C    329 ps (2.2: 342 ps)        292 to 342 ps (2.2: 311 to
-                                               352 ps)
-FF, 0.77 V, 0 C    273 ps (2.2: 284 ps)        242 to 284 ps (2.2: 257 to
-                                               293 ps)
+SS, 0.63 V, 100 C  444 ps (2.3: 428 ps)        399 to 459 ps (2.3: 385 to   595 ps
+                                               451 ps)
+TT, 0.7 V, 25 C    339 ps (2.3: 329 ps)        305 to 353 ps (2.3: 292 to
+                                               342 ps)
+FF, 0.77 V, 0 C    280 ps (2.3: 273 ps)        252 to 293 ps (2.3: 242 to
+                                               284 ps)
 =================  ==========================  ===========================  ================
 
-A neighbour's clock may arrive up to 11 ps before and 29 ps after the mean
-latency above, at every corner, in release 2.3 (run flat-08). The early side
-is set by the hold of ``host1_data[38]`` into ``u_slice1`` at FF. Releases
-2.1 and 2.2 allow 18 ps before and 28 ps after their mean (run flat-07).
+A neighbour's clock may arrive up to 18 ps before and 25 ps after the mean
+latency above, at every corner, in release 2.4 (run flat-10). The early side
+is set by the hold of ``credit3_limit[7]`` into the credit intake at FF, and
+the late side by the plane outputs at FF. Release 2.3 allows 11 ps before
+and 29 ps after its mean, set early by ``host1_data[38]`` into ``u_slice1``
+(run flat-08). Releases 2.1 and 2.2 allow 18 ps before and 28 ps after their mean (run flat-07).
 Until flat-07 the window counted the ports from the one register that the
 constraints take as reference, and gave an output path the clock path that
 its register shares with that register, which no neighbour's clock shares.
@@ -281,12 +322,12 @@ The late side of 2.1 was published so as 45 ps (flat-06), and that of 2.0
 as 54 ps with 11 ps early (flat-05).
 
 The latencies are read flat through both levels from the routed layout,
-with extracted parasitics and without derates (run flat-08, flat-07 for
-2.2). The top's own registers lie within 23 ps of the mean at SS (19 ps in
-2.2). The slices' registers, those of the host ports among them, arrive up
-to 43 ps before it (45 ps in 2.2), which the slices' timing views carry
-into the top's sign-off. The flat skew is 65, 49 and 42 ps at SS, TT and FF
-(64, 41 and 36 ps in 2.2). The insertion limit applies to the block alone,
+with extracted parasitics and without derates (run flat-10, flat-08 for
+2.3). The top's own registers lie within 17 ps of the mean at SS (23 ps in
+2.3). The slices' registers, those of the host ports among them, arrive up
+to 45 ps before it (43 ps in 2.3), which the slices' timing views carry
+into the top's sign-off. The flat skew is 60, 48 and 41 ps at SS, TT and FF
+(65, 49 and 42 ps in 2.3). The insertion limit applies to the block alone,
 from its ``clk`` pin.
 
 The tolerance comes from the latency windows, which move the clock of each
@@ -308,7 +349,9 @@ AHB         43 ps           37 ps           43, 45 ps         17, 54 ps
 scan        56 ps           76 ps           56, 85 ps         44, 73 ps
 ==========  ==============  ==============  ================  ================
 
-2.1 and 2.2 agree to 0.1 ps in every class (flat-07), and the new path from
+In release 2.4 the classes allow, early and late, host 26 and 38 ps, plane
+208 and 25 ps, credit 18 and 33 ps, AHB 43 and 39 ps and scan 47 and 57 ps
+(flat-10). 2.1 and 2.2 agree to 0.1 ps in every class (flat-07), and the new path from
 ``ahb_hwdata[0]`` into the status flag keeps more than the 43 ps of the AHB
 inputs (design review E1). In release 1.1 the host ports had 13 and 87 ps,
 the planes 246 and 49 ps, the credit ports 14 and 65 ps, AHB 14 and 68 ps
@@ -415,7 +458,7 @@ the fields, the reset values and the responses (section Management slave
 ============  ===================  ====  ==========================================
 Offset        Register             Type  Contents
 ============  ===================  ====  ==========================================
-0x000         ``ID``               RO    0x46415302 (0x46415301 up to release 2.1)
+0x000         ``ID``               RO    0x46415304 (earlier releases above)
 0x004         ``CONFIG``           RO    contexts, slices and planes
 0x010         ``TIMEOUT``          RW    frame timeout in cycles, reset 64
 0x020 + 4P    ``WEIGHT[P]``        RW    weight of plane *P*, reset 0
@@ -452,8 +495,8 @@ after a series of transfers and write 1 to clear it before the next. A
 cycle in which a response sets the flag and a write clears it (section
 Management slave (AHB-Lite)).
 
-``ID`` reads 0x46415301 in releases 1.0 to 2.1 and 0x46415302 in release
-2.2. From 2.1 on its low byte comes from version cells that a metal-only
+``ID`` reads 0x46415301 in releases 1.0 to 2.1, 0x46415302 in release
+2.2, 0x46415303 in release 2.3 and 0x46415304 in release 2.4. From 2.1 on its low byte comes from version cells that a metal-only
 release can change (section Version cells).
 
 Credit rules for adapters
@@ -466,7 +509,10 @@ Credit rules for adapters
   within 0 to 255.
 * For every destination, some plane's adapter must in time offer credit for
   16 beats, the longest frame. A frame that no plane can take holds back every
-  later frame of its slice.
+  later frame of its slice. A frame that waits for credit is decided within a
+  bound set by the beats that its plane returns and how often, and a frame
+  for which one plane keeps credit within 512 cycles of its first refusal
+  (interface specification, Scheduler).
 * A return is transferred in a cycle in which ``creditP_valid`` and
   ``creditP_ready`` are both high. Returns for one destination take effect in
   the order they were sent, and none is lost.

@@ -7,6 +7,8 @@ holds no tags.
 =======  ============================  ====================================================
 Release  Commit                        Content
 =======  ============================  ====================================================
+2.4      see the README (signoff-15)   2.3 with the protection of a head refused for credit
+                                       mended, the scheduler and the top laid out again
 2.3      fbebe92 (run signoff-13)      2.2's function with four defects at the ports mended,
                                        every level laid out again
 2.2      0cba461 (run signoff-11)      2.1 with the bus error flag and version 0x02, made
@@ -19,6 +21,144 @@ Release  Commit                        Content
                                        routed top
 1.0      f51cfa0                       the FAS block as first released
 =======  ============================  ====================================================
+
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 with one defect of its scheduler mended. In 2.3
+other slices' heads for a refused head's destination waited only while that
+head held the hold, which it gives up after 128 cycles when another head
+has 8 refusals. While other slices' heads kept being refused at a plane's
+horizon, a 16-beat head waiting for credit therefore lost its destination's
+returns to another slice's 4-beat frames and was never decided. Now every
+head refused 8 times keeps other slices' heads for its destination waiting
+until it is decided, unless they have 8 refusals too. A head refused for
+credit is decided within a bound set by the beats that its plane returns
+and how often, beside the bound of 512 cycles for a head refused at the
+horizon (interface specification, Scheduler).
+
+``ID`` reads 0x46415304. The scheduler and the top were laid out again with
+the 2.3 flow; the slice is 2.3's layout, byte for byte. The scheduler's die
+is one row taller (44.982 x 152.280 um), the top's die, pins and supply
+bundles are 2.3's, and the clock trunk's split net may use M6 as well as M7.
+It is built by one ``make signoff`` from a clean checkout::
+
+    make signoff THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--release
+    make handoff THREADS=8
+
+which signs off ``fas_slice-fix``, ``fas_sched-credit`` and
+``fas_top-credit``.
+
+What changed
+~~~~~~~~~~~~
+
+==============================================  ==================================================
+Item                                            Release 2.4
+==============================================  ==================================================
+function                                        ``eco/credit/``: ``version.patch`` (0x04) and
+                                                ``credit.patch`` after the 2.3 patches, with two
+                                                new cases in ``test=starve`` (credit-01); the
+                                                reference model answers for 2.4
+layout                                          the levels ``fas_sched_credit`` (2.3's settings,
+                                                one row taller) and ``fas_top_credit`` (2.3's,
+                                                with ``split_layers``), and 2.3's ``fas_slice_fix``
+                                                (credit-02)
+sign-off configurations                         ``signoff/fas_sched_credit.toml`` and
+                                                ``fas_top_credit.toml``; the slice keeps
+                                                ``fas_slice_fix.toml``
+own checks                                      ``scripts/flat_waivers/2.4.toml``, with 2.3's
+                                                entries (flat-10)
+stand-alone hand-off constraints                ``flow/constraints/handoff_credit`` (handoff-08)
+documents                                       interface specification (Credit ports, Scheduler,
+                                                register map), specification, integration notes
+                                                (the 2.4 changes), design review R37, and these
+                                                notes
+==============================================  ==================================================
+
+Sign-off
+~~~~~~~~
+
+The record of 2.4 is run signoff-14, one ``make signoff RELEASE=2.4
+THREADS=8 SIGNOFF_THREADS=8 SIGNOFF_ARGS=--record`` in the checkout of
+48c2842 on the layouts of credit-02, in 43 minutes:
+
+======================  ============  ======  ==========  ==========  ==========
+Level                   Verdict       Checks  Setup, SS   Hold, FF    Power, TT
+======================  ============  ======  ==========  ==========  ==========
+``fas_slice-fix``       SIGNOFF PASS  28      +0.041 ns   +0.001 ns   35.5 mW
+``fas_sched-credit``    SIGNOFF PASS  28      +0.034 ns   +0.014 ns   40.0 mW
+``fas_top-credit``      SIGNOFF PASS  30      +0.066 ns   +0.017 ns   198.6 mW
+======================  ============  ======  ==========  ==========  ==========
+
+Every one of our own steps passed with them, flat timing among them
+(flat-10). The release run is signoff-15 (see the README).
+
+Release 2.4 against 2.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ========================  ========================  ===================
+Figure                                          2.3                       2.4                       Runs, 2.3 / 2.4
+==============================================  ========================  ========================  ===================
+16-beat frame waiting for credit, 4 beats       never started             236 cycles after its      credit-01
+every 48 cycles, other heads at a horizon                                 ``eop`` (bound 391)
+frames started by slices 0 to 3 at a plane      19, 19, 20 and 19         the same                  credit-01
+booked to its horizon, 2,500 cycles
+synthesized cells, scheduler and top            15,851 and 18,060         15,936 and 18,101         signoff-12 / 14
+scheduler's die                                 44.982 x 152.010 um,      44.982 x 152.280 um,      signoff-12 / 14
+                                                6,837.7 um2               6,849.9 um2
+worst setup at SS, scheduler and top            +0.033 and +0.097 ns      +0.034 and +0.066 ns      signoff-12 / 14
+worst hold at FF, scheduler and top             +0.014 and +0.013 ns      +0.014 and +0.017 ns      signoff-12 / 14
+worst setup at SS, flat                         +0.022 ns                 +0.014 ns                 flat-08 / flat-10
+worst hold, flat, at FF and SS                  +12 and +21 ps            +14 and +40 ps            flat-08 / flat-10
+clock insertion, flat, at SS and FF             385 to 451 ps, 242 to     399 to 459 ps, 252 to     flat-08 / flat-10
+                                                284 ps                    293 ps
+flat skew at SS, TT and FF                      65, 49 and 42 ps          60, 48 and 41 ps          flat-08 / flat-10
+neighbour clock tolerance, early/late           11 and 29 ps              18 and 25 ps              flat-08 / flat-10
+mean latency of the top's registers, SS         428 ps                    444 ps                    flat-08 / flat-10
+hold buffers, scheduler and top                 5.71% and 6.83%           4.92% and 7.46%           signoff-12 / 14
+SLVT cells, scheduler                           5.06%                     5.36%                     signoff-12 / 14
+power at TT, scheduler and block                40.1 and 198.4 mW         40.0 and 198.6 mW         signoff-12 / 14
+IR drop, scheduler, worst rail                  0.472%                    0.481%                    signoff-12 / 14
+IR drop, both levels added, worst rail          2.413%                    2.415%                    signoff-12 / 14
+spare groups, scheduler and top                 14 and 79                 15 and 79                 signoff-12 / 14
+scan chains, the top                            9,429 to 9,435 flops      the same                  signoff-12 / 14
+mutants, scheduler and top                      27/20 and 29/17           27/20 and 28/17           signoff-12 / 14
+``ID``                                          0x46415303                0x46415304                signoff-12 / 14
+==============================================  ========================  ========================  ===================
+
+What was re-run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Re-run on 2.4: the layout of the scheduler and the top, and of the slice,
+which came out byte for byte as 2.3's (credit-02); the whole sign-off of
+every level with the bench, coverage and mutants (signoff-14); flat timing
+and the latency windows (flat-10); the design targets, the scan shift of
+the routed netlists, the four-state reset simulation, the spare and
+version checks, the stand-alone constraints and the hand-off checks
+(handoff-08); the clock report's tables (``runs/clock-report-2.4.rst``).
+Not re-run: our own checks' bad inputs (``make cases``), the Murphi models,
+which leave out the refusal hold, the mutant proofs of mutants-01 and the
+older releases' builds at this commit.
+
+Known weaknesses of 2.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 2.3 below stand, except the early neighbour tolerance, which is
+18 ps again. These come with 2.4:
+
+=====================================================  ========================================================
+Weakness                                               Figure and where it is recorded
+=====================================================  ========================================================
+a new survivor of the top's draw, the hold's           the guard makes the hold's keep of its destination
+destination bit 0 inverted                             decide nothing; no case found tells them apart
+                                                       (signoff-14)
+the credit bound                                       judged by the bench for one case, with one other
+                                                       slice's 4-beat frames; hazard cycles left out
+                                                       (credit-01)
+flat setup at SS                                       +14 ps on the scheduler's booking path, the least of
+                                                       any 2.x release (flat-10)
+the scheduler's IR share                               0.481% of its 0.5% (signoff-14)
+=====================================================  ========================================================
 
 Release 2.3
 -----------

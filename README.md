@@ -9,93 +9,117 @@ hierarchy: four copies of the slice partition (`fas_slice`), one scheduler
 partition (`fas_sched`) and a top (`fas_top`) with the crossbar, the credit
 intake and an AHB-Lite register slave. The version is in `VERSION`.
 
-![Routed top of release 2.3 with its clock trunk and the trees of its own registers: four slices in a column at the west edge, the tall scheduler beside them, the crossbar column at the east edge](runs/fas_top.png)
+![Routed top of release 2.4 with its clock trunk and the trees of its own registers: four slices in a column at the west edge, the tall scheduler beside them, the crossbar column at the east edge](runs/fas_top.png)
 
-The routed top of release 2.3 (run fix-02), 297.9 x 382.9 um, with its
+The routed top of release 2.4 (run credit-02), 297.9 x 382.9 um, with its
 clock trunk and trees drawn. `runs/LEVEL-placement.png` colours every
 level's cells by unit, and `runs/LEVEL-clock.png` draws its clock tree.
 
-**Status: release 2.3 is commit fbebe92, signed off at every level: its
-release run from a clean clone (signoff-13) gave SIGNOFF PASS at
-`fas_slice-fix`, `fas_sched-fix` and `fas_top-fix`, with every one of our
-own scripts passing, and every figure and layout of the record run
-signoff-12.** Release 2.3 is release 2.2's
-function with four defects at its ports mended: the slice's timeout scan
-closed a frame on state read before a packet was placed to it, the
-management slave cut short an ERROR response that a reset of the block
-met, one plane booked to its horizon could starve all but one slice, and
-flat timing passed whatever parasitics it read. The fixes are patches after
-the 2.2 ones (`eco/fix/`), each with bench cases that fail on the 2.2 RTL
-(run fix-01), and `ID` reads 0x46415303. The slice's and the scheduler's
-RTL change, so every level was laid out again with the 2.1 flow, in the
-same outline and with the same pins (run fix-02).
+**Status: release 2.4 is signed off at every level in its record run
+signoff-14: SIGNOFF PASS at `fas_slice-fix`, `fas_sched-credit` and
+`fas_top-credit`, with every one of our own scripts passing. Its release
+run from a clean clone is signoff-15 (release notes).** Release 2.4 is
+release 2.3 with one defect of the scheduler mended: a head refused for
+credit lost the protection of its destination when it gave up the refusal
+hold, so while other slices' heads kept being refused at a plane's horizon,
+another slice's short frames took every credit return and a 16-beat frame
+was never sent. Now every head refused 8 times keeps other slices' heads
+for its destination waiting until it is decided, and the interface
+specification gives its bound in terms of the returns of its plane. The
+mend is a patch after the 2.3 ones (`eco/credit/`), with bench cases that
+fail on the 2.3 RTL (run credit-01), and `ID` reads 0x46415304. The
+scheduler and the top were laid out again with the 2.3 flow, the scheduler
+one row taller in the same width, and the slice is 2.3's layout byte for
+byte (run credit-02).
 
-Release 2.2 is commit 0cba461 (release run signoff-11). It is not signed
-off at the top, whose one failing item is a fault of the sign-off command's
+Release 2.3 is commit fbebe92 (release run signoff-13), signed off at every
+level. Release 2.2 is commit 0cba461 (run signoff-11). It is not signed off
+at the top, whose one failing item is a fault of the sign-off command's
 frozen check: the check counts each new V1 via on a cell's M1 pin as a
 change of M1, though the stream XOR finds M1 unchanged, so no metal-only
 change that uses a spare's output can pass it on this kit. It stands in
 `signoff/pending` as a fault of the command (`tool:`), with the XOR as a
 step of `make signoff` in its place. Release 2.1 is commit d02235b (run
 signoff-09), 2.0 is 0dd275b (run signoff-07), 1.1 is bea8757 and 1.0 is
-f51cfa0, and all stay buildable: `make signoff RELEASE=2.2`, `2.1`, `2.0`,
-`1.1` and `1.0` build and check them, each signed off again after 2.2 (run
-rebuild-03), and each with its own list of names that the new flat check
-excuses (flat-09). No release is tagged: the release
-notes name each by its commit. `doc/release_notes.rst` has what each
-release holds, a table of 2.3 against 2.2, and the known weaknesses.
+f51cfa0. Each release is built and checked at its own commit by `make
+signoff`, and 2.2 to 1.0 were signed off again there (run rebuild-03). The
+tree keeps the older releases' patches, levels and the metal-only ECO
+scripts of 1.1 and 2.2, outside the default build: `RELEASE=2.3`, `2.2`,
+`2.1`, `2.0`, `1.1` and `1.0` select them, but they were not built again
+after the 2.4 changes, which leave their settings as they were. No release
+is tagged: the release notes name each by its commit. `doc/release_notes.rst`
+has what each release holds, a table of 2.4 against 2.3, and the known
+weaknesses.
 
 ## Targets
 
-Figures come from the record run of release 2.3 (signoff-12, on the
-layouts of fix-02, with the flat timing of flat-08), unless another run is
-named. Where 2.3 differs from 2.2, the 2.2 figure follows in brackets
-(signoff-10, flat-07). Shares of cell area count the spare cells in the
-area unless the row says otherwise. Records are in `runs/`, bench runs by
-their `+test=` name.
+Figures come from the record run of release 2.4 (signoff-14, on the
+layouts of credit-02, with the flat timing of flat-10), unless another run
+is named. Where 2.4 differs from 2.3, the 2.3 figure follows in brackets
+(signoff-12, flat-08). The slice is 2.3's layout, so its figures are
+2.3's. Shares of cell area count the spare cells in the area unless the row
+says otherwise. Records are in `runs/`, bench runs by their `+test=` name.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Host beats a cycle, four ports at 0.919 (4-beat packets) | at least 3.67 | 3.676 | bench `test=workload`, signoff-12 |
-| Decisions a cycle, every slice backlogged | at least 1.0 | 1.000 | bench `test=workload`, signoff-12 |
+| Host beats a cycle, four ports at 0.919 (4-beat packets) | at least 3.67 | 3.676 | bench `test=workload`, signoff-14 |
+| Decisions a cycle, every slice backlogged | at least 1.0 | 1.000 | bench `test=workload`, signoff-14 |
 | Odd and mixed packet lengths, four ports | 3.676 offered | 3.676 | bench `test=lengths` |
 | Descriptor to decision, uncontended | at most 11 cycles | 7 (asserted in the top's RTL) | every bench run |
-| A frame closes only when more than `TIMEOUT` cycles have passed since its last packet's `eop` (interface specification) | every case | every case at all 16 scan offsets and 2,400 random packets (2.2: 52 cases and 20 frames early) | bench `test=timeout`, fix-01 |
-| A transfer refused in cycle *F* + 3 of a reset gets its two-cycle ERROR | every kind of refused transfer | every case, near *F* and *E* (2.2: cut short) | bench `test=reset`, fix-01 |
-| A head that one plane keeps credit for is decided within 512 cycles of its first refusal | every slice starts a frame within 581 cycles | longest 145 cycles, four cases (2.2: one slice took every frame) | bench `test=starve`, fix-01 |
-| Flat timing reads every parasitic and constraint | no SPEF warning, every unannotated driver and unconstrained endpoint listed with its reason | 0 warnings, 3,408 drivers and 44 endpoints, all listed | flat-08 |
-| `STATUS.BUS_ERROR` as in 2.2 | as the interface specification | every case | bench `test=registers` and `reset`, signoff-12 |
-| `ID` | 0x46415303, the low byte from the version cells | 0x46415303, every bit from its own cell (16 of 16 checks) | the version check, signoff-12 |
-| Die of the narrow outline | at most 121,100 um² (plan), 114,041 (goal) | 114,040 um², 297.864 x 382.860 um, as in 2.0 | signoff-12 |
-| Setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 | slice +0.041, scheduler +0.033, top +0.097 ns (sign-off); flat +0.022 ns (+0.056, +0.035, +0.080; flat +0.024) | signoff-12, flat-08 |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | slice +0.001, scheduler +0.014, top +0.013 ns (sign-off, FF) (+0.013, +0.015, +0.017) | signoff-12 |
-| Hold closure margin, flat, SS and FF, both modes | at least 10 ps (specification) | +12 ps at FF, +21 ps at SS (+13, +40) | flat-08 |
-| Clock insertion, top pin to any flop or SRAM pin | at most 595 ps | 385 to 451 ps at SS, 242 to 284 ps at FF, flat | flat-08 |
-| Skew, flat across both levels | at most 100 ps | 65 ps at SS, 49 ps at TT, 42 ps at FF | flat-08 |
-| Neighbour clock tolerance at the ports, from the mean arrival | published | 11 ps early, 29 ps late (18 and 28) | flat-08 |
-| Hold buffers at each level | under 10% of cell area | slice 5.68%, scheduler 5.71%, top 6.83% | signoff-12 |
-| Hold buffers, unused spares left out of the area | under 10% | slice 5.75%, scheduler 5.77%, top 7.11% | signoff-12 |
-| SLVT cells at each level | at most 35% | slice 2.17%, scheduler 5.06%, top 0% | signoff-12 |
-| SLVT cells, unused spares left out of the count | at most 35% | slice 2.21%, scheduler 5.13%, top 0% | signoff-12 |
-| Spare groups | a grid of at most 30 um | slice 26, scheduler 14, top 79: 197 in the block, 3,546 cells | the spare check, signoff-12 |
-| Spare cells' share of the standard-cell area | about 2% (plan) | slice 1.21%, scheduler 1.04%, top 3.89% | the spare check, signoff-12 |
-| Every standard cell to the nearest group, spare flop and spare hold delay | at most 25 um | slice 19.63, 19.23 and 20.00 um, scheduler 18.48, 18.06 and 18.47 um, top 20.66, 20.30 and 20.52 um | the spare check, signoff-12 |
-| Every group to its nearest neighbour | at most 30 um | slice 26.19 um, scheduler 23.74 um, top 29.43 um | the spare check, signoff-12 |
-| Channels between partitions | at most 10 um | 3.00 to 9.71 um | signoff-12 |
-| Partition utilization at the start | 56% | slice 56.00%, scheduler 56.30% in the 2.0 outline | fix-02 |
-| Static IR drop per rail, two levels added | at most 3% | worst 2.413% (scheduler 0.459% and top 1.954% on VDD) (2.402%) | signoff-12 |
-| Static IR drop, each level's share | 0.5% partition, 2.5% top | slice 0.247% on VDD, scheduler 0.472% on VSS, top 1.954% on VDD (0.303%, 0.472%, 1.944%) | signoff-12 |
-| Top pins against release 1.1 | every pin on its 1.1 edge, layer and order; east and west pins at their 1.1 heights | all 3,941 | the floorplan check on the placed 2.3 top, fix-02 |
-| Routed DRC (the router's checker and the kit's deck) | no violation | 0 at every level | signoff-12 |
-| Line and branch coverage of the bench | at least 90% | 100% and 100% at every level, with listed exclusions (the scheduler's branches 99.2% in signoff-12, before the exclusion of its hold age counter's saturation, which the `hold_served` assertion rules out) | signoff-13 |
-| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 and 19, scheduler 27 and 20, top 29 and 17 | signoff-12 |
-| Scan chains flushed, routed netlists | every chain | 4 per level, the top's 9,429 to 9,435 flops long through all five partitions | signoff-12 |
-| Control outputs known after reset, four-state | every level | pass, the top's from cycle 7 | signoff-12 |
-| Cells | about 113,000 | 112,514 from synthesis in 1.0, buffers and ties aside; 2.3 synthesizes to 19,991 a slice, 15,851 in the scheduler and 18,060 at the top; 157,482 routed, 3,546 of them unused spares | signoff-12 |
+| A frame closes only when more than `TIMEOUT` cycles have passed since its last packet's `eop` (interface specification) | every case | every case at all 16 scan offsets and 2,400 random packets | bench `test=timeout`, fix-01 |
+| A transfer refused in cycle *F* + 3 of a reset gets its two-cycle ERROR | every kind of refused transfer | every case, near *F* and *E* | bench `test=reset`, fix-01 |
+| A head that one plane keeps credit for is decided within 512 cycles of its first refusal | every slice starts a frame within 581 cycles | longest 145 cycles, four cases | bench `test=starve`, credit-01 |
+| A head refused for credit is decided within the bound that its plane's returns give (interface specification) | a 16-beat frame, 4 beats every 48 cycles, starts within 391 cycles of its `eop` | 236 cycles, two pairs of planes (2.3: never started) | bench `test=starve`, credit-01 |
+| Flat timing reads every parasitic and constraint | no SPEF warning, every unannotated driver and unconstrained endpoint listed with its reason | 0 warnings, 3,417 drivers and 44 endpoints, all listed (3,408 and 44) | flat-10 |
+| `STATUS.BUS_ERROR` as in 2.2 | as the interface specification | every case | bench `test=registers` and `reset`, signoff-14 |
+| `ID` | 0x46415304, the low byte from the version cells | 0x46415304, every bit from its own cell (16 of 16 checks) | the version check, signoff-14 |
+| Die of the narrow outline | at most 121,100 um² (plan), 114,041 (goal) | 114,040 um², 297.864 x 382.860 um, as in 2.0 | signoff-14 |
+| Scheduler die | at most 6,850 um² (goal) | 6,849.9 um², 44.982 x 152.280 um (6,837.7) | signoff-14 |
+| Setup at SS, 5% OCV, 35 ps uncertainty | slack at least 0 | slice +0.041, scheduler +0.034, top +0.066 ns (sign-off); flat +0.014 ns (+0.033, +0.097; flat +0.022) | signoff-14, flat-10 |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | slice +0.001, scheduler +0.014, top +0.017 ns (sign-off, FF) (top +0.013) | signoff-14 |
+| Hold closure margin, flat, SS and FF, both modes | at least 10 ps (specification) | +14 ps at FF, +40 ps at SS (+12, +21) | flat-10 |
+| Clock insertion, top pin to any flop or SRAM pin | at most 595 ps | 399 to 459 ps at SS, 252 to 293 ps at FF, flat (385 to 451, 242 to 284) | flat-10 |
+| Skew, flat across both levels | at most 100 ps | 60 ps at SS, 48 ps at TT, 41 ps at FF (65, 49, 42) | flat-10 |
+| Neighbour clock tolerance at the ports, from the mean arrival | published | 18 ps early, 25 ps late (11 and 29) | flat-10 |
+| Hold buffers at each level | under 10% of cell area | slice 5.68%, scheduler 4.92%, top 7.46% (5.71%, 6.83%) | signoff-14 |
+| Hold buffers, unused spares left out of the area | under 10% | slice 5.75%, scheduler 4.97%, top 7.76% (5.77%, 7.11%) | signoff-14 |
+| SLVT cells at each level | at most 35% | slice 2.17%, scheduler 5.36%, top 0% (5.06%) | signoff-14 |
+| SLVT cells, unused spares left out of the count | at most 35% | slice 2.21%, scheduler 5.44%, top 0% (5.13%) | signoff-14 |
+| Spare groups | a grid of at most 30 um | slice 26, scheduler 15, top 79 (14) | the spare check, signoff-14 |
+| Every standard cell to the nearest group, spare flop and spare hold delay | at most 25 um | slice 19.63, 19.23 and 20.00 um, scheduler 16.49, 15.79 and 16.91 um, top 20.54, 20.22 and 20.56 um | the spare check, signoff-14 |
+| Every group to its nearest neighbour | at most 30 um | slice 26.19 um, scheduler 21.38 um, top 29.43 um | the spare check, signoff-14 |
+| Channels between partitions | at most 10 um | 3.00 to 9.71 um | signoff-14 |
+| Partition utilization at the start | 56% | slice 56.00%, scheduler 56.45% in the 2.0 width, one row taller (56.30%) | credit-02 |
+| Static IR drop per rail, two levels added | at most 3% | worst 2.415% (scheduler 0.461% and top 1.954% on VDD) (2.413%) | signoff-14 |
+| Static IR drop, each level's share | 0.5% partition, 2.5% top | slice 0.247% on VDD, scheduler 0.481% on VSS, top 1.954% on VDD (scheduler 0.472%) | signoff-14 |
+| Top pins against release 1.1 | every pin on its 1.1 edge, layer and order; east and west pins at their 1.1 heights | all 3,941 | the floorplan check on the placed 2.4 top, signoff-14 |
+| Routed DRC (the router's checker and the kit's deck) | no violation | 0 at every level | signoff-14 |
+| Line and branch coverage of the bench | at least 90% | 100% and 100% at every level, with listed exclusions | signoff-14 |
+| Mutants caught | 85% of 30, 70% of 20 in control | slice 29 and 19, scheduler 27 and 20, top 28 and 17 (top 29) | signoff-14 |
+| Scan chains flushed, routed netlists | every chain | 4 per level, the top's 9,429 to 9,435 flops long through all five partitions | signoff-14 |
+| Control outputs known after reset, four-state | every level | pass, the top's from cycle 7 | signoff-14 |
+| Cells | about 113,000 | 112,514 from synthesis in 1.0, buffers and ties aside; 2.4 synthesizes to 19,991 a slice, 15,936 in the scheduler and 18,101 at the top; 157,726 routed, 3,564 of them unused spares | signoff-14 |
 
 ## Closed and open
 
-Closed in 2.3: the slice's timeout scan cancelled at each stage by a
+Closed in 2.4: every head refused 8 times keeps other slices' heads for its
+destination waiting until it is decided, whether or not it holds, as a
+patch after the 2.3 ones (`eco/credit/`), with two cases of the report's
+input inside `test=starve` that fail on the 2.3 RTL, and the reference
+model's test of the same case (credit-01); the bound for a head refused for
+credit in the interface specification, and design review R37; the 2.4
+levels `fas_sched_credit` and `fas_top_credit` laid out with the 2.3 flow,
+the scheduler one row taller so that it starts within the floorplan rules'
+half point and under its die goal, the trunk's split net on M6 as well as
+M7 where the router had put its turns on M2, and 2.3's slice rebuilt byte
+for byte (credit-02), with their sign-off configurations and the
+stand-alone constraints of the new top (handoff-08); the record run, PASS
+at every level with every own step (signoff-14); the early neighbour clock
+tolerance back at 18 ps (flat-10); the specification, interface
+specification, integration notes, clock distribution report, design review
+and release notes at 2.4.
+
+Closed in 2.3 and kept: the slice's timeout scan cancelled at each stage by a
 placement to the context, and a killed append restarting its frame's
 timeout; the slave's ERROR response completed in *F* + 5; the refusal hold
 taken in turn, with the planes booked to the horizon kept for the holder
@@ -175,22 +199,34 @@ on its bad input in `tests/cases/`.
 
 Open and weak, each with its figure in `runs/`:
 
-- The early neighbour clock tolerance of 2.3 is 11 ps, set by the hold of
-  `host1_data[38]` into `u_slice1` at FF, against 18 ps in 2.1 and 2.2
-  (flat-08). A MAC clock that arrives more than 11 ps before the block's
-  mean misses that hold. The slice's own hold at FF is +1.4 ps in sign-off,
-  on `scan_in[0]` into its first scan flop (signoff-12).
+- A new mutant of the top's draw survives in 2.4: bit 0 of the hold's
+  destination inverted when the hold is taken. With the new guard the
+  hold's keep of its destination decides nothing, since two heads for one
+  destination can never both have 8 refusals, and a bench case that tried
+  to make them (heads closing 0 to 3 cycles apart) gave the same starts on
+  the RTL and on the mutant; the keep is logic that no input needs
+  (signoff-14).
+- The credit bound is judged by the bench for one case, with one other
+  slice's 4-beat frames, and, like the sharing bound, leaves out the issue
+  stage's hazard cycles (credit-01).
+- Flat setup at SS is +14 ps, on the scheduler's booking path, which its
+  own sign-off reads at +34 ps: the least that any 2.x release keeps flat
+  (flat-10; +22 ps in 2.3). The scheduler's IR drop is 0.481% of its 0.5%
+  share (signoff-14).
+- The slice's own hold at FF is +1.4 ps in sign-off, on `scan_in[0]` into
+  its first scan flop (signoff-12, the same layout in signoff-14).
 - A mutant of the slice survives at the timeout scan's compare-stage cancel
   (`(idle_vector & touched) == '0` stuck at 1, survivors 23 and 108). The
   close that it lets through is one that the specification also allows, so
   no port shows it; the RTL assertion `no_close_after_placement` catches it
   in `test=timeout` (seen by hand on a mutated copy), but sign-off's
   mutants run without the assertions (signoff-12).
-- Four mutants of the top's draw survive without a better test, all in
-  modules that 2.3 does not change: the reset value of the slice egress's
-  `spill_candidate`, the ingress's `target_valid` term and the descriptor
-  ring's `closes == 2` stuck at 1, and a scheduler queue's reset stuck at 0
-  (29 of 30 and 17 of 20 caught, signoff-12 and signoff-13).
+- Four more mutants of the top's draw survive without a better test, all
+  in modules that 2.3 and 2.4 do not change: the reset value of the slice
+  egress's `spill_candidate`, the ingress's `target_valid` term and the
+  descriptor ring's `closes == 2` stuck at 1, and a scheduler queue's reset
+  stuck at 0 (28 of 30 and 17 of 20 caught in signoff-14, 29 and 17 in
+  signoff-12). The scheduler's own draw keeps its three survivors of 2.3.
 - The random timeout checker holds lower bounds only, with a loose excuse
   for evicted frames, and the sharing bound leaves out the issue stage's
   hazard cycles and assumes that no other slice takes the kept credit
@@ -205,7 +241,8 @@ Open and weak, each with its figure in `runs/`:
   place (design review F1). The key stays in the configuration. The item
   was tried again with the command's version 1.6d, in signoff-11 and on a
   fresh build of ff2e8e0 (`--only frozen`, rebuild-03), with the same 32
-  changes.
+  changes, and once more during 2.4 on the 2.2 build of cases-03, again
+  with the same 32 (signoff-14).
 - The published late tolerance of 2.1 (45 ps, flat-06) counted a clock-path
   credit that no neighbour shares; measured from the mean arrival, 2.1 and
   2.2 both give 18 ps early and 28 ps late, set by the plane outputs
@@ -270,7 +307,10 @@ Open and weak, each with its figure in `runs/`:
   listed for 1.1. At 2.3 it adds two: the Makefile's 2.3 block of level
   names repeats the shape of the 2.1 and 2.2 blocks (10 lines), and the
   flat clock check opens a session's summary in the same 7 lines for the
-  clock and for the parasitics.
+  clock and for the parasitics. At 2.4 the Makefile's 2.4 block repeats
+  that shape again (9 lines), and the 2.4 top's settings repeat the shape
+  of the 2.3 and 2.1 tops' view settings (9 to 11 lines, marked as
+  boilerplate), since each variant names its own partitions' views.
 
 ## Use
 
@@ -279,9 +319,9 @@ Open and weak, each with its figure in `runs/`:
     make counters-units  the unit benches of the 1.1 counters: wrap and first-beat latency
     make layout      every level from synthesis to GDS, with the top's hold ECO (for 1.1 the counters ECO, for 2.2 the metal-only ECO)
     make signoff     layout, then the sign-off command at every level and our own checks
-    make handoff     the views for chip integration in build/handoff, at 2.1 and 2.3 with the maps of spare and version cells and their checks, at 2.2 with the scan chain and GDS layer tables
-    make spares-placed   the spare and version checks on the placed 2.1 or 2.3 levels (part of make test)
-    make spares-routed   the same on the routed 2.1 or 2.3 levels, writing the maps (part of make signoff at 2.1 and 2.3)
+    make handoff     the views for chip integration in build/handoff, at 2.1, 2.3 and 2.4 with the maps of spare and version cells and their checks, at 2.2 with the scan chain and GDS layer tables
+    make spares-placed   the spare and version checks on the placed 2.1, 2.3 or 2.4 levels (part of make test)
+    make spares-routed   the same on the routed 2.1, 2.3 or 2.4 levels, writing the maps (part of make signoff at 2.1, 2.3 and 2.4)
     make spares-status   the spare check with the used cells and the version check at 0x02 on the 2.2 top (part of make signoff at 2.2)
     make gds-layers-status  the XOR of the 2.2 top's stream against 2.1's, failing on any layer but V1 to M7 (part of make signoff at 2.2)
     make handoff-maps-check  the hand-off's maps against the routed DEFs (part of make handoff)
@@ -297,20 +337,25 @@ Open and weak, each with its figure in `runs/`:
 
 CI (`.ci/run` with an empty HOME, on a clean clone) ran on commit 3795019
 at 2.3 in 21 minutes, alone on the machine, and ended with `test: 30
-passed, 0 failed` (26 minutes on e4b3360 beside a sign-off run). At 2.3 it also runs the three
-2.3 levels' benches and mutants, their flow to placement with equivalence
-and early sign-off, and the spare and version checks at 0x03. Always give
+passed, 0 failed`; at 2.4 it has not yet run on a clean clone (release
+notes). At 2.4 it also runs the 2.4 scheduler's and top's benches and
+mutants beside the older configurations', the 2.4 levels' flow to placement
+with equivalence and early sign-off, and the spare and version checks at
+0x04. Always give
 `THREADS=8` to a target that may lay out (`make picture` and `make cases`
 among them): at another thread count the layout stamps differ and every
 level is laid out again. `make signoff THREADS=8 SIGNOFF_THREADS=12` is
 how the recorded runs were made: layout results repeat exactly at a fixed
 `THREADS`. Add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`, or
 `SIGNOFF_ARGS=--release` for a release. `RELEASE` picks what is built and
-checked: by default the version in `VERSION` (2.3, every level laid out
-again with the four mends), or `RELEASE=2.2` (the 2.1 top with the status
+checked: by default the version in `VERSION` (2.4, the scheduler and the
+top laid out again with the credit mend), or `RELEASE=2.3` (every level
+laid out again with the four mends), `RELEASE=2.2` (the 2.1 top with the status
 flag in metal), `RELEASE=2.1` (the narrow outline with spare and
 version cells), `RELEASE=2.0` (the narrow outline),
 `RELEASE=1.1` (the 1.0 top with the counters ECO) and `RELEASE=1.0`. The
+2.4 record took 43 minutes on layouts built in its folder (signoff-14),
+and a 2.4 layout of the scheduler and the top a few minutes. The
 2.3 release run took 62 minutes from an empty build folder (signoff-13),
 its layout 15 of them. The
 2.2 record took 66 minutes on layouts already built in its folder, beside a
@@ -329,11 +374,11 @@ with pytest.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface specification, clock distribution report, design review, models, integration notes, release notes |
-| `eco/` | the 1.1 change as patches on a copy of `rtl/` and `tb/`, the 2.1 version cells as a patch on that copy (`eco/version/`), the 2.2 status flag and version 0x02 as patches after those (`eco/status/`), the four 2.3 mends and version 0x03 after those (`eco/fix/`), and the make rules that apply them and run the counters' unit benches |
+| `eco/` | the 1.1 change as patches on a copy of `rtl/` and `tb/`, the 2.1 version cells as a patch on that copy (`eco/version/`), the 2.2 status flag and version 0x02 as patches after those (`eco/status/`), the four 2.3 mends and version 0x03 after those (`eco/fix/`), the 2.4 mend and version 0x04 after those (`eco/credit/`), and the make rules that apply them and run the counters' unit benches |
 | `rtl/` | RTL, one module per file; `rtl/macros/` our SRAM models |
 | `tb/` | the top-level bench; `tb/models/` a clock-gate cell model for our own runs |
 | `model/` | reference model and its tests; Murphi models |
-| `flow/` | constraints, the stand-alone hand-off constraints of each release, and the layout scripts by level (the 2.1 levels in `*_spare`, the spare placement in `flow/common/`, the 2.2 metal-only ECO in `fas_top_status`, the 2.3 levels in `*_fix`), with flat timing and the latency window |
+| `flow/` | constraints, the stand-alone hand-off constraints of each release, and the layout scripts by level (the 2.1 levels in `*_spare`, the spare placement in `flow/common/`, the 2.2 metal-only ECO in `fas_top_status`, the 2.3 levels in `*_fix`, the 2.4 levels in `*_credit`), with flat timing and the latency window |
 | `tools/` | everything that names the team's tools |
 | `scripts/` | our own checks and reports: floorplan, clock, design targets, scan shift, reset, hand-off, latency window, clock report, pictures, the spare and version checks of 2.1, and the 2.2 ECO's DEF splice, GDS XOR and scan chain table |
 | `tests/cases/` | bad inputs of our own checks, and the scripts that show each check failing on them |
