@@ -16,6 +16,23 @@ fas_sched,setup_slack_ns,0.035001
 fas_sched,synth_cells,15586
 fas_sched,timed_endpoints,15022
 fas_sched,wire_length_um,101457
+fas_sched-credit,bench_cycles,4855
+fas_sched-credit,bench_decisions_per_cycle,1
+fas_sched-credit,bench_host_beats_per_cycle,3.676
+fas_sched-credit,bench_window_end_ns,5159.1
+fas_sched-credit,bench_window_start_ns,2793
+fas_sched-credit,cell_area_um2,2844.05
+fas_sched-credit,core_area_um2,6428.44
+fas_sched-credit,die_area_um2,6849.86
+fas_sched-credit,excepted_endpoints,0
+fas_sched-credit,exceptions,2
+fas_sched-credit,hold_slack_ns,0.014407
+fas_sched-credit,period_ns,1.176
+fas_sched-credit,power_mw,40.047
+fas_sched-credit,setup_slack_ns,0.033657
+fas_sched-credit,synth_cells,15936
+fas_sched-credit,timed_endpoints,15150
+fas_sched-credit,wire_length_um,111197
 fas_sched-fix,bench_cycles,4855
 fas_sched-fix,bench_decisions_per_cycle,1
 fas_sched-fix,bench_host_beats_per_cycle,3.676
@@ -154,6 +171,24 @@ fas_top-counters,setup_slack_ns,0.087058
 fas_top-counters,synth_cells,17967
 fas_top-counters,timed_endpoints,26058
 fas_top-counters,wire_length_um,832261
+fas_top-credit,bench_cycles,4855
+fas_top-credit,bench_decisions_per_cycle,1
+fas_top-credit,bench_host_beats_per_cycle,3.676
+fas_top-credit,bench_window_end_ns,5159.1
+fas_top-credit,bench_window_start_ns,2793
+fas_top-credit,cell_area_um2,4377.47
+fas_top-credit,core_area_um2,112575
+fas_top-credit,die_area_um2,114040
+fas_top-credit,excepted_endpoints,4
+fas_top-credit,exceptions,6
+fas_top-credit,hold_slack_ns,0.017381
+fas_top-credit,max_delays_ns,1.176
+fas_top-credit,period_ns,1.176
+fas_top-credit,power_mw,198.627
+fas_top-credit,setup_slack_ns,0.066284
+fas_top-credit,synth_cells,18101
+fas_top-credit,timed_endpoints,26062
+fas_top-credit,wire_length_um,733934
 fas_top-fix,bench_cycles,4855
 fas_top-fix,bench_decisions_per_cycle,1
 fas_top-fix,bench_host_beats_per_cycle,3.676

@@ -163,6 +163,15 @@ flat-09         all         the flat check's lists   as each  0       as each   
                             for 2.1, 2.0, 1.1, 1.0   release          release                         release
 cases-03        checks      our own checks on their  n/a      n/a     n/a         n/a       n/a       17 folders passed
                             bad inputs at 2.2
+credit-01       checks      2.3 defect: 2.4 bench    n/a      n/a     n/a         n/a       n/a       fails on 2.3, passes on
+                            on 2.3 and 2.4 RTL                                                        2.4 (236 of 391 cycles)
+credit-02       sched, top  2.4 laid out, the slice  +0.014   0       +0.014 FF   8 on 8    0         scheduler one row taller;
+                            2.3's (flow's figures)                                edges†              trunk split net on M6-M7
+flat-10         all         2.4 flat                 +0.014   0       +0.014 FF   n/a       n/a       tolerance 18/25 ps
+handoff-08      top         2.4 stand-alone          n/a      n/a     n/a         n/a       n/a       constraints of the new
+                            constraints                                                               top
+signoff-14      all         record of 2.4, PASS at   +0.034   0       +0.001 FF   0         0         one new survivor at the
+                            every level                                                               top's draw
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.
