@@ -7,7 +7,7 @@ holds no tags.
 =======  ============================  ====================================================
 Release  Commit                        Content
 =======  ============================  ====================================================
-2.4      see the README (signoff-15)   2.3 with the protection of a head refused for credit
+2.4      99d94b8 (run signoff-15)      2.3 with the protection of a head refused for credit
                                        mended, the scheduler and the top laid out again
 2.3      fbebe92 (run signoff-13)      2.2's function with four defects at the ports mended,
                                        every level laid out again
@@ -91,7 +91,12 @@ Level                   Verdict       Checks  Setup, SS   Hold, FF    Power, TT
 ======================  ============  ======  ==========  ==========  ==========
 
 Every one of our own steps passed with them, flat timing among them
-(flat-10). The release run is signoff-15 (see the README).
+(flat-10). The release run is signoff-15: ``make signoff THREADS=8
+SIGNOFF_THREADS=8 SIGNOFF_ARGS=--release`` and ``make handoff THREADS=8``
+from a clean clone of 99d94b8, in 50.5 minutes. It gave SIGNOFF PASS at all
+three levels (29, 29 and 31 checks, ``record`` among them), every own step
+passed, and every figure and every routed DEF, GDS and SPEF equals
+signoff-14's. Release 2.4 is signed off.
 
 Release 2.4 against 2.3
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -172,6 +172,8 @@ handoff-08      top         2.4 stand-alone          n/a      n/a     n/a       
                             constraints                                                               top
 signoff-14      all         record of 2.4, PASS at   +0.034   0       +0.001 FF   0         0         one new survivor at the
                             every level                                                               top's draw
+signoff-15      all         release 2.4, PASS at     +0.034   0       +0.001 FF   0         0         signoff-14's layouts and
+                            every level and scripts                                                   figures
 ==============  ==========  =======================  =======  ======  ==========  ========  ========  ==========================
 
 \* synthesis's own estimate of the layout.
