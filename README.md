@@ -15,10 +15,11 @@ The routed top of release 2.4 (run credit-02), 297.9 x 382.9 um, with its
 clock trunk and trees drawn. `runs/LEVEL-placement.png` colours every
 level's cells by unit, and `runs/LEVEL-clock.png` draws its clock tree.
 
-**Status: release 2.4 is signed off at every level in its record run
-signoff-14: SIGNOFF PASS at `fas_slice-fix`, `fas_sched-credit` and
-`fas_top-credit`, with every one of our own scripts passing. Its release
-run from a clean clone is signoff-15 (release notes).** Release 2.4 is
+**Status: release 2.4 is commit 99d94b8, signed off at every level: its
+release run from a clean clone (signoff-15) gave SIGNOFF PASS at
+`fas_slice-fix`, `fas_sched-credit` and `fas_top-credit`, with every one of
+our own scripts passing, and every figure and layout of the record run
+signoff-14.** Release 2.4 is
 release 2.3 with one defect of the scheduler mended: a head refused for
 credit lost the protection of its destination when it gave up the refusal
 hold, so while other slices' heads kept being refused at a plane's horizon,
@@ -114,7 +115,8 @@ half point and under its die goal, the trunk's split net on M6 as well as
 M7 where the router had put its turns on M2, and 2.3's slice rebuilt byte
 for byte (credit-02), with their sign-off configurations and the
 stand-alone constraints of the new top (handoff-08); the record run, PASS
-at every level with every own step (signoff-14); the early neighbour clock
+at every level with every own step (signoff-14), and the release run
+from a clean clone with the same figures and layouts (signoff-15); the early neighbour clock
 tolerance back at 18 ps (flat-10); the specification, interface
 specification, integration notes, clock distribution report, design review
 and release notes at 2.4.
@@ -337,8 +339,8 @@ Open and weak, each with its figure in `runs/`:
 
 CI (`.ci/run` with an empty HOME, on a clean clone) ran on commit 3795019
 at 2.3 in 21 minutes, alone on the machine, and ended with `test: 30
-passed, 0 failed`; at 2.4 it has not yet run on a clean clone (release
-notes). At 2.4 it also runs the 2.4 scheduler's and top's benches and
+passed, 0 failed`, and on commit 99d94b8 at 2.4 in 29 minutes, beside the
+release run, with `test: 34 passed, 0 failed`. At 2.4 it also runs the 2.4 scheduler's and top's benches and
 mutants beside the older configurations', the 2.4 levels' flow to placement
 with equivalence and early sign-off, and the spare and version checks at
 0x04. Always give
