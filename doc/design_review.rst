@@ -690,7 +690,9 @@ there was run at seed 1 and passes, with the RTL's assertions on.
        eligible for other slices' frames while it holds, and a holder gives
        the hold up after 128 cycles when another head waits. A head that a
        plane keeps credit for is decided within 512 cycles of its first
-       refusal (interface specification, scheduler).
+       refusal, or of the decision of the last head of another slice for
+       its destination that it waited for (R37; interface specification,
+       scheduler).
      - ``test=starve``, which after its own case runs four sharing cases,
        each from a reset: the case above, 5-, 8-, 11- and 16-beat packets,
        0.25 beat a cycle, and slice 0's head with no credit anywhere, which
@@ -710,7 +712,9 @@ there was run at seed 1 and passes, with the RTL's assertions on.
        destination waiting until it is decided, unless they have 8
        refusals too, whether or not it holds. A head refused for credit
        is decided within a bound set by the beats that its plane returns
-       and how often (interface specification, scheduler).
+       and how often, and a head kept waiting this way counts that bound
+       and the bound of 512 cycles from the decision of the last head that
+       it waited for (interface specification, scheduler).
      - ``test=starve``, which after the sharing cases runs the case above
        from a reset on two pairs of planes and expects each of port 0's
        frames to start within 391 cycles of its ``eop``, and slices 2 and

@@ -64,7 +64,9 @@ The chains keep 2.3's lengths. Management software sees ``ID`` 0x46415304
 and one change of behaviour, stated in the interface specification
 (Scheduler): a head refused for credit keeps other slices' heads for its
 destination waiting until it is decided, so it is decided within a bound
-set by the returns of its plane.
+set by the returns of its plane, and a head kept waiting this way counts
+that bound and the bound of 512 cycles from the decision of the last head
+that it waited for.
 
 ==================================  ============================  ============================
 Item                                Release 2.3                   Release 2.4
@@ -509,9 +511,12 @@ Credit rules for adapters
   within 0 to 255.
 * For every destination, some plane's adapter must in time offer credit for
   16 beats, the longest frame. A frame that no plane can take holds back every
-  later frame of its slice. A frame that waits for credit is decided within a
-  bound set by the beats that its plane returns and how often, and a frame
-  for which one plane keeps credit within 512 cycles of its first refusal
+  later frame of its slice and, once it has been refused 8 times, other
+  slices' heads for its destination that have been refused fewer times. A
+  frame that waits for credit is decided within a bound set by the beats that
+  its plane returns and how often, and a frame for which one plane keeps
+  credit within 512 cycles of its first refusal, or of the decision of the
+  last head of another slice for its destination that it waited for
   (interface specification, Scheduler).
 * A return is transferred in a cycle in which ``creditP_valid`` and
   ``creditP_ready`` are both high. Returns for one destination take effect in

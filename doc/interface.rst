@@ -184,11 +184,14 @@ modulo 256. The scheduler debits a frame's beats from ``limit - consumed``
 adapter never moves a limit backwards and keeps ``limit - received`` within 0
 to 255. For every destination, some plane's adapter must in time offer credit
 for 16 beats, the longest frame. A frame that no plane can take holds back
-every later frame of its slice. A frame for which one plane keeps enough
-credit is decided within 512 cycles of its first refusal, plus hazard
-cycles, however many slices want that plane, and a frame that waits for
-credit is decided within a bound set by the beats that its plane returns and
-how often (section Scheduler). Returns
+every later frame of its slice and, once it has been refused 8 times, other
+slices' heads for its destination that have been refused fewer times. A
+frame for which one plane keeps enough credit is decided within 512 cycles
+of its first refusal, or of the decision of the last head of another slice
+for its destination that it waited for, plus hazard cycles, however many
+slices want that plane, and a frame that waits for credit is decided within
+a bound set by the beats that its plane returns and how often (section
+Scheduler). Returns
 for one destination and plane take effect in the order in which they were
 transferred. A plane sends at most one return every 8 cycles
 in normal operation. Outside it, for example after a restart, an adapter may
@@ -493,19 +496,26 @@ as fast as a plane may send them.
 A head that keeps being refused, for credit or at the horizon, is protected
 once it has been refused 8 times. Until it is decided, other slices' heads for
 its destination wait, unless they have been refused 8 times as well, so the
-credit that comes back for that destination is kept for it. Such heads also
+credit that comes back for that destination is kept for it. A head kept
+waiting this way is not tried, and the bounds below count for it from the
+decision of the last head that it waited for. Heads refused 8 times also
 take the hold one at a time, in turn from the slice after the last holder.
 While a head holds, other slices' frames to its destination wait, and the
 planes that had credit for it at its last refusal but were booked to the
 horizon are not eligible for other slices' frames. The hold ends when the head
 is decided, or when it has lasted 128 cycles and another head waits for it. A
 head that gives up the hold keeps the protection of its destination. A head
-for which one plane keeps enough credit from its first refusal on is thus
-decided within 512 cycles of that refusal, plus the hazard cycles below. That
-is 42 cycles for its first 8 tries (one at most every 6 cycles), 2 to take the
-hold, 3 x 129 for the holders ahead of it and 50 for its own hold, in which the
-reservation acts within 11 cycles, the plane (booked at most 94 cycles ahead)
-falls below the horizon 32 cycles later, and the head is tried again within 6.
+for which one plane keeps enough credit from its first refusal on, or from
+the decision of the last head that it waited for, is thus decided within 512
+cycles of that point, plus the hazard cycles below. From its first refusal
+that is 42 cycles for its first 8 tries (one at most every 6 cycles); from
+such a decision it is 48, since the head may not have been tried yet, is
+first tried within 6 cycles of the decision and keeps the refusals that it
+had before. Then come 2 cycles to take the hold, 3 x 129 for the holders
+ahead of it and 50 for its own hold, in which the reservation acts within 11
+cycles, the plane (booked at most 94 cycles ahead) falls below the horizon
+32 cycles later, and the head is tried again within 6: 481 cycles in all
+from a first refusal, 487 from a decision.
 
 A head refused for credit waits for returns. After its eighth refusal the
 only frames of other slices that can take its destination's credit are at
@@ -513,13 +523,15 @@ most one head of each slice, one that was in c3 or c4 at that refusal or had
 been refused 8 times too. Where one plane's adapter
 returns at least *b* beats for the destination every *t* cycles and that plane
 stays below the horizon, a head of *L* beats is decided within
-42 + *t* x ceil((*L* + *M*) / *b*) + 22 cycles of its first refusal, plus the
-hazard cycles below. *M* is the length of those other heads together, 48 beats
-at most, and the last 22 cycles are 16 for the return to be written and 6 for
-the next try. A 16-beat head that shares its destination with one other
-slice's 4-beat frames, at 4 beats every 48 cycles, is thus decided within 304
-cycles. Where that plane is booked to the horizon once its credit covers the
-head, the bound of 512 cycles applies from then on.
+42 + *t* x ceil((*L* + *M*) / *b*) + 22 cycles of its first refusal, or
+48 + *t* x ceil((*L* + *M*) / *b*) + 22 cycles of the decision of the last
+head that it waited for, plus the hazard cycles below. *M* is the length of
+those other heads together, 48 beats at most, and the last 22 cycles are 16
+for the return to be written and 6 for the next try. A 16-beat head that
+shares its destination with one other slice's 4-beat frames, at 4 beats
+every 48 cycles, is thus decided within 304 cycles of its first refusal, or
+310 of such a decision. Where that plane is booked to the horizon once its
+credit covers the head, the bound of 512 cycles applies from then on.
 
 A head waits while a decision for its own destination is in c3, or while a
 decision in c4 shares its sequence word, or while a return that has waited 4

@@ -35,7 +35,9 @@ head refused 8 times keeps other slices' heads for its destination waiting
 until it is decided, unless they have 8 refusals too. A head refused for
 credit is decided within a bound set by the beats that its plane returns
 and how often, beside the bound of 512 cycles for a head refused at the
-horizon (interface specification, Scheduler).
+horizon. For a head kept waiting behind another slice's head for its
+destination, both bounds count from the decision of the last head that it
+waited for (interface specification, Scheduler).
 
 ``ID`` reads 0x46415304. The scheduler and the top were laid out again with
 the 2.3 flow; the slice is 2.3's layout, byte for byte. The scheduler's die
@@ -160,6 +162,10 @@ destination bit 0 inverted                             decide nothing; no case f
 the credit bound                                       judged by the bench for one case, with one other
                                                        slice's 4-beat frames; hazard cycles left out
                                                        (credit-01)
+both bounds for a head kept waiting behind another     derived from the decision of the last head that it
+slice's head                                           waited for (interface specification); no test
+                                                       counts from that point, and the bench's credit
+                                                       limit of 391 cycles counts from slice 0's first try
 flat setup at SS                                       +14 ps on the scheduler's booking path, the least of
                                                        any 2.x release (flat-10)
 the scheduler's IR share                               0.481% of its 0.5% (signoff-14)

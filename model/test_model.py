@@ -455,11 +455,13 @@ def test_head_refused_for_credit_keeps_it_after_the_hold(guarding):
     decided = {port: [frame.decided for frame in model.frames if frame.slice == port] for port in (2, 3)}
     gaps = [max(b - a for a, b in zip([start] + times, times + [model.cycle])) for times in decided.values()]
     if guarding:
-        # The 8th refusal comes at most 42 cycles after the first. From then on
-        # only a head of slice 1 that was refused 8 times as well can take
-        # credit for destination 90, so plane 0 needs at most 16 + 4 beats,
-        # which five returns bring within 5 x 48 cycles. The last return is
-        # written within 16 cycles and the head tried within 6 more, 304 in all.
+        # No head of slice 1 keeps slice 0's head waiting in this case (the
+        # model never finds it guarded), so its 8th refusal comes at most 42
+        # cycles after the first. From then on only a head of slice 1 that was
+        # refused 8 times as well can take credit for destination 90, so
+        # plane 0 needs at most 16 + 4 beats, which five returns bring within
+        # 5 x 48 cycles. The last return is written within 16 cycles and the
+        # head tried within 6 more, 304 in all.
         assert big and big[0] - first_refusal <= 42 + 5 * 48 + 16 + 6
         assert all(decided.values())
         assert max(gaps) <= 512

@@ -19,7 +19,10 @@ level's cells by unit, and `runs/LEVEL-clock.png` draws its clock tree.
 release run from a clean clone (signoff-15) gave SIGNOFF PASS at
 `fas_slice-fix`, `fas_sched-credit` and `fas_top-credit`, with every one of
 our own scripts passing, and every figure and layout of the record run
-signoff-14.** Release 2.4 is
+signoff-14.** Its RTL, layouts and figures are those of 99d94b8; its
+documents are those of the latest commit, whose interface specification
+states the bounds for a head kept waiting behind another slice's head for
+its destination. Release 2.4 is
 release 2.3 with one defect of the scheduler mended: a head refused for
 credit lost the protection of its destination when it gave up the refusal
 hold, so while other slices' heads kept being refused at a plane's horizon,
@@ -69,7 +72,7 @@ says otherwise. Records are in `runs/`, bench runs by their `+test=` name.
 | Descriptor to decision, uncontended | at most 11 cycles | 7 (asserted in the top's RTL) | every bench run |
 | A frame closes only when more than `TIMEOUT` cycles have passed since its last packet's `eop` (interface specification) | every case | every case at all 16 scan offsets and 2,400 random packets | bench `test=timeout`, fix-01 |
 | A transfer refused in cycle *F* + 3 of a reset gets its two-cycle ERROR | every kind of refused transfer | every case, near *F* and *E* | bench `test=reset`, fix-01 |
-| A head that one plane keeps credit for is decided within 512 cycles of its first refusal | every slice starts a frame within 581 cycles | longest 145 cycles, four cases | bench `test=starve`, credit-01 |
+| A head that one plane keeps credit for is decided within 512 cycles of its first refusal, or of the decision of the last head of another slice for its destination that it waited for | every slice starts a frame within 581 cycles | longest 145 cycles, four cases | bench `test=starve`, credit-01 |
 | A head refused for credit is decided within the bound that its plane's returns give (interface specification) | a 16-beat frame, 4 beats every 48 cycles, starts within 391 cycles of its `eop` | 236 cycles, two pairs of planes (2.3: never started) | bench `test=starve`, credit-01 |
 | Flat timing reads every parasitic and constraint | no SPEF warning, every unannotated driver and unconstrained endpoint listed with its reason | 0 warnings, 3,417 drivers and 44 endpoints, all listed (3,408 and 44) | flat-10 |
 | `STATUS.BUS_ERROR` as in 2.2 | as the interface specification | every case | bench `test=registers` and `reset`, signoff-14 |
@@ -210,7 +213,13 @@ Open and weak, each with its figure in `runs/`:
   (signoff-14).
 - The credit bound is judged by the bench for one case, with one other
   slice's 4-beat frames, and, like the sharing bound, leaves out the issue
-  stage's hazard cycles (credit-01).
+  stage's hazard cycles (credit-01). Both bounds, counted for a head kept
+  waiting behind another slice's head from the decision of the last head
+  that it waited for, are derived in the interface specification and
+  checked by no test from that point. The bench's limit of 391 cycles
+  counts 42 cycles of tries from slice 0's first try, as if slice 1's
+  heads never kept it waiting; where they do, the specification's bound
+  counts from their decision and can be later than the bench's limit.
 - Flat setup at SS is +14 ps, on the scheduler's booking path, which its
   own sign-off reads at +34 ps: the least that any 2.x release keeps flat
   (flat-10; +22 ps in 2.3). The scheduler's IR drop is 0.481% of its 0.5%
