@@ -349,7 +349,8 @@ Open and weak, each with its figure in `runs/`:
 CI (`.ci/run` with an empty HOME, on a clean clone) ran on commit 3795019
 at 2.3 in 21 minutes, alone on the machine, and ended with `test: 30
 passed, 0 failed`, and on commit 99d94b8 at 2.4 in 29 minutes, beside the
-release run, with `test: 34 passed, 0 failed`. At 2.4 it also runs the 2.4 scheduler's and top's benches and
+release run, with `test: 34 passed, 0 failed`, and again on commit 59d6822
+(documents only) in 26 minutes, with `test: 34 passed, 0 failed`. At 2.4 it also runs the 2.4 scheduler's and top's benches and
 mutants beside the older configurations', the 2.4 levels' flow to placement
 with equivalence and early sign-off, and the spare and version checks at
 0x04. Always give
